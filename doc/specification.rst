@@ -1,0 +1,327 @@
+Tahoma-WGS specification
+========================
+
+Tahoma-WGS is the work-graph record scheduler of a desktop GPU's command processor. Shaders
+emit records, each a 6-bit node ID and 32 bytes of payload, on four shader-engine ports. The
+block keeps the records in per-node ring queues in four queue banks, grants output space to
+the dispatcher's reservation requests before a producer launches, so that a graph cannot
+deadlock, and streams each node's records to the dispatcher in batches of a programmed
+launch size or after a timeout. It is built in ASAP7 at 900 MHz (1.111 ns) as two hardened
+partitions and a top. What is seen at the ports and registers is given in the interface
+note (Tahoma-WGS interface). This note gives the plan: levels, data flow, pipeline,
+floorplan, clocking, power and test.
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - Planned cells
+     - Macros
+   * - wgs_top
+     - ``wgs_top``
+     - 1
+     - 13,000 of its own
+     - none
+   * - wgs_bank
+     - ``wgs_bank``
+     - ``u_bank0`` to ``u_bank3``
+     - 22,000 each
+     - 8 x ``fakeram7_64x256``
+   * - wgs_resv
+     - ``wgs_resv``
+     - ``u_resv``
+     - 18,000
+     - 2 x ``fakeram7_128x64``
+
+The sizing parameter is ``NODES`` in the package ``wgs_pkg``, planned 48 and allowed 32 to 64.
+Node IDs stay 6 bits. No partition is given a parameter override, so every level reads
+``NODES`` from the package.
+
+Every register other than the reset synchronizers has a synchronous reset, because no ASAP7
+scan flop has an asynchronous one. Only control state is reset. SRAMs, clock gates and
+synchronizers sit behind the wrappers ``wgs_sram_64x256``, ``wgs_sram_128x64``,
+``wgs_clock_gate``, ``wgs_sync`` and ``wgs_reset_sync``.
+
+Data flow
+---------
+
+Records move from the south edge to the north edge.
+
+1. Ingress (top, south band). Each ``se<i>`` port is registered at the pin. Parity and the
+   node's range and enable are checked there, and a bad record is dropped, counted and
+   flagged. ``se<i>_ready`` is a register. It is high only while every bank's write buffer
+   has room for everything that the ports can still hand over, so an accepted record is
+   steered in the next cycle and never waits.
+2. Steering (top). The node's k-th accepted record since its enable goes to bank
+   (k + node) mod 4. The top keeps a 2-bit rotation pointer per node, loaded with node mod 4
+   when the node is enabled. Records of one node in one cycle are ranked by port number, so
+   they land in distinct banks. The top registers the four lanes' data and nodes once and
+   broadcasts them to all four banks, with a lane mask per bank (the crossbar). The top
+   holds a credit count for each bank's write buffer.
+3. Commit. In the same cycle the node IDs of the steered records go to ``u_resv`` as up to
+   four commits. The commit reaches the batch builder three cycles after it leaves the top,
+   and a read command reaches a bank at least four cycles after that, while the record is in
+   its bank's write buffer two cycles after it leaves the top. A read therefore never
+   reaches a bank before the record that it reads. The bank checks this on every read.
+4. Bank write (``wgs_bank``). A 20-entry write buffer takes up to four records a cycle and
+   writes up to three a cycle into distinct SRAMs, never into the SRAM that the read uses in
+   that cycle. A node owns the same rows in every bank, so slot s of node n's region is in
+   SRAM (s + n) mod 8, row ``base + s / 8``. The bank keeps each node's head, tail and
+   occupancy in flops. A node's tail in one bank moves by at most one a cycle.
+5. Batch (``wgs_resv``). Per node the batch builder counts unbatched records and launches a
+   batch when the count reaches the launch size or the timer expires. The batch gets the
+   next batch ID and an entry in the batch table SRAM.
+6. Read. ``u_resv`` sends the read command (node, batch ID, and each bank's share of the
+   records) to all four banks. Each bank reads its share, one record a cycle, in command
+   order, from its head of the node's queue.
+7. Egress (top, north strip). Each bank's records are registered at the top's output flops
+   next to the north-edge pins, one lane per bank. Credits from the dispatcher are counted
+   in ``u_resv``, which starts a batch only when every lane has credits for its share and
+   every bank has room for the command. The descriptor is sent with a descriptor credit,
+   built from the batch table and the node table SRAMs.
+8. Release. Each bank reports every record that it reads, and the end of each command, to
+   ``u_resv``. The record reports return slots to ``free`` in record order. The command ends
+   and the descriptor's departure retire batch IDs, oldest first.
+
+Partition interfaces
+--------------------
+
+Every partition port is registered inside the partition, and every top output to a
+partition comes from a top register, so a net between levels has a whole cycle.
+
+``wgs_bank``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Description
+   * - ``clk``, ``rst_n``
+     - in
+     - Main clock, synchronous reset (active low, from a top register)
+   * - ``scan_en``, ``test_mode``, ``scan_in[1:0]``, ``scan_out[1:0]``
+     - in/out
+     - Test
+   * - ``wr_valid[3:0]``
+     - in
+     - Lane l carries a record for this bank
+   * - ``wr_node[23:0]``, ``wr_data[1023:0]``
+     - in
+     - Lane l: node in ``wr_node[6l+5:6l]``, payload in ``wr_data[256l+255:256l]``
+   * - ``wr_credit[2:0]``
+     - out
+     - Write buffer entries freed in this cycle, 0 to 7
+   * - ``rcmd_valid``, ``rcmd_node[5:0]``, ``rcmd_batch[6:0]``, ``rcmd_count[4:0]``
+     - in
+     - Read command: this bank's share of a batch, 0 to 16 records
+   * - ``rd_valid``, ``rd_data[255:0]``, ``rd_batch[6:0]``
+     - out
+     - Record stream, one record a cycle at most
+   * - ``rel_valid``, ``rel_node[5:0]``
+     - out
+     - A record of the node was read
+   * - ``rel_done``
+     - out
+     - The oldest command has finished in this bank
+   * - ``rel_overflow``, ``rel_overflow_node[5:0]``
+     - out
+     - A record was dropped in a full region
+   * - ``cfg_valid``, ``cfg_write``, ``cfg_addr[11:0]``, ``cfg_wdata[31:0]``
+     - in
+     - Configuration bus. The bank decodes writes to ``NODE_CTRL`` and ``NODE_REGION``
+
+``wgs_resv``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Description
+   * - ``clk``, ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in[1:0]``, ``scan_out[1:0]``
+     - in/out
+     - As for ``wgs_bank``
+   * - ``cmt_valid[3:0]``, ``cmt_node[23:0]``
+     - in
+     - Up to four commits, in record order (lane 0 first)
+   * - ``req_valid``, ``req_node[5:0]``, ``req_count[7:0]``
+     - in
+     - Reservation request
+   * - ``grant_valid``, ``grant_ok``
+     - out
+     - Response, three cycles after ``req_valid`` arrives
+   * - ``cpl_valid``, ``cpl_node[5:0]``, ``cpl_count[7:0]``
+     - in
+     - Completion
+   * - ``desc_valid``, ``desc_data[95:0]``
+     - out
+     - Descriptor
+   * - ``credit_desc``, ``credit_rec[3:0]``
+     - in
+     - Dispatcher credits
+   * - ``rcmd_valid``, ``rcmd_node[5:0]``, ``rcmd_batch[6:0]``, ``rcmd_share[19:0]``
+     - out
+     - Read command, bank b's share in ``rcmd_share[5b+4:5b]``
+   * - ``rel_valid[3:0]``, ``rel_node[23:0]``, ``rel_done[3:0]``, ``rel_overflow[3:0]``,
+       ``rel_overflow_node[23:0]``
+     - in
+     - Reports of the four banks, bank b in bit b and bits 6b+5:6b
+   * - ``cfg_valid``, ``cfg_write``, ``cfg_addr[11:0]``, ``cfg_wdata[31:0]``
+     - in
+     - Configuration bus
+   * - ``cfg_ack``, ``cfg_rdata[31:0]``
+     - out
+     - Answer for addresses from 0x020 to 0x2FF
+
+The configuration bus carries one access in a cycle. Every partition decodes the writes that
+concern it. Only ``u_resv`` answers, with ``cfg_ack`` within four cycles, and the top answers its own
+addresses. The top's bus master waits for the answer of the owner.
+
+Pipeline
+--------
+
+Cycle 0 is the handshake cycle at the top's ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Cycle
+     - Register
+   * - record
+     - 0
+     - ingress register (top)
+   * -
+     - 1
+     - steering, broadcast and commit registers (top)
+   * -
+     - 2
+     - bank input register
+   * -
+     - 3
+     - write buffer entry, tail and occupancy
+   * - commit
+     - 2
+     - ``u_resv`` input register
+   * -
+     - 3
+     - ledger and unbatched count (visible to the batch builder in cycle 4)
+   * - request
+     - 0
+     - top input register
+   * -
+     - 1
+     - ``u_resv`` input register
+   * -
+     - 2
+     - count (and in B0 count plus guard) ahead of the loop
+   * -
+     - 3
+     - reservation loop: ``free`` and the grant
+   * -
+     - 4
+     - top output register (``dsp_grant_valid`` in cycle 5)
+
+Arrival visibility is therefore 4 cycles against the limit of 6, and grant latency 5 cycles
+against the limit of 5.
+
+Reservation ledger
+------------------
+
+``u_resv`` keeps ``free``, ``reserved`` and ``committed`` for each node in flops, 12 bits each.
+The reservation loop reads the node's ``free``, compares it with the count and writes it back
+in one cycle, so back-to-back requests for one node see each other. Grants are applied to
+``reserved`` a cycle later. Commits, completions and returns are registered and applied a cycle
+later, merged into the same next-state adders. The counts saturate, and a completion returns
+at most ``reserved``.
+
+Returns follow record order. Records of node n are placed at positions 0, 1, 2 and so on
+since its enable, and position p lies in bank (p + n) mod 4. ``u_resv`` keeps for each node
+and bank a count of records read but not yet returned, and a 2-bit pointer to the bank of
+the oldest unreturned record. Each cycle it returns the run of banks, starting at the
+pointer, whose counts are not zero, at most four. A bank that reads ahead of the others
+therefore cannot make room in ``free`` that the rotation would send to a bank whose region is
+still full.
+
+The B0 reservation guard is added to the request's count in the stage ahead of the loop, so
+the loop compares ``free >= count + guard`` and grows by one bit only. The loop keeps at least
+100 ps of routed setup slack at the slow corner in A0. The per-node condition "commit while
+``reserved`` is zero" already exists in A0 in the saturation, so the B0 commit check adds an
+OR over the nodes, a flop and a read-back. The guard and commit check addresses read as zero
+in A0.
+
+Batch IDs
+---------
+
+Batch IDs are given in launch order, modulo 128. ``u_resv`` keeps the launch count and, for
+each bank, the count of commands that bank has finished, and the count of descriptors sent,
+all modulo 256. The oldest batch retires when every bank has finished it and its descriptor
+has been sent. A launch waits while 128 batches are in flight.
+
+Floorplan
+---------
+
+The die is about 765 x 249 um (3.07:1). From south to north:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - y (um)
+     - Content
+   * - south band (top)
+     - 0 to 52
+     - shader-port input registers, parity, steering, crossbar broadcast
+   * - bank row
+     - 52 to 174
+     - ``u_bank0`` to ``u_bank3``, west to east, each about 180 x 122, with 12 um channels
+   * - channel (top)
+     - 174 to 186
+     - read commands, read-out reports, commits, configuration
+   * - reservation row
+     - 186 to 222
+     - ``u_resv``, about 196 x 36, centred
+   * - north strip (top)
+     - 222 to 249
+     - record output registers, pass-through registers, register interface
+
+The south band is sized by the crossbar: 4 x 262 broadcast wires cross the die's midline on
+M4 and M6 (about 24 usable tracks per um), which needs about 44 um, plus the band's own
+cells. The pass-through bus crosses in the north strip on M4 and M6, with its first register
+stage at about x = 255 and its second at about x = 510. The gather from banks 1 and 2 runs
+north over ``u_resv`` on M7, which the top owns above the partitions.
+
+Inside a bank the eight SRAMs stand in two rows of four. Their pins (one edge, M4) face two
+vertical logic channels of about 22 um. The write buffer sits in a band along the bank's
+south edge, and the read mux, output register and command logic along its north edge.
+Orientations are R0 and MY only. ``u_resv`` has its two SRAMs at its ends, pins facing
+inward, and the reservation loop in its centre.
+
+Utilization is standard-cell area (logic, buffers, clock tree and taps, no fill or decap)
+over the core area less the macros' area: 45% in each bank and 46% in ``u_resv``.
+
+Clock, power and test
+---------------------
+
+- The ``clk`` pin is at the centre of the north edge. The top builds a trunk to the
+  partitions' clock pins and balances it against the latency of each partition's timing
+  view. Skew at port registers stays within 30 ps.
+- Each SRAM's clock pin is on its own branch, about 60 ps ahead of the registers that drive
+  its inputs, which covers its 50 ps hold time without delay buffers.
+- Clock gates (``ICGx1``, test enable on ``scan_en``) gate the write buffer, the per-node
+  state, the bank output registers and the record output registers. The reset is ORed into
+  every gate's enable inside the wrapper, so that gated registers see the synchronous reset.
+  The pass-through registers have no valid and are not gated.
+- Partitions route M1 to M6 and have their supply pins on M6. The top routes signals M1 to M7
+  and carries power on M8 and M9, fed from a bump array of 50 um pitch for each rail. The 3%
+  IR-drop limit is shared out: 2% at the top and 1% in each partition.
+- Full scan: 16 top-level chains, two per partition, five of the top's ``clk`` registers and
+  one of its ``reg_clk`` registers. No chain mixes clocks or ends on a synchronizer's first
+  stage.
+- LVT is the primary flavour. SLVT is used on critical paths only, at most 25% of cells.
