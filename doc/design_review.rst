@@ -1,0 +1,173 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the requirements and the
+plan, and a second time later by reading the plan against the requirements. Every finding
+below was shown with a concrete case. The fix is in the plan, the specification and the RTL,
+and each finding has the test or run that shows it. Test names are runs of the top-level
+testbench (``+test=NAME``).
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 40 30 16
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-1
+     - high
+     - The dispatcher holds its record ready low for one cycle. The ready reaches the bank two
+       edges late, behind two output registers, so beats are overwritten or sent twice. The
+       descriptor port loses a descriptor per stall in the same way.
+     - The record lanes and the descriptor port use credits. ``u_resv`` starts a read or a
+       descriptor only with credits, so a read pipeline never stalls once started.
+     - ``random`` and ``starve``: one-cycle and long credit starvation on both ports, with a
+       scoreboard that fails on any lost, repeated or reordered record.
+   * - DR-2
+     - high
+     - A full node launches two batches, and free is returned when the read command is
+       issued. The dispatcher stalls the record port and the node is granted again, so new
+       records overwrite unread slots. Read command queues are unbounded and batch IDs never
+       retire.
+     - Each bank reports every record it reads. Slots return to free then, batch IDs retire
+       after the last read and the descriptor, and each bank returns a command credit when a
+       command ends.
+     - ``review``: full region, record port starved, reservations granted during the stall,
+       ledger sum read back at the end.
+   * - DR-3
+     - high
+     - A batch launches on its last record's commit while that record is still at ingress or
+       in a bank's write buffer. That bank waits, the lanes slip, and one beat carries records
+       of two batches under one batch ID.
+     - Lanes are independent, each with its own batch ID. The commit path is longer than the
+       record's path into its bank, and a bank read waits for a pending write to its slot.
+     - Assertion in ``wgs_bank`` on every read. ``review``: batches launched on their last
+       record.
+   * - DR-4
+     - high
+     - With every rotation pointer at 0 after reset, a sweep over the nodes sends every
+       record to one bank and one SRAM: 1.2 records a cycle.
+     - The rotation pointer starts at node mod 4, and slot s of node n is in SRAM
+       (s + n) mod 8.
+     - ``workload``: random and sweeping phases, with the rate figures.
+   * - DR-5
+     - high
+     - A ready loop of four stages into an eight-entry write buffer needs about 13 entries,
+       so the plan runs at 2.0 records a cycle or loses records.
+     - The top keeps a credit count per bank and steers only with credit. The buffer has 20
+       entries, sized by simulation of the credit loop for four records a cycle, and writes
+       up to three a cycle.
+     - ``workload`` rate figures. ``review``: buffer-full stress on one bank.
+   * - DR-6
+     - high
+     - ``rst_n`` alone while producers hold reservations, then their records and completions
+       arrive: the 12-bit reserved count wraps, free exceeds capacity and records overwrite a
+       ring. A parity error in the node bits charges another node.
+     - Reset disables every node. Counts saturate and a completion returns at most reserved.
+       Records with a parity error or for a disabled or out-of-range node are dropped before
+       steering with a flag, and a full region drops with a flag.
+     - ``reset_main``, ``errors``.
+   * - DR-7
+     - high
+     - A 40 um south band has about 960 usable horizontal tracks for 1,048 broadcast wires,
+       before the band's own routing.
+     - South band of 52 um, die about 765 x 249 um.
+     - Global-route overflow map of the top in the first full pass, and the floorplan check.
+       Open until that run.
+   * - DR-8
+     - medium
+     - B0's free minus guard in series with the loop costs 200 to 480 ps at the slow corner,
+       more than the margin kept.
+     - The guard is added to the count in the stage ahead of the loop, so the loop compares
+       free against count plus guard.
+     - Reservation-loop slack at the slow corner in A0 (placement now, routed in the first
+       full pass), and the B0 sign-off. Open until then.
+   * - DR-9
+     - medium
+     - The commit check needs a per-node zero detect of reserved that A0 does not have:
+       about 260 cells against the 300-cell limit.
+     - A0's saturation of reserved provides the per-node condition. B0 adds an OR, a flop
+       and a read-back.
+     - B0 ECO cell count. Open until B0.
+   * - DR-10
+     - medium
+     - A clock gate whose enable is low during reset keeps its registers out of the
+       synchronous reset, so after ``rst_n`` alone a bank keeps stale heads and tails.
+     - The reset is ORed into every gate's enable inside ``wgs_clock_gate``.
+     - ``reset_main``: ``rst_n`` alone with queued records, then a first batch checked against
+       the model.
+   * - DR-11
+     - medium
+     - The synchronous reset reaches ``u_resv`` two edges after ``rst_n``, and a request
+       taken in between is never answered.
+     - The top holds every ready, credit input and acknowledge inactive from the first edge
+       of a reset until the last partition has left it.
+     - ``reset_main``: requests and records presented in every cycle around reset assertion
+       and release.
+   * - DR-12
+     - medium
+     - Launch size 0 launches empty batches, shrinking a region below reserved plus
+       committed wraps free, and a request for node ``NODES`` or above indexes past the
+       ledger.
+     - Launch size 1 to 64, regions written only while the node is disabled, out-of-range
+       nodes refused or ignored.
+     - ``errors``, ``registers``.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 40 30 16
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-13
+     - high
+     - Bank 0 reads a node's oldest record 40 cycles after banks 1 to 3 have read theirs.
+       Returning each slot when its bank reads it lets free count three slots while the
+       node's region in bank 0 is still full, and the next granted record, which the rotation
+       sends to bank 0, is dropped.
+     - ``u_resv`` returns slots to free only in record order, with a count per node and bank
+       of records read and not yet returned.
+     - ``review``: one bank reads late while the others read early. Murphi models.
+   * - DR-14
+     - high
+     - Two records of one node arrive on ports 0 and 1 in one cycle. Bank 0 has no credit
+       and bank 1 has one, so the newer record is committed first, and a batch reads the
+       older one's slot before it is written.
+     - A record is accepted only when every bank has room for everything that the ports can
+       still hand over, so every accepted record is steered in the next cycle and none
+       waits.
+     - ``review``: both ports in one cycle with one bank short of room.
+   * - DR-15
+     - high
+     - The dispatcher returns its initial credits right after ``rst_n`` rises, while the block
+       is still in reset, and they are lost. The block never sends a descriptor.
+     - The dispatcher returns its initial credits after ``dsp_resv_ready`` rises, and the
+       credit inputs are enabled in the same cycle.
+     - ``reset_main``: credits returned in the first cycle of ready.
+   * - DR-16
+     - high
+     - Records of many nodes crowd SRAM 0 of bank 0. With a skid at ingress they wait for
+       credits after their handshake, and the last becomes visible to the batch builder
+       about ten cycles later, against a limit of six.
+     - Same fix as DR-14. An accepted record is visible to the batch builder in four
+       cycles, whatever the load.
+     - ``review``: buffer-full stress on one bank, visibility checked on every record.
+   * - DR-17
+     - high
+     - With descriptor credits exhausted, a batch's records are sent and its ID is reused
+       before its descriptor leaves, so the dispatcher holds records of two nodes under one
+       ID.
+     - A batch ID retires only when all its records have been read and its descriptor has
+       been sent. IDs retire oldest first.
+     - ``review``: descriptor port starved while the lanes have credits.
