@@ -59,7 +59,7 @@ First review
      - high
      - A ready loop of four stages into an eight-entry write buffer needs about 13 entries,
        so the plan runs at 2.0 records a cycle or loses records.
-     - The top keeps a credit count per bank and steers only with credit. The buffer has 20
+     - The top keeps a credit count per bank and steers only with credit. The buffer has 24
        entries, sized by simulation of the credit loop for four records a cycle, and writes
        up to three a cycle.
      - ``workload`` rate figures. ``review``: buffer-full stress on one bank.

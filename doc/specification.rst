@@ -68,7 +68,7 @@ Records move from the south edge to the north edge.
    and a read command reaches a bank at least four cycles after that, while the record is in
    its bank's write buffer two cycles after it leaves the top. A read therefore never
    reaches a bank before the record that it reads. The bank checks this on every read.
-4. Bank write (``wgs_bank``). A 20-entry write buffer takes up to four records a cycle and
+4. Bank write (``wgs_bank``). A 24-entry write buffer takes up to four records a cycle and
    writes up to three a cycle into distinct SRAMs, never into the SRAM that the read uses in
    that cycle. A node owns the same rows in every bank, so slot s of node n's region is in
    SRAM (s + n) mod 8, row ``base + s / 8``. The bank keeps each node's head, tail and

@@ -17,7 +17,7 @@ package wgs_pkg;
   localparam int ROW_BITS     = 6;
   localparam int SLOT_BITS    = 9;   // slot within one node's region in one bank
   localparam int OCC_BITS     = 10;  // 0 to 512 records of one node in one bank
-  localparam int WBUF_ENTRIES = 20;
+  localparam int WBUF_ENTRIES = 24;
   localparam int CMD_DEPTH    = 8;   // read commands queued in each bank
 
   // LEDGER AND BATCHES
