@@ -1,0 +1,1105 @@
+  // WORKLOAD
+  int phase_cycles = 3000;
+  int phase_fill   = 600;
+
+  real figure_in  [2];
+  real figure_out [2];
+  real figure_grants [2];
+
+  task automatic workload_phase(int index, int requests, int records);
+    int start;
+    int low_before = ready_low_cycles;
+    request_mode    = requests;
+    record_mode     = records;
+    start           = cycle;
+    window_start    = start + phase_fill;
+    window_end      = start + phase_cycles;
+    window_cycles   = 0;
+    window_in       = 0;
+    window_out      = 0;
+    window_grants   = 0;
+    if (index == 0) $display("FIGURE steady_from_ns %0d", int'($realtime + phase_fill * period_ns));
+    wait_cycles(phase_cycles + 1);
+    figure_in[index]     = real'(window_in) / real'(window_cycles);
+    figure_out[index]    = real'(window_out) / real'(window_cycles);
+    figure_grants[index] = real'(window_grants) / real'(window_cycles);
+    $display("phase %0d: %0d cycles, %0d records in, %0d records out, %0d responses, se_ready low in %0d cycles",
+             index, window_cycles, window_in, window_out, window_grants, ready_low_cycles - low_before);
+  endtask
+
+  task automatic test_workload();
+    if ($value$plusargs("phase=%d", phase_cycles)) phase_fill = phase_cycles / 5;
+    credits(32, 16, 1, 1);
+    start_up();
+    for (int n = 0; n < NODES; n++) begin
+      config_node(n, n, 1, pick(4, 16), 200, 0);
+      active.push_back(n);
+    end
+    request_permille  = 1000;
+    request_count_min = 4;
+    request_count_max = 8;
+    record_permille   = 1000;
+
+    workload_phase(0, REQUESTS_RANDOM, RECORDS_RANDOM);
+    workload_phase(1, REQUESTS_SWEEP, RECORDS_SWEEP);
+    $display("FIGURE steady_to_ns %0d", int'($realtime));
+
+    request_mode = REQUESTS_OFF;
+    wait_drained(4000, "workload");
+    record_mode = RECORDS_OFF;
+
+    $display("FIGURE records_in_per_cycle %0.6f", (figure_in[0] < figure_in[1]) ? figure_in[0] : figure_in[1]);
+    $display("FIGURE records_out_per_cycle %0.6f", (figure_out[0] < figure_out[1]) ? figure_out[0] : figure_out[1]);
+    $display("FIGURE grants_per_cycle %0.6f",
+             (figure_grants[0] < figure_grants[1]) ? figure_grants[0] : figure_grants[1]);
+    check_globals();
+    check_ledgers('{0, 13, 31, 47});
+  endtask
+
+  // RANDOM TRAFFIC WITH CREDIT STARVATION
+  task automatic test_random();
+    int base = 0;
+    int rows;
+    int size;
+    int timeout;
+    int capacity_min = 4096;
+    logic [31:0] data;
+
+    credits(pick(16, 32), pick(1, 16), 1, pick(2, 12));
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      stall_one_permille[channel]  = 80;
+      stall_long_permille[channel] = 3;
+    end
+    start_up();
+
+    pick_active(pick(12, 20));
+    foreach (active[i]) begin
+      rows = pick(1, 3);
+      if (base + rows > REGION_ROWS) rows = 1;
+      case (pick(0, 3))
+        0:       size = 1;
+        1:       size = pick(2, 8);
+        2:       size = pick(9, 32);
+        default: size = pick(33, 64);
+      endcase
+      timeout = chance(200) ? 0 : pick(1, 300);
+      config_node(active[i], base, rows, size, timeout, chance(500));
+      capacity_min = (ROW_RECORDS * rows < capacity_min) ? ROW_RECORDS * rows : capacity_min;
+      base += rows;
+    end
+
+    request_permille         = 500;
+    request_count_min        = 1;
+    request_count_max        = (capacity_min < 24) ? capacity_min : 24;
+    request_unused_permille  = 250;
+    request_early_permille   = 300;
+    request_invalid_permille = 30;
+    record_permille          = 700;
+    record_pair_permille     = 200;
+    request_mode             = REQUESTS_RANDOM;
+    record_mode              = RECORDS_RANDOM;
+
+    fork
+      begin
+        for (int i = 0; i < 30; i++) begin
+          int n = active[pick(0, active.size() - 1)];
+          reg_read_word(node_addr(n, pick(0, 7)), data);
+          reg_read_word(REG_BATCHES, data);
+        end
+      end
+      wait_cycles(2500);
+    join
+
+    for (int i = 0; i < 2; i++) begin
+      int n = active[pick(0, active.size() - 1)];
+      set_ctrl(n, 1, pick(1, 64), pick(1, 200));
+    end
+    wait_cycles(2500);
+
+    request_mode = REQUESTS_OFF;
+    while (!producer_idle()) @(stepped);
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      stall_long_permille[channel] = 0;
+      stall_until[channel]         = 0;
+    end
+    foreach (active[i]) begin
+      if (model.node[active[i]].timeout == 0) set_ctrl(active[i], 1, model.node[active[i]].size, 1);
+    end
+    wait_drained(6000, "random");
+    record_mode = RECORDS_OFF;
+    for (int channel = 0; channel < CHANNELS; channel++) stall_one_permille[channel] = 0;
+    wait_cycles(40);
+    check_globals();
+    check_ledgers(active);
+  endtask
+
+  // GRANT LATENCY AND ARRIVAL VISIBILITY
+  task automatic test_latency();
+    int ledger = 5;
+    int timed = 4;
+
+    credits(32, 16, 1, 1);
+    start_up();
+    for (int n = 0; n < 4; n++) config_node(n, n, 1, 1, 0, 1);
+    config_node(timed, 4, 1, 64, 40, 1);
+    config_node(ledger, 5, 2, 8, 0, 0);
+    config_node(6, 7, 1, 4, 20, 0);
+    active = '{0, 1, 2, 3, 4, 5, 6};
+
+    // back-to-back requests judged in turn
+    for (int i = 0; i < 4; i++) direct_requests.push_back('{node: ledger, count: 20, unused: 0, early: 0});
+    direct_requests.push_back('{node: ledger, count: 4, unused: 0, early: 0});
+    direct_requests.push_back('{node: ledger, count: 1, unused: 0, early: 0});
+    direct_requests.push_back('{node: 50, count: 1, unused: 0, early: 0});
+    direct_requests.push_back('{node: 7, count: 1, unused: 0, early: 0});
+    direct_requests.push_back('{node: 0, count: 0, unused: 0, early: 0});
+    wait_responses();
+
+    // completion seen one cycle later
+    abandon_reservations();
+    while (completions.size() > 0) @(stepped);
+    wait_cycles(8);
+    reserve(ledger, 64);
+    direct_completions.push_back('{node: ledger, count: 5});
+    direct_requests.push_back('{node: ledger, count: 5, unused: 0, early: 0});
+    direct_requests.push_back('{node: ledger, count: 5, unused: 0, early: 0});
+    wait_responses();
+    direct_completions.push_back('{node: ledger, count: 200});
+    direct_requests.push_back('{node: ledger, count: 64, unused: 0, early: 0});
+    direct_requests.push_back('{node: ledger, count: 64, unused: 0, early: 0});
+    wait_responses();
+    producer_reset();
+
+    // random requests and responses
+    request_mode             = REQUESTS_RANDOM;
+    request_count_min        = 1;
+    request_count_max        = 40;
+    request_invalid_permille = 150;
+    request_permille         = 800;
+    wait_cycles(300);
+    request_mode = REQUESTS_OFF;
+    wait_responses();
+    abandon_reservations();
+    while (completions.size() > 0) @(stepped);
+    wait_cycles(10);
+
+    // uncontended records of launch-size-1 nodes
+    for (int n = 0; n < 4; n++) begin
+      model.node[n].descriptor_limit = 12;
+      model.node[n].record_limit     = 16;
+      reserve(n, 8);
+    end
+    for (int i = 0; i < 32; i++) begin
+      send_one(i % 4, (i / 4) % 4, KIND_GOOD);
+      wait_records_sent();
+      wait_cycles(30);
+    end
+
+    // launch by timeout
+    model.node[timed].descriptor_limit = 40 + 12;
+    model.node[timed].record_limit     = 40 + 16;
+    reserve(timed, 4);
+    for (int i = 0; i < 4; i++) begin
+      send_one(timed, i, KIND_GOOD);
+      wait_records_sent();
+      wait_cycles(70);
+    end
+    for (int n = 0; n < 5; n++) begin
+      model.node[n].descriptor_limit = 0;
+      model.node[n].record_limit     = 0;
+    end
+
+    wait_drained(2000, "latency");
+    check_globals();
+    check_ledgers('{0, 1, 2, 3, 4});
+  endtask
+
+  // ERRORS AND IGNORED WRITES
+  task automatic test_errors();
+    int plain = 8;
+    int neighbour = 9;
+    int disabled = 10;
+    int full = 11;
+    int second = 12;
+    int clipped = 13;
+    logic [31:0] data;
+
+    credits(32, 16, 1, 1);
+    start_up();
+    config_node(plain, 0, 1, 1, 0, 0);
+    config_node(neighbour, 1, 1, 1, 0, 0);
+    reg_write_word(node_addr(disabled, NODE_REGION), region_word(2, 1));
+    config_node(full, 3, 1, 64, 0, 0);
+    config_node(second, 4, 1, 64, 0, 0);
+    config_node(clipped, 5, 2, 4, 30, 0);
+    model.node[full].reads_blocked = 1;
+    model.node[second].reads_blocked = 1;
+
+    // parity errors
+    reserve(plain, 1);
+    send_one(plain, 0, KIND_PARITY);
+    send_one(plain, 1, KIND_PARITY_NODE);
+    send_one(plain, 2, KIND_PARITY_FIELD);
+    send_one(neighbour, 3, KIND_PARITY_NODE);
+    send_one(plain, 0, KIND_GOOD);
+    wait_records_sent();
+    wait_cycles(40);
+    reg_check(REG_STATUS);
+    reg_check(REG_PARITY_DROPS);
+    reg_check(REG_INVALID_DROPS);
+
+    // invalid nodes
+    send_one(48, 0, KIND_GOOD);
+    send_one(63, 1, KIND_GOOD);
+    send_one(disabled, 2, KIND_GOOD);
+    send_one(50, 3, KIND_PARITY);
+    wait_records_sent();
+    wait_cycles(40);
+    reg_check(REG_STATUS);
+    reg_check(REG_PARITY_DROPS);
+    reg_check(REG_INVALID_DROPS);
+    reg_write_word(REG_STATUS, 32'h0000_0001);
+    reg_check(REG_STATUS);
+    reg_write_word(REG_STATUS, 32'hffff_fffc);
+    reg_check(REG_STATUS);
+    reg_write_word(REG_STATUS, 32'h0000_0002);
+    reg_check(REG_STATUS);
+
+    // refused requests, ignored completions
+    direct_requests.push_back('{node: 48, count: 1, unused: 0, early: 0});
+    direct_requests.push_back('{node: 63, count: 1, unused: 0, early: 0});
+    direct_requests.push_back('{node: disabled, count: 1, unused: 0, early: 0});
+    direct_requests.push_back('{node: plain, count: 0, unused: 0, early: 0});
+    direct_requests.push_back('{node: plain, count: 255, unused: 0, early: 0});
+    wait_responses();
+    direct_completions.push_back('{node: disabled, count: 5});
+    direct_completions.push_back('{node: 55, count: 5});
+    wait_cycles(10);
+
+    // record without reservation
+    reserve(plain, 2);
+    for (int i = 0; i < 3; i++) send_one(plain, i, KIND_GOOD);
+    wait_records_sent();
+    wait_cycles(60);
+    check_ledgers('{plain});
+
+    // completion above the reserved count
+    reserve(clipped, 10);
+    for (int i = 0; i < 4; i++) send_one(clipped, i, KIND_GOOD);
+    wait_records_sent();
+    producer_reset();
+    direct_completions.push_back('{node: clipped, count: 20});
+    wait_cycles(100);
+    check_ledgers('{clipped});
+
+    // ignored control and region writes
+    set_ctrl(disabled, 1, 0, 0);
+    set_ctrl(disabled, 1, 65, 0);
+    set_ctrl(disabled, 1, 127, 5);
+    reg_read_word(node_addr(disabled, NODE_CTRL), data);
+    send_one(disabled, 0, KIND_GOOD);
+    reg_write_word(node_addr(plain, NODE_REGION), region_word(20, 2));
+    reg_read_word(node_addr(plain, NODE_REGION), data);
+    reg_write_word(node_addr(disabled, NODE_REGION), region_word(60, 5));
+    reg_write_word(node_addr(disabled, NODE_REGION), region_word(10, 0));
+    reg_write_word(node_addr(disabled, NODE_REGION), region_word(0, 100));
+    reg_read_word(node_addr(disabled, NODE_REGION), data);
+    direct_requests.push_back('{node: disabled, count: 1, unused: 0, early: 0});
+    wait_responses();
+
+    // full region beside live traffic
+    active            = '{neighbour, clipped};
+    request_mode      = REQUESTS_RANDOM;
+    request_count_min = 1;
+    request_count_max = 6;
+    request_permille  = 300;
+    record_mode       = RECORDS_RANDOM;
+    record_permille   = 300;
+    reserve(full, 32);
+    reserve(full, 1);
+    for (int i = 0; i < 32; i++) send_one(full, i % 4, KIND_GOOD);
+    wait_records_sent();
+    wait_cycles(20);
+    reg_check(REG_OVERFLOW);
+    send_one(full, 0, KIND_GOOD);
+    send_one(full, 1, KIND_GOOD);
+    wait_records_sent();
+    reserve(second, 32);
+    for (int i = 0; i < 33; i++) send_one(second, i % 4, KIND_GOOD);
+    wait_records_sent();
+    wait_cycles(40);
+    reg_check(REG_OVERFLOW);
+    reg_write_word(REG_OVERFLOW, 32'h0000_0000);
+    reg_check(REG_OVERFLOW);
+    reg_write_word(REG_OVERFLOW, 32'h0000_0001);
+    reg_check(REG_OVERFLOW);
+
+    // drain and reuse overflowed nodes
+    set_ctrl(full, 0, 64, 1);
+    set_ctrl(second, 0, 64, 1);
+    wait_cycles(400);
+    reg_read_plain(node_addr(full, NODE_COMMITTED), data);
+    $display("node %0d after overflow and drain: NODE_COMMITTED %0d", full, data);
+    reg_read_plain(node_addr(full, NODE_UNBATCHED), data);
+    $display("node %0d after overflow and drain: NODE_UNBATCHED %0d", full, data);
+    model.node[full].reads_blocked = 0;
+    model.node[second].reads_blocked = 0;
+    set_ctrl(full, 1, 4, 20);
+    set_ctrl(second, 1, 4, 20);
+    active = '{neighbour, clipped, full};
+    wait_cycles(600);
+
+    request_mode = REQUESTS_OFF;
+    while (!producer_idle()) @(stepped);
+    wait_drained(3000, "errors");
+    record_mode = RECORDS_OFF;
+    wait_cycles(20);
+    check_globals();
+    check_ledgers('{plain, neighbour, clipped, full});
+  endtask
+
+  // MAIN RESET
+  task automatic reset_traffic_on();
+    request_mode      = REQUESTS_RANDOM;
+    request_permille  = 1000;
+    request_count_min = 1;
+    request_count_max = 8;
+    record_mode       = RECORDS_RANDOM;
+    record_permille   = 1000;
+  endtask
+
+  task automatic configure_reset_nodes();
+    for (int n = 0; n < 12; n++) config_node(n, 2 * n, 2, pick(1, 8), 50, 0);
+  endtask
+
+  task automatic test_reset();
+    reg_access access;
+
+    credits(32, 16, 1, 3);
+    start_up();
+    for (int n = 0; n < 12; n++) config_node(n, 2 * n, 2, pick(1, 8), 50, 1);
+    active = '{0, 1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11};
+    reg_write_word(REG_SCRATCH, 32'h1234_abcd);
+    reset_traffic_on();
+    wait_cycles(500);
+
+    // reset in mid-traffic
+    access        = new(0, REG_STATUS, '0);
+    access.judged = 0;
+    reg_queue.push_back(access);
+    wait_cycles(pick(2, 40));
+    record_unreserved = 1;
+    for (int channel = 0; channel < 4; channel++) credit_slots[channel] = 16;
+    main_reset_pulse(pick(4, 30));
+    wait_out_of_reset(40);
+    for (int channel = 0; channel < 4; channel++) credit_keep[channel] = 1;
+    wait_access(access);
+    wait_cycles(100);
+    traffic_off();
+    record_unreserved = 0;
+    wait_cycles(40);
+    check_globals();
+    for (int n = 0; n < 12; n += 5) begin
+      reg_check(node_addr(n, NODE_CTRL));
+      reg_check(node_addr(n, NODE_REGION));
+      reg_check(node_addr(n, NODE_DESC_LO));
+      reg_check(node_addr(n, NODE_DESC_HI));
+    end
+    check_ledgers('{0, 5, 11});
+    reg_check(REG_SCRATCH);
+
+    // only initial credits count
+    configure_reset_nodes();
+    for (int n = 0; n < 4; n++) reserve(n, 20);
+    for (int i = 0; i < 80; i++) send_one(i % 4, i % 4, KIND_GOOD);
+    wait_records_sent();
+    wait_cycles(200);
+    if (model.delivered_total == 0) fail("no records delivered after the reset");
+    for (int channel = 0; channel < 4; channel++) release_kept(channel, 20);
+    for (int channel = 0; channel < 4; channel++) credit_slots[channel] = 32;
+    wait_drained(2000, "after the first reset");
+
+    // reset with queued records
+    for (int n = 0; n < 4; n++) begin
+      set_ctrl(n, 0, 64, 0);
+      set_ctrl(n, 1, 64, 0);
+      reserve(n, 20);
+    end
+    for (int i = 0; i < 60; i++) send_one(i % 4, (i / 4) % 4, KIND_GOOD);
+    wait_records_sent();
+    wait_cycles(30);
+
+    // register read during reset
+    producer_reset();
+    reset_request = 40;
+    while (!main_in_reset) @(stepped);
+    access        = new(0, REG_PARITY_DROPS, '0);
+    access.judged = 0;
+    reg_queue.push_back(access);
+    wait_out_of_reset(80);
+    wait_access(access);
+    if (access.start >= left_reset)
+      $display("the PARITY_DROPS read started in cycle %0d, after the reset", access.start);
+    else if (access.ack < left_reset)
+      fail($sformatf("PARITY_DROPS read made in reset in cycle %0d answered in cycle %0d, before the block left reset in cycle %0d",
+                     access.start, access.ack, left_reset));
+    for (int n = 0; n < 4; n++) config_node(n, 2 * n, 2, 4, 0, 0);
+    for (int n = 0; n < 4; n++) reserve(n, 8);
+    for (int i = 0; i < 32; i++) send_one(i % 4, i % 4, KIND_GOOD);
+    wait_drained(1000, "first batches after reset");
+
+    // resets during read-out
+    configure_reset_nodes();
+    for (int i = 0; i < 3; i++) begin
+      reset_traffic_on();
+      wait_cycles(pick(100, 300));
+      main_reset_pulse(pick(4, 12));
+      wait_out_of_reset(40);
+      traffic_off();
+      configure_reset_nodes();
+    end
+
+    reset_traffic_on();
+    wait_cycles(300);
+    request_mode = REQUESTS_OFF;
+    while (!producer_idle()) @(stepped);
+    wait_drained(2000, "reset");
+    record_mode = RECORDS_OFF;
+    check_globals();
+    check_ledgers('{0, 1, 6, 11});
+  endtask
+
+  // REGISTER RESET
+  task automatic interrupted_access(bit write, logic [11:0] addr, logic [31:0] data, int after, int hold,
+                                    logic [11:0] next_addr);
+    reg_access first;
+    reg_access next;
+    first             = new(write, addr, data);
+    first.reset_after = after;
+    first.reset_hold  = hold;
+    next              = new(0, next_addr, '0);
+    reg_queue.push_back(first);
+    reg_queue.push_back(next);
+    wait_access(next);
+    $display("%s of %03h (%08h) %s after %0d cycles, reset held %0d; next access to %03h read %08h in cycle %0d",
+             write ? "write" : "read", addr, data, first.interrupted ? "interrupted" : "finished", after, hold,
+             next_addr, next.rdata, next.ack);
+  endtask
+
+  task automatic test_regreset();
+    int          spare = 40;
+    logic [31:0] data;
+
+    credits(32, 16, 1, 4);
+    start_up();
+    for (int n = 0; n < 8; n++) config_node(n, 4 * n, 4, pick(1, 16), 60, 1);
+    active            = '{0, 1, 2, 3, 4, 5, 6, 7};
+    request_mode      = REQUESTS_RANDOM;
+    request_permille  = 300;
+    request_count_min = 1;
+    request_count_max = 12;
+    record_mode       = RECORDS_RANDOM;
+    record_permille   = 400;
+    agent_gap_max     = 0;
+
+    // register reset alone
+    reg_write_word(REG_SCRATCH, 32'hcafe_f00d);
+    reg_check(REG_SCRATCH);
+    begin
+      reg_access pulse = new(0, 0, 0);
+      reg_access next  = new(0, REG_SCRATCH, '0);
+      pulse.reset_only = 1;
+      pulse.reset_hold = 4;
+      reg_queue.push_back(pulse);
+      reg_queue.push_back(next);
+      wait_access(next);
+    end
+    reg_check(REG_ID);
+    reg_check(node_addr(3, NODE_CTRL));
+
+    // interrupted accesses
+    for (int i = 0; i < 12; i++) begin
+      logic [31:0] word = random32();
+      int after = pick(0, 7);
+      int hold  = pick(4, 8);
+      case (i % 4)
+        0: begin
+          reg_write_word(node_addr(spare, NODE_DESC_LO), random32());
+          interrupted_access(1, node_addr(spare, NODE_DESC_HI), word, after, hold, node_addr(spare, NODE_DESC_HI));
+          reg_write_word(node_addr(spare, NODE_DESC_HI), ~word);
+          reg_check(node_addr(spare, NODE_DESC_HI));
+        end
+        1: begin
+          interrupted_access(0, node_addr(i % 8, NODE_CTRL), 0, after, hold, REG_ID);
+          reg_check(node_addr(spare + 1, NODE_REGION));
+        end
+        2: begin
+          interrupted_access(1, node_addr(spare + 1, NODE_REGION), region_word(pick(0, 40), pick(1, 20)), after, hold,
+                             node_addr(spare + 1, NODE_REGION));
+          reg_write_word(node_addr(spare + 1, NODE_REGION), region_word(pick(0, 40), pick(1, 20)));
+          reg_check(node_addr(spare + 1, NODE_REGION));
+        end
+        default: begin
+          interrupted_access(0, REG_BATCHES, 0, after, hold, REG_SCRATCH);
+          reg_write_word(REG_SCRATCH, word);
+          reg_check(REG_SCRATCH);
+        end
+      endcase
+      reg_check(REG_ID);
+    end
+
+    // interrupted STATUS clear
+    traffic_off();
+    wait_cycles(200);
+    send_one(0, 0, KIND_PARITY);
+    wait_records_sent();
+    wait_cycles(40);
+    reg_check(REG_STATUS);
+    interrupted_access(1, REG_STATUS, 32'h0000_0001, 2, 5, REG_ID);
+    wait_reg_cycles(20);
+    reg_check(REG_STATUS);
+    send_one(0, 1, KIND_PARITY);
+    wait_records_sent();
+    wait_reg_cycles(40);
+    reg_check(REG_STATUS);
+    reg_check(REG_PARITY_DROPS);
+
+    record_mode = RECORDS_RANDOM;
+    request_mode = REQUESTS_RANDOM;
+    wait_cycles(300);
+    request_mode = REQUESTS_OFF;
+    while (!producer_idle()) @(stepped);
+    foreach (active[i]) set_ctrl(active[i], 1, model.node[active[i]].size, 1);
+    wait_drained(2000, "regreset");
+    record_mode = RECORDS_OFF;
+    check_globals();
+    check_ledgers('{0, 3, 7});
+  endtask
+
+  // REGISTER MAP AND ORDER OF WRITES
+  task automatic test_registers();
+    logic [31:0] data;
+    logic [31:0] word;
+    int          hold_node;
+    int          dropped_before;
+    int          start;
+    int          low;
+    int          high;
+    reg_access       access;
+    int unmapped [12] = '{12'h002, 12'h00f, 12'h013, 12'h01f, 12'h024, 12'h0ff, 12'h300, 12'h7ff, 12'hfff, 12'h0a5,
+                          12'h555, 12'h018};
+
+    credits(32, 16, 1, 1);
+    start_up();
+
+    // reset values
+    reg_check(REG_ID);
+    reg_check(REG_SCRATCH);
+    reg_check(REG_GUARD);
+    reg_check(REG_COMMIT_CHECK);
+    check_globals();
+    for (int n = 0; n < NODES; n++) begin
+      reg_check(node_addr(n, NODE_CTRL));
+      reg_check(node_addr(n, NODE_REGION));
+    end
+    for (int i = 0; i < 4; i++) begin
+      int n = pick(0, NODES - 1);
+      for (int o = NODE_FREE; o <= NODE_UNBATCHED; o++) reg_check(node_addr(n, o));
+    end
+    foreach (unmapped[i]) reg_check(12'(unmapped[i]));
+    for (int n = NODES; n < 64; n += 5) begin
+      for (int o = 0; o < 8; o++) reg_check(node_addr(n, o));
+    end
+
+    // read-write, read-only and unmapped
+    for (int i = 0; i < 3; i++) begin
+      reg_write_word(REG_SCRATCH, random32());
+      reg_check(REG_SCRATCH);
+    end
+    reg_write_word(REG_ID, 32'h0);
+    reg_write_word(REG_GUARD, 32'hffff_ffff);
+    reg_write_word(REG_COMMIT_CHECK, 32'hffff_ffff);
+    reg_write_word(REG_BATCHES, 32'hffff_ffff);
+    reg_write_word(REG_PARITY_DROPS, 32'h1234);
+    reg_write_word(REG_INVALID_DROPS, 32'h1234);
+    foreach (unmapped[i]) reg_write_word(12'(unmapped[i]), random32());
+    reg_check(REG_ID);
+    reg_check(REG_GUARD);
+    reg_check(REG_COMMIT_CHECK);
+    check_globals();
+    foreach (unmapped[i]) reg_check(12'(unmapped[i]));
+
+    // node registers above NODES
+    reg_write_word(node_addr(30, NODE_DESC_LO), 32'h1111_2222);
+    for (int o = 0; o < 8; o++) reg_write_word(node_addr(50, o), 32'hffff_ffff);
+    reg_write_word(node_addr(63, NODE_CTRL), ctrl_word(1, 4, 5));
+    reg_write_word(node_addr(30, NODE_DESC_HI), 32'h3333_4444);
+    for (int o = 0; o < 8; o++) reg_check(node_addr(50, o));
+    reg_check(node_addr(63, NODE_CTRL));
+    reg_check(node_addr(30, NODE_DESC_LO));
+    reg_check(node_addr(30, NODE_DESC_HI));
+
+    // control and region fields
+    for (int i = 0; i < 6; i++) begin
+      int n = pick(0, NODES - 1);
+      word    = random32();
+      word[0] = 1'b0;
+      word[14:8]  = 7'(pick(1, 64));
+      reg_write_word(node_addr(n, NODE_CTRL), word);
+      reg_check(node_addr(n, NODE_CTRL));
+      word    = random32();
+      word[0] = 1'b1;
+      word[14:8]  = 7'(pick(65, 127));
+      reg_write_word(node_addr(n, NODE_CTRL), word);
+      word[14:8]  = 7'd0;
+      reg_write_word(node_addr(n, NODE_CTRL), word);
+      reg_check(node_addr(n, NODE_CTRL));
+      word        = random32();
+      word[14:8]  = 7'(pick(1, 24));
+      word[5:0]   = 6'(pick(0, 40));
+      reg_write_word(node_addr(n, NODE_REGION), word);
+      reg_check(node_addr(n, NODE_REGION));
+      reg_write_word(node_addr(n, NODE_REGION), region_word(pick(40, 63), pick(25, 64)));
+      reg_write_word(node_addr(n, NODE_REGION), region_word(pick(0, 63), 0));
+      reg_check(node_addr(n, NODE_REGION));
+      reg_write_word(node_addr(n, NODE_CTRL), ctrl_word(0, 1, 0));
+    end
+
+    // shared descriptor staging
+    reg_write_word(node_addr(3, NODE_DESC_LO), 32'haaaa_0003);
+    reg_write_word(node_addr(7, NODE_DESC_HI), 32'hbbbb_0007);
+    reg_check(node_addr(7, NODE_DESC_LO));
+    reg_check(node_addr(7, NODE_DESC_HI));
+    reg_write_word(node_addr(9, NODE_DESC_LO), 32'hcccc_0009);
+    reg_check(node_addr(7, NODE_DESC_LO));
+    reg_write_word(node_addr(11, NODE_DESC_HI), 32'hdddd_0011);
+    reg_check(node_addr(11, NODE_DESC_LO));
+    reg_check(node_addr(11, NODE_DESC_HI));
+    config_node(7, 0, 1, 1, 0, 0);
+    config_node(11, 1, 1, 1, 0, 0);
+    reserve(7, 2);
+    reserve(11, 2);
+    send_group(7, 11, 7, 11);
+    wait_records_sent();
+    wait_cycles(40);
+
+    // W1C of STATUS, read-only counters
+    send_one(7, 0, KIND_PARITY);
+    send_one(49, 1, KIND_GOOD);
+    wait_records_sent();
+    wait_cycles(40);
+    reg_check(REG_STATUS);
+    reg_write_word(REG_STATUS, 32'h0);
+    reg_check(REG_STATUS);
+    reg_write_word(REG_STATUS, 32'h1);
+    reg_check(REG_STATUS);
+    reg_write_word(REG_STATUS, 32'hffff_fffc);
+    reg_check(REG_STATUS);
+    reg_write_word(REG_STATUS, 32'h2);
+    reg_check(REG_STATUS);
+    reg_write_word(REG_OVERFLOW, 32'h1);
+    check_globals();
+
+    // enable, counts, disable and reuse
+    config_node(20, 10, 2, 64, 0, 0);
+    reg_check(node_addr(20, NODE_FREE));
+    reserve(20, 10);
+    for (int i = 0; i < 3; i++) send_one(20, i, KIND_GOOD);
+    wait_records_sent();
+    wait_cycles(30);
+    check_ledgers('{20});
+    reg_write_word(node_addr(20, NODE_FREE), 32'h0);
+    reg_write_word(node_addr(20, NODE_COMMITTED), 32'h0);
+    set_ctrl(20, 1, 64, 0);
+    check_ledgers('{20});
+    set_ctrl(20, 0, 64, 0);
+    check_ledgers('{20});
+    send_one(20, 0, KIND_GOOD);
+    direct_requests.push_back('{node: 20, count: 1, unused: 0, early: 0});
+    direct_completions.push_back('{node: 20, count: 7});
+    wait_responses();
+    wait_cycles(30);
+    check_ledgers('{20});
+    set_ctrl(20, 0, 64, 1);
+    wait_cycles(100);
+    check_ledgers('{20});
+    set_ctrl(20, 1, 64, 0);
+    check_ledgers('{20});
+    producer_reset();
+
+    // enable under requests
+    config_node(21, 12, 4, 64, 0, 0);
+    set_ctrl(21, 0, 64, 0);
+    wait_cycles(20);
+    model.switch_window(21, 1, cycle);
+    request_fixed_node  = 21;
+    request_fixed_count = 1;
+    request_mode        = REQUESTS_FIXED;
+    request_permille    = 1000;
+    wait_cycles(10);
+    set_ctrl(21, 1, 64, 0);
+    wait_cycles(20);
+    request_mode = REQUESTS_OFF;
+    wait_responses();
+    abandon_reservations();
+
+    // disable under requests
+    wait_cycles(20);
+    model.switch_window(21, 0, cycle);
+    request_mode = REQUESTS_FIXED;
+    wait_cycles(10);
+    set_ctrl(21, 0, 64, 0);
+    wait_cycles(20);
+    request_mode = REQUESTS_OFF;
+    wait_responses();
+    abandon_reservations();
+    while (completions.size() > 0) @(stepped);
+    wait_cycles(20);
+
+    // enable changes under records
+    for (int pass = 0; pass < 2; pass++) begin
+      hold_node = 22 + pass;
+      if (pass == 0) begin
+        config_node(hold_node, 16, 4, 64, 0, 0);
+        reserve(hold_node, 60);
+      end else begin
+        reg_write_word(node_addr(hold_node, NODE_REGION), region_word(20, 4));
+        set_ctrl(hold_node, 0, 64, 0);
+      end
+      dropped_before             = model.invalid_drops;
+      model.node[hold_node].hold = 1;
+      record_fixed_node          = hold_node;
+      record_fixed_every         = 2;
+      record_mode                = RECORDS_FIXED;
+      wait_cycles(10);
+      set_ctrl(hold_node, pass == 1, 64, 0);
+      wait_cycles(20);
+      record_mode = RECORDS_OFF;
+      wait_cycles(40);
+      reg_read_plain(REG_INVALID_DROPS, data);
+      model.release_held(hold_node, pass == 1, int'(data) - dropped_before);
+      $display("node %0d %s: %0d held records, %0d dropped", hold_node, pass == 1 ? "enabled" : "disabled",
+               model.node[hold_node].accepted, int'(data) - dropped_before);
+      set_ctrl(hold_node, pass == 1, 64, 1);
+      wait_cycles(200);
+      producer_reset();
+    end
+    set_ctrl(23, 0, 64, 1);
+
+    // launch size change under records
+    config_node(24, 24, 2, 4, 0, 0);
+    reserve(24, 60);
+    record_fixed_node  = 24;
+    record_fixed_every = 2;
+    record_mode        = RECORDS_FIXED;
+    wait_cycles(20);
+    set_ctrl(24, 1, 2, 0);
+    wait_cycles(20);
+    record_mode = RECORDS_OFF;
+    wait_cycles(100);
+    set_ctrl(24, 1, 2, 1);
+    wait_cycles(20);
+    begin
+      bit seen_new = 0;
+      foreach (model.node[24].batch_sizes[i]) begin
+        if (model.node[24].batch_flags[i]) continue;
+        if (model.node[24].batch_sizes[i] == 2) seen_new = 1;
+        else if (seen_new) fail("node 24: a batch of the old launch size after one of the new size");
+      end
+      if (!seen_new) fail("node 24: the new launch size never took effect");
+    end
+    producer_reset();
+
+    // read of a single cycle
+    config_node(25, 28, 4, 64, 0, 0);
+    reserve(25, 100);
+    record_fixed_node  = 25;
+    record_fixed_every = 3;
+    record_mode        = RECORDS_FIXED;
+    wait_cycles(10);
+    for (int o = NODE_COMMITTED; o <= NODE_UNBATCHED; o++) begin
+      logic [11:0] target = node_addr(25, o);
+      access = new(0, target, '0);
+      access.judged = 0;
+      reg_queue.push_back(access);
+      wait_access(access);
+      low  = 0;
+      high = 0;
+      foreach (model.node[25].handshake[i]) begin
+        if (model.node[25].handshake[i] <= access.start - 8) low++;
+        if (model.node[25].handshake[i] <= access.ack) high++;
+      end
+      if (access.rdata < low || access.rdata > high)
+        fail($sformatf("node 25 register %03h read %0d, the count was %0d to %0d during the access from cycle %0d to %0d",
+                       access.addr, access.rdata, low, high, access.start, access.ack));
+    end
+    record_mode = RECORDS_OFF;
+    set_ctrl(25, 1, 64, 1);
+    producer_reset();
+
+    wait_drained(2000, "registers");
+    check_globals();
+    check_ledgers('{7, 11, 20, 22, 23, 24, 25});
+  endtask
+
+  // PASS-THROUGH BUS
+  task automatic test_passthrough();
+    start_up();
+    config_node(0, 0, 1, 1, 0, 0);
+    active           = '{0};
+    record_mode      = RECORDS_RANDOM;
+    request_mode     = REQUESTS_RANDOM;
+    request_permille = 200;
+    wait_cycles(200);
+    main_reset_pulse(5);
+    wait_cycles(100);
+    begin
+      reg_access pulse = new(0, 0, 0);
+      pulse.reset_only = 1;
+      pulse.reset_hold = 5;
+      reg_queue.push_back(pulse);
+      wait_access(pulse);
+    end
+    wait_cycles(100);
+    begin
+      reg_access pulse = new(0, 0, 0);
+      pulse.reset_only = 1;
+      pulse.reset_hold = 6;
+      reg_queue.push_back(pulse);
+      main_reset_pulse(30);
+      wait_access(pulse);
+    end
+    wait_out_of_reset(40);
+    wait_cycles(100);
+    traffic_off();
+    wait_cycles(50);
+  endtask
+
+  // REVIEW CASES
+  task automatic review_full_region();
+    int full = 8;
+    int filler = 9;
+    int other = 10;
+    logic [31:0] data;
+
+    // lanes starved, region filled
+    config_node(full, 0, 1, 4, 16, 0);
+    config_node(filler, 1, 2, 1, 0, 0);
+    config_node(other, 3, 2, 8, 30, 0);
+    for (int channel = 0; channel < 4; channel++) credit_keep[channel] = 1;
+    reserve(filler, 64);
+    for (int i = 0; i < 64; i++) send_one(filler, i % 4, KIND_GOOD);
+    wait_records_sent();
+    wait_cycles(60);
+    reserve(full, 32);
+    for (int i = 0; i < 32; i++) send_one(full, i % 4, KIND_GOOD);
+    wait_records_sent();
+
+    // requests during the stall
+    active            = '{full, other};
+    request_mode      = REQUESTS_RANDOM;
+    request_count_min = 1;
+    request_count_max = 2;
+    request_permille  = 1000;
+    wait_cycles(150);
+
+    // credits trickle back
+    record_mode     = RECORDS_RANDOM;
+    record_permille = 1000;
+    for (int channel = 0; channel < 4; channel++) release_kept(channel, 400);
+    wait_cycles(600);
+    request_mode = REQUESTS_OFF;
+    while (!producer_idle()) @(stepped);
+    wait_drained(2000, "full region");
+    record_mode = RECORDS_OFF;
+    reg_check(REG_OVERFLOW);
+    check_ledgers('{full, filler, other});
+  endtask
+
+  task automatic review_last_record();
+    int sized = 12;
+    config_node(sized, 5, 2, 4, 0, 0);
+    for (int n = 13; n < 17; n++) config_node(n, n - 6, 1, 1, 0, 0);
+    reserve(sized, 32);
+    for (int n = 13; n < 17; n++) reserve(n, 4);
+    send_group(sized, sized, sized, sized);
+    send_group(sized, sized, sized, sized);
+    send_group(-1, -1, sized, sized);
+    send_group(sized, sized, -1, -1);
+    send_group(sized, -1, -1, -1);
+    send_group(-1, -1, -1, sized);
+    send_group(sized, -1, sized, -1);
+    send_group(13, 14, 15, 16);
+    send_group(16, 15, 14, 13);
+    send_group(sized, 13, sized, 14);
+    send_group(sized, sized, -1, -1);
+    send_group(sized, sized, sized, sized);
+    wait_records_sent();
+    abandon_reservations();
+    wait_drained(500, "last record");
+    producer_reset();
+    for (int n = 12; n < 17; n++) set_ctrl(n, 0, 1, 0);
+  endtask
+
+  task automatic review_sustained();
+    main_reset_pulse(4);
+    wait_out_of_reset(40);
+    active.delete();
+    for (int n = 0; n < NODES; n++) begin
+      config_node(n, n, 1, pick(4, 16), 200, 0);
+      active.push_back(n);
+    end
+    request_count_min = 4;
+    request_count_max = 8;
+    request_permille  = 1000;
+    record_permille   = 1000;
+    expect_se_ready   = 1;
+    request_mode      = REQUESTS_RANDOM;
+    record_mode       = RECORDS_RANDOM;
+    $display("sustained load: nodes at random from cycle %0d", cycle);
+    wait_cycles(3000);
+    request_mode      = REQUESTS_SWEEP;
+    record_mode       = RECORDS_SWEEP;
+    $display("sustained load: nodes in turn from cycle %0d", cycle);
+    wait_cycles(3000);
+    expect_se_ready   = 0;
+    request_mode      = REQUESTS_OFF;
+    while (!producer_idle()) @(stepped);
+    wait_drained(2000, "sustained load");
+    record_mode = RECORDS_OFF;
+    $display("sustained load: se_ready fell in %0d cycles", ready_drops);
+    main_reset_pulse(4);
+    wait_out_of_reset(40);
+  endtask
+
+  task automatic review_late_bank();
+    int late = 40;
+    int helpers [$];
+
+    // Helper batches of nine records starting in bank 0 give bank 0 three reads to the other banks' two.
+    for (int n = 0; n < 40; n += 4) begin
+      config_node(n, 44 + n / 4, 1, 9, 0, 0);
+      helpers.push_back(n);
+    end
+    config_node(late, 56, 1, 16, 0, 0);
+    reserve(late, 32);
+    foreach (helpers[i]) reserve(helpers[i], 9);
+    for (int i = 0; i < 15; i++) send_one(late, i % 4, KIND_GOOD);
+    for (int k = 0; k < 8; k++) begin
+      send_group(helpers[0], helpers[1], helpers[2], helpers[3]);
+      send_group(helpers[4], helpers[5], helpers[6], helpers[7]);
+      send_group(helpers[8], helpers[9], -1, -1);
+    end
+    wait_records_sent();
+    wait_cycles(20);
+    send_group(helpers[0], helpers[1], helpers[2], helpers[3]);
+    send_group(helpers[4], helpers[5], helpers[6], helpers[7]);
+    send_group(helpers[8], helpers[9], late, -1);
+
+    // requests during the read-out
+    active              = '{late};
+    request_mode        = REQUESTS_FIXED;
+    request_fixed_node  = late;
+    request_fixed_count = 1;
+    request_permille    = 1000;
+    record_mode         = RECORDS_RANDOM;
+    record_permille     = 1000;
+    wait_cycles(150);
+    request_mode = REQUESTS_OFF;
+    while (!producer_idle()) @(stepped);
+    set_ctrl(late, 1, 16, 1);
+    wait_drained(1000, "late bank");
+    record_mode = RECORDS_OFF;
+    $display("node %0d: positions 0 to 3 reached lanes 0 to 3 in cycles %0d, %0d, %0d, %0d", late,
+             model.node[late].appear[0], model.node[late].appear[1], model.node[late].appear[2],
+             model.node[late].appear[3]);
+    reg_check(REG_OVERFLOW);
+    check_ledgers('{late});
+    foreach (helpers[i]) set_ctrl(helpers[i], 0, 1, 0);
+  endtask
+
+  task automatic review_pair();
+    int paired = 41;
+    int bank;
+    config_node(paired, 57, 1, 64, 0, 0);
+    reserve(paired, 32);
+
+    // Seven of eight slots are taken in one bank, then two records go on ports 0 and 1 together.
+    for (int i = 0; i < 28; i++) send_one(paired, i % 4, KIND_GOOD);
+    wait_records_sent();
+    bank = model.next_bank(paired);
+    $display("node %0d: next record to bank %0d, which holds %0d", paired, bank, model.bank_slot(paired, bank));
+    send_group(paired, paired, -1, -1);
+    send_group(-1, -1, paired, paired);
+    wait_records_sent();
+    set_ctrl(paired, 1, 64, 1);
+    wait_drained(500, "pair");
+    check_ledgers('{paired});
+  endtask
+
+  task automatic review_descriptor_credits();
+    logic [31:0] data;
+    credit_keep[DESC] = 1;
+    active.delete();
+    for (int n = 0; n < 10; n++) begin
+      config_node(n, 2 * n, 2, 1, 0, 0);
+      active.push_back(n);
+    end
+    for (int n = 0; n < 10; n++) reserve(n, 20);
+    record_mode     = RECORDS_RANDOM;
+    record_permille = 500;
+    wait_cycles(500);
+    reg_read_plain(REG_BATCHES, data);
+    if (data != BATCH_IDS)
+      fail($sformatf("BATCHES read %0d with the descriptor port starved, expected %0d", data, BATCH_IDS));
+    if (model.open_batches != BATCH_IDS)
+      $display("%0d batches seen open with the descriptor port starved", model.open_batches);
+    release_kept(DESC, 100);
+    while (!producer_idle()) @(stepped);
+    wait_drained(2000, "descriptor credits");
+    record_mode = RECORDS_OFF;
+    check_globals();
+  endtask
+
+  task automatic test_review();
+    credits(16, 16, 1, 1);
+    start_up();
+    review_full_region();
+    for (int n = 8; n < 11; n++) set_ctrl(n, 0, 1, 0);
+    for (int channel = 0; channel < CHANNELS; channel++) credit_slots[channel] = (channel == DESC) ? 16 : 32;
+    main_reset_pulse(4);
+    wait_out_of_reset(40);
+    review_last_record();
+    review_sustained();
+    review_late_bank();
+    review_pair();
+    credit_slots[DESC] = 1;
+    main_reset_pulse(4);
+    wait_out_of_reset(40);
+    review_descriptor_credits();
+  endtask
+
+  // BANK STRESS
+  task automatic test_stress();
+    credits(32, 16, 1, 1);
+    start_up();
+    for (int n = 0; n < 32; n++) begin
+      config_node(n, 2 * n, 2, pick(4, 8), 64, 0);
+      active.push_back(n);
+    end
+    request_mode         = REQUESTS_RANDOM;
+    request_permille     = 1000;
+    request_count_min    = 4;
+    request_count_max    = 8;
+    record_mode          = RECORDS_CONCENTRATE;
+    record_permille      = 1000;
+    record_pair_permille = 200;
+    wait_cycles(2000);
+    $display("stress: %0d records in, %0d out", model.queued_total, model.delivered_total);
+    request_mode = REQUESTS_OFF;
+    while (!producer_idle()) @(stepped);
+    wait_drained(3000, "stress");
+    record_mode = RECORDS_OFF;
+    check_globals();
+    check_ledgers('{0, 9, 18, 31});
+  endtask
