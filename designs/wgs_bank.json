@@ -1,0 +1,56 @@
+{
+  "top": "wgs_bank",
+  "files": [
+    "rtl/wgs_pkg.v",
+    "rtl/wgs_sram_64x256.v",
+    "rtl/wgs_clock_gate.v",
+    "rtl/wgs_bank_select.v",
+    "rtl/wgs_bank_cfg.v",
+    "rtl/wgs_bank_wbuf.v",
+    "rtl/wgs_bank_nodes.v",
+    "rtl/wgs_bank_read.v",
+    "rtl/wgs_bank.v"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 1.111, "target_ns": 1.111}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "bench": {
+    "top": "wgs_tb",
+    "files": [
+      "rtl/wgs_sram_128x64.v",
+      "rtl/wgs_resv_cfg.v",
+      "rtl/wgs_resv_ledger.v",
+      "rtl/wgs_resv_batch.v",
+      "rtl/wgs_resv_release.v",
+      "rtl/wgs_resv_desc.v",
+      "rtl/wgs_resv.v",
+      "rtl/wgs_sync.v",
+      "rtl/wgs_reset_sync.v",
+      "rtl/wgs_regif.v",
+      "rtl/wgs_top_reset.v",
+      "rtl/wgs_top_ingress.v",
+      "rtl/wgs_top_steer.v",
+      "rtl/wgs_top_dispatch.v",
+      "rtl/wgs_top_egress.v",
+      "rtl/wgs_top_passthrough.v",
+      "rtl/wgs_top_cfg.v",
+      "rtl/wgs_top.v",
+      "tb/wgs_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "instance": "dut.u_bank0",
+    "plusargs": ["+test=smoke"]
+  },
+  "spec": "doc/specification.rst",
+  "model": null,
+  "macros": ["fakeram7_64x256"],
+  "platform": "asap7",
+  "flow": {"config": "flow/wgs_bank/config.mk", "sdc": ["flow/sdc/wgs_bank_func.sdc"]},
+  "goal": null,
+  "lineage": {"kind": "own", "documents": []}
+}
