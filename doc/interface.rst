@@ -157,7 +157,9 @@ Reservations
 ~~~~~~~~~~~~
 
 The block keeps three 12-bit counts for each node: ``free``, ``reserved`` and ``committed``.
-Their sum is the node's capacity, 32 times its region size in rows (``NODE_REGION.rows``).
+Their sum is the node's capacity, 32 times its region size in rows (``NODE_REGION.rows``),
+except in the cycle after a grant, when the granted count has left ``free`` and not yet
+reached ``reserved``.
 
 A request transfers when ``dsp_resv_valid`` and ``dsp_resv_ready`` are high. It is granted
 when its node is below ``NODES``, enabled, ``count`` is 1 or more and ``free >= count``. A grant

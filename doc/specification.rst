@@ -212,6 +212,18 @@ Cycle 0 is the handshake cycle at the top's ports.
    * -
      - 3
      - ledger and unbatched count (visible to the batch builder in cycle 4)
+   * - completion
+     - 0
+     - top input register
+   * -
+     - 1
+     - ``u_resv`` input register
+   * -
+     - 2
+     - stage ahead of the loop
+   * -
+     - 3
+     - applied to ``free`` after the loop's grant (seen by requests of cycle 1 on)
    * - request
      - 0
      - top input register
@@ -237,8 +249,10 @@ Reservation ledger
 ``u_resv`` keeps ``free``, ``reserved`` and ``committed`` for each node in flops, 12 bits each.
 The reservation loop reads the node's ``free``, compares it with the count and writes it back
 in one cycle, so back-to-back requests for one node see each other. Grants are applied to
-``reserved`` a cycle later. Commits, completions and returns are registered and applied a cycle
-later, merged into the same next-state adders. The counts saturate, and a completion returns
+``reserved`` a cycle later. A completion passes the same stage ahead of the loop as a request
+and is applied to ``free`` in the loop's cycle, after that cycle's grant, so a request sees the
+completions accepted in earlier cycles and not one of its own cycle. Commits and returns are
+registered and applied a cycle later, merged into the same next-state adders. The counts saturate, and a completion returns
 at most ``reserved``.
 
 Returns follow record order. Records of node n are placed at positions 0, 1, 2 and so on
