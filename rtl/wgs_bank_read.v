@@ -53,6 +53,10 @@ module wgs_bank_read
   wire [BATCH_BITS-1:0]   next_batch = oldest[SHARE_BITS +: BATCH_BITS];
   wire [SHARE_BITS-1:0]   next_count = oldest[SHARE_BITS-1:0];
 
+  // CMD_DEPTH need not be a power of two, so the pointers wrap at the last entry.
+  wire [POINTER_BITS-1:0] write_next = (queue_write == POINTER_BITS'(CMD_DEPTH - 1)) ? '0 : queue_write + 1'b1;
+  wire [POINTER_BITS-1:0] read_next = (queue_read == POINTER_BITS'(CMD_DEPTH - 1)) ? '0 : queue_read + 1'b1;
+
   always @(posedge clk) begin
     if (cmd_valid) begin
       queue[queue_write] <= {cmd_node, cmd_batch, cmd_count};
@@ -65,8 +69,12 @@ module wgs_bank_read
       queue_read <= '0;
       queue_used <= '0;
     end else begin
-      queue_write <= queue_write + {{(POINTER_BITS-1){1'b0}}, cmd_valid};
-      queue_read <= queue_read + {{(POINTER_BITS-1){1'b0}}, take};
+      if (cmd_valid) begin
+        queue_write <= write_next;
+      end
+      if (take) begin
+        queue_read <= read_next;
+      end
       queue_used <= queue_used + {{POINTER_BITS{1'b0}}, cmd_valid} - {{POINTER_BITS{1'b0}}, take};
     end
   end

@@ -18,7 +18,10 @@ package wgs_pkg;
   localparam int SLOT_BITS    = 9;   // slot within one node's region in one bank
   localparam int OCC_BITS     = 10;  // 0 to 512 records of one node in one bank
   localparam int WBUF_ENTRIES = 24;
-  localparam int CMD_DEPTH    = 8;   // read commands queued in each bank
+  // Besides its reads, a command holds its slot for about six cycles in transit,
+  // so three slots are lost at one launch every two cycles. Keep the depth below
+  // 16 for the batch builder's 4-bit command count.
+  localparam int CMD_DEPTH    = 12;  // read commands queued in each bank
 
   // LEDGER AND BATCHES
   localparam int COUNT_BITS   = 12;  // free, reserved, committed
