@@ -1,0 +1,240 @@
+// Configuration registers of the reservation partition and their read-back.
+module wgs_resv_cfg
+  import wgs_pkg::*;
+(
+  input  wire                              clk,
+  input  wire                              reset,
+  input  wire                              scan_en,
+
+  // CONFIGURATION BUS
+  input  wire                              cfg_valid,
+  input  wire                              cfg_write,
+  input  wire [ADDR_BITS-1:0]              cfg_addr,
+  input  wire [DATA_BITS-1:0]              cfg_wdata,
+  output reg                               cfg_ack,
+  output reg  [DATA_BITS-1:0]              cfg_rdata,
+
+  // NODE CONTROL
+  output wire [NODES-1:0]                  enable,
+  output wire [NODES-1:0][SIZE_BITS-1:0]   size,
+  output wire [NODES-1:0][TIMEOUT_BITS-1:0] timeout,
+  output wire [NODES-1:0][6:0]             rows,
+  output wire [NODES-1:0]                  clear,
+
+  // STATUS FOR READ-BACK
+  input  wire [LANES-1:0]                  rel_overflow,
+  input  wire [LANES*NODE_BITS-1:0]        rel_overflow_node,
+  input  wire [7:0]                        batches,
+  input  wire [NODES-1:0][COUNT_BITS-1:0]  free,
+  input  wire [NODES-1:0][COUNT_BITS-1:0]  reserved,
+  input  wire [NODES-1:0][COUNT_BITS-1:0]  committed,
+  input  wire [NODES-1:0][COUNT_BITS-1:0]  unbatched,
+
+  // NODE TABLE
+  output wire                              table_access,
+  output wire                              table_write,
+  output wire [NODE_BITS-1:0]              table_addr,
+  output wire [63:0]                       table_wdata,
+  input  wire [63:0]                       table_rdata
+);
+
+  // ADDRESS DECODE
+  wire                 node_space = cfg_addr[11:10] == 2'b00 && cfg_addr[9] != cfg_addr[8];
+  wire [NODE_BITS-1:0] target     = {cfg_addr[9], cfg_addr[7:3]};
+  wire [2:0]           field      = cfg_addr[2:0];
+  wire                 answered   = cfg_valid && cfg_addr >= 12'h020 && cfg_addr <= 12'h2FF;
+  wire                 writing    = cfg_valid && cfg_write;
+
+  reg [NODES-1:0] target_select;
+
+  always @* begin
+    for (int n = 0; n < NODES; n++) begin
+      target_select[n] = cfg_valid && node_space && target == NODE_BITS'(n);
+    end
+  end
+
+  wire target_exists  = |target_select;
+  wire target_enabled = |(target_select & enable);
+
+  // WRITE CHECKS
+  wire [SIZE_BITS-1:0] new_size     = cfg_wdata[14:8];
+  wire [5:0]           new_base     = cfg_wdata[5:0];
+  wire [6:0]           new_rows     = cfg_wdata[14:8];
+  wire                 size_ok      = new_size != '0 && new_size <= 7'd64;
+  wire                 region_ok    = new_rows != '0 && 8'(new_base) + 8'(new_rows) <= 8'd64 && !target_enabled;
+  wire                 ctrl_write   = writing && field == 3'd0 && size_ok;
+  wire                 region_write = writing && field == 3'd1 && region_ok;
+
+  // READ STAGE
+  reg                 read_ack;
+  reg                 read_data;
+  reg                 read_node;
+  reg                 read_table;
+  reg [NODE_BITS-1:0] read_target;
+  reg [2:0]           read_field;
+  reg [1:0]           read_global;
+  reg                 read_status;
+
+  // PER-NODE CONTROL
+  reg [NODES-1:0][25:0] node_words;
+
+  genvar node;
+
+  for (node = 0; node < NODES; node++) begin : g_node
+    reg                    enable_q;
+    reg [SIZE_BITS-1:0]    size_q;
+    reg [TIMEOUT_BITS-1:0] timeout_q;
+    reg [5:0]              base_q;
+    reg [6:0]              rows_q;
+    wire                   ctrl_hit   = ctrl_write && target_select[node];
+    wire                   region_hit = region_write && target_select[node];
+    wire                   gated_clk;
+
+    wgs_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (ctrl_hit || region_hit),
+      .reset       (reset),
+      .test_enable (scan_en),
+      .gated_clk   (gated_clk)
+    );
+
+    always @(posedge gated_clk) begin
+      if (reset) begin
+        enable_q  <= 1'b0;
+        size_q    <= SIZE_BITS'(1);
+        timeout_q <= '0;
+        base_q    <= '0;
+        rows_q    <= 7'd1;
+      end else begin
+        if (ctrl_hit) begin
+          enable_q  <= cfg_wdata[0];
+          size_q    <= new_size;
+          timeout_q <= cfg_wdata[25:16];
+        end
+        if (region_hit) begin
+          base_q <= new_base;
+          rows_q <= new_rows;
+        end
+      end
+    end
+
+    assign enable[node]  = enable_q;
+    assign size[node]    = size_q;
+    assign timeout[node] = timeout_q;
+    assign rows[node]    = rows_q;
+    assign clear[node]   = ctrl_hit && cfg_wdata[0] && !enable_q;
+
+    // Pick the field inside each node first to keep the node select 26 bits wide.
+    always @* begin
+      case (read_field)
+        3'd0:    node_words[node] = {timeout_q, 1'b0, size_q, 7'd0, enable_q};
+        3'd1:    node_words[node] = {11'd0, rows_q, 2'd0, base_q};
+        3'd4:    node_words[node] = 26'(free[node]);
+        3'd5:    node_words[node] = 26'(reserved[node]);
+        3'd6:    node_words[node] = 26'(committed[node]);
+        3'd7:    node_words[node] = 26'(unbatched[node]);
+        default: node_words[node] = '0;
+      endcase
+    end
+  end
+
+  // DESCRIPTOR WORD
+  reg [31:0] staging;
+
+  always @(posedge clk) begin
+    if (writing && field == 3'd2 && target_exists) begin
+      staging <= cfg_wdata;
+    end
+  end
+
+  assign table_access = target_exists && (field == 3'd3 || (field == 3'd2 && !cfg_write));
+  assign table_write  = cfg_write;
+  assign table_addr   = target;
+  assign table_wdata  = {cfg_wdata, staging};
+
+  // OVERFLOW FLAG
+  reg                 overflow_flag;
+  reg [NODE_BITS-1:0] overflow_node;
+  reg [NODE_BITS-1:0] first_overflow;
+
+  always @* begin
+    first_overflow = '0;
+    for (int bank = LANES - 1; bank >= 0; bank--) begin
+      if (rel_overflow[bank]) begin
+        first_overflow = rel_overflow_node[bank*NODE_BITS +: NODE_BITS];
+      end
+    end
+  end
+
+  wire overflow_seen  = rel_overflow != '0;
+  wire overflow_clear = writing && cfg_addr == 12'h020 && cfg_wdata[0];
+
+  always @(posedge clk) begin
+    if (reset) begin
+      overflow_flag <= 1'b0;
+      overflow_node <= '0;
+    end else if (overflow_seen && (!overflow_flag || overflow_clear)) begin
+      overflow_flag <= 1'b1;
+      overflow_node <= first_overflow;
+    end else if (overflow_clear) begin
+      overflow_flag <= 1'b0;
+      overflow_node <= '0;
+    end
+  end
+
+  // READ REQUEST
+  always @(posedge clk) begin
+    read_target <= target;
+    read_field  <= field;
+    read_global <= cfg_addr[1:0];
+    if (reset) begin
+      read_ack    <= 1'b0;
+      read_data   <= 1'b0;
+      read_node   <= 1'b0;
+      read_table  <= 1'b0;
+      read_status <= 1'b0;
+    end else begin
+      read_ack    <= answered;
+      read_data   <= answered && !cfg_write;
+      read_node   <= target_exists;
+      read_table  <= table_access;
+      read_status <= cfg_addr[11:2] == 10'h008;
+    end
+  end
+
+  // READ DATA
+  reg [25:0] node_word;
+
+  always @* begin
+    node_word = '0;
+    for (int n = 0; n < NODES; n++) begin
+      node_word = node_word | (node_words[n] & {26{read_target == NODE_BITS'(n)}});
+    end
+  end
+
+  reg [DATA_BITS-1:0] read_value;
+
+  always @* begin
+    read_value = '0;
+    if (read_table) begin
+      read_value = read_field[0] ? table_rdata[63:32] : table_rdata[31:0];
+    end else if (read_node) begin
+      read_value = 32'(node_word);
+    end else if (read_status && read_global == 2'd0) begin
+      read_value = {18'd0, overflow_node, 7'd0, overflow_flag};
+    end else if (read_status && read_global == 2'd3) begin
+      read_value = {24'd0, batches};
+    end
+  end
+
+  always @(posedge clk) begin
+    if (reset) begin
+      cfg_ack   <= 1'b0;
+      cfg_rdata <= '0;
+    end else begin
+      cfg_ack   <= read_ack;
+      cfg_rdata <= read_data ? read_value : '0;
+    end
+  end
+
+endmodule
