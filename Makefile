@@ -1,0 +1,97 @@
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 4
+WORK ?= $(CURDIR)/build
+RTL_STANDIN ?=
+
+# The platform overwrites these two from a design's config, so they are given here. Unlike the
+# platform's list, SDFH is left free, so that the resizer can size the scan flops: every flop
+# of a partition is one after the scan swap. DFFHQx4 has no scan twin.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4_ASAP7*
+PLATFORM_TCL := $(CURDIR)/flow/scripts/platform.tcl
+
+SDC_wgs_bank ?= $(CURDIR)/flow/sdc/wgs_bank_func.sdc
+SDC_wgs_resv ?= $(CURDIR)/flow/sdc/wgs_resv_func.sdc
+
+orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(WORK)/$(1) \
+	NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)' PLATFORM_TCL=$(PLATFORM_TCL) \
+	SDC_FILE=$(SDC_$(1)) RTL_STANDIN=$(RTL_STANDIN) $(2)
+
+results = $(WORK)/$(1)/results/asap7/$(1)/base
+
+# STAGES
+# bank-synth, bank-floorplan, bank-place and any other ORFS target, the same for resv. ORFS
+# keeps a database after every step and reruns from the first step whose inputs are newer.
+# The hook scripts are no make dependency: after changing one, rerun its stage with, for
+# example, bank-clean_place bank-place. RTL_STANDIN points a run at a frozen copy of rtl/.
+bank-%:
+	$(call orfs,wgs_bank,$*)
+
+resv-%:
+	$(call orfs,wgs_resv,$*)
+
+.PHONY: synth-bank synth-resv
+synth-bank: bank-synth
+synth-resv: resv-synth
+
+# Sign-off reads the netlist and the placed database under build/<level>/.
+.PHONY: bank-handoff resv-handoff
+bank-handoff resv-handoff: %-handoff: %-place
+	cp $(call results,wgs_$*)/1_2_yosys.v $(WORK)/wgs_$*/synth.v
+	cp $(call results,wgs_$*)/3_place.odb $(WORK)/wgs_$*/placed.odb
+
+# PLACED TIMING
+.PHONY: bank-timing resv-timing
+bank-timing resv-timing: %-timing:
+	$(call orfs,wgs_$*,run RUN_SCRIPT=$(CURDIR)/flow/scripts/placed_timing.tcl \
+		RUN_LOG_NAME_STEM=3_placed_timing)
+
+# FLOORPLAN AND SCAN TARGETS
+.PHONY: check-floorplan bank-check resv-check check-floorplan-bad
+check-floorplan: bank-check resv-check
+
+bank-check resv-check: %-check:
+	$(call orfs,wgs_$*,run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl \
+		RUN_LOG_NAME_STEM=check_floorplan)
+
+# The check must fail on a copy of the placed bank with one SRAM turned R180.
+check-floorplan-bad:
+	$(call orfs,wgs_bank,run RUN_SCRIPT=$(CURDIR)/scripts/break_floorplan.tcl \
+		RUN_LOG_NAME_STEM=break_floorplan)
+	if $(call orfs,wgs_bank,run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl \
+		RUN_LOG_NAME_STEM=check_floorplan_bad CHECK_ODB=$(call results,wgs_bank)/3_place_bad.odb); \
+	then echo "check_floorplan passed a broken floorplan"; exit 1; fi
+
+# PICTURES
+.PHONY: bank-picture resv-picture
+bank-picture resv-picture: %-picture:
+	$(call orfs,wgs_$*,run RUN_SCRIPT=$(CURDIR)/scripts/layout_def.tcl RUN_LOG_NAME_STEM=layout_def)
+	mkdir -p $(CURDIR)/doc/images
+	klayout -zz -r $(CURDIR)/scripts/layout_picture.py \
+		-rd def_file=$(call results,wgs_$*)/3_place.def \
+		-rd lefs="$$(cat $(call results,wgs_$*)/3_place.lefs)" \
+		-rd out=$(CURDIR)/doc/images/wgs_$*_placed.png
+
+# CI
+# The bank through global placement in a fresh work area. Fails on a constraint that matches
+# nothing, an unconstrained endpoint, an illegal macro or an unconnected supply. Global
+# placement runs without its timing and routability passes, which took 13 of its 15 minutes
+# and decide none of these.
+CI_WORK := $(WORK)/ci
+CI_LOGS := $(CI_WORK)/wgs_bank/logs/asap7/wgs_bank/base
+.PHONY: ci-bank
+ci-bank:
+	rm -rf $(CI_WORK)/wgs_bank
+	$(MAKE) --no-print-directory WORK=$(CI_WORK) SKIP_REPORT_METRICS=1 GPL_TIMING_DRIVEN=0 \
+		GPL_ROUTABILITY_DRIVEN=0 bank-3_3_place_gp
+	! grep -E 'STA-0(349|361|363|366|471|472|473)' $(CI_LOGS)/*.log
+	$(MAKE) --no-print-directory WORK=$(CI_WORK) bank-run \
+		RUN_SCRIPT=$(CURDIR)/flow/scripts/ci_gate.tcl RUN_LOG_NAME_STEM=ci_gate
+	$(MAKE) --no-print-directory WORK=$(CI_WORK) bank-run \
+		RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=ci_check_floorplan \
+		CHECK_ODB=$(CI_WORK)/wgs_bank/results/asap7/wgs_bank/base/3_3_place_gp.odb \
+		CHECK_GROUPS="macros pins scan layers"
+
+include flow/wgs_top/top.mk
+include model/murphi/model.mk
+include flow/ci.mk

@@ -1,0 +1,60 @@
+export PLATFORM        = asap7
+export DESIGN_NAME     = wgs_top
+export DESIGN_NICKNAME = wgs_top
+
+WGS_ROOT     := $(abspath $(dir $(DESIGN_CONFIG))../..)
+WGS_TOP_FLOW := $(WGS_ROOT)/flow/wgs_top
+WGS_TOP_WORK := $(WGS_ROOT)/build/wgs_top
+
+# PARTITION VIEWS
+# A partition's own abstract replaces the stand-in once its LEF and both Liberty views exist.
+WGS_STANDIN := $(WGS_TOP_WORK)/standin
+wgs_views = $(if $(word 3,$(wildcard $(addprefix $(WGS_ROOT)/build/$(1)/views/$(1),.lef _ss.lib _ff.lib))),$\
+  $(WGS_ROOT)/build/$(1)/views,$(WGS_STANDIN))
+WGS_BANK_VIEWS ?= $(call wgs_views,wgs_bank)
+WGS_RESV_VIEWS ?= $(call wgs_views,wgs_resv)
+
+export ADDITIONAL_LEFS = $(WGS_BANK_VIEWS)/wgs_bank.lef $(WGS_RESV_VIEWS)/wgs_resv.lef
+export ADDITIONAL_LIBS = $(WGS_BANK_VIEWS)/wgs_bank_ss.lib $(WGS_RESV_VIEWS)/wgs_resv_ss.lib
+
+# CORNERS
+# LVT comes first and gives the flops. RVT stays loaded for the ICG that the clock gate wrapper names,
+# and DONT_USE_CELLS in top.mk keeps it out of mapping and repair.
+export ASAP7_USE_VT   = LVT RVT SLVT
+export CORNER         = WC
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(WGS_BANK_VIEWS)/wgs_bank_ff.lib $(WGS_RESV_VIEWS)/wgs_resv_ff.lib
+
+# SYNTHESIS
+# The design's file list less the partitions and the SRAM wrappers that only they use. The partitions
+# come in as Liberty cells, which the slang front end takes as black boxes.
+WGS_TOP_LIST := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
+  $(WGS_ROOT)/designs/wgs_top.json)
+WGS_TOP_RTL ?= $(addprefix $(WGS_ROOT)/,$(filter-out rtl/wgs_bank% rtl/wgs_resv% rtl/wgs_sram%,$(WGS_TOP_LIST)))
+export VERILOG_FILES      = $(WGS_TOP_RTL)
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE          ?= $(WGS_ROOT)/flow/sdc/wgs_top_func.sdc
+export POST_SYNTH_TCL     = $(WGS_TOP_FLOW)/synth_cells.tcl
+
+# FLOORPLAN
+export DIE_AREA          = 0 0 765.0 249.0
+export CORE_AREA         = 1.08 1.08 763.92 247.86
+# The floorplan script runs as FOOTPRINT_TCL, right after the die is made. With it set, the flow
+# also leaves the ports where the script put them.
+export FOOTPRINT_TCL     = $(WGS_TOP_FLOW)/floorplan.tcl
+# Rows stop 6 um beside each macro, so that the channels between banks hold no cells. They carry
+# commits, read commands and configuration past the banks.
+export MACRO_ROWS_HALO_X = 6
+export MACRO_ROWS_HALO_Y = 2
+export PDN_TCL           = $(WGS_TOP_FLOW)/pdn.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# PLACEMENT
+# The top's congestion is the crossbar's wiring between fixed pins, which inflating cells does not
+# relieve, so routability mode is off.
+export PLACE_DENSITY          = 0.55
+export GPL_ROUTABILITY_DRIVEN = 0
+export PRE_DETAIL_PLACE_TCL   = $(WGS_TOP_FLOW)/release_regions.tcl
+export POST_DETAIL_PLACE_TCL  = $(WGS_TOP_FLOW)/place_report.tcl

@@ -1,0 +1,57 @@
+WGS_TOP_DIR     := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+WGS_TOP_ROOT    := $(abspath $(WGS_TOP_DIR)/../..)
+WGS_TOP_WORK    := $(WGS_TOP_ROOT)/build/wgs_top
+WGS_TOP_RESULTS := $(WGS_TOP_WORK)/results/asap7/wgs_top/base
+WGS_TOP_STANDIN := $(WGS_TOP_WORK)/standin
+WGS_TOP_IMAGE   := $(WGS_TOP_ROOT)/doc/images/wgs_top_placed.png
+FLOW_HOME       ?= /opt/orfs/flow
+
+# The top runs on four threads, whatever the machine has.
+WGS_TOP_CORES := 4
+
+# The platform overwrites DONT_USE_CELLS, so the list goes on the command line. DFFHQx4 has no scan twin,
+# and RVT is loaded only for the ICG that the clock gate wrapper names.
+WGS_TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* *_ASAP7_75t_R
+
+WGS_TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(WGS_TOP_DIR)/config.mk WORK_HOME=$(WGS_TOP_WORK) \
+  NUM_CORES=$(WGS_TOP_CORES) DONT_USE_CELLS='$(WGS_TOP_DONT_USE)'
+
+# Removes a stage's result when one of its own scripts is newer, so that the flow restarts there.
+wgs_top_restart = for f in $(2); do \
+  if [ -e $(WGS_TOP_RESULTS)/$(1) ] && [ $$f -nt $(WGS_TOP_RESULTS)/$(1) ]; then \
+    echo "$$f changed: restarting at $(1)"; rm -f $(WGS_TOP_RESULTS)/$(1); fi; done
+
+.PHONY: top-standin top-synth top-floorplan top-place top-image top-clean
+
+top-standin: $(WGS_TOP_STANDIN)/wgs_bank.lef $(WGS_TOP_STANDIN)/wgs_resv.lef
+
+$(WGS_TOP_STANDIN)/wgs_bank.lef $(WGS_TOP_STANDIN)/wgs_bank_ss.lib $(WGS_TOP_STANDIN)/wgs_bank_ff.lib &: \
+    $(WGS_TOP_DIR)/standin.py $(WGS_TOP_ROOT)/rtl/wgs_bank.v
+	python3 $(WGS_TOP_DIR)/standin.py --rtl $(WGS_TOP_ROOT)/rtl/wgs_bank.v --module wgs_bank --out $(WGS_TOP_STANDIN)
+
+$(WGS_TOP_STANDIN)/wgs_resv.lef $(WGS_TOP_STANDIN)/wgs_resv_ss.lib $(WGS_TOP_STANDIN)/wgs_resv_ff.lib &: \
+    $(WGS_TOP_DIR)/standin.py $(WGS_TOP_ROOT)/rtl/wgs_resv.v
+	python3 $(WGS_TOP_DIR)/standin.py --rtl $(WGS_TOP_ROOT)/rtl/wgs_resv.v --module wgs_resv --out $(WGS_TOP_STANDIN)
+
+top-synth: top-standin
+	@$(call wgs_top_restart,1_1_yosys_canonicalize.rtlil,$(WGS_TOP_DIR)/config.mk)
+	$(WGS_TOP_ORFS) synth
+	cp -p $(WGS_TOP_RESULTS)/1_2_yosys.v $(WGS_TOP_WORK)/synth.v
+
+top-floorplan: top-synth
+	@$(call wgs_top_restart,2_1_floorplan.odb,$(WGS_TOP_DIR)/floorplan.tcl $(WGS_TOP_DIR)/pins.tcl)
+	$(WGS_TOP_ORFS) floorplan
+
+top-place: top-floorplan
+	@$(call wgs_top_restart,3_5_place_dp.odb,$(WGS_TOP_DIR)/release_regions.tcl $(WGS_TOP_DIR)/place_report.tcl)
+	$(WGS_TOP_ORFS) place
+
+top-image: $(WGS_TOP_IMAGE)
+
+$(WGS_TOP_IMAGE): $(WGS_TOP_RESULTS)/3_place.odb $(WGS_TOP_DIR)/image.py
+	mkdir -p $(dir $@)
+	klayout -zz -r $(WGS_TOP_DIR)/image.py -rd boxes=$(WGS_TOP_RESULTS)/3_place.boxes -rd out=$@
+
+top-clean:
+	rm -rf $(WGS_TOP_WORK)/results $(WGS_TOP_WORK)/logs $(WGS_TOP_WORK)/reports $(WGS_TOP_WORK)/objects

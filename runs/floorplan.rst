@@ -1,0 +1,120 @@
+Floorplans of the partitions
+============================
+
+Outline
+-------
+
+We keep the widths that the top gives the partitions, 180 um for a bank and 196 um for
+``wgs_resv``, and size the height from the cell area at synthesis. The scan swap adds
+0.0729 um2 for every flop (DFFHQNx1 to SDFHx1), and we allow 15% more from the scan netlist to
+the end of the flow. That sum over the target utilization, plus the SRAMs, gives the core. The
+core is inset 1.08 um (four rows) from the die on every side.
+
+The 15% comes from the first placement of each level, which grew 10% from the scan netlist
+through repair, and a further 5% that the check allows for the clock tree, hold buffers and
+routing repair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Synthesis (um2)
+     - With scan
+     - End, 15% more
+     - Target
+     - Core less SRAMs
+     - SRAMs
+     - Core rows
+     - Die (um)
+   * - wgs_bank
+     - 5,505
+     - 6,125
+     - 7,044
+     - 45%
+     - 15,653
+     - 12,449
+     - 586
+     - 180 x 160.38
+   * - wgs_resv
+     - 7,946
+     - 8,495
+     - 9,769
+     - 46%
+     - 21,236
+     - 722
+     - 420
+     - 196 x 115.56
+
+The first RTL gave 180 x 165.24 and 196 x 118.53 in the same way. Either way the bank is about
+38 um taller than the 122 um of the bank row, and ``wgs_resv`` about 80 um taller than the
+36 um of the reservation row. The top's die would grow from 249 um to about 367 um in height,
+unless the RTL comes down to its planned size, at which the planned outlines hold.
+
+Bank
+----
+
+The eight ``fakeram7_64x256`` (33.25 x 46.8 um) stand in two rows of four, found by master name
+and placed in name order. The columns are MY, R0, MY, R0, so that the pins of the first two
+face the western channel and those of the last two the eastern one. The middle columns stand
+back to back. The outer columns are flush with the core, so that no short rows are left beside
+them, and the channels come to 22.41 um. The write buffer band below the SRAMs is 156 rows
+(42.12 um), the read path band above them 22.5 um.
+
+Keep-outs of 2.16 um beside and 1.08 um above and below each SRAM are cut out of the rows
+(``MACRO_ROWS_HALO_X`` and ``_Y``). The rows of the channels are 18 um long and carry taps.
+
+Pins are on M5. On the south edge the four lanes' bit i stand side by side, next to the lane
+select of the write buffer, with ``wr_valid``, ``wr_node``, ``rcmd_*`` and ``cfg_*`` between
+the two halves of the payload. On the north edge ``clk`` is at the centre, with reset and test
+pins beside it, the reports and ``wr_credit`` next, and ``rd_data`` in two halves.
+
+``wgs_resv``
+------------
+
+The two ``fakeram7_128x64`` are at the two ends, flush with the core's corners, against the
+north edge, the western one MY and the eastern one R0, so that both face inward. Each bank's
+reports are on the south edge above that bank, with the commits and read commands between
+banks 1 and 2. The dispatcher's pins are on the north edge west of ``clk``, the descriptor and
+the configuration bus east of it.
+
+Power grid
+----------
+
+M1 and M2 rails follow the rows, M5 straps run up and M6 straps across, both at 5.4 um, and the
+M6 straps are the supply pins. The SRAMs' M4 supply bars run across the whole macro under the
+M5 straps. ``flow/scripts/check_supply.tcl`` stops the floorplan if ``check_power_grid`` finds
+any shape or instance unconnected, or if any bar of any SRAM has no via::
+
+    [INFO FLW-0910] u_sram0.u_macro VDD: all 61 bars reach the grid, 427 vias.
+    [INFO FLW-0910] u_node_table.u_macro VSS: all 28 bars reach the grid, 84 vias.
+
+Tie cells
+---------
+
+The first ``wgs_resv`` floorplan stopped there::
+
+    [WARNING PSM-0039] Unconnected instance u_batch_table.u_macro_26/VDD at location (1.161um, 16.986um).
+    [ERROR PSM-0069] Check connectivity failed on VDD.
+
+``repair_tie_fanout`` runs in the floorplan step, before the SRAMs have a place, and had stacked
+42 tie cells for constant SRAM inputs off the rows at the core's west edge. They are now
+released to the global placer after the macros are placed (``flow/scripts/release_ties.tcl``),
+and the grid check passes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``wgs_resv`` floorplan
+     - Before
+     - After
+   * - Misplaced tie cells
+     - 42
+     - 0
+   * - Unconnected VDD and VSS shapes
+     - 38 and 38
+     - 0 and 0
+
+Not checked
+-----------
+
+Routing through the channels was not tried. Each channel faces 2,084 SRAM signal pins on M4.
