@@ -6,8 +6,20 @@ CI_SYNTH := $(WORK)/ci-synth
 
 .PHONY: ci ci-function ci-early ci-early-bank ci-early-resv ci-early-top ci-synth-resv
 
+# Each line is its own make, since the ORFS makefile must not run its steps in parallel.
 ci:
-	$(MAKE) --no-print-directory -j3 ci-function ci-early-bank ci-early-resv-top
+	mkdir -p $(WORK)
+	$(MAKE) --no-print-directory ci-function > $(WORK)/ci-function.log 2>&1 & function=$$!; \
+	$(MAKE) --no-print-directory ci-early-bank > $(WORK)/ci-early-bank.log 2>&1 & bank=$$!; \
+	$(MAKE) --no-print-directory ci-early-resv-top > $(WORK)/ci-early-resv-top.log 2>&1 & others=$$!; \
+	passed=0; failed=0; \
+	for job in function:$$function early-bank:$$bank early-resv-top:$$others; do \
+	  if wait $${job#*:}; then passed=$$((passed + 1)); echo "ci-$${job%%:*}: passed"; \
+	  else failed=$$((failed + 1)); echo "ci-$${job%%:*}: FAILED"; fi; \
+	done; \
+	for log in function early-bank early-resv-top; do echo "==== ci-$$log"; grep -E '^(PASS|FAIL|ERROR|N/A|SIGNOFF|note:|        fail|        error)|Error|FAIL' $(WORK)/ci-$$log.log | head -60; done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 ci-function:
 	$(CI_SIGNOFF) --only lock,design,bench,mutants
