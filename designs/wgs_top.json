@@ -77,7 +77,8 @@
       "+test=passthrough",
       "+test=review",
       "+test=random +seed=2",
-      "+test=stress"
+      "+test=stress",
+      "+test=models"
     ]
   },
   "spec": "doc/specification.rst",

@@ -320,6 +320,49 @@ inward, and the reservation loop in its centre.
 Utilization is standard-cell area (logic, buffers, clock tree and taps, no fill or decap)
 over the core area less the macros' area: 45% in each bank and 46% in ``u_resv``.
 
+Size at first synthesis
+-----------------------
+
+The planned sizes were estimates. The first synthesis of the full RTL at ``NODES`` = 48, with
+the flow's settings (ABC area script, ``-noabc`` mapping, LVT, RVT and SLVT offered), gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Planned cells
+     - Synthesized cells
+     - Flops
+     - Placed outline (um)
+   * - ``wgs_bank``
+     - 22,000
+     - 46,112
+     - 9,658
+     - 180 x 170.64
+   * - ``wgs_resv``
+     - 18,000
+     - 67,814
+     - 7,535
+     - 196 x 110.70
+   * - ``wgs_top`` (own logic)
+     - 13,000
+     - 13,686
+     - 4,923
+     - 765 x 249 (first cut)
+
+In all about 266,000 cells against 119,000. The flops follow from the function: the bank's
+1,024-bit input register, 24 write buffer entries of 265 bits and per-node state, and the
+ledger's per-node counts. The logic is 4.5 cells a flop in the bank and 8.7 in ``wgs_resv``,
+where the per-node next-state adders, the ordered returns and the register read-back
+dominate. ASAP7 has no multiplexer cell, so every wide select becomes AND-OR trees.
+
+The corrected plan is therefore about 46,000 cells a bank, 68,000 for ``wgs_resv`` and 14,000
+for the top, with the partitions' outlines sized from their cell area at the target
+utilization: a bank about 180 x 171 um and ``wgs_resv`` about 196 x 111 um. The top's die
+grows in height by about 125 um to hold them, to roughly 765 x 375 um. ``NODES`` = 32, the
+lowest allowed, comes nearest to the planned total, and is the next setting to try; it
+scales the per-node state and lookups, about a quarter of a bank and half of ``wgs_resv``.
+
 Clock, power and test
 ---------------------
 

@@ -142,6 +142,7 @@ package wgs_model_pkg;
     int          prefix_known;
     int          lane_next [LANES];
     int          bank_count [LANES];
+    int          bank_read [LANES];
     int          sizes [$];
     int          timeout_floor;
     bit          timeout_any;
@@ -224,6 +225,7 @@ package wgs_model_pkg;
       for (int b = 0; b < LANES; b++) begin
         lane_next[b]  = ((b - id) % LANES + LANES) % LANES;
         bank_count[b] = 0;
+        bank_read[b]  = 0;
       end
       sizes.delete();
       sizes.push_back(size);
@@ -289,12 +291,16 @@ package wgs_model_pkg;
     int          first;
     int          count;
     int          received;
+    int          described_at;
+    int          finished_at;
     int unsigned pending [$];
 
     function void clear();
-      open      = 0;
-      described = 0;
-      received  = 0;
+      open         = 0;
+      described    = 0;
+      received     = 0;
+      described_at = -1;
+      finished_at  = -1;
       pending.delete();
     endfunction
   endclass
@@ -438,7 +444,8 @@ package wgs_model_pkg;
           record.fate = FATE_LOOSE;
         end else begin
           bank = (state.accepted + id) % LANES;
-          if (state.reads_blocked && state.bank_count[bank] >= BANK_ROW * state.rows) begin
+          if (state.reads_blocked &&
+              state.bank_count[bank] - state.bank_read[bank] >= BANK_ROW * state.rows) begin
             record.fate = FATE_OVERFLOW;
             state.undefined = 1;
             last_overflow = cycle;
@@ -689,6 +696,9 @@ package wgs_model_pkg;
       if (record.payload != payload) begin
         error($sformatf("lane %0d record tag %08h has a corrupted payload", lane, key));
       end
+      if (record.fate == FATE_OVERFLOW)
+        error($sformatf("lane %0d carries record tag %08h of node %0d that was dropped in a full region", lane, key,
+                        record.node));
       // Records of an overflowed node are left out of every check, because its queue is undefined.
       if (record.fate == FATE_LOOSE || record.fate == FATE_OVERFLOW || (record.node < NODES && node[record.node].undefined)) begin
         records[key].delivered = 1;
@@ -713,6 +723,7 @@ package wgs_model_pkg;
       records[key].delivered = 1;
       delivered_total++;
       k = record.index;
+      state.bank_read[lane]++;
       state.last_activity = cycle;
 
       if ((k + record.node) % LANES != lane)
@@ -755,7 +766,8 @@ package wgs_model_pkg;
 
     function void close_if_done(wgs_batch entry);
       if (entry.open && entry.described && entry.received >= entry.count) begin
-        entry.open = 0;
+        entry.open        = 0;
+        entry.finished_at = now;
         open_batches--;
       end
     endfunction
@@ -805,9 +817,10 @@ package wgs_model_pkg;
         open_batches--;
       end
       if (!entry.open) open_batch(entry);
-      entry.described = 1;
-      entry.node      = id_node;
-      entry.count     = count;
+      entry.described    = 1;
+      entry.described_at = cycle;
+      entry.node         = id_node;
+      entry.count        = count;
 
       first       = state.batched;
       entry.first = first;
@@ -1123,7 +1136,17 @@ package wgs_model_pkg;
     endfunction
 
     function int bank_slot(int id, int bank);
-      return node[id].bank_count[bank];
+      return node[id].bank_count[bank] - node[id].bank_read[bank];
+    endfunction
+
+    // described by cycle t, records still due after t + margin
+    function int batches_busy(int t, int margin);
+      int count = 0;
+      for (int b = 0; b < BATCH_IDS; b++) begin
+        if (batch[b].described_at < 0 || batch[b].described_at > t) continue;
+        if (batch[b].open || batch[b].finished_at > t + margin) count++;
+      end
+      return count;
     endfunction
 
     function int undelivered();

@@ -133,17 +133,22 @@ module wgs_resv_ledger
 
   // GRANT OUTPUT
   reg [NODES-1:0]     granted_select;
+  reg                 granted_any;
   reg [NODE_BITS-1:0] granted_node;
   reg [7:0]           granted_count;
+
+  wire ahead_kept = (ahead_select & ~clear) != '0;
 
   always @(posedge clk) begin
     granted_select <= ahead_select & ~clear & {NODES{grant}};
     granted_node   <= ahead_node;
     granted_count  <= ahead_count[7:0];
     if (reset) begin
+      granted_any <= 1'b0;
       grant_valid <= 1'b0;
       grant_ok    <= 1'b0;
     end else begin
+      granted_any <= grant && ahead_kept;
       grant_valid <= ahead_valid;
       grant_ok    <= grant;
     end
@@ -186,20 +191,17 @@ module wgs_resv_ledger
   wire [COUNT_BITS-1:0] granted_reserved = granted_covered ? granted_sum - COUNT_BITS'(granted_commits) : '0;
 
   // COMPLETED NODE
-  // The completion reads reserved from the flops and redoes the grant and the
-  // commits of its node beside the read, to keep the serial chain to one adder.
-  reg [COUNT_BITS-1:0] completed_old;
-  reg [2:0]            completed_returns;
-  reg [2:0]            completed_commits;
+  // Read the completed node's reserved count with its node number as the mux
+  // select, which is quicker than a decode and a one-hot read. A number at or
+  // above NODES selects nothing that is used. The grant and the commits of the
+  // node go into bounds built from small operands beside the read, so that each
+  // result below is one subtraction from the read count.
+  wire [COUNT_BITS-1:0] completed_old     = reserved[cpl_node];
+  wire [2:0]            completed_returns = returns[cpl_node];
+  reg  [2:0]            completed_commits;
 
   always @* begin
-    completed_old     = '0;
-    completed_returns = '0;
     completed_commits = '0;
-    for (int n = 0; n < NODES; n++) begin
-      completed_old        = completed_old | (reserved[n] & {COUNT_BITS{completion_select[n]}});
-      completed_returns    = completed_returns | (returns[n] & {3{completion_select[n]}});
-    end
     for (int lane = 0; lane < LANES; lane++) begin
       if (cmt_valid[lane] && cmt_node[lane*NODE_BITS +: NODE_BITS] == cpl_node) begin
         completed_commits = completed_commits + 3'd1;
@@ -207,23 +209,29 @@ module wgs_resv_ledger
     end
   end
 
-  // Each sum is written out from the read operands, so that the adders run side
-  // by side instead of one after the other.
-  wire                   completion_granted = |(completion_select & granted_select);
-  wire [WIDE_BITS-1:0]   completed_old_wide = WIDE_BITS'(completed_old);
-  wire [WIDE_BITS-1:0]   completed_grant    = completion_granted ? WIDE_BITS'(granted_count) : '0;
-  wire [WIDE_BITS-1:0]   completed_taken    = WIDE_BITS'(completed_commits);
-  wire [WIDE_BITS-1:0]   completion_base    = completed_old_wide + completed_grant - completed_taken;
-  wire [WIDE_BITS-1:0]   completion_left    = completed_old_wide + completed_grant - completed_taken - WIDE_BITS'(cpl_count);
-  wire [WIDE_BITS-1:0]   completed_returned = WIDE_BITS'(completed_returns);
-  wire [WIDE_BITS-1:0]   requested          = WIDE_BITS'(req_count);
-  wire [ADDEND_BITS-1:0] base_addend        = ADDEND_BITS'(completed_old_wide + completed_grant - completed_taken + completed_returned);
+  // BOUNDS
+  wire                   completion_granted = granted_any && granted_node == cpl_node;
+  wire [WIDE_BITS-1:0]   granted_part       = completion_granted ? WIDE_BITS'(granted_count) : '0;
+  wire [WIDE_BITS-1:0]   taken_part         = WIDE_BITS'(completed_commits);
+  wire [WIDE_BITS-1:0]   returned_part      = WIDE_BITS'(completed_returns);
+  wire [WIDE_BITS-1:0]   floor_bound        = taken_part - granted_part;
+  wire [WIDE_BITS-1:0]   cover_bound        = WIDE_BITS'(cpl_count) + taken_part - granted_part;
+  wire [WIDE_BITS-1:0]   cover_limit        = WIDE_BITS'(cpl_count) + taken_part - granted_part + 1'b1;
+  wire [WIDE_BITS-1:0]   addend_bound       = taken_part - granted_part - returned_part;
+  wire [WIDE_BITS-1:0]   change_bound       = taken_part - granted_part - returned_part + WIDE_BITS'(req_count);
+
+  // RESULTS
+  wire [WIDE_BITS-1:0]   completed_wide     = WIDE_BITS'(completed_old);
+  wire [WIDE_BITS-1:0]   below_floor        = completed_wide - floor_bound;
+  wire [WIDE_BITS-1:0]   below_cover        = completed_wide - cover_limit;
+  wire [COUNT_BITS-1:0]  completion_left    = COUNT_BITS'(completed_wide - cover_bound);
+  wire [ADDEND_BITS-1:0] base_addend        = ADDEND_BITS'(completed_wide - addend_bound);
+  wire [ADDEND_BITS:0]   base_change        = (ADDEND_BITS+1)'(completed_wide - change_bound);
   wire [ADDEND_BITS-1:0] count_addend       = ADDEND_BITS'(cpl_count) + ADDEND_BITS'(completed_returns);
-  wire [ADDEND_BITS:0]   base_change        = (ADDEND_BITS+1)'(completed_old_wide + completed_grant - completed_taken + completed_returned - requested);
-  wire [ADDEND_BITS:0]   count_change       = (ADDEND_BITS+1)'(WIDE_BITS'(cpl_count) + completed_returned - requested);
-  wire                   base_negative      = completion_base[WIDE_BITS-1];
-  wire                   completion_covers  = base_negative || completion_left[WIDE_BITS-1] || completion_left == '0;
-  wire [COUNT_BITS-1:0]  completed_reserved = completion_covers ? '0 : completion_left[COUNT_BITS-1:0];
+  wire [ADDEND_BITS:0]   count_change       = (ADDEND_BITS+1)'(WIDE_BITS'(cpl_count) + returned_part - WIDE_BITS'(req_count));
+  wire                   base_negative      = below_floor[WIDE_BITS-1];
+  wire                   completion_covers  = base_negative || below_cover[WIDE_BITS-1];
+  wire [COUNT_BITS-1:0]  completed_reserved = completion_covers ? '0 : completion_left;
   reg  [ADDEND_BITS-1:0] completion_addend;
 
   // The same choice is made once more with the request's count taken off, for

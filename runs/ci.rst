@@ -13,7 +13,8 @@ fails on four things:
 
 The first run used the placement settings of the full flow and took 22 min 47 s, 14 min 35 s
 of it in global placement. Its timing and routability passes decide none of the four, so the
-CI run leaves them out, and global placement then took 1 min 8 s.
+CI run leaves them out. On the third bank RTL the whole target then took 8 min 5 s on four
+threads, with global placement at 1 min 17 s.
 
 .. list-table::
    :header-rows: 1
@@ -21,13 +22,13 @@ CI run leaves them out, and global placement then took 1 min 8 s.
    * - Step
      - Time
    * - Synthesis
-     - 1 min 37 s
+     - 1 min 50 s
    * - Floorplan, SRAMs, taps and grid
-     - 2 min 31 s
+     - 3 min 13 s
    * - Pins and global placement
-     - 2 min 2 s
+     - 2 min 3 s
    * - Constraint and floorplan checks
-     - 45 s
+     - 59 s
 
 Both gates of its own were seen to fail on an SDC with the output delays taken out and a false
 path to a port that does not exist::
@@ -43,4 +44,4 @@ seen to fail on the first ``wgs_resv`` floorplan (Floorplans of the partitions, 
 the floorplan check on a bank with an SRAM turned R180 (Floorplan and scan check on a broken
 copy).
 
-The times were taken with two other flows running beside it on the same machine.
+The times were taken with another bank run beside it on the same machine.

@@ -5,50 +5,106 @@ Outline
 -------
 
 We keep the widths that the top gives the partitions, 180 um for a bank and 196 um for
-``wgs_resv``, and size the height from the cell area at synthesis. The scan swap adds
-0.0729 um2 for every flop (DFFHQNx1 to SDFHx1), and we allow 15% more from the scan netlist to
-the end of the flow. That sum over the target utilization, plus the SRAMs, gives the core. The
-core is inset 1.08 um (four rows) from the die on every side.
-
-The 15% comes from the first placement of each level, which grew 10% from the scan netlist
-through repair, and a further 5% that the check allows for the clock tree, hold buffers and
-routing repair.
+``wgs_resv``, and size the height from the cell area. The scan swap adds 0.0729 um2 for every
+flop (DFFHQNx1 to SDFHx1). Placement with its repair then adds what the last run of the level
+added, and the check allows 5% more after placement for the clock tree, hold buffers and
+routing repair. That area over the target utilization, plus the SRAMs, gives the core, which is
+inset 1.08 um (four rows) from the die on every side.
 
 .. list-table::
    :header-rows: 1
 
    * - Level
-     - Synthesis (um2)
-     - With scan
-     - End, 15% more
+     - RTL
+     - With scan (um2)
+     - Placed (um2)
      - Target
      - Core less SRAMs
-     - SRAMs
      - Core rows
      - Die (um)
+     - Placed
+     - Projected
    * - wgs_bank
-     - 5,505
-     - 6,125
-     - 7,044
+     - f0fb17aff1
+     - 6,472
+     - 7,121
      - 45%
-     - 15,653
-     - 12,449
+     - 16,550
+     - 604
+     - 180 x 165.24
+     - 43.0%
+     - 45.2%
+   * - wgs_bank
+     - 63f005182c
+     - 6,125
+     - 7,013
+     - 45%
+     - 15,686
      - 586
      - 180 x 160.38
+     - 44.7%
+     - 46.9%
+   * - wgs_bank
+     - 985a34f7c5
+     - 6,766
+     - 7,503
+     - 45%
+     - 18,087
+     - 636
+     - 180 x 173.88
+     - 41.5%
+     - 43.6%
+   * - wgs_bank
+     - 985a34f7c5
+     - 6,766
+     - 7,542
+     - 45%
+     - 17,511
+     - 624
+     - 180 x 170.64
+     - 43.1%
+     - 45.2%
    * - wgs_resv
-     - 7,946
-     - 8,495
-     - 9,769
+     - 7111c06110
+     - 8,734
+     - 9,613
      - 46%
-     - 21,236
-     - 722
+     - 21,831
+     - 431
+     - 196 x 118.53
+     - 44.0%
+     - 46.2%
+   * - wgs_resv
+     - ec59ab9e98
+     - 8,495
+     - 9,050
+     - 46%
+     - 21,255
      - 420
      - 196 x 115.56
+     - 42.6%
+     - 44.7%
+   * - wgs_resv
+     - 9db79d65aa
+     - 8,354
+     - 9,015
+     - 46%
+     - 20,313
+     - 402
+     - 196 x 110.70
+     - 44.4%
+     - 46.6%
 
-The first RTL gave 180 x 165.24 and 196 x 118.53 in the same way. Either way the bank is about
-38 um taller than the 122 um of the bank row, and ``wgs_resv`` about 80 um taller than the
-36 um of the reservation row. The top's die would grow from 249 um to about 367 um in height,
-unless the RTL comes down to its planned size, at which the planned outlines hold.
+The growth from the scan netlist to the placed and repaired cells was 10% on the first bank,
+14.5% on the second, 10.9% on the third, and 6.5% to 10% on ``wgs_resv``, so each outline is
+sized from the run before it. The check holds the projection to within 1.5 points of the
+target. The second bank, sized from 15%, came out 1.9 points over, and the first outline of
+the third bank 1.4 points under, which the last bank row corrects.
+
+Either way the bank is about 50 um taller than the 122 um of the bank row, and ``wgs_resv``
+about 75 um taller than the 36 um of the reservation row. The top's die would grow from 249 um
+to about 370 um in height, unless the RTL comes down to its planned size, at which the planned
+outlines hold.
 
 Bank
 ----
@@ -58,7 +114,8 @@ and placed in name order. The columns are MY, R0, MY, R0, so that the pins of th
 face the western channel and those of the last two the eastern one. The middle columns stand
 back to back. The outer columns are flush with the core, so that no short rows are left beside
 them, and the channels come to 22.41 um. The write buffer band below the SRAMs is 156 rows
-(42.12 um), the read path band above them 22.5 um.
+(42.12 um), and the read path band above them takes the rest of the height, 32.8 um in the last
+outline.
 
 Keep-outs of 2.16 um beside and 1.08 um above and below each SRAM are cut out of the rows
 (``MACRO_ROWS_HALO_X`` and ``_Y``). The rows of the channels are 18 um long and carry taps.
@@ -67,6 +124,11 @@ Pins are on M5. On the south edge the four lanes' bit i stand side by side, next
 select of the write buffer, with ``wr_valid``, ``wr_node``, ``rcmd_*`` and ``cfg_*`` between
 the two halves of the payload. On the north edge ``clk`` is at the centre, with reset and test
 pins beside it, the reports and ``wr_credit`` next, and ``rd_data`` in two halves.
+
+``rcmd_*`` and ``cfg_*`` share the south edge with the write lanes. In the top's floorplan both
+come from the north, from ``u_resv`` and the register interface, so the top must bring them
+down the 12 um channels between the banks. Moving them to the north edge, next to the read
+path, is one list in ``flow/wgs_bank/pins.tcl``.
 
 ``wgs_resv``
 ------------

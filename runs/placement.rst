@@ -44,7 +44,7 @@ timing repair before the clock tree.
    * - wgs_resv
      - ``cmt_node_q[*]`` to ``u_batch.g_node[*].unbatched_q[*]``
      - 541
-     -
+     - not listed
      - -179.1
 
 Most of the bank's worst path is the write arbitration, 20 levels from the pending flag to the
@@ -85,13 +85,139 @@ We made three changes, tried first on the placed bank:
 Routability
 -----------
 
-The placer's congestion estimate stayed high on the bank through every routability pass::
+The placer's congestion estimate stays high on the bank through every routability pass. On the
+last bank RTL::
 
-    [INFO GPL-0042] Number of overflowed tiles: 16155 (17.75%)
-    [INFO GPL-0046] Average top 5.0% routing congestion: 1.2476
+    [INFO GPL-0042] Number of overflowed tiles: 21697 (23.04%)
+    [INFO GPL-0046] Average top 5.0% routing congestion: 1.2594
 
-against 3.5% of tiles and 1.04 on ``wgs_resv``. We kept routability-driven placement on for
-both, and timing-driven placement, whose first pass found the bank at -700 ps and added 11% of
-buffers. A global route of the repaired first bank had not cleared its overflow after nine of
-30 extra iterations, at one minute each, and was stopped to free the cores for the runs below.
-The density of 0.60 was not varied.
+against 1.95% of tiles and 1.00 on ``wgs_resv``. We kept routability-driven placement on for
+both, and timing-driven placement, whose first pass found the first bank at -700 ps and added
+11% of buffers. The write buffer band is packed from edge to edge while the channels stay half
+empty (``doc/images/wgs_bank_placed.png``), so we tried a band of 190 rows in place of 156 on the
+same outline:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Write buffer band
+     - Overflowed tiles
+     - Top 5% congestion
+   * - 156 rows (42.12 um)
+     - 23.04%
+     - 1.259
+   * - 190 rows (51.30 um)
+     - 23.87%
+     - 1.296
+
+The taller band did not help, and 156 rows stay. The congestion comes with the write buffer's
+selects (First synthesis of the partitions, Where the logic is), not with the band. A global
+route of the repaired first bank had not cleared its overflow after nine of 30 extra
+iterations, at one minute each, and was stopped to free the cores for the other runs. The
+placement density of 0.60 was not varied.
+
+Results
+-------
+
+The runs below have all three changes. The RTL moved twice while they ran, and each level was
+placed again on the newest copy, in an outline sized from it (Floorplans of the partitions,
+Outline). The WNS before repair is the repair's own figure, at both corners and with the scan
+paths timed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - RTL
+     - Die (um)
+     - WNS before repair (ps)
+     - WNS (ps)
+     - TNS (ns)
+     - Failing endpoints
+     - SLVT
+   * - wgs_bank
+     - 63f005182c
+     - 180 x 160.38
+     - -527
+     - -80.6
+     - -4.8
+     - 343
+     - 17.9%
+   * - wgs_bank
+     - 985a34f7c5
+     - 180 x 173.88
+     - -134
+     - 4.9
+     - 0
+     - 0
+     - 19.3%
+   * - wgs_bank
+     - 985a34f7c5
+     - 180 x 170.64
+     - -229
+     - -3.5
+     - -0.013
+     - 13
+     - 19.0%
+   * - wgs_resv
+     - ec59ab9e98
+     - 196 x 115.56
+     - -81
+     - 0.4
+     - 0
+     - 0
+     - 6.4%
+   * - wgs_resv
+     - 9db79d65aa
+     - 196 x 110.70
+     - -213
+     - -0.7
+     - -0.001
+     - 3
+     - 7.1%
+
+The second bank RTL missed by 80.6 ps on the fill of the write buffer, 309 endpoints from
+``lane_node[*]`` to ``u_wbuf.g_column[*].g_row[*].record[*]`` through 30 to 36 levels, nearly
+all SLVT already. The third bank RTL comes within 3.5 ps at placement, and the same fill path
+is still its worst, 13 endpoints in 24 to 30 levels. It has no margin for the clock tree and
+the routed wires.
+
+Worst paths of the last runs::
+
+    wgs_bank
+    slack    levels startpoint                        endpoint
+    -3.5     30     lane_node[1]$_DFF_P_/QN           u_wbuf.g_column[2].g_row[0].record[32]$_DFF_P_/D
+    -1.8     24     lane_node[7]$_DFF_P_/QN           u_wbuf.g_column[0].g_row[0].record[231]$_DFF_P_/D
+    -1.8     29     lane_node[1]$_DFF_P_/QN           u_wbuf.g_column[2].g_row[0].record[4]$_DFF_P_/D
+    -1.5     30     lane_node[1]$_DFF_P_/QN           u_wbuf.g_column[2].g_row[0].record[88]$_DFF_P_/D
+    -1.1     27     lane_node[7]$_DFF_P_/QN           u_wbuf.g_column[0].g_row[1].record[2]$_DFF_P_/D
+
+    wgs_resv
+    slack    levels startpoint                        endpoint
+    -0.7     24     cmt_node_q[18]$_DFF_P_/QN         u_ledger.committed[466]$_SDFF_PP0_/D
+    -0.5     39     cpl_node_q[1]$_DFF_P_/QN          u_ledger.ahead_change[6]$_DFF_P_/D
+    -0.2     26     cmt_node_q[13]$_DFF_P_/QN         u_ledger.committed[334]$_SDFF_PP0_/D
+    0.5      38     cpl_node_q[5]$_DFF_P_/QN          u_ledger.reserved[530]$_SDFF_PP0_/D
+    1.3      25     u_cfg.g_node[3].size_q[1]/QN      u_batch.last_pick[38]/D
+
+The reservation loop of ``wgs_resv``, from ``u_ledger.free[*]`` back to itself through the
+node select, the compare and the write-back, has 8.2 ps of slack at placement in 25 levels.
+The plan asks for 100 ps of routed slack on it, so the loop must lose about 100 ps of logic
+in the RTL.
+
+The sign-off command's early run passed on both last placements, with its lock, tap, SDC,
+constrained and exception checks::
+
+    PASS  placement    2 of 2 items passed, 12 s
+            note: only taps were judged, by the rows and by the 51451 of 51451 cells that lie on one
+    SIGNOFF PARTIAL wgs_bank (not signed off): 5 passed; not run: design, bench, ...
+
+Placement times at four threads, with other flows on the machine, were 30 to 35 minutes a
+level from the floorplan on, of which global placement took 15 minutes, the setup repair 6 to
+7 and the rest of detailed placement 4 to 5.
+
+Not checked
+-----------
+
+Hold was not looked at, since the clock is still ideal. No global route was finished, so the
+congestion is the placer's estimate only.

@@ -1,13 +1,27 @@
 run,level,rtl,stage,settings,cells,cell_area_um2,util_pct,wns_ps,tns_ns,wall_time,record
-synth-1,wgs_bank,f0fb17aff1,synth,ABC area script,43934,5851,,,,2 min,synthesis.rst
-synth-2,wgs_bank,f0fb17aff1,synth,ABC speed script,44061,5974,,,,2.6 min,synthesis.rst
-synth-3,wgs_resv,7111c06110,synth,ABC area script,71176,8170,,,,5.7 min,synthesis.rst
-place-1,wgs_bank,f0fb17aff1,place,180 x 165.24; no timing repair,50705,7121,43.0,-288.0,-486.5,24 min,placement.rst
-place-2,wgs_resv,7111c06110,place,196 x 118.53; no timing repair,81676,9613,44.0,-257.0,-270.9,27 min,floorplan.rst
-repair-1,wgs_bank,f0fb17aff1,place,place-1 + setup repair; SDFH not sized,,,,-33.4,-26.1,11 min,placement.rst
-repair-2,wgs_bank,f0fb17aff1,place,place-1 + setup repair; SDFH sized,,,,-34.1,-6.2,14 min,placement.rst
-synth-4,wgs_bank,63f005182c,synth,ABC area script,41493,5505,,,,2.3 min,synthesis.rst
-synth-5,wgs_resv,ec59ab9e98,synth,ABC area script,69210,7946,,,,4.9 min,synthesis.rst
-place-3,wgs_bank,63f005182c,place,180 x 160.38; setup repair; SDFH sized; scan_en setup cut,49967,7013,44.7,-80.6,-4.8,56 min,placement.rst
-place-4,wgs_resv,ec59ab9e98,place,196 x 115.56; setup repair; SDFH sized; scan_en setup cut,76165,9050,42.6,0.0,0.0,33 min,placement.rst
-check-1,wgs_bank,f0fb17aff1,check,place-1 with u_sram0 turned R180,,,,,,10 s,check_floorplan.rst
+synth-1,wgs_bank,f0fb17aff1,synth,ABC area script,43934,5851,,,,2 min,First synthesis of the partitions
+synth-2,wgs_bank,f0fb17aff1,synth,ABC speed script,44061,5974,,,,2.6 min,First synthesis of the partitions
+synth-3,wgs_resv,7111c06110,synth,ABC area script,71176,8170,,,,5.7 min,First synthesis of the partitions
+place-1,wgs_bank,f0fb17aff1,place,180 x 165.24; no timing repair,50705,7121,43.0,-288.0,-486.5,24 min,Placement of the partitions
+place-2,wgs_resv,7111c06110,place,196 x 118.53; no timing repair,81676,9613,44.0,-257.0,-270.9,27 min,Floorplans of the partitions
+repair-1,wgs_bank,f0fb17aff1,place,place-1 + setup repair; SDFH not sized,,,,-33.4,-26.1,11 min,Placement of the partitions
+repair-2,wgs_bank,f0fb17aff1,place,place-1 + setup repair; SDFH sized,,,,-34.1,-6.2,14 min,Placement of the partitions
+check-1,wgs_bank,f0fb17aff1,check,place-1 with u_sram0 turned R180: fails as it should,,,,,,10 s,Floorplan and scan check on a broken copy
+synth-4,wgs_bank,63f005182c,synth,ABC area script,41493,5505,,,,2.3 min,First synthesis of the partitions
+synth-5,wgs_resv,ec59ab9e98,synth,ABC area script,69210,7946,,,,4.9 min,First synthesis of the partitions
+place-3,wgs_bank,63f005182c,place,180 x 160.38; setup repair; SDFH sized; scan_en setup cut,49967,7013,44.7,-80.6,-4.8,56 min,Placement of the partitions
+place-4,wgs_resv,ec59ab9e98,place,196 x 115.56; setup repair; SDFH sized; scan_en setup cut,76165,9050,42.6,0.4,0,33 min,Placement of the partitions
+ci-1,wgs_bank,63f005182c,ci,through global placement with the full placement settings,,,,,,23 min,CI run of the bank
+ci-2,wgs_bank,63f005182c,ci,SDC without output delays and with a false path to a missing port: fails as it should,,,,,,9 min,CI run of the bank
+synth-6,wgs_bank,985a34f7c5,synth,ABC area script,46112,6062,,,,1.7 min,First synthesis of the partitions
+synth-7,wgs_resv,9db79d65aa,synth,ABC area script,67814,7805,,,,4.4 min,First synthesis of the partitions
+place-5,wgs_bank,985a34f7c5,place,180 x 173.88; as place-3,54156,7503,41.5,4.9,0,30 min,Placement of the partitions
+place-6,wgs_bank,985a34f7c5,place,180 x 170.64; as place-3,54365,7542,43.1,-3.5,-0.013,34 min,Placement of the partitions
+place-7,wgs_resv,9db79d65aa,place,196 x 110.70; as place-3,75612,9015,44.4,-0.7,-0.001,35 min,Placement of the partitions
+check-2,wgs_bank,985a34f7c5,check,place-6 with u_sram0 turned R180: fails as it should,,,,,,10 s,Floorplan and scan check on a broken copy
+ci-3,wgs_bank,985a34f7c5,ci,through global placement without its timing and routability passes,,,,,,8 min,CI run of the bank
+early-1,wgs_resv,9db79d65aa,signoff --early,place-7: lock; taps; sdc; constrained; exceptions passed,,,,,,3 min,Placement of the partitions
+early-2,wgs_bank,985a34f7c5,signoff --early,place-6: lock; taps; sdc; constrained; exceptions passed,,,,,,2 min,Placement of the partitions
+synth-8,wgs_resv,bf3ce4a864,synth,ABC area script,68800,7914,,,,4.7 min,First synthesis of the partitions
+top-place-1,wgs_top,first top RTL,place,765 x 249; partition stand-in views; no timing repair,26803,,,-513.0,-9.79,13 min,Placement of the top
+top-place-2,wgs_top,commit f15c9ec,place,765 x 249; partition stand-in views; setup repair,26028,,,-57.3,-0.341,15 min,Placement of the top

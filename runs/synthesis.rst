@@ -80,8 +80,19 @@ the buffers and tie cells that ABC adds.
      - 7,535
      - 144
      - 18,000
+   * - wgs_resv
+     - bf3ce4a864
+     - 68,800
+     - 7,914
+     - 64,257
+     - 7,580
+     - 7,536
+     - 144
+     - 18,000
 
-The third bank RTL has the 24-entry write buffer, which accounts for its 1,143 more flops.
+The third bank RTL has the 24-entry write buffer, which accounts for its 1,143 more flops. It is
+the committed bank (0ddebe7) but for a comment in ``wgs_pkg.v``, and bf3ce4a864 is the committed
+``wgs_resv`` (fc18171).
 The bank is twice its plan, and ``wgs_resv`` nearly four times, which is also twice the 36,000
 cells that its limits allow. The flops are about what the plan implies (the write buffer alone
 holds 20 records of 265 bits). The logic is not: in the bank it is 4.5 cells for every flop,
@@ -178,6 +189,11 @@ flops, taps, ties and port buffers are LVT, the first flavour named.
      - 12.2%
      - 77.8%
      - 10.0%
+   * - wgs_resv
+     - bf3ce4a864
+     - 12.1%
+     - 77.0%
+     - 10.9%
 
 The third bank netlist is over the 25% limit on SLVT before any repair. The LVT port buffers,
 taps and repair buffers of placement bring the share down (Placement of the partitions). If

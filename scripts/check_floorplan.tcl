@@ -1,3 +1,4 @@
+# TARGETS
 set targets {
   wgs_bank {
     utilization 45.0
@@ -26,6 +27,7 @@ if { [info exists ::env(CHECK_GROUPS)] } {
   set groups $::env(CHECK_GROUPS)
 }
 
+# DESIGN
 set design $::env(DESIGN_NAME)
 set target [dict get $targets $design]
 set odb_file [expr { [info exists ::env(CHECK_ODB)] ? $::env(CHECK_ODB) :
@@ -50,6 +52,7 @@ proc um { value } {
   return [expr { $value / double($dbu) }]
 }
 
+# CELL AREA
 set core [$block getCoreArea]
 set die [$block getDieArea]
 

@@ -230,6 +230,11 @@ module wgs_tb;
     int count;
   } completion_t;
 
+  typedef struct {
+    int cycle;
+    bit ok;
+  } response_t;
+
   int          request_mode             = REQUESTS_OFF;
   int          request_permille         = 1000;
   int          request_count_min        = 1;
@@ -244,6 +249,7 @@ module wgs_tb;
   request_t    awaiting [$];
   completion_t direct_completions [$];
   completion_t completions [$];
+  response_t   responses [$];
   int          completion_permille      = 1000;
 
   // DISPATCHER BUFFERS AND CREDITS
@@ -552,6 +558,7 @@ module wgs_tb;
     request_t request;
     int       use_count;
     if (!dsp_grant_valid || awaiting.size() == 0) return;
+    responses.push_back('{cycle: now, ok: dsp_grant_ok});
     request = awaiting.pop_front();
     if (!dsp_grant_ok || request.node >= NODES || request.count == 0) return;
     use_count = request.count - request.unused;
@@ -772,6 +779,7 @@ module wgs_tb;
     int          reset_after;
     int          reset_hold;
     bit          exact;
+    bit          drive_wdata;
     bit          judged;
     bit          done;
     bit          interrupted;
@@ -786,6 +794,7 @@ module wgs_tb;
       this.reset_after = -1;
       this.reset_hold  = 0;
       this.exact       = 0;
+      this.drive_wdata = 0;
       this.judged      = 1;
       this.done        = 0;
       this.interrupted = 0;
@@ -858,7 +867,7 @@ module wgs_tb;
             reg_req      = 1'b1;
             reg_write    = access.write;
             reg_addr     = access.addr;
-            reg_wdata    = access.write ? access.wdata : random32();
+            reg_wdata    = (access.write || access.drive_wdata) ? access.wdata : random32();
             access.start = cycle;
             if (access.write) model.reg_write_begin(access.addr, access.wdata);
             agent_access = access;
@@ -941,6 +950,15 @@ module wgs_tb;
     reg_queue.push_back(access);
     wait_access(access);
     data = access.rdata;
+  endtask
+
+  // read with chosen write data
+  task automatic reg_check_driven(logic [11:0] addr, logic [31:0] wdata);
+    reg_access access = new(0, addr, wdata);
+    access.exact       = 1;
+    access.drive_wdata = 1;
+    reg_queue.push_back(access);
+    wait_access(access);
   endtask
 
   task automatic reg_check(logic [11:0] addr);
@@ -1056,6 +1074,20 @@ module wgs_tb;
     direct_records.push_back(group);
   endtask
 
+  task automatic send_burst(int n, int count);
+    while (count > 0) begin
+      group_t group;
+      group.mask = '0;
+      for (int p = 0; p < 4; p++) begin
+        group.node[p] = n;
+        group.kind[p] = KIND_GOOD;
+        group.mask[p] = p < count;
+      end
+      direct_records.push_back(group);
+      count -= 4;
+    end
+  endtask
+
   task automatic send_one(int n, int port, int kind);
     group_t group;
     group.mask       = '0;
@@ -1138,7 +1170,7 @@ module wgs_tb;
     pt_in           = '0;
     $display("test %s seed %0d period %0.3f ns", test_name, seed, period_ns);
     if (!(test_name inside {"workload", "random", "latency", "errors", "reset", "regreset", "registers",
-                            "passthrough", "review", "stress"})) begin
+                            "passthrough", "review", "stress", "models"})) begin
       fail($sformatf("unknown test %s", test_name));
       finish_run(0);
     end
@@ -1221,6 +1253,14 @@ module wgs_tb;
     wait (model != null);
     if (test_name == "stress") begin
       test_stress();
+      finish_run(1);
+    end
+  end
+
+  initial begin
+    wait (model != null);
+    if (test_name == "models") begin
+      test_models();
       finish_run(1);
     end
   end

@@ -6,6 +6,21 @@
   real figure_out [2];
   real figure_grants [2];
 
+  // Descriptor words rewritten under traffic, alternating all-zero and all-one upper halves.
+  task automatic rewrite_words(int count);
+    logic [31:0] low;
+    logic [31:0] high;
+    for (int i = 0; i < count; i++) begin
+      int n = active[pick(0, active.size() - 1)];
+      low  = random32();
+      high = (i % 2 == 0) ? 32'h0000_0000 : 32'hffff_ffff;
+      reg_write_word(node_addr(n, NODE_DESC_LO), (i % 2 == 0) ? low & 32'haaaa_aaaa : low | 32'h5555_5555);
+      reg_write_word(node_addr(n, NODE_DESC_HI), high);
+      reg_check(node_addr(n, NODE_DESC_HI));
+      reg_check(node_addr(n, NODE_DESC_LO));
+    end
+  endtask
+
   task automatic workload_phase(int index, int requests, int records);
     int start;
     int low_before = ready_low_cycles;
@@ -19,7 +34,10 @@
     window_out      = 0;
     window_grants   = 0;
     if (index == 0) $display("FIGURE steady_from_ns %0d", int'($realtime + phase_fill * period_ns));
-    wait_cycles(phase_cycles + 1);
+    fork
+      rewrite_words(6);
+      wait_cycles(phase_cycles + 1);
+    join
     figure_in[index]     = real'(window_in) / real'(window_cycles);
     figure_out[index]    = real'(window_out) / real'(window_cycles);
     figure_grants[index] = real'(window_grants) / real'(window_cycles);
@@ -110,11 +128,16 @@
       wait_cycles(2500);
     join
 
-    for (int i = 0; i < 2; i++) begin
-      int n = active[pick(0, active.size() - 1)];
-      set_ctrl(n, 1, pick(1, 64), pick(1, 200));
-    end
-    wait_cycles(2500);
+    fork
+      begin
+        for (int i = 0; i < 2; i++) begin
+          int n = active[pick(0, active.size() - 1)];
+          set_ctrl(n, 1, pick(1, 64), pick(1, 200));
+        end
+        rewrite_words(4);
+      end
+      wait_cycles(2500);
+    join
 
     request_mode = REQUESTS_OFF;
     while (!producer_idle()) @(stepped);
@@ -258,6 +281,8 @@
     reg_check(REG_STATUS);
     reg_check(REG_PARITY_DROPS);
     reg_check(REG_INVALID_DROPS);
+    reg_check_driven(REG_STATUS, 32'hffff_ffff);
+    reg_check_driven(REG_STATUS, 32'hffff_ffff);
     reg_write_word(REG_STATUS, 32'h0000_0001);
     reg_check(REG_STATUS);
     reg_write_word(REG_STATUS, 32'hffff_fffc);
@@ -356,6 +381,94 @@
     wait_cycles(20);
     check_globals();
     check_ledgers('{plain, neighbour, clipped, full});
+    errors_full_sweep();
+  endtask
+
+  // FULL REGION OF EVERY NODE IN EVERY BANK
+  localparam int SWEEP_TIMEOUT = 40;
+
+  function automatic int records_to_bank(int n, int bank);
+    return ((bank - n - model.node[n].accepted) % LANES + LANES) % LANES;
+  endfunction
+
+  // Half the nodes overflow in one bank while the other half carry checked traffic, then the roles swap. The
+  // records ahead of each fill steer the overflow to the chosen bank, and a re-enable restores the overflowed nodes.
+  task automatic errors_full_sweep();
+    logic [31:0] data;
+
+    main_reset_pulse(4);
+    wait_out_of_reset(40);
+    agent_gap_max = 0;
+    for (int n = 0; n < NODES; n++) reg_write_word(node_addr(n, NODE_REGION), region_word(n, 1));
+    for (int n = 0; n < NODES; n++) set_ctrl(n, 1, MAX_SIZE, SWEEP_TIMEOUT);
+    record_permille = 1000;
+
+    for (int round = 0; round < 2 * LANES; round++) begin
+      int group = round % 2;
+      int bank  = round / 2;
+      int flagged [$];
+      int bulk [$];
+      int filled [$];
+      int bystanders [$];
+
+      for (int n = 0; n < NODES; n++) begin
+        if (n % 2 != group) bystanders.push_back(n);
+        else if ((n / 2) % LANES == bank) flagged.push_back(n);
+        else bulk.push_back(n);
+      end
+      filled = {flagged, bulk};
+
+      // steering records and bystander traffic
+      foreach (filled[i]) send_burst(filled[i], records_to_bank(filled[i], bank));
+      foreach (bystanders[i])
+        direct_requests.push_back('{node: bystanders[i], count: ROW_RECORDS, unused: 0, early: 0});
+      active      = bystanders;
+      record_mode = RECORDS_RANDOM;
+      wait_responses();
+      while (!producer_idle()) @(stepped);
+      wait_drained(2000, "full sweep");
+      foreach (filled[i]) model.node[filled[i]].reads_blocked = 1;
+      foreach (bystanders[i])
+        direct_requests.push_back('{node: bystanders[i], count: ROW_RECORDS, unused: 0, early: 0});
+
+      // flagged overflows one at a time
+      reg_write_word(REG_OVERFLOW, 32'h0000_0001);
+      foreach (flagged[i]) begin
+        send_burst(flagged[i], ROW_RECORDS + 1);
+        wait_records_sent();
+        wait_cycles(QUIET + 8);
+        reg_check_driven(REG_OVERFLOW, 32'hffff_ffff);
+        if (i == 0) reg_check_driven(REG_OVERFLOW, 32'hffff_ffff);
+        reg_write_word(REG_OVERFLOW, 32'h0000_0001);
+      end
+
+      // the rest in one pass
+      foreach (bulk[i]) send_burst(bulk[i], ROW_RECORDS + 1);
+      wait_records_sent();
+      wait_cycles(QUIET + 8);
+      reg_check(REG_OVERFLOW);
+      reg_write_word(REG_OVERFLOW, 32'h0000_0001);
+      while (!producer_idle()) @(stepped);
+      wait_drained(2000, "full sweep");
+
+      // drain and re-enable
+      if (round == 2 * LANES - 1) break;
+      foreach (filled[i]) set_ctrl(filled[i], 0, MAX_SIZE, SWEEP_TIMEOUT);
+      wait_cycles(100);
+      foreach (filled[i]) begin
+        model.node[filled[i]].reads_blocked = 0;
+        set_ctrl(filled[i], 1, MAX_SIZE, SWEEP_TIMEOUT);
+      end
+    end
+
+    record_mode   = RECORDS_OFF;
+    agent_gap_max = 2;
+    wait_cycles(200);
+    reg_check(REG_STATUS);
+    reg_check(REG_OVERFLOW);
+    reg_read_plain(REG_BATCHES, data);
+    if (data != 0) fail($sformatf("BATCHES read %0d after the full sweep drained", data));
+    check_ledgers('{0, 2, 24, 46});
   endtask
 
   // MAIN RESET
@@ -443,6 +556,17 @@
     else if (access.ack < left_reset)
       fail($sformatf("PARITY_DROPS read made in reset in cycle %0d answered in cycle %0d, before the block left reset in cycle %0d",
                      access.start, access.ack, left_reset));
+
+    // register write made in reset, performed after it
+    reset_request = 40;
+    while (!main_in_reset) @(stepped);
+    wait_cycles(2);
+    access = new(1, node_addr(30, NODE_REGION), region_word(8, 3));
+    reg_queue.push_back(access);
+    wait_out_of_reset(80);
+    wait_access(access);
+    reg_check(node_addr(30, NODE_REGION));
+
     for (int n = 0; n < 4; n++) config_node(n, 2 * n, 2, 4, 0, 0);
     for (int n = 0; n < 4; n++) reserve(n, 8);
     for (int i = 0; i < 32; i++) send_one(i % 4, i % 4, KIND_GOOD);
@@ -840,6 +964,61 @@
     wait_drained(2000, "registers");
     check_globals();
     check_ledgers('{7, 11, 20, 22, 23, 24, 25});
+    registers_aliases();
+  endtask
+
+  // ALIASES OF NODE REGISTERS
+  function automatic bit mapped(logic [11:0] addr);
+    return addr == REG_ID || addr == REG_SCRATCH || model.is_main_register(addr);
+  endfunction
+
+  function automatic logic [11:0] alias_of(int n, int offset, int bit_index);
+    logic [11:0] addr = node_addr(n, offset);
+    logic [11:0] moved = addr ^ (12'd1 << bit_index);
+    return mapped(moved) ? addr ^ 12'h800 : moved;
+  endfunction
+
+  // Every node gets one NODE_REGION and one NODE_CTRL write at an unmapped address that differs from its own in one
+  // bit. A region write that landed would put the node on a neighbour's row, and a disable and enable that landed
+  // would empty its queue in that bank, so full regions in every bank show either.
+  task automatic registers_aliases();
+    logic [11:0] target;
+    int          row;
+    int          chunk [$];
+
+    main_reset_pulse(4);
+    wait_out_of_reset(40);
+    agent_gap_max = 0;
+    for (int n = 0; n < NODES; n++) reg_write_word(node_addr(n, NODE_REGION), region_word(n, 1));
+
+    for (int first = 0; first < NODES; first += 4) begin
+      chunk = '{first, first + 1, first + 2, first + 3};
+      foreach (chunk[i]) begin
+        row    = (i == 0) ? first + 1 : first;
+        target = alias_of(chunk[i], NODE_REGION, 8 + chunk[i] % 4);
+        reg_write_word(target, region_word(row, 1));
+      end
+      foreach (chunk[i]) set_ctrl(chunk[i], 1, MAX_SIZE, 1023);
+      foreach (chunk[i])
+        direct_requests.push_back('{node: chunk[i], count: ROW_RECORDS, unused: 0, early: 0});
+      wait_responses();
+      foreach (chunk[i]) send_burst(chunk[i], ROW_RECORDS);
+      wait_records_sent();
+      foreach (chunk[i]) begin
+        target = alias_of(chunk[i], NODE_CTRL, 8 + (chunk[i] + 2) % 4);
+        reg_write_word(target, ctrl_word(0, MAX_SIZE, 1023));
+        reg_write_word(target, ctrl_word(1, MAX_SIZE, 1023));
+      end
+    end
+
+    agent_gap_max = 2;
+    wait_drained(3000, "aliases");
+    for (int n = 0; n < NODES; n++) begin
+      reg_check(node_addr(n, NODE_CTRL));
+      reg_check(node_addr(n, NODE_REGION));
+    end
+    check_globals();
+    check_ledgers('{0, 21, 34, 47});
   endtask
 
   // PASS-THROUGH BUS
@@ -973,30 +1152,48 @@
   endtask
 
   task automatic review_late_bank();
-    int late = 40;
-    int helpers [$];
+    int        late = 40;
+    int        base = 0;
+    int        busy;
+    int        helpers [$];
+    int        group [4];
+    reg_access busy_read;
 
-    // Helper batches of nine records starting in bank 0 give bank 0 three reads to the other banks' two.
-    for (int n = 0; n < 40; n += 4) begin
-      config_node(n, 44 + n / 4, 1, 9, 0, 0);
+    for (int channel = 0; channel < LANES; channel++) credit_slots[channel] = 64;
+    main_reset_pulse(4);
+    wait_out_of_reset(40);
+
+    // The first batch of every helper holds five records in bank 0 and four in bank 1, so bank 0 falls behind.
+    for (int n = 0; n < NODES; n++) begin
+      if (n == late || n % 4 == 1) continue;
+      config_node(n, base, 1, (n % 4 == 0) ? 17 : (n % 4 == 3) ? 18 : 19, 0, 0);
       helpers.push_back(n);
+      base++;
     end
-    config_node(late, 56, 1, 16, 0, 0);
-    reserve(late, 32);
-    foreach (helpers[i]) reserve(helpers[i], 9);
-    for (int i = 0; i < 15; i++) send_one(late, i % 4, KIND_GOOD);
-    for (int k = 0; k < 8; k++) begin
-      send_group(helpers[0], helpers[1], helpers[2], helpers[3]);
-      send_group(helpers[4], helpers[5], helpers[6], helpers[7]);
-      send_group(helpers[8], helpers[9], -1, -1);
+    config_node(late, base, 1, ROW_RECORDS, 0, 0);
+    foreach (helpers[i])
+      direct_requests.push_back('{node: helpers[i], count: model.node[helpers[i]].size, unused: 0, early: 0});
+    direct_requests.push_back('{node: late, count: ROW_RECORDS, unused: 0, early: 0});
+    wait_responses();
+
+    // helpers one record short, then ready together
+    send_burst(late, ROW_RECORDS - 1);
+    foreach (helpers[i]) send_burst(helpers[i], model.node[helpers[i]].size - 1);
+    wait_records_sent();
+    wait_cycles(20);
+    for (int i = 0; i < helpers.size(); i += 4) begin
+      for (int p = 0; p < 4; p++) group[p] = (i + p < helpers.size()) ? helpers[i + p] : -1;
+      send_group(group[0], group[1], group[2], group[3]);
     end
     wait_records_sent();
     wait_cycles(20);
-    send_group(helpers[0], helpers[1], helpers[2], helpers[3]);
-    send_group(helpers[4], helpers[5], helpers[6], helpers[7]);
-    send_group(helpers[8], helpers[9], late, -1);
+    busy_read = new(0, REG_BATCHES, '0);
+    busy_read.judged = 0;
+    reg_queue.push_back(busy_read);
+    wait_cycles(80);
+    send_one(late, 0, KIND_GOOD);
 
-    // requests during the read-out
+    // A slot returned ahead of position 0 would send the next record into the full bank 0.
     active              = '{late};
     request_mode        = REQUESTS_FIXED;
     request_fixed_node  = late;
@@ -1004,18 +1201,26 @@
     request_permille    = 1000;
     record_mode         = RECORDS_RANDOM;
     record_permille     = 1000;
-    wait_cycles(150);
+    wait_cycles(300);
     request_mode = REQUESTS_OFF;
     while (!producer_idle()) @(stepped);
-    set_ctrl(late, 1, 16, 1);
-    wait_drained(1000, "late bank");
+    set_ctrl(late, 1, ROW_RECORDS, 1);
+    wait_drained(2000, "late bank");
     record_mode = RECORDS_OFF;
     $display("node %0d: positions 0 to 3 reached lanes 0 to 3 in cycles %0d, %0d, %0d, %0d", late,
              model.node[late].appear[0], model.node[late].appear[1], model.node[late].appear[2],
              model.node[late].appear[3]);
     reg_check(REG_OVERFLOW);
     check_ledgers('{late});
-    foreach (helpers[i]) set_ctrl(helpers[i], 0, 1, 0);
+
+    // A batch whose records are still being read holds its ID after its descriptor has gone.
+    busy = BATCH_IDS;
+    for (int t = busy_read.start; t <= busy_read.ack; t++) begin
+      if (model.batches_busy(t, 8) < busy) busy = model.batches_busy(t, 8);
+    end
+    $display("BATCHES read %0d during the read-out, at least %0d batches busy", busy_read.rdata, busy);
+    if (busy_read.rdata < busy || busy_read.rdata > BATCH_IDS)
+      fail($sformatf("BATCHES read %0d with at least %0d described batches still being read", busy_read.rdata, busy));
   endtask
 
   task automatic review_pair();
@@ -1061,6 +1266,32 @@
     check_globals();
   endtask
 
+  // A batch held for lane credits must keep its ID until its records are read, however many descriptors go out.
+  task automatic review_lane_credits();
+    logic [31:0] data;
+    active.delete();
+    for (int n = 0; n < 12; n++) begin
+      config_node(n, 2 * n, 2, 1, 0, 0);
+      active.push_back(n);
+    end
+    for (int channel = 0; channel < LANES; channel++) credit_keep[channel] = 1;
+    foreach (active[i]) direct_requests.push_back('{node: active[i], count: 20, unused: 0, early: 0});
+    wait_responses();
+    record_mode     = RECORDS_RANDOM;
+    record_permille = 1000;
+    wait_cycles(600);
+    reg_read_plain(REG_BATCHES, data);
+    $display("lane credits starved: BATCHES %0d, %0d batches open at the ports, %0d descriptors", data,
+             model.open_batches, model.descriptors_total);
+    if (data > BATCH_IDS || model.open_batches > BATCH_IDS)
+      fail($sformatf("%0d batches in flight with the lanes starved, at most %0d", data, BATCH_IDS));
+    for (int channel = 0; channel < LANES; channel++) release_kept(channel, 200);
+    while (!producer_idle()) @(stepped);
+    wait_drained(3000, "lane credits");
+    record_mode = RECORDS_OFF;
+    check_globals();
+  endtask
+
   task automatic test_review();
     credits(16, 16, 1, 1);
     start_up();
@@ -1077,12 +1308,58 @@
     main_reset_pulse(4);
     wait_out_of_reset(40);
     review_descriptor_credits();
+    for (int channel = 0; channel < CHANNELS; channel++) credit_slots[channel] = 16;
+    main_reset_pulse(4);
+    wait_out_of_reset(40);
+    review_lane_credits();
   endtask
 
   // BANK STRESS
+  // Records of twelve nodes crowd one SRAM of one bank, sent from the highest node down, and each completes a batch
+  // of four. The round-robin launches then reach records still in the write buffer, so reads wait for their writes.
+  task automatic stress_crowded_sram();
+    int nodes [$];
+    int ahead [$];
+    int sram;
+    int batches;
+
+    for (int round = 0; round < 16; round++) begin
+      nodes.delete();
+      ahead.delete();
+      for (int n = round % 4; n < NODES; n += 4) nodes.push_back(n);
+      sram = (3 * round + round / 4) % 8;
+
+      // whole batches ahead, so the next batch's last slot falls in the chosen SRAM
+      foreach (nodes[i]) begin
+        batches = model.node[nodes[i]].accepted / 4;
+        ahead.push_back(((sram - nodes[i] - batches) % 8 + 8) % 8);
+        direct_requests.push_back('{node: nodes[i], count: 4 * ahead[i] + 4, unused: 0, early: 0});
+      end
+      wait_responses();
+      foreach (nodes[i]) send_burst(nodes[i], 4 * ahead[i]);
+      wait_records_sent();
+      while (!model.drained()) @(stepped);
+
+      // three records each, then the last ones together
+      foreach (nodes[i]) send_burst(nodes[i], 3);
+      wait_records_sent();
+      wait_cycles(20);
+      for (int i = nodes.size() - 1; i >= 0; i -= 4)
+        send_group(nodes[i], nodes[i - 1], nodes[i - 2], nodes[i - 3]);
+      wait_records_sent();
+      wait_drained(1000, "crowded SRAM");
+    end
+  endtask
+
   task automatic test_stress();
     credits(32, 16, 1, 1);
     start_up();
+    for (int n = 0; n < NODES; n++) config_node(n, n, 1, 4, 0, 0);
+    stress_crowded_sram();
+    check_ledgers('{0, 9, 18, 47});
+    main_reset_pulse(4);
+    wait_out_of_reset(40);
+
     for (int n = 0; n < 32; n++) begin
       config_node(n, 2 * n, 2, pick(4, 8), 64, 0);
       active.push_back(n);
@@ -1094,7 +1371,10 @@
     record_mode          = RECORDS_CONCENTRATE;
     record_permille      = 1000;
     record_pair_permille = 200;
-    wait_cycles(2000);
+    fork
+      rewrite_words(4);
+      wait_cycles(2000);
+    join
     $display("stress: %0d records in, %0d out", model.queued_total, model.delivered_total);
     request_mode = REQUESTS_OFF;
     while (!producer_idle()) @(stepped);
@@ -1102,4 +1382,197 @@
     record_mode = RECORDS_OFF;
     check_globals();
     check_ledgers('{0, 9, 18, 31});
+  endtask
+
+  // PROTOCOL MODEL CASES
+  typedef struct {
+    int offset;
+    bit completion;
+    int node;
+    int count;
+  } timed_t;
+
+  function automatic timed_t at(int offset, bit completion, int node, int count);
+    return '{offset: offset, completion: completion, node: node, count: count};
+  endfunction
+
+  // Events are queued one cycle ahead, so each reaches the port in cycle base + offset.
+  task automatic replay(timed_t events [$], output int base);
+    int last = 0;
+    foreach (events[i]) if (events[i].offset > last) last = events[i].offset;
+    @(stepped);
+    base = cycle + 1;
+    for (int t = 0; t <= last; t++) begin
+      foreach (events[i]) begin
+        if (events[i].offset != t) continue;
+        if (events[i].completion)
+          direct_completions.push_back('{node: events[i].node, count: events[i].count});
+        else
+          direct_requests.push_back('{node: events[i].node, count: events[i].count, unused: 0, early: 0});
+      end
+      @(stepped);
+    end
+  endtask
+
+  task automatic check_responses(string what, int base, int offsets [$], bit oks [$]);
+    if (responses.size() != offsets.size())
+      fail($sformatf("%s: %0d responses, expected %0d", what, responses.size(), offsets.size()));
+    foreach (responses[i]) begin
+      if (i >= offsets.size()) break;
+      if (responses[i].cycle != base + offsets[i] || responses[i].ok != oks[i])
+        fail($sformatf("%s: response %0d in cycle %0d with ok %0d, expected cycle %0d with ok %0d", what, i,
+                       responses[i].cycle - base, responses[i].ok, offsets[i], oks[i]));
+    end
+  endtask
+
+  task automatic expect_counts(int n, int free_count, int reserved_count, int committed_count, string what);
+    logic [31:0] value [3];
+    reg_read_exact(node_addr(n, NODE_FREE), value[0]);
+    reg_read_exact(node_addr(n, NODE_RESERVED), value[1]);
+    reg_read_exact(node_addr(n, NODE_COMMITTED), value[2]);
+    if (value[0] != free_count || value[1] != reserved_count || value[2] != committed_count)
+      fail($sformatf("%s: node %0d free %0d, reserved %0d, committed %0d, expected %0d, %0d, %0d", what, n, value[0],
+                     value[1], value[2], free_count, reserved_count, committed_count));
+  endtask
+
+  task automatic models_completion_same_cycle();
+    int     node = 1;
+    int     base;
+    timed_t events [$];
+
+    config_node(node, 0, 1, 1, 0, 0);
+    wait_cycles(10);
+    responses.delete();
+    events.push_back(at(0, 0, node, 16));
+    events.push_back(at(1, 0, node, 14));
+    events.push_back(at(6, 1, node, 1));
+    events.push_back(at(6, 0, node, 3));
+    events.push_back(at(7, 0, node, 3));
+    replay(events, base);
+    wait_responses();
+    check_responses("completion beside a request", base, '{5, 6, 11, 12}, '{1, 1, 0, 1});
+    producer_reset();
+    wait_cycles(QUIET + 8);
+    expect_counts(node, 0, ROW_RECORDS, 0, "completion beside a request");
+
+    direct_completions.push_back('{node: node, count: ROW_RECORDS});
+    wait_cycles(QUIET + 8);
+    expect_counts(node, ROW_RECORDS, 0, 0, "completion beside a request");
+  endtask
+
+  task automatic models_sum_after_grant();
+    int          node = 2;
+    int          base;
+    int          lag;
+    int          low;
+    int          high;
+    int          granted;
+    logic [11:0] target;
+    timed_t      events [$];
+    reg_access   access;
+
+    config_node(node, 1, 1, 1, 0, 0);
+    wait_cycles(10);
+    responses.delete();
+    events.push_back(at(0, 0, node, 1));
+    replay(events, base);
+    wait_responses();
+    check_responses("grant and ledger sum", base, '{5}, '{1});
+    producer_reset();
+    wait_cycles(QUIET + 8);
+    expect_counts(node, ROW_RECORDS - 1, 1, 0, "grant and ledger sum");
+
+    // A grant leaves free in cycle t+4 and reaches reserved in cycle t+5, so each read is judged on its own count.
+    granted = 1;
+    for (int offset = NODE_FREE; offset <= NODE_RESERVED; offset++) begin
+      target        = node_addr(node, offset);
+      access        = new(0, target, '0);
+      access.judged = 0;
+      reg_queue.push_back(access);
+      while (agent_access != access) @(stepped);
+      wait_cycles(2 + 2 * (offset - NODE_FREE));
+      events.delete();
+      for (int i = 0; i < 8; i++) events.push_back(at(i, 0, node, 1));
+      replay(events, base);
+      wait_access(access);
+      wait_responses();
+      producer_reset();
+      lag  = (offset == NODE_FREE) ? 4 : 5;
+      low  = 0;
+      high = 0;
+      for (int i = 0; i < 8; i++) begin
+        if (base + i + lag <= access.start) low++;
+        if (base + i + lag <= access.ack) high++;
+      end
+      if (offset == NODE_FREE &&
+          (access.rdata > ROW_RECORDS - granted - low || access.rdata < ROW_RECORDS - granted - high))
+        fail($sformatf("NODE_FREE read %0d during grants, expected %0d to %0d", access.rdata,
+                       ROW_RECORDS - granted - high, ROW_RECORDS - granted - low));
+      if (offset == NODE_RESERVED && (access.rdata < granted + low || access.rdata > granted + high))
+        fail($sformatf("NODE_RESERVED read %0d during grants, expected %0d to %0d", access.rdata, granted + low,
+                       granted + high));
+      $display("node %0d register %03h read %0d, requests in cycles %0d to %0d, access from %0d to %0d", node,
+               access.addr, access.rdata, base, base + 7, access.start, access.ack);
+      granted += 8;
+    end
+    wait_cycles(QUIET + 8);
+    expect_counts(node, ROW_RECORDS - granted, granted, 0, "grants in flight");
+    direct_completions.push_back('{node: node, count: granted});
+    wait_cycles(QUIET + 8);
+    check_ledgers('{node});
+  endtask
+
+  task automatic models_saturation();
+    int second = 3;
+    int loose = 4;
+
+    // second completion for one reservation
+    config_node(second, 2, 1, MAX_SIZE, 0, 0);
+    reserve(second, 10);
+    producer_reset();
+    send_burst(second, 4);
+    wait_records_sent();
+    direct_completions.push_back('{node: second, count: 6});
+    wait_cycles(10);
+    direct_completions.push_back('{node: second, count: 6});
+    wait_cycles(10);
+    direct_completions.push_back('{node: second, count: 255});
+    wait_cycles(QUIET + 8);
+    expect_counts(second, ROW_RECORDS - 4, 0, 4, "second completion");
+    set_ctrl(second, 1, 4, 0);
+    wait_drained(500, "second completion");
+    expect_counts(second, ROW_RECORDS, 0, 0, "second completion");
+
+    // records without a reservation
+    config_node(loose, 3, 1, MAX_SIZE, 0, 0);
+    send_burst(loose, 3);
+    wait_records_sent();
+    wait_cycles(QUIET + 8);
+    expect_counts(loose, ROW_RECORDS, 0, 3, "records without a reservation");
+    reserve(loose, 2);
+    producer_reset();
+    send_burst(loose, 3);
+    wait_records_sent();
+    wait_cycles(QUIET + 8);
+    expect_counts(loose, ROW_RECORDS - 2, 0, 6, "records beyond a reservation");
+    set_ctrl(loose, 1, MAX_SIZE, 1);
+    wait_drained(500, "records without a reservation");
+    expect_counts(loose, ROW_RECORDS + 4, 0, 0, "records without a reservation");
+
+    // completion above the reserved count
+    reserve(loose, 5);
+    producer_reset();
+    direct_completions.push_back('{node: loose, count: 9});
+    wait_cycles(QUIET + 8);
+    expect_counts(loose, ROW_RECORDS + 4, 0, 0, "completion above the reserved count");
+  endtask
+
+  task automatic test_models();
+    credits(32, 16, 1, 1);
+    start_up();
+    models_completion_same_cycle();
+    models_sum_after_grant();
+    models_saturation();
+    wait_drained(500, "models");
+    check_globals();
   endtask

@@ -1,7 +1,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 3_3_place_gp.odb 2_floorplan.sdc
 
-# Every register input and output port must be timed against clk.
+# UNCONSTRAINED ENDPOINTS
 set report $::env(REPORTS_DIR)/ci_check_setup.rpt
 check_setup -verbose -unconstrained_endpoints > $report
 set text [exec cat $report]

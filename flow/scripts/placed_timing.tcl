@@ -1,6 +1,6 @@
-# Setup at the slow corner alone, in func mode as sign-off reads it: LIB_FILES holds the slow
-# views when CORNERS is unset, and the SDC is read without ::leave_scan_free. The SDC carries
-# the 5% derates and the 33 ps setup uncertainty.
+# SLOW CORNER IN FUNC MODE
+# LIB_FILES holds the slow views once CORNERS is unset. Without ::leave_scan_free the SDC holds
+# the scan pins low, as sign-off reads func mode. The SDC carries the derates and uncertainty.
 unset -nocomplain ::env(CORNERS)
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -14,6 +14,7 @@ read_sdc $::env(WGS_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
 
+# SUMMARY
 set report $::env(REPORTS_DIR)/3_placed_timing.rpt
 report_wns > $report
 report_tns >> $report
@@ -89,6 +90,7 @@ foreach row [lsort -real -index 1 $rows] {
 }
 close $summary
 
+# FULL PATHS
 report_checks -path_delay max -group_path_count 5 -fields {fanout capacitance slew} \
   -format full_clock_expanded >> $report
 puts [exec cat $::env(REPORTS_DIR)/3_placed_paths.txt]

@@ -13,3 +13,6 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
 # flow, to reach 45% of the core less the eight SRAMs (12,449 um2). That is 624 rows of core.
 export DIE_AREA = 0 0 180 170.64
 export CORE_AREA = 1.08 1.08 178.92 169.56
+
+# Rows of the write buffer band below the SRAMs
+export WGS_SOUTH_BAND_ROWS = 156

@@ -31,8 +31,8 @@ set column_orient {MY R0 MY R0}
 
 # SRAM ROWS
 # The band below holds the input registers and the write buffer, about two thirds of the
-# logic, in 156 rows. The read path takes the band above.
-set south_band [expr { 156 * 0.27 }]
+# logic. The read path takes the band above.
+set south_band [expr { $::env(WGS_SOUTH_BAND_ROWS) * 0.27 }]
 set row_y [list [expr { $core_y0 + $south_band }] [expr { $core_y0 + $south_band + $height }]]
 
 utl::info FLW 903 [format "SRAM channels %.2f um, south band %.2f um" $channel $south_band]
