@@ -26,7 +26,7 @@ First review
        descriptor port loses a descriptor per stall in the same way.
      - The record lanes and the descriptor port use credits. ``u_resv`` starts a read or a
        descriptor only with credits, so a read pipeline never stalls once started.
-     - ``random`` and ``starve``: one-cycle and long credit starvation on both ports, with a
+     - ``random`` (two seeds): one-cycle and long credit starvation on both ports, with a
        scoreboard that fails on any lost, repeated or reordered record.
    * - DR-2
      - high
@@ -62,7 +62,7 @@ First review
      - The top keeps a credit count per bank and steers only with credit. The buffer has 24
        entries, sized by simulation of the credit loop for four records a cycle, and writes
        up to three a cycle.
-     - ``workload`` rate figures. ``review``: buffer-full stress on one bank.
+     - ``workload`` rate figures. ``stress``: records concentrated on one bank.
    * - DR-6
      - high
      - ``rst_n`` alone while producers hold reservations, then their records and completions
@@ -71,7 +71,7 @@ First review
      - Reset disables every node. Counts saturate and a completion returns at most reserved.
        Records with a parity error or for a disabled or out-of-range node are dropped before
        steering with a flag, and a full region drops with a flag.
-     - ``reset_main``, ``errors``.
+     - ``reset``, ``errors``.
    * - DR-7
      - high
      - A 40 um south band has about 960 usable horizontal tracks for 1,048 broadcast wires,
@@ -99,7 +99,7 @@ First review
      - A clock gate whose enable is low during reset keeps its registers out of the
        synchronous reset, so after ``rst_n`` alone a bank keeps stale heads and tails.
      - The reset is ORed into every gate's enable inside ``wgs_clock_gate``.
-     - ``reset_main``: ``rst_n`` alone with queued records, then a first batch checked against
+     - ``reset``: ``rst_n`` alone with queued records, then a first batch checked against
        the model.
    * - DR-11
      - medium
@@ -107,7 +107,7 @@ First review
        taken in between is never answered.
      - The top holds every ready, credit input and acknowledge inactive from the first edge
        of a reset until the last partition has left it.
-     - ``reset_main``: requests and records presented in every cycle around reset assertion
+     - ``reset``: requests and records presented in every cycle around reset assertion
        and release.
    * - DR-12
      - medium
@@ -138,7 +138,8 @@ Second review
        sends to bank 0, is dropped.
      - ``u_resv`` returns slots to free only in record order, with a count per node and bank
        of records read and not yet returned.
-     - ``review``: one bank reads late while the others read early. Murphi models.
+     - ``review``: one bank reads late while the others read early, every grant judged against
+       returns in record order. Both Murphi models.
    * - DR-14
      - high
      - Two records of one node arrive on ports 0 and 1 in one cycle. Bank 0 has no credit
@@ -154,7 +155,7 @@ Second review
        is still in reset, and they are lost. The block never sends a descriptor.
      - The dispatcher returns its initial credits after ``dsp_resv_ready`` rises, and the
        credit inputs are enabled in the same cycle.
-     - ``reset_main``: credits returned in the first cycle of ready.
+     - ``reset``: credit pulses during reset ignored, initial credits in the first cycle of ready.
    * - DR-16
      - high
      - Records of many nodes crowd SRAM 0 of bank 0. With a skid at ingress they wait for
@@ -162,7 +163,8 @@ Second review
        about ten cycles later, against a limit of six.
      - Same fix as DR-14. An accepted record is visible to the batch builder in four
        cycles, whatever the load.
-     - ``review``: buffer-full stress on one bank, visibility checked on every record.
+     - ``stress``: records concentrated on one bank. ``latency``: descriptor and record bounds
+       of uncontended records.
    * - DR-17
      - high
      - With descriptor credits exhausted, a batch's records are sent and its ID is reused

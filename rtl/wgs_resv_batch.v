@@ -175,7 +175,8 @@ module wgs_resv_batch
   wire [COUNT_BITS:0]   choice_excess = {1'b0, choice_unbatched} - (COUNT_BITS+1)'(choice_size);
   wire                  choice_short  = choice_excess[COUNT_BITS];
   wire [SIZE_BITS-1:0]  choice_count  = choice_short ? choice_unbatched[SIZE_BITS-1:0] : choice_size;
-  wire [COUNT_BITS-1:0] choice_left   = (choice_short ? '0 : choice_excess[COUNT_BITS-1:0]) + COUNT_BITS'(choice_commits);
+  wire [COUNT_BITS-1:0] choice_rest   = choice_unbatched - COUNT_BITS'(choice_size) + COUNT_BITS'(choice_commits);
+  wire [COUNT_BITS-1:0] choice_left   = choice_short ? COUNT_BITS'(choice_commits) : choice_rest;
   wire [1:0]            first_bank    = choice_position[1:0] + pick_node[1:0];
 
   // SHARES

@@ -46,7 +46,19 @@ module wgs_resv_release
       end
     end
 
-    assign returns[node] = 3'(run[0]) + 3'(run[1]) + 3'(run[2]) + 3'(run[3]);
+    // Returns leave through a register on the free-running clock, so that the
+    // ledger takes them from flops and the register clears itself after a run.
+    reg [2:0] returned;
+
+    always @(posedge clk) begin
+      if (reset || clear[node]) begin
+        returned <= '0;
+      end else begin
+        returned <= 3'(run[0]) + 3'(run[1]) + 3'(run[2]) + 3'(run[3]);
+      end
+    end
+
+    assign returns[node] = returned;
 
     // COUNTERS
     wgs_clock_gate u_gate (
@@ -65,7 +77,7 @@ module wgs_resv_release
         for (int bank = 0; bank < LANES; bank++) begin
           pending[bank] <= pending[bank] + PENDING_BITS'(read_hit[bank]) - PENDING_BITS'(bank_return[bank]);
         end
-        oldest <= oldest + returns[node][1:0];
+        oldest <= oldest + 2'(run[0]) + 2'(run[1]) + 2'(run[2]) + 2'(run[3]);
       end
     end
   end

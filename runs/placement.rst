@@ -103,14 +103,18 @@ same outline:
    * - Write buffer band
      - Overflowed tiles
      - Top 5% congestion
+     - WNS (ps)
    * - 156 rows (42.12 um)
      - 23.04%
      - 1.259
+     - -3.5
    * - 190 rows (51.30 um)
      - 23.87%
      - 1.296
+     - 0.4
 
-The taller band did not help, and 156 rows stay. The congestion comes with the write buffer's
+The taller band did not help the congestion, and its 4 ps of timing are within what a rerun
+moves, so 156 rows stay. The congestion comes with the write buffer's
 selects (First synthesis of the partitions, Where the logic is), not with the band. A global
 route of the repaired first bank had not cleared its overflow after nine of 30 extra
 iterations, at one minute each, and was stopped to free the cores for the other runs. The

@@ -25,3 +25,4 @@ early-2,wgs_bank,985a34f7c5,signoff --early,place-6: lock; taps; sdc; constraine
 synth-8,wgs_resv,bf3ce4a864,synth,ABC area script,68800,7914,,,,4.7 min,First synthesis of the partitions
 top-place-1,wgs_top,first top RTL,place,765 x 249; partition stand-in views; no timing repair,26803,,,-513.0,-9.79,13 min,Placement of the top
 top-place-2,wgs_top,commit f15c9ec,place,765 x 249; partition stand-in views; setup repair,26028,,,-57.3,-0.341,15 min,Placement of the top
+band-1,wgs_bank,985a34f7c5,place,place-6 with a write buffer band of 190 rows,54471,7555,43.1,0.4,0,35 min,Placement of the partitions
