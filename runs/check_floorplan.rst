@@ -12,11 +12,12 @@ first SRAM from MY to R180 in place. The check then reported::
 
     u_sram0.u_macro turned R180
     FAIL orientation(u_sram0.u_macro): R180
-    FAIL pins_face_channel(u_sram0.u_macro): 20.0 um in front of the pin edge
-    check_floorplan: 2 failed on .../wgs_bank/base/3_place_bad.odb
+    check_floorplan: 1 failed on .../wgs_bank/base/3_place_bad.odb
 
-The pins of an R180 SRAM are on its right edge, which faces the core's west edge rather than
-a channel, so both the orientation and the pin side fail, as they should.
+An R180 SRAM still has its pins on its right edge, facing the channel, but upside down, which
+the orientation rule refuses. A first version of the check read every orientation but MY as
+having its pins on the left, and so failed the pin side too. It now takes the pin edge from
+the orientation.
 
 The check also failed once on a real run. The first placed ``wgs_resv`` had both SRAMs 6 nm
 above the core's top edge::
@@ -27,5 +28,5 @@ above the core's top edge::
 ``place_macro`` moves a macro to the nearest M4 track, which pushed them up from 95.850 um.
 The macro script now rounds the height down to a track, and the next run passed.
 
-Not checked: the scan order across the chain against a simulation of the shift, which the
-check does not attempt.
+The check traces the chains through the netlist only. No shift was simulated, and the clock
+of each chain's flops was not checked, since each partition has the one clock.

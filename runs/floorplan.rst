@@ -94,17 +94,28 @@ inset 1.08 um (four rows) from the die on every side.
      - 196 x 110.70
      - 44.4%
      - 46.6%
+   * - wgs_resv
+     - bf3ce4a864
+     - 8,463
+     - 8,880
+     - 46%
+     - 20,837
+     - 412
+     - 196 x 113.40
+     - 42.6%
+     - 44.7%
 
 The growth from the scan netlist to the placed and repaired cells was 10% on the first bank,
-14.5% on the second, 10.9% on the third, and 6.5% to 10% on ``wgs_resv``, so each outline is
+14.5% on the second, 10.9% on the third, and 4.9% to 10% on ``wgs_resv``, so each outline is
 sized from the run before it. The check holds the projection to within 1.5 points of the
 target. The second bank, sized from 15%, came out 1.9 points over, and the first outline of
-the third bank 1.4 points under, which the last bank row corrects.
+the third bank 1.4 points under, which the last bank row corrects. The last ``wgs_resv`` grew
+less than the one before and came out 1.3 points under, and would take 401 rows to land on 46%.
 
-Either way the bank is about 50 um taller than the 122 um of the bank row, and ``wgs_resv``
-about 75 um taller than the 36 um of the reservation row. The top's die would grow from 249 um
-to about 370 um in height, unless the RTL comes down to its planned size, at which the planned
-outlines hold.
+On the committed RTL the bank is about 50 um taller than the 122 um of the bank row, and
+``wgs_resv`` about 77 um taller than the 36 um of the reservation row. The top's die would grow
+from 249 um to about 375 um in height, unless the RTL comes down to its planned size, at which
+the planned outlines hold.
 
 Bank
 ----
@@ -118,7 +129,8 @@ them, and the channels come to 22.41 um. The write buffer band below the SRAMs i
 outline.
 
 Keep-outs of 2.16 um beside and 1.08 um above and below each SRAM are cut out of the rows
-(``MACRO_ROWS_HALO_X`` and ``_Y``). The rows of the channels are 18 um long and carry taps.
+(``MACRO_ROWS_HALO_X`` and ``_Y``). The rows of the channels are 18 um long and carry taps like
+every other row, and the sign-off command's early tap check passed on both partitions.
 
 Pins are on M5. On the south edge the four lanes' bit i stand side by side, next to the lane
 select of the write buffer, with ``wr_valid``, ``wr_node``, ``rcmd_*`` and ``cfg_*`` between
@@ -134,9 +146,9 @@ path, is one list in ``flow/wgs_bank/pins.tcl``.
 ------------
 
 The two ``fakeram7_128x64`` are at the two ends, flush with the core's corners, against the
-north edge, the western one MY and the eastern one R0, so that both face inward. Each bank's
-reports are on the south edge above that bank, with the commits and read commands between
-banks 1 and 2. The dispatcher's pins are on the north edge west of ``clk``, the descriptor and
+north edge, the western one MY and the eastern one R0, so that both face inward. The banks'
+reports are on the south edge in bank order, bank 0 furthest west, with the commits and read
+commands in the middle. The dispatcher's pins are on the north edge west of ``clk``, the descriptor and
 the configuration bus east of it.
 
 Power grid

@@ -123,10 +123,10 @@ placement density of 0.60 was not varied.
 Results
 -------
 
-The runs below have all three changes. The RTL moved twice while they ran, and each level was
-placed again on the newest copy, in an outline sized from it (Floorplans of the partitions,
-Outline). The WNS before repair is the repair's own figure, at both corners and with the scan
-paths timed.
+The runs below have all three changes. The RTL moved while they ran, and each level was placed
+again on the newest copy, in an outline sized from it (Floorplans of the partitions, Outline).
+The last run of each level is on the committed RTL. The WNS before repair is the repair's own
+figure, at both corners and with the scan paths timed.
 
 .. list-table::
    :header-rows: 1
@@ -179,6 +179,14 @@ paths timed.
      - -0.001
      - 3
      - 7.1%
+   * - wgs_resv
+     - bf3ce4a864
+     - 196 x 113.40
+     - -142
+     - -0.1
+     - 0.000
+     - 2
+     - 7.1%
 
 The second bank RTL missed by 80.6 ps on the fill of the write buffer, 309 endpoints from
 ``lane_node[*]`` to ``u_wbuf.g_column[*].g_row[*].record[*]`` through 30 to 36 levels, nearly
@@ -198,16 +206,18 @@ Worst paths of the last runs::
 
     wgs_resv
     slack    levels startpoint                        endpoint
-    -0.7     24     cmt_node_q[18]$_DFF_P_/QN         u_ledger.committed[466]$_SDFF_PP0_/D
-    -0.5     39     cpl_node_q[1]$_DFF_P_/QN          u_ledger.ahead_change[6]$_DFF_P_/D
-    -0.2     26     cmt_node_q[13]$_DFF_P_/QN         u_ledger.committed[334]$_SDFF_PP0_/D
-    0.5      38     cpl_node_q[5]$_DFF_P_/QN          u_ledger.reserved[530]$_SDFF_PP0_/D
-    1.3      25     u_cfg.g_node[3].size_q[1]/QN      u_batch.last_pick[38]/D
+    -0.1     40     cpl_node_q[4]$_DFF_P_/QN          u_ledger.reserved[571]$_SDFF_PP0_/D
+    -0.0     40     cpl_node_q[4]$_DFF_P_/QN          u_ledger.reserved[523]$_SDFF_PP0_/D
+    0.0      26     u_release.g_node[46].oldest[0]/QN u_ledger.ahead_change[7]$_DFF_P_/D
+    0.3      40     cpl_node_q[4]$_DFF_P_/QN          u_ledger.reserved[511]$_SDFF_PP0_/D
+    1.1      29     cpl_node_q[5]$_DFF_P_/QN          u_ledger.ahead_change[6]$_DFF_P_/D
 
-The reservation loop of ``wgs_resv``, from ``u_ledger.free[*]`` back to itself through the
-node select, the compare and the write-back, has 8.2 ps of slack at placement in 25 levels.
-The plan asks for 100 ps of routed slack on it, so the loop must lose about 100 ps of logic
-in the RTL.
+The reservation loop of ``wgs_resv`` ends on ``u_ledger.free[*]``. Its worst path there had
+8.2 ps of slack at placement on the second RTL, from ``u_ledger.free[*]`` back to itself
+through the node select, the compare and the write-back in 25 levels, and 28.7 ps on the
+committed RTL, from ``u_ledger.ahead_select[*]``. The plan asks for 100 ps of routed slack on
+the loop, so it must lose at least 70 ps of logic in the RTL. The completions into
+``u_ledger.reserved[*]``, in 40 levels, have no margin either.
 
 The sign-off command's early run passed on both last placements, with its lock, tap, SDC,
 constrained and exception checks::
@@ -216,9 +226,13 @@ constrained and exception checks::
             note: only taps were judged, by the rows and by the 51451 of 51451 cells that lie on one
     SIGNOFF PARTIAL wgs_bank (not signed off): 5 passed; not run: design, bench, ...
 
-Placement times at four threads, with other flows on the machine, were 30 to 35 minutes a
-level from the floorplan on, of which global placement took 15 minutes, the setup repair 6 to
-7 and the rest of detailed placement 4 to 5.
+The pictures ``doc/images/wgs_bank_placed.png`` and ``doc/images/wgs_resv_placed.png`` are of
+the last placements, runs place-6 and place-8 of the run table, made by ``make bank-picture``
+and ``make resv-picture``.
+
+Placement times at four threads, with other flows on the machine, were 34 and 32 minutes for
+the last bank and ``wgs_resv`` from the floorplan on. Global placement took 15 and 18 minutes
+of that, the setup repair 6 and 1.5, and the rest of detailed placement about 4.
 
 Not checked
 -----------

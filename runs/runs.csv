@@ -18,7 +18,7 @@ synth-7,wgs_resv,9db79d65aa,synth,ABC area script,67814,7805,,,,4.4 min,First sy
 place-5,wgs_bank,985a34f7c5,place,180 x 173.88; as place-3,54156,7503,41.5,4.9,0,30 min,Placement of the partitions
 place-6,wgs_bank,985a34f7c5,place,180 x 170.64; as place-3,54365,7542,43.1,-3.5,-0.013,34 min,Placement of the partitions
 place-7,wgs_resv,9db79d65aa,place,196 x 110.70; as place-3,75612,9015,44.4,-0.7,-0.001,35 min,Placement of the partitions
-check-2,wgs_bank,985a34f7c5,check,place-6 with u_sram0 turned R180: fails as it should,,,,,,10 s,Floorplan and scan check on a broken copy
+check-2,wgs_bank,985a34f7c5,check,place-6 with u_sram0 turned R180: fails on the orientation,,,,,,10 s,Floorplan and scan check on a broken copy
 ci-3,wgs_bank,985a34f7c5,ci,through global placement without its timing and routability passes,,,,,,8 min,CI run of the bank
 early-1,wgs_resv,9db79d65aa,signoff --early,place-7: lock; taps; sdc; constrained; exceptions passed,,,,,,3 min,Placement of the partitions
 early-2,wgs_bank,985a34f7c5,signoff --early,place-6: lock; taps; sdc; constrained; exceptions passed,,,,,,2 min,Placement of the partitions
@@ -26,3 +26,5 @@ synth-8,wgs_resv,bf3ce4a864,synth,ABC area script,68800,7914,,,,4.7 min,First sy
 top-place-1,wgs_top,first top RTL,place,765 x 249; partition stand-in views; no timing repair,26803,,,-513.0,-9.79,13 min,Placement of the top
 top-place-2,wgs_top,commit f15c9ec,place,765 x 249; partition stand-in views; setup repair,26028,,,-57.3,-0.341,15 min,Placement of the top
 band-1,wgs_bank,985a34f7c5,place,place-6 with a write buffer band of 190 rows,54471,7555,43.1,0.4,0,35 min,Placement of the partitions
+place-8,wgs_resv,bf3ce4a864,place,196 x 113.40; as place-3,74136,8880,42.6,-0.1,0.000,38 min,Placement of the partitions
+early-3,wgs_resv,bf3ce4a864,signoff --early,place-8: lock; taps; sdc; constrained; exceptions passed,,,,,,3 min,Placement of the partitions

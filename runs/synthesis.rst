@@ -93,10 +93,11 @@ the buffers and tie cells that ABC adds.
 The third bank RTL has the 24-entry write buffer, which accounts for its 1,143 more flops. It is
 the committed bank (0ddebe7) but for a comment in ``wgs_pkg.v``, and bf3ce4a864 is the committed
 ``wgs_resv`` (fc18171).
-The bank is twice its plan, and ``wgs_resv`` nearly four times, which is also twice the 36,000
-cells that its limits allow. The flops are about what the plan implies (the write buffer alone
-holds 20 records of 265 bits). The logic is not: in the bank it is 4.5 cells for every flop,
-in ``wgs_resv`` 8.7.
+The bank is about twice its plan in every version, and ``wgs_resv`` nearly four times. Against
+the limits, which allow twice the plan, the committed bank (46,112) is over its 44,000 cells and
+``wgs_resv`` (68,800) over its 36,000. The flops are about what the plan implies, since the
+write buffer alone holds 20 or 24 records of 265 bits. The rest is not: the first bank has 3.7
+other cells for every flop, the first ``wgs_resv`` 7.6.
 
 Where the logic is
 ------------------
@@ -196,9 +197,9 @@ flops, taps, ties and port buffers are LVT, the first flavour named.
      - 10.9%
 
 The third bank netlist is over the 25% limit on SLVT before any repair. The LVT port buffers,
-taps and repair buffers of placement bring the share down (Placement of the partitions). If
-LVT is to be the bulk of the logic, synthesis must be offered LVT alone, and the resizer given SLVT for the
-critical paths only.
+taps and repair buffers of placement bring the share down to 19% (Placement of the partitions,
+Results). If LVT is to be the bulk of the logic, synthesis must be offered LVT alone, and the
+resizer given SLVT for the critical paths only.
 
 Not checked
 -----------

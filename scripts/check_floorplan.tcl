@@ -103,10 +103,11 @@ if { "macros" in $groups } {
       [$box yMin] >= [$core yMin] && [$box yMax] <= [$core yMax] }] \
       [format "(%.3f %.3f) (%.3f %.3f)" [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
 
-    # The pins are on the left edge in R0 and on the right edge in MY. That edge must face a
-    # channel at least as wide as the target, clear of other macros and inside the core.
+    # The pins are on the left edge in R0 and MX and on the right edge in MY and R180. That
+    # edge must face a channel at least as wide as the target, clear of other macros and inside
+    # the core.
     set reach [expr { round([dict get $target channel] * $dbu) }]
-    if { $orient == "MY" } {
+    if { $orient in {MY R180} } {
       set x0 [$box xMax]
       set x1 [expr { [$box xMax] + $reach }]
     } else {

@@ -5,6 +5,7 @@ set core_x0 [expr { [$core xMin] / double($dbu) }]
 set core_x1 [expr { [$core xMax] / double($dbu) }]
 set core_y1 [expr { [$core yMax] / double($dbu) }]
 
+# SRAMS
 set srams {}
 foreach inst [$block getInsts] {
   if { [[$inst getMaster] getName] == "fakeram7_128x64" } {

@@ -7,8 +7,8 @@ set west [expr { [$core xMin] / double($dbu) }]
 set east [expr { [$core xMax] / double($dbu) }]
 
 # SOUTH EDGE
-# Each bank's reports face its own bank, bank 0 furthest west. Commits and read commands
-# take the middle, where the channel from the south band meets the partition.
+# The banks' reports are in bank order, bank 0 furthest west. Commits and read commands take
+# the middle, where the channel between banks 1 and 2 meets the partition.
 proc bank_reports { bank } {
   set names [list "rel_valid\[$bank\]" "rel_done\[$bank\]" "rel_overflow\[$bank\]"]
   for { set bit [expr { 6 * $bank }] } { $bit < 6 * $bank + 6 } { incr bit } {

@@ -21,7 +21,7 @@ run has been made at any level. What is still open, with its figure, is listed i
 `signoff/pending`.
 
 The design is larger than planned. At `NODES` = 48 synthesis gives about 46,000 cells for a
-queue bank, 68,000 for `wgs_resv` and 13,700 for the top's own logic, about 266,000 in all
+queue bank, 69,000 for `wgs_resv` and 13,700 for the top's own logic, about 266,000 in all
 against the 119,000 planned, so the partitions' outlines are taller than the plan's first cut
 (Floorplans of the partitions, in `runs/`).
 
@@ -34,7 +34,7 @@ timing model, so these timing figures are estimates.
 
 | Target (specification) | Goal | Measured | Run |
 |---|---|---|---|
-| Main clock at SS, 0.63 V, 100 C with OCV | 1.111 ns, WNS >= 0 | bank -3.5 ps, `wgs_resv` -0.7 ps after placement; top -57.3 ps on stand-in views of the partitions | place-6, place-7, top-place-2 |
+| Main clock at SS, 0.63 V, 100 C with OCV | 1.111 ns, WNS >= 0 | bank -3.5 ps, `wgs_resv` -0.1 ps after placement; top -57.3 ps on stand-in views of the partitions | place-6, place-8, top-place-2 |
 | Hold at FF | WNS >= 0 | not measured (no clock tree yet) | |
 | Records in per cycle | 4.0 | 4.0 | bench `+test=workload` |
 | Records out per cycle | 4.0 | 3.9692 | bench `+test=workload` |
@@ -42,9 +42,9 @@ timing model, so these timing figures are estimates.
 | Grant latency | <= 5 cycles | 5 cycles, asserted on every request | bench, every run |
 | Arrival visibility | <= 6 cycles | 4 cycles by construction (specification, Pipeline) | |
 | Utilization, queue bank | 45% | 43.1% after placement | place-6 |
-| Utilization, `wgs_resv` | 46% | 44.4% after placement | place-7 |
+| Utilization, `wgs_resv` | 46% | 42.6% after placement | place-8 |
 | Channels between partitions | <= 12 um | 12.0, 11.9 and 12.0 um | top floorplan |
-| SLVT share | <= 25% of cells | bank 19.0%, `wgs_resv` 7.1% after placement | place-6, place-7 |
+| SLVT share | <= 25% of cells | bank 19.0%, `wgs_resv` 7.1% after placement | place-6, place-8 |
 | Static IR drop | <= 3% per rail | not measured | |
 | Placed cells | about 119,000 | about 266,000 synthesized | synth-6, synth-7, top synthesis |
 | Mutants caught | 85% of 30 and 70% of 20 | 93.3% (28 of 30) and 100% (20 of 20) | `signoff --only mutants` |
