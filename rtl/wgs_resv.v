@@ -238,24 +238,26 @@ module wgs_resv
   wire [NODE_BITS-1:0] desc_node_addr;
 
   wgs_resv_desc u_desc (
-    .clk         (clk),
-    .reset       (reset),
-    .launched    (launched),
-    .credit_desc (credit_desc_q),
-    .desc_sent   (desc_sent),
-    .batch_read  (batch_read),
-    .batch_addr  (batch_read_addr),
-    .batch_rdata (batch_rdata[24:0]),
-    .node_busy   (cfg_table_access),
-    .node_read   (desc_node_read),
-    .node_addr   (desc_node_addr),
-    .node_rdata  (node_rdata),
-    .desc_valid  (desc_valid),
-    .desc_data   (desc_data)
+    .clk          (clk),
+    .reset        (reset),
+    .launched     (launched),
+    .launch_write (batch_write),
+    .launch_entry (batch_wdata),
+    .credit_desc  (credit_desc_q),
+    .desc_sent    (desc_sent),
+    .batch_read   (batch_read),
+    .batch_addr   (batch_read_addr),
+    .batch_rdata  (batch_rdata[24:0]),
+    .node_busy    (cfg_table_access),
+    .node_read    (desc_node_read),
+    .node_addr    (desc_node_addr),
+    .node_rdata   (node_rdata),
+    .desc_valid   (desc_valid),
+    .desc_data    (desc_data)
   );
 
   // TABLES
-  // The descriptor read wins the batch table, and the launch waits a cycle.
+  // A descriptor's table read wins the batch table, and the launch waits a cycle.
   // The configuration bus wins the node table, and the descriptor waits a cycle.
   wgs_sram_128x64 u_batch_table (
     .clk    (clk),

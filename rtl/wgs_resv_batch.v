@@ -37,6 +37,8 @@ module wgs_resv_batch
   output wire [7:0]                         batches
 );
 
+  localparam int COMMAND_BITS = $clog2(CMD_DEPTH + 1);
+
   // PICK AND BUILD STAGES
   reg                                pick_valid;
   reg  [NODES-1:0]                   pick_select;
@@ -221,19 +223,19 @@ module wgs_resv_batch
   end
 
   // LAUNCH CONDITIONS
-  reg [LANES-1:0][7:0] lane_credit;
-  reg [LANES-1:0][3:0] commands;
-  reg [LANES-1:0][7:0] done;
-  reg [7:0]            sent;
-  reg [7:0]            retired;
-  reg [7:0]            in_flight;
-  reg [LANES-1:0]      enough_credit;
-  reg [LANES-1:0]      command_room;
+  reg [LANES-1:0][7:0]              lane_credit;
+  reg [LANES-1:0][COMMAND_BITS-1:0] commands;
+  reg [LANES-1:0][7:0]              done;
+  reg [7:0]                         sent;
+  reg [7:0]                         retired;
+  reg [7:0]                         in_flight;
+  reg [LANES-1:0]                   enough_credit;
+  reg [LANES-1:0]                   command_room;
 
   always @* begin
     for (int bank = 0; bank < LANES; bank++) begin
       enough_credit[bank] = lane_credit[bank] >= 8'(build_share[bank]);
-      command_room[bank]  = commands[bank] != 4'(CMD_DEPTH);
+      command_room[bank]  = commands[bank] != COMMAND_BITS'(CMD_DEPTH);
     end
   end
 
@@ -255,7 +257,7 @@ module wgs_resv_batch
     end else begin
       for (int bank = 0; bank < LANES; bank++) begin
         lane_credit[bank] <= lane_credit[bank] + 8'(credit_rec[bank]) - (launch ? 8'(build_share[bank]) : 8'd0);
-        commands[bank]    <= commands[bank] + 4'(launch) - 4'(rel_done[bank]);
+        commands[bank]    <= commands[bank] + COMMAND_BITS'(launch) - COMMAND_BITS'(rel_done[bank]);
         done[bank]        <= done[bank] + 8'(rel_done[bank]);
       end
       launched  <= launched + 8'(launch);

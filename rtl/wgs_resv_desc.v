@@ -7,6 +7,8 @@ module wgs_resv_desc
 
   // LAUNCHES AND CREDITS
   input  wire [7:0]            launched,
+  input  wire                  launch_write,
+  input  wire [24:0]           launch_entry,
   input  wire                  credit_desc,
   output wire                  desc_sent,
 
@@ -28,31 +30,52 @@ module wgs_resv_desc
 
   reg [7:0]            issued;
   reg [7:0]            credit;
+  reg [24:0]           recent_entry;
   reg                  entry_valid;
+  reg                  entry_recent;
+  reg [24:0]           entry_copy;
   reg [BATCH_BITS-1:0] entry_batch;
   reg                  word_valid;
   reg [BATCH_BITS-1:0] word_batch;
   reg [24:0]           word_entry;
 
-  // ISSUE
-  // Issue only into an empty entry stage. The table output then holds while the
-  // node table is busy, and the launch sees an issue decided from flops alone.
-  wire entry_moves = entry_valid && !node_busy;
-  wire issue       = issued != launched && credit != '0 && !entry_valid;
+  // LATEST LAUNCH
+  always @(posedge clk) begin
+    if (launch_write) begin
+      recent_entry <= launch_entry;
+    end
+  end
 
-  assign batch_read = issue;
+  // ISSUE
+  // The descriptor of the latest launch takes its entry from a register, so
+  // that a descriptor kept up with the launches leaves the batch table to them.
+  // An older entry is read from the table, only into an empty entry stage: the
+  // table output then holds while the node table is busy, and the launch sees
+  // a table read decided from flops alone.
+  wire waiting      = issued != launched && credit != '0;
+  wire latest       = 8'(issued + 1'b1) == launched;
+  wire entry_moves  = entry_valid && !node_busy;
+  wire issue_table  = waiting && !latest && !entry_valid;
+  wire issue_recent = waiting && latest && (!entry_valid || entry_moves);
+  wire issue        = issue_table || issue_recent;
+
+  wire [24:0] entry = entry_recent ? entry_copy : batch_rdata;
+
+  assign batch_read = issue_table;
   assign batch_addr = issued[BATCH_BITS-1:0];
   assign node_read  = entry_moves;
-  assign node_addr  = batch_rdata[NODE_BITS-1:0];
+  assign node_addr  = entry[NODE_BITS-1:0];
   assign desc_sent  = desc_valid;
 
   always @(posedge clk) begin
     if (issue) begin
-      entry_batch <= issued[BATCH_BITS-1:0];
+      entry_batch  <= issued[BATCH_BITS-1:0];
+      entry_recent <= issue_recent;
+      entry_copy   <= recent_entry;
     end
     if (entry_moves) begin
       word_batch <= entry_batch;
-      word_entry <= batch_rdata;
+      word_entry <= entry;
     end
     if (reset) begin
       issued      <= '0;

@@ -11,8 +11,8 @@ module wgs_resv_release
   output wire [NODES-1:0][2:0]       returns
 );
 
-  // Eight bits hold the 128 records a bank can read ahead of a late bank, CMD_DEPTH commands of 16.
-  localparam int PENDING_BITS = 8;
+  // A bank reads at most CMD_DEPTH commands of 16 records ahead of a late bank.
+  localparam int PENDING_BITS = $clog2(CMD_DEPTH * 16 + 1);
 
   genvar node;
 

@@ -58,3 +58,10 @@ launch size: about 224 records wait below their sizes. A window of exactly four 
 cycle out needs a backlog in every bank at every cycle, which the workload's mix of sizes and
 timeouts does not build. The bypass is the next RTL change for ``wgs_resv``, and the goal
 stays open in ``signoff/pending``.
+
+Table bypass applied
+--------------------
+
+The descriptor of the latest launch now takes its batch table entry from a register, so the
+table is read only when descriptors fall behind. The whole testbench passes, and the workload
+reads 3.9983 records a cycle out, from 3.9692.

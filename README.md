@@ -37,7 +37,7 @@ timing model, so these timing figures are estimates.
 | Main clock at SS, 0.63 V, 100 C with OCV | 1.111 ns, WNS >= 0 | bank -3.5 ps, `wgs_resv` -0.1 ps after placement; top -57.3 ps on stand-in views of the partitions | place-6, place-8, top-place-2 |
 | Hold at FF | WNS >= 0 | not measured (no clock tree yet) | |
 | Records in per cycle | 4.0 | 4.0 | bench `+test=workload` |
-| Records out per cycle | 4.0 | 3.9692 | bench `+test=workload` |
+| Records out per cycle | 4.0 | 3.9983 | bench `+test=workload` |
 | Grants per cycle | 1.0 | 1.0 | bench `+test=workload` |
 | Grant latency | <= 5 cycles | 5 cycles, asserted on every request | bench, every run |
 | Arrival visibility | <= 6 cycles | 4 cycles by construction (specification, Pipeline) | |
