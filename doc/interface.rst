@@ -89,7 +89,7 @@ cycle. A sender may drop ``se<i>_valid`` or change the data while ``se<i>_ready`
 Parity bit k is the even parity of the bits j of ``{node, payload}`` (262 bits, payload bit
 0 is j = 0, node bit 0 is j = 256) for which j mod 10 = k. A record is dropped at ingress, and
 leaves no trace in the queues or counts, when its parity is wrong, when its node is at or
-above ``NODES`` (48), or when its node is disabled. A parity error sets ``STATUS.parity`` and
+above ``NODES`` (32), or when its node is disabled. A parity error sets ``STATUS.parity`` and
 counts in ``PARITY_DROPS``. Otherwise a record for an out-of-range or disabled node sets
 ``STATUS.invalid_node`` and counts in ``INVALID_DROPS``.
 

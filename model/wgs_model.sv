@@ -1,7 +1,7 @@
 package wgs_model_pkg;
 
   // SIZES
-  localparam int NODES        = 48;
+  localparam int NODES        = 32;
   localparam int LANES        = 4;
   localparam int REGION_ROWS  = 64;
   localparam int ROW_RECORDS  = 32;   // one row of the eight SRAMs in all four banks

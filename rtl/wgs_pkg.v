@@ -2,7 +2,7 @@
 package wgs_pkg;
 
   // NODE TABLE
-  localparam int NODES      = 48;  // active nodes, 32 to 64
+  localparam int NODES      = 32;  // active nodes, 32 to 64; 32 comes nearest the planned size
   localparam int NODE_BITS  = 6;
 
   // RECORDS

@@ -71,7 +71,7 @@
     $display("FIGURE grants_per_cycle %0.6f",
              (figure_grants[0] < figure_grants[1]) ? figure_grants[0] : figure_grants[1]);
     check_globals();
-    check_ledgers('{0, 13, 31, 47});
+    check_ledgers('{0, 13, 31, NODES - 1});
   endtask
 
   // RANDOM TRAFFIC WITH CREDIT STARVATION
@@ -468,7 +468,7 @@
     reg_check(REG_OVERFLOW);
     reg_read_plain(REG_BATCHES, data);
     if (data != 0) fail($sformatf("BATCHES read %0d after the full sweep drained", data));
-    check_ledgers('{0, 2, 24, 46});
+    check_ledgers('{0, 2, 24, NODES - 2});
   endtask
 
   // MAIN RESET
@@ -611,7 +611,7 @@
   endtask
 
   task automatic test_regreset();
-    int          spare = 40;
+    int          spare = NODES - 8;
     logic [31:0] data;
 
     credits(32, 16, 1, 4);
@@ -1018,7 +1018,7 @@
       reg_check(node_addr(n, NODE_REGION));
     end
     check_globals();
-    check_ledgers('{0, 21, 34, 47});
+    check_ledgers('{0, 21, NODES - 14, NODES - 1});
   endtask
 
   // PASS-THROUGH BUS
@@ -1152,7 +1152,7 @@
   endtask
 
   task automatic review_late_bank();
-    int        late = 40;
+    int        late = NODES - 8;
     int        base = 0;
     int        busy;
     int        helpers [$];
@@ -1224,7 +1224,7 @@
   endtask
 
   task automatic review_pair();
-    int paired = 41;
+    int paired = NODES - 7;
     int bank;
     config_node(paired, 57, 1, 64, 0, 0);
     reserve(paired, 32);
@@ -1356,7 +1356,7 @@
     start_up();
     for (int n = 0; n < NODES; n++) config_node(n, n, 1, 4, 0, 0);
     stress_crowded_sram();
-    check_ledgers('{0, 9, 18, 47});
+    check_ledgers('{0, 9, 18, NODES - 1});
     main_reset_pulse(4);
     wait_out_of_reset(40);
 
