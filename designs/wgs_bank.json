@@ -13,9 +13,17 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.111, "target_ns": 1.111}
+    {
+      "port": "clk",
+      "period_ns": 1.111,
+      "target_ns": 1.111
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "wgs_tb",
     "files": [
@@ -37,20 +45,46 @@
       "rtl/wgs_top_passthrough.v",
       "rtl/wgs_top_cfg.v",
       "rtl/wgs_top.v",
+      "model/wgs_model.sv",
       "tb/wgs_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb"
+    ],
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "instance": "dut.u_bank0",
-    "plusargs": ["+test=smoke"]
+    "plusargs": [
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=latency",
+      "+test=errors",
+      "+test=reset",
+      "+test=regreset",
+      "+test=registers",
+      "+test=passthrough",
+      "+test=review",
+      "+test=random +seed=2",
+      "+test=stress",
+      "+test=models"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": null,
-  "macros": ["fakeram7_64x256"],
+  "macros": [
+    "fakeram7_64x256"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/wgs_bank/config.mk", "sdc": ["flow/sdc/wgs_bank_func.sdc"]},
+  "flow": {
+    "config": "flow/wgs_bank/config.mk",
+    "sdc": [
+      "flow/sdc/wgs_bank_func.sdc"
+    ]
+  },
   "goal": null,
-  "lineage": {"kind": "own", "documents": []}
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

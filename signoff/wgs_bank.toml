@@ -10,6 +10,11 @@ gds = "build/wgs_bank/final.gds"
 name = "fakeram7_64x256"
 model = ["macros/fakeram7_64x256.v"]
 
+# The bench runs the whole design, whose other partition needs this model.
+[[macro]]
+name = "fakeram7_128x64"
+model = ["macros/fakeram7_128x64.v"]
+
 [[mode]]
 name = "func"
 sdc = ["flow/sdc/wgs_bank_func.sdc"]
