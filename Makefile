@@ -1,12 +1,18 @@
 FLOW_HOME ?= /opt/orfs/flow
-NUM_CORES ?= 4
+
+# Runs repeat exactly only at a fixed thread count: eight for a bank and seven for wgs_resv,
+# which share the machine's fifteen cores.
+CORES_wgs_bank ?= 8
+CORES_wgs_resv ?= 7
 WORK ?= $(CURDIR)/build
 RTL_STANDIN ?=
 
 # The platform overwrites these two from a design's config, so they are given here. Unlike the
 # platform's list, SDFH is left free, so that the resizer can size the scan flops: every flop
-# of a partition is one after the scan swap. DFFHQx4 has no scan twin.
-DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4_ASAP7*
+# of a partition is one after the scan swap. DFFHQx4 has no scan twin. LVT is the primary
+# flavour and SLVT serves critical paths; RVT stays loaded only for the ICG that the clock gate
+# wrapper names.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4_ASAP7* *_ASAP7_75t_R
 PLATFORM_TCL := $(CURDIR)/flow/scripts/platform.tcl
 
 SDC_wgs_bank ?= $(CURDIR)/flow/sdc/wgs_bank_func.sdc
@@ -14,7 +20,7 @@ SDC_wgs_resv ?= $(CURDIR)/flow/sdc/wgs_resv_func.sdc
 
 orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(WORK)/$(1) \
-	NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)' PLATFORM_TCL=$(PLATFORM_TCL) \
+	NUM_CORES=$(CORES_$(1)) DONT_USE_CELLS='$(DONT_USE)' PLATFORM_TCL=$(PLATFORM_TCL) \
 	SDC_FILE=$(SDC_$(1)) RTL_STANDIN=$(RTL_STANDIN) $(2)
 
 results = $(WORK)/$(1)/results/asap7/$(1)/base
@@ -34,11 +40,20 @@ resv-%:
 synth-bank: bank-synth
 synth-resv: resv-synth
 
-# Sign-off reads the netlist and the placed database under build/<level>/.
-.PHONY: bank-handoff resv-handoff
-bank-handoff resv-handoff: %-handoff: %-place
+# HAND-OFF
+# Sign-off reads the synthesized netlist, the final database and the GDS under build/<level>/,
+# and the top reads each partition's LEF and Liberty views from build/<level>/views/.
+.PHONY: bank-handoff resv-handoff bank-views resv-views
+bank-handoff resv-handoff: %-handoff: %-finish %-views
 	cp $(call results,wgs_$*)/1_2_yosys.v $(WORK)/wgs_$*/synth.v
-	cp $(call results,wgs_$*)/3_place.odb $(WORK)/wgs_$*/placed.odb
+	cp $(call results,wgs_$*)/6_final.odb $(WORK)/wgs_$*/final.odb
+	cp $(call results,wgs_$*)/6_final.gds $(WORK)/wgs_$*/final.gds
+
+bank-views resv-views: %-views:
+	for corner in ss tt ff; do \
+	  $(call orfs,wgs_$*,run RUN_SCRIPT=$(CURDIR)/flow/scripts/views.tcl RUN_LOG_NAME_STEM=views_$$corner \
+	    WGS_VIEW_CORNER=$$corner WGS_VIEWS=$(WORK)/wgs_$*/views) || exit 1; \
+	done
 
 # PLACED TIMING
 .PHONY: bank-timing resv-timing
@@ -95,3 +110,4 @@ ci-bank:
 include flow/wgs_top/top.mk
 include model/murphi/model.mk
 include flow/ci.mk
+include flow/signoff.mk

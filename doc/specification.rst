@@ -281,7 +281,7 @@ has been sent. A launch waits while 128 batches are in flight.
 Floorplan
 ---------
 
-The die is about 765 x 249 um (3.07:1). From south to north:
+The die is 765 x 333.72 um. From south to north:
 
 .. list-table::
    :header-rows: 1
@@ -293,16 +293,16 @@ The die is about 765 x 249 um (3.07:1). From south to north:
      - 0 to 52
      - shader-port input registers, parity, steering, crossbar broadcast
    * - bank row
-     - 52 to 174
-     - ``u_bank0`` to ``u_bank3``, west to east, each about 180 x 122, with 12 um channels
+     - 52 to 209.7
+     - ``u_bank0`` to ``u_bank3``, west to east, each 180 x 157.68, with 12 um channels
    * - channel (top)
-     - 174 to 186
+     - 209.7 to 221.7
      - read commands, read-out reports, commits, configuration
    * - reservation row
-     - 186 to 222
-     - ``u_resv``, about 196 x 36, centred
+     - 221.7 to 306.5
+     - ``u_resv``, 196 x 84.78, centred
    * - north strip (top)
-     - 222 to 249
+     - 306.5 to 333.7
      - record output registers, pass-through registers, register interface
 
 The south band is sized by the crossbar: 4 x 262 broadcast wires cross the die's midline on
@@ -320,48 +320,50 @@ inward, and the reservation loop in its centre.
 Utilization is standard-cell area (logic, buffers, clock tree and taps, no fill or decap)
 over the core area less the macros' area: 45% in each bank and 46% in ``u_resv``.
 
-Size at first synthesis
------------------------
+Size at synthesis
+-----------------
 
-The planned sizes were estimates. The first synthesis of the full RTL at ``NODES`` = 48, with
-the flow's settings (ABC area script, ``-noabc`` mapping, LVT, RVT and SLVT offered), gave:
+The planned sizes were estimates. The first synthesis of the full RTL at ``NODES`` = 48 gave
+46,112 cells a bank, 68,800 for ``wgs_resv`` and 13,686 for the top's own logic, about 266,000
+in all against 119,000. The flops follow from the function: the bank's 1,024-bit input
+register, 24 write buffer entries of 265 bits and per-node state, and the ledger's per-node
+counts. ASAP7 has no multiplexer cell, so every wide select becomes AND-OR trees.
+
+``NODES`` is therefore set to 32, the lowest allowed and the nearest to the planned total. It
+scales the per-node state and lookups. LVT is the primary flavour, so synthesis is offered LVT
+and SLVT only (RVT stays loaded for the clock gate cell that the wrapper names). With the
+flow's settings (ABC area script, ``-noabc`` mapping):
 
 .. list-table::
    :header-rows: 1
 
    * - Level
      - Planned cells
+     - Cell limit
      - Synthesized cells
-     - Flops
-     - Placed outline (um)
+     - Outline (um)
    * - ``wgs_bank``
      - 22,000
-     - 46,112
-     - 9,658
-     - 180 x 170.64
+     - 44,000
+     - 40,757
+     - 180 x 157.68
    * - ``wgs_resv``
      - 18,000
-     - 67,814
-     - 7,535
-     - 196 x 110.70
+     - 36,000
+     - 46,618
+     - 196 x 84.78
    * - ``wgs_top`` (own logic)
      - 13,000
-     - 13,686
-     - 4,923
-     - 765 x 249 (first cut)
+     - 26,000
+     - about 13,700
+     - 765 x 333.72
 
-In all about 266,000 cells against 119,000. The flops follow from the function: the bank's
-1,024-bit input register, 24 write buffer entries of 265 bits and per-node state, and the
-ledger's per-node counts. The logic is 4.5 cells a flop in the bank and 8.7 in ``wgs_resv``,
-where the per-node next-state adders, the ordered returns and the register read-back
-dominate. ASAP7 has no multiplexer cell, so every wide select becomes AND-OR trees.
-
-The corrected plan is therefore about 46,000 cells a bank, 68,000 for ``wgs_resv`` and 14,000
-for the top, with the partitions' outlines sized from their cell area at the target
-utilization: a bank about 180 x 171 um and ``wgs_resv`` about 196 x 111 um. The top's die
-grows in height by about 125 um to hold them, to roughly 765 x 375 um. ``NODES`` = 32, the
-lowest allowed, comes nearest to the planned total, and is the next setting to try; it
-scales the per-node state and lookups, about a quarter of a bank and half of ``wgs_resv``.
+In all about 223,000 cells. Each level stays within 1.5 times its cell limit. The outlines
+keep the plan's widths and take their heights from the cell area at the target utilization:
+the standard-cell area at synthesis grows by about 1.24 times to the end of placement (scan
+flops, taps and repair) and by about 5% more to the end of the flow. The bank's south band
+keeps 156 rows (42.12 um) for the write buffer, which ``NODES`` does not scale, and the read
+path's band along the north edge shrinks to about 20 um.
 
 Clock, power and test
 ---------------------

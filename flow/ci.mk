@@ -37,4 +37,4 @@ ci-early-resv-top:
 
 ci-synth-resv:
 	rm -rf $(CI_SYNTH)/wgs_resv
-	$(MAKE) --no-print-directory WORK=$(CI_SYNTH) NUM_CORES=2 resv-synth
+	$(MAKE) --no-print-directory WORK=$(CI_SYNTH) CORES_wgs_resv=2 resv-synth

@@ -41,5 +41,21 @@ export PDN_TCL = $(WGS_FLOW)/scripts/pdn.tcl
 export POST_PDN_TCL = $(WGS_FLOW)/scripts/check_supply.tcl
 
 # PLACEMENT
-export POST_GLOBAL_PLACE_TCL = $(WGS_FLOW)/scripts/scan_stitch.tcl
+# Spare cells and scan chains after global placement, setup repair after detailed placement.
+export POST_GLOBAL_PLACE_TCL = $(WGS_FLOW)/scripts/global_place_post.tcl
 export POST_DETAIL_PLACE_TCL = $(WGS_FLOW)/scripts/place_repair.tcl
+
+# CLOCK TREE
+# A BUFx12 tree, estimated on M5. The flow's own repair after the tree is skipped: the hook reads
+# the committed SDC again, so that port budgets count from the built tree, and then repairs
+# setup and hold (signoff help closing).
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+export PRE_CTS_TCL = $(WGS_FLOW)/scripts/cts_pre.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(WGS_FLOW)/scripts/cts_post.tcl
+# Sign-off finds hold inside a block a few ps worse than the block's own flow does.
+export HOLD_SLACK_MARGIN = 10
+
+# FINISH
+# The fakeram macros ship no layout; their cells stay empty in the GDS.
+export GDS_ALLOW_EMPTY = fakeram7_.*

@@ -27,8 +27,12 @@ foreach inst $flops {
       lappend nets [[$iterm getMTerm] getName] [$iterm getNet]
     }
   }
+  set group [$inst getGroup]
   odb::dbInst_destroy $inst
   set scan_flop [odb::dbInst_create $block [$db findMaster SDFHx${drive}_ASAP7_75t_$vt] $name]
+  if { $group != "NULL" } {
+    $group addInst $scan_flop
+  }
   foreach {pin net} $nets {
     [$scan_flop findITerm $pin] connect $net
   }

@@ -8,9 +8,17 @@ export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_128x64.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib
 
 # FLOORPLAN
-# The width is the reservation row of the top. The height follows from the cell area: 7,914 um2
-# at synthesis, 8,463 with scan flops, 7.9% more once placed and repaired (as the last run
-# grew), and 5% more to the end of the flow, to reach 46% of the core less the two SRAMs
-# (722 um2). That is 412 rows of core.
-export DIE_AREA = 0 0 196 113.40
-export CORE_AREA = 1.08 1.08 194.92 112.32
+# The width is the reservation row of the top. The height follows from the cell area at
+# NODES = 32 with LVT and SLVT: 5,424 um2 at synthesis, about 1.23 times that placed and
+# repaired (as the last placement grew), and 5% more to the end of the flow, to reach 46% of the
+# core less the two SRAMs (722 um2). That is 306 rows of core.
+export DIE_AREA = 0 0 196 84.78
+export CORE_AREA = 1.08 1.08 194.92 83.70
+
+# SPARE CELLS
+# The B0 changes land here: 12 x 6 groups of twelve gates, and a scan flop in every fourth group.
+export WGS_SPARE_GRID = 12 6
+
+# RESERVATION LOOP
+# A flow-only bound that keeps 100 ps for B0 on the loop (loop_margin.tcl).
+export WGS_FLOW_CONSTRAINTS = $(WGS_FLOW)/wgs_resv/loop_margin.tcl

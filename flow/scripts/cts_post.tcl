@@ -1,0 +1,25 @@
+# TIMING REPAIR AFTER THE TREE
+# Port budgets count from the mean clock arrival at the registers, so the committed SDC is read
+# again now that the tree is built (signoff help timing). The flow's own SDC variable is gone by
+# this stage, so the path comes as WGS_SDC.
+set ::clock_tree_built 1
+read_sdc $::env(WGS_SDC)
+if { [info exists ::env(WGS_FLOW_CONSTRAINTS)] && $::env(WGS_FLOW_CONSTRAINTS) != "" } {
+  source $::env(WGS_FLOW_CONSTRAINTS)
+}
+set_dont_use $::env(DONT_USE_CELLS)
+estimate_parasitics -placement
+report_wns
+report_tns
+report_worst_slack -min
+
+repair_timing_helper
+
+# LEGALIZE
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+report_wns
+report_tns
+report_worst_slack -min
