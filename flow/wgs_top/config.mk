@@ -38,8 +38,10 @@ export SDC_FILE          ?= $(WGS_ROOT)/flow/sdc/wgs_top_func.sdc
 export POST_SYNTH_TCL     = $(WGS_TOP_FLOW)/synth_cells.tcl
 
 # FLOORPLAN
-export DIE_AREA          = 0 0 765.0 249.0
-export CORE_AREA         = 1.08 1.08 763.92 247.86
+# The height stacks the south band (52 um), a bank (157.68), the 12 um channel, wgs_resv (84.78)
+# and the north strip (27).
+export DIE_AREA          = 0 0 765.0 333.72
+export CORE_AREA         = 1.08 1.08 763.92 332.64
 # The floorplan script runs as FOOTPRINT_TCL, right after the die is made. With it set, the flow
 # also leaves the ports where the script put them.
 export FOOTPRINT_TCL     = $(WGS_TOP_FLOW)/floorplan.tcl
@@ -48,6 +50,8 @@ export FOOTPRINT_TCL     = $(WGS_TOP_FLOW)/floorplan.tcl
 export MACRO_ROWS_HALO_X = 6
 export MACRO_ROWS_HALO_Y = 2
 export PDN_TCL           = $(WGS_TOP_FLOW)/pdn.tcl
+# Every DFFHQN becomes an SDFH right after the floorplan, as in the partitions.
+export POST_FLOORPLAN_TCL = $(WGS_ROOT)/flow/scripts/scan_swap.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
@@ -56,5 +60,22 @@ export MAX_ROUTING_LAYER = M7
 # relieve, so routability mode is off.
 export PLACE_DENSITY          = 0.55
 export GPL_ROUTABILITY_DRIVEN = 0
+export POST_GLOBAL_PLACE_TCL  = $(WGS_TOP_FLOW)/scan_stitch.tcl
 export PRE_DETAIL_PLACE_TCL   = $(WGS_TOP_FLOW)/release_regions.tcl
 export POST_DETAIL_PLACE_TCL  = $(WGS_TOP_FLOW)/place_report.tcl
+
+# CLOCK TREE
+# The partitions' clock pins are sinks with the insertion delay of their views, so the tree
+# builder balances the trunk against the partitions' own trees. Repair after the tree reads the
+# committed SDC again, as in the partitions.
+export WGS_SDC                = $(SDC_FILE)
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
+export PRE_CTS_TCL            = $(WGS_ROOT)/flow/scripts/cts_pre.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(WGS_ROOT)/flow/scripts/cts_post.tcl
+export HOLD_SLACK_MARGIN      = 10
+
+# FINISH
+# The partitions' layouts come from their own flows. Their fakeram cells are empty.
+export ADDITIONAL_GDS  = $(WGS_ROOT)/build/wgs_bank/final.gds $(WGS_ROOT)/build/wgs_resv/final.gds
+export GDS_ALLOW_EMPTY = fakeram7_.*

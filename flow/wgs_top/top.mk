@@ -11,18 +11,19 @@ WGS_TOP_CORES := 4
 
 # The platform overwrites DONT_USE_CELLS, so the list goes on the command line. DFFHQx4 has no scan twin,
 # and RVT is loaded only for the ICG that the clock gate wrapper names.
-WGS_TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* *_ASAP7_75t_R
+WGS_TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4_ASAP7* *_ASAP7_75t_R
 
 WGS_TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(WGS_TOP_DIR)/config.mk WORK_HOME=$(WGS_TOP_WORK) \
-  NUM_CORES=$(WGS_TOP_CORES) DONT_USE_CELLS='$(WGS_TOP_DONT_USE)'
+  NUM_CORES=$(WGS_TOP_CORES) DONT_USE_CELLS='$(WGS_TOP_DONT_USE)' \
+  PLATFORM_TCL=$(WGS_TOP_ROOT)/flow/scripts/platform.tcl
 
 # Removes a stage's result when one of its own scripts is newer, so that the flow restarts there.
 wgs_top_restart = for f in $(2); do \
   if [ -e $(WGS_TOP_RESULTS)/$(1) ] && [ $$f -nt $(WGS_TOP_RESULTS)/$(1) ]; then \
     echo "$$f changed: restarting at $(1)"; rm -f $(WGS_TOP_RESULTS)/$(1); fi; done
 
-.PHONY: top-standin top-synth top-floorplan top-place top-image top-clean
+.PHONY: top-standin top-synth top-floorplan top-place top-cts top-route top-finish top-handoff top-image top-clean
 
 top-standin: $(WGS_TOP_STANDIN)/wgs_bank.lef $(WGS_TOP_STANDIN)/wgs_resv.lef
 
@@ -40,12 +41,29 @@ top-synth: top-standin
 	cp -p $(WGS_TOP_RESULTS)/1_2_yosys.v $(WGS_TOP_WORK)/synth.v
 
 top-floorplan: top-synth
-	@$(call wgs_top_restart,2_1_floorplan.odb,$(WGS_TOP_DIR)/floorplan.tcl $(WGS_TOP_DIR)/pins.tcl)
+	@$(call wgs_top_restart,2_1_floorplan.odb,$(WGS_TOP_DIR)/floorplan.tcl $(WGS_TOP_DIR)/pins.tcl \
+	  $(WGS_TOP_ROOT)/flow/scripts/scan_swap.tcl)
 	$(WGS_TOP_ORFS) floorplan
 
 top-place: top-floorplan
+	@$(call wgs_top_restart,3_3_place_gp.odb,$(WGS_TOP_DIR)/scan_stitch.tcl $(WGS_TOP_ROOT)/flow/scripts/scan_procs.tcl)
 	@$(call wgs_top_restart,3_5_place_dp.odb,$(WGS_TOP_DIR)/release_regions.tcl $(WGS_TOP_DIR)/place_report.tcl)
 	$(WGS_TOP_ORFS) place
+
+top-cts: top-place
+	@$(call wgs_top_restart,4_1_cts.odb,$(WGS_TOP_ROOT)/flow/scripts/cts_pre.tcl $(WGS_TOP_ROOT)/flow/scripts/cts_post.tcl)
+	$(WGS_TOP_ORFS) cts
+
+top-route: top-cts
+	$(WGS_TOP_ORFS) route
+
+top-finish: top-route
+	$(WGS_TOP_ORFS) finish
+
+# Sign-off reads the top's synthesized netlist, final database and GDS under build/wgs_top/.
+top-handoff: top-finish
+	cp $(WGS_TOP_RESULTS)/6_final.odb $(WGS_TOP_WORK)/final.odb
+	cp $(WGS_TOP_RESULTS)/6_final.gds $(WGS_TOP_WORK)/final.gds
 
 top-image: $(WGS_TOP_IMAGE)
 
