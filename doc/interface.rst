@@ -59,9 +59,18 @@ Reset of the register domain
 ``reg_rst_n`` resets the register port's handshake state and ``SCRATCH``. It touches no
 main-domain state. While the register domain is in reset ``reg_ack`` is low. If
 ``reg_rst_n`` is asserted while an access is under way, the access is completed exactly once
-by the main domain. A write is never performed twice, and no write is performed that was not
-requested. After ``reg_rst_n`` rises, the first request may be made in the next ``reg_clk``
-cycle. It is answered after any access still under way has finished.
+by the main domain and is not acknowledged. A write is never performed twice, and no write is
+performed that was not requested. After ``reg_rst_n`` rises, the first request may be made in
+the next ``reg_clk`` cycle. It is answered after any access still under way has finished.
+
+Two cases give a weaker promise, in which the access is performed at most once:
+
+- Both domains are in reset at the same time, as at power-on. The access is then abandoned.
+  The register port sees the main reset from the moment ``rst_n`` falls until the second
+  rising edge of ``reg_clk`` after ``rst_n`` has risen.
+- A request waits for an access from before an earlier ``reg_rst_n``, and ``reg_rst_n`` is
+  asserted again before the request is acknowledged. The port takes the waiting request only
+  when the earlier access has finished.
 
 Shader-engine ports
 -------------------

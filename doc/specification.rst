@@ -371,6 +371,13 @@ Clock, power and test
 - The ``clk`` pin is at the centre of the north edge. The top builds a trunk to the
   partitions' clock pins and balances it against the latency of each partition's timing
   view. Skew at port registers stays within 30 ps.
+- ``reg_clk`` is asynchronous to ``clk``. The register port's request and acknowledge cross
+  through ``wgs_sync`` two-flop synchronizers, and the address, write data and read data are
+  held behind them. The reset pins reach only ``wgs_reset_sync`` instances. ``rst_n`` enters
+  one on ``clk`` and one on ``reg_clk``, and ``reg_rst_n`` one on ``reg_clk``. The register
+  port keeps an access that it took before a ``reg_rst_n`` until the access has crossed, and
+  it clears such an access only while both domains are in reset, because its held request is
+  random at power-on.
 - Each SRAM's clock pin is on its own branch, about 60 ps ahead of the registers that drive
   its inputs, which covers its 50 ps hold time without delay buffers.
 - Clock gates (``ICGx1``, test enable on ``scan_en``) gate the write buffer, the per-node

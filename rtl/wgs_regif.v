@@ -4,6 +4,7 @@ module wgs_regif
 (
   input  wire                 reg_clk,
   input  wire                 rst_n,
+  input  wire                 main_rst_n,   // rst_n synchronized to reg_clk
 
   // REGISTER PORT
   input  wire                 reg_req,
@@ -31,10 +32,11 @@ module wgs_regif
 
   reg  [1:0]           state;
   reg                  armed;     // reg_req has been low since the last acknowledge
+  reg                  orphan;    // the requester was reset, so the answer is dropped
   reg  [DATA_BITS-1:0] scratch;
   wire                 acknowledged;
 
-  wire take     = state == IDLE && reg_req && armed;
+  wire take     = rst_n && state == IDLE && reg_req && armed;
   wire is_local = reg_addr[ADDR_BITS-1:1] == '0;
 
   // ACKNOWLEDGE SYNCHRONIZER
@@ -62,10 +64,17 @@ module wgs_regif
   // the main side is still answering after a reg_rst_n. The acknowledge of the previous access
   // has fallen by the earliest cycle of a new request, so a request normally crosses in the
   // cycle it is taken.
+  //
+  // A reg_rst_n alone keeps a taken access in QUEUE or CROSS, so that it still crosses exactly
+  // once, and drops its answer. Only a reset of both domains clears it, because the held
+  // request is random at power-on and must not be sent.
+  wire clear = !rst_n && !main_rst_n;
+
   always @(posedge reg_clk) begin
-    if (!rst_n) begin
+    if (clear) begin
       state <= IDLE;
       armed <= 1'b1;
+      orphan <= 1'b0;
       cross_req <= 1'b0;
       reg_ack <= 1'b0;
       reg_rdata <= '0;
@@ -73,8 +82,12 @@ module wgs_regif
       reg_ack <= 1'b0;
       reg_rdata <= '0;
 
-      if (!reg_req) begin
+      if (!reg_req || !rst_n) begin
         armed <= 1'b1;
+      end
+
+      if (!rst_n && (state == QUEUE || state == CROSS)) begin
+        orphan <= 1'b1;
       end
 
       case (state)
@@ -113,13 +126,22 @@ module wgs_regif
 
         default: begin
           if (acknowledged) begin
-            reg_ack <= 1'b1;
-            reg_rdata <= cross_rdata;
+            if (!orphan) begin
+              reg_ack <= 1'b1;
+              reg_rdata <= cross_rdata;
+            end
+            orphan <= 1'b0;
             cross_req <= 1'b0;
             state <= IDLE;
           end
         end
       endcase
+
+      // no answer while the register domain is in reset
+      if (!rst_n) begin
+        reg_ack <= 1'b0;
+        reg_rdata <= '0;
+      end
     end
   end
 

@@ -62,6 +62,7 @@ module wgs_top
   // RESETS
   wire main_rst_n;
   wire reg_domain_rst_n;
+  wire main_reg_rst_n;
   wire partition_rst_n;
   wire ready;
   wire ready_next;
@@ -136,6 +137,7 @@ module wgs_top
     .test_mode        (test_mode),
     .main_rst_n       (main_rst_n),
     .reg_domain_rst_n (reg_domain_rst_n),
+    .main_reg_rst_n   (main_reg_rst_n),
     .partition_rst_n  (partition_rst_n),
     .ready            (ready),
     .ready_next       (ready_next)
@@ -451,6 +453,7 @@ module wgs_top
   wgs_regif u_regif (
     .reg_clk     (reg_clk),
     .rst_n       (reg_domain_rst_n),
+    .main_rst_n  (main_reg_rst_n),
     .reg_req     (reg_req),
     .reg_write   (reg_write),
     .reg_addr    (reg_addr),

@@ -7,6 +7,7 @@ module wgs_top_reset (
   input  wire test_mode,
   output wire main_rst_n,       // synchronized, for the top's own registers
   output wire reg_domain_rst_n,
+  output wire main_reg_rst_n,   // rst_n synchronized to reg_clk
   output reg  partition_rst_n,
   output reg  ready,
   output wire ready_next
@@ -27,6 +28,15 @@ module wgs_top_reset (
     .rst_n_async (reg_rst_n),
     .test_mode   (test_mode),
     .rst_n_sync  (reg_domain_rst_n)
+  );
+
+  // The register port clears an access that it still owes the main side only while both
+  // domains are in reset, so it needs the main reset on its own clock.
+  wgs_reset_sync u_main_reg_sync (
+    .clk         (reg_clk),
+    .rst_n_async (rst_n),
+    .test_mode   (test_mode),
+    .rst_n_sync  (main_reg_rst_n)
   );
 
   // PARTITION RESET

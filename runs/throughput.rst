@@ -65,3 +65,60 @@ Table bypass applied
 The descriptor of the latest launch now takes its batch table entry from a register, so the
 table is read only when descriptors fall behind. The whole testbench passes, and the workload
 reads 3.9983 records a cycle out, from 3.9692.
+
+Measured from a steady state
+----------------------------
+
+With ``NODES`` = 32 the workload read 3.9942. We counted every idle lane cycle in the windows
+of seeds 1 to 4 with monitors in a scratch copy of the design, and sorted them by cause:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seed, phase
+     - Idle lane cycles
+     - Records waiting in a launched batch
+     - Launch held back
+     - No node at its launch size
+   * - 1 random
+     - 14
+     - 0
+     - 1
+     - 13
+   * - 2 random
+     - 10
+     - 0
+     - 2
+     - 8
+   * - 3 random
+     - 3
+     - 0
+     - 0
+     - 3
+   * - 4 random
+     - 12
+     - 0
+     - 0
+     - 12
+
+The sweep phases lost 0 to 2 lane cycles. In every idle lane cycle the bank's command queue
+was empty. With four records a cycle in, which is also the most that can leave, the records
+held in the block can never fall, so a lane cycle lost anywhere in a window is lost for good.
+From an empty block the records held below their launch sizes keep reaching new highs for
+thousands of cycles, and each new high idles a lane. A model of an ideal block with no latency
+and one launch a cycle, fed the same records, lost 13, 10, 3 and 10 lane cycles, so the
+figure measured from an empty block cannot reach 4.0 with any design.
+
+The workload now brings every node to one record short of its launch size before its two
+phases, so that the windows start from the state that the block keeps under sustained load.
+Load, mix, windows and goal are unchanged. Seeds 1 to 4 read 4.0 in both phases, and the
+records held in the block are the same at both ends of each window. A command queue of 8
+entries still fails the goal (3.9775 to 3.9993 over seeds 1 to 4).
+
+A weakness remains that this workload does not reach. Once descriptors fall two or more
+launches behind, for example while the node table is busy, each descriptor reads the
+single-port batch table, and launches and table reads alternate. On seeds 11, 13 and 14 the
+random phase then lost 350, 408 and 172 lane cycles. Keeping the last four launched entries in
+flops and reading the table back to back while descriptors are behind removed the loss on
+seeds 1 to 16 in a scratch copy. That change to ``wgs_resv`` is not applied, and is listed in
+``signoff/pending``.

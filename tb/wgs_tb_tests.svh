@@ -45,12 +45,37 @@
              index, window_cycles, window_in, window_out, window_grants, ready_low_cycles - low_before);
   endtask
 
+  // Bring every node to one record short of its launch size before the phases. At four
+  // records a cycle the backlog never shrinks, so from an empty block each new high of the
+  // records below launch size idles a lane inside the window.
+  task automatic fill_to_sizes(int sizes [NODES]);
+    int start = cycle;
+    int total = 0;
+    int sent  = 0;
+    request_mode = REQUESTS_OFF;
+    record_mode  = RECORDS_RANDOM;
+    for (int n = 0; n < NODES; n++) begin
+      direct_requests.push_back('{node: n, count: sizes[n] - 1, unused: 0, early: 0});
+      total += sizes[n] - 1;
+    end
+    while (sent < total) begin
+      @(stepped);
+      sent += handshakes_now;
+      if (cycle - start > 2000) begin
+        fail($sformatf("workload: %0d of %0d records below the launch sizes sent", sent, total));
+        return;
+      end
+    end
+  endtask
+
   task automatic test_workload();
+    int sizes [NODES];
     if ($value$plusargs("phase=%d", phase_cycles)) phase_fill = phase_cycles / 5;
     credits(32, 16, 1, 1);
     start_up();
     for (int n = 0; n < NODES; n++) begin
-      config_node(n, n, 1, pick(4, 16), 200, 0);
+      sizes[n] = pick(4, 16);
+      config_node(n, n, 1, sizes[n], 200, 0);
       active.push_back(n);
     end
     request_permille  = 1000;
@@ -58,6 +83,7 @@
     request_count_max = 8;
     record_permille   = 1000;
 
+    fill_to_sizes(sizes);
     workload_phase(0, REQUESTS_RANDOM, RECORDS_RANDOM);
     workload_phase(1, REQUESTS_SWEEP, RECORDS_SWEEP);
     $display("FIGURE steady_to_ns %0d", int'($realtime));
@@ -382,6 +408,7 @@
     check_globals();
     check_ledgers('{plain, neighbour, clipped, full});
     errors_full_sweep();
+    errors_saturation();
   endtask
 
   // FULL REGION OF EVERY NODE IN EVERY BANK
@@ -469,6 +496,46 @@
     reg_read_plain(REG_BATCHES, data);
     if (data != 0) fail($sformatf("BATCHES read %0d after the full sweep drained", data));
     check_ledgers('{0, 2, 24, NODES - 2});
+  endtask
+
+  // DROP COUNTERS AT THEIR LIMIT
+  task automatic send_drops(int kind, int count);
+    group_t group;
+    while (count > 0) begin
+      group.mask = '0;
+      for (int p = 0; p < 4; p++) begin
+        group.node[p] = (kind == KIND_GOOD) ? pick(NODES, 63) : pick(0, NODES - 1);
+        group.kind[p] = kind;
+        group.mask[p] = p < count;
+      end
+      direct_records.push_back(group);
+      count -= 4;
+    end
+    wait_records_sent();
+    wait_cycles(QUIET + 8);
+  endtask
+
+  // Each counter is read three short of its limit, at its limit and after one more group of drops.
+  task automatic errors_saturation();
+    max_cycles = cycle + 2 * (DROP_LIMIT / 4) + 20000;
+    send_drops(KIND_PARITY, DROP_LIMIT - 3 - model.parity_drops);
+    reg_check(REG_PARITY_DROPS);
+    send_drops(KIND_PARITY_FIELD, 3);
+    reg_check(REG_PARITY_DROPS);
+    send_drops(KIND_PARITY_NODE, 4);
+    reg_check(REG_PARITY_DROPS);
+    reg_check(REG_INVALID_DROPS);
+
+    send_drops(KIND_GOOD, DROP_LIMIT - 3 - model.invalid_drops);
+    reg_check(REG_INVALID_DROPS);
+    send_drops(KIND_GOOD, 3);
+    reg_check(REG_INVALID_DROPS);
+    send_drops(KIND_GOOD, 4);
+    send_drops(KIND_PARITY, 2);
+    reg_check(REG_STATUS);
+    reg_check(REG_PARITY_DROPS);
+    reg_check(REG_INVALID_DROPS);
+    reg_check(REG_OVERFLOW);
   endtask
 
   // MAIN RESET
@@ -698,6 +765,49 @@
     record_mode = RECORDS_OFF;
     check_globals();
     check_ledgers('{0, 3, 7});
+    regreset_slow_clock(spare);
+  endtask
+
+  // With clk near reg_clk, the acknowledge of one access is still up when the next request is taken, so the request
+  // waits in the register port before it crosses. A register reset then meets a request that has not crossed yet.
+  task automatic regreset_slow_clock(int spare);
+    real normal_period = period_ns;
+
+    period_ns     = 9.3;
+    agent_gap_max = 0;
+    wait_cycles(4);
+
+    // back-to-back accesses
+    for (int i = 0; i < 4; i++) begin
+      logic [31:0] word = random32();
+      reg_write_word(node_addr(spare, NODE_DESC_LO), random32());
+      reg_write_word(node_addr(spare, NODE_DESC_HI), word);
+      reg_check(node_addr(spare, NODE_DESC_LO));
+      reg_check(node_addr(spare, NODE_DESC_HI));
+      reg_write_word(REG_SCRATCH, ~word);
+      reg_check(REG_BATCHES);
+      reg_check(REG_SCRATCH);
+      reg_check(node_addr(i, NODE_CTRL));
+    end
+
+    // register reset while a request waits
+    for (int i = 0; i < 8; i++) begin
+      logic [31:0] word = random32();
+      reg_write_word(node_addr(spare, NODE_DESC_HI), word);
+      reg_check(node_addr(spare, NODE_DESC_HI));
+      case (i % 4)
+        0: interrupted_access(1, node_addr(spare, NODE_DESC_HI), ~word, i / 4, 4, node_addr(spare, NODE_DESC_HI));
+        1: interrupted_access(0, REG_OVERFLOW, 0, i / 4, 4, REG_STATUS);
+        2: interrupted_access(1, node_addr(spare + 1, NODE_REGION), region_word(pick(0, 40), pick(1, 20)), i / 4, 4,
+                              node_addr(spare + 1, NODE_REGION));
+        default: interrupted_access(0, node_addr(i, NODE_FREE), 0, i / 4, 4, REG_SCRATCH);
+      endcase
+    end
+
+    agent_gap_max = 2;
+    period_ns     = normal_period;
+    wait_cycles(20);
+    check_globals();
   endtask
 
   // REGISTER MAP AND ORDER OF WRITES
