@@ -2,6 +2,9 @@
 # Port budgets count from the mean clock arrival at the registers, so the committed SDC is read
 # again now that the tree is built (signoff help timing). The flow's own SDC variable is gone by
 # this stage, so the path comes as WGS_SDC.
+if { [info exists ::wgs_gates] } {
+  source $::env(WGS_FLOW)/scripts/gate_clocks.tcl
+}
 set ::clock_tree_built 1
 read_sdc $::env(WGS_SDC)
 if { [info exists ::env(WGS_FLOW_CONSTRAINTS)] && $::env(WGS_FLOW_CONSTRAINTS) != "" } {

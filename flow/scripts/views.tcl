@@ -17,14 +17,24 @@ switch $corner {
 foreach lib $libs {
   read_liberty $lib
 }
-read_db $::env(RESULTS_DIR)/6_final.odb
-read_spef $::env(RESULTS_DIR)/6_final.spef
+# The top can start from views of the built tree (WGS_VIEW_SOURCE = 4_cts), whose parasitics
+# are estimated from placement.
+set source [expr { [info exists ::env(WGS_VIEW_SOURCE)] ? $::env(WGS_VIEW_SOURCE) : "6_final" }]
+read_db $::env(RESULTS_DIR)/$source.odb
+if { $source == "6_final" } {
+  read_spef $::env(RESULTS_DIR)/6_final.spef
+} else {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  estimate_parasitics -placement
+}
 
 set ::leave_scan_free 1
 set ::writing_views 1
 set ::clock_tree_built 1
 read_sdc $::env(WGS_SDC)
-report_parasitic_annotation
+if { $source == "6_final" } {
+  report_parasitic_annotation
+}
 
 write_timing_model -library_name ${design}_$corner $out/${design}_$corner.lib
 if { $corner == "ss" } {

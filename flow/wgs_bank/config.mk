@@ -21,3 +21,9 @@ export WGS_SOUTH_BAND_ROWS = 156
 # SPARE CELLS
 # 8 x 4 groups of twelve gates, and a scan flop in every fourth group.
 export WGS_SPARE_GRID = 8 4
+
+# CLOCK GATES
+# A write buffer entry's gate drives 265 flops. Gates are cloned to at most 16 flops each and
+# hung on the register tree's leaves (clone_gates.tcl). wgs_resv's gates drive 34 to 36 flops
+# and keep the tree builder's own handling.
+export WGS_GATE_SINKS = 16

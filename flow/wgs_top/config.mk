@@ -5,6 +5,7 @@ export DESIGN_NICKNAME = wgs_top
 WGS_ROOT     := $(abspath $(dir $(DESIGN_CONFIG))../..)
 WGS_TOP_FLOW := $(WGS_ROOT)/flow/wgs_top
 WGS_TOP_WORK := $(WGS_ROOT)/build/wgs_top
+export WGS_FLOW := $(WGS_ROOT)/flow
 
 # PARTITION VIEWS
 # A partition's own abstract replaces the stand-in once its LEF and both Liberty views exist.
@@ -70,6 +71,7 @@ export POST_DETAIL_PLACE_TCL  = $(WGS_TOP_FLOW)/place_report.tcl
 # committed SDC again, as in the partitions.
 export WGS_SDC                = $(SDC_FILE)
 export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
+export WGS_GATE_SINKS         = 16
 export PRE_CTS_TCL            = $(WGS_ROOT)/flow/scripts/cts_pre.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(WGS_ROOT)/flow/scripts/cts_post.tcl

@@ -1,0 +1,106 @@
+# CLOCK GATES
+# One ICG drives a whole write buffer entry (265 flops). The tree builder puts clock gates on
+# its macro tree, builds a gated tree of four levels below each, and balances the two trees
+# coarsely, so a gate ended up clocked about 250 ps before the flops that drive its enable.
+# Instead, each gate with more than WGS_GATE_SINKS sinks is cloned, one clone for each group of
+# nearby sinks, and every gate takes an ICGx4 that drives its group directly. While the tree is
+# built, a plain flop stands at each gate's place on the gate's clock net, so that the tree
+# builder balances it with the other registers; gate_clocks.tcl then hands its leaf to the gate.
+# Clones share the gate's enable, test enable and clock nets, so the function is unchanged.
+
+set block [ord::get_db_block]
+set limit $::env(WGS_GATE_SINKS)
+
+proc sink_groups { sinks limit } {
+  if { [llength $sinks] <= $limit } {
+    return [list $sinks]
+  }
+  set xs [lmap entry $sinks { lindex $entry 1 }]
+  set ys [lmap entry $sinks { lindex $entry 2 }]
+  set dx [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] }]
+  set dy [expr { [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]
+  set index [expr { $dx >= $dy ? 1 : 2 }]
+  set sorted [lsort -integer -index $index $sinks]
+  set half [expr { [llength $sorted] / 2 }]
+  return [concat [sink_groups [lrange $sorted 0 [expr { $half - 1 }]] $limit] \
+    [sink_groups [lrange $sorted $half end] $limit]]
+}
+
+set gates 0
+set clones 0
+foreach inst [$block getInsts] {
+  if { ![string match ICG* [[$inst getMaster] getName]] } {
+    continue
+  }
+  set gated [[$inst findITerm GCLK] getNet]
+  if { $gated == "NULL" } {
+    continue
+  }
+  set sinks {}
+  foreach iterm [$gated getITerms] {
+    if { [$iterm getIoType] == "INPUT" } {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend sinks [list $iterm $x $y]
+    }
+  }
+  if { [llength $sinks] <= $limit } {
+    continue
+  }
+  incr gates
+  set groups [sink_groups $sinks $limit]
+  set inputs {}
+  foreach pin {CLK ENA SE} {
+    lappend inputs $pin [[$inst findITerm $pin] getNet]
+  }
+  set xs 0
+  set ys 0
+  foreach entry [lindex $groups 0] {
+    incr xs [lindex $entry 1]
+    incr ys [lindex $entry 2]
+  }
+  $inst setLocation [expr { $xs / [llength [lindex $groups 0]] }] [expr { $ys / [llength [lindex $groups 0]] }]
+  foreach group [lrange $groups 1 end] {
+    set name "[$inst getName]_clone$clones"
+    set clone [odb::dbInst_create $block [$inst getMaster] $name]
+    foreach {pin net} $inputs {
+      [$clone findITerm $pin] connect $net
+    }
+    set net [odb::dbNet_create $block "${name}_gclk"]
+    $net setSigType CLOCK
+    [$clone findITerm GCLK] connect $net
+    set xs 0
+    set ys 0
+    foreach entry $group {
+      lassign $entry iterm x y
+      $iterm disconnect
+      $iterm connect $net
+      incr xs $x
+      incr ys $y
+    }
+    $clone setLocation [expr { $xs / [llength $group] }] [expr { $ys / [llength $group] }]
+    $clone setPlacementStatus PLACED
+    incr clones
+  }
+}
+# GATE SIZE AND STAND-IN FLOPS
+set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
+set stand_in_master [[ord::get_db] findMaster DFFHQNx1_ASAP7_75t_L]
+set ::wgs_gates {}
+foreach inst [$block getInsts] {
+  if { ![string match ICG* [[$inst getMaster] getName]] } {
+    continue
+  }
+  $inst swapMaster $gate_master
+  set clock [[$inst findITerm CLK] getNet]
+  set stand_in [odb::dbInst_create $block $stand_in_master "[$inst getName]_stand_in"]
+  lassign [$inst getLocation] x y
+  $stand_in setLocation $x $y
+  $stand_in setPlacementStatus PLACED
+  [$stand_in findITerm CLK] connect $clock
+  [$inst findITerm CLK] disconnect
+  lappend ::wgs_gates [list [$inst getName] [$stand_in getName]]
+}
+global_connect
+detailed_placement
+utl::info FLW 960 "Cloned $gates clock gates into $clones more, at most $limit sinks each;\
+  [llength $::wgs_gates] gates stand aside while the tree is built."
