@@ -111,3 +111,4 @@ include flow/wgs_top/top.mk
 include model/murphi/model.mk
 include flow/ci.mk
 include flow/signoff.mk
+include scripts/levels.mk
