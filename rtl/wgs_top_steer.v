@@ -49,6 +49,7 @@ module wgs_top_steer
   wire [63:0]          pointer_high;
 
   reg  [1:0]             lane_pointer [0:LANES-1];
+  reg  [1:0]             carried;      // the node's records in the last cycle
   reg  [LANES*LANES-1:0] same_node;    // bit 4l+o: lanes l and o carry one node
   reg  [1:0]             lane_bank [0:LANES-1];
   reg  [1:0]             bound_bank [0:LANES-1];
@@ -58,6 +59,7 @@ module wgs_top_steer
   reg  [BANKS*LANES-1:0] bound_mask;
   wire [BANKS-1:0]       room;
   wire [3:0]             threshold;
+  reg                    ready_last;
 
   genvar lane_index;
   generate
@@ -82,16 +84,18 @@ module wgs_top_steer
         localparam [NODE_BITS-1:0] NODE_ID = node;
 
         reg       enabled;
-        reg [1:0] pointer;
+        reg [1:0] pointer;  // before the last cycle's records
         reg [1:0] records;
 
         wire selected    = ctrl_write && ctrl_node == NODE_ID;
         wire enable_rise = selected && cfg_enable && !enabled;
 
+        // The pointer takes the node's accepted records a cycle late, from the commit registers,
+        // which keeps the parity and enable checks off its write-back. The lanes add them back.
         always @* begin
           records = 2'd0;
           for (int index = 0; index < LANES; index = index + 1) begin
-            if (lane_accept[index] && node_of_lane[index] == NODE_ID) begin
+            if (cmt_valid[index] && cmt_node[index*NODE_BITS +: NODE_BITS] == NODE_ID) begin
               records = records + 2'd1;
             end
           end
@@ -128,7 +132,13 @@ module wgs_top_steer
   // Records of one node in one cycle take consecutive banks, port 0 first.
   always @* begin
     for (int lane = 0; lane < LANES; lane = lane + 1) begin
-      lane_pointer[lane] = {pointer_high[node_of_lane[lane]], pointer_low[node_of_lane[lane]]};
+      carried = 2'd0;
+      for (int last = 0; last < LANES; last = last + 1) begin
+        if (cmt_valid[last] && cmt_node[last*NODE_BITS +: NODE_BITS] == node_of_lane[lane]) begin
+          carried = carried + 2'd1;
+        end
+      end
+      lane_pointer[lane] = {pointer_high[node_of_lane[lane]], pointer_low[node_of_lane[lane]]} + carried;
       for (int other = 0; other < LANES; other = other + 1) begin
         same_node[lane*LANES + other] = node_of_lane[lane] == node_of_lane[other];
       end
@@ -169,45 +179,71 @@ module wgs_top_steer
   // follow them, so the threshold reserves four for each cycle in which se_ready is high.
   assign threshold = se_ready ? RESERVE_BUSY : RESERVE_IDLE;
 
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      ready_last <= 1'b0;
+    end else begin
+      ready_last <= ready;
+    end
+  end
+
   genvar column;
   generate
     for (column = 0; column < BANKS; column = column + 1) begin : g_credit
-      reg  [CREDIT_BITS-1:0] credit;         // free entries before the last cycle's steering
-      reg  [2:0]             steered_last;   // records steered to the bank in the last cycle
-      wire [2:0]             returned = ready ? wr_credit[3*column +: 3] : 3'd0;
-      wire [CREDIT_BITS:0]   available;
-      wire [CREDIT_BITS+1:0] headroom;
-      wire [2:0]             steered;
-      wire [2:0]             steered_bound;
+      reg  [CREDIT_BITS-1:0]   credit;          // free entries before the last cycle's steering
+      wire [LANES-1:0]         lanes_last = ready_last ? wr_valid[column*LANES +: LANES] : '0;
+      wire [2:0]               steered_last;    // records steered to the bank in the last cycle
+      wire [2:0]               returned = ready ? wr_credit[3*column +: 3] : 3'd0;
+      wire [CREDIT_BITS:0]     available;
+      wire [CREDIT_BITS:0]     kept;
+      reg  [CREDIT_BITS:0]     available_if;
+      reg  [CREDIT_BITS+1:0]   headroom_if;
+      reg  [8*(LANES+1)-1:0]   fits;            // bit 5r+n: headroom of n or more if r come back
+      reg  [LANES:0]           bound_reaches;   // bit n: the bound is n or more
+      wire [LANES:0]           enough = fits[returned*(LANES+1) +: LANES+1];
 
-      assign available = {1'b0, credit}
-                       + {{(CREDIT_BITS-2){1'b0}}, returned}
-                       - {{(CREDIT_BITS-2){1'b0}}, steered_last};
+      assign steered_last = {2'b00, lanes_last[0]}
+                          + {2'b00, lanes_last[1]}
+                          + {2'b00, lanes_last[2]}
+                          + {2'b00, lanes_last[3]};
 
-      assign headroom = {1'b0, available} - {{(CREDIT_BITS-2){1'b0}}, threshold};
+      assign kept = {1'b0, credit} - {{(CREDIT_BITS-2){1'b0}}, steered_last};
 
-      assign steered = {2'b00, bank_mask[column*LANES]}
-                     + {2'b00, bank_mask[column*LANES + 1]}
-                     + {2'b00, bank_mask[column*LANES + 2]}
-                     + {2'b00, bank_mask[column*LANES + 3]};
+      assign available = kept + {{(CREDIT_BITS-2){1'b0}}, returned};
 
-      assign steered_bound = {2'b00, bound_mask[column*LANES]}
-                           + {2'b00, bound_mask[column*LANES + 1]}
-                           + {2'b00, bound_mask[column*LANES + 2]}
-                           + {2'b00, bound_mask[column*LANES + 3]};
+      // room is worked out for every count that the bank can return, and wr_credit, which comes
+      // late from the outer banks, only selects. The bound stays a thermometer, so no adder
+      // follows the lane masks.
+      always @* begin
+        for (int back = 0; back < 8; back = back + 1) begin
+          available_if = kept + {{(CREDIT_BITS-2){1'b0}}, back[2:0]};
+          headroom_if = {1'b0, available_if} - {{(CREDIT_BITS-2){1'b0}}, threshold};
+          for (int count = 0; count <= LANES; count = count + 1) begin
+            fits[back*(LANES+1) + count] = !headroom_if[CREDIT_BITS+1]
+                                        && headroom_if[CREDIT_BITS:0] >= count[CREDIT_BITS:0];
+          end
+        end
+      end
 
-      assign room[column] = !headroom[CREDIT_BITS+1]
-                         && headroom[CREDIT_BITS:0] >= {{(CREDIT_BITS-2){1'b0}}, steered_bound};
+      always @* begin
+        bound_reaches = '0;
+        for (int subset = 0; subset < 16; subset = subset + 1) begin
+          if ((bound_mask[column*LANES +: LANES] & subset[3:0]) == subset[3:0]) begin
+            bound_reaches[$countones(subset[3:0])] = 1'b1;
+          end
+        end
+      end
 
-      // The steered count is taken off a cycle late, which keeps the parity and enable checks
-      // off the counter. room takes off both the last cycle's count and this cycle's bound.
+      assign room[column] = &(enough | ~bound_reaches);
+
+      // The steered count is taken off a cycle late and counted from the crossbar's lane masks,
+      // which keeps the parity and enable checks off the counter. room takes off both the last
+      // cycle's count and this cycle's bound.
       always @(posedge clk) begin
         if (!rst_n || !ready) begin
           credit <= CREDIT_RESET;
-          steered_last <= 3'd0;
         end else begin
           credit <= available[CREDIT_BITS-1:0];
-          steered_last <= steered;
         end
       end
     end
