@@ -28,3 +28,12 @@ top-place-2,wgs_top,commit f15c9ec,place,765 x 249; partition stand-in views; se
 band-1,wgs_bank,985a34f7c5,place,place-6 with a write buffer band of 190 rows,54471,7555,43.1,0.4,0,35 min,Placement of the partitions
 place-8,wgs_resv,bf3ce4a864,place,196 x 113.40; as place-3,74136,8880,42.6,-0.1,0.000,38 min,Placement of the partitions
 early-3,wgs_resv,bf3ce4a864,signoff --early,place-8: lock; taps; sdc; constrained; exceptions passed,,,,,,3 min,Placement of the partitions
+synth-9,wgs_bank,208dcf3,synth,NODES = 32; LVT and SLVT only,40757,5211,,,,2 min,Size at synthesis (specification)
+synth-10,wgs_resv,208dcf3,synth,NODES = 32; LVT and SLVT only,46618,5375,,,,5 min,Size at synthesis (specification)
+place-9,wgs_resv,208dcf3,place,196 x 84.78; spares; loop bound 1011 ps,,5953,38.9,0.0,0.000,25 min,Clock trees of the partitions
+cts-1,wgs_resv,208dcf3,cts,stock tree; setup and hold repair after the tree,,6178,40.4,0.8,0.000,4 min,Clock trees of the partitions
+grt-1,wgs_resv,208dcf3,grt,no overflow; loop slack 124.9 ps (placement estimate),,6405,41.9,0.0,0.000,12 min,Clock trees of the partitions
+place-10,wgs_bank,208dcf3,place,180 x 157.68; spares,,6909,45.4,1.3,0.000,30 min,Clock trees of the partitions
+cts-2,wgs_bank,208dcf3,cts,stock tree; stopped in repair,,,,-415.3,-293.5,25 min,Clock trees of the partitions
+cts-3,wgs_bank,208dcf3,cts,gates cloned to 16 and balanced as registers; setup repair stopped at -220 ps,,,,-219.7,-71.6,40 min,Clock trees of the partitions
+cts-4,wgs_bank,208dcf3,cts,as cts-3 with setup repair bounded to the worst endpoints; 9160 hold buffers,,7396,48.6,-166.9,-35.8,35 min,Clock trees of the partitions

@@ -16,7 +16,15 @@ report_wns
 report_tns
 report_worst_slack -min
 
-repair_timing_helper
+# Where the tree leaves wide setup misses, a setup repair over every endpoint ran for over half
+# an hour without converging. A level can then bound it to the worst endpoints
+# (WGS_SETUP_ITERATIONS) and repair hold after.
+if { [info exists ::env(WGS_SETUP_ITERATIONS)] } {
+  repair_timing_helper -setup -repair_tns 0 -max_iterations $::env(WGS_SETUP_ITERATIONS)
+  repair_timing_helper -hold -allow_setup_violations
+} else {
+  repair_timing_helper
+}
 
 # LEGALIZE
 detailed_placement

@@ -27,3 +27,8 @@ export WGS_SPARE_GRID = 8 4
 # hung on the register tree's leaves (clone_gates.tcl). wgs_resv's gates drive 34 to 36 flops
 # and keep the tree builder's own handling.
 export WGS_GATE_SINKS = 16
+
+# Setup repair after the tree is bounded to the worst endpoints, and global route repairs
+# nothing, so that the first pass reaches routing; closure starts from its figures.
+export WGS_SETUP_ITERATIONS = 100
+export SKIP_INCREMENTAL_REPAIR = 1

@@ -13,41 +13,42 @@ gather and a 576-bit pass-through bus.
 
 ## Status
 
-The RTL of every level is complete at full size (`NODES` = 48), with its testbench, reference
-model and protocol models. Each partition is placed on its floorplan with placed timing at the
-slow corner within a few picoseconds of 1.111 ns, and the top is placed on stand-in views of
-the partitions, 57 ps short. Nothing is routed yet, so **the design is not signed off**: no whole `signoff`
-run has been made at any level. What is still open, with its figure, is listed in
-`signoff/pending`.
+The RTL of every level is complete at `NODES` = 32, the setting nearest the planned size, with
+its testbench, reference model and protocol models. The first full pass from placement to GDS
+is under way and not finished: `wgs_resv` is placed, has its clock tree, routes globally with
+no overflow and is in detailed routing; the queue bank has its clock tree, 167 ps short of
+1.111 ns after it, and is in global routing; the top is being placed on the partitions' views
+of their clock trees. **The design is not signed off**: no whole `signoff` run has been made
+at any level yet. What is open, with its figure, is listed in `signoff/pending`.
 
-The design is larger than planned. At `NODES` = 48 synthesis gives about 46,000 cells for a
-queue bank, 69,000 for `wgs_resv` and 13,700 for the top's own logic, about 266,000 in all
-against the 119,000 planned, so the partitions' outlines are taller than the plan's first cut
-(Floorplans of the partitions, in `runs/`).
+The design is larger than planned: about 40,800 cells a bank, 46,600 for `wgs_resv` and
+14,000 for the top's own logic at synthesis, about 224,000 in all against 119,000 planned, each
+level within its cell limit (Size at synthesis, in the specification).
 
 ## Targets and measured results
 
-Figures come from the runs named, on the commit that holds this file unless the run table in
-`runs/runs.csv` says otherwise. Timing before the clock tree is estimated with ideal clocks and
-placement parasitics, and every figure that involves the SRAMs rests on their typical-only
-timing model, so these timing figures are estimates.
+Figures come from the runs named in `runs/runs.csv`. Timing before routing is estimated from
+placement, and every figure that involves the SRAMs rests on their typical-only timing model,
+so these timing figures are estimates.
 
 | Target (specification) | Goal | Measured | Run |
 |---|---|---|---|
-| Main clock at SS, 0.63 V, 100 C with OCV | 1.111 ns, WNS >= 0 | bank -3.5 ps, `wgs_resv` -0.1 ps after placement; top -57.3 ps on stand-in views of the partitions | place-6, place-8, top-place-2 |
-| Hold at FF | WNS >= 0 | not measured (no clock tree yet) | |
+| Main clock at SS, 0.63 V, 100 C with OCV | 1.111 ns, WNS >= 0 | `wgs_resv` +0.8 ps after its clock tree; bank -166.9 ps after its clock tree; top not timed yet | cts-1, cts-4 |
+| Reservation loop margin | >= 100 ps | 124.9 ps at global route (placement parasitics) | grt-1 |
+| Hold at FF | WNS >= 0 | `wgs_resv` +6.1 ps, bank +8.4 ps after their clock trees | cts-1, cts-4 |
 | Records in per cycle | 4.0 | 4.0 | bench `+test=workload` |
-| Records out per cycle | 4.0 | 3.9983 | bench `+test=workload` |
+| Records out per cycle | 4.0 | 4.0 | bench `+test=workload` |
 | Grants per cycle | 1.0 | 1.0 | bench `+test=workload` |
 | Grant latency | <= 5 cycles | 5 cycles, asserted on every request | bench, every run |
 | Arrival visibility | <= 6 cycles | 4 cycles by construction (specification, Pipeline) | |
-| Utilization, queue bank | 45% | 43.1% after placement | place-6 |
-| Utilization, `wgs_resv` | 46% | 42.6% after placement | place-8 |
+| Utilization, queue bank | 45% | 45.4% placed, 48.6% after the clock tree (9,160 hold buffers) | place-10, cts-4 |
+| Utilization, `wgs_resv` | 46% | 41.9% at global route | grt-1 |
 | Channels between partitions | <= 12 um | 12.0, 11.9 and 12.0 um | top floorplan |
-| SLVT share | <= 25% of cells | bank 19.0%, `wgs_resv` 7.1% after placement | place-6, place-8 |
+| SLVT share | <= 25% of cells | bank 15.5% at synthesis | synth-9 |
 | Static IR drop | <= 3% per rail | not measured | |
-| Placed cells | about 119,000 | about 266,000 synthesized | synth-6, synth-7, top synthesis |
-| Mutants caught | 85% of 30 and 70% of 20 | 93.3% (28 of 30) and 100% (20 of 20) | `signoff --only mutants` |
+| Placed cells | about 119,000 | about 224,000 synthesized | synth-9, synth-10 |
+| Coverage | 90% of lines and branches | 100% of lines, 321 of 322 branches | `signoff --only coverage` |
+| Mutants caught | 85% of 30 and 70% of 20 | 90% (27 of 30) and 100% (20 of 20) | `signoff --only mutants` |
 
 ## Test
 
@@ -75,6 +76,6 @@ floorplan and scan target check. It needs the tools below and takes about 20 min
 | `model/murphi/` | protocol models of the reservation ledger |
 | `flow/` | SDC by level and mode, ORFS configurations and our hooks |
 | `signoff/` | sign-off configurations, locked limits and the list of open items |
-| `scripts/` | floorplan check and layout pictures |
+| `scripts/` | floorplan check, layout pictures, flat timing and level figures, scan shift and reset simulations |
 | `doc/` | specification, interface, integration notes, review table, model notes |
 | `runs/` | run table and run records |
