@@ -112,3 +112,4 @@ include model/murphi/model.mk
 include flow/ci.mk
 include flow/signoff.mk
 include scripts/levels.mk
+include scripts/checks.mk
