@@ -46,7 +46,8 @@ synth-resv: resv-synth
 .PHONY: bank-handoff resv-handoff bank-views resv-views
 bank-handoff resv-handoff: %-handoff: %-finish %-views
 	cp $(call results,wgs_$*)/1_2_yosys.v $(WORK)/wgs_$*/synth.v
-	cp $(call results,wgs_$*)/6_final.odb $(WORK)/wgs_$*/final.odb
+	WGS_ECO_IN=$(call results,wgs_$*)/6_final.odb WGS_ECO_OUT=$(WORK)/wgs_$*/final.odb \
+	  openroad -no_init -no_splash -exit $(CURDIR)/flow/scripts/supply_eco.tcl
 	cp $(call results,wgs_$*)/6_final.gds $(WORK)/wgs_$*/final.gds
 
 bank-views resv-views: %-views:

@@ -50,3 +50,8 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "The flow adds scan flops and chains after synthesis. The RTL has the scan ports, with scan_out tied low."
+
+[[allow]]
+what = "constant_output"
+names = ["rcmd_node[5]"]
+reason = "Node IDs stay 6 bits at every port, and with NODES = 32 a read command only ever carries a node below 32, so the top bit is 0."

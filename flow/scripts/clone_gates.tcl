@@ -100,6 +100,9 @@ foreach inst [$block getInsts] {
   [$inst findITerm CLK] disconnect
   lappend ::wgs_gates [list [$inst getName] [$stand_in getName]]
 }
+# The grid's connection rules live in the floorplan's session, so they are given again here.
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 detailed_placement
 utl::info FLW 960 "Cloned $gates clock gates into $clones more, at most $limit sinks each;\

@@ -21,7 +21,13 @@ report_worst_slack -min
 # (WGS_SETUP_ITERATIONS) and repair hold after.
 if { [info exists ::env(WGS_SETUP_ITERATIONS)] } {
   repair_timing_helper -setup -repair_tns 0 -max_iterations $::env(WGS_SETUP_ITERATIONS)
-  repair_timing_helper -hold -allow_setup_violations
+  # At the top, hold repair ran out of buffers (RSZ-0060) on the gather after 7,142 of them, so
+  # the top can leave hold to the closing passes (WGS_SKIP_HOLD_REPAIR).
+  if { [info exists ::env(WGS_SKIP_HOLD_REPAIR)] } {
+    utl::warn FLW 970 "Hold is not repaired after the tree."
+  } else {
+    repair_timing_helper -hold -allow_setup_violations
+  }
 } else {
   repair_timing_helper
 }

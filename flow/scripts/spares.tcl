@@ -43,6 +43,7 @@ set scan_enable [[$block findBTerm scan_en] getNet]
 set tie_master [$db findMaster TIELOx1_ASAP7_75t_$spare_vt]
 set flop_master [$db findMaster SDFHx1_ASAP7_75t_$spare_vt]
 
+set held {}
 set groups 0
 set gates 0
 set flops 0
@@ -79,7 +80,7 @@ for { set column 0 } { $column < $spare_columns } { incr column } {
           $iterm connect $tie_net
         }
       }
-      $inst setDoNotTouch 1
+      lappend held $inst
       incr index
       incr gates
     }
@@ -92,12 +93,19 @@ for { set column 0 } { $column < $spare_columns } { incr column } {
       [$flop findITerm SE] connect $scan_enable
       incr flops
     }
-    $tie setDoNotTouch 1
+    lappend held $tie
     $tie_net setDoNotTouch 1
     incr groups
   }
 }
+# The grid's connection rules live in the floorplan's session, so they are given again here.
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
+# Set only now: a dont_touch instance takes no supply connection.
+foreach inst $held {
+  $inst setDoNotTouch 1
+}
 utl::info FLW 940 "Placed $groups spare groups: $gates gates and $flops scan flops."
 if { $groups == 0 } {
   utl::error FLW 941 "No spare group found room on the core."

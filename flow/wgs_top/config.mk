@@ -35,6 +35,9 @@ WGS_TOP_LIST := $(shell python3 -c 'import json, sys; print(" ".join(json.load(o
 WGS_TOP_RTL ?= $(addprefix $(WGS_ROOT)/,$(filter-out rtl/wgs_bank% rtl/wgs_resv% rtl/wgs_sram%,$(WGS_TOP_LIST)))
 export VERILOG_FILES      = $(WGS_TOP_RTL)
 export SYNTH_HDL_FRONTEND = slang
+# No half- and full-adder cells: repair after the tree stopped on an HAxp5 output (ODB-1200), and
+# repair does not size them up. The partitions map adders the same way.
+export ADDER_MAP_FILE     =
 export SDC_FILE          ?= $(WGS_ROOT)/flow/sdc/wgs_top_func.sdc
 export POST_SYNTH_TCL     = $(WGS_TOP_FLOW)/synth_cells.tcl
 
@@ -76,6 +79,11 @@ export PRE_CTS_TCL            = $(WGS_ROOT)/flow/scripts/cts_pre.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(WGS_ROOT)/flow/scripts/cts_post.tcl
 export HOLD_SLACK_MARGIN      = 10
+# First pass: setup repair bounded to the worst endpoints, hold measured but not repaired (the
+# gather's hold needs the trunk balanced first), and no repair at global route.
+export WGS_SETUP_ITERATIONS   = 100
+export WGS_SKIP_HOLD_REPAIR   = 1
+export SKIP_INCREMENTAL_REPAIR = 1
 
 # FINISH
 # The partitions' layouts come from their own flows. Their fakeram cells are empty.
