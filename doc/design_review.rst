@@ -86,8 +86,9 @@ First review
      - The guard is added to the count in the stage ahead of the loop, so the loop compares
        free against count plus guard.
      - Reservation-loop slack at the slow corner in A0: 124.9 ps at global route with
-       placement parasitics (run grt-1, into ``u_ledger.free[311]``), against the 100 ps to
-       keep. The routed figure and the B0 sign-off are still open.
+       placement parasitics (run grt-1), and 74.7 ps routed, with extracted parasitics, into
+       ``u_ledger.free[359]`` (run route-1), against the 100 ps to keep. Open: the loop is
+       25 ps short, and the B0 sign-off follows.
    * - DR-9
      - medium
      - The commit check needs a per-node zero detect of reserved that A0 does not have:

@@ -248,8 +248,17 @@ module wgs_bank_nodes
   // path is longer than the record path. An empty queue at a read means that broke,
   // unless the node lost a record to a full region since its enable. The lost-record
   // flags feed only this check and fall away in synthesis.
+  // Gate-level runs start from random states, so the check waits for a first reset.
+  reg reset_seen;
+  initial reset_seen = 1'b0;
   always @(posedge clk) begin
-    if (!reset && read_go) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (reset_seen && !reset && read_go) begin
       assert (!empty[read_node] || overflowed[read_node])
         else $error("wgs_bank: read of node %0d with zero occupancy", read_node);
     end

@@ -37,3 +37,6 @@ place-10,wgs_bank,208dcf3,place,180 x 157.68; spares,,6909,45.4,1.3,0.000,30 min
 cts-2,wgs_bank,208dcf3,cts,stock tree; stopped in repair,,,,-415.3,-293.5,25 min,Clock trees of the partitions
 cts-3,wgs_bank,208dcf3,cts,gates cloned to 16 and balanced as registers; setup repair stopped at -220 ps,,,,-219.7,-71.6,40 min,Clock trees of the partitions
 cts-4,wgs_bank,208dcf3,cts,as cts-3 with setup repair bounded to the worst endpoints; 9160 hold buffers,,7396,48.6,-166.9,-35.8,35 min,Clock trees of the partitions
+route-1,wgs_resv,208dcf3,route,detailed route 0 violations in 8 iterations; loop slack 74.7 ps (SPEF),,6405,41.9,-52.7,-0.625,2 h 10 min,First full pass
+signoff-1,wgs_resv,8421f16,signoff,whole run: 20 passed; failed mutants gatesim structure grid ir slack electrical record,,6357,,-52.7,,12 min,First full pass
+cts-5,wgs_top,c45314c,cts,real partition views from their trees; gates cloned to 16; hold not repaired (-232.5 ps),,,,-123.3,-0.336,7 min,First full pass

@@ -1,0 +1,100 @@
+First full pass
+===============
+
+The first pass takes every level from the committed RTL (NODES = 32) through the flow, as far
+as it reached, and runs the sign-off command on what reached GDS. It is measured, not closed.
+
+Where each level got to
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Reached
+     - Setup WNS (slow)
+     - Hold WNS (fast)
+     - Notes
+   * - ``wgs_resv``
+     - GDS, whole sign-off run
+     - -52.7 ps (sign-off)
+     - -0.5 ps (sign-off)
+     - detailed route 0 violations after 8 iterations, about 2 h 10 min on 7 threads
+   * - ``wgs_bank``
+     - global route, not converged
+     - -166.9 ps after the tree (cts-4)
+     - +8.4 ps after the tree
+     - global route still removing overflow after 60 extra iterations
+   * - ``wgs_top``
+     - clock tree, global route started
+     - -123.3 ps after the tree
+     - -232.5 ps, not repaired
+     - on the partitions' views of their clock trees
+
+Detailed routing of ``wgs_resv`` took far longer than its size suggests: its first iteration
+took 55 minutes and left 17,876 violations. Its cells sit bunched in the middle of the core at
+the flow's default placement density of 0.60 against a utilization of 42% (see
+``doc/images/wgs_resv_placed.png``), which crowds pin access on M2 and M3. The bank is
+bunched the same way in its south band, and its global route could not remove its overflow.
+A placement density near each partition's utilization is the first change for the next pass.
+
+The reservation loop
+--------------------
+
+The flow bounds the loop at 1011 ps, 100 ps under the period. At global route, with
+placement parasitics, the loop had 124.9 ps of slack at the full period. On the routed
+database, with the extracted SPEF, the slow corner and the committed SDC, it has 74.7 ps into
+``u_ledger.free[359]`` (from ``u_ledger.ahead_select[1]``), so routing cost it 50 ps and it
+is 25 ps short of the 100 ps that the specification keeps for B0 (review finding DR-8).
+
+Sign-off of ``wgs_resv``
+------------------------
+
+The whole run on the first pass's GDS (``make signoff-wgs_resv``) ended::
+
+    SIGNOFF FAIL wgs_resv (not signed off): 20 passed; failed: mutants, gatesim, structure,
+      grid, ir, slack, electrical, record; not applicable: frozen, antenna, rebuilt, levels,
+      goals, faults
+
+Passed: lock, design, bench, coverage, size, equiv, rtl, crossings, placement, macros,
+routing, drc, lvs, power (16.5 mW), corners, parasitics, clocks, sdc, constrained and
+exceptions. The failures, with what follows from each:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Seen
+     - Cause and next step
+   * - slack
+     - setup -52.7 ps at SS over 15 endpoints, hold -0.5 ps at FF on one
+     - The setup misses are the enables of ``u_cfg``'s per-node clock gates, from
+       ``cfg_addr_q[6]``: the gates sit early on the tree builder's macro tree (see the
+       clock tree notes). The hold miss is ``rel_node[19]`` into its input register.
+   * - electrical
+     - 21 pins over the 320 ps slew limit at SS; ``scan_out[1:0]`` without a port buffer
+     - A chain of placement buffers on a long net; the scan outputs are driven by the last
+       flops of the chains directly since stitching.
+   * - grid, ir
+     - 1,872 supply pins of the 936 spare cells on no net, so the drop could not be counted
+     - Fixed in the flow and by ``supply_eco.tcl`` at hand-off; with the fixed database,
+       grid, ir and structure were run again (below).
+   * - structure
+     - ``rcmd_node[5]`` constant
+     - With ``NODES`` = 32 no read command names a node of 32 or more; now listed.
+   * - gatesim
+     - every run stops at the bank's read check from a random start
+     - The check in ``wgs_bank_nodes`` ran before the first reset had acted. It now waits
+       for a first reset.
+   * - mutants
+     - 23 of 30 caught in ``wgs_resv``'s own draw (the top's draw catches 27 of 30)
+     - Survivors in the batch builder's launch and build logic, to be answered by tests.
+   * - record
+     - no ``runs/signoff.csv``
+     - To be recorded once the level passes.
+
+With the supply pins tied on the final database, structure passed (7 of 7); grid and ir were
+run again as stated in the run table.
+
+The picture ``doc/images/wgs_resv_routed.png`` is the routed and filled ``wgs_resv`` of run
+route-1, drawn from its final DEF by ``scripts/layout_picture.py``.

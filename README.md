@@ -14,12 +14,12 @@ gather and a 576-bit pass-through bus.
 ## Status
 
 The RTL of every level is complete at `NODES` = 32, the setting nearest the planned size, with
-its testbench, reference model and protocol models. The first full pass from placement to GDS
-is under way and not finished: `wgs_resv` is placed, has its clock tree, routes globally with
-no overflow and is in detailed routing; the queue bank has its clock tree, 167 ps short of
-1.111 ns after it, and is in global routing; the top is being placed on the partitions' views
-of their clock trees. **The design is not signed off**: no whole `signoff` run has been made
-at any level yet. What is open, with its figure, is listed in `signoff/pending`.
+its testbench, reference model and protocol models. The first full pass is part done
+(`runs/first_pass.rst`): `wgs_resv` reached GDS and has had a whole `signoff` run, which
+failed on slack, electrical, mutants, gate-level runs and its own record, each with its
+figure in `signoff/pending`; the queue bank has its clock tree but its global route did not
+clear its overflow; the top has its clock tree on the partitions' views and is in global
+route. **The design is not signed off.**
 
 The design is larger than planned: about 40,800 cells a bank, 46,600 for `wgs_resv` and
 14,000 for the top's own logic at synthesis, about 224,000 in all against 119,000 planned, each
@@ -33,19 +33,19 @@ so these timing figures are estimates.
 
 | Target (specification) | Goal | Measured | Run |
 |---|---|---|---|
-| Main clock at SS, 0.63 V, 100 C with OCV | 1.111 ns, WNS >= 0 | `wgs_resv` +0.8 ps after its clock tree; bank -166.9 ps after its clock tree; top not timed yet | cts-1, cts-4 |
-| Reservation loop margin | >= 100 ps | 124.9 ps at global route (placement parasitics) | grt-1 |
-| Hold at FF | WNS >= 0 | `wgs_resv` +6.1 ps, bank +8.4 ps after their clock trees | cts-1, cts-4 |
+| Main clock at SS, 0.63 V, 100 C with OCV | 1.111 ns, WNS >= 0 | `wgs_resv` -52.7 ps routed (sign-off); bank -166.9 ps after its clock tree; top -123.3 ps after its clock tree | signoff-1, cts-4, cts-5 |
+| Reservation loop margin | >= 100 ps | 74.7 ps routed, extracted parasitics | route-1 |
+| Hold at FF | WNS >= 0 | `wgs_resv` -0.5 ps routed (sign-off); bank +8.4 ps after its tree; top -232.5 ps, not repaired | signoff-1, cts-4, cts-5 |
 | Records in per cycle | 4.0 | 4.0 | bench `+test=workload` |
 | Records out per cycle | 4.0 | 4.0 | bench `+test=workload` |
 | Grants per cycle | 1.0 | 1.0 | bench `+test=workload` |
 | Grant latency | <= 5 cycles | 5 cycles, asserted on every request | bench, every run |
 | Arrival visibility | <= 6 cycles | 4 cycles by construction (specification, Pipeline) | |
 | Utilization, queue bank | 45% | 45.4% placed, 48.6% after the clock tree (9,160 hold buffers) | place-10, cts-4 |
-| Utilization, `wgs_resv` | 46% | 41.9% at global route | grt-1 |
+| Utilization, `wgs_resv` | 46% | 41.9% routed | route-1 |
 | Channels between partitions | <= 12 um | 12.0, 11.9 and 12.0 um | top floorplan |
 | SLVT share | <= 25% of cells | bank 15.5% at synthesis | synth-9 |
-| Static IR drop | <= 3% per rail | not measured | |
+| Static IR drop | <= 3% per rail | not yet counted (see `runs/first_pass.rst`) | signoff-1 |
 | Placed cells | about 119,000 | about 224,000 synthesized | synth-9, synth-10 |
 | Coverage | 90% of lines and branches | 100% of lines, 321 of 322 branches | `signoff --only coverage` |
 | Mutants caught | 85% of 30 and 70% of 20 | 90% (27 of 30) and 100% (20 of 20) | `signoff --only mutants` |
@@ -57,6 +57,27 @@ so these timing figures are estimates.
 runs `make ci`: the sign-off command's lock, design and bench checks with mutants, its early
 constraint checks on every level, the flow of `wgs_bank` through global placement, and the
 floorplan and scan target check. It needs the tools below and takes about 20 minutes.
+
+## Build and sign-off
+
+    make signoff
+
+builds every level from the committed files to GDS (the partitions first, each with its views
+for the top) and runs the sign-off command on each. The flows take hours; a stage is redone
+when its inputs change. Our own checks, for what the command does not measure, run on the
+final netlists and layouts:
+
+| Target | Checks |
+|---|---|
+| `make scan-shift LEVEL=...` | every chain traced and shifted in simulation (`scan-shift-bad` shows it failing) |
+| `make reset-sim LEVEL=...` | no control output unknown after reset, four-state (`reset-sim-bad`) |
+| `make flat-timing` | all levels timed flat in sta at every corner and mode, with port register skew (`flat-timing-bad`) |
+| `make level-figures` | utilization as the plan defines it, channels, SLVT share (`level-figures-bad`) |
+| `make check-floorplan` | floorplan and scan targets of the partitions (`check-floorplan-bad`) |
+| `make model` | the Murphi models of the reservation ledger (rumur) |
+
+The static IR drop of each level is the sign-off command's own check against each level's
+share, so no script of ours repeats it.
 
 ## Tools
 
