@@ -77,8 +77,12 @@ First review
      - A 40 um south band has about 960 usable horizontal tracks for 1,048 broadcast wires,
        before the band's own routing.
      - South band of 52 um, die about 765 x 249 um.
-     - Global-route overflow map of the top in the first full pass, and the floorplan check.
-       Open until that run.
+     - Global route of the top in the first full pass (run grt-2): no overflow in the south
+       band, where M2 to M4 are 17% to 33% used. The route failed elsewhere, with 1,664
+       overflow, 1,661 of it horizontal on M6: over the bank row and ``u_resv`` the top owns
+       only M7, which runs vertically, so every horizontal top net must cross in the 12 um
+       channel or the bands, and the last overflowing tiles sit at the south edge of
+       ``u_resv`` on read-command and report nets. Open: the channel's horizontal tracks.
    * - DR-8
      - medium
      - B0's free minus guard in series with the loop costs 200 to 480 ps at the slow corner,

@@ -26,7 +26,7 @@ Where each level got to
      - +8.4 ps after the tree
      - global route still removing overflow after 60 extra iterations
    * - ``wgs_top``
-     - clock tree, global route started
+     - clock tree; global route failed with overflow
      - -123.3 ps after the tree
      - -232.5 ps, not repaired
      - on the partitions' views of their clock trees
@@ -85,7 +85,11 @@ exceptions. The failures, with what follows from each:
    * - gatesim
      - every run stops at the bank's read check from a random start
      - The check in ``wgs_bank_nodes`` ran before the first reset had acted. It now waits
-       for a first reset.
+       for a first reset. The runs from all ones then stopped on the testbench's in-reset
+       check at cycle 1, before the reset synchronizers had cleared at the first edge; the
+       testbench now judges the outputs from the second edge of the power-on reset, and
+       from the first cycle of every later reset, as before. Gate-level runs then passed,
+       24 of 24 (run signoff-3).
    * - mutants
      - 23 of 30 caught in ``wgs_resv``'s own draw (the top's draw catches 27 of 30)
      - Survivors in the batch builder's launch and build logic, to be answered by tests.
@@ -93,8 +97,29 @@ exceptions. The failures, with what follows from each:
      - no ``runs/signoff.csv``
      - To be recorded once the level passes.
 
-With the supply pins tied on the final database, structure passed (7 of 7); grid and ir were
-run again as stated in the run table.
+With the supply pins tied on the final database, structure (7 of 7), grid (7 of 7) and ir
+passed: the static drop is 0.41% (2.85 mV) at the workload's power, against the partition's
+share of 1%, fed over the 16 supply pin shapes on M6 (run signoff-2).
 
 The picture ``doc/images/wgs_resv_routed.png`` is the routed and filled ``wgs_resv`` of run
 route-1, drawn from its final DEF by ``scripts/layout_picture.py``.
+
+Global route of the top
+-----------------------
+
+The top's global route (run grt-2, 27 minutes) ended with 1,664 overflow, 1,661 of it
+horizontal on M6, and stopped (GRT-0116)::
+
+    M2   32.50%   0 / 0 / 0
+    M4   25.60%   0 / 0 / 0
+    M5    7.37%   0 / 1 / 3
+    M6   11.56%   5 / 0 / 1661
+    M7    0.60%   0 / 0 / 0
+
+The south band, which carries the crossbar, had no overflowing tile in any report. In the
+early iterations the overflow lay over the bank row and ``u_resv``, where the partitions own
+M1 to M6 and the top has only M7, which runs vertically; at the end it was left at the south
+edge of ``u_resv`` on read-command and read-out report nets. Every horizontal top net must
+therefore cross in the 12 um channel or in the bands. This answers review finding DR-7: the
+crossbar fits, and the channel between the bank row and ``u_resv`` is short of horizontal
+tracks.

@@ -40,3 +40,6 @@ cts-4,wgs_bank,208dcf3,cts,as cts-3 with setup repair bounded to the worst endpo
 route-1,wgs_resv,208dcf3,route,detailed route 0 violations in 8 iterations; loop slack 74.7 ps (SPEF),,6405,41.9,-52.7,-0.625,2 h 10 min,First full pass
 signoff-1,wgs_resv,8421f16,signoff,whole run: 20 passed; failed mutants gatesim structure grid ir slack electrical record,,6357,,-52.7,,12 min,First full pass
 cts-5,wgs_top,c45314c,cts,real partition views from their trees; gates cloned to 16; hold not repaired (-232.5 ps),,,,-123.3,-0.336,7 min,First full pass
+signoff-2,wgs_resv,f22b141,signoff,grid; ir; structure on the final database with the spares' supply pins tied: all pass; IR 0.41%,,,,,,8 min,First full pass
+grt-2,wgs_top,c45314c,grt,global route on cts-5: 1664 overflow (1661 M6 horizontal); south band clear,,,,,,27 min,First full pass
+signoff-3,wgs_resv,f22b141,signoff,gatesim with the bank's check and the bench's power-on judged after the reset acts: 24 of 24 pass,,,,,,3 min,First full pass

@@ -162,6 +162,7 @@ module wgs_tb;
   // MAIN RESET STATE
   bit main_in_reset   = 0;
   bit reset_seen      = 0;
+  bit powered_up      = 0;   // a first reset has ended
   int reset_edge      = 0;
   int release_edge    = -1;
   int left_reset      = -1;
@@ -738,7 +739,10 @@ module wgs_tb;
   function automatic void step();
     int now = cycle;
     track_reset(now);
-    if (reset_seen && main_in_reset) check_reset_outputs(now);
+    // At power-on the registers start from any value, and the reset synchronizers clear only
+    // at the first edge, so the outputs are judged from the second edge of the first reset.
+    if (reset_seen && main_in_reset && (powered_up || now - reset_edge >= 2)) check_reset_outputs(now);
+    if (reset_seen && !main_in_reset) powered_up = 1;
     if (reset_seen && !main_in_reset) begin
       check_readies(now);
       watch_outputs(now);

@@ -18,8 +18,8 @@ its testbench, reference model and protocol models. The first full pass is part 
 (`runs/first_pass.rst`): `wgs_resv` reached GDS and has had a whole `signoff` run, which
 failed on slack, electrical, mutants, gate-level runs and its own record, each with its
 figure in `signoff/pending`; the queue bank has its clock tree but its global route did not
-clear its overflow; the top has its clock tree on the partitions' views and is in global
-route. **The design is not signed off.**
+clear its overflow; the top has its clock tree on the partitions' views, and its global
+route failed with overflow in the channel below `u_resv`. **The design is not signed off.**
 
 The design is larger than planned: about 40,800 cells a bank, 46,600 for `wgs_resv` and
 14,000 for the top's own logic at synthesis, about 224,000 in all against 119,000 planned, each
@@ -45,7 +45,7 @@ so these timing figures are estimates.
 | Utilization, `wgs_resv` | 46% | 41.9% routed | route-1 |
 | Channels between partitions | <= 12 um | 12.0, 11.9 and 12.0 um | top floorplan |
 | SLVT share | <= 25% of cells | bank 15.5% at synthesis | synth-9 |
-| Static IR drop | <= 3% per rail | not yet counted (see `runs/first_pass.rst`) | signoff-1 |
+| Static IR drop | <= 3% per rail (1% a partition) | `wgs_resv` 0.41% | signoff-2 |
 | Placed cells | about 119,000 | about 224,000 synthesized | synth-9, synth-10 |
 | Coverage | 90% of lines and branches | 100% of lines, 321 of 322 branches | `signoff --only coverage` |
 | Mutants caught | 85% of 30 and 70% of 20 | 90% (27 of 30) and 100% (20 of 20) | `signoff --only mutants` |
