@@ -123,3 +123,14 @@ edge of ``u_resv`` on read-command and read-out report nets. Every horizontal to
 therefore cross in the 12 um channel or in the bands. This answers review finding DR-7: the
 crossbar fits, and the channel between the bank row and ``u_resv`` is short of horizontal
 tracks.
+
+The top's placement
+-------------------
+
+On the partitions' views of their clock trees the top placed (run top-place-3, picture
+``doc/images/wgs_top_placed.png``, drawn by ``flow/wgs_top/image.py``) at -311.2 ps slow-corner
+WNS and -421.4 ps TNS with an ideal clock. The worst endpoints are the scan outputs in
+functional mode (``scan_out[11]`` -311.2 ps, ``scan_out[8]`` -57.2 ps, ``scan_out[9]``
+-39.7 ps): the stitching after global placement joins each chain's last flop to its port
+across the die, and nothing repairs that wire before the tree. The steering rotation
+pointers, the worst paths of the earlier placements, come next at -13.4 ps.

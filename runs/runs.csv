@@ -43,3 +43,4 @@ cts-5,wgs_top,c45314c,cts,real partition views from their trees; gates cloned to
 signoff-2,wgs_resv,f22b141,signoff,grid; ir; structure on the final database with the spares' supply pins tied: all pass; IR 0.41%,,,,,,8 min,First full pass
 grt-2,wgs_top,c45314c,grt,global route on cts-5: 1664 overflow (1661 M6 horizontal); south band clear,,,,,,27 min,First full pass
 signoff-3,wgs_resv,f22b141,signoff,gatesim with the bank's check and the bench's power-on judged after the reset acts: 24 of 24 pass,,,,,,3 min,First full pass
+top-place-3,wgs_top,c45314c,place,765 x 333.72; real partition views from their trees; scan chains 10 to 15,25168,,,-311.2,-0.421,20 min,First full pass

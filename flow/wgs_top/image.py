@@ -26,6 +26,8 @@ with open(boxes) as lines:
     for line in lines:
         kind, name, x0, y0, x1, y1 = line.split()
         box = pya.Box(int(x0), int(y0), int(x1), int(y1))
+        if kind == "die":
+            die_width, die_height = int(x1) / 1000, int(y1) / 1000
         if kind == "pin":
             box = box.enlarged(1500, 1500)
         top.shapes(layers[kind]).insert(box)
@@ -62,6 +64,7 @@ view.set_config("grid-visible", "false")
 view.set_config("text-font", "1")
 view.set_config("default-text-size", "8")
 view.max_hier()
-frame = pya.DBox(-5, -22, 770, 254)
+# A strip below the die holds the legend.
+frame = pya.DBox(-5, -22, die_width + 5, die_height + 5)
 view.zoom_box(frame)
-view.save_image_with_options(out, 3100, 1106, 0, 0, 0, frame, False)
+view.save_image_with_options(out, 3100, int(3100 * frame.height() / frame.width()), 0, 0, 0, frame, False)
