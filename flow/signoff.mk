@@ -1,23 +1,36 @@
 # SIGN-OFF
 # Every level from the committed files to GDS, then the sign-off command on each level, the
-# partitions first, and our own checks. A level's run ends its make with an error only when
-# the command fails outright; SIGNOFF OPEN (all failures on the pending list) lets the next
-# level go on.
-SIGNOFF_LEVELS := wgs_bank wgs_resv wgs_top
+# partitions first, and our own checks. Each step records its verdict and the next goes on, so
+# that one run gives every level's figures; the target fails at the end if any step failed.
+SIGNOFF_LOG := $(WORK)/signoff-verdicts.txt
 
-.PHONY: signoff signoff-build signoff-wgs_bank signoff-wgs_resv signoff-wgs_top signoff-own
+.PHONY: signoff signoff-start signoff-wgs_bank signoff-wgs_resv signoff-wgs_top signoff-own
 
 signoff: signoff-wgs_top signoff-own
+	cat $(SIGNOFF_LOG)
+	! grep -q -v ': passed$$' $(SIGNOFF_LOG)
 
-signoff-build: bank-handoff resv-handoff
-	$(MAKE) --no-print-directory top-handoff
+signoff_step = if $(2); then echo "$(1): passed" >> $(SIGNOFF_LOG); \
+	else echo "$(1): failed" >> $(SIGNOFF_LOG); fi
 
-signoff-wgs_bank: bank-handoff
-	signoff run signoff/wgs_bank.toml
+signoff-start:
+	mkdir -p $(WORK)
+	rm -f $(SIGNOFF_LOG)
 
-signoff-wgs_resv: resv-handoff
-	signoff run signoff/wgs_resv.toml
+signoff-wgs_bank: signoff-start bank-handoff
+	$(call signoff_step,signoff wgs_bank,signoff run signoff/wgs_bank.toml)
+
+signoff-wgs_resv: signoff-start resv-handoff
+	$(call signoff_step,signoff wgs_resv,signoff run signoff/wgs_resv.toml)
 
 signoff-wgs_top: signoff-wgs_bank signoff-wgs_resv
 	$(MAKE) --no-print-directory top-handoff
-	signoff run signoff/wgs_top.toml
+	$(call signoff_step,signoff wgs_top,signoff run signoff/wgs_top.toml)
+
+signoff-own: signoff-wgs_top
+	for level in wgs_bank wgs_resv wgs_top; do \
+	  $(call signoff_step,scan-shift $$level,$(MAKE) --no-print-directory scan-shift LEVEL=$$level); \
+	  $(call signoff_step,reset-sim $$level,$(MAKE) --no-print-directory reset-sim LEVEL=$$level); \
+	done
+	$(call signoff_step,flat-timing,$(MAKE) --no-print-directory flat-timing)
+	$(call signoff_step,level-figures,$(MAKE) --no-print-directory level-figures)
