@@ -134,3 +134,13 @@ functional mode (``scan_out[11]`` -311.2 ps, ``scan_out[8]`` -57.2 ps, ``scan_ou
 -39.7 ps): the stitching after global placement joins each chain's last flop to its port
 across the die, and nothing repairs that wire before the tree. The steering rotation
 pointers, the worst paths of the earlier placements, come next at -13.4 ps.
+
+A second whole run of ``wgs_resv`` (run signoff-4), on the final database with the supply pins
+tied and with the fixes above, ended::
+
+    SIGNOFF FAIL wgs_resv (not signed off): 24 passed; failed: record; open: mutants, slack,
+      electrical; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+It was made with ``--record``, which wrote the level's figures to ``runs/signoff.csv``; the
+record check failed only on its own pending row, which is now removed, so the same run
+reads SIGNOFF OPEN with slack, electrical and mutants open.

@@ -44,3 +44,4 @@ signoff-2,wgs_resv,f22b141,signoff,grid; ir; structure on the final database wit
 grt-2,wgs_top,c45314c,grt,global route on cts-5: 1664 overflow (1661 M6 horizontal); south band clear,,,,,,27 min,First full pass
 signoff-3,wgs_resv,f22b141,signoff,gatesim with the bank's check and the bench's power-on judged after the reset acts: 24 of 24 pass,,,,,,3 min,First full pass
 top-place-3,wgs_top,c45314c,place,765 x 333.72; real partition views from their trees; scan chains 10 to 15,25168,,,-311.2,-0.421,20 min,First full pass
+signoff-4,wgs_resv,965a3c1,signoff,whole run with --record: 24 passed; open mutants slack electrical; record row stale,,6357,,-52.7,,14 min,First full pass

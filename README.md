@@ -15,9 +15,9 @@ gather and a 576-bit pass-through bus.
 
 The RTL of every level is complete at `NODES` = 32, the setting nearest the planned size, with
 its testbench, reference model and protocol models. The first full pass is part done
-(`runs/first_pass.rst`): `wgs_resv` reached GDS and has had a whole `signoff` run, which
-failed on slack, electrical, mutants, gate-level runs and its own record, each with its
-figure in `signoff/pending`; the queue bank has its clock tree but its global route did not
+(`runs/first_pass.rst`): `wgs_resv` reached GDS, and its last whole `signoff` run passed 24
+checks, DRC and LVS among them, with slack, electrical and mutants open, each with its figure
+in `signoff/pending`; the queue bank has its clock tree but its global route did not
 clear its overflow; the top has its clock tree on the partitions' views, and its global
 route failed with overflow in the channel below `u_resv`. **The design is not signed off.**
 
