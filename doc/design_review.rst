@@ -145,7 +145,8 @@ Second review
      - ``u_resv`` returns slots to free only in record order, with a count per node and bank
        of records read and not yet returned.
      - ``review``: one bank reads late while the others read early, every grant judged against
-       returns in record order. Both Murphi models.
+       returns in record order, for a node whose first record is in bank 0 and for one whose
+       first record is in bank 3. Both Murphi models.
    * - DR-14
      - high
      - Two records of one node arrive on ports 0 and 1 in one cycle. Bank 0 has no credit

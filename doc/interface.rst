@@ -177,7 +177,8 @@ exactly one response, in request order, and the response to a request made in cy
 ``dsp_grant_valid`` in cycle t+5. A request sees every grant of the requests ahead of it, so
 back-to-back requests for one node are judged one after the other.
 
-A completion transfers when ``dsp_cpl_valid`` and ``dsp_cpl_ready`` are high. It moves
+A completion transfers when ``dsp_cpl_valid`` and ``dsp_cpl_ready`` are high, and
+``dsp_cpl_node`` and ``dsp_cpl_count`` are ignored while ``dsp_cpl_valid`` is low. It moves
 ``min(count, reserved)`` from ``reserved`` to ``free``, and it is ignored for a node that is
 disabled or out of range. A completion accepted in cycle c is seen by requests made in cycle
 c+1 and later, and not by a request made in cycle c. A completion may arrive before some of
@@ -206,7 +207,8 @@ unbatched. A batch holds the node's oldest unbatched records, as many as the lau
 allows. A disabled node keeps launching batches until its unbatched records are gone.
 
 At most one batch is launched a cycle. Nodes that are ready to launch are served in
-round-robin order. A batch gets a 7-bit batch ID, in launch order modulo 128, and at most 128
+round-robin order. A node whose turn has come keeps it while its batch waits for lane
+credits, so a later node with a smaller share does not overtake it. A batch gets a 7-bit batch ID, in launch order modulo 128, and at most 128
 batches are in flight. A batch ID is free again only when every record of the batch has been
 read out and its descriptor has been sent.
 

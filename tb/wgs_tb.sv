@@ -252,6 +252,7 @@ module wgs_tb;
   completion_t completions [$];
   response_t   responses [$];
   int          completion_permille      = 1000;
+  bit          completion_hold          = 0;   // idle bus keeps the last completion
 
   // DISPATCHER BUFFERS AND CREDITS
   localparam int CHANNELS = 5;
@@ -585,8 +586,10 @@ module wgs_tb;
       end
       if (valid) model.completion(now, completion.node, completion.count);
       dsp_cpl_valid = valid;
-      dsp_cpl_node  = valid ? 6'(completion.node) : 6'(random32());
-      dsp_cpl_count = valid ? 8'(completion.count) : 8'(random32());
+      if (valid || !completion_hold) begin
+        dsp_cpl_node  = valid ? 6'(completion.node) : 6'(random32());
+        dsp_cpl_count = valid ? 8'(completion.count) : 8'(random32());
+      end
     end else begin
       dsp_cpl_valid = 1'b1;
       dsp_cpl_node  = 6'(random32());
@@ -1133,6 +1136,12 @@ module wgs_tb;
                          free_count, reserved_count, committed_count, model.node[n].capacity));
       end
     end
+  endtask
+
+  task automatic check_every_ledger();
+    int nodes [$];
+    for (int n = 0; n < NODES; n++) nodes.push_back(n);
+    check_ledgers(nodes);
   endtask
 
   task automatic check_globals();

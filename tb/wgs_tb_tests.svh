@@ -1261,8 +1261,8 @@
     wait_out_of_reset(40);
   endtask
 
-  task automatic review_late_bank();
-    int        late = NODES - 8;
+  task automatic review_late_bank(int late);
+    int        first_bank = late % LANES;
     int        base = 0;
     int        busy;
     int        helpers [$];
@@ -1273,10 +1273,12 @@
     main_reset_pulse(4);
     wait_out_of_reset(40);
 
-    // The first batch of every helper holds five records in bank 0 and four in bank 1, so bank 0 falls behind.
+    // The first batch of every helper holds five records in the late node's first bank and four in the next one, so
+    // that bank falls behind.
     for (int n = 0; n < NODES; n++) begin
-      if (n == late || n % 4 == 1) continue;
-      config_node(n, base, 1, (n % 4 == 0) ? 17 : (n % 4 == 3) ? 18 : 19, 0, 0);
+      int extra = (first_bank - n % LANES + LANES) % LANES;
+      if (n == late || extra == 3) continue;
+      config_node(n, base, 1, 17 + extra, 0, 0);
       helpers.push_back(n);
       base++;
     end
@@ -1303,7 +1305,7 @@
     wait_cycles(80);
     send_one(late, 0, KIND_GOOD);
 
-    // A slot returned ahead of position 0 would send the next record into the full bank 0.
+    // A slot returned ahead of position 0 would send the next record into the full first bank.
     active              = '{late};
     request_mode        = REQUESTS_FIXED;
     request_fixed_node  = late;
@@ -1317,7 +1319,7 @@
     set_ctrl(late, 1, ROW_RECORDS, 1);
     wait_drained(2000, "late bank");
     record_mode = RECORDS_OFF;
-    $display("node %0d: positions 0 to 3 reached lanes 0 to 3 in cycles %0d, %0d, %0d, %0d", late,
+    $display("node %0d: positions 0 to 3 reached their lanes in cycles %0d, %0d, %0d, %0d", late,
              model.node[late].appear[0], model.node[late].appear[1], model.node[late].appear[2],
              model.node[late].appear[3]);
     reg_check(REG_OVERFLOW);
@@ -1402,6 +1404,77 @@
     check_globals();
   endtask
 
+  // Batches read out while the descriptor port has no credits wait for their descriptors, then retire in order.
+  // Every bank is 127 commands ahead of the retired count when the credits come, and the lag steps down to zero.
+  task automatic review_descriptors_behind();
+    int          first = model.delivered_total;
+    int          start;
+    int          group [4];
+    logic [31:0] data;
+
+    for (int n = 0; n < 8; n++) begin
+      config_node(n, n, 1, 1, 0, 0);
+      direct_requests.push_back('{node: n, count: 16, unused: 0, early: 0});
+    end
+    wait_responses();
+    for (int i = 0; i < BATCH_IDS - 1; i += 4) begin
+      for (int p = 0; p < 4; p++) group[p] = (i + p < BATCH_IDS - 1) ? (i + p) % 8 : -1;
+      send_group(group[0], group[1], group[2], group[3]);
+    end
+    wait_records_sent();
+    abandon_reservations();
+
+    start = cycle;
+    while (model.delivered_total < first + BATCH_IDS - 1) begin
+      @(stepped);
+      if (cycle - start > 1000) begin
+        fail("descriptors behind: records not read out with the descriptor port starved");
+        break;
+      end
+    end
+    wait_cycles(QUIET);
+    reg_read_plain(REG_BATCHES, data);
+    if (data != BATCH_IDS - 1)
+      fail($sformatf("BATCHES read %0d with %0d batches read out and no descriptor sent", data, BATCH_IDS - 1));
+
+    credit_kept[DESC] = 16;
+    release_kept(DESC, 0);
+    wait_drained(2000, "descriptors behind");
+    check_globals();
+  endtask
+
+  // A batch that waits for lane credits keeps its turn. Nodes 8 and 12 become ready in one cycle after node 4 has
+  // launched. Each lane starts with 16 credits and lane 0 keeps one short of node 8's share, because the credit of
+  // node 4's record is held back. Node 12 needs only that lane's credit, and must still launch after node 8.
+  task automatic review_held_turn();
+    int ahead = 4;
+    int wide = 8;
+    int narrow = 12;
+
+    for (int channel = 0; channel < LANES; channel++) credit_keep[channel] = 1;
+    config_node(ahead, 0, 1, 1, 0, 0);
+    config_node(wide, 1, 2, MAX_SIZE, 0, 0);
+    config_node(narrow, 3, 1, 1, 0, 0);
+    reserve(ahead, 1);
+    reserve(wide, MAX_SIZE);
+    reserve(narrow, 1);
+    send_one(ahead, 0, KIND_GOOD);
+    send_burst(wide, MAX_SIZE - 1);
+    wait_records_sent();
+    while (model.node[ahead].delivered() == 0) @(stepped);
+    wait_cycles(QUIET);
+
+    send_group(wide, narrow, -1, -1);
+    wait_records_sent();
+    wait_cycles(40);
+    for (int channel = 0; channel < LANES; channel++) release_kept(channel, 0);
+    wait_drained(1000, "held turn");
+    if (model.batch[1].node != wide || model.batch[2].node != narrow)
+      fail($sformatf("held turn: batches 1 and 2 went to nodes %0d and %0d, expected %0d and %0d",
+                     model.batch[1].node, model.batch[2].node, wide, narrow));
+    check_globals();
+  endtask
+
   task automatic test_review();
     credits(16, 16, 1, 1);
     start_up();
@@ -1412,7 +1485,8 @@
     wait_out_of_reset(40);
     review_last_record();
     review_sustained();
-    review_late_bank();
+    review_late_bank(NODES - 8);
+    review_late_bank(11);
     review_pair();
     credit_slots[DESC] = 1;
     main_reset_pulse(4);
@@ -1422,6 +1496,14 @@
     main_reset_pulse(4);
     wait_out_of_reset(40);
     review_lane_credits();
+    credit_slots[DESC] = 0;
+    main_reset_pulse(4);
+    wait_out_of_reset(40);
+    review_descriptors_behind();
+    for (int channel = 0; channel < CHANNELS; channel++) credit_slots[channel] = 16;
+    main_reset_pulse(4);
+    wait_out_of_reset(40);
+    review_held_turn();
   endtask
 
   // BANK STRESS
@@ -1470,10 +1552,17 @@
     main_reset_pulse(4);
     wait_out_of_reset(40);
 
-    for (int n = 0; n < 32; n++) begin
-      config_node(n, 2 * n, 2, pick(4, 8), 64, 0);
-      active.push_back(n);
-    end
+    // An enable loads the capacity and nothing else. While the other nodes are enabled, the idle completion bus
+    // keeps node 0's last completion, whose count is below node 0's reserved count.
+    config_node(0, 0, 2, pick(4, 8), 64, 0);
+    reserve(0, 20);
+    producer_reset();
+    completion_hold = 1;
+    direct_completions.push_back('{node: 0, count: 3});
+    for (int n = 1; n < NODES; n++) config_node(n, 2 * n, 2, pick(4, 8), 64, 0);
+    completion_hold = 0;
+    direct_completions.push_back('{node: 0, count: 17});
+    for (int n = 0; n < NODES; n++) active.push_back(n);
     request_mode         = REQUESTS_RANDOM;
     request_permille     = 1000;
     request_count_min    = 4;
@@ -1491,7 +1580,7 @@
     wait_drained(3000, "stress");
     record_mode = RECORDS_OFF;
     check_globals();
-    check_ledgers('{0, 9, 18, 31});
+    check_every_ledger();
   endtask
 
   // PROTOCOL MODEL CASES
