@@ -40,19 +40,37 @@ resv-%:
 synth-bank: bank-synth
 synth-resv: resv-synth
 
+# ROUTED ECO
+# The base route's database is copied into the flow variant eco and repaired there against
+# extracted parasitics (eco_timing.tcl). The flow's own stages then fill, report and stream it.
+eco = $(WORK)/$(1)/results/asap7/$(1)/eco
+.PHONY: bank-eco resv-eco
+bank-eco resv-eco: %-eco: %-route
+	rm -rf $(call eco,wgs_$*) $(WORK)/wgs_$*/objects/asap7/wgs_$*/eco
+	mkdir -p $(call eco,wgs_$*)
+	cp -r $(WORK)/wgs_$*/objects/asap7/wgs_$*/base $(WORK)/wgs_$*/objects/asap7/wgs_$*/eco
+	cp $(call results,wgs_$*)/5_route.odb $(call results,wgs_$*)/5_route.sdc $(call eco,wgs_$*)/
+	$(call orfs,wgs_$*,FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_timing.tcl \
+	  RUN_LOG_NAME_STEM=5_4_eco)
+	$(call orfs,wgs_$*,FLOW_VARIANT=eco do-finish do-gds)
+
 # HAND-OFF
 # Sign-off reads the synthesized netlist, the final database and the GDS under build/<level>/,
-# and the top reads each partition's LEF and Liberty views from build/<level>/views/.
+# and the top reads each partition's LEF and Liberty views from build/<level>/views/. All come
+# from the ECO's variant.
 .PHONY: bank-handoff resv-handoff bank-views resv-views
-bank-handoff resv-handoff: %-handoff: %-finish %-views
+bank-handoff resv-handoff: %-handoff: %-eco %-views
 	cp $(call results,wgs_$*)/1_2_yosys.v $(WORK)/wgs_$*/synth.v
-	WGS_ECO_IN=$(call results,wgs_$*)/6_final.odb WGS_ECO_OUT=$(WORK)/wgs_$*/final.odb \
+	WGS_ECO_IN=$(call eco,wgs_$*)/6_final.odb WGS_ECO_OUT=$(WORK)/wgs_$*/final.odb \
 	  openroad -no_init -no_splash -exit $(CURDIR)/flow/scripts/supply_eco.tcl
-	cp $(call results,wgs_$*)/6_final.gds $(WORK)/wgs_$*/final.gds
+	cp $(call eco,wgs_$*)/6_final.gds $(WORK)/wgs_$*/final.gds
 
+# The views come from the ECO's final database, or from another stage of the base run with
+# WGS_VIEW_SOURCE (4_cts lets the top start before the partition is routed).
 bank-views resv-views: %-views:
 	for corner in ss tt ff; do \
-	  $(call orfs,wgs_$*,run RUN_SCRIPT=$(CURDIR)/flow/scripts/views.tcl RUN_LOG_NAME_STEM=views_$$corner \
+	  $(call orfs,wgs_$*,$(if $(WGS_VIEW_SOURCE),,FLOW_VARIANT=eco) run \
+	    RUN_SCRIPT=$(CURDIR)/flow/scripts/views.tcl RUN_LOG_NAME_STEM=views_$$corner \
 	    WGS_VIEW_CORNER=$$corner WGS_VIEWS=$(WORK)/wgs_$*/views) || exit 1; \
 	done
 

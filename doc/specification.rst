@@ -308,12 +308,27 @@ The die is 765 x 333.72 um. From south to north:
 The south band is sized by the crossbar: 4 x 262 broadcast wires cross the die's midline on
 M4 and M6 (about 24 usable tracks per um), which needs about 44 um, plus the band's own
 cells. The pass-through bus crosses in the north strip on M4 and M6, with its first register
-stage at about x = 255 and its second at about x = 510. The gather from banks 1 and 2 runs
-north over ``u_resv`` on M7, which the top owns above the partitions.
+stage at about x = 255 and its second at about x = 510. Over the partitions the top owns only
+M7, which runs vertically. Lanes 1 and 2 therefore leave the north edge beside ``u_resv``, not
+over it, and each bank puts its record pins on the western half of its north edge, which for
+bank 1 and for the mirrored bank 2 is the half that ``u_resv`` does not cover. The eastern half
+carries the read-out reports, which face ``u_resv``, and the reset and test pins. The write
+buffer credits leave from the south edge, beside the top's steering. In the first full pass
+the gather ran north over ``u_resv`` on M7 and the top's global route overflowed there.
 
 Inside a bank the eight SRAMs stand in two rows of four. Their pins (one edge, M4) face two
-vertical logic channels of about 22 um. The write buffer sits in a band along the bank's
-south edge, and the read mux, output register and command logic along its north edge.
+vertical logic channels of about 22 um. Each SRAM has 520 signal pins (256 bits in, 256 out).
+The write buffer, the read mux, the output register and the command logic sit in a band of
+about 51 um between the two rows, so that no SRAM's wiring crosses the other row. A band of
+40 rows (10.8 um) along the south edge keeps the lane input registers, and the upper row stands
+at the north edge of the core. The write buffer's bus b (0 to 2) feeds SRAMs b, b + 3 and
+b + 6. The western channel faces SRAMs 0, 3 and 6 (bus 0) and SRAM 2, the eastern one SRAMs 1,
+4 and 7 (bus 1) and SRAM 5, and each lower pair shares one bus, so that each write bus runs in
+one channel (bus 2 excepted). In the first full pass the write buffer sat along the south edge
+and the read path along the north edge, about 2,600 nets crossed the SRAM rows, and the bank's
+global route did not clear its overflow. On the same placement density, the middle band alone
+gave 11,495 overflowed edges in a first global route without rip-up, and with the buses kept
+to their channels 5,900.
 Orientations are R0 and MY only. ``u_resv`` has its two SRAMs at its ends, pins facing
 inward, and the reservation loop in its centre.
 
@@ -361,9 +376,7 @@ flow's settings (ABC area script, ``-noabc`` mapping):
 In all about 223,000 cells. Each level stays within 1.5 times its cell limit. The outlines
 keep the plan's widths and take their heights from the cell area at the target utilization:
 the standard-cell area at synthesis grows by about 1.24 times to the end of placement (scan
-flops, taps and repair) and by about 5% more to the end of the flow. The bank's south band
-keeps 156 rows (42.12 um) for the write buffer, which ``NODES`` does not scale, and the read
-path's band along the north edge shrinks to about 20 um.
+flops, taps and repair) and by about 5% more to the end of the flow.
 
 Clock, power and test
 ---------------------
@@ -378,8 +391,8 @@ Clock, power and test
   port keeps an access that it took before a ``reg_rst_n`` until the access has crossed, and
   it clears such an access only while both domains are in reset, because its held request is
   random at power-on.
-- Each SRAM's clock pin is on its own branch, about 60 ps ahead of the registers that drive
-  its inputs, which covers its 50 ps hold time without delay buffers.
+- Each SRAM's clock pin is on the register tree, one buffer ahead of the registers that
+  drive its inputs, which covers most of its 50 ps hold time without delay buffers.
 - Clock gates (``ICGx1``, test enable on ``scan_en``) gate the write buffer, the per-node
   state, the bank output registers and the record output registers. The reset is ORed into
   every gate's enable inside the wrapper, so that gated registers see the synchronous reset.

@@ -42,8 +42,14 @@ export POST_PDN_TCL = $(WGS_FLOW)/scripts/check_supply.tcl
 
 # PLACEMENT
 # Spare cells and scan chains after global placement, setup repair after detailed placement.
+# Each level sets PLACE_DENSITY a few points above its utilization: at the flow's default of
+# 0.60 both partitions' cells bunched, which slowed wgs_resv's detailed route and congested the
+# bank.
 export POST_GLOBAL_PLACE_TCL = $(WGS_FLOW)/scripts/global_place_post.tcl
 export POST_DETAIL_PLACE_TCL = $(WGS_FLOW)/scripts/place_repair.tcl
+# Placement parasitics understate long nets: wgs_resv's routed database had 21 pins over the
+# 320 ps slew limit where repair had seen none. Repair aims 20% under the limit.
+export SLEW_MARGIN = 20
 
 # CLOCK TREE
 # A BUFx12 tree, estimated on M5. The flow's own repair after the tree is skipped: the hook reads
@@ -51,6 +57,8 @@ export POST_DETAIL_PLACE_TCL = $(WGS_FLOW)/scripts/place_repair.tcl
 # setup and hold (signoff help closing).
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 export PRE_CTS_TCL = $(WGS_FLOW)/scripts/cts_pre.tcl
+# SRAM clock pins hang on the register tree (clone_gates.tcl).
+export WGS_SRAM_STAND_INS = 1
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(WGS_FLOW)/scripts/cts_post.tcl
 # Sign-off finds hold inside a block a few ps worse than the block's own flow does.
@@ -59,3 +67,7 @@ export HOLD_SLACK_MARGIN = 10
 # FINISH
 # The fakeram macros ship no layout; their cells stay empty in the GDS.
 export GDS_ALLOW_EMPTY = fakeram7_.*
+
+# GLOBAL ROUTE
+# Routing resources over the macros (grt_pre.tcl).
+export PRE_GLOBAL_ROUTE_TCL = $(WGS_FLOW)/scripts/grt_pre.tcl

@@ -6,7 +6,7 @@ set targets {
     macros 8
     channel 20.0
     south {wr_* rcmd_* cfg_*}
-    north {rd_* rel_* wr_credit* clk rst_n scan_* test_mode}
+    north {rd_* rel_* clk rst_n scan_* test_mode}
   }
   wgs_resv {
     utilization 46.0

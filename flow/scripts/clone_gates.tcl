@@ -100,10 +100,47 @@ foreach inst [$block getInsts] {
   [$inst findITerm CLK] disconnect
   lappend ::wgs_gates [list [$inst getName] [$stand_in getName]]
 }
+# SRAM CLOCK PINS
+# The tree builder puts SRAMs on its macro tree with the clock gates, and balanced the bank's
+# register tree against it with nine delay buffers at the root, while a wire of 160 ps reached
+# the SRAMs (signoff help closing: hang the SRAMs' clock pins on the register tree). With
+# WGS_SRAM_STAND_INS, a flop stands beside each SRAM's clock pin while the tree is built, and the
+# SRAM then takes its leaf like a gate.
+set srams 0
+if { [info exists ::env(WGS_SRAM_STAND_INS)] && $::env(WGS_SRAM_STAND_INS) } {
+  foreach inst [$block getInsts] {
+    if { ![string match fakeram* [[$inst getMaster] getName]] } {
+      continue
+    }
+    set pin [$inst findITerm clk]
+    set clock [$pin getNet]
+    if { $clock == "NULL" } {
+      continue
+    }
+    # Beside the pin, just outside the macro's edge on the pin's side.
+    set pin_box [$pin getBBox]
+    set macro_box [$inst getBBox]
+    set y [expr { ([$pin_box yMin] + [$pin_box yMax]) / 2 }]
+    set gap [expr { 3 * [$block getDefUnits] }]
+    if { [$pin_box xMin] - [$macro_box xMin] < [$macro_box xMax] - [$pin_box xMax] } {
+      set x [expr { [$macro_box xMin] - $gap }]
+    } else {
+      set x [expr { [$macro_box xMax] + $gap }]
+    }
+    set stand_in [odb::dbInst_create $block $stand_in_master "[$inst getName]_clk_stand_in"]
+    $stand_in setLocation $x $y
+    $stand_in setPlacementStatus PLACED
+    [$stand_in findITerm CLK] connect $clock
+    $pin disconnect
+    lappend ::wgs_gates [list [$inst getName] [$stand_in getName] clk]
+    incr srams
+  }
+}
+
 # The grid's connection rules live in the floorplan's session, so they are given again here.
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 detailed_placement
 utl::info FLW 960 "Cloned $gates clock gates into $clones more, at most $limit sinks each;\
-  [llength $::wgs_gates] gates stand aside while the tree is built."
+  [expr { [llength $::wgs_gates] - $srams }] gates and $srams SRAMs stand aside while the tree is built."

@@ -1,6 +1,7 @@
 # CHAIN ORDER
-# Each half of the block is cut into 5 um columns and walked from the middle outward, down one
-# column and up the next, so that a chain starts beside the scan pins at the north centre.
+# The flops are cut into 5 um columns and walked column by column toward the side named by
+# outward, down one column and up the next. The stitch scripts reverse a walk where the chain
+# must end at its start.
 proc column_order { flops outward column_width } {
   set columns [dict create]
   foreach flop $flops {
@@ -41,8 +42,11 @@ proc driven_net { iterm } {
   return $net
 }
 
-# Rewire scan_out[k] from its tie cell to the last flop. A port buffer in between is kept.
+# Rewire scan_out[k] from its tie cell to the last flop. A port buffer in between is kept; where
+# there is none (the flow buffers ports while the output is still tied), one is added beside the
+# port, so that the flop drives no port wire of its own.
 proc connect_scan_out { name net } {
+  set block [ord::get_db_block]
   set port_net [net_of_port $name]
   set driver "NULL"
   foreach iterm [$port_net getITerms] {
@@ -56,10 +60,31 @@ proc connect_scan_out { name net } {
     $input disconnect
     $input connect $net
   } else {
-    set old_net $port_net
-    set bterm [[ord::get_db_block] findBTerm $name]
-    $bterm disconnect
-    $bterm connect $net
+    if { $driver != "NULL" } {
+      foreach iterm [$driver getITerms] {
+        if { [$iterm isOutputSignal] } {
+          $iterm disconnect
+        }
+      }
+    }
+    set old_net "NULL"
+    set buffer_name [string map {[ _ ] _} $name]port_buffer
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L] $buffer_name]
+    set box [[lindex [[$block findBTerm $name] getBPins] 0] getBBox]
+    set core [$block getCoreArea]
+    set x [expr { min(max([$box xMin], [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth]) }]
+    set y [expr { min(max([$box yMin], [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight]) }]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $port_net
+    if { $driver != "NULL" && [string match TIE* [[$driver getMaster] getName]] } {
+      odb::dbInst_destroy $driver
+    }
+    add_global_connection -net VDD -pin_pattern {^VDD$} -power
+    add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+    global_connect
+    return
   }
   set sinks 0
   foreach iterm [$old_net getITerms] {

@@ -15,8 +15,10 @@ foreach inst [$block getInsts] {
 set flops [lsort -integer -index 1 $flops]
 set half [expr { [llength $flops] / 2 }]
 set column_width [expr { 5.0 * $dbu }]
-set chains [list [column_order [lrange $flops 0 [expr { $half - 1 }]] west $column_width] \
-  [column_order [lrange $flops $half end] east $column_width]]
+# Each walk is reversed, so that a chain ends beside scan_out at the north centre: the scan
+# output is timed in functional mode too, while scan_in reaches only a scan input.
+set chains [list [lreverse [column_order [lrange $flops 0 [expr { $half - 1 }]] west $column_width]] \
+  [lreverse [column_order [lrange $flops $half end] east $column_width]]]
 
 # A chain must not end on a synchronizer's first stage, so such a flop trades places with the
 # one before it.

@@ -15,8 +15,9 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
 export DIE_AREA = 0 0 180 157.68
 export CORE_AREA = 1.08 1.08 178.92 156.60
 
-# Rows of the write buffer band below the SRAMs
-export WGS_SOUTH_BAND_ROWS = 156
+# Rows of the lane input band below the lower SRAM row, and the SRAM in each slot (macros.tcl)
+export WGS_SOUTH_BAND_ROWS = 40
+export WGS_SRAM_SLOTS = 0 3 1 4 6 2 7 5
 
 # SPARE CELLS
 # 8 x 4 groups of twelve gates, and a scan flop in every fourth group.
@@ -24,11 +25,17 @@ export WGS_SPARE_GRID = 8 4
 
 # CLOCK GATES
 # A write buffer entry's gate drives 265 flops. Gates are cloned to at most 16 flops each and
-# hung on the register tree's leaves (clone_gates.tcl). wgs_resv's gates drive 34 to 36 flops
-# and keep the tree builder's own handling.
+# hung on the register tree's leaves (clone_gates.tcl).
 export WGS_GATE_SINKS = 16
 
-# Setup repair after the tree is bounded to the worst endpoints, and global route repairs
-# nothing, so that the first pass reaches routing; closure starts from its figures.
-export WGS_SETUP_ITERATIONS = 100
+# Global route repairs nothing; the routed database's ECO stage takes what is left.
 export SKIP_INCREMENTAL_REPAIR = 1
+
+# PLACEMENT
+# 45% utilization after placement.
+export PLACE_DENSITY = 0.52
+
+# GLOBAL ROUTE
+# Over the SRAMs only M5 and M6 are free, and neither serves pin access, so both keep 10% back
+# instead of the platform's 25% (grt_pre.tcl).
+export WGS_LAYER_ADJUSTMENTS = M5 0.10 M6 0.10

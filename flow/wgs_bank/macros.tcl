@@ -31,14 +31,27 @@ set column_x [list $core_x0 [expr { $core_x0 + $width + $channel }] \
 set column_orient {MY R0 MY R0}
 
 # SRAM ROWS
-# The band below holds the input registers and the write buffer, about two thirds of the
-# logic. The read path takes the band above.
+# The write buffer and the read path sit in a band between the two rows, so that every SRAM's
+# 520 pins reach their logic without crossing the other row. A narrow band along the south edge
+# keeps the lane input registers, and the upper row stands flush with the core's north edge.
+# With both rows' logic in one band along the south edge, about 2,600 nets crossed the rows and
+# the global route could not clear its overflow.
+set core_y1 [expr { [$core yMax] / double($dbu) }]
 set south_band [expr { $::env(WGS_SOUTH_BAND_ROWS) * 0.27 }]
-set row_y [list [expr { $core_y0 + $south_band }] [expr { $core_y0 + $south_band + $height }]]
+set upper_rows [expr { int(($core_y1 - $core_y0 - $height) / 0.27) }]
+set row_y [list [expr { $core_y0 + $south_band }] [expr { $core_y0 + $upper_rows * 0.27 }]]
+set middle_band [expr { [lindex $row_y 1] - [lindex $row_y 0] - $height }]
 
-utl::info FLW 903 [format "SRAM channels %.2f um, south band %.2f um" $channel $south_band]
+utl::info FLW 903 [format "SRAM channels %.2f um, south band %.2f um, middle band %.2f um" \
+  $channel $south_band $middle_band]
 
-foreach name $srams index {0 1 2 3 4 5 6 7} {
+# SLOTS
+# Slot s is column s % 4 of row s / 4, so slots 0, 1, 4 and 5 face the western channel. The
+# write buffer's bus b feeds SRAMs b, b + 3 and b + 6, so buses 0 and 1 each keep to one
+# channel, and each lower pair shares one bus. WGS_SRAM_SLOTS gives the SRAM of each slot.
+set slots [expr { [info exists ::env(WGS_SRAM_SLOTS)] ? $::env(WGS_SRAM_SLOTS) : {0 1 2 3 4 5 6 7} }]
+foreach sram $slots index {0 1 2 3 4 5 6 7} {
+  set name [lindex $srams $sram]
   set column [expr { $index % 4 }]
   set row [expr { $index / 4 }]
   place_macro -macro_name $name \

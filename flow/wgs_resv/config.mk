@@ -22,3 +22,14 @@ export WGS_SPARE_GRID = 12 6
 # RESERVATION LOOP
 # A flow-only bound that keeps 100 ps for B0 on the loop (loop_margin.tcl).
 export WGS_FLOW_CONSTRAINTS = $(WGS_FLOW)/wgs_resv/loop_margin.tcl
+
+# PLACEMENT
+# 39% utilization after placement.
+export PLACE_DENSITY = 0.48
+
+# CLOCK GATES
+# The configuration's per-node gates were clocked 145 ps before the registers that drive their
+# enables, on the tree builder's macro tree, and missed setup by 53 ps at sign-off. Gates of up
+# to 40 flops are not cloned, but each takes an ICGx4 and stands aside as a register while the
+# tree is built (clone_gates.tcl).
+export WGS_GATE_SINKS = 40

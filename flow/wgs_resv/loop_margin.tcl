@@ -8,5 +8,5 @@ set loop_ends [get_cells -regexp {u_ledger\.free\[.*}]
 if { [llength $loop_ends] == 0 } {
   error "loop_margin: no u_ledger.free register found"
 }
-set_max_delay 1011 -to $loop_ends
-utl::info FLW 950 "Reservation loop: bound of 1011 ps on [llength $loop_ends] free-count registers."
+set_max_delay 961 -to $loop_ends
+utl::info FLW 950 "Reservation loop: bound of 961 ps on [llength $loop_ends] free-count registers."

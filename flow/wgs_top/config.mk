@@ -85,6 +85,12 @@ export WGS_SETUP_ITERATIONS   = 100
 export WGS_SKIP_HOLD_REPAIR   = 1
 export SKIP_INCREMENTAL_REPAIR = 1
 
+# GLOBAL ROUTE
+# M7, the top's only layer over the partitions, serves no pin access, so it keeps 10% back
+# instead of the platform's 25% (grt_pre.tcl).
+export PRE_GLOBAL_ROUTE_TCL  = $(WGS_ROOT)/flow/scripts/grt_pre.tcl
+export WGS_LAYER_ADJUSTMENTS = M7 0.10
+
 # FINISH
 # The partitions' layouts come from their own flows. Their fakeram cells are empty.
 export ADDITIONAL_GDS  = $(WGS_ROOT)/build/wgs_bank/final.gds $(WGS_ROOT)/build/wgs_resv/final.gds

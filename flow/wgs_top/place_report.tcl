@@ -1,3 +1,8 @@
+# SETUP REPAIR
+# As in the partitions: setup repair with the ideal clock, then legalization. It buffers the long
+# wires that stitching leaves, such as a scan output's.
+source $::env(WGS_FLOW)/scripts/place_repair.tcl
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set report [file join $::env(REPORTS_DIR) 3_place_timing.rpt]

@@ -59,11 +59,14 @@ set main_flops [lsort -integer -index 1 $main_flops]
 set band [expr { ([llength $main_flops] + 4) / 5 }]
 set column_width [expr { 5.0 * $dbu }]
 set chains {}
-for { set k 0 } { $k < 5 } { incr k } {
+# Each band is walked toward the side of its ports (pins.tcl: chains 10 to 12 and 15 in the
+# south-west, 13 and 14 in the south-east), so that a chain ends as near its scan_out as it can:
+# the scan outputs are timed in functional mode too.
+foreach k {0 1 2 3 4} side {west west west east east} {
   set members [lrange $main_flops [expr { $k * $band }] [expr { ($k + 1) * $band - 1 }]]
-  lappend chains [column_order $members east $column_width]
+  lappend chains [column_order $members $side $column_width]
 }
-lappend chains [column_order [lsort -integer -index 1 $register_flops] east $column_width]
+lappend chains [column_order [lsort -integer -index 1 $register_flops] west $column_width]
 
 # A chain must not end on a synchronizer's first stage, so such a flop trades places with the
 # one before it.
