@@ -82,7 +82,13 @@ First review
        overflow, 1,661 of it horizontal on M6: over the bank row and ``u_resv`` the top owns
        only M7, which runs vertically, so every horizontal top net must cross in the 12 um
        channel or the bands, and the last overflowing tiles sit at the south edge of
-       ``u_resv`` on read-command and report nets. Open: the channel's horizontal tracks.
+       ``u_resv`` on read-command and report nets. In the early iterations the overflow lay
+       over ``u_resv``, where the gather of lanes 1 and 2 crossed it on M7 alone. With those
+       lanes leaving beside ``u_resv`` and M7 keeping 10% back (run grt-6 of the second pass),
+       the congestion report's tiles fell from 10,015 to 2 in 20 iterations. The route still
+       ended with 238 overflow (231 on M6), and its last report lists three tiles, all at
+       ``u_resv``'s south-edge pins, where the partition's edge cuts the tile. The south band
+       was clear again. Open: that overflow, and a detailed route of the top.
    * - DR-8
      - medium
      - B0's free minus guard in series with the loop costs 200 to 480 ps at the slow corner,

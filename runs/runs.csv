@@ -45,3 +45,15 @@ grt-2,wgs_top,c45314c,grt,global route on cts-5: 1664 overflow (1661 M6 horizont
 signoff-3,wgs_resv,f22b141,signoff,gatesim with the bank's check and the bench's power-on judged after the reset acts: 24 of 24 pass,,,,,,3 min,First full pass
 top-place-3,wgs_top,c45314c,place,765 x 333.72; real partition views from their trees; scan chains 10 to 15,25168,,,-311.2,-0.421,20 min,First full pass
 signoff-4,wgs_resv,965a3c1,signoff,whole run with --record: 24 passed; open mutants slack electrical; record row stale,,6357,,-52.7,,14 min,First full pass
+place-11,wgs_bank,6fe664c,place,logic band between the SRAM rows; density 0.52; first global route without rip-up 11495 overflowed edges,,,,0.0,0.000,25 min,Second pass
+place-12,wgs_bank,6fe664c,place,as place-11 with write buses kept to their channels; 5900 overflowed edges,45579,6518,42.9,0.0,0.000,25 min,Second pass
+cts-6,wgs_bank,6fe664c,cts,SRAMs and gates on the register tree; full setup repair; 7021 hold buffers; hold +4.0 ps,53838,7324,48.2,-3.2,-0.005,18 min,Second pass
+grt-4,wgs_bank,6fe664c,grt,M5 and M6 at 10%: 3225 / 1923 / 1361 / 1885 overflowed edges after 5 / 10 / 15 / 20 iterations; stopped,,,,,,60 min,Second pass
+place-13,wgs_resv,6fe664c,place,density 0.48; loop bound 961 ps,49034,5966,39.0,0.0,0.000,17 min,Second pass
+cts-7,wgs_resv,6fe664c,cts,gates and SRAMs on the register tree; 2450 hold buffers; hold +0.9 ps,51962,6228,40.7,0.0,0.000,6 min,Second pass
+grt-3,wgs_resv,6fe664c,grt,no overflow,,,,0.0,0.000,17 min,Second pass
+route-2,wgs_resv,6fe664c,route,detailed route 0 violations; extracted: -13.1 ps with the loop bound; hold -4.7 ps,52320,6257,40.9,-13.1,-0.082,1 h 05 min,Second pass
+top-place-4,wgs_top,6fe664c,place,chains walked toward their ports; port buffers on scan outputs; setup repair after placement; hold -13.8 ps ideal,25410,,,32.1,0.000,18 min,Second pass
+cts-8,wgs_top,6fe664c,cts,hold repair with 60% buffer allowance: 13064 hold buffers; hold +9.0 ps,,,,-61.3,-0.108,5 min,Second pass
+grt-5,wgs_bank,6fe664c,grt,M5 without reserve: 601 / 118 / 3 overflowed edges after 5 / 10 / 15 iterations; no overflow,,,,,,32 min,Second pass
+grt-6,wgs_top,6fe664c,grt,lanes 1 and 2 beside u_resv; M7 at 10%: 238 overflow (231 on M6) at u_resv's south-edge pins; stopped (GRT-0116),,,,,,24 min,Second pass

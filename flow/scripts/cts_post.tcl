@@ -16,21 +16,12 @@ report_wns
 report_tns
 report_worst_slack -min
 
-# Where the tree leaves wide setup misses, a setup repair over every endpoint ran for over half
-# an hour without converging. A level can then bound it to the worst endpoints
-# (WGS_SETUP_ITERATIONS) and repair hold after.
-if { [info exists ::env(WGS_SETUP_ITERATIONS)] } {
-  repair_timing_helper -setup -repair_tns 0 -max_iterations $::env(WGS_SETUP_ITERATIONS)
-  # At the top, hold repair ran out of buffers (RSZ-0060) on the gather after 7,142 of them, so
-  # the top can leave hold to the closing passes (WGS_SKIP_HOLD_REPAIR).
-  if { [info exists ::env(WGS_SKIP_HOLD_REPAIR)] } {
-    utl::warn FLW 970 "Hold is not repaired after the tree."
-  } else {
-    repair_timing_helper -hold -allow_setup_violations
-  }
-} else {
-  repair_timing_helper
+# A level can allow hold repair more buffers than the default 20% of its instances.
+set repair_args {}
+if { [info exists ::env(WGS_MAX_BUFFER_PERCENT)] } {
+  lappend repair_args -max_buffer_percent $::env(WGS_MAX_BUFFER_PERCENT)
 }
+repair_timing_helper {*}$repair_args
 
 # LEGALIZE
 detailed_placement

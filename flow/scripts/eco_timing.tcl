@@ -46,17 +46,9 @@ if { $setup >= 0 && $hold >= $margin } {
 }
 
 # REPAIR
-# Fill comes out so that new cells find room, and the global route is kept for every net that
-# the repair leaves alone.
+# Fill comes out so that new cells find room. The repair reads the SPEF for the nets that it
+# leaves alone, and the incremental global route for those it changes.
 remove_fillers
-set block [ord::get_db_block]
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]
-}
-# A database read from disk has no global route, which the repair's estimates and the
-# incremental route need, so the whole design is routed globally first.
-global_route -congestion_report_file $::env(REPORTS_DIR)/eco_congestion_before.rpt
 global_route -start_incremental
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin [expr { $margin * 1e-12 }] -allow_setup_violations
@@ -64,35 +56,37 @@ set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 detailed_placement
 check_placement -verbose
+global_route -end_incremental
 
-# The wires of every net on a new, moved or resized cell are removed, so that the router
-# builds them again; the rest keep their routing.
-set touched [dict create]
-foreach inst [$block getInsts] {
-  set now [list [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]
-  if { [dict exists $before [$inst getName]] && [dict get $before [$inst getName]] == $now } {
+# REROUTE
+# The detailed router here routes every net again and takes the old wires for obstacles: with
+# only the touched nets' wires removed, it reported 1.7 million violations. So every signal
+# wire is removed, and the design is routed globally and in detail again.
+set block [ord::get_db_block]
+set removed 0
+foreach net [$block getNets] {
+  if { [$net isSpecial] } {
     continue
   }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if { $net != "NULL" && ![$net isSpecial] } {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-foreach net [dict values $touched] {
   set wire [$net getWire]
   if { $wire != "NULL" } {
     odb::dbWire_destroy $wire
+    incr removed
   }
 }
-utl::info FLW 993 "[dict size $touched] nets to route again."
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
+utl::info FLW 993 "Wires of $removed nets removed."
+global_route -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
+repair_antennas -iterations 5
 
 # DETAILED ROUTE
 set threads [expr { [info exists ::env(NUM_CORES)] ? $::env(NUM_CORES) : 4 }]
 set_thread_count $threads
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1 -droute_end_iter 64
+set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1 -droute_end_iter 64]
+detailed_route {*}$route_args
+for { set round 0 } { $round < 3 && [check_antennas] } { incr round } {
+  repair_antennas
+  detailed_route {*}$route_args
+}
 set violations [detailed_route_num_drvs]
 if { $violations > 0 } {
   utl::error FLW 992 "ECO route left $violations violations."

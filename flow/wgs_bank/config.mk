@@ -36,6 +36,8 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export PLACE_DENSITY = 0.52
 
 # GLOBAL ROUTE
-# Over the SRAMs only M5 and M6 are free, and neither serves pin access, so both keep 10% back
-# instead of the platform's 25% (grt_pre.tcl).
-export WGS_LAYER_ADJUSTMENTS = M5 0.10 M6 0.10
+# Over the SRAMs only M5 and M6 are free, and neither serves pin access, so M5 keeps no tracks
+# back and M6 10%, instead of the platform's 25% (grt_pre.tcl). With M5 at 10%, about 1,400
+# edges over the lower SRAM row stayed overflowed after 15 to 20 rip-up iterations, each by one
+# or two tracks, where the lane inputs cross the row beside the SRAMs' own wiring.
+export WGS_LAYER_ADJUSTMENTS = M5 0.0 M6 0.10

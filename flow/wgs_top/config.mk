@@ -79,10 +79,11 @@ export PRE_CTS_TCL            = $(WGS_ROOT)/flow/scripts/cts_pre.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(WGS_ROOT)/flow/scripts/cts_post.tcl
 export HOLD_SLACK_MARGIN      = 10
-# First pass: setup repair bounded to the worst endpoints, hold measured but not repaired (the
-# gather's hold needs the trunk balanced first), and no repair at global route.
-export WGS_SETUP_ITERATIONS   = 100
-export WGS_SKIP_HOLD_REPAIR   = 1
+# The ingress registers behind the 1,088 input bits of the shader-engine ports are clocked up to
+# 86 ps after the mean arrival that the input budgets count from. Their hold repair alone took
+# over 7,000 buffers, more than the default 20% of the top's instances (RSZ-0060).
+export WGS_MAX_BUFFER_PERCENT = 60
+# No repair at global route; the routed database's ECO takes what is left.
 export SKIP_INCREMENTAL_REPAIR = 1
 
 # GLOBAL ROUTE
@@ -92,6 +93,7 @@ export PRE_GLOBAL_ROUTE_TCL  = $(WGS_ROOT)/flow/scripts/grt_pre.tcl
 export WGS_LAYER_ADJUSTMENTS = M7 0.10
 
 # FINISH
+export PRE_FINAL_REPORT_TCL = $(WGS_TOP_FLOW)/final_pre.tcl
 # The partitions' layouts come from their own flows. Their fakeram cells are empty.
 export ADDITIONAL_GDS  = $(WGS_ROOT)/build/wgs_bank/final.gds $(WGS_ROOT)/build/wgs_resv/final.gds
 export GDS_ALLOW_EMPTY = fakeram7_.*

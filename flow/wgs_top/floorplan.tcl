@@ -24,9 +24,15 @@ if {[llength $banks] != 4 || [llength $resv] != 1} {
 # The eastern pair is mirrored, so that every bank has its read-out reports at the end nearer u_resv.
 # Channels are asked for at 11.97 um, because place_macro moves a mirrored bank onto the M5 tracks
 # and would otherwise open its channel to 12.024 um.
-set bank_row_y 52.0
+# The row stands at 52 um or a little above, so that u_resv's south edge, 12 um above the banks,
+# falls on an edge of the global router's 0.57 um tiles. A tile cut by that edge had no capacity
+# at u_resv's pins, and the global route could not end there.
 set bank_channel 11.97
 set bank_master [[$block findInst [lindex $banks 0]] getMaster]
+set bank_height [expr {[$bank_master getHeight] / double($dbu)}]
+set router_tile 0.57
+set resv_y [expr {ceil((52.0 + $bank_height + 12.0) / $router_tile - 1e-6) * $router_tile}]
+set bank_row_y [expr {$resv_y - 12.0 - $bank_height}]
 set bank_width [expr {[$bank_master getWidth] / double($dbu)}]
 set bank_margin [expr {($die_width - 4 * $bank_width - 3 * $bank_channel) / 2}]
 if {$bank_margin < 2.0} {
@@ -40,9 +46,11 @@ foreach name $banks orient {R0 R0 MY MY} index {0 1 2 3} {
 
 # RESERVATION ROW
 set bank_top [expr {[[[$block findInst [lindex $banks 0]] getBBox] yMax] / double($dbu)}]
+if {$resv_y - $bank_top > 12.0 + 1e-6} {
+  utl::error FLW 907 [format "channel below u_resv of %.3f um" [expr {$resv_y - $bank_top}]]
+}
 set resv_inst [$block findInst $resv]
 set resv_width [expr {[[$resv_inst getMaster] getWidth] / double($dbu)}]
-set resv_y [expr {$bank_top + 12.0}]
 place_macro -macro_name $resv -location [list [expr {($die_width - $resv_width) / 2}] $resv_y] -orientation R0
 
 set previous {}

@@ -57,13 +57,25 @@ top-cts: top-place
 top-route: top-cts
 	$(WGS_TOP_ORFS) route
 
+# ROUTED ECO
+# As for the partitions: the base route is repaired in the flow variant eco (eco_timing.tcl), and
+# the flow's own stages fill, report and stream it.
+WGS_TOP_ECO     := $(WGS_TOP_WORK)/results/asap7/wgs_top/eco
+WGS_TOP_OBJECTS := $(WGS_TOP_WORK)/objects/asap7/wgs_top
+
 top-finish: top-route
-	$(WGS_TOP_ORFS) finish
+	rm -rf $(WGS_TOP_ECO) $(WGS_TOP_OBJECTS)/eco
+	mkdir -p $(WGS_TOP_ECO)
+	cp -r $(WGS_TOP_OBJECTS)/base $(WGS_TOP_OBJECTS)/eco
+	cp $(WGS_TOP_RESULTS)/5_route.odb $(WGS_TOP_RESULTS)/5_route.sdc $(WGS_TOP_ECO)/
+	$(WGS_TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(WGS_TOP_ROOT)/flow/scripts/eco_timing.tcl \
+	  RUN_LOG_NAME_STEM=5_4_eco
+	$(WGS_TOP_ORFS) FLOW_VARIANT=eco do-finish do-gds
 
 # Sign-off reads the top's synthesized netlist, final database and GDS under build/wgs_top/.
 top-handoff: top-finish
-	cp $(WGS_TOP_RESULTS)/6_final.odb $(WGS_TOP_WORK)/final.odb
-	cp $(WGS_TOP_RESULTS)/6_final.gds $(WGS_TOP_WORK)/final.gds
+	cp $(WGS_TOP_ECO)/6_final.odb $(WGS_TOP_WORK)/final.odb
+	cp $(WGS_TOP_ECO)/6_final.gds $(WGS_TOP_WORK)/final.gds
 
 top-image: $(WGS_TOP_IMAGE)
 
