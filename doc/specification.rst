@@ -393,7 +393,7 @@ Clock, power and test
   random at power-on.
 - Each SRAM's clock pin is on the register tree, one buffer ahead of the registers that
   drive its inputs, which covers most of its 50 ps hold time without delay buffers.
-- Clock gates (``ICGx1``, test enable on ``scan_en``) gate the write buffer, the per-node
+- Clock gates (ICG cells, test enable on ``scan_en``) gate the write buffer, the per-node
   state, the bank output registers and the record output registers. The reset is ORed into
   every gate's enable inside the wrapper, so that gated registers see the synchronous reset.
   The pass-through registers have no valid and are not gated.
@@ -404,3 +404,12 @@ Clock, power and test
   one of its ``reg_clk`` registers. No chain mixes clocks or ends on a synchronizer's first
   stage.
 - LVT is the primary flavour. SLVT is used on critical paths only, at most 25% of cells.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit f22b141, the RTL of the first full pass. The second pass changed
+floorplans, pins and clock trees and needed no RTL change. From here an RTL change needs a
+reason from a report, a review finding or a failing test, named in its commit. The descriptor
+weakness on seeds outside the bench's run list (descriptors two or more launches behind) is
+known and stays open without a change.

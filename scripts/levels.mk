@@ -7,7 +7,8 @@ LEVELS_BUILD ?= $(LEVELS_ROOT)/build
 LEVELS_WORK  ?= $(LEVELS_BUILD)/levels
 
 # FINAL RESULTS OF THE THREE LEVELS
-levels_final = $(LEVELS_BUILD)/$(1)/results/asap7/$(1)/base/6_final.$(2)
+# Each level's ECO variant holds its final results.
+levels_final = $(LEVELS_BUILD)/$(1)/results/asap7/$(1)/eco/6_final.$(2)
 
 LEVELS_TOP_V     ?= $(call levels_final,wgs_top,v)
 LEVELS_BANK_V    ?= $(call levels_final,wgs_bank,v)

@@ -78,12 +78,14 @@ foreach lane {0 1 2 3} span $bank_boxes {
 }
 
 # RESERVATIONS, COMPLETIONS AND DESCRIPTORS
+# u_resv's chains (8 and 9) enter and leave here too, above its own test pins.
 place_ports [concat dsp_resv_valid [bits dsp_resv_node 0 5] [bits dsp_resv_count 0 7] dsp_resv_ready \
   dsp_grant_valid dsp_grant_ok \
-  dsp_cpl_valid [bits dsp_cpl_node 0 5] [bits dsp_cpl_count 0 7] dsp_cpl_ready rst_n] \
+  dsp_cpl_valid [bits dsp_cpl_node 0 5] [bits dsp_cpl_count 0 7] dsp_cpl_ready rst_n \
+  {scan_in[8]} {scan_in[9]}] \
   M5 north [expr {$centre - $centre_half}] [expr {$centre - 0.5}]
 place_ports clk M5 north [expr {$centre - 0.1}] [expr {$centre + 0.1}]
-place_ports [concat dsp_desc_credit dsp_desc_valid [bits dsp_desc_data 0 95]] \
+place_ports [concat {scan_out[8]} {scan_out[9]} dsp_desc_credit dsp_desc_valid [bits dsp_desc_data 0 95]] \
   M5 north [expr {$centre + 0.5}] [expr {$centre + $centre_half}]
 
 # REGISTER PORT
@@ -107,9 +109,11 @@ foreach side {west east} bus {pt_in pt_out} {
 }
 
 # TEST
-# Each chain enters and leaves at the corner nearer its partition: banks 0 and 1 and u_resv in the
-# south-west, banks 2 and 3 in the south-east. The top's own chains are shared between the two.
-foreach side {west east} chains {{0 1 2 3 8 9 10 11 12 15} {4 5 6 7 13 14}} {
+# Each bank's chains enter and leave at the corner nearer it: banks 0 and 1 in the south-west,
+# banks 2 and 3 in the south-east. The top's own chains are shared between the two. u_resv's
+# chains use the north edge (above): from the south-west corner its scan inputs missed setup
+# by 85 ps in func, where the partition's view times them.
+foreach side {west east} chains {{0 1 2 3 10 11 12 15} {4 5 6 7 13 14}} {
   set ports [expr {$side eq "west" ? {scan_en test_mode} : {}}]
   foreach chain $chains {
     lappend ports "scan_in\[$chain\]" "scan_out\[$chain\]"
