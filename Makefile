@@ -74,6 +74,15 @@ bank-views resv-views: %-views:
 	    WGS_VIEW_CORNER=$$corner WGS_VIEWS=$(WORK)/wgs_$*/views) || exit 1; \
 	done
 
+# RESERVATION LOOP
+# The loop's routed slack on a final database (review finding DR-8), by default the ECO
+# variant's.
+LOOP_VARIANT ?= eco
+.PHONY: resv-loop
+resv-loop:
+	$(call orfs,wgs_resv,FLOW_VARIANT=$(LOOP_VARIANT) run \
+	  RUN_SCRIPT=$(CURDIR)/flow/scripts/loop_slack.tcl RUN_LOG_NAME_STEM=loop_slack)
+
 # PLACED TIMING
 .PHONY: bank-timing resv-timing
 bank-timing resv-timing: %-timing:

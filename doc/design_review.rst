@@ -97,8 +97,10 @@ First review
        free against count plus guard.
      - Reservation-loop slack at the slow corner in A0: 124.9 ps at global route with
        placement parasitics (run grt-1), and 74.7 ps routed, with extracted parasitics, into
-       ``u_ledger.free[359]`` (run route-1), against the 100 ps to keep. Open: the loop is
-       25 ps short, and the B0 sign-off follows.
+       ``u_ledger.free[359]`` (run route-1), against the 100 ps to keep. The flow's bound on
+       the loop then went from 100 to 150 ps under the period, and the second pass's routed
+       ``wgs_resv`` has 136.9 ps into ``u_ledger.free[83]`` with its extracted parasitics and
+       the committed SDC (run route-2, ``make resv-loop``). Open: the B0 sign-off.
    * - DR-9
      - medium
      - The commit check needs a per-node zero detect of reserved that A0 does not have:

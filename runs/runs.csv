@@ -57,3 +57,9 @@ top-place-4,wgs_top,6fe664c,place,chains walked toward their ports; port buffers
 cts-8,wgs_top,6fe664c,cts,hold repair with 60% buffer allowance: 13064 hold buffers; hold +9.0 ps,,,,-61.3,-0.108,5 min,Second pass
 grt-5,wgs_bank,6fe664c,grt,M5 without reserve: 601 / 118 / 3 overflowed edges after 5 / 10 / 15 iterations; no overflow,,,,,,32 min,Second pass
 grt-6,wgs_top,6fe664c,grt,lanes 1 and 2 beside u_resv; M7 at 10%: 238 overflow (231 on M6) at u_resv's south-edge pins; stopped (GRT-0116),,,,,,24 min,Second pass
+top-place-5,wgs_top,95580ff,place,u_resv's south edge on a router tile edge (bank row at 52.05 um),25454,,,9.3,0.000,17 min,Second pass
+cts-9,wgs_top,95580ff,cts,13224 hold buffers; hold +9.1 ps; worst setup u_resv/scan_in[1:0] in func,,,,-82.9,-0.101,6 min,Second pass
+grt-7,wgs_top,95580ff,grt,no overflow,,,,,,27 min,Second pass
+eco-1,wgs_resv,95580ff,route,ECO stage: repair on extracted parasitics then a full reroute: 0 violations; -30.7 ps with the loop bound (from -13.1); hold -5.6 ps,,,,-30.7,-0.543,1 h 20 min,Second pass
+signoff-5,wgs_resv,95580ff,signoff,whole run on the ECO variant (eco-1): 21 passed; failed routing drc lvs clocks (patches lost to extraction before write_db); open slack electrical,,,,,,45 min,Second pass
+loop-1,wgs_resv,95580ff,route,make resv-loop on route-2's final database: loop 136.9 ps into u_ledger.free[83]; worst path +17.1 ps,,,,17.1,,1 min,Second pass

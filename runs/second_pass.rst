@@ -162,9 +162,21 @@ from 10,015 after 5, and ended with 238 overflow, 231 of it on M6, after 30::
 
 The last congestion report lists three tiles, at the south-edge pins of ``u_resv``
 (``rel_valid[0]`` and a buffered report net), each with no capacity where the partition's edge
-at y = 221.68 um cuts a tile of the grid. The flow stops there (GRT-0116), so the top has no
-detailed route yet. The channel between the bank row and ``u_resv``, which overflowed by 1,661
-on M6 in the first pass, is clear.
+at y = 221.68 um cuts a tile of the grid. The channel between the bank row and ``u_resv``,
+which overflowed by 1,661 on M6 in the first pass, is clear.
+
+The bank row now stands at 52.05 um, so that ``u_resv``'s south edge falls on a tile edge at
+221.73 um with the channel still 12.0 um. The top then placed at +9.3 ps (top-place-5), and its
+global route ended without overflow in 27 minutes (grt-7)::
+
+    M2   31.99%   M3   17.51%   M4   25.18%
+    M5    7.00%   M6   10.54%   M7    0.35%
+
+After its tree (cts-9) the worst setup, -82.9 ps, is on ``u_resv``'s scan inputs in func: the
+partition's view times them, and the top's scan ports for chains 8 and 9 stood at the south-west
+corner, about 500 um away. They now stand on the north edge above ``u_resv``; that change has
+been floorplanned, not yet placed. The top's detailed route was not run, to leave memory to the
+partitions' detailed routes (about 20 GB each).
 
 The ECO stage
 -------------
@@ -177,6 +189,27 @@ incremental global route, and a detailed route of the rest. Two traps were met o
 - ``extract_parasitics`` annotates its own process corner only; the timing corners saw pin
   capacitance alone (WNS +185.8 ps on a database that sign-off had at -52.7 ps) until the result
   went through a SPEF.
-- A full global route ahead of the incremental one gave new guides for every net, and the
-  detailed router then found 683,242 violations and crashed. The incremental route alone, on the
-  SPEF, repairs and routes.
+- With the touched nets' wires removed and the rest kept, the detailed router routed every net
+  again against the old wires (683,242 violations after a full global route, 1.7 million after
+  an incremental one) and crashed once. The stage therefore removes every signal wire and routes
+  the design again, globally and in detail.
+
+On ``wgs_resv`` (run eco-1) the repair worked on 13 setup endpoints (7 cells resized) and
+inserted 14 hold buffers against the extracted parasitics, and the new route ended with no
+violations in 1 h 20 min. The new wiring
+moved the slack again: -30.7 ps with the flow's loop bound in (from -13.1 ps), and hold -5.6 ps.
+A repair followed by a full reroute is therefore no closing step. The last misses need a
+repair that keeps the routing of untouched nets, which the detailed router here does not do.
+
+A whole sign-off run on eco-1's database (run signoff-5) failed routing, DRC, LVS and clocks:
+15,970 M2 minimum-area misses, three shapes missing from the GDS, and clock pins up to 248 ps of
+slew. The stage had written its database after its last extraction, and extraction drops the
+detailed router's patches (sign-off says so in a note). The stage now writes the database
+first. The sign-off of this pass was then run on the base route (route-2) instead, below.
+
+Sign-off of ``wgs_resv``
+------------------------
+
+On route-2's final database, with its extracted parasitics and the committed SDC, the
+reservation loop has 136.9 ps into ``u_ledger.free[83]``, against the 100 ps to keep (review
+finding DR-8), and the worst setup path +17.1 ps (``make resv-loop``, run loop-1).

@@ -38,10 +38,10 @@ lassign [eco_slack "routed"] setup hold
 report_checks -path_delay max -format full_clock_expanded -digits 1 -fields {fanout cap slew}
 report_checks -path_delay min -corner fast -format full_clock_expanded -digits 1
 set margin [expr { $::env(HOLD_SLACK_MARGIN) }]
+# With nothing to repair, the variant keeps its copy of the base route. The database in memory
+# has lost the router's patches to the extraction, so it is not written.
 if { $setup >= 0 && $hold >= $margin } {
   utl::info FLW 991 "No repair needed."
-  write_db $::env(RESULTS_DIR)/5_route.odb
-  write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.sdc
   exit
 }
 
@@ -97,7 +97,10 @@ filler_placement $::env(FILL_CELLS)
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
-eco_extract
-eco_slack "after the ECO"
+
+# The database is written ahead of the extraction, which drops the detailed router's patches
+# (sign-off then found 15,970 M2 minimum-area misses and three shapes missing from the GDS).
 write_db $::env(RESULTS_DIR)/5_route.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.sdc
+eco_extract
+eco_slack "after the ECO"
