@@ -63,3 +63,4 @@ grt-7,wgs_top,95580ff,grt,no overflow,,,,,,27 min,Second pass
 eco-1,wgs_resv,95580ff,route,ECO stage: repair on extracted parasitics then a full reroute: 0 violations; -30.7 ps with the loop bound (from -13.1); hold -5.6 ps,,,,-30.7,-0.543,1 h 20 min,Second pass
 signoff-5,wgs_resv,95580ff,signoff,whole run on the ECO variant (eco-1): 21 passed; failed routing drc lvs clocks (patches lost to extraction before write_db); open slack electrical,,,,,,45 min,Second pass
 loop-1,wgs_resv,95580ff,route,make resv-loop on route-2's final database: loop 136.9 ps into u_ledger.free[83]; worst path +17.1 ps,,,,17.1,,1 min,Second pass
+signoff-6,wgs_resv,fbf5da2,signoff,whole run with --record on route-2's final database: 24 passed incl. DRC LVS mutants (90% and 90%) power 15.5 mW IR 0.41%; failed clocks (2352 clock pins over 60 ps slew at TT); open slack (hold -1.4 ps) electrical (port buffers),,6208,43.6,17.1,,28 min,Second pass

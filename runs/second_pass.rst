@@ -213,3 +213,39 @@ Sign-off of ``wgs_resv``
 On route-2's final database, with its extracted parasitics and the committed SDC, the
 reservation loop has 136.9 ps into ``u_ledger.free[83]``, against the 100 ps to keep (review
 finding DR-8), and the worst setup path +17.1 ps (``make resv-loop``, run loop-1).
+
+The whole run on that database (signoff-6, with ``--record``) ended::
+
+    SIGNOFF FAIL wgs_resv (not signed off): 24 passed; failed: clocks; open: slack,
+      electrical
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - First pass (signoff-4)
+     - Second pass (signoff-6)
+   * - slack
+     - setup -52.7 ps (``u_cfg`` gate enables), hold -0.5 ps
+     - setup +17.1 ps, hold -1.4 ps on one scan input
+   * - electrical
+     - 21 pins over the slew limit, ``scan_out`` without port buffers
+     - ``scan_en`` and ``scan_in[1]`` without port buffers
+   * - clocks
+     - passed
+     - 2,352 of 5,404 clock pins over 60 ps of slew at TT, worst 223 ps
+   * - mutants
+     - 23 of 30 in the level's own draw
+     - 90% and 90%
+   * - drc, lvs, routing
+     - passed
+     - passed
+   * - power, IR drop
+     - 16.5 mW, 0.41%
+     - 15.5 mW, 0.41%
+
+The clock slew comes from the clock gates. Each ``wgs_resv`` gate now takes an ICGx4 that
+drives all of its 34 to 36 flops with no tree below it, where the first pass had a tree
+under each gate. The flow now clones the gates to 16 flops, as in the bank; that change has
+not been run yet. ``make scan-shift`` and ``make reset-sim`` passed on this netlist
+(2 x 2,702 flops shifted; no control output unknown after reset).

@@ -29,7 +29,8 @@ export PLACE_DENSITY = 0.48
 
 # CLOCK GATES
 # The configuration's per-node gates were clocked 145 ps before the registers that drive their
-# enables, on the tree builder's macro tree, and missed setup by 53 ps at sign-off. Gates of up
-# to 40 flops are not cloned, but each takes an ICGx4 and stands aside as a register while the
-# tree is built (clone_gates.tcl).
-export WGS_GATE_SINKS = 40
+# enables, on the tree builder's macro tree, and missed setup by 53 ps at sign-off. Each gate now
+# takes an ICGx4 and stands aside as a register while the tree is built (clone_gates.tcl). An
+# ICGx4 that drove a whole gate's 34 to 36 flops left 2,352 clock pins over the 60 ps slew limit
+# at TT, so gates are cloned to at most 16 flops, as in the bank.
+export WGS_GATE_SINKS = 16

@@ -13,13 +13,23 @@ gather and a 576-bit pass-through bus.
 
 ## Status
 
-The RTL of every level is complete at `NODES` = 32, the setting nearest the planned size, with
-its testbench, reference model and protocol models. The first full pass is part done
-(`runs/first_pass.rst`): `wgs_resv` reached GDS, and its last whole `signoff` run passed 24
-checks, DRC and LVS among them, with slack, electrical and mutants open, each with its figure
-in `signoff/pending`; the queue bank has its clock tree but its global route did not
-clear its overflow; the top has its clock tree on the partitions' views, and its global
-route failed with overflow in the channel below `u_resv`. **The design is not signed off.**
+The RTL of every level is complete at `NODES` = 32, the setting nearest the planned size, and
+is frozen at commit f22b141 (RTL freeze, in the specification). The second pass
+(`runs/second_pass.rst`) changed floorplans, pins and clock trees:
+
+- `wgs_resv` went to GDS again, routed in 1 h 05 min to no violations. Its whole `signoff`
+  run (signoff-6) passed 24 checks, DRC, LVS, mutants and setup (+17.1 ps) among them; clocks
+  failed (clock slew behind clock gates that each drive 34 to 36 flops), and hold (-1.4 ps on
+  one scan input) and port buffers on `scan_en` and `scan_in[1]` are open. The reservation loop
+  has 136.9 ps routed, more than the 100 ps kept for B0.
+- `wgs_bank` got a logic band between its SRAM rows and its write buses kept to their channels.
+  Its setup after the clock tree went from -166.9 to -3.2 ps, and its global route now ends
+  without overflow. Its detailed route had not finished at the time of writing.
+- `wgs_top` placed at +32.1 ps (from -311.2 ps) and its global route ended without overflow
+  (from 1,664), on the partitions' views of their clock trees. It has no detailed route yet,
+  and its registers are clocked late against the partitions' (hold needed 13,224 buffers).
+
+Every open item stands with its figure in `signoff/pending`. **The design is not signed off.**
 
 The design is larger than planned: about 40,800 cells a bank, 46,600 for `wgs_resv` and
 14,000 for the top's own logic at synthesis, about 224,000 in all against 119,000 planned, each
@@ -28,27 +38,27 @@ level within its cell limit (Size at synthesis, in the specification).
 ## Targets and measured results
 
 Figures come from the runs named in `runs/runs.csv`. Timing before routing is estimated from
-placement, and every figure that involves the SRAMs rests on their typical-only timing model,
-so these timing figures are estimates.
+placement or global routing, and every figure that involves the SRAMs rests on their
+typical-only timing model, so these timing figures are estimates.
 
 | Target (specification) | Goal | Measured | Run |
 |---|---|---|---|
-| Main clock at SS, 0.63 V, 100 C with OCV | 1.111 ns, WNS >= 0 | `wgs_resv` -52.7 ps routed (sign-off); bank -166.9 ps after its clock tree; top -123.3 ps after its clock tree | signoff-1, cts-4, cts-5 |
-| Reservation loop margin | >= 100 ps | 74.7 ps routed, extracted parasitics | route-1 |
-| Hold at FF | WNS >= 0 | `wgs_resv` -0.5 ps routed (sign-off); bank +8.4 ps after its tree; top -232.5 ps, not repaired | signoff-1, cts-4, cts-5 |
+| Main clock at SS, 0.63 V, 100 C with OCV | 1.111 ns, WNS >= 0 | `wgs_resv` +17.1 ps routed (sign-off); bank -3.2 ps after its tree; top -82.9 ps after its tree (u_resv's scan inputs in func) | signoff-6, cts-6, cts-9 |
+| Reservation loop margin | >= 100 ps | 136.9 ps routed, extracted parasitics and the committed SDC (74.7 ps in the first pass) | loop-1 |
+| Hold at FF | WNS >= 0 | `wgs_resv` -1.4 ps on one scan input (sign-off); bank +4.0 ps after its tree; top +9.1 ps after its tree | signoff-6, cts-6, cts-9 |
 | Records in per cycle | 4.0 | 4.0 | bench `+test=workload` |
 | Records out per cycle | 4.0 | 4.0 | bench `+test=workload` |
 | Grants per cycle | 1.0 | 1.0 | bench `+test=workload` |
 | Grant latency | <= 5 cycles | 5 cycles, asserted on every request | bench, every run |
 | Arrival visibility | <= 6 cycles | 4 cycles by construction (specification, Pipeline) | |
-| Utilization, queue bank | 45% | 45.4% placed, 48.6% after the clock tree (9,160 hold buffers) | place-10, cts-4 |
-| Utilization, `wgs_resv` | 46% | 41.9% routed | route-1 |
-| Channels between partitions | <= 12 um | 12.0, 11.9 and 12.0 um | top floorplan |
+| Utilization, queue bank | 45% | 42.9% placed, 48.2% after the clock tree (7,021 hold buffers) | place-12, cts-6 |
+| Utilization, `wgs_resv` | 46% | 40.9% routed | route-2 |
+| Channels between partitions | <= 12 um | 12.0, 11.9 and 12.0 um; 12.0 um below `u_resv` | top floorplan |
 | SLVT share | <= 25% of cells | bank 15.5% at synthesis | synth-9 |
-| Static IR drop | <= 3% per rail (1% a partition) | `wgs_resv` 0.41% | signoff-2 |
+| Static IR drop | <= 3% per rail (1% a partition) | `wgs_resv` 0.41% | signoff-6 |
 | Placed cells | about 119,000 | about 224,000 synthesized | synth-9, synth-10 |
 | Coverage | 90% of lines and branches | 100% of lines, 321 of 322 branches | `signoff --only coverage` |
-| Mutants caught | 85% of 30 and 70% of 20 | 90% (27 of 30) and 100% (20 of 20) | `signoff --only mutants` |
+| Mutants caught | 85% of 30 and 70% of 20 | top draw 90% (27 of 30) and 100% (20 of 20); `wgs_resv` draw 90% and 90% | `signoff --only mutants`, signoff-6 |
 
 ## Test
 
