@@ -56,28 +56,31 @@ bank-eco resv-eco: %-eco: %-route
 
 # HAND-OFF
 # Sign-off reads the synthesized netlist, the final database and the GDS under build/<level>/,
-# and the top reads each partition's LEF and Liberty views from build/<level>/views/. All come
-# from the ECO's variant.
+# and the top reads each partition's LEF and Liberty views from build/<level>/views/. They come
+# from the base run. The ECO stage's full reroute moved wgs_resv's slack from -13.1 to -30.7 ps
+# (with the flow's loop bound), so it is run by hand, and HANDOFF_VARIANT=eco hands its result
+# off.
+HANDOFF_VARIANT ?= base
+handoff_dir = $(WORK)/$(1)/results/asap7/$(1)/$(HANDOFF_VARIANT)
 .PHONY: bank-handoff resv-handoff bank-views resv-views
-bank-handoff resv-handoff: %-handoff: %-eco %-views
+bank-handoff resv-handoff: %-handoff: %-finish %-views
 	cp $(call results,wgs_$*)/1_2_yosys.v $(WORK)/wgs_$*/synth.v
-	WGS_ECO_IN=$(call eco,wgs_$*)/6_final.odb WGS_ECO_OUT=$(WORK)/wgs_$*/final.odb \
+	WGS_ECO_IN=$(call handoff_dir,wgs_$*)/6_final.odb WGS_ECO_OUT=$(WORK)/wgs_$*/final.odb \
 	  openroad -no_init -no_splash -exit $(CURDIR)/flow/scripts/supply_eco.tcl
-	cp $(call eco,wgs_$*)/6_final.gds $(WORK)/wgs_$*/final.gds
+	cp $(call handoff_dir,wgs_$*)/6_final.gds $(WORK)/wgs_$*/final.gds
 
-# The views come from the ECO's final database, or from another stage of the base run with
+# The views come from the handed-off final database, or from another stage of the base run with
 # WGS_VIEW_SOURCE (4_cts lets the top start before the partition is routed).
 bank-views resv-views: %-views:
 	for corner in ss tt ff; do \
-	  $(call orfs,wgs_$*,$(if $(WGS_VIEW_SOURCE),,FLOW_VARIANT=eco) run \
+	  $(call orfs,wgs_$*,$(if $(WGS_VIEW_SOURCE),,FLOW_VARIANT=$(HANDOFF_VARIANT)) run \
 	    RUN_SCRIPT=$(CURDIR)/flow/scripts/views.tcl RUN_LOG_NAME_STEM=views_$$corner \
 	    WGS_VIEW_CORNER=$$corner WGS_VIEWS=$(WORK)/wgs_$*/views) || exit 1; \
 	done
 
 # RESERVATION LOOP
-# The loop's routed slack on a final database (review finding DR-8), by default the ECO
-# variant's.
-LOOP_VARIANT ?= eco
+# The loop's routed slack on a final database (review finding DR-8), by default the base run's.
+LOOP_VARIANT ?= base
 .PHONY: resv-loop
 resv-loop:
 	$(call orfs,wgs_resv,FLOW_VARIANT=$(LOOP_VARIANT) run \

@@ -7,8 +7,9 @@ LEVELS_BUILD ?= $(LEVELS_ROOT)/build
 LEVELS_WORK  ?= $(LEVELS_BUILD)/levels
 
 # FINAL RESULTS OF THE THREE LEVELS
-# Each level's ECO variant holds its final results.
-levels_final = $(LEVELS_BUILD)/$(1)/results/asap7/$(1)/eco/6_final.$(2)
+# Final results of the handed-off variant (base unless set).
+LEVELS_VARIANT ?= base
+levels_final = $(LEVELS_BUILD)/$(1)/results/asap7/$(1)/$(LEVELS_VARIANT)/6_final.$(2)
 
 LEVELS_TOP_V     ?= $(call levels_final,wgs_top,v)
 LEVELS_BANK_V    ?= $(call levels_final,wgs_bank,v)

@@ -57,13 +57,19 @@ top-cts: top-place
 top-route: top-cts
 	$(WGS_TOP_ORFS) route
 
+top-finish: top-route
+	$(WGS_TOP_ORFS) finish
+
 # ROUTED ECO
 # As for the partitions: the base route is repaired in the flow variant eco (eco_timing.tcl), and
-# the flow's own stages fill, report and stream it.
+# the flow's own stages fill, report and stream it. It is run by hand, and WGS_TOP_HANDOFF=eco
+# hands its result off.
 WGS_TOP_ECO     := $(WGS_TOP_WORK)/results/asap7/wgs_top/eco
 WGS_TOP_OBJECTS := $(WGS_TOP_WORK)/objects/asap7/wgs_top
+WGS_TOP_HANDOFF ?= base
 
-top-finish: top-route
+.PHONY: top-eco
+top-eco: top-route
 	rm -rf $(WGS_TOP_ECO) $(WGS_TOP_OBJECTS)/eco
 	mkdir -p $(WGS_TOP_ECO)
 	cp -r $(WGS_TOP_OBJECTS)/base $(WGS_TOP_OBJECTS)/eco
@@ -74,8 +80,8 @@ top-finish: top-route
 
 # Sign-off reads the top's synthesized netlist, final database and GDS under build/wgs_top/.
 top-handoff: top-finish
-	cp $(WGS_TOP_ECO)/6_final.odb $(WGS_TOP_WORK)/final.odb
-	cp $(WGS_TOP_ECO)/6_final.gds $(WGS_TOP_WORK)/final.gds
+	cp $(WGS_TOP_WORK)/results/asap7/wgs_top/$(WGS_TOP_HANDOFF)/6_final.odb $(WGS_TOP_WORK)/final.odb
+	cp $(WGS_TOP_WORK)/results/asap7/wgs_top/$(WGS_TOP_HANDOFF)/6_final.gds $(WGS_TOP_WORK)/final.gds
 
 top-image: $(WGS_TOP_IMAGE)
 

@@ -85,6 +85,13 @@ final netlists and layouts:
 | `make level-figures` | utilization as the plan defines it, channels, SLVT share (`level-figures-bad`) |
 | `make check-floorplan` | floorplan and scan targets of the partitions (`check-floorplan-bad`) |
 | `make model` | the Murphi models of the reservation ledger (rumur) |
+| `make resv-loop` | the reservation loop's routed slack at the slow corner (review finding DR-8) |
+
+The routed ECO stage (`make bank-eco`, `resv-eco`, `top-eco`) repairs the routed database
+against extracted parasitics and routes it again in full. It is run by hand, since its full
+reroute moved `wgs_resv`'s slack by 18 ps (runs/second_pass.rst); `HANDOFF_VARIANT=eco` (at
+the top `WGS_TOP_HANDOFF=eco`) hands its result off and points the own checks at it with
+`CHECKS_VARIANT` and `LEVELS_VARIANT`.
 
 The static IR drop of each level is the sign-off command's own check against each level's
 share, so no script of ours repeats it.
