@@ -413,3 +413,25 @@ floorplans, pins and clock trees and needed no RTL change. From here an RTL chan
 reason from a report, a review finding or a failing test, named in its commit. The descriptor
 weakness on seeds outside the bench's run list (descriptors two or more launches behind) is
 known and stays open without a change.
+
+The utilization targets give these outlines for the measured cell areas, to become the die-area
+goals once every level is final:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cell area
+     - Target
+     - Outline that meets it (um)
+     - Outline now (um)
+   * - ``wgs_bank``
+     - 7,324 um2 after the clock tree
+     - 45%
+     - about 180 x 164
+     - 180 x 157.68
+   * - ``wgs_resv``
+     - 6,208 um2 routed
+     - 46%
+     - about 196 x 76
+     - 196 x 84.78

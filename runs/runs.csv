@@ -64,3 +64,4 @@ eco-1,wgs_resv,95580ff,route,ECO stage: repair on extracted parasitics then a fu
 signoff-5,wgs_resv,95580ff,signoff,whole run on the ECO variant (eco-1): 21 passed; failed routing drc lvs clocks (patches lost to extraction before write_db); open slack electrical,,,,,,45 min,Second pass
 loop-1,wgs_resv,95580ff,route,make resv-loop on route-2's final database: loop 136.9 ps into u_ledger.free[83]; worst path +17.1 ps,,,,17.1,,1 min,Second pass
 signoff-6,wgs_resv,fbf5da2,signoff,whole run with --record on route-2's final database: 24 passed incl. DRC LVS mutants (90% and 90%) power 15.5 mW IR 0.41%; failed clocks (2352 clock pins over 60 ps slew at TT); open slack (hold -1.4 ps) electrical (port buffers),,6208,43.6,17.1,,28 min,Second pass
+route-3,wgs_bank,6fe664c,route,detailed route on grt-5: 27699 / 7390 / 6535 / 1043 / 405 / 211 / 114 / 85 / 59 / 38 / 15 / 10 / 10 violations by iteration; not finished at the stop,,,,,,2 h 40 min,Second pass

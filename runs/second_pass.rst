@@ -56,6 +56,10 @@ SRAMs (capacity 5 or 6 an edge). With no reserve on M5, which serves no pin acce
 SRAM, 601, 118 and 3 edges were left after 5, 10 and 15 iterations, and the route ended
 without overflow (run grt-5, 32 minutes): M3 60% and M5 43% used.
 
+The detailed route of that database ran on 8 threads for about 2 h 40 min before the
+session's stop. Its violations after each iteration were 27,699, 7,390, 6,535, 1,043, 405,
+211, 114, 85, 59, 38, 15, 10 and 10, so it had not finished (run route-3).
+
 Region adjustments over the SRAMs were tried first in a probe. They lowered the capacity over
 an SRAM from 4 to 3 tracks an edge and reported a total M5 capacity three times the layer's
 own, so the flow sets whole layers instead.

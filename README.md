@@ -24,7 +24,8 @@ is frozen at commit f22b141 (RTL freeze, in the specification). The second pass
   has 136.9 ps routed, more than the 100 ps kept for B0.
 - `wgs_bank` got a logic band between its SRAM rows and its write buses kept to their channels.
   Its setup after the clock tree went from -166.9 to -3.2 ps, and its global route now ends
-  without overflow. Its detailed route had not finished at the time of writing.
+  without overflow. Its detailed route stood at 10 violations after 13 iterations when the
+  session stopped (route-3).
 - `wgs_top` placed at +32.1 ps (from -311.2 ps) and its global route ended without overflow
   (from 1,664), on the partitions' views of their clock trees. It has no detailed route yet,
   and its registers are clocked late against the partitions' (hold needed 13,224 buffers).
