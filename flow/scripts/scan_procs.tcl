@@ -42,6 +42,42 @@ proc driven_net { iterm } {
   return $net
 }
 
+# The net behind an input port's buffer. The flow buffers the ports that have loads when
+# global placement starts; scan_in has none until it is stitched, and cells that our hooks add
+# later must not hang on the port wire either. Where the port has no buffer, one is added beside
+# it and every load moves behind it.
+proc buffered_input_net { name } {
+  set block [ord::get_db_block]
+  set port_net [net_of_port $name]
+  set loads [$port_net getITerms]
+  if { [llength $loads] == 1 } {
+    set inst [[lindex $loads 0] getInst]
+    if { [string match BUF* [[$inst getMaster] getName]] } {
+      return [[$inst findITerm Y] getNet]
+    }
+  }
+  set base [string map {[ _ ] _} $name]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L] \
+    ${base}port_buffer]
+  set net [odb::dbNet_create $block ${base}buffered]
+  set box [[lindex [[$block findBTerm $name] getBPins] 0] getBBox]
+  set core [$block getCoreArea]
+  set x [expr { min(max([$box xMin], [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth]) }]
+  set y [expr { min(max([$box yMin], [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight]) }]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  [$buffer findITerm A] connect $port_net
+  [$buffer findITerm Y] connect $net
+  add_global_connection -net VDD -pin_pattern {^VDD$} -power
+  add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+  global_connect
+  return $net
+}
+
 # Rewire scan_out[k] from its tie cell to the last flop. A port buffer in between is kept; where
 # there is none (the flow buffers ports while the output is still tied), one is added beside the
 # port, so that the flop drives no port wire of its own.

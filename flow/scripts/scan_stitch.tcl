@@ -33,7 +33,7 @@ foreach k {0 1} {
 
 # STITCH
 foreach k {0 1} {
-  set previous [net_of_port "scan_in\[$k\]"]
+  set previous [buffered_input_net "scan_in\[$k\]"]
   foreach flop [lindex $chains $k] {
     [$flop findITerm SI] connect $previous
     set previous [driven_net [$flop findITerm QN]]

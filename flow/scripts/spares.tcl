@@ -39,7 +39,7 @@ proc spare_clear { x y boxes } {
 }
 
 set clock_net [[$block findBTerm clk] getNet]
-set scan_enable [[$block findBTerm scan_en] getNet]
+set scan_enable [buffered_input_net scan_en]
 set tie_master [$db findMaster TIELOx1_ASAP7_75t_$spare_vt]
 set flop_master [$db findMaster SDFHx1_ASAP7_75t_$spare_vt]
 

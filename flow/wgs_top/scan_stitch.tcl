@@ -81,7 +81,7 @@ foreach k {0 1 2 3 4 5} {
 # STITCH
 foreach k {0 1 2 3 4 5} {
   set port [expr { 10 + $k }]
-  set previous [net_of_port "scan_in\[$port\]"]
+  set previous [buffered_input_net "scan_in\[$port\]"]
   foreach flop [lindex $chains $k] {
     [$flop findITerm SI] connect $previous
     set previous [driven_net [$flop findITerm QN]]
