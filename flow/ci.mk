@@ -22,7 +22,7 @@ ci:
 	test $$failed -eq 0
 
 ci-function:
-	$(CI_SIGNOFF) --only lock,design,bench,mutants
+	$(CI_SIGNOFF) --only lock,design,bench,mutants,coverage
 
 # The bank is judged on the database that its flow placed.
 ci-early-bank: ci-bank

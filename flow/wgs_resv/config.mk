@@ -32,5 +32,7 @@ export PLACE_DENSITY = 0.48
 # enables, on the tree builder's macro tree, and missed setup by 53 ps at sign-off. Each gate now
 # takes an ICGx4 and stands aside as a register while the tree is built (clone_gates.tcl). An
 # ICGx4 that drove a whole gate's 34 to 36 flops left 2,352 clock pins over the 60 ps slew limit
-# at TT, so gates are cloned to at most 16 flops, as in the bank.
-export WGS_GATE_SINKS = 16
+# at TT (signoff-6); at 16 flops, 317 pins behind the configuration table's gates, whose flops
+# spread over the partition, were still over it, worst 102 ps (signoff-7). Gates are cloned to
+# at most 8 flops.
+export WGS_GATE_SINKS = 8
