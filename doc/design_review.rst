@@ -88,7 +88,9 @@ First review
        the congestion report's tiles fell from 10,015 to 2 in 20 iterations. The route still
        ended with 238 overflow (231 on M6), and its last report lists three tiles, all at
        ``u_resv``'s south-edge pins, where the partition's edge cuts the tile. The south band
-       was clear again. Open: that overflow, and a detailed route of the top.
+       was clear again. With ``u_resv``'s south edge on a router tile edge the top's global
+       route ended without overflow (run grt-7 of the second pass), and again in the third
+       pass (run grt-10). Open: the detailed route of the top.
    * - DR-8
      - medium
      - B0's free minus guard in series with the loop costs 200 to 480 ps at the slow corner,
@@ -100,7 +102,8 @@ First review
        ``u_ledger.free[359]`` (run route-1), against the 100 ps to keep. The flow's bound on
        the loop then went from 100 to 150 ps under the period, and the second pass's routed
        ``wgs_resv`` has 136.9 ps into ``u_ledger.free[83]`` with its extracted parasitics and
-       the committed SDC (run route-2, ``make resv-loop``). Open: the B0 sign-off.
+       the committed SDC (run route-2, ``make resv-loop``). The third pass's route has
+       118.2 ps into ``u_ledger.free[335]`` (run loop-2). Open: the B0 sign-off.
    * - DR-9
      - medium
      - The commit check needs a per-node zero detect of reserved that A0 does not have:

@@ -65,3 +65,21 @@ signoff-5,wgs_resv,95580ff,signoff,whole run on the ECO variant (eco-1): 21 pass
 loop-1,wgs_resv,95580ff,route,make resv-loop on route-2's final database: loop 136.9 ps into u_ledger.free[83]; worst path +17.1 ps,,,,17.1,,1 min,Second pass
 signoff-6,wgs_resv,fbf5da2,signoff,whole run with --record on route-2's final database: 24 passed incl. DRC LVS mutants (90% and 90%) power 15.5 mW IR 0.41%; failed clocks (2352 clock pins over 60 ps slew at TT); open slack (hold -1.4 ps) electrical (port buffers),,6208,43.6,17.1,,28 min,Second pass
 route-3,wgs_bank,6fe664c,route,detailed route on grt-5: 27699 / 7390 / 6535 / 1043 / 405 / 211 / 114 / 85 / 59 / 38 / 15 / 10 / 10 violations by iteration; not finished at the stop,,,,,,2 h 40 min,Second pass
+synth-11,wgs_bank,87a3741,synth,as synth-9 in an empty build folder,39359,,,,,1 min,Third pass
+synth-12,wgs_resv,87a3741,synth,as synth-10 in an empty build folder,46620,,,,,1 min,Third pass
+synth-13,wgs_top,87a3741,synth,partitions as stand-ins,14540,,,,,1 min,Third pass
+place-14,wgs_bank,87a3741,place,as place-12; port buffers behind scan_in and scan_en,45581,6518,42.9,0.0,0.000,14 min,Third pass
+place-15,wgs_resv,87a3741,place,as place-13; port buffers behind scan_in and scan_en,49034,5966,39.0,0.0,0.000,10 min,Third pass
+cts-10,wgs_bank,87a3741,cts,as cts-6; 7232 hold buffers; hold +4.9 ps,47426,7007,46.1,0.0,0.000,9 min,Third pass
+cts-11,wgs_resv,87a3741,cts,gates cloned to 16 flops; 1804 hold buffers; hold +7.3 ps,,,,0.0,0.000,3 min,Third pass
+grt-8,wgs_bank,87a3741,grt,no overflow; no repair: -250.7 ps and 1378 slew misses with global-route parasitics,54052,7340,48.3,-250.7,-26.785,21 min,Third pass
+grt-9,wgs_resv,87a3741,grt,no overflow,,,,,,7 min,Third pass
+route-4,wgs_resv,87a3741,route,detailed route 0 violations on 7 threads; 17.8 GB peak,,,,,,38 min,Third pass
+signoff-7,wgs_resv,87a3741,signoff,whole run with --record: 24 passed; failed slack electrical (stale pending rows) goals (die area 16617 um2); open clocks (315 pins over 60 ps at TT),,6221,,6.1,,10 min,Third pass
+loop-2,wgs_resv,87a3741,route,make resv-loop on route-4: loop 118.2 ps into u_ledger.free[335]; worst path +6.1 ps,,,,6.1,,1 min,Third pass
+top-place-6,wgs_top,87a3741,place,partition views from their trees with clock tree path arcs at the port registers' mean,35536,4143,,0.0,0.000,10 min,Third pass
+cts-12,wgs_top,87a3741,cts,top registers at a mean of 618 ps (SS); 14630 hold buffers; hold +7.7 ps,36496,4339,,0.0,0.000,4 min,Third pass
+grt-10,wgs_top,87a3741,grt,no overflow; no repair: -1188.7 ps with global-route parasitics (nets around u_resv; M7 at 0.34%),51028,5378,,-1188.7,-388.571,14 min,Third pass
+route-5,wgs_bank,87a3741,route,detailed route killed by the out-of-memory killer after 32 min (21.6 GB) beside the top's route and a sign-off run,,,,,,32 min,Third pass
+cts-13,wgs_resv,9b8954a,cts,gates cloned to 8 flops (482 gates); 1556 hold buffers; hold +6.9 ps,,,,0.0,0.000,3 min,Third pass
+grt-11,wgs_resv,9b8954a,grt,no overflow; +0.8 ps setup and +10.0 ps hold with global-route parasitics,51759,6324,41.4,0.8,0.000,13 min,Third pass
