@@ -131,6 +131,36 @@ why: two nets whose ends lie just north and just south of ``u_resv``, 96 um apar
 route guides of 564 um (the clock root net, from ``wire33067`` to ``clkbuf_regs_0_clk`` and
 ``delaybuf_0_clk``) and 598 um (``cfg_valid`` toward ``u_bank0``), both around ``u_resv`` and
 neither on M7, which is the only layer the top owns over the partition. M7 carries 0.34% of the
-global route's demand. Why the router does not cross ``u_resv`` on M7 was not found in this
-pass; the partition's abstract has no M7 shape, and the top's M7 straps cover about a tenth of
-it.
+global route's demand.
+
+A probe global-routed these two nets alone on the top's tree database (every other signal net
+removed):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Probe
+     - Clock root net
+     - ``cfg_valid`` net
+   * - as built
+     - 312 um, no M7
+     - 293 um, no M7
+   * - the top's M7 straps removed, or every supply wire removed
+     - 312 um, no M7
+     - 293 um, no M7
+   * - ``u_resv``'s obstructions removed from its master
+     - 312 um, no M7
+     - 293 um, no M7
+   * - ``u_resv`` removed, M1 to M6 obstructed over its outline
+     - 114 um, over it on M7
+     - 104 um, over it on M7
+   * - ``u_resv``'s master typed CORE instead of BLOCK
+     - 114 um, over it on M7
+     - 104 um, over it on M7
+
+The global router blocks M7 over a BLOCK master whatever its abstract holds, and the top owns
+nothing else there. ``grt_pre.tcl`` can now type the partitions' masters CORE for the full
+global route and BLOCK again at once, before repair, detailed placement and the detailed router
+see them (``WGS_GRT_PARTITIONS_AS_CELLS``); the probe with it gave the 114 and 104 um routes
+and left both masters BLOCK. It is not yet set in the top's flow, whose detailed route was
+running on grt-10.
