@@ -55,7 +55,11 @@ macro.
 Hand-off views
 --------------
 
-The hand-off views of each level (GDS, LEF, Liberty at the slow, typical and fast corners,
-netlist, SPEF and SDC) are not built yet. They come from the first routed run of each level,
-each Liberty view written in a session with one corner loaded and without the clock port's
-driving cell.
+The hand-off views of each level are its GDS, LEF, Liberty at the slow, typical and fast
+corners, netlist, SPEF and SDC, built by ``make bank-handoff``, ``make resv-handoff`` and
+``make top-handoff`` from the level's final database. Each Liberty view is written in a session
+with one corner loaded and without the clock port's driving cell. Its ``max_clock_tree_path``
+arc holds the mean clock arrival at the registers that meet the ports and its
+``min_clock_tree_path`` arc the earliest of them, not the span over every register, so that a
+tree builder above balances against the arrival that the port budgets count from. With a
+propagated clock these two arcs take no part in timing.
