@@ -28,8 +28,16 @@ export WGS_SPARE_GRID = 8 4
 # hung on the register tree's leaves (clone_gates.tcl).
 export WGS_GATE_SINKS = 16
 
-# Global route repairs nothing; the routed database's ECO stage takes what is left.
-export SKIP_INCREMENTAL_REPAIR = 1
+# Global route repairs setup and slew on its own parasitics. Without it (grt-8) the routed
+# bank read -250.7 ps and 1,378 slew misses, on write-bus nets that global route detours round
+# the SRAM rows, which placement's estimate does not see.
+export SKIP_INCREMENTAL_REPAIR = 0
+
+# DETAILED ROUTE
+# The second pass's detailed route stood at 10 violations from its 12th iteration on, after
+# 2 h 40 min on 8 threads (route-3). The route stops after 25 iterations; what is left is
+# counted by sign-off's drc and mended by the routed ECO.
+export DETAILED_ROUTE_END_ITERATION = 25
 
 # PLACEMENT
 # 45% utilization after placement.

@@ -83,14 +83,20 @@ export HOLD_SLACK_MARGIN      = 10
 # 86 ps after the mean arrival that the input budgets count from. Their hold repair alone took
 # over 7,000 buffers, more than the default 20% of the top's instances (RSZ-0060).
 export WGS_MAX_BUFFER_PERCENT = 60
-# No repair at global route; the routed database's ECO takes what is left.
-export SKIP_INCREMENTAL_REPAIR = 1
+# Global route repairs setup and slew on its own parasitics. Without it (grt-10) the top read
+# -1,188.7 ps and a slew miss of 1,545 ps, on nets that the router had taken round u_resv.
+export SKIP_INCREMENTAL_REPAIR = 0
 
 # GLOBAL ROUTE
 # M7, the top's only layer over the partitions, serves no pin access, so it keeps 10% back
 # instead of the platform's 25% (grt_pre.tcl).
 export PRE_GLOBAL_ROUTE_TCL  = $(WGS_ROOT)/flow/scripts/grt_pre.tcl
 export WGS_LAYER_ADJUSTMENTS = M7 0.10
+# The global router blocks M7 over a BLOCK master, so nets across a partition went round it
+# (grt-10: the clock root net 564 um and cfg_valid 598 um round u_resv). The partitions' masters
+# are typed CORE for the full global route only (grt_pre.tcl), which took the same two nets over
+# u_resv on M7 in a probe (114 and 104 um against 312 and 293 um).
+export WGS_GRT_PARTITIONS_AS_CELLS = 1
 
 # FINISH
 export PRE_FINAL_REPORT_TCL = $(WGS_TOP_FLOW)/final_pre.tcl
