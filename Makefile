@@ -54,6 +54,22 @@ bank-eco resv-eco: %-eco: %-route
 	  RUN_LOG_NAME_STEM=5_4_eco)
 	$(call orfs,wgs_$*,FLOW_VARIANT=eco do-finish do-gds)
 
+# THRESHOLD-VOLTAGE ECO
+# The base route's database is copied into the flow variant vt, where the cells on the paths
+# that still miss setup go from LVT to SLVT (vt_eco.tcl). The two flavours share a layout but for
+# the implant, so nothing is routed again; the flow's own stages then fill, report and stream
+# the result, and HANDOFF_VARIANT=vt hands it off.
+vt = $(WORK)/$(1)/results/asap7/$(1)/vt
+.PHONY: bank-vt-eco resv-vt-eco
+bank-vt-eco resv-vt-eco: %-vt-eco:
+	rm -rf $(call vt,wgs_$*) $(WORK)/wgs_$*/objects/asap7/wgs_$*/vt
+	mkdir -p $(call vt,wgs_$*)
+	cp -r $(WORK)/wgs_$*/objects/asap7/wgs_$*/base $(WORK)/wgs_$*/objects/asap7/wgs_$*/vt
+	cp $(call results,wgs_$*)/5_route.odb $(call results,wgs_$*)/5_route.sdc $(call vt,wgs_$*)/
+	$(call orfs,wgs_$*,FLOW_VARIANT=vt run RUN_SCRIPT=$(CURDIR)/flow/scripts/vt_eco.tcl \
+	  RUN_LOG_NAME_STEM=5_5_vt_eco WGS_VT_SPEF=$(call results,wgs_$*)/6_final.spef)
+	$(call orfs,wgs_$*,FLOW_VARIANT=vt do-finish do-gds)
+
 # HAND-OFF
 # Sign-off reads the synthesized netlist, the final database and the GDS under build/<level>/,
 # and the top reads each partition's LEF and Liberty views from build/<level>/views/. They come

@@ -83,3 +83,21 @@ grt-10,wgs_top,87a3741,grt,no overflow; no repair: -1188.7 ps with global-route 
 route-5,wgs_bank,87a3741,route,detailed route killed by the out-of-memory killer after 32 min (21.6 GB) beside the top's route and a sign-off run,,,,,,32 min,Third pass
 cts-13,wgs_resv,9b8954a,cts,gates cloned to 8 flops (482 gates); 1556 hold buffers; hold +6.9 ps,,,,0.0,0.000,3 min,Third pass
 grt-11,wgs_resv,9b8954a,grt,no overflow; +0.8 ps setup and +10.0 ps hold with global-route parasitics,51759,6324,41.4,0.8,0.000,13 min,Third pass
+route-7,wgs_bank,87a3741,route,detailed route restarted from grt-8; cut off with the machine at the end of its session; no result,,,,,,,Third pass
+synth-14,wgs_bank,332d496,synth,as synth-11 in an empty build folder (same cell count),39359,,,,,1 min,Fourth pass
+synth-15,wgs_resv,332d496,synth,as synth-12 in an empty build folder (same cell count),46620,,,,,1 min,Fourth pass
+synth-16,wgs_top,332d496,synth,partitions as stand-ins (same cell count as synth-13),14540,,,,,1 min,Fourth pass
+place-16,wgs_bank,332d496,place,as place-14 (same hold buffer count after the tree),,,,0.0,0.000,14 min,Fourth pass
+place-17,wgs_resv,332d496,place,as place-15,,,,0.0,0.000,10 min,Fourth pass
+cts-14,wgs_bank,332d496,cts,as cts-10: 7232 hold buffers,,,,0.0,0.000,9 min,Fourth pass
+cts-15,wgs_resv,332d496,cts,as cts-13: 1556 hold buffers,,,,0.0,0.000,3 min,Fourth pass
+grt-12,wgs_resv,332d496,grt,as grt-11: no overflow; +0.8 ps with global-route parasitics,,,,0.8,0.000,13 min,Fourth pass
+route-8,wgs_resv,332d496,route,detailed route 0 violations on 7 threads in 37.6 min; 17.9 GB peak; finish report -44.9 ps against the flow's loop bound,51761,6324,41.4,,,38 min,Fourth pass
+signoff-8,wgs_resv,332d496,signoff,whole run with --record on route-8: 25 passed; failed slack (setup -10.4 ps at cfg_valid_q into u_cfg gate enables; 4 endpoints); open clocks (37 of 5404 pins over 60 ps at TT; worst 99.5 ps) goals (die area),,6276,,-10.4,-0.019,10 min,Fourth pass
+vt-1,wgs_resv,332d496,route,threshold-voltage ECO on route-8 (make resv-vt-eco): 27 cells LVT to SLVT (28 swapped; 1 taken back for hold); setup -10.4 to +6.1 ps on the final SPEF; no wire changed,,,,6.1,0.000,10 min,Fourth pass
+signoff-9,wgs_resv,332d496,signoff,whole run with --record on vt-1: 26 passed; open clocks (37 of 5404 pins over 60 ps at TT; worst 99.5 ps) goals (die area 16617 um2); power 16.4 mW,,6276,,6.1,,12 min,Fourth pass
+loop-3,wgs_resv,332d496,route,make resv-loop LOOP_VARIANT=vt: loop 105.1 ps into u_ledger.free[335]; worst path +6.1 ps,,,,6.1,,1 min,Fourth pass
+top-place-7,wgs_top,332d496,place,partition views from their trees (bank cts-14; wgs_resv cts-15),,,,1.1,0.000,10 min,Fourth pass
+cts-16,wgs_top,332d496,cts,12535 hold buffers; hold +10 ps margin met; setup WNS 0,,,,0.0,0.000,5 min,Fourth pass
+grt-13,wgs_bank,332d496,grt,repair at global route: no overflow; setup -239.8 to +0.2 ps then hold repair (46 min) left -28.7 ps against its 10 ps margin and setup at -117.7 ps; 16 setup and 2 hold endpoints; 60 slew misses,54000,,,-117.7,-0.406,1 h 22 min,Fourth pass
+grt-14,wgs_top,332d496,grt,partitions typed CORE for the global route: no overflow; M7 at 2.16% (from 0.34%); setup repair -384.1 to +0.02 ps; hold repair stopped after 100 of 1472 endpoints (about 13 s an iteration),,,,0.0,,40 min,Fourth pass

@@ -40,3 +40,17 @@ if { [info exists ::env(WGS_GRT_PARTITIONS_AS_CELLS)] && $::env(WGS_GRT_PARTITIO
     return -options $options $message
   }
 }
+
+# SETUP-ONLY REPAIR
+# With WGS_GRT_REPAIR = setup, the flow's repair after global route mends setup and leaves hold
+# to the tree stage's repair and the routed database.
+if { [info exists ::env(WGS_GRT_REPAIR)] && $::env(WGS_GRT_REPAIR) == "setup" } {
+  rename repair_timing wgs_repair_timing
+  proc repair_timing { args } {
+    if { "-setup" ni $args && "-hold" ni $args } {
+      set args [linsert $args 0 -setup]
+      utl::info FLW 983 "Repair after global route: setup only."
+    }
+    return [wgs_repair_timing {*}$args]
+  }
+}

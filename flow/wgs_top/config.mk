@@ -86,6 +86,10 @@ export WGS_MAX_BUFFER_PERCENT = 60
 # Global route repairs setup and slew on its own parasitics. Without it (grt-10) the top read
 # -1,188.7 ps and a slew miss of 1,545 ps, on nets that the router had taken round u_resv.
 export SKIP_INCREMENTAL_REPAIR = 0
+# Hold is repaired after the tree only. The global route's hold repair on the top took about
+# 13 s an iteration over 1,472 endpoints (-58.9 ps, input ports into the ingress registers), a
+# projected five hours; it was stopped (grt-14).
+export WGS_GRT_REPAIR = setup
 
 # GLOBAL ROUTE
 # M7, the top's only layer over the partitions, serves no pin access, so it keeps 10% back

@@ -23,7 +23,7 @@ wgs_top_restart = for f in $(2); do \
   if [ -e $(WGS_TOP_RESULTS)/$(1) ] && [ $$f -nt $(WGS_TOP_RESULTS)/$(1) ]; then \
     echo "$$f changed: restarting at $(1)"; rm -f $(WGS_TOP_RESULTS)/$(1); fi; done
 
-.PHONY: top-standin top-synth top-floorplan top-place top-cts top-route top-finish top-handoff top-image top-clean
+.PHONY: top-standin top-synth top-floorplan top-place top-cts top-grt top-route top-finish top-handoff top-image top-clean
 
 top-standin: $(WGS_TOP_STANDIN)/wgs_bank.lef $(WGS_TOP_STANDIN)/wgs_resv.lef
 
@@ -53,6 +53,10 @@ top-place: top-floorplan
 top-cts: top-place
 	@$(call wgs_top_restart,4_1_cts.odb,$(WGS_TOP_ROOT)/flow/scripts/cts_pre.tcl $(WGS_TOP_ROOT)/flow/scripts/cts_post.tcl)
 	$(WGS_TOP_ORFS) cts
+
+# Global route alone, to judge a run before its detailed route.
+top-grt: top-cts
+	$(WGS_TOP_ORFS) grt
 
 top-route: top-cts
 	$(WGS_TOP_ORFS) route
