@@ -58,10 +58,10 @@ bank-eco resv-eco: %-eco: %-route
 # The base route's database is copied into the flow variant vt, where the cells on the paths
 # that still miss setup go from LVT to SLVT (vt_eco.tcl). The two flavours share a layout but for
 # the implant, so nothing is routed again; the flow's own stages then fill, report and stream
-# the result, and HANDOFF_VARIANT=vt hands it off.
+# the result. This is the variant that the partitions hand off.
 vt = $(WORK)/$(1)/results/asap7/$(1)/vt
 .PHONY: bank-vt-eco resv-vt-eco
-bank-vt-eco resv-vt-eco: %-vt-eco:
+bank-vt-eco resv-vt-eco: %-vt-eco: %-finish
 	rm -rf $(call vt,wgs_$*) $(WORK)/wgs_$*/objects/asap7/wgs_$*/vt
 	mkdir -p $(call vt,wgs_$*)
 	cp -r $(WORK)/wgs_$*/objects/asap7/wgs_$*/base $(WORK)/wgs_$*/objects/asap7/wgs_$*/vt
@@ -73,13 +73,15 @@ bank-vt-eco resv-vt-eco: %-vt-eco:
 # HAND-OFF
 # Sign-off reads the synthesized netlist, the final database and the GDS under build/<level>/,
 # and the top reads each partition's LEF and Liberty views from build/<level>/views/. They come
-# from the base run. The ECO stage's full reroute moved wgs_resv's slack from -13.1 to -30.7 ps
-# (with the flow's loop bound), so it is run by hand, and HANDOFF_VARIANT=eco hands its result
-# off.
-HANDOFF_VARIANT ?= base
+# from the threshold-voltage ECO's variant vt; HANDOFF_VARIANT=base hands off the route as it
+# came. The ECO stage with a full reroute (make bank-eco, resv-eco) moved wgs_resv's slack from
+# -13.1 to -30.7 ps in the second pass (with the flow's loop bound), so it is run by hand, and
+# HANDOFF_VARIANT=eco hands its result off.
+HANDOFF_VARIANT ?= vt
 handoff_dir = $(WORK)/$(1)/results/asap7/$(1)/$(HANDOFF_VARIANT)
 .PHONY: bank-handoff resv-handoff bank-views resv-views
-bank-handoff resv-handoff: %-handoff: %-finish %-views
+bank-handoff resv-handoff: %-handoff: %-finish $(if $(filter vt,$(HANDOFF_VARIANT)),%-vt-eco)
+	$(MAKE) --no-print-directory $*-views
 	cp $(call results,wgs_$*)/1_2_yosys.v $(WORK)/wgs_$*/synth.v
 	WGS_ECO_IN=$(call handoff_dir,wgs_$*)/6_final.odb WGS_ECO_OUT=$(WORK)/wgs_$*/final.odb \
 	  openroad -no_init -no_splash -exit $(CURDIR)/flow/scripts/supply_eco.tcl
@@ -95,8 +97,8 @@ bank-views resv-views: %-views:
 	done
 
 # RESERVATION LOOP
-# The loop's routed slack on a final database (review finding DR-8), by default the base run's.
-LOOP_VARIANT ?= base
+# The loop's routed slack on a final database (review finding DR-8), by default the handed-off one.
+LOOP_VARIANT ?= $(HANDOFF_VARIANT)
 .PHONY: resv-loop
 resv-loop:
 	$(call orfs,wgs_resv,FLOW_VARIANT=$(LOOP_VARIANT) run \

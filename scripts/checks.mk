@@ -6,9 +6,10 @@ CHECKS_PYTHON  := PYTHONDONTWRITEBYTECODE=1 python3
 
 # NETLISTS
 # LEVEL is wgs_bank, wgs_resv or wgs_top. The top's netlist instantiates the partitions, so their
-# netlists are read with it. Final results come from the handed-off variant (base unless set).
-CHECKS_VARIANT ?= base
-checks_final = $(CHECKS_ROOT)/build/$(1)/results/asap7/$(1)/$(CHECKS_VARIANT)/6_final.v
+# netlists are read with it. Final results come from the variant that each level hands off.
+CHECKS_VARIANT ?= $(HANDOFF_VARIANT)
+checks_variant = $(if $(filter wgs_top,$(1)),$(WGS_TOP_HANDOFF),$(CHECKS_VARIANT))
+checks_final = $(CHECKS_ROOT)/build/$(1)/results/asap7/$(1)/$(call checks_variant,$(1))/6_final.v
 LEVEL        ?= wgs_bank
 NETLIST      ?= $(call checks_final,$(LEVEL))
 BANK_NETLIST ?= $(call checks_final,wgs_bank)

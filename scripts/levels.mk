@@ -7,9 +7,10 @@ LEVELS_BUILD ?= $(LEVELS_ROOT)/build
 LEVELS_WORK  ?= $(LEVELS_BUILD)/levels
 
 # FINAL RESULTS OF THE THREE LEVELS
-# Final results of the handed-off variant (base unless set).
-LEVELS_VARIANT ?= base
-levels_final = $(LEVELS_BUILD)/$(1)/results/asap7/$(1)/$(LEVELS_VARIANT)/6_final.$(2)
+# Final results of the variant that each level hands off.
+LEVELS_VARIANT ?= $(HANDOFF_VARIANT)
+levels_variant = $(if $(filter wgs_top,$(1)),$(WGS_TOP_HANDOFF),$(LEVELS_VARIANT))
+levels_final = $(LEVELS_BUILD)/$(1)/results/asap7/$(1)/$(call levels_variant,$(1))/6_final.$(2)
 
 LEVELS_TOP_V     ?= $(call levels_final,wgs_top,v)
 LEVELS_BANK_V    ?= $(call levels_final,wgs_bank,v)
