@@ -136,6 +136,16 @@ bank-picture resv-picture: %-picture:
 		-rd lefs="$$(cat $(call results,wgs_$*)/3_place.lefs)" \
 		-rd out=$(CURDIR)/doc/images/wgs_$*_placed.png
 
+# The routed and filled partition of the handed-off variant, drawn from its final DEF.
+.PHONY: bank-routed-picture resv-routed-picture
+bank-routed-picture resv-routed-picture: %-routed-picture:
+	$(call orfs,wgs_$*,run RUN_SCRIPT=$(CURDIR)/scripts/layout_def.tcl RUN_LOG_NAME_STEM=layout_def)
+	mkdir -p $(CURDIR)/doc/images
+	klayout -zz -r $(CURDIR)/scripts/layout_picture.py -rd style=routed \
+		-rd def_file=$(call handoff_dir,wgs_$*)/6_final.def \
+		-rd lefs="$$(cat $(call results,wgs_$*)/3_place.lefs)" \
+		-rd out=$(CURDIR)/doc/images/wgs_$*_routed.png
+
 # CI
 # The bank through global placement in a fresh work area. Fails on a constraint that matches
 # nothing, an unconstrained endpoint, an illegal macro or an unconnected supply. Global

@@ -12,15 +12,30 @@ view.load_layout(def_file, options, True)
 view.max_hier()
 
 # LAYERS
-# Cell outlines show the placement, the SRAMs' M4 obstruction their bodies, the M5 and M6
-# straps the grid, and the M5 pins the ports. Everything else is hidden.
-styles = {
+# Placed (the default): cell outlines show the placement, the SRAMs' M4 obstruction their
+# bodies, the M5 and M6 straps the grid, and the M5 pins the ports. Routed (-rd style=routed):
+# the signal and supply wires of M2 to M7 in one colour a layer, over the SRAMs' bodies.
+# Everything else is hidden.
+placed = {
     "OUTLINE": (0x707070, 0x707070, 1),
     "M4.OBS": (0x8b4513, 0xf4a460, 0),
     "M5": (0x9ecae1, 0x9ecae1, 5),
     "M6": (0xa1d99b, 0xa1d99b, 5),
     "M5.PIN": (0xd62728, 0xd62728, 0),
 }
+routed = {
+    "M4.OBS": (0x8b4513, 0xf4a460, 0),
+    "M2": (0x1f77b4, 0x1f77b4, 0),
+    "M3": (0xff7f0e, 0xff7f0e, 0),
+    "M4": (0x2ca02c, 0x2ca02c, 0),
+    "M5": (0xd62728, 0xd62728, 0),
+    "M6": (0x9467bd, 0x9467bd, 0),
+    "M7": (0x17becf, 0x17becf, 0),
+}
+try:
+    styles = routed if style == "routed" else placed
+except NameError:
+    styles = placed
 layout = view.cellview(0).layout()
 layers = view.begin_layers()
 while not layers.at_end():
