@@ -1,0 +1,86 @@
+Fourth pass
+===========
+
+The fourth pass rebuilds every level from an empty build folder with the frozen RTL and the
+third pass's floorplans. Synthesis, placement and the clock trees of both partitions repeated
+the third pass exactly (the same cell counts and hold buffer counts, runs synth-14 to cts-15).
+It changes four things after the tree:
+
+- Repair at global route in the bank and the top (``SKIP_INCREMENTAL_REPAIR = 0``). Without it
+  the third pass read -250.7 ps (bank, grt-8) and -1,188.7 ps (top, grt-10) with global-route
+  parasitics.
+- The top's global route types the partitions' masters CORE (``WGS_GRT_PARTITIONS_AS_CELLS``),
+  so that nets across a partition may use M7 over it (Third pass, The top).
+- The bank's detailed route stops after 25 iterations (``DETAILED_ROUTE_END_ITERATION``); the
+  second pass's route stood at 10 violations from its 12th iteration on (route-3).
+- A threshold-voltage ECO on the routed database (``flow/scripts/vt_eco.tcl``, ``make
+  bank-vt-eco`` and ``resv-vt-eco``). In the platform's LEF an LVT cell and its SLVT twin differ
+  only in the implant layer, so cells on the paths that still miss setup go to SLVT without a
+  wire changing and without a reroute. A swap that leaves a hold path at the fast corner under
+  the flow's hold margin is taken back. The partitions now hand off this variant (``vt``).
+
+Figures are from the flow's own reports at the slow corner unless a line says otherwise.
+
+The reservation partition
+-------------------------
+
+``wgs_resv`` routed in 37.6 min on 7 threads to no violations (route-8, 17.9 GB peak). The
+whole sign-off run on it (signoff-8) failed slack only: setup -10.4 ps on four endpoints, from
+``cfg_valid_q`` into the enables of the configuration table's cloned gates. The flow, with the
+committed SDC and the final SPEF at both corners, read the same -10.4 ps.
+
+The threshold-voltage ECO (vt-1) swapped 28 cells on the failing paths, took one back for hold,
+and reached +6.1 ps in one round, against its aim of +5 ps. Sign-off on the result (signoff-9)::
+
+    SIGNOFF OPEN wgs_resv (not signed off): 26 passed; open: clocks, goals
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Third pass (signoff-7)
+     - Fourth pass (signoff-9)
+   * - slack
+     - setup +6.1 ps, hold +3.7 ps
+     - setup +6.1 ps, hold +4.4 ps
+   * - clocks
+     - 315 of 5,404 pins over 60 ps at TT, worst 102.3 ps
+     - 37 of 5,404 pins over 60 ps at TT, worst 99.5 ps
+   * - goals
+     - die area 16,617 um2 against 14,896 um2
+     - the same
+   * - power
+     - 15.9 mW
+     - 16.4 mW (estimate: the SRAM's power is what its Liberty and the limits state)
+
+The reservation loop has 105.1 ps routed into ``u_ledger.free[335]`` (loop-3), against the
+100 ps kept for B0 (review finding DR-8). ``make scan-shift`` (two chains of 2,702 flops) and
+``make reset-sim`` (no X on the five control output bits) pass on the handed-off netlist.
+
+A script over the final database at TT with the flow's SPEF also counted 37 clock pins over
+60 ps, behind ten cloned gates (ICGx4, 8 flops each): six of the configuration table's and four
+of the batch table's. ``clone_gates.tcl`` halves a gate's flops by place until each group
+holds at most 8, which bounds a group's count but not its extent; the extent of these ten
+groups was not measured. This is for the next placement of ``wgs_resv``.
+
+The queue bank
+--------------
+
+The bank's global route (grt-13, 1 h 22 min) ended without overflow. Its repair first took
+setup from -239.8 to +0.2 ps, with the worst path into ``u_sram3``'s write data. Hold repair
+then ran for 46 minutes over 1,377 endpoints and stopped at -28.7 ps against its 10 ps margin
+(RSZ-0064), and left setup at -117.7 ps on 16 endpoints (TNS -0.41 ns), 2 hold endpoints and
+60 slew misses.
+
+The top
+-------
+
+The top was placed (top-place-7) and given its tree (cts-16, 12,535 hold buffers, setup WNS 0)
+on the partitions' views of their trees. With the partitions typed CORE its global route ended
+without overflow, with M7 at 2.16% of the demand (0.34% in grt-10) and 2,025,791 um of wire.
+Repair at global route took setup from -384.1 ps (at ``u_bank0/wr_data[939]``, 112 endpoints) to
++0.02 ps. Hold repair then found 1,472 endpoints at -58.9 ps, input ports into the ingress
+registers, and took about 13 s an iteration: it had reached 100 endpoints after about 20
+minutes, and was stopped (grt-14). The top's repair at global route now mends setup only
+(``WGS_GRT_REPAIR = setup``); hold rests on the repair after the tree and on the routed
+database.
