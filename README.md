@@ -67,7 +67,8 @@ typical-only timing model, so these timing figures are estimates.
 
 runs `make ci`: the sign-off command's lock, design and bench checks with mutants, its early
 constraint checks on every level, the flow of `wgs_bank` through global placement, and the
-floorplan and scan target check. It needs the tools below and takes about 20 minutes.
+floorplan and scan target check. It needs the tools below and took 7 min 8 s on a clean
+checkout of this machine.
 
 ## Build and sign-off
 
@@ -87,6 +88,11 @@ final netlists and layouts:
 | `make check-floorplan` | floorplan and scan targets of the partitions (`check-floorplan-bad`) |
 | `make model` | the Murphi models of the reservation ledger (rumur) |
 | `make resv-loop` | the reservation loop's routed slack at the slow corner (review finding DR-8) |
+
+Each partition's route goes through a threshold-voltage ECO before it is handed off (`make
+bank-vt-eco`, `resv-vt-eco`): cells on the paths that still miss setup go from LVT to their
+SLVT twins, which share their layout but for the implant, so no wire changes
+(`flow/scripts/vt_eco.tcl`). `HANDOFF_VARIANT=base` hands off the route as it came.
 
 The routed ECO stage (`make bank-eco`, `resv-eco`, `top-eco`) repairs the routed database
 against extracted parasitics and routes it again in full. It is run by hand, since its full
