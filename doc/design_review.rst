@@ -90,7 +90,9 @@ First review
        ``u_resv``'s south-edge pins, where the partition's edge cuts the tile. The south band
        was clear again. With ``u_resv``'s south edge on a router tile edge the top's global
        route ended without overflow (run grt-7 of the second pass), and again in the third
-       pass (run grt-10). Open: the detailed route of the top.
+       pass (run grt-10), and in the fourth with the partitions typed CORE for the global
+       route, which took M7 from 0.34% to 2.16% of the demand (run grt-14). Open: the
+       detailed route of the top.
    * - DR-8
      - medium
      - B0's free minus guard in series with the loop costs 200 to 480 ps at the slow corner,
@@ -103,7 +105,9 @@ First review
        the loop then went from 100 to 150 ps under the period, and the second pass's routed
        ``wgs_resv`` has 136.9 ps into ``u_ledger.free[83]`` with its extracted parasitics and
        the committed SDC (run route-2, ``make resv-loop``). The third pass's route has
-       118.2 ps into ``u_ledger.free[335]`` (run loop-2). Open: the B0 sign-off.
+       118.2 ps into ``u_ledger.free[335]`` (run loop-2), and the fourth pass's, after its
+       threshold-voltage ECO, 105.1 ps into the same register (run loop-3). Open: the B0
+       sign-off.
    * - DR-9
      - medium
      - The commit check needs a per-node zero detect of reserved that A0 does not have:
