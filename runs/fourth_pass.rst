@@ -84,3 +84,8 @@ registers, and took about 13 s an iteration: it had reached 100 endpoints after 
 minutes, and was stopped (grt-14). The top's repair at global route now mends setup only
 (``WGS_GRT_REPAIR = setup``); hold rests on the repair after the tree and on the routed
 database.
+
+Global route again with setup-only repair (grt-15, 46 min) ended without overflow. Its stage
+report reads setup -17.9 ps on 2 endpoints, hold -58.7 ps on 804 endpoints (input ports into
+the ingress registers, not repaired at this stage) and 269 slew misses. The detailed route
+runs on 6 threads from this database.
