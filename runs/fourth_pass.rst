@@ -90,7 +90,7 @@ report reads setup -17.9 ps on 2 endpoints, hold -58.7 ps on 804 endpoints (inpu
 the ingress registers, not repaired at this stage) and 269 slew misses. The detailed route
 runs on 6 threads from this database.
 
-A probe on the top's global-route database (``probe_hold``) timed the same design with
+A probe on the top's global-route database (``runs/probes/top_hold.tcl``) timed the same design with
 placement parasitics (clock nets on M5, as the tree stage estimates them) and with global-route
 parasitics: hold moved from -11.4 to -58.7 ps, and the clock arrival at 51 of ``u_ingress3``'s
 registers from a mean of 649.5 to 718.5 ps (rise, latest of the two corners). The tree stage's
