@@ -28,8 +28,10 @@ results = $(WORK)/$(1)/results/asap7/$(1)/base
 # STAGES
 # bank-synth, bank-floorplan, bank-place and any other ORFS target, the same for resv. ORFS
 # keeps a database after every step and reruns from the first step whose inputs are newer.
-# The hook scripts are no make dependency: after changing one, rerun its stage with, for
-# example, bank-clean_place bank-place. RTL_STANDIN points a run at a frozen copy of rtl/.
+# Some hook scripts are make dependencies of their step (FOOTPRINT_TCL, MACRO_PLACEMENT_TCL,
+# PDN_TCL and PRE_GLOBAL_ROUTE_TCL, so a newer grt_pre.tcl reruns global and detailed route);
+# the others are not: after changing one, rerun its stage with, for example, bank-clean_place
+# bank-place. RTL_STANDIN points a run at a frozen copy of rtl/.
 bank-%:
 	$(call orfs,wgs_bank,$*)
 
