@@ -103,3 +103,4 @@ grt-13,wgs_bank,332d496,grt,repair at global route: no overflow; setup -239.8 to
 grt-14,wgs_top,332d496,grt,partitions typed CORE for the global route: no overflow; M7 at 2.16% (from 0.34%); setup repair -384.1 to +0.02 ps; hold repair stopped after 100 of 1472 endpoints (about 13 s an iteration),,,,0.0,,40 min,Fourth pass
 grt-15,wgs_top,a84bba7,grt,setup-only repair at global route: no overflow; setup -384 to +0.1 ps in repair and -17.9 ps in the stage report (2 endpoints); hold -58.7 ps on 804 endpoints; 269 slew misses,,,,-17.9,-0.031,46 min,Fourth pass
 route-9,wgs_bank,332d496,route,detailed route on grt-13: 0 violations after 17 reports on 8 threads (30887 / 9236 / 7853 / 1416 / 714 / 460 / 317 / 262 / 226 / 167 / 126 / 114 / 19 / 1 / 1 / 1 / 0); 22.3 GB peak; first bank routed clean,,,,,,1 h 38 min,Fourth pass
+vt-2,wgs_bank,332d496,route,threshold-voltage ECO on route-9 (make bank-vt-eco): 1424 cells LVT to SLVT in 7 rounds; setup -107.7 ps (TNS -12.6 ns) to -23.2 ps (TNS -68 ps) on the final SPEF; hold -26.3 ps unchanged; no wire changed,,,,-23.2,-0.068,12 min,Fourth pass
