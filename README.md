@@ -14,21 +14,20 @@ gather and a 576-bit pass-through bus.
 ## Status
 
 The RTL of every level is complete at `NODES` = 32, the setting nearest the planned size, and
-is frozen at commit f22b141 (RTL freeze, in the specification). The second pass
-(`runs/second_pass.rst`) changed floorplans, pins and clock trees:
+is frozen at commit f22b141 (RTL freeze, in the specification). The fourth pass
+(`runs/fourth_pass.rst`) rebuilt every level from an empty build folder, with repair at global
+route and a threshold-voltage ECO on the partitions' routed databases:
 
-- `wgs_resv` went to GDS again, routed in 1 h 05 min to no violations. Its whole `signoff`
-  run (signoff-6) passed 24 checks, DRC, LVS, mutants and setup (+17.1 ps) among them; clocks
-  failed (clock slew behind clock gates that each drive 34 to 36 flops), and hold (-1.4 ps on
-  one scan input) and port buffers on `scan_en` and `scan_in[1]` are open. The reservation loop
-  has 136.9 ps routed, more than the 100 ps kept for B0.
-- `wgs_bank` got a logic band between its SRAM rows and its write buses kept to their channels.
-  Its setup after the clock tree went from -166.9 to -3.2 ps, and its global route now ends
-  without overflow. Its detailed route stood at 10 violations after 13 iterations when the
-  session stopped (route-3).
-- `wgs_top` placed at +32.1 ps (from -311.2 ps) and its global route ended without overflow
-  (from 1,664), on the partitions' views of their clock trees. It has no detailed route yet,
-  and its registers are clocked late against the partitions' (hold needed 13,224 buffers).
+- `wgs_resv` routed in 38 min to no violations (route-8). After the ECO (27 cells to SLVT,
+  vt-1) its whole `signoff` run (signoff-9) passed 26 checks, slack (setup +6.1 ps, hold
+  +4.4 ps), DRC, LVS, mutants and IR drop among them; clocks (37 clock pins over the 60 ps
+  slew limit, behind ten cloned gates) and the die-area goal are open. The reservation loop
+  has 105.1 ps routed, more than the 100 ps kept for B0 (loop-3).
+- `wgs_bank` routed to no violations for the first time, in 1 h 38 min (route-9). The ECO
+  (1,424 cells to SLVT, vt-2) took setup from -107.7 to -23.2 ps. Its whole `signoff` run is
+  signoff-10 (below).
+- `wgs_top` routed globally without overflow, with M7 now used over the partitions, and setup
+  repaired at global route (grt-15); its detailed route is running at the time of writing.
 
 Every open item stands with its figure in `signoff/pending`. **The design is not signed off.**
 
