@@ -72,6 +72,45 @@ then ran for 46 minutes over 1,377 endpoints and stopped at -28.7 ps against its
 (RSZ-0064), and left setup at -117.7 ps on 16 endpoints (TNS -0.41 ns), 2 hold endpoints and
 60 slew misses.
 
+The detailed route (route-9) took 1 h 38 min on 8 threads and 22.3 GB, and ended with no
+violations: 30,887 after the first iteration, 1,416 after the third and none after the 17th
+report. The bank is routed clean for the first time. With the final SPEF the flow read setup
+-107.7 ps and TNS -12.6 ns. The threshold-voltage ECO (vt-2) swapped 1,424 cells in seven
+rounds, 1,384 of them in the first, and reached -23.2 ps (TNS -68 ps) with hold unchanged at
+-26.3 ps; the worst path left, from ``lane_node[5]`` into a write buffer entry, is SLVT from
+end to end but for the clock tree.
+
+The whole sign-off run on the result (signoff-10, 55 min, 43 of them in exceptions)::
+
+    SIGNOFF FAIL wgs_bank (not signed off): 25 passed; failed: slack, clocks, electrical
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result (signoff-10)
+   * - slack
+     - setup -23.2 ps on 12 endpoints; hold -26.3 ps at FF on one scan input
+       (``u_wbuf.g_column[3].g_row[4].record[86]/SI``), which the global route's hold repair
+       left at -28.7 ps against its margin
+   * - clocks
+     - 430 of 9,138 clock pins over 60 ps at TT, worst 336.9 ps; port register skew 113.7 ps
+       at SS against 55.6 ps (231 of 1,384 port registers over)
+   * - electrical
+     - 102 pins over the 320 ps slew limit at SS, worst 546.7 ps
+   * - passed
+     - DRC, LVS, routing, mutants, gate-level simulation, IR drop, equivalence, the die-area
+       goal (28,382 um2 against 29,520 um2), and the rest
+   * - power
+     - 49.2 mW (estimate: the SRAMs' power is what their Liberty and the limits state)
+
+A script over the final database at TT with the flow's SPEF counted the same 430 clock pins:
+most of them behind the write buffer's gates, cloned to 16 flops each (``WGS_GATE_SINKS =
+16``), and the rest behind the node table's region gates, uncloned with 13 flops. In
+``wgs_resv`` the step from 16 to 8 flops took the count from 317 to 37; the bank's next
+placement clones to 8 as well. ``make scan-shift`` (two chains, 4,569 shift cycles) and
+``make reset-sim`` pass on the handed-off netlist.
+
 The top
 -------
 
@@ -96,3 +135,7 @@ parasitics: hold moved from -11.4 to -58.7 ps, and the clock arrival at 51 of ``
 registers from a mean of 649.5 to 718.5 ps (rise, latest of the two corners). The tree stage's
 hold repair at the input ports counts on a clock about 70 ps earlier than the routed tree
 gives; the shader-engine inputs' hold budgets then run short by about that much.
+
+The detailed route on 6 threads (route-10) took 2 h 33 min and 37.4 GB, the most of any level
+so far: 14,935 violations after the first iteration, 13 after the fourth, and one from the
+twelfth to the fiftieth, cleared in the last. The top has no routing violations.

@@ -105,3 +105,4 @@ grt-15,wgs_top,a84bba7,grt,setup-only repair at global route: no overflow; setup
 route-9,wgs_bank,332d496,route,detailed route on grt-13: 0 violations after 17 reports on 8 threads (30887 / 9236 / 7853 / 1416 / 714 / 460 / 317 / 262 / 226 / 167 / 126 / 114 / 19 / 1 / 1 / 1 / 0); 22.3 GB peak; first bank routed clean,,,,,,1 h 38 min,Fourth pass
 vt-2,wgs_bank,332d496,route,threshold-voltage ECO on route-9 (make bank-vt-eco): 1424 cells LVT to SLVT in 7 rounds; setup -107.7 ps (TNS -12.6 ns) to -23.2 ps (TNS -68 ps) on the final SPEF; hold -26.3 ps unchanged; no wire changed,,,,-23.2,-0.068,12 min,Fourth pass
 signoff-10,wgs_bank,332d496,signoff,whole run with --record on vt-2: 25 passed incl. DRC LVS routing mutants IR goals (die area 28382 um2); failed slack (setup -23.2 ps on 12 endpoints; hold -26.3 ps on one scan input) clocks (430 of 9138 pins over 60 ps at TT behind gates cloned to 16 flops; port skew 113.7 ps at SS) electrical (102 slew pins at SS); power 49.2 mW,,7505,,-23.2,-0.068,55 min,Fourth pass
+route-10,wgs_top,a84bba7,route,detailed route on grt-15 on 6 threads: 0 violations after 51 reports (14935 / 1459 / 903 / 13 / 8 / 5 ... then 1 from the 12th to the 50th); 37.4 GB peak; first top routed,,,,,,2 h 33 min,Fourth pass
