@@ -105,8 +105,9 @@ The whole sign-off run on the result (signoff-10, 55 min, 43 of them in exceptio
      - 49.2 mW (estimate: the SRAMs' power is what their Liberty and the limits state)
 
 A script over the final database at TT with the flow's SPEF counted the same 430 clock pins:
-most of them behind the write buffer's gates, cloned to 16 flops each (``WGS_GATE_SINKS =
-16``), and the rest behind the node table's region gates, uncloned with 13 flops. In
+276 behind 28 of the write buffer's gate clones, 16 flops each (``WGS_GATE_SINKS = 16``), 16
+behind one clone of the read stage's output gate, and 138 behind 15 of the node table's region
+gates, uncloned with 13 flops each. In
 ``wgs_resv`` the step from 16 to 8 flops took the count from 317 to 37; the bank's next
 placement clones to 8 as well. ``make scan-shift`` (two chains, 4,569 shift cycles) and
 ``make reset-sim`` pass on the handed-off netlist.
