@@ -43,19 +43,19 @@ typical-only timing model, so these timing figures are estimates.
 
 | Target (specification) | Goal | Measured | Run |
 |---|---|---|---|
-| Main clock at SS, 0.63 V, 100 C with OCV | 1.111 ns, WNS >= 0 | `wgs_resv` +17.1 ps routed (sign-off); bank -3.2 ps after its tree; top -82.9 ps after its tree (u_resv's scan inputs in func) | signoff-6, cts-6, cts-9 |
-| Reservation loop margin | >= 100 ps | 136.9 ps routed, extracted parasitics and the committed SDC (74.7 ps in the first pass) | loop-1 |
-| Hold at FF | WNS >= 0 | `wgs_resv` -1.4 ps on one scan input (sign-off); bank +4.0 ps after its tree; top +9.1 ps after its tree | signoff-6, cts-6, cts-9 |
+| Main clock at SS, 0.63 V, 100 C with OCV | 1.111 ns, WNS >= 0 | `wgs_resv` +6.1 ps (sign-off); bank -23.2 ps (sign-off, 12 endpoints); top -4.5 ps routed (flow's report on the partitions' final views) | signoff-9, signoff-10, route-10 |
+| Reservation loop margin | >= 100 ps | 105.1 ps routed, extracted parasitics and the committed SDC | loop-3 |
+| Hold at FF | WNS >= 0 | `wgs_resv` +4.4 ps (sign-off); bank -26.3 ps on one scan input (sign-off); top -50.0 ps routed (flow's report; input ports into the ingress registers) | signoff-9, signoff-10, route-10 |
 | Records in per cycle | 4.0 | 4.0 | bench `+test=workload` |
 | Records out per cycle | 4.0 | 4.0 | bench `+test=workload` |
 | Grants per cycle | 1.0 | 1.0 | bench `+test=workload` |
 | Grant latency | <= 5 cycles | 5 cycles, asserted on every request | bench, every run |
 | Arrival visibility | <= 6 cycles | 4 cycles by construction (specification, Pipeline) | |
-| Utilization, queue bank | 45% | 42.9% placed, 48.2% after the clock tree (7,021 hold buffers) | place-12, cts-6 |
-| Utilization, `wgs_resv` | 46% | 40.9% routed | route-2 |
+| Utilization, queue bank | 45% | 42.9% placed, 46.1% after the clock tree, 48.3% at global route (7,232 hold buffers) | place-14, cts-10, grt-8 |
+| Utilization, `wgs_resv` | 46% | 41.4% routed (the flow's count of standard cells over the core less the SRAMs) | route-8 |
 | Channels between partitions | <= 12 um | 12.0, 11.9 and 12.0 um; 12.0 um below `u_resv` | top floorplan |
 | SLVT share | <= 25% of cells | bank 15.5% at synthesis | synth-9 |
-| Static IR drop | <= 3% per rail (1% a partition) | `wgs_resv` 0.41% | signoff-6 |
+| Static IR drop | <= 3% per rail (1% a partition) | `wgs_resv` 0.41%, bank 0.48% (sign-off, fed over each partition's M6 supply pins) | signoff-9, signoff-10 |
 | Placed cells | about 119,000 | about 224,000 synthesized | synth-9, synth-10 |
 | Coverage | 90% of lines and branches | 100% of lines, 321 of 322 branches | `signoff --only coverage` |
 | Mutants caught | 85% of 30 and 70% of 20 | top draw 90% (27 of 30) and 100% (20 of 20); `wgs_resv` draw 90% and 90% | `signoff --only mutants`, signoff-6 |
