@@ -93,5 +93,15 @@ $(WGS_TOP_IMAGE): $(WGS_TOP_RESULTS)/3_place.odb $(WGS_TOP_DIR)/image.py
 	mkdir -p $(dir $@)
 	klayout -zz -r $(WGS_TOP_DIR)/image.py -rd boxes=$(WGS_TOP_RESULTS)/3_place.boxes -rd out=$@
 
+# The routed and filled top, drawn from its final DEF with the partitions' abstracts.
+WGS_TOP_ROUTED_IMAGE := $(WGS_TOP_ROOT)/doc/images/wgs_top_routed.png
+.PHONY: top-routed-picture
+top-routed-picture:
+	mkdir -p $(dir $(WGS_TOP_ROUTED_IMAGE))
+	klayout -zz -r $(WGS_TOP_ROOT)/scripts/layout_picture.py -rd style=routed \
+	  -rd def_file=$(WGS_TOP_WORK)/results/asap7/wgs_top/$(WGS_TOP_HANDOFF)/6_final.def \
+	  -rd lefs="$(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef $(WGS_TOP_ROOT)/build/wgs_bank/views/wgs_bank.lef $(WGS_TOP_ROOT)/build/wgs_resv/views/wgs_resv.lef" \
+	  -rd out=$(WGS_TOP_ROUTED_IMAGE)
+
 top-clean:
 	rm -rf $(WGS_TOP_WORK)/results $(WGS_TOP_WORK)/logs $(WGS_TOP_WORK)/reports $(WGS_TOP_WORK)/objects
