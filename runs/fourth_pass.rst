@@ -140,3 +140,33 @@ gives; the shader-engine inputs' hold budgets then run short by about that much.
 The detailed route on 6 threads (route-10) took 2 h 33 min and 37.4 GB, the most of any level
 so far: 14,935 violations after the first iteration, 13 after the fourth, and one from the
 twelfth to the fiftieth, cleared in the last. The top has no routing violations.
+
+With the partitions' final views (the threshold-voltage variants) the flow's final report of
+the routed top reads setup -4.5 ps (TNS -7.5 ps) and hold -50.0 ps (TNS -14.7 ns). The top's
+run started on the partitions' views of their trees, before they were routed, and the
+partitions' final views were written while it ran; its layout therefore holds the bank's
+abstract of the tree stage, whose obstructions differ from the final abstract's (sign-off's
+``macros`` check, below). A top built by ``make signoff`` from an empty folder starts after the
+partitions' hand-off and does not have this difference.
+
+Flat timing
+-----------
+
+``make flat-timing`` on the three handed-off finals (flat-1, three sessions of about 7 GB)::
+
+    Corner   Mode   Setup WNS  Setup TNS  Hold WNS  Hold TNS  Port skew  Result
+    slow     func   -103.4     -1205.8    -43.5     -897.7    198.1      FAIL
+    slow     shift  370.9      0.0        -43.5     -897.7    198.1      FAIL
+    typical  func   10.2       0.0        -36.3     -5496.1   167.7      FAIL
+    typical  shift  2062.9     0.0        -36.3     -5496.1   167.7      FAIL
+    fast     func   88.3       0.0        -45.3     -13738.7  151.3      FAIL
+    fast     shift  2863.3     0.0        -45.3     -13738.7  151.3      FAIL
+
+No endpoint is unconstrained and no net lacks parasitics. The worst setup paths run from the
+top's steering registers (``u_steer.wr_data``) into the banks' lane registers, -103.4 ps flat
+against -4.5 ps in the top's own run on the views: the views' clock tree path arcs give the mean
+arrival at the bank's port registers (262.6 ps at SS), while the lane registers that these
+paths reach are clocked earlier than that mean. The worst port skew, 198.1 ps, is between the
+bank's read data registers (clocked at up to 691.6 ps flat) and the top's egress registers
+(493.4 ps). The hold misses are the scan inputs of the egress and steering registers and the
+shader-engine inputs into the ingress registers.
