@@ -164,9 +164,9 @@ Flat timing
 
 No endpoint is unconstrained and no net lacks parasitics. The worst setup paths run from the
 top's steering registers (``u_steer.wr_data``) into the banks' lane registers, -103.4 ps flat
-against -4.5 ps in the top's own run on the views: the views' clock tree path arcs give the mean
-arrival at the bank's port registers (262.6 ps at SS), while the lane registers that these
-paths reach are clocked earlier than that mean. The worst port skew, 198.1 ps, is between the
+against -4.5 ps in the top's own run on the views. The flat run times each lane register at its
+own clock arrival, where the top's run on the views counts from the arcs' mean arrival at the
+bank's port registers (262.6 ps at SS); the arrival at these lane registers was not read out. The worst port skew, 198.1 ps, is between the
 bank's read data registers (clocked at up to 691.6 ps flat) and the top's egress registers
 (493.4 ps). The hold misses are the scan inputs of the egress and steering registers and the
 shader-engine inputs into the ingress registers.
