@@ -51,10 +51,10 @@ typical-only timing model, so these timing figures are estimates.
 | Grants per cycle | 1.0 | 1.0 | bench `+test=workload` |
 | Grant latency | <= 5 cycles | 5 cycles, asserted on every request | bench, every run |
 | Arrival visibility | <= 6 cycles | 4 cycles by construction (specification, Pipeline) | |
-| Utilization, queue bank | 45% | 42.9% placed, 46.1% after the clock tree, 48.3% at global route (7,232 hold buffers) | place-14, cts-10, grt-8 |
-| Utilization, `wgs_resv` | 46% | 41.4% routed (the flow's count of standard cells over the core less the SRAMs) | route-8 |
-| Channels between partitions | <= 12 um | 12.0, 11.9 and 12.0 um; 12.0 um below `u_resv` | top floorplan |
-| SLVT share | <= 25% of cells | bank 15.5% at synthesis | synth-9 |
+| Utilization, queue bank | 45% | 49.9% routed (7,582 um2 of cells over 15,206 um2), from 42.9% placed | levels-1, place-16 |
+| Utilization, `wgs_resv` | 46% | 41.4% routed (6,324 um2 of cells over 15,290 um2) | levels-1 |
+| Channels between partitions | <= 12 um | 12.0, 11.9 and 12.0 um; 12.0 um below `u_resv` | levels-1 |
+| SLVT share | <= 25% of cells | 10.2% of the design (top 3.0%, bank 12.1%, `wgs_resv` 7.5%) routed | levels-1 |
 | Static IR drop | <= 3% per rail (1% a partition) | `wgs_resv` 0.41%, bank 0.48% (sign-off, fed over each partition's M6 supply pins) | signoff-9, signoff-10 |
 | Placed cells | about 119,000 | about 224,000 synthesized | synth-9, synth-10 |
 | Coverage | 90% of lines and branches | 100% of lines, 321 of 322 branches | `signoff --only coverage` |
