@@ -27,7 +27,15 @@ route and a threshold-voltage ECO on the partitions' routed databases:
   (1,424 cells to SLVT, vt-2) took setup from -107.7 to -23.2 ps. Its whole `signoff` run is
   signoff-10 (below).
 - `wgs_top` routed globally without overflow, with M7 now used over the partitions, and setup
-  repaired at global route (grt-15); its detailed route is running at the time of writing.
+  repaired at global route (grt-15). Its detailed route took 2 h 33 min to no violations
+  (route-10). Its whole `signoff` run (signoff-11) failed setup by 4.5 ps and hold by 43.5 ps,
+  clock port skew (183.8 ps), slew, IR drop (5.4% against 2%), LVS (4 shorts at the banks'
+  edges) and the bank's abstract, which the top took from the bank's tree stage. Flat timing
+  across the hierarchy reads -103.4 ps of setup and 198.1 ps of port skew (flat-1).
+
+Every level is at GDS with its whole sign-off run; none is signed off. The own checks ran on
+the final netlists: scan shift and reset simulations pass on every level, flat timing and the
+partitions' utilization fail, channels and the SLVT share pass.
 
 Every open item stands with its figure in `signoff/pending`. **The design is not signed off.**
 
