@@ -29,7 +29,7 @@ route and a threshold-voltage ECO on the partitions' routed databases:
 - `wgs_top` routed globally without overflow, with M7 now used over the partitions, and setup
   repaired at global route (grt-15). Its detailed route took 2 h 33 min to no violations
   (route-10). Its whole `signoff` run (signoff-11) failed setup by 4.5 ps and hold by 43.5 ps,
-  clock port skew (183.8 ps), slew, IR drop (5.4% against 2%), LVS (4 shorts at the banks'
+  clock port skew (183.8 ps), slew, IR drop (5.4% against its 2% share), LVS (4 shorts at the banks'
   edges) and the bank's abstract, which the top took from the bank's tree stage. Flat timing
   across the hierarchy reads -103.4 ps of setup and 198.1 ps of port skew (flat-1).
 
@@ -63,7 +63,7 @@ typical-only timing model, so these timing figures are estimates.
 | Utilization, `wgs_resv` | 46% | 41.4% routed (6,324 um2 of cells over 15,290 um2) | levels-1 |
 | Channels between partitions | <= 12 um | 12.0, 11.9 and 12.0 um; 12.0 um below `u_resv` | levels-1 |
 | SLVT share | <= 25% of cells | 10.2% of the design (top 3.0%, bank 12.1%, `wgs_resv` 7.5%) routed | levels-1 |
-| Static IR drop | <= 3% per rail (1% a partition) | `wgs_resv` 0.41%, bank 0.48% (sign-off, fed over each partition's M6 supply pins) | signoff-9, signoff-10 |
+| Static IR drop | <= 3% per rail, shared as 2% at the top and 1% in a partition | `wgs_resv` 0.41%, bank 0.48% (fed over each partition's M6 supply pins); top 4.98% VDD and 5.39% VSS from its bumps | signoff-9, signoff-10, signoff-11 |
 | Placed cells | about 119,000 | about 224,000 synthesized | synth-9, synth-10 |
 | Coverage | 90% of lines and branches | 100% of lines, 321 of 322 branches | `signoff --only coverage` |
 | Mutants caught | 85% of 30 and 70% of 20 | top draw 90% (27 of 30) and 100% (20 of 20); `wgs_resv` draw 90% and 90% | `signoff --only mutants`, signoff-6 |
