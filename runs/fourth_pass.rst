@@ -170,3 +170,42 @@ bank's port registers (262.6 ps at SS); the arrival at these lane registers was 
 bank's read data registers (clocked at up to 691.6 ps flat) and the top's egress registers
 (493.4 ps). The hold misses are the scan inputs of the egress and steering registers and the
 shader-engine inputs into the ingress registers.
+
+Sign-off of the top
+-------------------
+
+The whole run on the routed top (signoff-11, 8 cores) passed lock, size, structure, design,
+equivalence, placement, grid, parasitics, corners, coverage, bench, RTL, gate-level
+simulation, power, exceptions, SDC and mutants. It failed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result (signoff-11)
+   * - crossings
+     - 83 crossings unlisted: the configuration named the register handshake's nets
+       (``cross_req`` and the rest), where the final netlist names the launching registers
+       (``u_regif.cross_req``, ``u_cfg.cross_ack``, ...), and ``u_resv.rcmd_node[5]``, tied low
+       inside ``wgs_resv``, read as asynchronous. With the entries named by their registers and
+       the constant bit listed as static, ``signoff run --only crossings`` passes on the same
+       layout.
+   * - slack
+     - setup -4.5 ps on 2 endpoints; hold -43.5 ps at SS, -36.3 ps at TT, -40.9 ps at FF (608
+       endpoints), on scan inputs of the egress and steering registers and on the
+       shader-engine inputs into the ingress registers
+   * - clocks
+     - port register skew 183.8 ps at SS against 55.6 ps (1,223 of 3,439 port registers);
+       3 clock pins over 60 ps at TT
+   * - electrical
+     - 349 pins over the 320 ps slew limit at SS, worst 585.3 ps; one pin 0.1 fF over its
+       capacitance limit at FF
+   * - constrained
+     - ``u_bank0`` to ``u_bank3``'s ``rcmd_node[5]`` unconstrained (the tied bit above)
+   * - macros
+     - the bank's abstract in the layout is the tree stage's, not the final one
+   * - ir
+     - static drop 4.98% (VDD) and 5.39% (VSS) against the top's share of 2%, from the bumps
+   * - lvs
+     - 4 shorts, three of them from top nets into ``u_bank0``, ``u_bank1`` and ``u_bank3``; not
+       yet traced
