@@ -174,7 +174,9 @@ shader-engine inputs into the ingress registers.
 Sign-off of the top
 -------------------
 
-The whole run on the routed top (signoff-11, 8 cores) passed lock, size, structure, design,
+The whole run on the routed top (signoff-11, 8 cores) had not ended when the session stopped:
+its drc check had judged 322 windows of the GDS after 40 minutes and was still running, so
+the run gave no verdict line and recorded no figures. Up to then it passed routing, lock, size, structure, design,
 equivalence, placement, grid, parasitics, corners, coverage, bench, RTL, gate-level
 simulation, power, exceptions, SDC and mutants. It failed:
 

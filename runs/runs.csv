@@ -109,4 +109,4 @@ route-10,wgs_top,a84bba7,route,detailed route on grt-15 on 6 threads: 0 violatio
 checks-1,all,a84bba7,signoff,own checks on the handed-off final netlists (bank vt-2; wgs_resv vt-1; top route-10): make scan-shift PASS on every level (bank 2 chains in 91 s; wgs_resv 2 x 2702 flops in 12 s; top in 22 s); make reset-sim PASS on every level (0 control output bits X),,,,,,4 min,Fourth pass
 flat-1,all,a84bba7,signoff,make flat-timing on the handed-off finals (bank vt-2; wgs_resv vt-1; top route-10) in 3 sessions of about 7 GB: FAIL; slow func setup -103.4 ps (TNS -1.21 ns; u_steer.wr_data into u_bank3 lane_data); hold -43.5 ps (slow) -36.3 (typical) -45.3 (fast; TNS -13.7 ns); port skew 198.1 ps at u_bank0/rd_data against 30 ps planned; 0 unconstrained and 0 unannotated,,,,-103.4,-1.206,20 min,Fourth pass
 levels-1,all,a84bba7,signoff,make level-figures on the handed-off finals: FAIL; utilization (as the plan defines it) bank 49.86% and wgs_resv 41.36% against 45% and 46% +/- 1.5; channels 12.000 / 11.928 / 12.000 / 12.000 / 12.000 um pass; SLVT share top 3.02% bank 12.12% wgs_resv 7.50% design 10.16% pass,,,,,,3 min,Fourth pass
-signoff-11,wgs_top,a84bba7,signoff,whole run with --record on route-10 (8 cores): passed lock size structure design equiv placement grid parasitics corners coverage bench rtl gatesim power exceptions sdc mutants routing; failed crossings (names; passes with --only after the configuration fix) slack (setup -4.5 ps; hold -43.5 ps) clocks (port skew 183.8 ps) electrical (349 slew pins at SS) constrained (rcmd_node[5]) macros (tree-stage bank abstract) ir (5.39%) lvs (4 shorts); drc see the record,,5503,,-4.5,-0.007,1 h 15 min,Fourth pass
+signoff-11,wgs_top,a84bba7,signoff,whole run with --record on route-10 (8 cores): passed lock size structure design equiv placement grid parasitics corners coverage bench rtl gatesim power exceptions sdc mutants routing; failed crossings (names; passes with --only after the configuration fix) slack (setup -4.5 ps; hold -43.5 ps) clocks (port skew 183.8 ps) electrical (349 slew pins at SS) constrained (rcmd_node[5]) macros (tree-stage bank abstract) ir (5.39%) lvs (4 shorts); drc had judged 322 windows after 40 min and had not ended when the session stopped, so the run has no verdict line and recorded no figures,,5503,,-4.5,-0.007,1 h 18 min (stopped in drc),Fourth pass

@@ -28,12 +28,14 @@ route and a threshold-voltage ECO on the partitions' routed databases:
   signoff-10 (below).
 - `wgs_top` routed globally without overflow, with M7 now used over the partitions, and setup
   repaired at global route (grt-15). Its detailed route took 2 h 33 min to no violations
-  (route-10). Its whole `signoff` run (signoff-11) failed setup by 4.5 ps and hold by 43.5 ps,
+  (route-10). Its whole `signoff` run (signoff-11) was stopped in its DRC check, after every
+other check had run: it failed setup by 4.5 ps and hold by 43.5 ps,
   clock port skew (183.8 ps), slew, IR drop (5.4% against its 2% share), LVS (4 shorts at the banks'
   edges) and the bank's abstract, which the top took from the bank's tree stage. Flat timing
   across the hierarchy reads -103.4 ps of setup and 198.1 ps of port skew (flat-1).
 
-Every level is at GDS with its whole sign-off run; none is signed off. The own checks ran on
+Every level is at GDS; the partitions have whole sign-off runs and the top's lacks only its
+DRC verdict. None is signed off. The own checks ran on
 the final netlists: scan shift and reset simulations pass on every level, flat timing and the
 partitions' utilization fail, channels and the SLVT share pass.
 
