@@ -66,3 +66,9 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
 # test-clock period and drop hold, which has no launching edge.
 set_max_delay -ignore_clock_latency 10000 -from [get_ports {rst_n reg_rst_n}]
 set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
+
+# CONSTANT PARTITION OUTPUT
+# At NODES = 32 a node number has five bits, and wgs_resv drives rcmd_node[5] from a tie cell (its
+# port keeps six bits). The partition's timing view has no arc from a constant, which leaves the
+# banks' rcmd_node[5] inputs unconstrained, so the bit is given its value here.
+set_case_analysis 0 [get_pins {u_resv/rcmd_node[5]}]

@@ -1,25 +1,41 @@
 """Prints the [power] sources of signoff/wgs_top.toml: one bump a rail every 50 um.
 
-Each bump sits where a rail's M9 strap crosses its M8 strap (flow/wgs_top/pdn.tcl: 1.6 um
-straps, 50 um pitch, VDD from 24.48 um and VSS from 49.48 um on a 765 x 333.72 um die).
+Each bump sits where a rail's pair of M9 straps crosses its pair of M8 straps (flow/wgs_top/pdn.tcl:
+two 1.6 um straps a rail, their centres 2.8 um either side of the bump's, 50 um pitch, the
+bumps of VDD from 25.28 um and of VSS from 50.28 um on a 765 x 333.72 um die).
+
+A bump is a pad of PAD um a side on the top metal, which touches every M9 strap of its rail
+beneath it. Its source points lie on those straps, STEP um apart along each strap, within the
+pad. The layout draws no pad: the points stand for its contact.
 """
 
 WIDTH, HEIGHT = 765.0, 333.72
-PITCH, STRAP = 50.0, 1.6
-FIRST = {"VDD": 24.48, "VSS": 49.48}
+PITCH, STRAP, BUNDLE = 50.0, 1.6, 2.8
+FIRST = {"VDD": 24.48, "VSS": 49.48}  # where a single 1.6 um strap centred on the bump would start
+PAD, STEP = 16.0, 3.5
 
 
 def centres(first, limit):
     position = first + STRAP / 2
-    while position + STRAP / 2 <= limit:
+    while position + STRAP / 2 + BUNDLE <= limit:
         yield round(position, 3)
         position += PITCH
+
+
+def pad_points(x, y):
+    """Points on the two M9 straps under a pad centred at (x, y)."""
+    half = int((PAD / 2 - STRAP / 2) // STEP)
+    for dx in (-BUNDLE, BUNDLE):
+        for k in range(-half, half + 1):
+            yield round(x + dx, 3), round(y + k * STEP, 3)
 
 
 def main():
     print("[power]")
     for net, first in FIRST.items():
-        points = [f'["M9", {x}, {y}]' for x in centres(first, WIDTH) for y in centres(first, HEIGHT)]
+        points = [f'["M9", {px}, {py}]'
+                  for x in centres(first, WIDTH) for y in centres(first, HEIGHT)
+                  for px, py in pad_points(x, y)]
         print(f"sources.{net} = [")
         for start in range(0, len(points), 6):
             print("  " + ", ".join(points[start:start + 6]) + ",")

@@ -67,6 +67,10 @@ export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL  = $(WGS_TOP_FLOW)/scan_stitch.tcl
 export PRE_DETAIL_PLACE_TCL   = $(WGS_TOP_FLOW)/release_regions.tcl
 export POST_DETAIL_PLACE_TCL  = $(WGS_TOP_FLOW)/place_report.tcl
+# As in the partitions, repair aims 20% under the slew limit. With the flow's default of 0 the
+# fourth pass's routed top had 349 pins over 320 ps at the slow corner, nearly all on the
+# outputs and loads of placement's repair buffers on long nets (signoff-11).
+export SLEW_MARGIN            = 20
 
 # CLOCK TREE
 # The partitions' clock pins are sinks with the insertion delay of their views, so the tree
@@ -77,7 +81,7 @@ export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
 export WGS_GATE_SINKS         = 16
 export PRE_CTS_TCL            = $(WGS_ROOT)/flow/scripts/cts_pre.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL           = $(WGS_ROOT)/flow/scripts/cts_post.tcl
+export POST_CTS_TCL           = $(WGS_TOP_FLOW)/cts_post.tcl
 export HOLD_SLACK_MARGIN      = 10
 # The ingress registers behind the 1,088 input bits of the shader-engine ports are clocked up to
 # 86 ps after the mean arrival that the input budgets count from. Their hold repair alone took
@@ -90,6 +94,12 @@ export SKIP_INCREMENTAL_REPAIR = 0
 # 13 s an iteration over 1,472 endpoints (-58.9 ps, input ports into the ingress registers), a
 # projected five hours; it was stopped (grt-14).
 export WGS_GRT_REPAIR = setup
+# The tree stage's hold repair therefore reads the routed clock (cts_post.tcl here): the tree is
+# routed globally once, and each register that the route makes worse for hold gets that much
+# more hold uncertainty for the repair. A pin's uncertainty replaces the clock's, so the SDC's
+# values come along.
+export WGS_SETUP_UNCERTAINTY  = 33
+export WGS_HOLD_UNCERTAINTY   = 8
 
 # GLOBAL ROUTE
 # M7, the top's only layer over the partitions, serves no pin access, so it keeps 10% back

@@ -14,8 +14,15 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 2.58 -pitch 5.4 -offset 1.5 -extend_to_boundary
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 5.112 -pitch 10.8 -offset 2.7 -extend_to_boundary
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0 -extend_to_boundary
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 23.4 -pitch 50.0 -offset 24.2 -extend_to_boundary
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 23.4 -pitch 50.0 -offset 24.2 -extend_to_boundary
+# M8 and M9 give 0.401 ohm a square and allow straps 2 um wide at most (M8.W.5, M9.W.5), so each
+# rail takes a pair of 1.6 um straps, 4 um apart, centred where the single strap stood. (A third
+# strap between them, 1.2 um from each, was asked for and pdngen left it out without a message.)
+# With one strap a rail the fourth pass's top dropped 3.2% in the south band between two bumps
+# (signoff-11), about 0.8% of it along the M8 and M9 straps.
+foreach offset {21.4 27.0} {
+  add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 23.4 -pitch 50.0 -offset $offset -extend_to_boundary
+  add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 23.4 -pitch 50.0 -offset $offset -extend_to_boundary
+}
 
 # Cut pitches above M6 keep pdngen's via arrays within the deck's cut spacing.
 add_pdn_connect -grid top -layers {M1 M2}

@@ -6,8 +6,9 @@ WGS_TOP_STANDIN := $(WGS_TOP_WORK)/standin
 WGS_TOP_IMAGE   := $(WGS_TOP_ROOT)/doc/images/wgs_top_placed.png
 FLOW_HOME       ?= /opt/orfs/flow
 
-# The top runs on four threads, whatever the machine has.
-WGS_TOP_CORES := 4
+# The top runs on eight threads, whatever the machine has: its detailed route then takes about
+# 40 GB, so nothing else that large runs beside it.
+WGS_TOP_CORES := 8
 
 # The platform overwrites DONT_USE_CELLS, so the list goes on the command line. DFFHQx4 has no scan twin,
 # and RVT is loaded only for the ICG that the clock gate wrapper names.
@@ -51,7 +52,8 @@ top-place: top-floorplan
 	$(WGS_TOP_ORFS) place
 
 top-cts: top-place
-	@$(call wgs_top_restart,4_1_cts.odb,$(WGS_TOP_ROOT)/flow/scripts/cts_pre.tcl $(WGS_TOP_ROOT)/flow/scripts/cts_post.tcl)
+	@$(call wgs_top_restart,4_1_cts.odb,$(WGS_TOP_ROOT)/flow/scripts/cts_pre.tcl $(WGS_TOP_ROOT)/flow/scripts/cts_post.tcl \
+	  $(WGS_TOP_DIR)/cts_post.tcl $(WGS_TOP_ROOT)/flow/scripts/hold_from_route.tcl)
 	$(WGS_TOP_ORFS) cts
 
 # Global route alone, to judge a run before its detailed route.
