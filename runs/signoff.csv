@@ -23,15 +23,15 @@ wgs_resv,bench_records_in_per_cycle,4
 wgs_resv,bench_records_out_per_cycle,4
 wgs_resv,bench_steady_from_ns,5366
 wgs_resv,bench_steady_to_ns,11374
-wgs_resv,cell_area_um2,6276.37
+wgs_resv,cell_area_um2,6329.41
 wgs_resv,core_area_um2,16012.3
 wgs_resv,die_area_um2,16616.9
 wgs_resv,excepted_endpoints,0
 wgs_resv,exceptions,1
-wgs_resv,hold_slack_ns,0.004358
+wgs_resv,hold_slack_ns,0.006989
 wgs_resv,period_ns,1.111
-wgs_resv,power_mw,16.4072
-wgs_resv,setup_slack_ns,0.006084
+wgs_resv,power_mw,16.8416
+wgs_resv,setup_slack_ns,0.015485
 wgs_resv,synth_cells,46618
-wgs_resv,timed_endpoints,28968
-wgs_resv,wire_length_um,344166
+wgs_resv,timed_endpoints,29586
+wgs_resv,wire_length_um,341167

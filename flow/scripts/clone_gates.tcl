@@ -7,23 +7,31 @@
 # built, a plain flop stands at each gate's place on the gate's clock net, so that the tree
 # builder balances it with the other registers; gate_clocks.tcl then hands its leaf to the gate.
 # Clones share the gate's enable, test enable and clock nets, so the function is unchanged.
+# With WGS_GATE_SPAN (um), a group is also split while its sinks spread wider or taller than
+# that: wgs_resv's gates cloned to 8 sinks still left 37 clock pins over the slew limit, at
+# clones whose 8 flops lay far apart (signoff-9).
 
 set block [ord::get_db_block]
 set limit $::env(WGS_GATE_SINKS)
+set span [expr { [info exists ::env(WGS_GATE_SPAN)]
+                 ? round($::env(WGS_GATE_SPAN) * [$block getDefUnits]) : 1000000000 }]
 
-proc sink_groups { sinks limit } {
-  if { [llength $sinks] <= $limit } {
+proc sink_groups { sinks limit span } {
+  if { [llength $sinks] <= 1 } {
     return [list $sinks]
   }
   set xs [lmap entry $sinks { lindex $entry 1 }]
   set ys [lmap entry $sinks { lindex $entry 2 }]
   set dx [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] }]
   set dy [expr { [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]
+  if { [llength $sinks] <= $limit && max($dx, $dy) <= $span } {
+    return [list $sinks]
+  }
   set index [expr { $dx >= $dy ? 1 : 2 }]
   set sorted [lsort -integer -index $index $sinks]
   set half [expr { [llength $sorted] / 2 }]
-  return [concat [sink_groups [lrange $sorted 0 [expr { $half - 1 }]] $limit] \
-    [sink_groups [lrange $sorted $half end] $limit]]
+  return [concat [sink_groups [lrange $sorted 0 [expr { $half - 1 }]] $limit $span] \
+    [sink_groups [lrange $sorted $half end] $limit $span]]
 }
 
 set gates 0
@@ -43,11 +51,11 @@ foreach inst [$block getInsts] {
       lappend sinks [list $iterm $x $y]
     }
   }
-  if { [llength $sinks] <= $limit } {
+  set groups [sink_groups $sinks $limit $span]
+  if { [llength $groups] <= 1 } {
     continue
   }
   incr gates
-  set groups [sink_groups $sinks $limit]
   set inputs {}
   foreach pin {CLK ENA SE} {
     lappend inputs $pin [[$inst findITerm $pin] getNet]
@@ -142,5 +150,6 @@ add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 detailed_placement
-utl::info FLW 960 "Cloned $gates clock gates into $clones more, at most $limit sinks each;\
+utl::info FLW 960 "Cloned $gates clock gates into $clones more, at most $limit sinks each\
+  [expr { $span < 1000000000 ? "within [expr { $span / [$block getDefUnits] }] um" : "" }];\
   [expr { [llength $::wgs_gates] - $srams }] gates and $srams SRAMs stand aside while the tree is built."

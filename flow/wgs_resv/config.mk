@@ -34,5 +34,8 @@ export PLACE_DENSITY = 0.48
 # ICGx4 that drove a whole gate's 34 to 36 flops left 2,352 clock pins over the 60 ps slew limit
 # at TT (signoff-6); at 16 flops, 317 pins behind the configuration table's gates, whose flops
 # spread over the partition, were still over it, worst 102 ps (signoff-7). Gates are cloned to
-# at most 8 flops.
+# at most 8 flops. With 8, 37 pins stayed over it at clones whose flops lay far apart (signoff-9),
+# so a clone's flops also lie within 20 um of each other either way: 686 gates in all, 2 clock
+# pins over the limit at global route in place of 39, and none at sign-off (grt-16, signoff-12).
 export WGS_GATE_SINKS = 8
+export WGS_GATE_SPAN  = 20

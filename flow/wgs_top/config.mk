@@ -94,10 +94,12 @@ export SKIP_INCREMENTAL_REPAIR = 0
 # 13 s an iteration over 1,472 endpoints (-58.9 ps, input ports into the ingress registers), a
 # projected five hours; it was stopped (grt-14).
 export WGS_GRT_REPAIR = setup
-# The tree stage's hold repair therefore reads the routed clock (cts_post.tcl here): the tree is
-# routed globally once, and each register that the route makes worse for hold gets that much
-# more hold uncertainty for the repair. A pin's uncertainty replaces the clock's, so the SDC's
-# values come along.
+# With WGS_HOLD_FROM_ROUTE = 1 the tree stage's hold repair reads the routed clock (cts_post.tcl
+# here): the tree is routed globally once, and each register that the route makes worse for hold
+# gets that much more hold uncertainty for the repair. A pin's uncertainty replaces the clock's,
+# so the SDC's values come along. It is off: the routed clock spreads the top's registers so far
+# (up to 114 ps of added uncertainty) that repair hit its buffer limit (cts-17).
+export WGS_HOLD_FROM_ROUTE    = 0
 export WGS_SETUP_UNCERTAINTY  = 33
 export WGS_HOLD_UNCERTAINTY   = 8
 

@@ -6,9 +6,10 @@ WGS_TOP_STANDIN := $(WGS_TOP_WORK)/standin
 WGS_TOP_IMAGE   := $(WGS_TOP_ROOT)/doc/images/wgs_top_placed.png
 FLOW_HOME       ?= /opt/orfs/flow
 
-# The top runs on eight threads, whatever the machine has: its detailed route then takes about
-# 40 GB, so nothing else that large runs beside it.
-WGS_TOP_CORES := 8
+# The top runs on eight threads, whatever the machine has, and its detailed route on six: that
+# took 37.4 GB at its peak (route-10), so nothing else that large runs beside it.
+WGS_TOP_CORES       := 8
+WGS_TOP_ROUTE_CORES := 6
 
 # The platform overwrites DONT_USE_CELLS, so the list goes on the command line. DFFHQx4 has no scan twin,
 # and RVT is loaded only for the ICG that the clock gate wrapper names.
@@ -61,7 +62,7 @@ top-grt: top-cts
 	$(WGS_TOP_ORFS) grt
 
 top-route: top-cts
-	$(WGS_TOP_ORFS) route
+	$(WGS_TOP_ORFS) NUM_CORES=$(WGS_TOP_ROUTE_CORES) route
 
 top-finish: top-route
 	$(WGS_TOP_ORFS) finish
