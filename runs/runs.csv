@@ -109,4 +109,17 @@ route-10,wgs_top,a84bba7,route,detailed route on grt-15 on 6 threads: 0 violatio
 checks-1,all,a84bba7,signoff,own checks on the handed-off final netlists (bank vt-2; wgs_resv vt-1; top route-10): make scan-shift PASS on every level (bank 2 chains in 91 s; wgs_resv 2 x 2702 flops in 12 s; top in 22 s); make reset-sim PASS on every level (0 control output bits X),,,,,,4 min,Fourth pass
 flat-1,all,a84bba7,signoff,make flat-timing on the handed-off finals (bank vt-2; wgs_resv vt-1; top route-10) in 3 sessions of about 7 GB: FAIL; slow func setup -103.4 ps (TNS -1.21 ns; u_steer.wr_data into u_bank3 lane_data); hold -43.5 ps (slow) -36.3 (typical) -45.3 (fast; TNS -13.7 ns); port skew 198.1 ps at u_bank0/rd_data against 30 ps planned; 0 unconstrained and 0 unannotated,,,,-103.4,-1.206,20 min,Fourth pass
 levels-1,all,a84bba7,signoff,make level-figures on the handed-off finals: FAIL; utilization (as the plan defines it) bank 49.86% and wgs_resv 41.36% against 45% and 46% +/- 1.5; channels 12.000 / 11.928 / 12.000 / 12.000 / 12.000 um pass; SLVT share top 3.02% bank 12.12% wgs_resv 7.50% design 10.16% pass,,,,,,3 min,Fourth pass
-signoff-11,wgs_top,a84bba7,signoff,whole run with --record on route-10 (8 cores): passed lock size structure design equiv placement grid parasitics corners coverage bench rtl gatesim power exceptions sdc mutants routing; failed crossings (names; passes with --only after the configuration fix) slack (setup -4.5 ps; hold -43.5 ps) clocks (port skew 183.8 ps) electrical (349 slew pins at SS) constrained (rcmd_node[5]) macros (tree-stage bank abstract) ir (5.39%) lvs (4 shorts); drc had judged 322 windows after 40 min and had not ended when the session stopped, so the run has no verdict line and recorded no figures,,5503,,-4.5,-0.007,1 h 18 min (stopped in drc),Fourth pass
+signoff-11,wgs_top,a84bba7,signoff,whole run with --record on route-10 (8 cores): passed lock size structure design equiv placement grid parasitics corners coverage bench rtl gatesim power exceptions sdc mutants routing; failed crossings (names; passes with --only after the configuration fix) slack (setup -4.5 ps; hold -43.5 ps) clocks (port skew 183.8 ps) electrical (349 slew pins at SS) constrained (rcmd_node[5]) macros (tree-stage bank abstract) ir (5.39%) lvs (4 shorts); drc had judged 322 windows after 40 min and had not ended when the session stopped; so the run has no verdict line and recorded no figures,,5503,,-4.5,-0.007,1 h 18 min (stopped in drc),Fourth pass
+synth-17,wgs_top,c0d6328,synth,fifth pass: the partitions' final abstracts and views (bank vt-2; wgs_resv vt-1),,,,,,1 min,Fifth pass
+cts-17,wgs_top,c0d6328,cts,hold repair against the routed clock: 3455 registers given up to 113.7 ps more hold uncertainty; repair from -179.0 ps on 5476 endpoints stopped at the buffer limit (21987 buffers; RSZ-0060) at -32.6 ps; stage stopped,,,,,,,Fifth pass
+cts-18,wgs_top,75ae5d2,cts,hold repair on placement's estimate (WGS_HOLD_FROM_ROUTE = 0): 12780 hold buffers; hold +7.3 ps; setup -7.0 ps (after detailed placement -41.7 ps),,,,-7.0,,,Fifth pass
+grt-17,wgs_top,75ae5d2,grt,no overflow; M2 31.2% M3 17.0% M4 24.8% M5 8.6% M6 10.7% M7 2.2%; repair buffered 1836 nets (29 min); setup -21.2 ps on 2 endpoints (u_steer.wr_data into u_bank3/wr_data[21]); hold -73.7 ps at FF; 19 slew misses (grt-15: 269),,,,-21.2,-0.065,42 min,Fifth pass
+route-12,wgs_top,75ae5d2,route,detailed route on grt-17 on 6 threads: 14252 violations after the first iteration (29 min 53 s); cut off with the machine at the end of its session; no result,,,,,,,Fifth pass
+cts-19,wgs_resv,75ae5d2,cts,clock gates cloned to 8 flops within 20 um (686 gates in place of 480); from place-17,,,,,,,Fifth pass
+grt-16,wgs_resv,75ae5d2,grt,no overflow; 2 clock pins over 60 ps at TT with global-route parasitics (runs/probes/clock_slew_tt.tcl; 39 on grt-12),,,,,,,Fifth pass
+route-11,wgs_resv,75ae5d2,route,detailed route 0 violations in 7 iterations on 7 threads; 18.1 GB peak; before the ECO setup -6.7 ps on 8 endpoints (cfg_wdata_q[9] into a cloned gate's enable) and hold +7.0 ps,,,,-6.7,,26 min,Fifth pass
+vt-3,wgs_resv,75ae5d2,route,threshold-voltage ECO on route-11: 34 cells LVT to SLVT (none taken back); setup +15.5 ps and hold +7.0 ps on the final SPEF; abstract the same as the fourth pass's line for line,,6329,,15.5,0.000,,Fifth pass
+signoff-12,wgs_resv,75ae5d2,signoff,whole run with --record on vt-3: SIGNOFF FAIL on a stale pending row only (clocks passed and still had its row); open goals (die area 16617 um2); power 16.8 mW; setup +15.5 ps; hold +7.0 ps,,6329,,15.5,,10 min,Fifth pass
+signoff-13,wgs_resv,75ae5d2,signoff,whole run with --record on vt-3 after the clocks row was removed; cut off with the machine at the end of its session; no verdict,,,,,,,Fifth pass
+cts-20,wgs_bank,75ae5d2,cts,variant: clock gates cloned to 8 flops within 20 um (1435 gates in place of 719); setup -819.9 ps before repair and -122.0 ps after (cts-14: -628.5 and 0.0); 6782 hold buffers; hold +4.8 ps; its global route stopped,,,,-122.0,,,Fifth pass
+cts-21,wgs_bank,75ae5d2,cts,variant: clock gates cloned to 16 flops within 20 um (1092 gates); setup -763.6 ps and hold -72.9 ps before repair; cut off with the machine at the end of its session; no result,,,,,,,Fifth pass
