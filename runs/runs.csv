@@ -123,3 +123,14 @@ signoff-12,wgs_resv,75ae5d2,signoff,whole run with --record on vt-3: SIGNOFF FAI
 signoff-13,wgs_resv,75ae5d2,signoff,whole run with --record on vt-3 after the clocks row was removed; cut off with the machine at the end of its session; no verdict,,,,,,,Fifth pass
 cts-20,wgs_bank,75ae5d2,cts,variant: clock gates cloned to 8 flops within 20 um (1435 gates in place of 719); setup -819.9 ps before repair and -122.0 ps after (cts-14: -628.5 and 0.0); 6782 hold buffers; hold +4.8 ps; its global route stopped,,,,-122.0,,,Fifth pass
 cts-21,wgs_bank,75ae5d2,cts,variant: clock gates cloned to 16 flops within 20 um (1092 gates); setup -763.6 ps and hold -72.9 ps before repair; cut off with the machine at the end of its session; no result,,,,,,,Fifth pass
+synth-18,wgs_bank,75ae5d2,synth,as synth-14 in an empty build folder after the machine was replaced (same cell count),39359,,,,,1 min,Rebuild
+synth-19,wgs_resv,75ae5d2,synth,as synth-15 in an empty build folder (same cell count),46620,,,,,1 min,Rebuild
+place-18,wgs_bank,75ae5d2,place,as place-16,,,,0.0,0.000,8 min,Rebuild
+place-19,wgs_resv,75ae5d2,place,as place-17,,,,0.0,0.000,6 min,Rebuild
+cts-22,wgs_bank,75ae5d2,cts,as cts-14: 25 gates cloned into 598 more; 7232 hold buffers,,,,0.0,0.000,7 min,Rebuild
+cts-23,wgs_resv,75ae5d2,cts,as cts-19: 686 gates; 1239 hold buffers,,,,,,2 min,Rebuild
+grt-18,wgs_bank,75ae5d2,grt,global route stopped with 4 edges over capacity by one track each after 30 extra iterations (M3 1; M5 2; M6 1; beside the SRAM rows) where grt-13 had none; GRT-0116,,,,,,23 min,Rebuild
+grt-19,wgs_resv,75ae5d2,grt,as grt-16: no overflow,,,,,,6 min,Rebuild
+route-13,wgs_resv,75ae5d2,route,as route-11: 0 violations in 7 iterations on 7 threads (14211 / 2364 / 1710 / 85 / 1 / 1 / 0); 18.2 GB peak,,,,,,26 min,Rebuild
+vt-4,wgs_resv,75ae5d2,route,as vt-3: 34 cells LVT to SLVT; setup -6.7 to +15.5 ps; hold +7.0 ps,,6329,,15.5,0.000,3 min,Rebuild
+signoff-14,wgs_resv,75ae5d2,signoff,whole run with --record on vt-4 (6 cores): SIGNOFF OPEN; 27 passed incl. slack clocks electrical DRC LVS routing IR mutants; open goals (die area 16617 um2); figures equal to signoff-12's,,6329,,15.5,,13 min,Rebuild

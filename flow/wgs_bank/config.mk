@@ -49,3 +49,9 @@ export PLACE_DENSITY = 0.52
 # edges over the lower SRAM row stayed overflowed after 15 to 20 rip-up iterations, each by one
 # or two tracks, where the lane inputs cross the row beside the SRAMs' own wiring.
 export WGS_LAYER_ADJUSTMENTS = M5 0.0 M6 0.10
+# In an empty build folder the global route ended its 30 extra iterations with 4 edges over
+# capacity by one track each (M3, M5 and M6, beside the SRAM rows), where the fourth pass's had
+# none (grt-13). Four single-track overflows are left to the detailed router, whose result the
+# sign-off command's routing and DRC checks judge.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose \
+  -allow_congestion

@@ -1,0 +1,121 @@
+Fifth pass
+==========
+
+The fifth pass rebuilds the top from the partitions' final abstracts and views, with four
+changes at the top, and reroutes ``wgs_resv`` from its tree stage with a bound on the spread
+of each cloned clock gate. The bank is the fourth pass's (vt-2). Figures are from the flow's
+own reports at the slow corner unless a line says otherwise; thread counts are those of the
+committed makefiles (the top 8, its detailed route 6; ``wgs_resv`` 7; the bank 8).
+
+Changes at the top
+------------------
+
+- The partitions' final abstracts and views. The fourth pass's top started from the bank's
+  tree-stage abstract, which differs from the final one (signoff-11, macros), and balanced its
+  tree to the latency that the tree-stage view gives.
+- ``SLEW_MARGIN = 20``, as in the partitions. The fourth pass's routed top had 349 pins over the
+  320 ps slew limit at SS (signoff-11), nearly all at the outputs and loads of placement's
+  repair buffers on long nets.
+- The supply straps on M8 and M9 are pairs: two 1.6 um straps a rail, 4 um apart, where one
+  stood (2 um is the widest that M8.W.5 and M9.W.5 allow). A third strap between the two was
+  asked for, and pdngen left it out without a message; the grid that the two-strap script
+  builds is the same shape for shape (compared on the floorplan's database). The sign-off
+  command's power sources now stand for a 16 um bump pad over both straps of its rail, ten
+  points a bump, where they were one point at the straps' crossing (``flow/wgs_top/bumps.py``).
+- ``set_case_analysis 0`` on ``u_resv/rcmd_node[5]`` in both of the top's SDCs. At ``NODES`` = 32
+  a node number has five bits, and ``wgs_resv`` drives the sixth from a tie cell; its timing
+  view has no arc from a constant, which left the banks' ``rcmd_node[5]`` inputs unconstrained
+  (signoff-11, constrained).
+
+Hold against the routed clock (tried, left off)
+-----------------------------------------------
+
+Two probes on the fourth pass's global-route database of the top looked for the cause of its
+hold misses (``runs/probes/top_hold_margin.tcl``, ``runs/probes/top_clock_path.tcl``):
+
+- Of the 984 endpoints under 0 ps of hold with global-route parasitics, every one had between
+  0 and 50 ps with the tree stage's placement parasitics; the worst moved by 81.4 ps
+  (``u_ingress3.record[257]``). By group: ``u_ingress3`` and ``u_ingress2`` 274 each, the
+  egress lanes 195, ``u_pt_stage2`` 139, ``u_dispatch`` 60, ``u_steer`` 32.
+- The capture clock of ``u_ingress3.record[257]`` arrives at 612.5 ps with placement
+  parasitics and at 675.3 ps with the global route's. The gain is in four nets of its branch
+  (``clknet_2_2_1`` to ``clknet_4_10_0``), whose capacitance nearly doubled (8.9 to 16.9 fF,
+  10.5 to 19.4 fF): the global route takes that branch round, where the tree builder drew it
+  straight. The reference register of the input budgets moved by 1.5 ps.
+
+``flow/scripts/hold_from_route.tcl`` routes the tree globally once in the tree stage, reads
+every endpoint's hold slack with both parasitic estimates, and gives each register that the
+route makes worse that much more hold uncertainty for the repair (a pin's uncertainty replaces
+the clock's, so the SDC's setup and hold values come along). It removes them after repair.
+On the fourth pass's tree database (``runs/probes/hold_from_route_test.tcl``) the endpoint
+above read -52.9 ps with placement parasitics and the added uncertainty, the same as with the
+global route's, its setup slack did not move, and it read +20.9 ps again after removal.
+
+In the fifth pass's tree stage (cts-17) it found 4,691 of 12,084 endpoints worse after the
+global route, and gave 3,455 registers up to 113.7 ps more hold uncertainty. Hold repair then
+started at -179.0 ps on 5,476 endpoints, inserted 21,987 buffers, reached the limit of 60% of
+the top's instances (RSZ-0060) and still left -32.6 ps (``u_egress.g_lane[3].data[47]``). The
+stage stopped. The top's registers are spread too far apart in clock arrival for hold buffers
+to absorb, so ``WGS_HOLD_FROM_ROUTE`` is 0 and the tree stage repairs hold on placement's
+estimate as before (cts-18: 12,780 hold buffers).
+
+Two more findings point at the tree rather than at repair:
+
+- The routed top's clock paths run through buffers named ``wire*`` and ``max_length*``
+  (``wire33329`` at the clock port, ``wire33337`` and ``max_length33336`` below
+  ``clkbuf_5_2_0_clk_regs``). A first reading put them in the detailed placement's database.
+  The rebuild below shows otherwise: none stands on a clock net in the global placement, resize
+  or detailed placement databases, and the tree builder's own long-wire repair
+  (``-repair_clock_nets``; RSZ-0047, RSZ-0048) put 41 buffers on 25 of the tree's nets after
+  building it (``runs/probes/top_clock_buffers.tcl``).
+- The global route's report reads a setup skew of 484 ps between ``u_steer.wr_valid[6]``
+  (735 ps) and the bank clock pin ``u_bank1/clk`` (280 ps plus the bank's own latency from its
+  view), and at the fast corner the clock of ``u_ingress3.record[271]`` arrives 124 ps after the
+  reference register of the input budgets.
+
+These are the next pass's work at the top: a tree whose leaf nets are not stretched between the
+partitions (below), and branches that the global route does not take round the partitions.
+
+The top (route-12)
+------------------
+
+Synthesis (37 s), placement and the tree repeated the fourth pass's flow with the changes
+above. After detailed placement setup read -41.7 ps; after the tree's repair -7.0 ps, with
+12,780 hold buffers and hold +7.3 ps on placement's estimate (cts-18).
+
+Global route (grt-17, 42 min 33 s) has no overflow; usage M2 31.2%, M3 17.0%, M4 24.8%, M5
+8.6%, M6 10.7%, M7 2.2%. Repair after it buffered 1,836 nets and resized 1,001 cells for slew
+(29 min), and took setup to -21.2 ps on two endpoints (``u_steer.wr_data`` into
+``u_bank3/wr_data[21]``, TNS -64.5 ps). 19 pins are over the slew limit, against 269 in grt-15.
+Hold reads -73.7 ps at the fast corner (``se3_data[271]`` into ``u_ingress3.record[271]``).
+
+The reservation partition
+-------------------------
+
+The fourth pass's ``wgs_resv`` left 37 clock pins over the 60 ps slew limit at TT, at clones of
+8 flops that lay far apart (signoff-9). ``clone_gates.tcl`` now also splits a group until its
+flops lie within ``WGS_GATE_SPAN`` um of each other either way; ``wgs_resv`` sets 20. Its tree
+stage ran again from the fourth pass's placement (cts-19): 686 gates in place of 480.
+
+``runs/probes/clock_slew_tt.tcl`` counts clock input pins over 60 ps at TT with global-route
+parasitics. On the fourth pass's global route it counts 39 (sign-off counted 37 on the routed
+layout); on grt-16, 2, both at the SRAM's clock pin ``u_batch_table.u_macro/clk``.
+
+The detailed route (route-11) took 26 min 14 s on 7 threads, 18.1 GB at its peak, to no
+violations in 7 iterations. Sign-off's clocks, slack and electrical checks on its final
+database, before the threshold-voltage ECO: clocks pass, electrical passes, setup -6.7 ps on 8
+endpoints (``cfg_wdata_q[9]`` into a cloned gate's enable), hold +7.0 ps. The ECO (vt-3)
+swapped 34 cells, took none back, and reached setup +15.5 ps and hold +7.0 ps in the flow's
+report. The handed-off abstract is the fourth pass's line for line, so the top's layout holds
+it; its views' clock tree arcs moved by 6.6 ps (min) and -0.4 ps (max) at SS.
+
+The bank
+--------
+
+The bank keeps the fourth pass's layout (vt-2). Two tree-stage variants of its clock gates ran
+from its placement to judge the next pass:
+
+- 8 flops a clone within 20 um (cts-20): 1,435 gates in place of 719. Setup before repair read
+  -819.9 ps on 1,597 endpoints (the fourth pass's tree, -628.5 ps on 1,007), mostly at the
+  clones' enables; after repair -122.0 ps (fourth pass 0.0), with 6,782 hold buffers (7,232).
+  Its global route was stopped to keep memory for the top's detailed route.

@@ -1,0 +1,55 @@
+# PROBE: the spread of clock arrival at the top's registers and at the partitions' clock pins
+# after the tree, with placement parasitics and the tree wires at M5 (as cts_pre.tcl sets them),
+# at the slow corner. Prints earliest, mean and latest rise arrival for the top's clk registers,
+# for those of them at the top's ports, and for the partitions' clock pins (whose own latency is
+# in their views). Run with the flow's run target and PROBE_ODB (default 4_1_cts.odb).
+# It fails when no register is found, so a wrong database does not read as a tight tree.
+source $::env(SCRIPTS_DIR)/load.tcl
+set odb [expr { [info exists ::env(PROBE_ODB)] ? $::env(PROBE_ODB) : "4_1_cts.odb" }]
+load_design $odb 4_cts.sdc
+set_propagated_clock [all_clocks]
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+
+proc spread { label pins } {
+  if { [llength $pins] == 0 } {
+    utl::error FLW 991 "no $label clock pins"
+  }
+  set values {}
+  set named {}
+  foreach pin $pins {
+    set arrival [get_property $pin arrival_max_rise]
+    if { $arrival eq "" } { continue }
+    lappend values $arrival
+    lappend named [list $arrival [get_full_name $pin]]
+  }
+  set sorted [lsort -real $values]
+  set by_arrival [lsort -real -index 0 $named]
+  set sum 0.0
+  foreach v $values { set sum [expr { $sum + $v }] }
+  puts [format "PROBE %-28s %5d pins  earliest %7.1f  mean %7.1f  latest %7.1f  spread %6.1f ps" \
+    $label [llength $values] [lindex $sorted 0] [expr { $sum / [llength $values] }] \
+    [lindex $sorted end] [expr { [lindex $sorted end] - [lindex $sorted 0] }]]
+  puts "PROBE   earliest [lindex $by_arrival 0 1], latest [lindex $by_arrival end 1]"
+}
+
+set regs [all_registers -clock clk -edge_triggered -clock_pins]
+set is_clock_pin [dict create]
+foreach pin $regs { dict set is_clock_pin [get_full_name $pin] 1 }
+set top_regs {}
+set macro_pins [get_pins {u_bank0/clk u_bank1/clk u_bank2/clk u_bank3/clk u_resv/clk}]
+foreach pin $regs {
+  if { ![regexp {^u_(bank[0-3]|resv)/} [get_full_name $pin]] } {
+    lappend top_regs $pin
+  }
+}
+set groups [dict create]
+foreach pin $top_regs {
+  regexp {^([^./]+)} [get_full_name $pin] -> group
+  dict lappend groups $group $pin
+}
+spread "top registers" $top_regs
+dict for {group pins} $groups {
+  if { [llength $pins] >= 50 } { spread "  $group" $pins }
+}
+spread "partition clock pins" $macro_pins
