@@ -119,3 +119,104 @@ from its placement to judge the next pass:
   -819.9 ps on 1,597 endpoints (the fourth pass's tree, -628.5 ps on 1,007), mostly at the
   clones' enables; after repair -122.0 ps (fourth pass 0.0), with 6,782 hold buffers (7,232).
   Its global route was stopped to keep memory for the top's detailed route.
+
+Rebuild in an empty build folder
+--------------------------------
+
+The build folder was lost with the machine between two sessions, so every level was rebuilt
+from the committed files (``make bank-handoff``, ``resv-handoff``, then the top), on the same
+thread counts.
+
+``wgs_resv`` repeated the fifth pass exactly: 686 gates, 1,239 hold buffers, no global-route
+overflow, a detailed route to no violations in 7 iterations (25 min 49 s, 18.2 GB), and the
+same 34 cells swapped to SLVT by the ECO, to setup +15.5 ps and hold +7.0 ps (vt-4). Its whole
+sign-off run (signoff-14) ends SIGNOFF OPEN: 27 checks pass, among them slack, clocks,
+electrical, DRC, LVS, routing, IR drop and mutants, and the die-area goal is open. The figures
+that it records are those of signoff-12, digit for digit. Scan shift (both chains, 2,702 flops
+each) and the reset simulation pass on its final netlist.
+
+The bank repeated synthesis, placement and its tree (7,232 hold buffers, as cts-14), but its
+global route ended its 30 extra iterations with 4 edges each one track over capacity (grt-18),
+where the fourth pass's had none (grt-13). The four edges lie beside the SRAM rows, on M3, M5 and
+M6. The bank's global route now leaves such overflow to the detailed router
+(``-allow_congestion``), whose result the sign-off command's routing and DRC checks judge.
+
+The top's tree, probed
+~~~~~~~~~~~~~~~~~~~~~~
+
+While the partitions were routed, the top was placed and its tree built on the partitions'
+tree-stage views (probes only; the top that is handed off is built on the final views). Two
+probes read the tree: ``runs/probes/top_clock_buffers.tcl`` lists the buffers on clock nets
+that the tree builder did not name, and ``runs/probes/top_clock_arrival.tcl`` gives the spread
+of clock arrival at the slow corner with placement parasitics.
+
+- Global placement, resize and detailed placement put no buffer on a clock net. The tree
+  builder's long-wire repair put 41 (``wire*``, ``max_length*``, SLVT ``BUFx12f`` and
+  ``BUFx16f``) on 25 of its nets, from the clock port's net to leaf nets of 10 to 19 sinks.
+- The top's 4,755 registers on ``clk`` spread over 222.0 ps (515.3 to 737.3 ps; mean 611.2):
+  ``u_steer`` 157.1 ps, ``u_ingress0`` 148.4 ps, ``u_egress`` 127.7 ps, the pass-through stages
+  34 to 51 ps. The latest register, ``u_steer.wr_data[40]``, takes its clock from the fifth
+  level of the tree through three long-wire buffers in a row (30.6, 93.0 and 38.4 ps) and a
+  leaf buffer (79.6 ps): its leaf cluster lies far from the tree's tap, since the tree's taps
+  avoid the partitions, which cover most of the core.
+
+Three changes to the tree builder's arguments were tried, each from the same placement:
+
+- Buffers every 60 um along the tree (``-distance_between_buffers 60``) and no long-wire
+  repair: the tree came out three levels shallower (9 buffers from the root in place of 12),
+  and setup before repair read -355.7 ps in place of -110.0 ps. Stopped during repair.
+- Two levels of sink clustering (``-sink_clustering_levels 2``): the same tree, buffer for
+  buffer.
+- Leaf clusters of at most 12 sinks within 30 um: 23 long wires in place of 25, and the spread
+  221.7 ps.
+
+None of them narrows the spread: it lies in the tree's shape over a core that the partitions
+fill.
+
+Clock regions and balance chains
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``flow/scripts/clock_regions.tcl`` groups the registers on ``clk`` by place, at most 40 um
+either way (``WGS_CLOCK_REGION``), and gives each group a ``BUFx12`` of its own before the tree
+is built; the clock gates' stand-in flops and the partitions stay on the clock net. The tree
+builder then builds a small tree below each region buffer and one above them.
+``flow/scripts/balance_regions.tcl`` runs after the tree, once the gates have their leaves: it
+reads each group's mean arrival (a region's registers, the registers behind a clock gate, or a
+partition's clock pin plus the insertion delay of its slow view) and puts a chain of ``BUFx2``
+in front of each group's root, up to the latest group's arrival, in three rounds with placement
+parasitics. All on the tree-stage probe:
+
+====== ======================================= ============ ========== ============ ============
+Run    Tree                                    Reg. spread  Reg. mean  Hold buffers Setup after
+                                                                                    repair
+====== ======================================= ============ ========== ============ ============
+cts-25 as committed before                     222.0 ps     611.2 ps   13,333       0.0 ps
+cts-29 regions only (195)                      168.8 ps     782.5 ps   11,305       0.0 ps
+cts-30 regions, chains, gates inside regions   94.6 ps      897.8 ps   11,091       -1.3 ps
+cts-31 regions, chains, each gate a group      36.3 ps      998.1 ps   14,201       -1.9 ps
+cts-33 as cts-31, ``-no_insertion_delay``      44.6 ps      786.2 ps   11,896       -6.2 ps
+====== ======================================= ============ ========== ============ ============
+
+- Inside a region the registers' arrivals spread by 9 ps at most; the regions' means spread by
+  179 ps before the chains and by 35 to 44 ps after them.
+- With the gates inside the regions (cts-30), the registers behind the egress lanes' gates came
+  a gate delay late (``u_egress`` 90.9 ps). Each gate is now a group of its own, read by the
+  registers behind it.
+- The tree builder balances the region trees against the partitions' insertion delay (260 ps
+  in the bank's slow view) with delay buffers in the tree above the regions (201 to 287 of
+  them, chains of ten ``BUFx12`` on one branch), which took the registers to about 1,000 ps.
+  Hold at the shader-engine inputs then read -120.5 ps before repair: the input budgets count
+  from a reference register, and the 5% early and late derates of the SDC act on about 1 ns of
+  clock path that the input delay and the capture register do not share. With
+  ``-no_insertion_delay`` the chains alone balance the partitions as well, and the registers
+  arrive 212 ps earlier.
+
+The top takes cts-33's tree: ``WGS_CLOCK_REGION = 40``, ``WGS_BALANCE_BUF = BUFx2_ASAP7_75t_L`` and
+``CTS_ARGS`` with ``-no_insertion_delay``. It costs 2,845 chain buffers on the clock and
+6.2 ps of setup at the tree stage. Whether the spread survives routing, and what it does to the
+sign-off command's port skew, hold and power, is for the top's next global and detailed route
+on the final views.
+
+The bank's gates within 20 um (cts-24, 16 flops a clone, 1,092 gates) took setup to -88.9 ps
+after repair, against 0.0 ps with the committed gates, at the clones' enables; the bank keeps
+its gates.

@@ -134,3 +134,14 @@ grt-19,wgs_resv,75ae5d2,grt,as grt-16: no overflow,,,,,,6 min,Rebuild
 route-13,wgs_resv,75ae5d2,route,as route-11: 0 violations in 7 iterations on 7 threads (14211 / 2364 / 1710 / 85 / 1 / 1 / 0); 18.2 GB peak,,,,,,26 min,Rebuild
 vt-4,wgs_resv,75ae5d2,route,as vt-3: 34 cells LVT to SLVT; setup -6.7 to +15.5 ps; hold +7.0 ps,,6329,,15.5,0.000,3 min,Rebuild
 signoff-14,wgs_resv,75ae5d2,signoff,whole run with --record on vt-4 (6 cores): SIGNOFF OPEN; 27 passed incl. slack clocks electrical DRC LVS routing IR mutants; open goals (die area 16617 um2); figures equal to signoff-12's,,6329,,15.5,,13 min,Rebuild
+top-place-8,wgs_top,c7c648a,place,probe on the partitions' tree-stage views (bank cts-22; wgs_resv cts-23): after detailed placement +4.7 ps and fast hold -10.2 ps; no buffer on a clock net in global placement resize or detailed placement,,,,4.7,0.000,9 min,Rebuild
+cts-25,wgs_top,c7c648a,cts,probe on top-place-8: the tree's long-wire repair put 41 buffers on 25 clock nets; 4755 clk registers spread 222.0 ps at SS (placement parasitics); 13333 hold buffers; hold +8.3 ps,,,,0.0,0.000,2 min,Rebuild
+cts-26,wgs_top,c7c648a,cts,probe: buffers every 60 um and no long-wire repair: 9 buffers from the root in place of 12; setup -355.7 ps before repair (cts-25: -110.0); stopped in repair,,,,-355.7,,,Rebuild
+cts-27,wgs_top,c7c648a,cts,probe: two levels of sink clustering: the same tree as cts-25 buffer for buffer,,,,0.0,0.000,2 min,Rebuild
+cts-28,wgs_top,c7c648a,cts,probe: leaf clusters of at most 12 sinks within 30 um: 23 long wires (35 buffers); spread 221.7 ps; 12798 hold buffers; hold +7.3 ps,,,,0.0,0.000,2 min,Rebuild
+cts-24,wgs_bank,c7c648a,cts,variant as cts-21: gates cloned to 16 flops within 20 um (1092 gates); setup -763.6 ps before repair and -88.9 ps after (cts-22: 0.0); 6025 hold buffers; hold -1.7 ps against its 10 ps margin; not taken,,,,-88.9,,,Rebuild
+cts-29,wgs_top,c7c648a,cts,probe: clock regions of 40 um (195 region buffers): 169 ps of spread; region trees within 9 ps but their means over 179 ps; 201 delay buffers from the tree builder; 11305 hold buffers,,,,0.0,0.000,3 min,Rebuild
+cts-30,wgs_top,c7c648a,cts,probe: regions and balance chains (1097 BUFx2) with the gates inside the regions: 94.6 ps of spread (u_egress 90.9 ps behind its gates); 11091 hold buffers,,,,-1.3,,3 min,Rebuild
+cts-31,wgs_top,c7c648a,cts,probe: regions and balance chains (1731 BUFx2) with each gate a group: 36.3 ps of spread; registers at 998 ps mean; hold -120.5 ps before repair (input ports: 5% derates on about 1 ns of latency); 14201 hold buffers,,,,-1.9,,4 min,Rebuild
+cts-32,wgs_top,c7c648a,cts,probe: as cts-31 with -delay_buffer_derate 0: 287 delay buffers from the tree builder all the same; no change,,,,,,4 min,Rebuild
+cts-33,wgs_top,c7c648a,cts,probe: as cts-31 with -no_insertion_delay: groups 485 to 744 ps before balancing; 2845 BUFx2; 44.6 ps of spread; registers at 786 ps mean; 11896 hold buffers; setup -6.2 ps after repair; taken for the top,,,,-6.2,,4 min,Rebuild

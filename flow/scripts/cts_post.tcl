@@ -5,6 +5,10 @@
 if { [info exists ::wgs_gates] } {
   source $::env(WGS_FLOW)/scripts/gate_clocks.tcl
 }
+# Clock regions (clock_regions.tcl) are balanced once the gates have their leaves.
+if { [info exists ::env(WGS_CLOCK_REGION)] && $::env(WGS_CLOCK_REGION) != "" } {
+  source $::env(WGS_FLOW)/scripts/balance_regions.tcl
+}
 set ::clock_tree_built 1
 read_sdc $::env(WGS_SDC)
 if { [info exists ::env(WGS_FLOW_CONSTRAINTS)] && $::env(WGS_FLOW_CONSTRAINTS) != "" } {

@@ -7,3 +7,8 @@ set_wire_rc -clock -layer M5
 if { [info exists ::env(WGS_GATE_SINKS)] } {
   source $::env(WGS_FLOW)/scripts/clone_gates.tcl
 }
+
+# CLOCK REGIONS
+if { [info exists ::env(WGS_CLOCK_REGION)] && $::env(WGS_CLOCK_REGION) != "" } {
+  source $::env(WGS_FLOW)/scripts/clock_regions.tcl
+}

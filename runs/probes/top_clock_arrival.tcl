@@ -53,3 +53,44 @@ dict for {group pins} $groups {
   if { [llength $pins] >= 50 } { spread "  $group" $pins }
 }
 spread "partition clock pins" $macro_pins
+# With clock regions (clock_regions.tcl): the spread of the regions' mean arrivals and the widest
+# spread inside one region, each region's registers found below its buffer through the tree.
+set block [ord::get_db_block]
+set region_means {}
+set widest 0.0
+set widest_name none
+foreach inst [$block getInsts] {
+  if { ![regexp {^clkregion_[0-9]+$} [$inst getName]] } { continue }
+  set queue [list [[$inst findITerm Y] getNet]]
+  set arrivals {}
+  while { [llength $queue] > 0 } {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if { $net == "NULL" } { continue }
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isInputSignal] } { continue }
+      set load [$iterm getInst]
+      if { [regexp {^(BUF|INV|HB)} [[$load getMaster] getName]] } {
+        lappend queue [[$load findITerm Y] getNet]
+      } else {
+        set arrival [get_property [get_pins "[$load getName]/[[$iterm getMTerm] getName]"] arrival_max_rise]
+        if { $arrival ne "" } { lappend arrivals $arrival }
+      }
+    }
+  }
+  if { [llength $arrivals] == 0 } { continue }
+  set sorted [lsort -real $arrivals]
+  set sum 0.0
+  foreach v $arrivals { set sum [expr { $sum + $v }] }
+  lappend region_means [expr { $sum / [llength $arrivals] }]
+  if { [lindex $sorted end] - [lindex $sorted 0] > $widest } {
+    set widest [expr { [lindex $sorted end] - [lindex $sorted 0] }]
+    set widest_name "[$inst getName] ([llength $arrivals] sinks)"
+  }
+}
+if { [llength $region_means] > 0 } {
+  set sorted [lsort -real $region_means]
+  puts [format "PROBE %d regions: mean arrivals %.1f to %.1f ps (spread %.1f); widest inside one: %.1f ps at %s" \
+    [llength $region_means] [lindex $sorted 0] [lindex $sorted end] \
+    [expr { [lindex $sorted end] - [lindex $sorted 0] }] $widest $widest_name]
+}
