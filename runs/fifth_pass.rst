@@ -195,6 +195,8 @@ cts-29 regions only (195)                      168.8 ps     782.5 ps   11,305   
 cts-30 regions, chains, gates inside regions   94.6 ps      897.8 ps   11,091       -1.3 ps
 cts-31 regions, chains, each gate a group      36.3 ps      998.1 ps   14,201       -1.9 ps
 cts-33 as cts-31, ``-no_insertion_delay``      44.6 ps      786.2 ps   11,896       -6.2 ps
+cts-34 as cts-33, placed again (top-place-9)   75.0 ps      952.8 ps   11,675       0.0 ps
+cts-35 as cts-34, partitions moved up the tree 37.2 ps      849.0 ps   9,238        0.0 ps
 ====== ======================================= ============ ========== ============ ============
 
 - Inside a region the registers' arrivals spread by 9 ps at most; the regions' means spread by
@@ -211,9 +213,17 @@ cts-33 as cts-31, ``-no_insertion_delay``      44.6 ps      786.2 ps   11,896   
   ``-no_insertion_delay`` the chains alone balance the partitions as well, and the registers
   arrive 212 ps earlier.
 
-The top takes cts-33's tree: ``WGS_CLOCK_REGION = 40``, ``WGS_BALANCE_BUF = BUFx2_ASAP7_75t_L`` and
-``CTS_ARGS`` with ``-no_insertion_delay``. It costs 2,845 chain buffers on the clock and
-6.2 ps of setup at the tree stage. Whether the spread survives routing, and what it does to the
+- On the second placement (cts-34) the banks came last of all groups (``u_bank0`` at 904.7 ps:
+  its clock pin's arrival plus the 260 ps of its view), 160 ps after the latest region, and
+  every chain was sized to them: 4,450 chain buffers. A partition later than every region now
+  takes its clock from higher up the tree, one buffer level at a time, and a buffer left without
+  a load goes (cts-35: 34 levels in all, 2,293 chain buffers, registers 104 ps earlier).
+- After hold repair the detailed placement moves the stacked hold buffers, by up to 42 um:
+  hold read +10.0 ps at the end of repair and -6.7 ps after legalization in cts-34, +6.0 ps in
+  cts-35.
+
+The top takes cts-35's tree: ``WGS_CLOCK_REGION = 40``, ``WGS_BALANCE_BUF = BUFx2_ASAP7_75t_L`` and
+``CTS_ARGS`` with ``-no_insertion_delay``. It costs 2,293 chain buffers on the clock. Whether the spread survives routing, and what it does to the
 sign-off command's port skew, hold and power, is for the top's next global and detailed route
 on the final views.
 

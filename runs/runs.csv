@@ -145,3 +145,6 @@ cts-30,wgs_top,c7c648a,cts,probe: regions and balance chains (1097 BUFx2) with t
 cts-31,wgs_top,c7c648a,cts,probe: regions and balance chains (1731 BUFx2) with each gate a group: 36.3 ps of spread; registers at 998 ps mean; hold -120.5 ps before repair (input ports: 5% derates on about 1 ns of latency); 14201 hold buffers,,,,-1.9,,4 min,Rebuild
 cts-32,wgs_top,c7c648a,cts,probe: as cts-31 with -delay_buffer_derate 0: 287 delay buffers from the tree builder all the same; no change,,,,,,4 min,Rebuild
 cts-33,wgs_top,c7c648a,cts,probe: as cts-31 with -no_insertion_delay: groups 485 to 744 ps before balancing; 2845 BUFx2; 44.6 ps of spread; registers at 786 ps mean; 11896 hold buffers; setup -6.2 ps after repair; taken for the top,,,,-6.2,,4 min,Rebuild
+top-place-9,wgs_top,e6d4fdb,place,probe on the tree-stage views as top-place-8 (make top-cts reran synthesis and placement),,,,,,12 min,Rebuild
+cts-34,wgs_top,e6d4fdb,cts,probe: the committed regions and chains on top-place-9: 189 regions; groups 506.8 to 904.7 ps with the banks latest; 4450 BUFx2; spread 75.0 ps; registers at 952.8 ps mean; 11675 hold buffers; hold -6.7 ps after legalization,,,,0.0,0.000,5 min,Rebuild
+cts-35,wgs_top,e6d4fdb,cts,probe: as cts-34 with the partitions moved up the tree by 34 levels in all: 2293 BUFx2; spread 37.2 ps; registers at 849.0 ps mean; 9238 hold buffers; hold +6.0 ps; taken for the top,,,,0.0,0.000,6 min,Rebuild

@@ -1,16 +1,16 @@
 # CLOCK REGION BALANCE
-# The tree builder balances the trees below the region buffers of clock_regions.tcl only
-# coarsely: inside a region the registers' clock arrivals spread by 9 ps at most, but the
-# regions' mean arrivals spread over 179 ps at the slow corner, since the tree above them
-# reaches some regions through long-wire buffers and others directly. Here every region, and
-# every partition (its clock pin's arrival plus the insertion delay of its slow view) and clock
-# gate on the clock net (the mean arrival at the registers behind it), gets a
-# chain of buffers in front of its root, enough to bring its mean arrival up to the latest
-# group's. Three rounds, each with placement parasitics: the first with an assumed delay a
-# buffer, the others with the delay that the previous round measured. Runs after the tree and
-# gate_clocks.tcl, and before the SDC is read again, so that the port budgets count from the
-# balanced arrival.
+# Inside a region of clock_regions.tcl the registers' clock arrivals spread by 9 ps at most, but
+# the regions' mean arrivals spread over 179 ps at the slow corner, since the tree above them
+# reaches some regions through long-wire buffers and others directly. Here every group on the
+# clock net gets a chain of WGS_BALANCE_BUF in front of its root, enough to bring its mean
+# arrival up to the latest group's: a region (the mean arrival at its registers), a clock gate
+# (at the registers behind it) and a partition (at its clock pin, plus the insertion delay of
+# its slow view). Three rounds, each with placement parasitics: the first with an assumed
+# delay a buffer, the others with the delay that the previous round measured. Runs after the
+# tree and gate_clocks.tcl, and before the SDC is read again, so that the port budgets count
+# from the balanced arrival.
 
+source $::env(WGS_FLOW)/scripts/clock_groups.tcl
 set block [ord::get_db_block]
 set balance_master [[ord::get_db] findMaster $::env(WGS_BALANCE_BUF)]
 if { $balance_master == "NULL" } {
@@ -35,32 +35,11 @@ set_propagated_clock [all_clocks]
 
 # A group is a region buffer or a partition: its entry pin and how its arrival is read.
 proc wgs_region_arrival { inst output } {
-  set queue [list [[$inst findITerm $output] getNet]]
-  set sum 0.0
-  set count 0
-  while { [llength $queue] > 0 } {
-    set net [lindex $queue 0]
-    set queue [lrange $queue 1 end]
-    if { $net == "NULL" } { continue }
-    foreach iterm [$net getITerms] {
-      if { ![$iterm isInputSignal] } { continue }
-      set load [$iterm getInst]
-      if { [regexp {^(BUF|INV|HB)} [[$load getMaster] getName]] } {
-        lappend queue [[$load findITerm Y] getNet]
-      } else {
-        set arrival [get_property [get_pins "[$load getName]/[[$iterm getMTerm] getName]"] \
-          arrival_max_rise]
-        if { $arrival ne "" } {
-          set sum [expr { $sum + $arrival }]
-          incr count
-        }
-      }
-    }
-  }
-  if { $count == 0 } {
+  set arrivals [wgs_sink_arrivals $inst $output]
+  if { [llength $arrivals] == 0 } {
     utl::error FLW 968 "balance_regions.tcl: no timed sink below [$inst getName]"
   }
-  return [expr { $sum / $count }]
+  return [expr { [tcl::mathop::+ {*}$arrivals] / [llength $arrivals] }]
 }
 
 proc wgs_group_arrivals { groups view_latency } {
@@ -75,7 +54,8 @@ proc wgs_group_arrivals { groups view_latency } {
       if { $arrival eq "" } {
         utl::error FLW 969 "balance_regions.tcl: no clock arrival at $name"
       }
-      dict set arrivals $name [expr { $arrival + [dict get $view_latency [[$inst getMaster] getName]] }]
+      set latency [dict get $view_latency [[$inst getMaster] getName]]
+      dict set arrivals $name [expr { $arrival + $latency }]
     } else {
       dict set arrivals $name [wgs_region_arrival $inst Y]
     }
@@ -110,7 +90,8 @@ set groups [dict create]
 foreach inst [$block getInsts] {
   if { [regexp {^clkregion_[0-9]+$} [$inst getName]] } {
     dict set groups [$inst getName] [$inst findITerm A]
-  } elseif { [[$inst getMaster] isBlock] && [dict exists $view_latency [[$inst getMaster] getName]] } {
+  } elseif { [[$inst getMaster] isBlock]
+             && [dict exists $view_latency [[$inst getMaster] getName]] } {
     dict set groups [$inst getName] [$inst findITerm clk]
   }
 }
@@ -129,8 +110,66 @@ estimate_parasitics -placement
 set arrivals [wgs_group_arrivals $groups $view_latency]
 set target [tcl::mathfunc::max {*}[dict values $arrivals]]
 set first [tcl::mathfunc::min {*}[dict values $arrivals]]
-utl::info FLW 971 [format "%d clock groups, mean arrivals %.1f to %.1f ps before balancing" \
-  [dict size $groups] $first $target]
+set latest [lrange [lsort -real -decreasing -stride 2 -index 1 $arrivals] 0 5]
+utl::info FLW 971 [format "%d clock groups, mean arrivals %.1f to %.1f ps before balancing;\
+  latest: %s" [dict size $groups] $first $target $latest]
+
+# A partition's own tree is deeper than a region's, so the partitions came last of all groups and
+# set the target for every chain (a bank at 905 ps against 745 ps for the latest region on the
+# tree-stage probe). A partition later than every other group takes its clock from higher up
+# the tree instead: its pin moves to the input net of the buffer that drives it, one level at a
+# time, until it is no later than the other groups (its chain then makes up the rest); a buffer
+# left without a load goes.
+set others {}
+dict for {name arrival} $arrivals {
+  if { ![[[[dict get $groups $name] getInst] getMaster] isBlock] } {
+    lappend others $arrival
+  }
+}
+set others_latest [tcl::mathfunc::max {*}$others]
+set raised 0
+dict for {name arrival} $arrivals {
+  set entry [dict get $groups $name]
+  set inst [$entry getInst]
+  if { ![[$inst getMaster] isBlock] } {
+    continue
+  }
+  set latency [dict get $view_latency [[$inst getMaster] getName]]
+  while { $arrival > $others_latest } {
+    set net [$entry getNet]
+    set driver [$net getFirstOutput]
+    if { $driver == "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]] } {
+      break
+    }
+    set buffer [$driver getInst]
+    set input [get_pins "[$buffer getName]/A"]
+    set above [get_property $input arrival_max_rise]
+    if { $above eq "" } {
+      break
+    }
+    set upstream [[$buffer findITerm A] getNet]
+    $entry disconnect
+    $entry connect $upstream
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if { [$iterm isInputSignal] } { incr loads }
+    }
+    if { $loads == 0 } {
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $net
+    }
+    estimate_parasitics -placement
+    set arrival [expr { [get_property [get_pins "[$inst getName]/[[$entry getMTerm] getName]"] \
+      arrival_max_rise] + $latency }]
+    incr raised
+  }
+}
+if { $raised > 0 } {
+  set arrivals [wgs_group_arrivals $groups $view_latency]
+  utl::info FLW 974 [format "partitions moved up the tree by %d levels in all; groups %.1f to\
+    %.1f ps" $raised [tcl::mathfunc::min {*}[dict values $arrivals]] \
+    [tcl::mathfunc::max {*}[dict values $arrivals]]]
+}
 for { set round 1 } { $round <= 3 } { incr round } {
   set target [tcl::mathfunc::max {*}[dict values $arrivals]]
   set added [dict create]

@@ -3,19 +3,15 @@
 # leaf clusters hang from long wires that the tree builder's long-wire repair then buffers on
 # their own: the top's registers spread over 222 ps at the slow corner, 148 ps within one
 # shader-engine port's ingress registers (runs/fifth_pass.rst, the top's tree). With
-# WGS_CLOCK_REGION (um), the registers on the clock net are grouped by place, as clone_gates.tcl
-# groups a gate's sinks (at most WGS_CLOCK_REGION_SINKS a group, within WGS_CLOCK_REGION um either
-# way), and each group gets a buffer of its own at its centre; the clock gates stay on the clock
-# net. The tree builder then builds a
-# compact tree below each region buffer and one above them, and balances the region trees'
-# latencies against each other (CTS-0033), as it does for the partitions' macro tree. The
-# partitions' clock pins stay on the clock net itself. Runs after clone_gates.tcl, whose stand-in
-# flops for the clock gates are grouped with the registers.
+# WGS_CLOCK_REGION (um), the registers on the clock net are grouped by place (sink_groups in
+# clock_groups.tcl: at most WGS_CLOCK_REGION_SINKS a group, within WGS_CLOCK_REGION um either
+# way), and each group gets a buffer of its own at its centre. The tree builder then builds a
+# compact tree below each region buffer and one above the region buffers, the partitions' clock
+# pins and the clock gates' stand-in flops, which stay on the clock net. balance_regions.tcl
+# evens out the groups' arrivals after the tree. Runs after clone_gates.tcl.
 
 set block [ord::get_db_block]
-if { [info procs ::sink_groups] == "" } {
-  utl::error FLW 963 "clock_regions.tcl needs sink_groups from clone_gates.tcl (WGS_GATE_SINKS)"
-}
+source $::env(WGS_FLOW)/scripts/clock_groups.tcl
 set region_span [expr { round($::env(WGS_CLOCK_REGION) * [$block getDefUnits]) }]
 set region_limit [expr { [info exists ::env(WGS_CLOCK_REGION_SINKS)]
                          ? $::env(WGS_CLOCK_REGION_SINKS) : 400 }]
@@ -59,17 +55,7 @@ foreach group [sink_groups $sinks $region_limit $region_span] {
   $net setSigType CLOCK
   [$buffer findITerm A] connect $clock_net
   [$buffer findITerm Y] connect $net
-  set xs 0
-  set ys 0
-  foreach entry $group {
-    lassign $entry iterm x y
-    $iterm disconnect
-    $iterm connect $net
-    incr xs $x
-    incr ys $y
-  }
-  $buffer setLocation [expr { $xs / [llength $group] }] [expr { $ys / [llength $group] }]
-  $buffer setPlacementStatus PLACED
+  wgs_move_sinks $group $net $buffer
   incr regions
 }
 add_global_connection -net VDD -pin_pattern {^VDD$} -power

@@ -16,23 +16,7 @@ set limit $::env(WGS_GATE_SINKS)
 set span [expr { [info exists ::env(WGS_GATE_SPAN)]
                  ? round($::env(WGS_GATE_SPAN) * [$block getDefUnits]) : 1000000000 }]
 
-proc sink_groups { sinks limit span } {
-  if { [llength $sinks] <= 1 } {
-    return [list $sinks]
-  }
-  set xs [lmap entry $sinks { lindex $entry 1 }]
-  set ys [lmap entry $sinks { lindex $entry 2 }]
-  set dx [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] }]
-  set dy [expr { [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]
-  if { [llength $sinks] <= $limit && max($dx, $dy) <= $span } {
-    return [list $sinks]
-  }
-  set index [expr { $dx >= $dy ? 1 : 2 }]
-  set sorted [lsort -integer -index $index $sinks]
-  set half [expr { [llength $sorted] / 2 }]
-  return [concat [sink_groups [lrange $sorted 0 [expr { $half - 1 }]] $limit $span] \
-    [sink_groups [lrange $sorted $half end] $limit $span]]
-}
+source $::env(WGS_FLOW)/scripts/clock_groups.tcl
 
 set gates 0
 set clones 0
@@ -76,17 +60,7 @@ foreach inst [$block getInsts] {
     set net [odb::dbNet_create $block "${name}_gclk"]
     $net setSigType CLOCK
     [$clone findITerm GCLK] connect $net
-    set xs 0
-    set ys 0
-    foreach entry $group {
-      lassign $entry iterm x y
-      $iterm disconnect
-      $iterm connect $net
-      incr xs $x
-      incr ys $y
-    }
-    $clone setLocation [expr { $xs / [llength $group] }] [expr { $ys / [llength $group] }]
-    $clone setPlacementStatus PLACED
+    wgs_move_sinks $group $net $clone
     incr clones
   }
 }

@@ -81,13 +81,13 @@ export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
 # Clock regions. The partitions fill most of the core, so the tree's taps stand off them and
 # some leaf clusters hang from long, separately buffered wires: the top's registers spread over
 # 222 ps at SS on the tree-stage probe (cts-25). The registers are grouped by place into regions
-# of at most 40 um either way, each with its own buffer (clock_regions.tcl), and after the tree
-# every region, clock gate and partition gets a chain of BUFx2 in front of its root that brings
-# its mean arrival up to the latest group's (balance_regions.tcl): 44.6 ps of spread and 11,896
-# hold buffers in place of 13,333 (cts-33). The tree builder's own balance against the
-# partitions' insertion delay is off (-no_insertion_delay): with it, it put 287 delay buffers
-# into the tree above the regions, and the registers arrived at about 1,000 ps in place of 786
-# (cts-32).
+# of at most 40 um either way, each with its own buffer (clock_regions.tcl). After the tree, a
+# partition later than every region moves up the tree, and every region, clock gate and
+# partition gets a chain of BUFx2 in front of its root that brings its mean arrival up to the
+# latest group's (balance_regions.tcl): 37.2 ps of spread and 9,238 hold buffers in place of
+# 13,333 (cts-35). The tree builder's own balance against the partitions' insertion delay is
+# off (-no_insertion_delay): with it, it put 287 delay buffers into the tree above the regions,
+# and the registers arrived at about 1,000 ps in place of 786 (cts-32, cts-33).
 export WGS_CLOCK_REGION       = 40
 export WGS_BALANCE_BUF        = BUFx2_ASAP7_75t_L
 export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \

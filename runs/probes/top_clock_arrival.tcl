@@ -5,6 +5,7 @@
 # in their views). Run with the flow's run target and PROBE_ODB (default 4_1_cts.odb).
 # It fails when no register is found, so a wrong database does not read as a tight tree.
 source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(WGS_FLOW)/scripts/clock_groups.tcl
 set odb [expr { [info exists ::env(PROBE_ODB)] ? $::env(PROBE_ODB) : "4_1_cts.odb" }]
 load_design $odb 4_cts.sdc
 set_propagated_clock [all_clocks]
@@ -61,23 +62,7 @@ set widest 0.0
 set widest_name none
 foreach inst [$block getInsts] {
   if { ![regexp {^clkregion_[0-9]+$} [$inst getName]] } { continue }
-  set queue [list [[$inst findITerm Y] getNet]]
-  set arrivals {}
-  while { [llength $queue] > 0 } {
-    set net [lindex $queue 0]
-    set queue [lrange $queue 1 end]
-    if { $net == "NULL" } { continue }
-    foreach iterm [$net getITerms] {
-      if { ![$iterm isInputSignal] } { continue }
-      set load [$iterm getInst]
-      if { [regexp {^(BUF|INV|HB)} [[$load getMaster] getName]] } {
-        lappend queue [[$load findITerm Y] getNet]
-      } else {
-        set arrival [get_property [get_pins "[$load getName]/[[$iterm getMTerm] getName]"] arrival_max_rise]
-        if { $arrival ne "" } { lappend arrivals $arrival }
-      }
-    }
-  }
+  set arrivals [wgs_sink_arrivals $inst Y]
   if { [llength $arrivals] == 0 } { continue }
   set sorted [lsort -real $arrivals]
   set sum 0.0
