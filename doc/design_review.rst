@@ -106,7 +106,8 @@ First review
        ``wgs_resv`` has 136.9 ps into ``u_ledger.free[83]`` with its extracted parasitics and
        the committed SDC (run route-2, ``make resv-loop``). The third pass's route has
        118.2 ps into ``u_ledger.free[335]`` (run loop-2), and the fourth pass's, after its
-       threshold-voltage ECO, 105.1 ps into the same register (run loop-3). Open: the B0
+       threshold-voltage ECO, 105.1 ps into the same register (run loop-3). The fifth pass's
+       (rebuilt as vt-4) has 110.5 ps into ``u_ledger.free[83]`` (run loop-4). Open: the B0
        sign-off.
    * - DR-9
      - medium

@@ -148,3 +148,5 @@ cts-33,wgs_top,c7c648a,cts,probe: as cts-31 with -no_insertion_delay: groups 485
 top-place-9,wgs_top,e6d4fdb,place,probe on the tree-stage views as top-place-8 (make top-cts reran synthesis and placement),,,,,,12 min,Rebuild
 cts-34,wgs_top,e6d4fdb,cts,probe: the committed regions and chains on top-place-9: 189 regions; groups 506.8 to 904.7 ps with the banks latest; 4450 BUFx2; spread 75.0 ps; registers at 952.8 ps mean; 11675 hold buffers; hold -6.7 ps after legalization,,,,0.0,0.000,5 min,Rebuild
 cts-35,wgs_top,e6d4fdb,cts,probe: as cts-34 with the partitions moved up the tree by 34 levels in all: 2293 BUFx2; spread 37.2 ps; registers at 849.0 ps mean; 9238 hold buffers; hold +6.0 ps; taken for the top,,,,0.0,0.000,6 min,Rebuild
+loop-4,wgs_resv,6494eba,route,make resv-loop on vt-4: loop 110.5 ps into u_ledger.free[83] from u_ledger.free[142],,,,,,1 min,Rebuild
+checks-2,wgs_resv,6494eba,signoff,make scan-shift and reset-sim on vt-4: PASS (2 chains of 2702 flops in 9 s; 0 control output bits X in 8 s),,,,,,1 min,Rebuild
