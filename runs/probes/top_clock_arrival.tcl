@@ -1,16 +1,24 @@
 # PROBE: the spread of clock arrival at the top's registers and at the partitions' clock pins
-# after the tree, with placement parasitics and the tree wires at M5 (as cts_pre.tcl sets them),
-# at the slow corner. Prints earliest, mean and latest rise arrival for the top's clk registers,
-# for those of them at the top's ports, and for the partitions' clock pins (whose own latency is
-# in their views). Run with the flow's run target and PROBE_ODB (default 4_1_cts.odb).
+# after the tree, with the tree wires at M5 (as cts_pre.tcl sets them), at the slow corner.
+# Prints earliest, mean and latest rise arrival for the top's clk registers, for each group of
+# 50 or more of them by instance name, for the partitions' clock pins (whose own latency is in
+# their views) and, with clock regions, for the regions. Run with the flow's run target and
+# PROBE_ODB (default 4_1_cts.odb), PROBE_SDC (default 4_cts.sdc) and PROBE_PARASITICS
+# (placement, or global_routing for a global route's database).
 # It fails when no register is found, so a wrong database does not read as a tight tree.
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(WGS_FLOW)/scripts/clock_groups.tcl
 set odb [expr { [info exists ::env(PROBE_ODB)] ? $::env(PROBE_ODB) : "4_1_cts.odb" }]
-load_design $odb 4_cts.sdc
+set sdc [expr { [info exists ::env(PROBE_SDC)] ? $::env(PROBE_SDC) : "4_cts.sdc" }]
+load_design $odb $sdc
 set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer M5
-estimate_parasitics -placement
+# PROBE_PARASITICS = global_routing reads a global route's database with its own estimate.
+if { [info exists ::env(PROBE_PARASITICS)] && $::env(PROBE_PARASITICS) == "global_routing" } {
+  estimate_parasitics -global_routing
+} else {
+  estimate_parasitics -placement
+}
 
 proc spread { label pins } {
   if { [llength $pins] == 0 } {
