@@ -223,9 +223,15 @@ cts-35 as cts-34, partitions moved up the tree 37.2 ps      849.0 ps   9,238    
   cts-35.
 
 The top takes cts-35's tree: ``WGS_CLOCK_REGION = 40``, ``WGS_BALANCE_BUF = BUFx2_ASAP7_75t_L`` and
-``CTS_ARGS`` with ``-no_insertion_delay``. It costs 2,293 chain buffers on the clock. Whether the spread survives routing, and what it does to the
-sign-off command's port skew, hold and power, is for the top's next global and detailed route
-on the final views.
+``CTS_ARGS`` with ``-no_insertion_delay``. It costs 2,293 chain buffers on the clock. A global route of the probe (grt-20, on the tree-stage views) has no overflow.
+With its parasitics the registers spread over 140.3 ps, not 37.2: the balance was measured on
+placement's estimate, and the global route takes the tree's upper branches round the
+partitions. Hold reads -36.4 ps, against -73.7 ps in grt-17 with the old tree. Setup reads
+-173.4 ps after repair on three endpoints, all behind one net of ``u_steer.wr_data[995]`` into
+``u_bank0`` that takes 636.6 ps; ``u_bank0``'s clock pin, moved up to the tree's second level,
+is reached over a wire of 167.5 ps. Balancing against the global route's parasitics, and what
+the tree does to the sign-off command's port skew and power, are for the top's route on the
+final views.
 
 The bank's gates within 20 um (cts-24, 16 flops a clone, 1,092 gates) took setup to -88.9 ps
 after repair, against 0.0 ps with the committed gates, at the clones' enables; the bank keeps

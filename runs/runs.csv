@@ -150,3 +150,4 @@ cts-34,wgs_top,e6d4fdb,cts,probe: the committed regions and chains on top-place-
 cts-35,wgs_top,e6d4fdb,cts,probe: as cts-34 with the partitions moved up the tree by 34 levels in all: 2293 BUFx2; spread 37.2 ps; registers at 849.0 ps mean; 9238 hold buffers; hold +6.0 ps; taken for the top,,,,0.0,0.000,6 min,Rebuild
 loop-4,wgs_resv,6494eba,route,make resv-loop on vt-4: loop 110.5 ps into u_ledger.free[83] from u_ledger.free[142],,,,,,1 min,Rebuild
 checks-2,wgs_resv,6494eba,signoff,make scan-shift and reset-sim on vt-4: PASS (2 chains of 2702 flops in 9 s; 0 control output bits X in 8 s),,,,,,1 min,Rebuild
+grt-20,wgs_top,6494eba,grt,probe on cts-35 (tree-stage views): no overflow (M2 30.0% M3 16.8% M4 25.3% M5 8.1% M6 11.0% M7 2.2%); with global-route parasitics the registers spread over 140.3 ps (37.2 at the tree stage); setup -254.2 to -173.4 ps after repair on 3 endpoints (u_steer.wr_data[995] into u_bank0: 636.6 ps on one net); hold -36.4 ps (grt-17: -73.7),,,,-173.4,-0.323,54 min,Rebuild
