@@ -151,3 +151,7 @@ cts-35,wgs_top,e6d4fdb,cts,probe: as cts-34 with the partitions moved up the tre
 loop-4,wgs_resv,6494eba,route,make resv-loop on vt-4: loop 110.5 ps into u_ledger.free[83] from u_ledger.free[142],,,,,,1 min,Rebuild
 checks-2,wgs_resv,6494eba,signoff,make scan-shift and reset-sim on vt-4: PASS (2 chains of 2702 flops in 9 s; 0 control output bits X in 8 s),,,,,,1 min,Rebuild
 grt-20,wgs_top,6494eba,grt,probe on cts-35 (tree-stage views): no overflow (M2 30.0% M3 16.8% M4 25.3% M5 8.1% M6 11.0% M7 2.2%); with global-route parasitics the registers spread over 140.3 ps (37.2 at the tree stage); setup -254.2 to -173.4 ps after repair on 3 endpoints (u_steer.wr_data[995] into u_bank0: 636.6 ps on one net); hold -36.4 ps (grt-17: -73.7),,,,-173.4,-0.323,54 min,Rebuild
+grt-21,wgs_bank,c7c648a,grt,as grt-18 with -allow_congestion: 4 single-track overflows left to the detailed router; repair took setup to +0.5 ps and hold to -1.3 ps against its 10 ps margin (RSZ-0064; 1 hold buffer; grt-13: -117.7 and -28.7),,,,0.5,,1 h 11 min,Rebuild
+route-14,wgs_bank,c7c648a,route,detailed route on grt-21: 0 violations after 17 reports on 8 threads (30083 / 9078 / 7762 / 1670 / 835 / 588 / 317 / 257 / 220 / 164 / 111 / 28 / 15 / 15 / 1 / 1 / 0); 22.5 GB peak; setup -143.4 ps (TNS -7.81 ns) and hold -1.2 ps on the final SPEF,,,,-143.4,-7.811,1 h 19 min,Rebuild
+vt-5,wgs_bank,c7c648a,route,threshold-voltage ECO on route-14: 870 cells LVT to SLVT in 9 rounds; setup -143.4 to -49.4 ps (TNS -0.144 ns; u_read.read_row[3] into u_sram2's address); hold -1.3 ps; no wire changed,,,,-49.4,-0.144,10 min,Rebuild
+checks-3,wgs_bank,6494eba,signoff,make scan-shift and reset-sim on vt-5: PASS (2 chains; 4569 shift cycles in 27 s; 0 control output bits X in 9 s),,,,,,1 min,Rebuild
