@@ -155,3 +155,5 @@ grt-21,wgs_bank,c7c648a,grt,as grt-18 with -allow_congestion: 4 single-track ove
 route-14,wgs_bank,c7c648a,route,detailed route on grt-21: 0 violations after 17 reports on 8 threads (30083 / 9078 / 7762 / 1670 / 835 / 588 / 317 / 257 / 220 / 164 / 111 / 28 / 15 / 15 / 1 / 1 / 0); 22.5 GB peak; setup -143.4 ps (TNS -7.81 ns) and hold -1.2 ps on the final SPEF,,,,-143.4,-7.811,1 h 19 min,Rebuild
 vt-5,wgs_bank,c7c648a,route,threshold-voltage ECO on route-14: 870 cells LVT to SLVT in 9 rounds; setup -143.4 to -49.4 ps (TNS -0.144 ns; u_read.read_row[3] into u_sram2's address); hold -1.3 ps; no wire changed,,,,-49.4,-0.144,10 min,Rebuild
 checks-3,wgs_bank,6494eba,signoff,make scan-shift and reset-sim on vt-5: PASS (2 chains; 4569 shift cycles in 27 s; 0 control output bits X in 9 s),,,,,,1 min,Rebuild
+levels-2,all,6494eba,signoff,make level-figures-bank and level-figures-resv on vt-5 and vt-4 (the top is not rebuilt yet): bank 7581.7 um2 of cells over 15206.1 um2 (49.86%) with 5984 of 53233 cells SLVT (11.2%); wgs_resv 6377.5 over 15290.0 um2 (41.71%) with 3776 of 50063 SLVT (7.5%),,,,,,1 min,Rebuild
+signoff-15,wgs_bank,6494eba,signoff,whole run with --record on vt-5 (6 cores): SIGNOFF OPEN; 25 passed incl. DRC LVS routing IR (0.53%) mutants goals; open slack (setup -49.4 ps on 9 endpoints; hold -1.3 ps on one scan input) clocks (463 clock pins over 60 ps at TT; port skew 111.9 ps) electrical (71 slew pins at SS),,7505,,-49.4,-0.144,40 min,Rebuild

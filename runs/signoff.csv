@@ -5,18 +5,18 @@ wgs_bank,bench_records_in_per_cycle,4
 wgs_bank,bench_records_out_per_cycle,4
 wgs_bank,bench_steady_from_ns,5366
 wgs_bank,bench_steady_to_ns,11374
-wgs_bank,cell_area_um2,7504.85
+wgs_bank,cell_area_um2,7504.62
 wgs_bank,core_area_um2,27654.9
 wgs_bank,die_area_um2,28382.4
 wgs_bank,excepted_endpoints,0
 wgs_bank,exceptions,1
-wgs_bank,hold_slack_ns,-0.026282
+wgs_bank,hold_slack_ns,-0.001262
 wgs_bank,period_ns,1.111
-wgs_bank,power_mw,49.2378
-wgs_bank,setup_slack_ns,-0.023205
+wgs_bank,power_mw,49.1586
+wgs_bank,setup_slack_ns,-0.049447
 wgs_bank,synth_cells,39351
 wgs_bank,timed_endpoints,52623
-wgs_bank,wire_length_um,754178
+wgs_bank,wire_length_um,755694
 wgs_resv,bench_cycles,11909
 wgs_resv,bench_grants_per_cycle,1
 wgs_resv,bench_records_in_per_cycle,4

@@ -15,29 +15,31 @@ gather and a 576-bit pass-through bus.
 
 The RTL of every level is complete at `NODES` = 32, the setting nearest the planned size, and
 is frozen at commit f22b141 (RTL freeze, in the specification). The fourth pass
-(`runs/fourth_pass.rst`) rebuilt every level from an empty build folder, with repair at global
-route and a threshold-voltage ECO on the partitions' routed databases:
+(`runs/fourth_pass.rst`) took every level to GDS with no routing violations and ran the
+sign-off command on each. The fifth pass (`runs/fifth_pass.rst`) reroutes `wgs_resv` with
+clock gates bounded in spread and rebuilds the top on the partitions' final views; its build
+folder was then lost with the machine, and every level is being rebuilt from the committed
+files:
 
-- `wgs_resv` routed in 38 min to no violations (route-8). After the ECO (27 cells to SLVT,
-  vt-1) its whole `signoff` run (signoff-9) passed 26 checks, slack (setup +6.1 ps, hold
-  +4.4 ps), DRC, LVS, mutants and IR drop among them; clocks (37 clock pins over the 60 ps
-  slew limit, behind ten cloned gates) and the die-area goal are open. The reservation loop
-  has 105.1 ps routed, more than the 100 ps kept for B0 (loop-3).
-- `wgs_bank` routed to no violations for the first time, in 1 h 38 min (route-9). The ECO
-  (1,424 cells to SLVT, vt-2) took setup from -107.7 to -23.2 ps. Its whole `signoff` run is
-  signoff-10 (below).
-- `wgs_top` routed globally without overflow, with M7 now used over the partitions, and setup
-  repaired at global route (grt-15). Its detailed route took 2 h 33 min to no violations
-  (route-10). Its whole `signoff` run (signoff-11) was stopped in its DRC check, after every
-other check had run: it failed setup by 4.5 ps and hold by 43.5 ps,
-  clock port skew (183.8 ps), slew, IR drop (5.4% against its 2% share), LVS (4 shorts at the banks'
-  edges) and the bank's abstract, which the top took from the bank's tree stage. Flat timing
-  across the hierarchy reads -103.4 ps of setup and 198.1 ps of port skew (flat-1).
+- `wgs_resv` repeats the fifth pass exactly (route-13, vt-4). Its whole `signoff` run
+  (signoff-14) ends **SIGNOFF OPEN**: 27 checks pass, among them slack (setup +15.5 ps, hold
+  +7.0 ps), clocks, electrical, DRC, LVS, routing, IR drop and mutants; the die-area goal is
+  open. The reservation loop has 110.5 ps routed, more than the 100 ps kept for B0 (loop-4).
+- `wgs_bank`'s global route left 4 single-track overflows in an empty build folder (grt-18),
+  which the detailed router now clears: routed clean in 1 h 19 min (route-14). After the
+  threshold-voltage ECO (870 cells to SLVT, vt-5) its whole `signoff` run (signoff-15) fails
+  slack (setup -49.4 ps on 9 endpoints into an SRAM's write data, hold -1.3 ps on one scan
+  input), electrical (71 pins over the slew limit at SS) and clocks.
+- `wgs_top`: the fifth pass's detailed route on the final views was cut off with its machine
+  (route-12), and the top's last whole `signoff` run is still the fourth pass's (signoff-11,
+  stopped in its DRC check). Probes of the top's clock tree found why its registers spread over
+  222 ps: the partitions fill the core, so some leaf clusters hang from long wires. Clock
+  regions with balance chains after the tree (`flow/scripts/clock_regions.tcl`,
+  `balance_regions.tcl`) bring the spread to 37 ps at the tree stage (cts-35) and the global
+  route's hold from -73.7 to -36.4 ps (grt-20, on tree-stage views). The top is being rebuilt
+  on the final views with this tree; its detailed route and sign-off are the next step.
 
-Every level is at GDS; the partitions have whole sign-off runs and the top's lacks only its
-DRC verdict. None is signed off. The own checks ran on
-the final netlists: scan shift and reset simulations pass on every level, flat timing and the
-partitions' utilization fail, channels and the SLVT share pass.
+Scan shift and reset simulations pass on the rebuilt partitions (checks-2, checks-3).
 
 Every open item stands with its figure in `signoff/pending`. **The design is not signed off.**
 
