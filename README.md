@@ -55,19 +55,19 @@ typical-only timing model, so these timing figures are estimates.
 
 | Target (specification) | Goal | Measured | Run |
 |---|---|---|---|
-| Main clock at SS, 0.63 V, 100 C with OCV | 1.111 ns, WNS >= 0 | `wgs_resv` +6.1 ps (sign-off); bank -23.2 ps (sign-off, 12 endpoints); top -4.5 ps routed (flow's report on the partitions' final views) | signoff-9, signoff-10, route-10 |
-| Reservation loop margin | >= 100 ps | 105.1 ps routed, extracted parasitics and the committed SDC | loop-3 |
-| Hold at FF | WNS >= 0 | `wgs_resv` +4.4 ps (sign-off); bank -26.3 ps on one scan input (sign-off); top -50.0 ps routed (flow's report; input ports into the ingress registers) | signoff-9, signoff-10, route-10 |
+| Main clock at SS, 0.63 V, 100 C with OCV | 1.111 ns, WNS >= 0 | `wgs_resv` +15.5 ps (sign-off); bank -49.4 ps (sign-off, 9 endpoints); top -4.5 ps routed in the fourth pass (flow's report on the partitions' final views) | signoff-14, signoff-15, route-10 |
+| Reservation loop margin | >= 100 ps | 110.5 ps routed, extracted parasitics and the committed SDC | loop-4 |
+| Hold at FF | WNS >= 0 | `wgs_resv` +7.0 ps (sign-off); bank -1.3 ps on one scan input (sign-off); top -50.0 ps routed in the fourth pass (flow's report; input ports into the ingress registers) | signoff-14, signoff-15, route-10 |
 | Records in per cycle | 4.0 | 4.0 | bench `+test=workload` |
 | Records out per cycle | 4.0 | 4.0 | bench `+test=workload` |
 | Grants per cycle | 1.0 | 1.0 | bench `+test=workload` |
 | Grant latency | <= 5 cycles | 5 cycles, asserted on every request | bench, every run |
 | Arrival visibility | <= 6 cycles | 4 cycles by construction (specification, Pipeline) | |
-| Utilization, queue bank | 45% | 49.9% routed (7,582 um2 of cells over 15,206 um2), from 42.9% placed | levels-1, place-16 |
-| Utilization, `wgs_resv` | 46% | 41.4% routed (6,324 um2 of cells over 15,290 um2) | levels-1 |
+| Utilization, queue bank | 45% | 49.9% routed (7,582 um2 of cells over 15,206 um2), from 42.9% placed | levels-2, place-16 |
+| Utilization, `wgs_resv` | 46% | 41.7% routed (6,378 um2 of cells over 15,290 um2) | levels-2 |
 | Channels between partitions | <= 12 um | 12.0, 11.9 and 12.0 um; 12.0 um below `u_resv` | levels-1 |
-| SLVT share | <= 25% of cells | 10.2% of the design (top 3.0%, bank 12.1%, `wgs_resv` 7.5%) routed | levels-1 |
-| Static IR drop | <= 3% per rail, shared as 2% at the top and 1% in a partition | `wgs_resv` 0.41%, bank 0.48% (fed over each partition's M6 supply pins); top 4.98% VDD and 5.39% VSS from its bumps | signoff-9, signoff-10, signoff-11 |
+| SLVT share | <= 25% of cells | bank 11.2% and `wgs_resv` 7.5% routed (levels-2); 10.2% of the design with the fourth pass's top at 3.0% (levels-1) | levels-1, levels-2 |
+| Static IR drop | <= 3% per rail, shared as 2% at the top and 1% in a partition | `wgs_resv` 0.41%, bank 0.53% (fed over each partition's M6 supply pins; estimates, since the SRAMs' power is only what their Liberty states); top 4.98% VDD and 5.39% VSS from its bumps in the fourth pass, with one source point a bump (the power sources now stand for 16 um pads over paired straps, not yet run) | signoff-14, signoff-15, signoff-11 |
 | Placed cells | about 119,000 | about 224,000 synthesized | synth-9, synth-10 |
 | Coverage | 90% of lines and branches | 100% of lines, 321 of 322 branches | `signoff --only coverage` |
 | Mutants caught | 85% of 30 and 70% of 20 | top draw 90% (27 of 30) and 100% (20 of 20); `wgs_resv` draw 90% and 90% | `signoff --only mutants`, signoff-6 |
