@@ -141,6 +141,21 @@ where the fourth pass's had none (grt-13). The four edges lie beside the SRAM ro
 M6. The bank's global route now leaves such overflow to the detailed router
 (``-allow_congestion``), whose result the sign-off command's routing and DRC checks judge.
 
+With that (grt-21) repair took setup to +0.5 ps and hold to -1.3 ps against its 10 ps margin,
+where grt-13 had stopped at -117.7 and -28.7 ps. The detailed route (route-14) cleared the four
+overflows and everything else in 17 reports, 1 h 19 min on 8 threads, 22.5 GB. On the final
+SPEF setup read -143.4 ps (TNS -7.81 ns); the ECO (vt-5) swapped 870 cells to SLVT and reached
+-49.4 ps on 9 endpoints, all from ``u_read.read_row[3]`` into ``u_sram2``'s write data. Its
+whole sign-off run (signoff-15) ends SIGNOFF OPEN with 25 checks passed, DRC, LVS, routing, IR
+drop (0.53%) and mutants among them, and three open, each with its row in ``signoff/pending``:
+
+- slack: setup -49.4 ps (9 endpoints); hold -1.3 ps at FF on one scan input;
+- clocks: 463 of 9,138 clock pins over the 60 ps slew limit at TT (worst 156.1 ps), and port
+  register skew 111.9 ps at SS against 55.6 ps;
+- electrical: 71 pins over the 320 ps slew limit at SS (worst 689.6 ps).
+
+Scan shift and the reset simulation pass on its final netlist (checks-3).
+
 The top's tree, probed
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -236,3 +251,15 @@ final views.
 The bank's gates within 20 um (cts-24, 16 flops a clone, 1,092 gates) took setup to -88.9 ps
 after repair, against 0.0 ps with the committed gates, at the clones' enables; the bank keeps
 its gates.
+
+The top on the final views
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top was then built again from synthesis on the partitions' final views (the bank's vt-5
+and ``wgs_resv``'s vt-4). After detailed placement setup read -37.4 ps and hold -5.3 ps at the
+fast corner. The tree stage made 220 regions; before the chains the groups spread from 502.3
+to 906.1 ps, with ``u_bank3`` latest. Moving the banks up the tree took 11 levels, and
+``u_bank3`` reached the clock port's own net at 874.0 ps: the port's wire to its pin is long,
+and the script moves a partition up while it is later than every region, even where a step
+does not make it earlier. 4,006 chain buffers then brought the groups to 858.1 to 904.7 ps.
+Repair left setup at -29.5 ps and, once its hold buffers were legalized, hold at -9.8 ps.
