@@ -258,8 +258,10 @@ The top on the final views
 The top was then built again from synthesis on the partitions' final views (the bank's vt-5
 and ``wgs_resv``'s vt-4). After detailed placement setup read -37.4 ps and hold -5.3 ps at the
 fast corner. The tree stage made 220 regions; before the chains the groups spread from 502.3
-to 906.1 ps, with ``u_bank3`` latest. Moving the banks up the tree took 11 levels, and
-``u_bank3`` reached the clock port's own net at 874.0 ps: the port's wire to its pin is long,
-and the script moves a partition up while it is later than every region, even where a step
-does not make it earlier. 4,006 chain buffers then brought the groups to 858.1 to 904.7 ps.
+to 906.1 ps, with ``u_bank3`` latest and the latest region at 803.9 ps. Moving the banks up
+took 11 levels (``u_bank3`` to the tree's second level, ``clknet_1_1_0_clk``), but the latest
+group then read 874.0 ps: a moved pin hangs a long wire on a net that feeds many regions, and
+those regions came later. ``u_bank3`` itself ended 15 chain buffers early. Putting the first
+chain buffer beside the upper net's driver, so that the net sees one buffer's pin in place of
+the wire, is the next change. 4,006 chain buffers then brought the groups to 858.1 to 904.7 ps.
 Repair left setup at -29.5 ps and, once its hold buffers were legalized, hold at -9.8 ps.
