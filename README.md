@@ -78,7 +78,7 @@ typical-only timing model, so these timing figures are estimates.
 
 runs `make ci`: the sign-off command's lock, design and bench checks with mutants, its early
 constraint checks on every level, the flow of `wgs_bank` through global placement, and the
-floorplan and scan target check. It needs the tools below and took 7 min 8 s on a clean
+floorplan and scan target check. It needs the tools below and took 6 min 41 s on a clean
 checkout of this machine.
 
 ## Build and sign-off
