@@ -265,3 +265,16 @@ those regions came later. ``u_bank3`` itself ended 15 chain buffers early. Putti
 chain buffer beside the upper net's driver, so that the net sees one buffer's pin in place of
 the wire, is the next change. 4,006 chain buffers then brought the groups to 858.1 to 904.7 ps.
 Repair left setup at -29.5 ps and, once its hold buffers were legalized, hold at -9.8 ps.
+
+Its global route (grt-22, 58 min) has no overflow; usage M2 30.4%, M3 17.0%, M4 25.5%, M5 8.3%,
+M6 11.4%, M7 2.3%. Repair started from -288.6 ps on 175 endpoints, nearly all into
+``u_bank3/wr_data``: the bank that the balance left 15 chain buffers early reads an early clock
+with the global route's parasitics. Its own table ended at -15.4 ps; read again with the global
+route's parasitics, setup is -39.8 ps (TNS -128.4 ps) and hold at the fast corner -34.4 ps
+(``u_egress.g_lane[3].data[70]``), against -21.2 and -73.7 ps for the old tree (grt-17). The
+registers spread over 145.8 ps with these parasitics (37 to 47 ps on placement's estimate).
+
+The session ended here, with the top globally routed on the final views and its detailed
+route, the routed ECO and the top's whole sign-off run still to come. The balance's next steps
+are in order: the first chain buffer beside the upper net's driver, then the balance read
+again with the global route's parasitics, so that the chains hold after routing.

@@ -157,3 +157,7 @@ vt-5,wgs_bank,c7c648a,route,threshold-voltage ECO on route-14: 870 cells LVT to 
 checks-3,wgs_bank,6494eba,signoff,make scan-shift and reset-sim on vt-5: PASS (2 chains; 4569 shift cycles in 27 s; 0 control output bits X in 9 s),,,,,,1 min,Rebuild
 levels-2,all,6494eba,signoff,make level-figures-bank and level-figures-resv on vt-5 and vt-4 (the top is not rebuilt yet): bank 7581.7 um2 of cells over 15206.1 um2 (49.86%) with 5984 of 53233 cells SLVT (11.2%); wgs_resv 6377.5 over 15290.0 um2 (41.71%) with 3776 of 50063 SLVT (7.5%),,,,,,1 min,Rebuild
 signoff-15,wgs_bank,6494eba,signoff,whole run with --record on vt-5 (6 cores): SIGNOFF OPEN; 25 passed incl. DRC LVS routing IR (0.53%) mutants goals; open slack (setup -49.4 ps on 9 endpoints; hold -1.3 ps on one scan input) clocks (463 clock pins over 60 ps at TT; port skew 111.9 ps) electrical (71 slew pins at SS),,7505,,-49.4,-0.144,40 min,Rebuild
+synth-20,wgs_top,6494eba,synth,the top again from an empty work area on the partitions' final views (bank vt-5; wgs_resv vt-4),,,,,,1 min,Rebuild
+top-place-10,wgs_top,6494eba,place,after detailed placement setup -37.4 ps (TNS -60.1 ps) and fast hold -5.3 ps,,,,-37.4,-0.060,8 min,Rebuild
+cts-36,wgs_top,6494eba,cts,clock regions and chains on the final views: 220 regions; groups 502.3 to 906.1 ps (u_bank3 latest); banks moved up 11 levels and the latest group then at 874.0 ps; 4006 BUFx2; groups 858.1 to 904.7 ps after legalization; 11392 hold buffers; setup -29.5 ps and hold -9.8 ps after legalization,,,,-29.5,,5 min,Rebuild
+grt-22,wgs_top,6494eba,grt,global route on cts-36: no overflow (M2 30.4% M3 17.0% M4 25.5% M5 8.3% M6 11.4% M7 2.3%); repair buffered 1447 nets and took setup from -288.6 ps on 175 endpoints (u_bank3/wr_data) to -15.4 ps in its own table; with global-route parasitics setup -39.8 ps (TNS -0.128 ns) and hold -34.4 ps at FF (grt-17: -21.2 and -73.7); registers spread over 145.8 ps; detailed route not started,,,,-39.8,-0.128,58 min,Rebuild
