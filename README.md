@@ -36,8 +36,10 @@ files:
   222 ps: the partitions fill the core, so some leaf clusters hang from long wires. Clock
   regions with balance chains after the tree (`flow/scripts/clock_regions.tcl`,
   `balance_regions.tcl`) bring the spread to 37 ps at the tree stage (cts-35) and the global
-  route's hold from -73.7 to -36.4 ps (grt-20, on tree-stage views). The top is being rebuilt
-  on the final views with this tree; its detailed route and sign-off are the next step.
+  route's hold from -73.7 to -36.4 ps (grt-20, on tree-stage views). The top is rebuilt on the
+  final views with this tree through global route (grt-22: no overflow, setup -39.8 ps, hold
+  -34.4 ps at FF against -73.7 ps with the old tree, registers spread over 146 ps with the
+  global route's parasitics). Its detailed route and whole `signoff` run are the next step.
 
 Scan shift and reset simulations pass on the rebuilt partitions (checks-2, checks-3).
 
