@@ -5,6 +5,14 @@ FLOW_HOME ?= /opt/orfs/flow
 CORES_wgs_bank ?= 8
 CORES_wgs_resv ?= 7
 WORK ?= $(CURDIR)/build
+
+# CONTENT DATES
+# A checkout laid anew takes back the dates of the build that it matches, file by file, so that
+# a kept build folder is redone only where a file's content changed (scripts/content_dates.py).
+CONTENT_DATES := $(shell python3 $(CURDIR)/scripts/content_dates.py $(WORK)/content-dates.json 2>&1)
+ifeq ($(filter content,$(firstword $(CONTENT_DATES))),)
+$(warning content dates failed, so stages may be redone by date alone: $(CONTENT_DATES))
+endif
 RTL_STANDIN ?=
 
 # The platform overwrites these two from a design's config, so they are given here. Unlike the
