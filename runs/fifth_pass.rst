@@ -274,7 +274,12 @@ route's parasitics, setup is -39.8 ps (TNS -128.4 ps) and hold at the fast corne
 (``u_egress.g_lane[3].data[70]``), against -21.2 and -73.7 ps for the old tree (grt-17). The
 registers spread over 145.8 ps with these parasitics (37 to 47 ps on placement's estimate).
 
+``WGS_BALANCE_ISOLATE = 1`` hangs each partition's pin on a buffer beside the upper net's
+driver. From the same placement (cts-37) the latest group after the moves read 853.5 ps in
+place of 874.0, the registers 852.3 ps with 59.0 ps of spread, and hold -3.0 ps in place of
+-9.8 ps after legalization. It is left off, since grt-22 was made without it.
+
 The session ended here, with the top globally routed on the final views and its detailed
 route, the routed ECO and the top's whole sign-off run still to come. The balance's next steps
-are in order: the first chain buffer beside the upper net's driver, then the balance read
-again with the global route's parasitics, so that the chains hold after routing.
+are in order: the isolating buffer above, then the balance read again with the global route's
+parasitics, so that the chains hold after routing.

@@ -161,3 +161,4 @@ synth-20,wgs_top,6494eba,synth,the top again from an empty work area on the part
 top-place-10,wgs_top,6494eba,place,after detailed placement setup -37.4 ps (TNS -60.1 ps) and fast hold -5.3 ps,,,,-37.4,-0.060,8 min,Rebuild
 cts-36,wgs_top,6494eba,cts,clock regions and chains on the final views: 220 regions; groups 502.3 to 906.1 ps (u_bank3 latest); banks moved up 11 levels and the latest group then at 874.0 ps; 4006 BUFx2; groups 858.1 to 904.7 ps after legalization; 11392 hold buffers; setup -29.5 ps and hold -9.8 ps after legalization,,,,-29.5,,5 min,Rebuild
 grt-22,wgs_top,6494eba,grt,global route on cts-36: no overflow (M2 30.4% M3 17.0% M4 25.5% M5 8.3% M6 11.4% M7 2.3%); repair buffered 1447 nets and took setup from -288.6 ps on 175 endpoints (u_bank3/wr_data) to -15.4 ps in its own table; with global-route parasitics setup -39.8 ps (TNS -0.128 ns) and hold -34.4 ps at FF (grt-17: -21.2 and -73.7); registers spread over 145.8 ps; detailed route not started,,,,-39.8,-0.128,58 min,Rebuild
+cts-37,wgs_top,6494eba,cts,probe on top-place-10: as cts-36 with WGS_BALANCE_ISOLATE = 1 (a buffer beside the upper net's driver for each partition): latest group 853.5 ps after the moves (874.0); 3858 BUFx2; registers spread 59.0 ps at 852.3 ps mean; 11121 hold buffers; setup -30.1 ps and hold -3.0 ps after legalization; left off,,,,-30.1,,6 min,Rebuild

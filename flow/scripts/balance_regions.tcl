@@ -64,12 +64,16 @@ proc wgs_group_arrivals { groups view_latency } {
 }
 
 # Puts count buffers in a row between an entry pin and the net that drives it.
-proc wgs_delay_chain { block master entry count } {
+# With a location, the buffers stand there in place of at the entry pin.
+proc wgs_delay_chain { block master entry count { location {} } } {
   set upstream [$entry getNet]
   set inst [$entry getInst]
   set box [$entry getBBox]
   set x [expr { ([$box xMin] + [$box xMax]) / 2 }]
   set y [expr { ([$box yMin] + [$box yMax]) / 2 }]
+  if { $location != {} } {
+    lassign $location x y
+  }
   for { set i 0 } { $i < $count } { incr i } {
     set name "clkbalance_${::wgs_balance_count}"
     incr ::wgs_balance_count
@@ -163,6 +167,26 @@ dict for {name arrival} $arrivals {
       arrival_max_rise] + $latency }]
     incr raised
   }
+}
+# With WGS_BALANCE_ISOLATE = 1, a moved partition's pin hangs on a buffer beside the upper
+# net's driver, so that the upper net sees one buffer's pin in place of the wire to the
+# partition: on the final views the moved pins' wires made the regions below those nets later
+# (cts-36). Probed in cts-37 (latest group 853.5 ps in place of 874.0 after the moves, hold
+# -3.0 ps in place of -9.8 ps after legalization); the top's configuration leaves it off, since
+# its global route on the final views (grt-22) was made without it.
+if { $raised > 0 && [info exists ::env(WGS_BALANCE_ISOLATE)] && $::env(WGS_BALANCE_ISOLATE) } {
+  dict for {name entry} $groups {
+    set inst [$entry getInst]
+    if { ![[$inst getMaster] isBlock] } {
+      continue
+    }
+    set driver [[$entry getNet] getFirstOutput]
+    if { $driver == "NULL" } {
+      continue
+    }
+    wgs_delay_chain $block $balance_master $entry 1 [[$driver getInst] getLocation]
+  }
+  estimate_parasitics -placement
 }
 if { $raised > 0 } {
   set arrivals [wgs_group_arrivals $groups $view_latency]
