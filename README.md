@@ -89,7 +89,10 @@ checkout of this machine.
 
 builds every level from the committed files to GDS (the partitions first, each with its views
 for the top) and runs the sign-off command on each. The flows take hours; a stage is redone
-when its inputs change. Our own checks, for what the command does not measure, run on the
+when its inputs change. Make and the flow judge that by file dates, so before it reads any rule
+the Makefile gives each tracked file whose content matches the build folder's manifest the date
+that it had there (`scripts/content_dates.py`): a checkout laid anew over a kept build folder
+redoes only what its changes touch. `build/` may be a link to a folder kept elsewhere. Our own checks, for what the command does not measure, run on the
 final netlists and layouts:
 
 | Target | Checks |
