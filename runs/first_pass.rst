@@ -101,8 +101,9 @@ With the supply pins tied on the final database, structure (7 of 7), grid (7 of 
 passed: the static drop is 0.41% (2.85 mV) at the workload's power, against the partition's
 share of 1%, fed over the 16 supply pin shapes on M6 (run signoff-2).
 
-The picture ``doc/images/wgs_resv_routed.png`` is the routed and filled ``wgs_resv`` of run
-route-1, drawn from its final DEF by ``scripts/layout_picture.py``.
+The picture ``doc/images/wgs_resv_routed.png`` was then the routed and filled ``wgs_resv`` of run
+route-1, drawn from its final DEF by ``scripts/layout_picture.py``; it has since been drawn again
+from later runs (see the README).
 
 Global route of the top
 -----------------------
@@ -127,8 +128,8 @@ tracks.
 The top's placement
 -------------------
 
-On the partitions' views of their clock trees the top placed (run top-place-3, picture
-``doc/images/wgs_top_placed.png``, drawn by ``flow/wgs_top/image.py``) at -311.2 ps slow-corner
+On the partitions' views of their clock trees the top placed (run top-place-3; the picture
+``doc/images/wgs_top_placed.png`` has since been drawn again from later runs, see the README) at -311.2 ps slow-corner
 WNS and -421.4 ps TNS with an ideal clock. The worst endpoints are the scan outputs in
 functional mode (``scan_out[11]`` -311.2 ps, ``scan_out[8]`` -57.2 ps, ``scan_out[9]``
 -39.7 ps): the stitching after global placement joins each chain's last flop to its port

@@ -11,6 +11,11 @@ gather and a 576-bit pass-through bus.
 
 ![wgs_top placed](doc/images/wgs_top_placed.png)
 
+The top placed on the partitions' final views (run top-place-10, `make top-image`). The
+routed pictures are `doc/images/wgs_bank_routed.png` (vt-5), `doc/images/wgs_resv_routed.png`
+(vt-4) and `doc/images/wgs_top_routed.png` (route-10, the fourth pass's top), drawn by
+`make bank-routed-picture`, `resv-routed-picture` and `top-routed-picture`.
+
 ## Status
 
 The RTL of every level is complete at `NODES` = 32, the setting nearest the planned size, and
