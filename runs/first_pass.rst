@@ -129,11 +129,11 @@ The top's placement
 -------------------
 
 On the partitions' views of their clock trees the top placed (run top-place-3; the picture
-``doc/images/wgs_top_placed.png`` has since been drawn again from later runs, see the README)
-at -311.2 ps slow-corner WNS and -421.4 ps TNS with an ideal clock. The worst endpoints are the scan outputs in
-functional mode (``scan_out[11]`` -311.2 ps, ``scan_out[8]`` -57.2 ps, ``scan_out[9]``
--39.7 ps): the stitching after global placement joins each chain's last flop to its port
-across the die, and nothing repairs that wire before the tree. The steering rotation
+``doc/images/wgs_top_placed.png`` has since been drawn again from later runs, see the README) at
+-311.2 ps slow-corner WNS and -421.4 ps TNS with an ideal clock. The worst endpoints are the
+scan outputs in functional mode (``scan_out[11]`` -311.2 ps, ``scan_out[8]`` -57.2 ps,
+``scan_out[9]`` -39.7 ps): the stitching after global placement joins each chain's last flop to
+its port across the die, and nothing repairs that wire before the tree. The steering rotation
 pointers, the worst paths of the earlier placements, come next at -13.4 ps.
 
 A second whole run of ``wgs_resv`` (run signoff-4), on the final database with the supply pins
