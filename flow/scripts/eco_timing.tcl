@@ -51,7 +51,9 @@ if { $setup >= 0 && $hold >= $margin } {
 remove_fillers
 global_route -start_incremental
 repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin [expr { $margin * 1e-12 }] -allow_setup_violations
+# The Liberty's time unit is the picosecond: the margin goes in as the variable gives it (it was
+# scaled by 1e-12 before, which repaired to a margin of zero).
+repair_timing -hold -hold_margin $margin -allow_setup_violations
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 detailed_placement

@@ -126,5 +126,110 @@ utl::info FLW 961 "$swapped_total instances swapped from LVT to SLVT."
 report_checks -path_delay max -corner slow -format full_clock_expanded -digits 1 -fields {fanout cap slew}
 report_checks -path_delay min -corner fast -format full_clock_expanded -digits 1
 
+# HOLD PASS
+# With WGS_VT_HOLD = 1, cells on the data part of each path under the hold margin at the fast
+# corner go one flavour slower: SLVT to LVT, and LVT to RVT. RVT is not offered to synthesis or
+# repair (DONT_USE_CELLS), but its cells have the same LEF as their LVT twins but for the
+# implant, so the swap, like the setup pass's, changes no wire. Sign-off times hold in both
+# modes, so hold is read with the ports in WGS_VT_FREE_PORTS (scan_en and test_mode) free, which
+# shows the functional and the shift paths at once. Setup is read in func, with those ports
+# held low again (free, they put shift paths at the functional period: -1,215 ps on wgs_resv),
+# and a hold swap that stands on a path that misses setup at the slow corner is taken back.
+# find_timing_paths takes its slack bound in the Liberty's unit, the picosecond.
+proc slower_twin { inst } {
+  set master [get_property [get_property $inst liberty_cell] name]
+  if { [string match *_ASAP7_75t_SL $master] } {
+    set twin [get_lib_cells -quiet [string range $master 0 end-2]L]
+    if { $twin == "" || [get_property [lindex $twin 0] dont_use] } {
+      return ""
+    }
+  } elseif { [string match *_ASAP7_75t_L $master] } {
+    set twin [get_lib_cells -quiet [string range $master 0 end-1]R]
+  } else {
+    return ""
+  }
+  if { $twin == "" } {
+    return ""
+  }
+  return [lindex $twin 0]
+}
+
+proc scan_ports { free } {
+  if { [info exists ::env(WGS_VT_FREE_PORTS)] && $::env(WGS_VT_FREE_PORTS) != "" } {
+    set ports [get_ports $::env(WGS_VT_FREE_PORTS)]
+    if { $free } {
+      unset_case_analysis $ports
+    } else {
+      set_case_analysis 0 $ports
+    }
+  }
+}
+
+proc hold_slack { label } {
+  set setup [expr { [sta::worst_slack_cmd max] * 1e12 }]
+  set tns [expr { [sta::total_negative_slack_cmd max] * 1e12 }]
+  scan_ports 1
+  set hold [expr { [sta::worst_slack_cmd min] * 1e12 }]
+  set count [llength [find_timing_paths -path_delay min -corner fast -group_path_count 100000 \
+    -endpoint_path_count 1 -slack_max 0]]
+  scan_ports 0
+  utl::info FLW 963 [format "%s: setup WNS %.1f ps, TNS %.1f ps (func); hold WNS %.1f ps on %d endpoints (scan ports free)" \
+    $label $setup $tns $hold $count]
+  return $hold
+}
+
+if { [info exists ::env(WGS_VT_HOLD)] && $::env(WGS_VT_HOLD) } {
+  hold_slack "hold pass"
+  array set held {}
+  set held_total 0
+  for { set round 1 } { $round <= 10 } { incr round } {
+    scan_ports 1
+    # A report searches paths again and frees the ends found before it, so it comes first.
+    if { $round == 1 } {
+      report_checks -path_delay min -corner fast -format full_clock_expanded -digits 1
+    }
+    set ends [find_timing_paths -path_delay min -corner fast -group_path_count 5000 \
+      -endpoint_path_count 1 -slack_max $hold_margin]
+    set swapped 0
+    foreach path_end $ends {
+      foreach name [path_instances $path_end] {
+        if { [info exists held($name)] } {
+          continue
+        }
+        set inst $instance($name)
+        set twin [slower_twin $inst]
+        if { $twin == "" } {
+          continue
+        }
+        set held($name) [get_property [get_property $inst liberty_cell] name]
+        replace_cell $inst $twin
+        incr swapped
+      }
+    }
+    scan_ports 0
+    set reverted 0
+    set misses [find_timing_paths -path_delay max -corner slow -group_path_count 5000 \
+      -endpoint_path_count 1 -slack_max 0]
+    foreach path_end $misses {
+      foreach name [path_instances $path_end] {
+        if { [info exists held($name)] && $held($name) != "" } {
+          replace_cell $instance($name) [lindex [get_lib_cells $held($name)] 0]
+          set held($name) ""
+          incr reverted
+        }
+      }
+    }
+    incr held_total [expr { $swapped - $reverted }]
+    hold_slack "hold round $round: $swapped swapped, $reverted taken back"
+    if { $swapped == 0 } {
+      break
+    }
+  }
+  utl::info FLW 962 "$held_total instances swapped one flavour slower for hold."
+  scan_ports 1
+  report_checks -path_delay min -corner fast -format full_clock_expanded -digits 1
+  scan_ports 0
+}
+
 # Only the database changes; the variant keeps the base route's stage SDC.
 write_db $::env(RESULTS_DIR)/5_route.odb

@@ -86,8 +86,29 @@ top-eco: top-route
 	  RUN_LOG_NAME_STEM=5_4_eco
 	$(WGS_TOP_ORFS) FLOW_VARIANT=eco do-finish do-gds
 
+# THRESHOLD-VOLTAGE ECO
+# As for the partitions (vt_eco.tcl): cells on the paths that miss setup go from LVT to SLVT,
+# and with WGS_VT_HOLD = 1 cells on the paths under the hold margin go one flavour slower, with
+# scan_en and test_mode free so that the shift paths count too. No wire changes. The base
+# route's parasitics are extracted on their own (extract_spef.tcl), without the base's finish
+# stage; the variant vt then fills, reports and streams. WGS_TOP_HANDOFF=vt hands it off.
+WGS_TOP_VT := $(WGS_TOP_WORK)/results/asap7/wgs_top/vt
+.PHONY: top-vt-eco
+top-vt-eco: top-route
+	$(WGS_TOP_ORFS) run RUN_SCRIPT=$(WGS_TOP_ROOT)/flow/scripts/extract_spef.tcl \
+	  RUN_LOG_NAME_STEM=5_4_extract WGS_SPEF_OUT=$(WGS_TOP_RESULTS)/5_route.spef
+	rm -rf $(WGS_TOP_VT) $(WGS_TOP_OBJECTS)/vt $(WGS_TOP_WORK)/logs/asap7/wgs_top/vt \
+	  $(WGS_TOP_WORK)/reports/asap7/wgs_top/vt
+	mkdir -p $(WGS_TOP_VT)
+	cp -r $(WGS_TOP_OBJECTS)/base $(WGS_TOP_OBJECTS)/vt
+	cp $(WGS_TOP_RESULTS)/5_route.odb $(WGS_TOP_RESULTS)/5_route.sdc $(WGS_TOP_VT)/
+	$(WGS_TOP_ORFS) FLOW_VARIANT=vt run RUN_SCRIPT=$(WGS_TOP_ROOT)/flow/scripts/vt_eco.tcl \
+	  RUN_LOG_NAME_STEM=5_5_vt_eco WGS_VT_SPEF=$(WGS_TOP_RESULTS)/5_route.spef \
+	  WGS_VT_HOLD=1 WGS_VT_FREE_PORTS='scan_en test_mode'
+	$(WGS_TOP_ORFS) FLOW_VARIANT=vt do-finish do-gds
+
 # Sign-off reads the top's synthesized netlist, final database and GDS under build/wgs_top/.
-top-handoff: top-finish
+top-handoff: $(if $(filter vt,$(WGS_TOP_HANDOFF)),top-vt-eco,top-finish)
 	cp $(WGS_TOP_WORK)/results/asap7/wgs_top/$(WGS_TOP_HANDOFF)/6_final.odb $(WGS_TOP_WORK)/final.odb
 	cp $(WGS_TOP_WORK)/results/asap7/wgs_top/$(WGS_TOP_HANDOFF)/6_final.gds $(WGS_TOP_WORK)/final.gds
 

@@ -1,0 +1,10 @@
+# PARASITICS OF A ROUTED DATABASE
+# Extracts 5_route.odb of the run's variant into WGS_SPEF_OUT, for an ECO that follows, without
+# the flow's whole finish stage. The database is not written back: the extraction drops the
+# detailed router's patches from the database in memory.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_route.odb 5_route.sdc
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(WGS_SPEF_OUT)
+utl::info FLW 995 "Parasitics written to $::env(WGS_SPEF_OUT)."
