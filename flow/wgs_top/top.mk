@@ -74,7 +74,8 @@ top-finish: top-route
 # hands its result off.
 WGS_TOP_ECO     := $(WGS_TOP_WORK)/results/asap7/wgs_top/eco
 WGS_TOP_OBJECTS := $(WGS_TOP_WORK)/objects/asap7/wgs_top
-WGS_TOP_HANDOFF ?= base
+# The top hands off the threshold-voltage ECO's variant (vt); base hands off the route as it came.
+WGS_TOP_HANDOFF ?= vt
 
 .PHONY: top-eco
 top-eco: top-route
@@ -95,6 +96,10 @@ top-eco: top-route
 WGS_TOP_VT := $(WGS_TOP_WORK)/results/asap7/wgs_top/vt
 .PHONY: top-vt-eco
 top-vt-eco: top-route
+	$(MAKE) --no-print-directory $(WGS_TOP_VT)/6_final.gds
+
+$(WGS_TOP_VT)/6_final.gds: $(WGS_TOP_RESULTS)/5_route.odb $(WGS_TOP_ROOT)/flow/scripts/vt_eco.tcl \
+    $(WGS_TOP_ROOT)/flow/scripts/extract_spef.tcl
 	$(WGS_TOP_ORFS) run RUN_SCRIPT=$(WGS_TOP_ROOT)/flow/scripts/extract_spef.tcl \
 	  RUN_LOG_NAME_STEM=5_4_extract WGS_SPEF_OUT=$(WGS_TOP_RESULTS)/5_route.spef
 	rm -rf $(WGS_TOP_VT) $(WGS_TOP_OBJECTS)/vt $(WGS_TOP_WORK)/logs/asap7/wgs_top/vt \
