@@ -91,8 +91,10 @@ First review
        was clear again. With ``u_resv``'s south edge on a router tile edge the top's global
        route ended without overflow (run grt-7 of the second pass), and again in the third
        pass (run grt-10), and in the fourth with the partitions typed CORE for the global
-       route, which took M7 from 0.34% to 2.16% of the demand (run grt-14). Open: the
-       detailed route of the top.
+       route, which took M7 from 0.34% to 2.16% of the demand (run grt-14). The top rebuilt
+       on the partitions' final views routed globally without overflow (run grt-22: M2 30.4%,
+       M3 17.0%, M4 25.5%, M5 8.3%, M6 11.4%, M7 2.3% used) and in detail with no violations
+       (run route-15); its sign-off run passed DRC and routing (run signoff-16).
    * - DR-8
      - medium
      - B0's free minus guard in series with the loop costs 200 to 480 ps at the slow corner,

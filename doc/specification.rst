@@ -404,6 +404,8 @@ Clock, power and test
   one of its ``reg_clk`` registers. No chain mixes clocks or ends on a synchronizer's first
   stage.
 - LVT is the primary flavour. SLVT is used on critical paths only, at most 25% of cells.
+  RVT serves the clock gate cell and, at the top, the routed hold ECO, which takes cells on
+  paths under the hold margin one flavour slower.
 
 RTL freeze
 ----------

@@ -279,7 +279,70 @@ driver. From the same placement (cts-37) the latest group after the moves read 8
 place of 874.0, the registers 852.3 ps with 59.0 ps of spread, and hold -3.0 ps in place of
 -9.8 ps after legalization. It is left off, since grt-22 was made without it.
 
-The session ended here, with the top globally routed on the final views and its detailed
-route, the routed ECO and the top's whole sign-off run still to come. The balance's next steps
-are in order: the isolating buffer above, then the balance read again with the global route's
-parasitics, so that the chains hold after routing.
+The top's detailed route, threshold-voltage ECO and sign-off
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The build folder was kept, and the content dates let the flow resume the top at its detailed
+route on grt-22. On 6 threads it routed clean in 1 h 58 min with a peak of 22.5 GB, against
+2 h 33 min and 37.4 GB for route-10: 16,776 violations after the first pass, 1,731, 1,140, 24,
+then single figures, and none from the twelfth report on (route-15). With its own extracted
+parasitics, setup read -16.5 ps (TNS -66 ps) and hold at the fast corner -97.1 ps, at the input
+``se3_data[267]`` into ``u_ingress3.record[267]``.
+
+A routed ECO with new cells would need detailed routing again. An incremental one was probed
+on ``wgs_resv`` (eco-2, ``runs/probes/eco_hold_incremental.tcl``): 21 hold buffers were placed
+with every other cell locked, and only their 42 nets kept guides, but the detailed router's
+first pass still walks the whole layout; its memory rose to 13.8 GB at a fifth of that pass,
+where the probe's cap stopped it. The top, whose full route takes 22 to 37 GB, cannot take
+that on this machine. So the top's routed repair swaps flavours only, as the partitions'
+does: ``vt_eco.tcl`` gained a hold pass (``WGS_VT_HOLD``), which takes every LVT cell on a path
+under the hold margin at the fast corner to its RVT twin, and an SLVT cell to LVT. RVT is
+barred from synthesis and repair, but its cells have the same LEF as the LVT ones but for the
+implant layer (compared for all 212 cells), so no wire changes. Hold is read with ``scan_en``
+and ``test_mode`` free, which shows the functional and the shift paths at once, and setup in
+func; a hold swap on a path that then misses setup is taken back. On ``wgs_resv``'s base route
+(vt-7, a probe) the pass took hold from 7.0 to 12.0 ps at a 12 ps margin.
+
+On the top (vt-6, ``make top-vt-eco``) 28 cells to SLVT took setup from -16.5 to +2.4 ps, and
+9,688 cells one flavour slower took hold from -97.1 ps on 916 endpoints to -77.5 ps on 626; no
+swap was taken back for setup. The rest cannot be mended by flavour: the worst capture clock
+arrives at 595.3 ps at the fast corner against 418.9 ps at the register that the input budget
+counts from, behind a leaf buffer (``clkbuf_leaf_44_clk``) that takes 94.2 ps on a long wire.
+The arrival probe on the extracted parasitics (route-16) puts the top's 4,755 ``clk`` registers
+at 745.2 to 912.6 ps at the slow corner: 167.4 ps, with the 220 regions' means 166.2 ps apart
+and no region wider than 17.2 ps inside. The balance chains, sized on placement's estimate
+(37 ps), do not hold once routed. The worst hold paths and the port skew below both sit at
+the late regions. Flavour swaps in the tree cannot take that up (route-17, a probe): with each
+region's own chain taken to SLVT where it is late and to RVT where it is early (2,302 clock
+cells) the regions' means still spread over 152.8 ps, and setup fell to -65.0 ps and hold to
+-111.4 ps, since a region's chain also clocks the paths that leave it. Balancing on the global
+route's parasitics, ahead of the detailed route, is the next change.
+
+The top's whole sign-off run on vt-6 (signoff-16, 12 cores, 56 min) passed 21 checks, DRC
+among them (the deck on 524 of the die's 2,618 windows), with routing, equivalence, gate-level
+simulation, power and mutants. Setup passes at every corner and mode (+2.4 ps at SS). Its
+verdict was FAIL only because three pending rows had nothing left to fail under them: macros
+(the top now holds the final abstracts), LVS (the fourth pass's four shorts are gone with the
+tree-stage abstract) and constrained (``u_resv/rcmd_node[5]`` under case analysis). The rows
+were removed, and a run of those three checks alone on the same GDS passed them
+(signoff-17). Open, with their rows in the pending list:
+
+- slack: hold -42.7 ps at FF on 494 of 14,409 endpoints (the shader-engine inputs into
+  ``u_ingress3``), -18.3 ps at TT and -23.1 ps at SS;
+- clocks: port register skew 83.2 ps at SS against 55.6 ps (931 of 3,437 port registers
+  over, worst ``u_ingress3.record[76]`` at 850.5 ps against a mean of 767.3 ps); the clock
+  slew items pass;
+- electrical: 39 pins over the slew limit at SS, worst 701.2 ps at ``place31957/A`` (349 in
+  signoff-11);
+- ir: 3.58% on VDD and 4.65% on VSS against 2%, with the bump pads as sources (4.98% and
+  5.39% with one point a bump, signoff-11);
+- levels: the partitions' own runs are OPEN.
+
+Flat timing across the hierarchy on the same finals (flat-2) fails: setup -122.0 ps at SS in
+func from ``u_steer.wr_data[986]`` into ``u_bank0``'s ``lane_data[986]``, which the top's own
+run, reading the bank by its view, passes; hold -23.1, -23.2 and -53.5 ps at SS, TT and FF;
+port skew 148.9 ps at ``u_bank2/wr_data[939]``, where the steering register is clocked at
+857.5 ps and the bank's lane register at 708.7 ps. The steering registers are among the
+latest of the top's groups (route-16), so the same spread shows here. Scan shift through the
+top's 16 chains and the reset simulation pass on vt-6 (checks-4); the level figures are as in
+levels-2, with the top's SLVT share at 3.28% and the design's at 9.49% (levels-3).

@@ -162,3 +162,14 @@ top-place-10,wgs_top,6494eba,place,after detailed placement setup -37.4 ps (TNS 
 cts-36,wgs_top,6494eba,cts,clock regions and chains on the final views: 220 regions; groups 502.3 to 906.1 ps (u_bank3 latest); banks moved up 11 levels and the latest group then at 874.0 ps; 4006 BUFx2; groups 858.1 to 904.7 ps after legalization; 11392 hold buffers; setup -29.5 ps and hold -9.8 ps after legalization,,,,-29.5,,5 min,Rebuild
 grt-22,wgs_top,6494eba,grt,global route on cts-36: no overflow (M2 30.4% M3 17.0% M4 25.5% M5 8.3% M6 11.4% M7 2.3%); repair buffered 1447 nets and took setup from -288.6 ps on 175 endpoints (u_bank3/wr_data) to -15.4 ps in its own table; with global-route parasitics setup -39.8 ps (TNS -0.128 ns) and hold -34.4 ps at FF (grt-17: -21.2 and -73.7); registers spread over 145.8 ps; detailed route not started,,,,-39.8,-0.128,58 min,Rebuild
 cts-37,wgs_top,6494eba,cts,probe on top-place-10: as cts-36 with WGS_BALANCE_ISOLATE = 1 (a buffer beside the upper net's driver for each partition): latest group 853.5 ps after the moves (874.0); 3858 BUFx2; registers spread 59.0 ps at 852.3 ps mean; 11121 hold buffers; setup -30.1 ps and hold -3.0 ps after legalization; left off,,,,-30.1,,6 min,Rebuild
+route-15,wgs_top,8f0bf6a,route,detailed route on grt-22 on 6 threads: 0 violations after 12 reports (16776 / 1731 / 1140 / 24 / 7 / 4 / 3 / 3 / 1 / 1 / 1 / 0); 22.5 GB peak (37.4 GB in route-10); with extracted parasitics setup -16.5 ps (TNS -0.066 ns) and hold -97.1 ps at FF (se3_data[267] into u_ingress3.record[267]),54316,6036.6,,-16.5,-0.066,1 h 58 min,Rebuild
+vt-6,wgs_top,ddf4912,route,threshold-voltage ECO on route-15 with its hold pass (make top-vt-eco): 28 cells LVT to SLVT took setup from -16.5 to +2.4 ps; hold with scan_en and test_mode free -97.1 ps on 916 endpoints to -77.5 ps on 626 after 9688 cells one flavour slower (LVT to RVT or SLVT to LVT) in 4 rounds with none taken back for setup; no wire changed; the worst hold is a late capture clock (region 168 behind clkbuf_leaf_44_clk at 595.3 ps against 418.9 ps at the launch reference),54316,6036.6,,2.4,0.000,25 min,Rebuild
+checks-4,wgs_top,ffac4bc,signoff,make scan-shift and reset-sim LEVEL=wgs_top on vt-6: PASS (16 chains; 2702 shift cycles in 21 s; 0 control output bits X in 62 s),,,,,,2 min,Rebuild
+levels-3,all,ffac4bc,signoff,make level-figures on the handed-off finals (bank vt-5; wgs_resv vt-4; top vt-6): FAIL on the partitions' utilization as before (49.86% and 41.71%); channels 12.000 / 11.928 / 12.000 / 12.000 / 12.000 um pass; SLVT share top 3.28% (1450 of 44205) bank 11.24% wgs_resv 7.54% design 9.49% (29162 of 307200) pass,,,,,,2 min,Rebuild
+eco-2,wgs_resv,ddf4912,route,probe (runs/probes/eco_hold_incremental.tcl) on wgs_resv's base route with a hold margin of 8 ps on 2 threads: 21 hold buffers with every other cell locked; 42 nets touched and 358 guides kept for the detailed router; its first pass still walked the whole layout and reached 13.8 GB at 20% (the probe's cap was 16 GB); stopped; the top does not take an incremental ECO on this machine,,,,,,25 min,Rebuild
+vt-7,wgs_resv,ddf4912,route,probe of vt_eco.tcl's hold pass on wgs_resv's base route with a hold margin of 12 ps: the setup pass as vt-4 (34 cells to SLVT; +15.5 ps); hold 7.0 to 12.0 ps with scan ports free after 619 cells one flavour slower; setup then +6.2 ps; not handed off,,,,6.2,0.000,5 min,Rebuild
+route-16,wgs_top,ffac4bc,route,probe (runs/probes/top_clock_arrival.tcl with PROBE_SPEF) on vt-6 at SS with extracted parasitics: the top's 4755 clk registers at 745.2 to 912.6 ps (spread 167.4 ps; u_pt_stage2 earliest; u_steer.wr_data and u_ingress3 latest); the 220 regions' means spread over 166.2 ps and the widest inside one region is 17.2 ps; partition clock pins 513.6 to 559.7 ps,,,,,,3 min,Rebuild
+signoff-16,wgs_top,ffac4bc,signoff,whole run with --record on vt-6 (12 cores; 56 min): SIGNOFF FAIL only on three pending rows whose checks now pass (macros lvs constrained; rows removed); 21 passed incl. DRC (524 of 2618 windows) routing equiv gatesim power mutants sdc goals; open slack (setup +2.4 ps; hold -42.7 ps at FF on 494 endpoints) clocks (port skew 83.2 ps) electrical (39 slew pins at SS; worst 701.2 ps) ir (VDD 3.58% VSS 4.65%) levels (the partitions OPEN),54316,5741.9,,2.4,0.000,56 min,Rebuild
+flat-2,all,ffac4bc,signoff,make flat-timing LEVELS_JOBS=2 on the handed-off finals (bank vt-5; wgs_resv vt-4; top vt-6): FAIL; slow func setup -122.0 ps (TNS -2.47 ns; u_steer.wr_data[986] into u_bank0 lane_data); hold -23.1 ps (slow) -23.2 (typical) -53.5 (fast; TNS -13.3 ns); port skew 148.9 ps at u_bank2/wr_data[939] (steering register at 857.5 ps and lane register at 708.7 ps); 0 unconstrained and 0 unannotated,,,,-122.0,-2.474,31 min,Rebuild
+signoff-17,wgs_top,ffac4bc,signoff,signoff run --only macros constrained lvs on vt-6 with the three pending rows removed: macros 11 of 11 constrained 19 of 19 and lvs 7 of 7 pass (SIGNOFF PARTIAL as --only gives),,,,,,19 min,Rebuild
+route-17,wgs_top,ffac4bc,route,probe (runs/probes/top_clock_vt.tcl) on vt-6 at SS with extracted parasitics: each clock region's private chain to SLVT where its mean is over 10 ps later than the regions' mean (817.6 ps) and to RVT where it is earlier (1134 and 1168 cells): region means 745.2 to 911.4 ps became 762.6 to 915.4 ps (spread 166.2 to 152.8 ps); setup +2.4 to -65.0 ps and func hold -77.5 to -111.4 ps; not taken,,,,-65.0,,6 min,Rebuild

@@ -35,3 +35,22 @@ wgs_resv,setup_slack_ns,0.015485
 wgs_resv,synth_cells,46618
 wgs_resv,timed_endpoints,29586
 wgs_resv,wire_length_um,341167
+wgs_top,bench_cycles,11909
+wgs_top,bench_grants_per_cycle,1
+wgs_top,bench_records_in_per_cycle,4
+wgs_top,bench_records_out_per_cycle,4
+wgs_top,bench_steady_from_ns,5366
+wgs_top,bench_steady_to_ns,11374
+wgs_top,cell_area_um2,5741.94
+wgs_top,core_area_um2,252915
+wgs_top,die_area_um2,255296
+wgs_top,excepted_endpoints,578
+wgs_top,exceptions,16
+wgs_top,hold_slack_ns,-0.042686
+wgs_top,max_delays_ns,11.111
+wgs_top,period_ns,1.111
+wgs_top,power_mw,278.068
+wgs_top,setup_slack_ns,0.002404
+wgs_top,synth_cells,14535
+wgs_top,timed_endpoints,37374
+wgs_top,wire_length_um,1.74746e+06

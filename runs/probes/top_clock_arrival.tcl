@@ -13,8 +13,11 @@ set sdc [expr { [info exists ::env(PROBE_SDC)] ? $::env(PROBE_SDC) : "4_cts.sdc"
 load_design $odb $sdc
 set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer M5
-# PROBE_PARASITICS = global_routing reads a global route's database with its own estimate.
-if { [info exists ::env(PROBE_PARASITICS)] && $::env(PROBE_PARASITICS) == "global_routing" } {
+# PROBE_PARASITICS = global_routing reads a global route's database with its own estimate;
+# PROBE_SPEF, a routed database's extracted parasitics.
+if { [info exists ::env(PROBE_SPEF)] && $::env(PROBE_SPEF) != "" } {
+  read_spef $::env(PROBE_SPEF)
+} elseif { [info exists ::env(PROBE_PARASITICS)] && $::env(PROBE_PARASITICS) == "global_routing" } {
   estimate_parasitics -global_routing
 } else {
   estimate_parasitics -placement

@@ -12,9 +12,9 @@ gather and a 576-bit pass-through bus.
 ![wgs_top placed](doc/images/wgs_top_placed.png)
 
 The top placed on the partitions' final views (run top-place-10, `make top-image`). The
-routed pictures are `doc/images/wgs_bank_routed.png` (vt-5), `doc/images/wgs_resv_routed.png`
-(vt-4) and `doc/images/wgs_top_routed.png` (route-10, the fourth pass's top), drawn by
-`make bank-routed-picture`, `resv-routed-picture` and `top-routed-picture`.
+routed pictures are `doc/images/wgs_top_routed.png` (vt-6), `doc/images/wgs_bank_routed.png`
+(vt-5) and `doc/images/wgs_resv_routed.png` (vt-4), drawn by `make top-routed-picture`,
+`bank-routed-picture` and `resv-routed-picture`.
 
 ## Status
 
@@ -23,8 +23,8 @@ is frozen at commit f22b141 (RTL freeze, in the specification). The fourth pass
 (`runs/fourth_pass.rst`) took every level to GDS with no routing violations and ran the
 sign-off command on each. The fifth pass (`runs/fifth_pass.rst`) reroutes `wgs_resv` with
 clock gates bounded in spread and rebuilds the top on the partitions' final views; its build
-folder was then lost with the machine, and every level is being rebuilt from the committed
-files:
+folder was then lost with the machine, and every level was rebuilt from the committed files
+and has had a whole sign-off run on its final layout:
 
 - `wgs_resv` repeats the fifth pass exactly (route-13, vt-4). Its whole `signoff` run
   (signoff-14) ends **SIGNOFF OPEN**: 27 checks pass, among them slack (setup +15.5 ps, hold
@@ -35,18 +35,22 @@ files:
   threshold-voltage ECO (870 cells to SLVT, vt-5) its whole `signoff` run (signoff-15) fails
   slack (setup -49.4 ps on 9 endpoints into an SRAM's write data, hold -1.3 ps on one scan
   input), electrical (71 pins over the slew limit at SS) and clocks.
-- `wgs_top`: the fifth pass's detailed route on the final views was cut off with its machine
-  (route-12), and the top's last whole `signoff` run is still the fourth pass's (signoff-11,
-  stopped in its DRC check). Probes of the top's clock tree found why its registers spread over
-  222 ps: the partitions fill the core, so some leaf clusters hang from long wires. Clock
-  regions with balance chains after the tree (`flow/scripts/clock_regions.tcl`,
-  `balance_regions.tcl`) bring the spread to 37 ps at the tree stage (cts-35) and the global
-  route's hold from -73.7 to -36.4 ps (grt-20, on tree-stage views). The top is rebuilt on the
-  final views with this tree through global route (grt-22: no overflow, setup -39.8 ps, hold
-  -34.4 ps at FF against -73.7 ps with the old tree, registers spread over 146 ps with the
-  global route's parasitics). Its detailed route and whole `signoff` run are the next step.
+- `wgs_top` is rebuilt on the final views with clock regions and balance chains after the
+  tree (`flow/scripts/clock_regions.tcl`, `balance_regions.tcl`): global route without
+  overflow (grt-22), detailed route clean in 1 h 58 min (route-15), and a threshold-voltage
+  ECO (vt-6, `make top-vt-eco`) that took setup from -16.5 to +2.4 ps with 28 cells to SLVT and
+  moved 9,688 cells one flavour slower on the hold paths (LVT to RVT, which shares the LVT
+  layout but for the implant). Its whole `signoff` run (signoff-16) passes 21 checks, DRC,
+  routing, macros, LVS and mutants among them, and setup at every corner (+2.4 ps); hold misses by 42.7 ps at FF (494 endpoints, the shader-engine
+  inputs into the ingress registers), port register skew is 83.2 ps against 55.6 ps, 39 pins
+  are over the slew limit at SS, and the static drop is 3.58% (VDD) and 4.65% (VSS) against
+  2%. The hold and skew misses sit at the late clock regions: the balance chains were sized on
+  placement's estimate, and with extracted parasitics the top's registers spread over 167 ps
+  (route-16). Its verdict read FAIL only on three pending rows whose checks now pass; they
+  are removed. Flat timing across the levels fails (flat-2: setup -122.0 ps at SS from the
+  steering registers into the banks, hold -53.5 ps at FF, port skew 148.9 ps).
 
-Scan shift and reset simulations pass on the rebuilt partitions (checks-2, checks-3).
+Scan shift and reset simulations pass on every level (checks-2, checks-3, checks-4).
 
 Every open item stands with its figure in `signoff/pending`. **The design is not signed off.**
 
@@ -62,9 +66,9 @@ typical-only timing model, so these timing figures are estimates.
 
 | Target (specification) | Goal | Measured | Run |
 |---|---|---|---|
-| Main clock at SS, 0.63 V, 100 C with OCV | 1.111 ns, WNS >= 0 | `wgs_resv` +15.5 ps (sign-off); bank -49.4 ps (sign-off, 9 endpoints); top -4.5 ps routed in the fourth pass (flow's report on the partitions' final views) | signoff-14, signoff-15, route-10 |
+| Main clock at SS, 0.63 V, 100 C with OCV | 1.111 ns, WNS >= 0 | `wgs_resv` +15.5 ps (sign-off); bank -49.4 ps (sign-off, 9 endpoints); top +2.4 ps (sign-off) | signoff-14, signoff-15, signoff-16 |
 | Reservation loop margin | >= 100 ps | 110.5 ps routed, extracted parasitics and the committed SDC | loop-4 |
-| Hold at FF | WNS >= 0 | `wgs_resv` +7.0 ps (sign-off); bank -1.3 ps on one scan input (sign-off); top -50.0 ps routed in the fourth pass (flow's report; input ports into the ingress registers) | signoff-14, signoff-15, route-10 |
+| Hold at FF | WNS >= 0 | `wgs_resv` +7.0 ps (sign-off); bank -1.3 ps on one scan input (sign-off); top -42.7 ps on 494 endpoints (sign-off; the shader-engine inputs into the ingress registers) | signoff-14, signoff-15, signoff-16 |
 | Records in per cycle | 4.0 | 4.0 | bench `+test=workload` |
 | Records out per cycle | 4.0 | 4.0 | bench `+test=workload` |
 | Grants per cycle | 1.0 | 1.0 | bench `+test=workload` |
@@ -72,9 +76,9 @@ typical-only timing model, so these timing figures are estimates.
 | Arrival visibility | <= 6 cycles | 4 cycles by construction (specification, Pipeline) | |
 | Utilization, queue bank | 45% | 49.9% routed (7,582 um2 of cells over 15,206 um2), from 42.9% placed | levels-2, place-16 |
 | Utilization, `wgs_resv` | 46% | 41.7% routed (6,378 um2 of cells over 15,290 um2) | levels-2 |
-| Channels between partitions | <= 12 um | 12.0, 11.9 and 12.0 um; 12.0 um below `u_resv` | levels-1 |
-| SLVT share | <= 25% of cells | bank 11.2% and `wgs_resv` 7.5% routed (levels-2); 10.2% of the design with the fourth pass's top at 3.0% (levels-1) | levels-1, levels-2 |
-| Static IR drop | <= 3% per rail, shared as 2% at the top and 1% in a partition | `wgs_resv` 0.41%, bank 0.53% (fed over each partition's M6 supply pins; estimates, since the SRAMs' power is only what their Liberty states); top 4.98% VDD and 5.39% VSS from its bumps in the fourth pass, with one source point a bump (the power sources now stand for 16 um pads over paired straps, not yet run) | signoff-14, signoff-15, signoff-11 |
+| Channels between partitions | <= 12 um | 12.0, 11.9 and 12.0 um; 12.0 um below `u_resv` | levels-3 |
+| SLVT share | <= 25% of cells | bank 11.2%, `wgs_resv` 7.5% and top 3.3%; 9.5% of the design's cells | levels-3 |
+| Static IR drop | <= 3% per rail, shared as 2% at the top and 1% in a partition | `wgs_resv` 0.41%, bank 0.53% (fed over each partition's M6 supply pins; estimates, since the SRAMs' power is only what their Liberty states); top 3.58% VDD and 4.65% VSS fed at its 16 um bump pads | signoff-14, signoff-15, signoff-16 |
 | Placed cells | about 119,000 | about 224,000 synthesized | synth-9, synth-10 |
 | Coverage | 90% of lines and branches | 100% of lines, 321 of 322 branches | `signoff --only coverage` |
 | Mutants caught | 85% of 30 and 70% of 20 | top draw 90% (27 of 30) and 100% (20 of 20); `wgs_resv` draw 90% and 90% | `signoff --only mutants`, signoff-6 |
@@ -110,14 +114,20 @@ final netlists and layouts:
 | `make model` | the Murphi models of the reservation ledger (rumur) |
 | `make resv-loop` | the reservation loop's routed slack at the slow corner (review finding DR-8) |
 
-Each partition's route goes through a threshold-voltage ECO before it is handed off (`make
-bank-vt-eco`, `resv-vt-eco`): cells on the paths that still miss setup go from LVT to their
-SLVT twins, which share their layout but for the implant, so no wire changes
-(`flow/scripts/vt_eco.tcl`). `HANDOFF_VARIANT=base` hands off the route as it came.
+Every level's route goes through a threshold-voltage ECO before it is handed off (`make
+bank-vt-eco`, `resv-vt-eco`, `top-vt-eco`): cells on the paths that still miss setup go from
+LVT to their SLVT twins, which share their layout but for the implant, so no wire changes
+(`flow/scripts/vt_eco.tcl`). At the top a hold pass follows (`WGS_VT_HOLD`): cells on the
+paths under the hold margin go one flavour slower, SLVT to LVT and LVT to RVT, with the same
+rule, and a swap on a path that then misses setup is taken back. `HANDOFF_VARIANT=base` (at
+the top `WGS_TOP_HANDOFF=base`) hands off the route as it came.
 
 The routed ECO stage (`make bank-eco`, `resv-eco`, `top-eco`) repairs the routed database
 against extracted parasitics and routes it again in full. It is run by hand, since its full
-reroute moved `wgs_resv`'s slack by 18 ps (runs/second_pass.rst); `HANDOFF_VARIANT=eco` (at
+reroute moved `wgs_resv`'s slack by 18 ps (runs/second_pass.rst), and at the top it takes as
+long as the first detailed route. An incremental ECO, which routes only the new cells' nets,
+was probed and is not used: the detailed router still walks the whole layout, and its memory
+grew past 13.8 GB on `wgs_resv` (runs/probes/eco_hold_incremental.tcl); `HANDOFF_VARIANT=eco` (at
 the top `WGS_TOP_HANDOFF=eco`) hands its result off and points the own checks at it with
 `CHECKS_VARIANT` and `LEVELS_VARIANT`.
 
