@@ -34,3 +34,11 @@ signoff-own: signoff-wgs_top
 	done
 	$(call signoff_step,flat-timing,$(MAKE) --no-print-directory flat-timing)
 	$(call signoff_step,level-figures,$(MAKE) --no-print-directory level-figures)
+
+# WORST-PATH EXCERPTS
+# The worst setup path at SS and hold path at FF of each mode, from a sign-off run's timing
+# reports, for the run record: make path-excerpt LEVEL=wgs_bank RUN=signoff-19.
+.PHONY: path-excerpt
+path-excerpt:
+	test -n "$(LEVEL)" && test -n "$(RUN)"
+	python3 scripts/path_excerpt.py $(WORK)/signoff/$(LEVEL) $(RUN) runs/excerpts/$(RUN)_$(LEVEL).txt

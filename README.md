@@ -113,6 +113,7 @@ final netlists and layouts:
 | `make check-floorplan` | floorplan and scan targets of the partitions (`check-floorplan-bad`) |
 | `make model` | the Murphi models of the reservation ledger (rumur) |
 | `make resv-loop` | the reservation loop's routed slack at the slow corner (review finding DR-8) |
+| `make path-excerpt LEVEL=... RUN=...` | the worst setup and hold paths of a sign-off run, for `runs/excerpts/` (stops on a missing report or one without a path) |
 
 Every level's route goes through a threshold-voltage ECO before it is handed off (`make
 bank-vt-eco`, `resv-vt-eco`, `top-vt-eco`): cells on the paths that still miss setup go from
@@ -154,4 +155,4 @@ share, so no script of ours repeats it.
 | `signoff/` | sign-off configurations, locked limits and the list of open items |
 | `scripts/` | floorplan check, layout pictures, flat timing and level figures, scan shift and reset simulations |
 | `doc/` | specification, interface, integration notes, review table, model notes |
-| `runs/` | run table and run records |
+| `runs/` | run table (`runs.csv`: each run's level, RTL commit, stage, settings, cells, cell area, utilization, worst setup slack and TNS at SS, worst hold slack at FF as that run read it, global-route overflow, detailed-route or sign-off DRC violations, wall time), run records, worst-path excerpts (`runs/excerpts/`) and probes |
