@@ -346,3 +346,26 @@ port skew 148.9 ps at ``u_bank2/wr_data[939]``, where the steering register is c
 latest of the top's groups (route-16), so the same spread shows here. Scan shift through the
 top's 16 chains and the reset simulation pass on vt-6 (checks-4); the level figures are as in
 levels-2, with the top's SLVT share at 3.28% and the design's at 9.49% (levels-3).
+
+Rebuild on a replaced machine
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The machine was replaced again and its build folder was empty. ``make resv-handoff`` and
+``make bank-handoff`` ran side by side from the committed files at 9637a0a, on 7 and 8
+threads. ``wgs_resv`` took 50 minutes to its hand-off and repeated route-13 and vt-4: no
+routing violations, 34 cells to SLVT, setup +15.5 ps and hold +7.0 ps (route-18). Its whole
+sign-off run (signoff-18) ends SIGNOFF OPEN on the die-area goal alone, with every figure
+that ``--record`` writes equal to signoff-14's. The bank took 2 h 36 min: global route with
+its four single-track overflows left to the detailed router, a detailed route with no
+violations after 17 reports in 1 h 9 min, setup -143.4 ps and hold -1.2 ps, and the same
+threshold-voltage ECO as vt-5 (870 cells, -49.4 ps, -1.3 ps) (route-19). Its whole sign-off run (signoff-19, 25 min on 14 cores) ends SIGNOFF OPEN on slack, clocks and electrical, with the figures of signoff-15. The top was not
+rebuilt in this session, so its figures stay those of route-15, vt-6 and signoff-16.
+
+The sign-off reports' worst paths are now kept as excerpts (``make path-excerpt``,
+``runs/excerpts/``): the worst setup path at SS and the worst hold path at FF in each mode. The
+top's signoff-16 reports went with the old build folder, so the top has no excerpt yet; its
+worst paths are those named above (``se3_data[267]`` into ``u_ingress3.record[267]`` for hold,
+with the capture clock behind ``clkbuf_leaf_44_clk``). In ``wgs_resv`` the worst setup path
+runs from ``cfg_wdata_q[9]`` into a cloned clock gate's enable in ``u_batch`` (+15.5 ps); in the
+bank from ``u_read.read_row[3]`` into ``u_sram2``'s write data (-49.4 ps), and its worst hold
+path is ``lane_data[331]`` into a write buffer scan input (-1.3 ps).

@@ -50,6 +50,11 @@ and has had a whole sign-off run on its final layout:
   are removed. Flat timing across the levels fails (flat-2: setup -122.0 ps at SS from the
   steering registers into the banks, hold -53.5 ps at FF, port skew 148.9 ps).
 
+On a machine replaced once more, both partitions were rebuilt from the committed files and
+repeat these figures exactly (route-18, route-19; sign-off runs signoff-18 and signoff-19,
+whose worst paths are in `runs/excerpts/`). The top was not rebuilt then; its sign-off reports
+of signoff-16 were not kept, so it has no excerpt yet.
+
 Scan shift and reset simulations pass on every level (checks-2, checks-3, checks-4).
 
 Every open item stands with its figure in `signoff/pending`. **The design is not signed off.**
