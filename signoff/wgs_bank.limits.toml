@@ -23,3 +23,8 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.033]
+
+# Outline that the 45% utilization target gives for the cell area measured at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 29520

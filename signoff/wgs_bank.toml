@@ -55,9 +55,3 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "The flow adds scan flops and chains after synthesis. The RTL has the scan ports, with scan_out tied low."
-
-# The outline that the utilization target gives for the bank's cell area after its clock tree
-# (specification, RTL freeze): about 180 x 164 um.
-[[goal]]
-figure = "die_area_um2"
-max = 29520

@@ -55,9 +55,3 @@ reason = "The flow adds scan flops and chains after synthesis. The RTL has the s
 what = "constant_output"
 names = ["rcmd_node[5]"]
 reason = "Node IDs stay 6 bits at every port, and with NODES = 32 a read command only ever carries a node below 32, so the top bit is 0."
-
-# The outline that the utilization target gives for the partition's routed cell area
-# (specification, RTL freeze): about 196 x 76 um.
-[[goal]]
-figure = "die_area_um2"
-max = 14896

@@ -90,3 +90,10 @@ min = 4.0
 [[goal]]
 figure = "bench_grants_per_cycle"
 min = 1.0
+
+# Outline of about 3:1, width to height
+[[goal]]
+figure = "aspect_ratio"
+value = "die_width_um / die_height_um"
+min = 2.5
+max = 3.5
