@@ -83,7 +83,7 @@ array set original {}
 set swapped_total 0
 for { set round 1 } { $round <= 20 } { incr round } {
   set ends [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 \
-    -slack_max [expr { $setup_target * 1e-12 }]]
+    -slack_max $setup_target]
   if { [llength $ends] == 0 } {
     break
   }
@@ -106,7 +106,7 @@ for { set round 1 } { $round <= 20 } { incr round } {
   # Hold: take back each swap that stands on a path under the margin at the fast corner.
   set reverted 0
   set holds [find_timing_paths -path_delay min -corner fast -group_path_count 2000 \
-    -endpoint_path_count 1 -slack_max [expr { $hold_margin * 1e-12 }]]
+    -endpoint_path_count 1 -slack_max $hold_margin]
   foreach path_end $holds {
     foreach name [path_instances $path_end] {
       if { [info exists original($name)] && $original($name) != "" } {
