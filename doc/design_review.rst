@@ -198,3 +198,44 @@ Second review
      - A batch ID retires only when all its records have been read and its descriptor has
        been sent. IDs retire oldest first.
      - ``review``: descriptor port starved while the lanes have credits.
+
+Review of the revision after the first full pass
+------------------------------------------------
+
+The plan's revision after the first full pass (corrected size, second floorplan, clock
+budgets, power and build time) was reviewed once against the budgets by a reviewer who had
+only the requirements and the plan. Both findings are medium and both changed the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 40 30 16
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R2-1
+     - medium
+     - If the outline goals were sized from the area at synthesis, the tree, taps, port
+       buffers, repair and a 5% share of hold cells would take a bank to 48 to 51% and
+       ``u_resv`` to 49 to 52% in their outlines, outside the 1.5-point window.
+     - The die-area goals are sized from the bank's area after its tree (7,324 um2) and
+       ``u_resv``'s routed area (6,208 um2). The first pass's routed areas give about 46.5%
+       and 47% in those outlines, so growth beyond them is removed at its cause (hold
+       buffers on scan inputs, gate clones), not given more area.
+     - ``make level-figures`` on every routed partition; the die-area goals of the locked
+       limits in every whole sign-off run.
+   * - R2-2
+     - medium
+     - The hold budget counted zero-minimum-delay top inputs and 5% of a partition, and left
+       out about 2,200 short paths between levels (bank output to lane register, ingress to
+       bank input, commits and commands at ``u_resv``). With 280 to 330 ps of clock that the
+       two ends do not share at FF, 5% OCV, 8 ps of uncertainty and flop hold against about
+       30 ps of data, each sits between +3 and -15 ps before skew, and 1,000 to 4,000 delay
+       cells fall outside the budget.
+     - Hold is budgeted by path class. Each bank's clock pin and the top's registers beside
+       it hang from one top buffer, so that their paths share clock to the bank's pin. A
+       partition's minimum-delay budgets include the other level's skew window and OCV, and
+       its views carry early and late latency.
+     - Hold-buffer counts by class in the run table at every level; ``make flat-timing`` at FF.
