@@ -9,6 +9,11 @@ if { [info exists ::wgs_gates] } {
 if { [info exists ::env(WGS_CLOCK_REGION)] && $::env(WGS_CLOCK_REGION) != "" } {
   source $::env(WGS_FLOW)/scripts/balance_regions.tcl
 }
+# Scan chains follow the leaves (scan_reorder.tcl).
+if { [info exists ::env(WGS_SCAN_REORDER)] && $::env(WGS_SCAN_REORDER) } {
+  source $::env(WGS_FLOW)/scripts/scan_procs.tcl
+  source $::env(WGS_FLOW)/scripts/scan_reorder.tcl
+}
 set ::clock_tree_built 1
 read_sdc $::env(WGS_SDC)
 if { [info exists ::env(WGS_FLOW_CONSTRAINTS)] && $::env(WGS_FLOW_CONSTRAINTS) != "" } {
