@@ -13,8 +13,8 @@ set targets {
     macro fakeram7_128x64
     macros 2
     channel 20.0
-    south {cmt_* rel_* rcmd_*}
-    north {req_* grant_* cpl_* desc_* credit_* cfg_* clk rst_n scan_* test_mode}
+    south {cmt_* rcmd_*}
+    north {rel_* req_* grant_* cpl_* desc_* credit_* cfg_* clk rst_n scan_* test_mode}
   }
 }
 

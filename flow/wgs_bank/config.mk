@@ -8,12 +8,11 @@ export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
 
 # FLOORPLAN
-# The width is the bank pitch of the top. The height follows from the cell area at NODES = 32
-# with LVT and SLVT: 5,211 um2 at synthesis, about 1.24 times that placed and repaired (as the
-# last placement grew), and 5% more to the end of the flow, to reach 45% of the core less the
-# eight SRAMs (12,449 um2). That is 576 rows of core.
-export DIE_AREA = 0 0 180 157.68
-export CORE_AREA = 1.08 1.08 178.92 156.60
+# The width is the bank pitch of the top. The outline is the one that the 45% utilization target
+# gives for the cell area after the tree (7,324 um2): 29,520 um2 at most, 180 x 163.62 um here
+# (598 rows of core). The height over the first pass's 157.68 um goes to the middle band.
+export DIE_AREA = 0 0 180 163.62
+export CORE_AREA = 1.08 1.08 178.92 162.54
 
 # Rows of the lane input band below the lower SRAM row, and the SRAM in each slot (macros.tcl)
 export WGS_SOUTH_BAND_ROWS = 40
@@ -26,7 +25,16 @@ export WGS_SPARE_GRID = 8 4
 # CLOCK GATES
 # A write buffer entry's gate drives 265 flops. Gates are cloned to at most 16 flops each and
 # hung on the register tree's leaves (clone_gates.tcl).
+# A clone's flops also lie within 20 um of each other either way: at 16 flops alone, 463 clock
+# pins were over the 60 ps slew limit at TT, at clones whose flops spread over the middle band
+# (signoff-15), as in wgs_resv before its span limit (signoff-9).
 export WGS_GATE_SINKS = 16
+export WGS_GATE_SPAN  = 20
+
+# SCAN ORDER
+# Chains are stitched again along the tree's leaves before hold repair (scan_reorder.tcl).
+# Stitched by location, most of the 7,232 hold buffers after the tree sat on scan inputs.
+export WGS_SCAN_REORDER = 1
 
 # Global route repairs setup and slew on its own parasitics. Without it (grt-8) the routed
 # bank read -250.7 ps and 1,378 slew misses, on write-bus nets that global route detours round

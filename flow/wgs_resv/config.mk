@@ -8,24 +8,24 @@ export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_128x64.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib
 
 # FLOORPLAN
-# The width is the reservation row of the top. The height follows from the cell area at
-# NODES = 32 with LVT and SLVT: 5,424 um2 at synthesis, about 1.23 times that placed and
-# repaired (as the last placement grew), and 5% more to the end of the flow, to reach 46% of the
-# core less the two SRAMs (722 um2). That is 306 rows of core.
-export DIE_AREA = 0 0 196 84.78
-export CORE_AREA = 1.08 1.08 194.92 83.70
+# wgs_resv stands in the partition row between u_bank1 and u_bank2, at a bank's height. Its
+# width is the one that the 46% utilization target gives for its routed cell area (6,208 um2):
+# 14,896 um2 at most, 91 x 163.62 um here (598 rows of core). The first pass's 196 x 84.78 um
+# outline held it at 41.7%.
+export DIE_AREA = 0 0 91 163.62
+export CORE_AREA = 1.08 1.08 89.92 162.54
 
 # SPARE CELLS
-# The B0 changes land here: 12 x 6 groups of twelve gates, and a scan flop in every fourth group.
-export WGS_SPARE_GRID = 12 6
+# The B0 changes land here: 6 x 12 groups of twelve gates, and a scan flop in every fourth group.
+export WGS_SPARE_GRID = 6 12
 
 # RESERVATION LOOP
 # A flow-only bound that keeps 100 ps for B0 on the loop (loop_margin.tcl).
 export WGS_FLOW_CONSTRAINTS = $(WGS_FLOW)/wgs_resv/loop_margin.tcl
 
 # PLACEMENT
-# 39% utilization after placement.
-export PLACE_DENSITY = 0.48
+# About 43% utilization after placement.
+export PLACE_DENSITY = 0.52
 
 # CLOCK GATES
 # The configuration's per-node gates were clocked 145 ps before the registers that drive their
@@ -39,3 +39,7 @@ export PLACE_DENSITY = 0.48
 # pins over the limit at global route in place of 39, and none at sign-off (grt-16, signoff-12).
 export WGS_GATE_SINKS = 8
 export WGS_GATE_SPAN  = 20
+
+# SCAN ORDER
+# Chains are stitched again along the tree's leaves before hold repair (scan_reorder.tcl).
+export WGS_SCAN_REORDER = 1

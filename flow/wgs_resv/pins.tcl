@@ -7,8 +7,19 @@ set west [expr { [$core xMin] / double($dbu) }]
 set east [expr { [$core xMax] / double($dbu) }]
 
 # SOUTH EDGE
-# The banks' reports are in bank order, bank 0 furthest west. Commits and read commands take
-# the middle, where the channel between banks 1 and 2 meets the partition.
+# Commits come from the steering in the top's south band, and read commands go through it to
+# the banks' south edges. Commits take the middle.
+set rcmd [ports_matching {rcmd_*}]
+set half [expr { [llength $rcmd] / 2 }]
+set south [concat [lrange $rcmd 0 [expr { $half - 1 }]] [ports_matching {cmt_*}] \
+  [lrange $rcmd $half end]]
+place_edge_pins south $south $west $east
+
+# NORTH EDGE
+# The clock is at the centre. The banks' reports arrive from their north edges through the top's
+# north strip, banks 0 and 1 from the west and banks 2 and 3 from the east, so they take the ends.
+# The configuration bus and the dispatcher's request, grant, completion and credit pins lie west
+# of the clock with reset and scan inputs, the descriptor and the other test pins east of it.
 proc bank_reports { bank } {
   set names [list "rel_valid\[$bank\]" "rel_done\[$bank\]" "rel_overflow\[$bank\]"]
   for { set bit [expr { 6 * $bank }] } { $bit < 6 * $bank + 6 } { incr bit } {
@@ -16,17 +27,10 @@ proc bank_reports { bank } {
   }
   return $names
 }
-set south [concat [bank_reports 0] [bank_reports 1] [ports_matching {cmt_*}] \
-  [ports_matching {rcmd_*}] [bank_reports 2] [bank_reports 3]]
-place_edge_pins south $south $west $east
-
-# NORTH EDGE
-# The clock is at the centre with reset and test pins beside it. The dispatcher's request,
-# grant, completion and credit pins lie west of it, the descriptor and the configuration bus east.
 set centre [place_clock_pin clk]
-set west_side [concat [ports_matching {req_* grant_* cpl_* credit_*}] \
-  [ports_matching {rst_n scan_in*}]]
-set east_side [concat [ports_matching {scan_en test_mode scan_out*}] \
-  [ports_matching {desc_* cfg_*}]]
+set west_side [concat [bank_reports 0] [bank_reports 1] [ports_matching {cfg_*}] \
+  [ports_matching {req_* grant_* cpl_* credit_*}] [ports_matching {rst_n scan_in*}]]
+set east_side [concat [ports_matching {scan_en test_mode scan_out*}] [ports_matching {desc_*}] \
+  [bank_reports 2] [bank_reports 3]]
 place_edge_pins north $west_side $west [expr { $centre - 0.5 }]
 place_edge_pins north $east_side [expr { $centre + 0.5 }] $east
