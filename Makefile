@@ -122,7 +122,7 @@ bank-timing resv-timing: %-timing:
 
 # FLOORPLAN AND SCAN TARGETS
 .PHONY: check-floorplan bank-check resv-check check-floorplan-bad
-check-floorplan: bank-check resv-check
+check-floorplan: bank-check resv-check top-check
 
 bank-check resv-check: %-check:
 	$(call orfs,wgs_$*,run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl \

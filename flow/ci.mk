@@ -34,6 +34,8 @@ ci-early-resv-top:
 	signoff run signoff/wgs_resv.toml --early $(CI_SYNTH)/wgs_resv/results/asap7/wgs_resv/base/1_2_yosys.v
 	$(MAKE) --no-print-directory top-synth
 	signoff run signoff/wgs_top.toml --early build/wgs_top/synth.v
+	$(MAKE) --no-print-directory top-check
+	$(MAKE) --no-print-directory top-check-bad
 
 ci-synth-resv:
 	rm -rf $(CI_SYNTH)/wgs_resv

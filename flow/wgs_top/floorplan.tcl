@@ -19,59 +19,57 @@ if {[llength $banks] != 4 || [llength $resv] != 1} {
   utl::error FLW 901 "expected four wgs_bank and one wgs_resv, found [llength $banks] and [llength $resv]"
 }
 
-# BANK ROW
-# Banks stand west to east above the south band, with equal channels and what is left at the die edges.
-# The eastern pair is mirrored, so that every bank has its read-out reports at the end nearer u_resv.
-# Channels are asked for at 11.97 um, because place_macro moves a mirrored bank onto the M5 tracks
-# and would otherwise open its channel to 12.024 um.
-# The row stands at 52 um or a little above, so that u_resv's south edge, 12 um above the banks,
-# falls on an edge of the global router's 0.57 um tiles. A tile cut by that edge had no capacity
-# at u_resv's pins, and the global route could not end there.
-set bank_channel 11.97
-set bank_master [[$block findInst [lindex $banks 0]] getMaster]
-set bank_height [expr {[$bank_master getHeight] / double($dbu)}]
+# PARTITION ROW
+# u_bank0, u_bank1, u_resv, u_bank2 and u_bank3 stand west to east above the south band, with
+# equal channels and what is left at the die edges. The eastern banks are mirrored, so that every
+# bank has its read-out reports at the end nearer u_resv. Channels are asked for at 11.97 um,
+# because place_macro moves a mirrored bank onto the M5 tracks and would otherwise open its
+# channel to 12.024 um. The row stands at 52 um or a little above, on an edge of the global
+# router's 0.57 um tiles: in the first full pass a tile cut by u_resv's south edge had no
+# capacity at its pins, and the global route could not end there.
+set channel 11.97
 set router_tile 0.57
-set resv_y [expr {ceil((52.0 + $bank_height + 12.0) / $router_tile - 1e-6) * $router_tile}]
-set bank_row_y [expr {$resv_y - 12.0 - $bank_height}]
-set bank_width [expr {[$bank_master getWidth] / double($dbu)}]
-set bank_margin [expr {($die_width - 4 * $bank_width - 3 * $bank_channel) / 2}]
-if {$bank_margin < 2.0} {
-  utl::error FLW 902 "four banks of [format %.1f $bank_width] um and 12 um channels overrun the die"
+set row_y [expr {ceil(52.0 / $router_tile - 1e-6) * $router_tile}]
+set row [list [lindex $banks 0] [lindex $banks 1] $resv [lindex $banks 2] [lindex $banks 3]]
+set row_width [expr {4 * $channel}]
+foreach name $row {
+  set row_width [expr {$row_width + [[[$block findInst $name] getMaster] getWidth] / double($dbu)}]
+}
+set margin [expr {($die_width - $row_width) / 2}]
+if {$margin < 2.0} {
+  utl::error FLW 902 [format "the partition row of %.2f um overruns the die" $row_width]
 }
 
-foreach name $banks orient {R0 R0 MY MY} index {0 1 2 3} {
-  set x [expr {$bank_margin + $index * ($bank_width + $bank_channel)}]
-  place_macro -macro_name $name -location [list $x $bank_row_y] -orientation $orient
+set x $margin
+foreach name $row orient {R0 R0 R0 MY MY} {
+  place_macro -macro_name $name -location [list $x $row_y] -orientation $orient
+  set x [expr {$x + [[[$block findInst $name] getMaster] getWidth] / double($dbu) + $channel}]
 }
 
-# RESERVATION ROW
-set bank_top [expr {[[[$block findInst [lindex $banks 0]] getBBox] yMax] / double($dbu)}]
-if {$resv_y - $bank_top > 12.0 + 1e-6} {
-  utl::error FLW 907 [format "channel below u_resv of %.3f um" [expr {$resv_y - $bank_top}]]
-}
 set resv_inst [$block findInst $resv]
-set resv_width [expr {[[$resv_inst getMaster] getWidth] / double($dbu)}]
-place_macro -macro_name $resv -location [list [expr {($die_width - $resv_width) / 2}] $resv_y] -orientation R0
-
 set previous {}
-foreach name [concat $banks $resv] {
+foreach name $row {
   set box [[$block findInst $name] getBBox]
   utl::info FLW 903 [format "%s at %.3f %.3f to %.3f %.3f" $name \
     [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
     [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
-  if {$previous ne {} && [string match u_bank* $name]} {
-    utl::info FLW 906 [format "channel %s to %s: %.3f um" $previous $name \
-      [expr {([$box xMin] - [[[$block findInst $previous] getBBox] xMax]) / double($dbu)}]]
+  if {$previous ne {}} {
+    set gap [expr {([$box xMin] - [[[$block findInst $previous] getBBox] xMax]) / double($dbu)}]
+    utl::info FLW 906 [format "channel %s to %s: %.3f um" $previous $name $gap]
+    if {$gap > 12.0 + 1e-6} {
+      utl::error FLW 907 [format "channel of %.3f um between %s and %s" $gap $previous $name]
+    }
   }
   set previous $name
 }
 
 # PASS-THROUGH STAGES
-# Each stage's registers are held in a region of the north strip, wide enough for them at half density.
+# Each stage's registers are held in a region of the north strip, wide enough for them at half
+# density, at a third and two thirds of the die's width.
 set strip_bottom [expr {[[$resv_inst getBBox] yMax] + $dbu}]
 set strip_top [expr {[$core yMax] - $dbu / 2}]
 set strip_height [expr {($strip_top - $strip_bottom) / double($dbu)}]
-foreach stage {u_pt_stage1 u_pt_stage2} centre {255.0 510.0} {
+foreach stage {u_pt_stage1 u_pt_stage2} centre [list [expr {$die_width / 3}] [expr {2 * $die_width / 3}]] {
   set members {}
   set area 0.0
   foreach inst [$block getInsts] {

@@ -56,20 +56,13 @@ foreach port {0 1 2 3} span $bank_boxes {
 }
 
 # RECORD LANES
-# Lane b leaves above bank b. Lanes 1 and 2 leave beside u_resv, not over it: M7 alone could not
-# carry them north across the partition, and the global route overflowed there. Their banks'
-# records leave from the halves of the banks that u_resv does not cover.
+# Lane b leaves above bank b, straight north of the bank's record pins.
 set centre_half 20.0
 set register_width 18.0
-set resv_box [$resv_inst getBBox]
-set resv_left [expr {[$resv_box xMin] / double($dbu)}]
-set resv_right [expr {[$resv_box xMax] / double($dbu)}]
 foreach lane {0 1 2 3} span $bank_boxes {
   lassign $span left right
   set left [expr {$left + 2.0}]
   set right [expr {$right - 2.0}]
-  if {$lane == 1} { set right [expr {$resv_left - 2.0}] }
-  if {$lane == 2} { set left [expr {$resv_right + 2.0}] }
   set first_bit [expr {256 * $lane}]
   set first_batch [expr {7 * $lane}]
   place_ports [concat dsp_rec_valid\[$lane\] dsp_rec_credit\[$lane\] \

@@ -5,7 +5,7 @@ import pathlib
 import re
 
 # OUTLINES
-SIZES = {"wgs_bank": (180.0, 157.68), "wgs_resv": (196.0, 84.78)}
+SIZES = {"wgs_bank": (180.0, 163.62), "wgs_resv": (91.0, 163.62)}
 
 # LAYERS AND GRID
 SIGNAL_LAYER = "M5"

@@ -117,6 +117,21 @@ top-handoff: $(if $(filter vt,$(WGS_TOP_HANDOFF)),top-vt-eco,top-finish)
 	cp $(WGS_TOP_WORK)/results/asap7/wgs_top/$(WGS_TOP_HANDOFF)/6_final.odb $(WGS_TOP_WORK)/final.odb
 	cp $(WGS_TOP_WORK)/results/asap7/wgs_top/$(WGS_TOP_HANDOFF)/6_final.gds $(WGS_TOP_WORK)/final.gds
 
+# FLOORPLAN CHECK
+# Outline, partition row, channels and pin sides of the top's floorplan. The check must fail on
+# a copy with u_bank3 moved 6 um east.
+.PHONY: top-check top-check-bad
+top-check: top-floorplan
+	$(WGS_TOP_ORFS) run RUN_SCRIPT=$(WGS_TOP_ROOT)/scripts/check_top_floorplan.tcl \
+	  RUN_LOG_NAME_STEM=check_top_floorplan
+
+top-check-bad: top-floorplan
+	$(WGS_TOP_ORFS) run RUN_SCRIPT=$(WGS_TOP_ROOT)/scripts/break_top_floorplan.tcl \
+	  RUN_LOG_NAME_STEM=break_top_floorplan
+	if $(WGS_TOP_ORFS) run RUN_SCRIPT=$(WGS_TOP_ROOT)/scripts/check_top_floorplan.tcl \
+	  RUN_LOG_NAME_STEM=check_top_floorplan_bad CHECK_ODB=$(WGS_TOP_RESULTS)/2_1_floorplan_bad.odb; \
+	then echo "check_top_floorplan passed a broken floorplan"; exit 1; fi
+
 top-image: $(WGS_TOP_IMAGE)
 
 $(WGS_TOP_IMAGE): $(WGS_TOP_RESULTS)/3_place.odb $(WGS_TOP_DIR)/image.py
