@@ -281,7 +281,8 @@ has been sent. A launch waits while 128 batches are in flight.
 Floorplan
 ---------
 
-The die is 765 x 333.72 um. From south to north:
+The die is 868 x 251.16 um (3.46:1). The five partitions stand in one row at a bank's height,
+and the top owns a band below them and a strip above them. From south to north:
 
 .. list-table::
    :header-rows: 1
@@ -290,36 +291,74 @@ The die is 765 x 333.72 um. From south to north:
      - y (um)
      - Content
    * - south band (top)
-     - 0 to 52
+     - 0 to 52.44
      - shader-port input registers, parity, steering, crossbar broadcast
-   * - bank row
-     - 52 to 209.7
-     - ``u_bank0`` to ``u_bank3``, west to east, each 180 x 157.68, with 12 um channels
-   * - channel (top)
-     - 209.7 to 221.7
-     - read commands, read-out reports, commits, configuration
-   * - reservation row
-     - 221.7 to 306.5
-     - ``u_resv``, 196 x 84.78, centred
+   * - partition row
+     - 52.44 to 216.06
+     - ``u_bank0``, ``u_bank1``, ``u_resv``, ``u_bank2``, ``u_bank3``, west to east, with
+       12 um channels and 4.56 um at each die edge
    * - north strip (top)
-     - 306.5 to 333.7
-     - record output registers, pass-through registers, register interface
+     - 216.06 to 251.16
+     - record output registers (lane k above ``u_bank<k>``), pass-through registers,
+       register interface, dispatcher port logic above ``u_resv``
 
-The south band is sized by the crossbar: 4 x 262 broadcast wires cross the die's midline on
-M4 and M6 (about 24 usable tracks per um), which needs about 44 um, plus the band's own
-cells. The pass-through bus crosses in the north strip on M4 and M6, with its first register
-stage at about x = 255 and its second at about x = 510. Over the partitions the top owns only
-M7, which runs vertically. Lanes 1 and 2 therefore leave the north edge beside ``u_resv``, not
-over it, and each bank puts its record pins on the western half of its north edge, which for
-bank 1 and for the mirrored bank 2 is the half that ``u_resv`` does not cover. The eastern half
-carries the read-out reports, which face ``u_resv``, and the reset and test pins. The write
-buffer credits leave from the south edge, beside the top's steering. In the first full pass
-the gather ran north over ``u_resv`` on M7 and the top's global route overflowed there.
+The outlines come from the cell areas at RTL freeze and the utilization targets. A bank's
+cell area after its tree (7,324 um2) at 45% of its core less its eight SRAMs gives at most
+29,520 um2, and ``u_resv``'s routed cell area (6,208 um2) at 46% of its core less its two SRAMs
+gives at most 14,896 um2. A bank keeps the 180 um pitch of the first pass and takes 163.62 um
+(598 rows of core), 29,452 um2. ``u_resv`` takes the same height and a width of 91 um,
+14,889 um2. The row is then 4 x 180 + 91 + 4 x 12 = 859 um wide, and the die adds 4.5 um a
+side, so the top keeps no area that no function uses: in the first full pass about 48,000 um2
+beside ``u_resv`` held only buffers.
+
+The heights are set by the wiring:
+
+- The south band carries the crossbar. Its 4 x 262 broadcast wires cross the die's midline on
+  M4 and M6 (about 24 usable tracks per um), which needs about 44 um, plus the band's own
+  cells. The wires from port 0 to ``u_bank3`` and from port 3 to ``u_bank0`` are about 100 um
+  longer than in the first pass, because ``u_resv`` now widens the row.
+- The north strip carries the pass-through bus, 576 wires on M4 and M6 (even bits on M4, odd
+  bits on M6, about 24 um of tracks), with its first register stage at a third of the die's
+  width and its second at two thirds, and the lane output registers above their banks. The
+  gather crosses the pass-through bus in the strip.
+- The row stands on an edge of the global router's 0.57 um tiles, because in the first full
+  pass a tile cut by ``u_resv``'s south edge had no capacity at its pins.
+
+Each bank's record lane leaves its north edge and runs straight north to its output registers,
+so no lane crosses ``u_resv`` and M7 over the partitions is left to the supply grid and the
+clock. The pin edges are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - South edge
+     - North edge
+   * - ``wgs_bank``
+     - lane inputs with bit i of the four lanes side by side, write credits, read commands and
+       configuration in the middle
+     - records on the western half; reports, reset and test pins on the eastern half, facing
+       ``u_resv`` (banks 2 and 3 are mirrored); ``clk`` at the centre
+   * - ``wgs_resv``
+     - commits in the middle, read commands either side
+     - reports of banks 0 and 1 at the western end and of banks 2 and 3 at the eastern end,
+       configuration and the dispatcher's request, grant, completion and credit pins west of
+       ``clk``, the descriptor and test pins east of it
+   * - ``wgs_top``
+     - shader-engine port k under ``u_bank<k>``
+     - lane k above ``u_bank<k>``, the dispatcher's reservation, completion and descriptor
+       pins at the centre, the register port west of them
+
+Commits come from the steering in the south band to ``u_resv``'s south edge, and read commands
+go from there through the south band to the banks' south edges. Reports come from the banks'
+north edges through the north strip to ``u_resv``'s north edge. The pass-through bus enters and
+leaves at the west and east edges of the north strip, and each bank's scan chains at the die
+corner nearer it.
 
 Inside a bank the eight SRAMs stand in two rows of four. Their pins (one edge, M4) face two
 vertical logic channels of about 22 um. Each SRAM has 520 signal pins (256 bits in, 256 out).
 The write buffer, the read mux, the output register and the command logic sit in a band of
-about 51 um between the two rows, so that no SRAM's wiring crosses the other row. A band of
+about 57 um between the two rows, so that no SRAM's wiring crosses the other row. A band of
 40 rows (10.8 um) along the south edge keeps the lane input registers, and the upper row stands
 at the north edge of the core. The write buffer's bus b (0 to 2) feeds SRAMs b, b + 3 and
 b + 6. The western channel faces SRAMs 0, 3 and 6 (bus 0) and SRAM 2, the eastern one SRAMs 1,
@@ -329,8 +368,9 @@ and the read path along the north edge, about 2,600 nets crossed the SRAM rows, 
 global route did not clear its overflow. On the same placement density, the middle band alone
 gave 11,495 overflowed edges in a first global route without rip-up, and with the buses kept
 to their channels 5,900.
-Orientations are R0 and MY only. ``u_resv`` has its two SRAMs at its ends, pins facing
-inward, and the reservation loop in its centre.
+Orientations are R0 and MY only. ``u_resv`` has its two SRAMs in the corners of its north
+edge, where the descriptor that reads them leaves, with their pins facing inward, and the
+reservation loop below them in its centre.
 
 Utilization is standard-cell area (logic, buffers, clock tree and taps, no fill or decap)
 over the core area less the macros' area: 45% in each bank and 46% in ``u_resv``.
@@ -361,22 +401,24 @@ flow's settings (ABC area script, ``-noabc`` mapping):
      - 22,000
      - 44,000
      - 40,757
-     - 180 x 157.68
+     - 180 x 163.62
    * - ``wgs_resv``
      - 18,000
      - 36,000
      - 46,618
-     - 196 x 84.78
+     - 91 x 163.62
    * - ``wgs_top`` (own logic)
      - 13,000
      - 26,000
      - about 13,700
-     - 765 x 333.72
+     - 868 x 251.16
 
-In all about 223,000 cells. Each level stays within 1.5 times its cell limit. The outlines
-keep the plan's widths and take their heights from the cell area at the target utilization:
-the standard-cell area at synthesis grows by about 1.24 times to the end of placement (scan
-flops, taps and repair) and by about 5% more to the end of the flow.
+In all about 223,000 cells, and this is the design's size: the planned 119,000 was an
+estimate made before the function was written, and the count follows from the flops that the
+function needs (the write buffer of 24 entries, the bank's four-lane input register and the
+ledger's per-node and per-bank counts) and from AND-OR select trees. Nothing is added or
+removed to move the count, and each level stays within 1.5 times its cell limit. The outlines
+follow from the cell areas at RTL freeze and the utilization targets (Floorplan).
 
 Clock, power and test
 ---------------------
@@ -416,24 +458,6 @@ reason from a report, a review finding or a failing test, named in its commit. T
 weakness on seeds outside the bench's run list (descriptors two or more launches behind) is
 known and stays open without a change.
 
-The utilization targets give these outlines for the measured cell areas, to become the die-area
-goals once every level is final:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Level
-     - Cell area
-     - Target
-     - Outline that meets it (um)
-     - Outline now (um)
-   * - ``wgs_bank``
-     - 7,324 um2 after the clock tree
-     - 45%
-     - about 180 x 164
-     - 180 x 157.68
-   * - ``wgs_resv``
-     - 6,208 um2 routed
-     - 46%
-     - about 196 x 76
-     - 196 x 84.78
+The utilization targets give the outlines (Floorplan) for the cell areas measured at RTL
+freeze: 7,324 um2 for a bank after its clock tree and 6,208 um2 for ``wgs_resv`` routed. They
+are the die-area goals of the locked limits, 29,520 um2 and 14,896 um2.
