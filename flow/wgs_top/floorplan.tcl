@@ -65,11 +65,13 @@ foreach name $row {
 
 # PASS-THROUGH STAGES
 # Each stage's registers are held in a region of the north strip, wide enough for them at half
-# density, at a third and two thirds of the die's width.
+# density, 24 um inward of a third and two thirds of the die's width. At the thirds themselves
+# the columns stood within 3 um of the clock pins of u_bank1 and u_bank2, where each bank's clock
+# buffer and lane registers sit.
 set strip_bottom [expr {[[$resv_inst getBBox] yMax] + $dbu}]
 set strip_top [expr {[$core yMax] - $dbu / 2}]
 set strip_height [expr {($strip_top - $strip_bottom) / double($dbu)}]
-foreach stage {u_pt_stage1 u_pt_stage2} centre [list [expr {$die_width / 3}] [expr {2 * $die_width / 3}]] {
+foreach stage {u_pt_stage1 u_pt_stage2} centre [list [expr {$die_width / 3 + 24.0}] [expr {2 * $die_width / 3 - 24.0}]] {
   set members {}
   set area 0.0
   foreach inst [$block getInsts] {

@@ -87,19 +87,39 @@ place_ports [concat reg_req reg_write [bits reg_addr 0 11] [bits reg_wdata 0 31]
   reg_ack [bits reg_rdata 0 31]] M5 north [expr {$register_right - $register_width}] $register_right
 
 # PASS-THROUGH BUS
-# The bus crosses in the north strip. Even bits go on M4 and odd bits on M6, as 576 pins on one
-# layer would not fit in the strip's height.
+# The bus crosses in the north strip. Its 576 pins a side go on M4 and M6, shared out by the
+# two layers' track counts, so that every pin has a free track on either side: with the odd bits
+# alone on M6 they stood on adjacent tracks.
+proc strip_tracks {layer low high} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set count 0
+  foreach track [[$block findTrackGrid [[ord::get_db_tech] findLayer $layer]] getGridY] {
+    if {$track >= $low * $dbu && $track <= $high * $dbu} { incr count }
+  }
+  return $count
+}
 set strip_low [expr {[[$resv_inst getBBox] yMax] / double($dbu) + 1.0}]
 set strip_high [expr {$die_height - 0.5}]
+set m4_tracks [strip_tracks M4 $strip_low $strip_high]
+set m6_tracks [strip_tracks M6 $strip_low $strip_high]
+set m4_share [expr {double($m4_tracks) / ($m4_tracks + $m6_tracks)}]
 foreach side {west east} bus {pt_in pt_out} {
-  set even {}
-  set odd {}
+  set m4 {}
+  set m6 {}
   for {set bit 0} {$bit < 576} {incr bit} {
-    lappend [expr {$bit % 2 ? "odd" : "even"}] "$bus\[$bit\]"
+    # Bits alternate between the layers in the ratio of their tracks.
+    if {int(($bit + 1) * $m4_share) > int($bit * $m4_share)} {
+      lappend m4 "$bus\[$bit\]"
+    } else {
+      lappend m6 "$bus\[$bit\]"
+    }
   }
-  place_ports $even M4 $side $strip_low $strip_high
-  place_ports $odd M6 $side $strip_low $strip_high
+  place_ports $m4 M4 $side $strip_low $strip_high
+  place_ports $m6 M6 $side $strip_low $strip_high
 }
+utl::info FLW 913 [format "pass-through pins a side: %d on M4 (%d tracks), %d on M6 (%d tracks)" \
+  [expr {576 - [llength $m6]}] $m4_tracks [llength $m6] $m6_tracks]
 
 # TEST
 # Each bank's chains enter and leave at the corner nearer it: banks 0 and 1 in the south-west,
