@@ -476,5 +476,8 @@ its count and the grant, which A0 already forms.
      - 1
      - about 50 cells: the OR over the nodes, the granted node's condition, the clear
 
-By these estimates both changes fit the spare cells that the flow places in ``wgs_resv`` (864
-gates and 18 scan flops) and the 300 cells that an ECO may add or move.
+Synthesized alone, the added logic maps to about 162 cells, the 10 flops among them (run
+synth-22). The flat synthesis of ``wgs_resv`` from the B0 copy has 46,249 cells against A0's
+46,618, because ABC's restructuring of the whole partition moves the count by more than the
+change. Both changes fit the spare cells that the flow places in ``wgs_resv`` (864 gates and
+18 scan flops) and the 300 cells that an ECO may add or move.
