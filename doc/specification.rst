@@ -298,14 +298,16 @@ and the top owns a band below them and a strip above them. From south to north:
      - record output registers (lane k above ``u_bank<k>``), pass-through registers,
        register interface, dispatcher port logic above ``u_resv``
 
-The outlines come from the cell areas at RTL freeze and the utilization targets. A bank's
-cell area after its tree (7,324 um2) at 45% of its core less its eight SRAMs gives at most
-29,520 um2, and ``u_resv``'s routed cell area (6,208 um2) at 46% of its core less its two SRAMs
-gives at most 14,896 um2. A bank keeps the 180 um pitch of the first pass and takes 163.62 um
-(598 rows of core), 29,452 um2. ``u_resv`` takes the same height and a width of 91 um,
-14,889 um2. The row is then 4 x 180 + 91 + 4 x 12 = 859 um wide, and the die adds 4.5 um a
-side, so the top keeps no area that no function uses: in the first full pass about 48,000 um2
-beside ``u_resv`` held only buffers.
+The outlines come from the cell areas at RTL freeze and the utilization targets, and are the
+locked die-area goals: at most 29,520 um2 for a bank and 14,896 um2 for ``u_resv``. A bank keeps
+the 180 um pitch of the first pass and takes 163.62 um, 29,452 um2, and ``u_resv`` takes the
+same height and a width of 91 um, 14,889 um2. Each core stands 1.08 um inside its outline and
+holds 598 rows. Its area less the SRAMs is 16,265 um2 in a bank and 13,622 um2 in ``u_resv``,
+so the bank's area after its tree (7,324 um2) gives 45.0% and ``u_resv``'s routed area
+(6,208 um2) 45.6%. The row is 4 x 180 + 91 + 4 x 11.97 = 858.9 um wide (channels are asked for
+at 11.97 um because a mirrored bank snaps to the M5 tracks), and the die adds 4.56 um a side,
+so the top keeps no area that no function uses: in the first full pass about 48,000 um2 beside
+``u_resv`` held only buffers.
 
 The heights are set by the wiring:
 
