@@ -91,7 +91,8 @@ level-figures-%:
 
 # FAILING INPUTS
 # Flat timing must fail on a bank SPEF with ten nets removed, and the level figures on a top with u_bank1
-# moved 2 um east, which widens its channel to u_bank0 beyond 12 um.
+# moved 2 um east, which widens its channel to u_bank0 beyond 12 um, and on a wgs_resv with a chain of
+# 3,000 hold buffers inside it, over 5% of its cells.
 LEVELS_BAD ?= $(LEVELS_WORK)/bad
 
 .PHONY: flat-timing-bad level-figures-bad
@@ -114,3 +115,9 @@ level-figures-bad:
 		> $(LEVELS_BAD)/figures/level-figures.log 2>&1; then \
 		echo "the level figures passed a 14 um channel"; exit 1; fi
 	grep "channel between u_bank0 and u_bank1" $(LEVELS_BAD)/figures/level-figures.log
+	LEVELS_ODB=$(LEVELS_RESV_ODB) LEVELS_HOLD_CELLS=3000 LEVELS_OUT=$(LEVELS_BAD)/figures/wgs_resv.odb \
+	openroad -threads 1 -no_init -no_splash -exit $(LEVELS_SCRIPTS)/add_hold_chain.tcl > $(LEVELS_BAD)/figures/hold.log 2>&1
+	if $(LEVELS_MAKE) level-figures LEVELS_WORK=$(LEVELS_BAD)/figures LEVELS_RESV_ODB=$(LEVELS_BAD)/figures/wgs_resv.odb \
+		> $(LEVELS_BAD)/figures/level-figures-hold.log 2>&1; then \
+		echo "the level figures passed 3,000 more hold cells inside wgs_resv"; exit 1; fi
+	grep "hold cells inside the level" $(LEVELS_BAD)/figures/level-figures-hold.log

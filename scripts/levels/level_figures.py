@@ -12,6 +12,11 @@ UTILIZATION_TARGET = {"wgs_bank": 45.0, "wgs_resv": 46.0}
 UTILIZATION_MARGIN = 1.5
 CHANNEL_MAX_UM = 12.0
 SLVT_MAX_PCT = 25.0
+# Hold repair budget by path class: delay cells for each end of a path from an input, between
+# levels or to an output, and a share of the level's cells for paths inside it.
+HOLD_CELLS_PER_END = 2
+HOLD_INSIDE_MAX_PCT = 5.0
+HOLD_CLASSES = ("inputs", "between", "outputs", "inside")
 
 
 def read_level(path):
@@ -22,6 +27,8 @@ def read_level(path):
             if fields[0] == "macro":
                 name, master = fields[1:3]
                 figures["macro"].append((name, master, *map(int, fields[3:7])))
+            elif fields[0].startswith("hold_"):
+                figures[fields[0]] = (int(fields[1]), int(fields[2]))
             else:
                 figures[fields[0]] = fields[1]
     return figures
@@ -130,6 +137,36 @@ def main():
                      f"{slvt} of {cells} cells"))
         if missed:
             problems.append(f"{level} SLVT share {share:.2f}% of {cells} cells against {SLVT_MAX_PCT:.0f}%")
+
+    # HOLD CELLS BY CLASS
+    for level in LEVELS:
+        if level not in levels:
+            continue
+        figures = levels[level]
+        missing = [name for name in HOLD_CLASSES if f"hold_{name}" not in figures]
+        if missing or "slowed_for_hold" not in figures:
+            problems.append(f"{level}: no hold cell counts for {', '.join(missing) or 'slowed cells'}")
+            continue
+        cells = int(figures["cells"])
+        for name in HOLD_CLASSES:
+            count, ends = figures[f"hold_{name}"]
+            if name == "inside":
+                share = 100.0 * count / cells if cells else 0.0
+                missed = share > HOLD_INSIDE_MAX_PCT
+                rows.append((f"hold_{name}", level, str(count), "cells", f"<= {HOLD_INSIDE_MAX_PCT:.0f}% of the level's",
+                             "fail" if missed else "pass", f"{share:.2f}% of {cells} cells"))
+                if missed:
+                    problems.append(f"{level}: {count} hold cells inside the level, {share:.2f}% of {cells} "
+                                    f"against {HOLD_INSIDE_MAX_PCT:.0f}%")
+            else:
+                missed = count > HOLD_CELLS_PER_END * ends
+                rows.append((f"hold_{name}", level, str(count), "cells", f"<= {HOLD_CELLS_PER_END} a path end,",
+                             "fail" if missed else "pass", f"{ends} path ends"))
+                if missed:
+                    problems.append(f"{level}: {count} hold cells on {ends} path ends of class {name} "
+                                    f"against {HOLD_CELLS_PER_END} an end")
+        rows.append(("slowed_for_hold", level, figures["slowed_for_hold"], "cells", "", "",
+                     "RVT cells other than clock gates"))
 
     os.makedirs(os.path.dirname(args.out), exist_ok=True)
     with open(args.out, "w", newline="") as file:

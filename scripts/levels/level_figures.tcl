@@ -42,6 +42,91 @@ foreach inst [$block getInsts] {
   if {[string match *_SL [$master getName]]} { incr slvt }
 }
 
+# HOLD CELLS BY CLASS
+# Hold buffers (repair names them hold*) by the path that they delay: from an input port, between
+# levels (at a partition's pin, at the top) or to an output port (in a partition), and inside the
+# level. A chain of hold buffers counts once for its class, with every buffer in it; its ends are
+# the first pin before it and the pins after it. Cells slowed for hold are RVT cells other than
+# the clock gates, which the routed threshold-voltage ECO leaves on hold paths.
+proc is_hold {inst} {
+  return [string match hold* [$inst getName]]
+}
+
+proc hold_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [list inst [$iterm getInst]] }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} { return [list port $bterm] }
+  }
+  return {none {}}
+}
+
+array set hold_class {}
+array set hold_ends {}
+set slowed 0
+foreach inst [$block getInsts] {
+  set name [[$inst getMaster] getName]
+  if {[string match *_R $name] && ![string match ICG* $name]} { incr slowed }
+  if {![is_hold $inst]} continue
+  # Walk up to the chain's source.
+  set source $inst
+  set kind none
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set input [$source findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} break
+    lassign [hold_driver [$input getNet]] kind driver
+    if {$kind eq "inst" && [is_hold $driver]} {
+      set source $driver
+      continue
+    }
+    break
+  }
+  # Walk down to the chain's loads.
+  set loads {}
+  set frontier [list $inst]
+  while {[llength $frontier] > 0} {
+    set next {}
+    foreach buffer $frontier {
+      set output [$buffer findITerm Y]
+      if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+      set net [$output getNet]
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        if {[is_hold [$iterm getInst]]} {
+          lappend next [$iterm getInst]
+        } else {
+          lappend loads [list inst [$iterm getInst] [[$iterm getMTerm] getName]]
+        }
+      }
+      foreach bterm [$net getBTerms] {
+        lappend loads [list port $bterm [$bterm getName]]
+      }
+    }
+    set frontier $next
+  }
+  set class inside
+  if {$kind eq "port"} {
+    set class inputs
+  } elseif {$kind eq "inst" && [[$driver getMaster] isBlock]} {
+    set class between
+  }
+  foreach load $loads {
+    lassign $load load_kind object pin
+    if {$load_kind eq "port" && $class eq "inside"} {
+      set class outputs
+    } elseif {$load_kind eq "inst" && [[$object getMaster] isBlock]} {
+      set class between
+    }
+  }
+  if {$level ne "wgs_top" && $class eq "between"} { set class inside }
+  incr hold_class($class)
+  foreach load $loads {
+    lassign $load load_kind object pin
+    set hold_ends($class,[expr {$load_kind eq "port" ? $pin : "[$object getName]/$pin"}]) 1
+  }
+}
+
 set file [open $out w]
 puts $file "level\t$level"
 puts $file "dbu\t$dbu"
@@ -52,4 +137,10 @@ puts $file "cells\t$cells"
 puts $file "slvt\t$slvt"
 puts $file "taps\t$taps"
 foreach macro $macros { puts $file "macro\t[join $macro \t]" }
+foreach class {inputs between outputs inside} {
+  set count [expr {[info exists hold_class($class)] ? $hold_class($class) : 0}]
+  set ends [llength [array names hold_ends "$class,*"]]
+  puts $file "hold_$class\t$count\t$ends"
+}
+puts $file "slowed_for_hold\t$slowed"
 close $file
