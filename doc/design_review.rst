@@ -239,3 +239,103 @@ only the requirements and the plan. Both findings are medium and both changed th
        partition's minimum-delay budgets include the other level's skew window and OCV, and
        its views carry early and late latency.
      - Hold-buffer counts by class in the run table at every level; ``make flat-timing`` at FF.
+
+Review of the second floorplan
+------------------------------
+
+The second floorplan departs from the plan's revision in a few places: read commands leave
+``u_resv``'s south edge and reach the banks' south edges through the south band, ``u_resv``'s
+SRAMs stand in the corners of its north edge, the die is 868 x 251.16 um, and the top keeps the
+first pass's clock structure (regions, tree, balance chains) for now. One reviewer, given only
+the requirements, the plan and the specification, hunted these departures against the budgets
+before the top's first long run on them. We took each finding as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 40 30 16
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R3-1
+     - high
+     - The first pass's clock structure missed every clock budget (insertion about 850 ps,
+       port register skew 83 and 112 ps, 463 bank clock pins over 60 ps at TT, flat timing
+       -122 ps), and the die is now 103 um wider.
+     - Open. The plan's trunk (bank clock pins 183 to 374 um from ``clk``, about 130 to 270 ps)
+       fits 650 ps if a bank's own latency stays under about 380 ps. Until it is built the
+       clock rows stay in the pending list.
+     - The top's tree stage on the partitions' final views; ``make flat-timing``.
+   * - R3-2
+     - high
+     - With about 98 ps of skew between the levels, each of about 2,200 short paths between
+       levels needs about five delay cells at FF, some 11,000 cells against 2,200 to 4,400.
+     - Open with R3-1. Counted by class at every level.
+     - ``make level-figures`` (hold cells by class).
+   * - R3-3
+     - high
+     - ``wgs_resv`` synthesizes to 46,618 cells against its setting of 36,000.
+     - No fault: the sign-off limit on synthesized cells is 1.5 times the setting
+       (``size_ratio``), which every level meets. The size is corrected in Size at synthesis.
+     - The sign-off command's design check in every whole run.
+   * - R3-4
+     - high
+     - No grid change for the top's drop (3.58% and 4.65% against 2%), and the smaller die puts
+       about 17% more current on each bump.
+     - Open. The grid is redesigned from the drop map of the new top.
+     - The sign-off command's IR check on the top.
+   * - R3-5
+     - medium
+     - The goals were sized as core areas, so the cores of 598 rows give 46.1 to 46.7%.
+     - Measured: the cores less their SRAMs give 45.0% (bank, after its tree at RTL freeze) and
+       45.6% (``wgs_resv``, routed), inside the window, and the scan reorder and span limit
+       change the growth. The routed figures decide.
+     - ``make level-figures`` on each routed partition.
+   * - R3-6
+     - medium
+     - The row's north edge (216.06 um) is 0.03 um off the global router's 0.57 um tiles, the
+       fault that stopped the first pass's top route at ``u_resv``'s south edge.
+     - Watched at the top's global route. If it fails there, the partitions take 164.16 um
+       (288 tiles) and a width that keeps the die-area goals (179.82 and 90.72 um).
+     - The top's global route on the final views.
+   * - R3-7
+     - medium
+     - 288 odd pass-through bits on M6 in a 35.1 um strip stood on adjacent tracks.
+     - Fixed: the pins are shared out by the two layers' track counts (329 on M4 and 247 on M6
+       a side), each with a free track on either side.
+     - ``make top-check``; the top's global route.
+   * - R3-8
+     - medium
+     - With the SRAM clock one buffer early, every SRAM input may need one or two delay cells,
+       5 to 10% of a bank's cells.
+     - Measured by class in the bank.
+     - ``make level-figures`` on the bank.
+   * - R3-9
+     - medium
+     - Repeaters may take the top past its cell setting.
+     - No fault: the limit counts synthesized cells.
+     - The sign-off command's design check on the top.
+   * - R3-10
+     - low
+     - The south band's sizing leaves out read commands, credits, masks and the configuration
+       bus: 1,132 wires at the worst cut, 127 tracks spare.
+     - Accepted. The band keeps its height.
+     - The top's global route (overflow in the south band).
+   * - R3-11
+     - low
+     - The pass-through register columns stood within 3 um of the clock pins of ``u_bank1``
+       and ``u_bank2``.
+     - Fixed: the columns move 24 um inward of the thirds (313.3 and 554.7 um).
+     - ``make top-check`` (floorplan log).
+   * - R3-12
+     - low
+     - The bank's routability in the new outline is not shown.
+     - The bank is routed in its new outline.
+     - The bank's detailed route.
+   * - R3-13
+     - low
+     - The die-edge margin read 4.5 um in one place and 4.56 um in another.
+     - Fixed in the specification (4.56 um, channels of 11.97 um asked for).
+     - 
