@@ -338,4 +338,4 @@ before the top's first long run on them. We took each finding as follows.
      - low
      - The die-edge margin read 4.5 um in one place and 4.56 um in another.
      - Fixed in the specification (4.56 um, channels of 11.97 um asked for).
-     - 
+     - ``make top-check`` (die edges of 4.56 and 4.55 um).

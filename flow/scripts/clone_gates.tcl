@@ -119,6 +119,15 @@ if { [info exists ::env(WGS_SRAM_STAND_INS)] && $::env(WGS_SRAM_STAND_INS) } {
   }
 }
 
+# ENABLE NETS
+# Every clone hangs on its gate's enable and test enable, so a write buffer entry's enable net
+# reached about 40 clones across the bank's middle band with no buffer: after the tree the bank
+# read -791.8 ps on those enables, and setup repair stopped at -118.7 ps. The nets are repaired
+# for slew, capacitance and fanout here, while placement's estimate still stands.
+set_dont_use $::env(DONT_USE_CELLS)
+estimate_parasitics -placement
+repair_design_helper
+
 # The grid's connection rules live in the floorplan's session, so they are given again here.
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
