@@ -122,3 +122,26 @@ random phase then lost 350, 408 and 172 lane cycles. Keeping the last four launc
 flops and reading the table back to back while descriptors are behind removed the loss on
 seeds 1 to 16 in a scratch copy. That change to ``wgs_resv`` is not applied, and is listed in
 ``signoff/pending``.
+
+Descriptor lock-in
+------------------
+
+We ran the workload on seeds 1 to 16 with monitors in a scratch copy of the design, which
+counted idle lane cycles, batch table reads, launches held by a table read, and the number of
+launches whose descriptor had not been issued. Two seeds lock in:
+
+- Seed 13, in the sweep phase. Descriptors are two or more launches behind in all 2,400
+  cycles of the window, the table is read in 1,198 of them, each read holds that cycle's
+  launch, and 218 lane cycles are lost (3.9092 records a cycle).
+- Seed 16, in the random phase. The same pattern with 1,198 table reads, and 148 lane cycles
+  are lost (3.9383). Its sweep phase stays locked in as well, but loses no lane cycle.
+
+The other fourteen seeds read 4.0, with at most eight table reads in a window. Seeds 11 and
+14 read 4.0 too, on the current testbench and on the commit that recorded their losses, so the
+losses of 350, 408 and 172 lane cycles given above for seeds 11, 13 and 14 were not reproduced.
+
+The descriptor path reads the batch table only into an empty entry stage, so a table read
+comes at most every second cycle, and the launch waits in that cycle. Once descriptors are two
+launches behind, every descriptor needs the table, and launches get the other cycles. At one
+launch every two cycles, which is about what the workload needs, the descriptors never catch
+up.
