@@ -28,64 +28,86 @@ module wgs_resv_desc
   output reg  [DESC_BITS-1:0]  desc_data
 );
 
-  reg [7:0]            issued;
-  reg [7:0]            credit;
-  reg [24:0]           recent_entry;
-  reg                  entry_valid;
-  reg                  entry_recent;
-  reg [24:0]           entry_copy;
-  reg [BATCH_BITS-1:0] entry_batch;
-  reg                  word_valid;
-  reg [BATCH_BITS-1:0] word_batch;
-  reg [24:0]           word_entry;
+  localparam int RECENT_BITS = 2;
+  localparam int RECENT      = 1 << RECENT_BITS;  // launched entries kept in flops
 
-  // LATEST LAUNCH
+  reg [7:0]              issued;
+  reg [7:0]              behind;  // launches without an issued descriptor
+  reg [7:0]              credit;
+  reg [RECENT-1:0][24:0] recent_entry;
+  reg                    fetch_valid;
+  reg                    fetch_table;
+  reg [24:0]             fetch_copy;
+  reg [BATCH_BITS-1:0]   fetch_batch;
+  reg                    hold_valid;
+  reg [24:0]             hold_entry;
+  reg [BATCH_BITS-1:0]   hold_batch;
+  reg                    word_valid;
+  reg [BATCH_BITS-1:0]   word_batch;
+  reg [24:0]             word_entry;
+
+  // RECENT LAUNCHES
   always @(posedge clk) begin
     if (launch_write) begin
-      recent_entry <= launch_entry;
+      recent_entry[launched[RECENT_BITS-1:0]] <= launch_entry;
     end
   end
 
   // ISSUE
-  // The descriptor of the latest launch takes its entry from a register, so
-  // that a descriptor kept up with the launches leaves the batch table to them.
-  // An older entry is read from the table, only into an empty entry stage: the
-  // table output then holds while the node table is busy, and the launch sees
-  // a table read decided from flops alone.
-  wire waiting      = issued != launched && credit != '0;
-  wire latest       = 8'(issued + 1'b1) == launched;
-  wire entry_moves  = entry_valid && !node_busy;
-  wire issue_table  = waiting && !latest && !entry_valid;
-  wire issue_recent = waiting && latest && (!entry_valid || entry_moves);
-  wire issue        = issue_table || issue_recent;
+  // The last four launched entries are kept in flops, so a descriptor path that
+  // keeps up leaves the batch table to the launches. An older entry is read from
+  // the table, one a cycle, until the descriptors are back within four launches.
+  // The table read holds the launch, so it is decided from flops alone, and it
+  // needs room in the fetch stage or the hold slot: the table output then stays
+  // until it has been taken.
+  wire waiting     = behind != '0 && credit != '0;
+  wire from_table  = behind > 8'(RECENT);
+  wire stage_room  = !fetch_valid || !hold_valid;
+  wire issue       = waiting && stage_room;
+  wire entry_moves = (fetch_valid || hold_valid) && !node_busy;
 
-  wire [24:0] entry = entry_recent ? entry_copy : batch_rdata;
+  // OLDEST ENTRY
+  wire [24:0]           fetch_entry = fetch_table ? batch_rdata : fetch_copy;
+  wire [24:0]           head_entry  = hold_valid ? hold_entry : fetch_entry;
+  wire [BATCH_BITS-1:0] head_batch  = hold_valid ? hold_batch : fetch_batch;
 
-  assign batch_read = issue_table;
+  // A fetched entry that does not leave this cycle drops into the hold slot,
+  // unless the hold slot stays full.
+  wire hold_load = fetch_valid && (hold_valid ? entry_moves : !entry_moves);
+
+  assign batch_read = issue && from_table;
   assign batch_addr = issued[BATCH_BITS-1:0];
   assign node_read  = entry_moves;
-  assign node_addr  = entry[NODE_BITS-1:0];
+  assign node_addr  = head_entry[NODE_BITS-1:0];
   assign desc_sent  = desc_valid;
 
   always @(posedge clk) begin
     if (issue) begin
-      entry_batch  <= issued[BATCH_BITS-1:0];
-      entry_recent <= issue_recent;
-      entry_copy   <= recent_entry;
+      fetch_batch <= issued[BATCH_BITS-1:0];
+      fetch_table <= from_table;
+      fetch_copy  <= recent_entry[issued[RECENT_BITS-1:0]];
+    end
+    if (hold_load) begin
+      hold_batch <= fetch_batch;
+      hold_entry <= fetch_entry;
     end
     if (entry_moves) begin
-      word_batch <= entry_batch;
-      word_entry <= entry;
+      word_batch <= head_batch;
+      word_entry <= head_entry;
     end
     if (reset) begin
       issued      <= '0;
+      behind      <= '0;
       credit      <= '0;
-      entry_valid <= 1'b0;
+      fetch_valid <= 1'b0;
+      hold_valid  <= 1'b0;
       word_valid  <= 1'b0;
     end else begin
       issued      <= issued + 8'(issue);
+      behind      <= behind + 8'(launch_write) - 8'(issue);
       credit      <= credit + 8'(credit_desc) - 8'(issue);
-      entry_valid <= issue || (entry_valid && !entry_moves);
+      fetch_valid <= issue || (fetch_valid && hold_valid && !entry_moves);
+      hold_valid  <= hold_load || (hold_valid && !entry_moves);
       word_valid  <= entry_moves;
     end
   end
