@@ -83,7 +83,10 @@ Records move from the south edge to the north edge.
    next to the north-edge pins, one lane per bank. Credits from the dispatcher are counted
    in ``u_resv``, which starts a batch only when every lane has credits for its share and
    every bank has room for the command. The descriptor is sent with a descriptor credit,
-   built from the batch table and the node table SRAMs.
+   built from the batch table and the node table SRAMs. The last four launched batch table
+   entries are also kept in flops, so a descriptor within four launches of the newest reads
+   no table. An older one reads the table, one read a cycle, and the launch waits in each
+   cycle of a read, so descriptors that have fallen behind catch up before launches go on.
 8. Release. Each bank reports every record that it reads, and the end of each command, to
    ``u_resv``. The record reports return slots to ``free`` in record order. The command ends
    and the descriptor's departure retire batch IDs, oldest first.
@@ -413,8 +416,8 @@ RTL freeze
 The RTL is frozen at commit f22b141, the RTL of the first full pass. The second pass changed
 floorplans, pins and clock trees and needed no RTL change. From here an RTL change needs a
 reason from a report, a review finding or a failing test, named in its commit. The descriptor
-weakness on seeds outside the bench's run list (descriptors two or more launches behind) is
-known and stays open without a change.
+path of ``wgs_resv`` was changed after the freeze for the lane cycles that workload seeds 13
+and 16 lost once descriptors fell two launches behind (Record output rate, Descriptor lock-in).
 
 The utilization targets give these outlines for the measured cell areas, to become the die-area
 goals once every level is final:

@@ -177,3 +177,4 @@ route-18,wgs_resv,9637a0a,route,make resv-handoff in an empty build folder on a 
 route-19,wgs_bank,9637a0a,route,make bank-handoff in an empty build folder on a replaced machine (8 threads): global route 1 h 15 min from synthesis; detailed route 0 violations after 17 reports in 1 h 9 min; setup -143.4 ps (TNS -7.81 ns) and hold -1.2 ps as route-14; threshold-voltage ECO as vt-5 (870 cells LVT to SLVT in 9 rounds; setup -49.4 ps; hold -1.3 ps),,,,-49.4,-0.144,-1.3,,0,2 h 36 min,Rebuild on a replaced machine
 signoff-18,wgs_resv,9637a0a,signoff,whole run with --record on route-18: SIGNOFF OPEN; 27 passed incl. slack clocks electrical DRC (36 of 180 windows) LVS routing IR mutants; open goals (die area 16617 um2); figures equal to signoff-14's (runs/signoff.csv unchanged); worst paths in runs/excerpts/signoff-18_wgs_resv.txt,,6329.4,,15.5,,7.0,,0,8 min,Rebuild on a replaced machine
 signoff-19,wgs_bank,9637a0a,signoff,whole run with --record -j 14 on route-19: SIGNOFF OPEN; 25 passed incl. DRC LVS routing IR mutants goals; open slack (setup -49.4 ps on 9 endpoints into u_sram2's write data; hold -1.3 ps on one scan input) clocks electrical (71 slew pins at SS); figures equal to signoff-15's (runs/signoff.csv unchanged); worst paths in runs/excerpts/signoff-19_wgs_bank.txt,,,,-49.4,,-1.3,,0,25 min,Rebuild on a replaced machine
+synth-21,wgs_resv,4dbbc35,synth,descriptor lock-in fix in an empty work area (2 threads): 5502 flops against 5386; the previous RTL gives synth-19's 46620 cells in the same setting,47291,6179.6,,,,,,,3 min,Record output rate

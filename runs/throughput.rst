@@ -145,3 +145,158 @@ comes at most every second cycle, and the launch waits in that cycle. Once descr
 launches behind, every descriptor needs the table, and launches get the other cycles. At one
 launch every two cycles, which is about what the workload needs, the descriptors never catch
 up.
+
+Fix
+~~~
+
+``wgs_resv_desc`` now keeps the last four launched batch table entries in flops, indexed by
+the low bits of the batch ID, in place of the newest one:
+
+- A descriptor within four launches of the newest takes its entry from the flops and reads
+  no table, so a descriptor path that keeps up with launches of one a cycle never touches the
+  table.
+- An older one reads the table, one read a cycle, and the launch waits in each cycle of a
+  read. The descriptors then catch up by one a cycle until they are within four launches.
+- A hold slot behind the fetch stage takes an entry while the node table is busy. A table read
+  is issued when either of the two is free, so the table output stays until it has been taken.
+- The table read is decided from flops alone, from a count of launches without an issued
+  descriptor, the descriptor credits and the two valid bits, in place of a compare of the
+  launch and issue counts.
+
+The monitors then count no table read in any window of seeds 1 to 16, and no launch held by
+one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seed
+     - Lane cycles lost before, random phase
+     - Lane cycles lost before, sweep phase
+     - Records out a cycle, before
+     - Records out a cycle, after
+   * - 1
+     - 0
+     - 0
+     - 4.0
+     - 4.0
+   * - 2
+     - 0
+     - 0
+     - 4.0
+     - 4.0
+   * - 3
+     - 0
+     - 0
+     - 4.0
+     - 4.0
+   * - 4
+     - 0
+     - 0
+     - 4.0
+     - 4.0
+   * - 5
+     - 0
+     - 0
+     - 4.0
+     - 4.0
+   * - 6
+     - 0
+     - 0
+     - 4.0
+     - 4.0
+   * - 7
+     - 0
+     - 0
+     - 4.0
+     - 4.0
+   * - 8
+     - 0
+     - 0
+     - 4.0
+     - 4.0
+   * - 9
+     - 0
+     - 0
+     - 4.0
+     - 4.0
+   * - 10
+     - 0
+     - 0
+     - 4.0
+     - 4.0
+   * - 11
+     - 0
+     - 0
+     - 4.0
+     - 4.0
+   * - 12
+     - 0
+     - 0
+     - 4.0
+     - 4.0
+   * - 13
+     - 0
+     - 218
+     - 3.9092
+     - 4.0
+   * - 14
+     - 0
+     - 0
+     - 4.0
+     - 4.0
+   * - 15
+     - 0
+     - 0
+     - 4.0
+     - 4.0
+   * - 16
+     - 148
+     - 0
+     - 3.9383
+     - 4.0
+
+What was run
+~~~~~~~~~~~~
+
+- The workload on seeds 1 to 16, before and after, in a Verilator build with the sign-off
+  command's options.
+- The whole bench on the new RTL (``signoff run signoff/wgs_top.toml --only
+  lock,design,bench,mutants,coverage``, as in CI). The 12 runs pass and take 19.0 s of
+  simulation against the budget of 40 s. An earlier run on a busier machine read 24.5 s, and
+  the previous RTL 22.6 s. Coverage is 888 of 888 lines and 329
+  of 330 branches, the reset synchronizer's branch as before. The mutants check caught 27 of
+  30 and 20 of 20 in control logic, and none survived in ``wgs_resv``. The lock check fails because the
+  project's copies of the three limits files differ from the locked ones, which add goals on
+  the aspect ratio and on the area of ``wgs_resv``. This does not follow from the change.
+- A random test of the descriptor builder alone, with the node table busy in bursts of
+  several cycles. The bench never reaches the case of a full hold slot and a fetched entry
+  that waits behind it, because a register access keeps the node table busy for a single
+  cycle and accesses are about seventy cycles apart. The test checked 17,264 descriptors
+  against their launches with no error, and it fails at the eighth descriptor when an issue is
+  allowed while the fetch stage and the hold slot are both full. It is not part of the bench.
+- Synthesis of ``wgs_resv`` in an empty work area on two threads (synth-21) gives 47,291
+  cells against 46,620 (synth-19), 5,502 flops against 5,386, and 6,179.6 um2 of cells against
+  6,097.5 um2. The previous RTL gives synth-19's 46,620 cells in the same setting. OpenSTA
+  timed both netlists at SS without wires:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Path (arrival in ps, 1,028 to 1,062 ps required)
+       - Before
+       - After
+     * - Descriptor issue registers through the launch (into ``u_batch.lane_credit``)
+       - 678.5
+       - 674.0
+     * - Into the batch table's pins
+       - 529.9
+       - 481.0
+     * - Batch table output to the node table's address
+       - 309.8
+       - 364.8
+
+The workload seeds are not in the bench's run list. It holds 12 runs, the most that the
+sign-off command accepts, and the workload run does not fail on a lost lane cycle, so these
+seeds would pass on either RTL. The routed ``wgs_resv`` (route-18, vt-4) and the top
+(route-15, vt-6) are of the previous RTL. Neither was placed, routed or signed off again, and
+gate-level runs were not made.
