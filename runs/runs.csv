@@ -181,3 +181,4 @@ synth-21,wgs_resv,9efe55f,synth,A0 (make resv-synth) on 2 threads for comparison
 synth-22,wgs_resv,9efe55f,synth,B0 (make b0-synth: eco/b0_rtl.patch on a copy of rtl/) on 2 threads; 5396 flops against A0's 5386; the added logic alone maps to 170 cells (runs/probes/b0_delta.tcl),46249,5388.7,,,,,,,3.7 min,B0 RTL
 signoff-20,wgs_resv,9efe55f,signoff,--only design;bench on A0 with 2 cores: 12 of 12 bench runs pass,,,,,,,,,3.7 min,B0 RTL
 signoff-21,wgs_resv,9efe55f,signoff,--only design;bench with signoff/wgs_resv_b0.toml on the B0 copy with 2 cores: 11 of 12 bench runs pass with A0's output; registers fails (GUARD reads 0000000f after the bench writes ones to it),,,,,,,,,3.7 min,B0 RTL
+synth-23,wgs_resv,4dbbc35,synth,descriptor lock-in fix in an empty work area (2 threads): 5502 flops against 5386; the previous RTL gives synth-19's 46620 cells in the same setting,47291,6179.6,,,,,,,3 min,Record output rate
