@@ -297,9 +297,11 @@ before the top's first long run on them. We took each finding as follows.
      - medium
      - The row's north edge (216.06 um) is 0.03 um off the global router's 0.57 um tiles, the
        fault that stopped the first pass's top route at ``u_resv``'s south edge.
-     - Watched at the top's global route. If it fails there, the partitions take 164.16 um
-       (288 tiles) and a width that keeps the die-area goals (179.82 and 90.72 um).
-     - The top's global route on the final views.
+     - Confirmed: the top's global route on the partitions' tree-stage views ended its extra
+       iterations with 51 overflows, every one in the tiles under the row's north edge, at
+       record, report and descriptor pins. The partitions take 163.59 um (287 tiles), so that
+       both edges fall on tile edges.
+     - grt-23 (the overflow); the top's global route on the new partitions.
    * - R3-7
      - medium
      - 288 odd pass-through bits on M6 in a 35.1 um strip stood on adjacent tracks.

@@ -293,21 +293,22 @@ and the top owns a band below them and a strip above them. From south to north:
      - 0 to 52.44
      - shader-port input registers, parity, steering, crossbar broadcast
    * - partition row
-     - 52.44 to 216.06
+     - 52.44 to 216.03
      - ``u_bank0``, ``u_bank1``, ``u_resv``, ``u_bank2``, ``u_bank3``, west to east, with
        12 um channels and 4.56 um at each die edge
    * - north strip (top)
-     - 216.06 to 251.16
+     - 216.03 to 251.16
      - record output registers (lane k above ``u_bank<k>``), pass-through registers,
        register interface, dispatcher port logic above ``u_resv``
 
 The outlines come from the cell areas at RTL freeze and the utilization targets, and are the
 locked die-area goals: at most 29,520 um2 for a bank and 14,896 um2 for ``u_resv``. A bank keeps
-the 180 um pitch of the first pass and takes 163.62 um, 29,452 um2, and ``u_resv`` takes the
-same height and a width of 91 um, 14,889 um2. Each core stands 1.08 um inside its outline and
-holds 598 rows. Its area less the SRAMs is 16,265 um2 in a bank and 13,622 um2 in ``u_resv``,
-so the bank's area after its tree (7,324 um2) gives 45.0% and ``u_resv``'s routed area
-(6,208 um2) 45.6%. The row is 4 x 180 + 91 + 4 x 11.97 = 858.9 um wide (channels are asked for
+the 180 um pitch of the first pass and takes 163.59 um, 29,446 um2, and ``u_resv`` takes the
+same height and a width of 91 um, 14,887 um2. The height is 287 of the top's 0.57 um
+global-route tiles, so that the row's north and south edges, which both carry pins, fall on
+tile edges. Each core stands 1.08 um inside its outline and holds 597 rows. Its area less the
+SRAMs is 16,217 um2 in a bank and 13,598 um2 in ``u_resv``, so the bank's area after its tree
+(7,324 um2) gives 45.2% and ``u_resv``'s routed area (6,208 um2) 45.7%. The row is 4 x 180 + 91 + 4 x 11.97 = 858.9 um wide (channels are asked for
 at 11.97 um because a mirrored bank snaps to the M5 tracks), and the die adds 4.56 um a side,
 so the top keeps no area that no function uses: in the first full pass about 48,000 um2 beside
 ``u_resv`` held only buffers.
@@ -318,12 +319,16 @@ The heights are set by the wiring:
   M4 and M6 (about 24 usable tracks per um), which needs about 44 um, plus the band's own
   cells. The wires from port 0 to ``u_bank3`` and from port 3 to ``u_bank0`` are about 100 um
   longer than in the first pass, because ``u_resv`` now widens the row.
-- The north strip carries the pass-through bus, 576 wires on M4 and M6 (even bits on M4, odd
-  bits on M6, about 24 um of tracks), with its first register stage at a third of the die's
-  width and its second at two thirds, and the lane output registers above their banks. The
+- The north strip carries the pass-through bus, 576 wires on M4 and M6 (shared out by the two
+  layers' track counts, 329 and 247 a side, about 24 um of tracks), with its register stages near a third and two thirds of
+  the die's width, and the lane output registers above their banks. The
   gather crosses the pass-through bus in the strip.
-- The row stands on an edge of the global router's 0.57 um tiles, because in the first full
-  pass a tile cut by ``u_resv``'s south edge had no capacity at its pins.
+- Both edges of the row lie on edges of the global router's 0.57 um tiles (92 and 379 tiles),
+  because a tile cut by a partition's edge has no capacity at the pins inside it. In the first
+  full pass this stopped the top's route at ``u_resv``'s south edge, and with a row of
+  163.62 um all 51 overflows of the top's global route lay under the row's north edge (grt-23).
+- The pass-through register stages stand 24 um inward of the thirds, clear of the clock pins
+  of ``u_bank1`` and ``u_bank2``.
 
 Each bank's record lane leaves its north edge and runs straight north to its output registers,
 so no lane crosses ``u_resv`` and M7 over the partitions is left to the supply grid and the
@@ -402,12 +407,12 @@ flow's settings (ABC area script, ``-noabc`` mapping):
      - 22,000
      - 44,000
      - 40,757
-     - 180 x 163.62
+     - 180 x 163.59
    * - ``wgs_resv``
      - 18,000
      - 36,000
      - 46,618
-     - 91 x 163.62
+     - 91 x 163.59
    * - ``wgs_top`` (own logic)
      - 13,000
      - 26,000

@@ -12,3 +12,8 @@ if { [info exists ::env(WGS_GATE_SINKS)] } {
 if { [info exists ::env(WGS_CLOCK_REGION)] && $::env(WGS_CLOCK_REGION) != "" } {
   source $::env(WGS_FLOW)/scripts/clock_regions.tcl
 }
+
+# CLOCK TRUNK
+if { [info exists ::env(WGS_CLOCK_TRUNK)] && $::env(WGS_CLOCK_TRUNK) != "" } {
+  source $::env(WGS_CLOCK_TRUNK)
+}

@@ -9,10 +9,13 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
 
 # FLOORPLAN
 # The width is the bank pitch of the top. The outline is the one that the 45% utilization target
-# gives for the cell area after the tree (7,324 um2): 29,520 um2 at most, 180 x 163.62 um here
-# (598 rows of core). The height over the first pass's 157.68 um goes to the middle band.
-export DIE_AREA = 0 0 180 163.62
-export CORE_AREA = 1.08 1.08 178.92 162.54
+# gives for the cell area after the tree (7,324 um2): 29,520 um2 at most, 180 x 163.59 um here
+# (597 rows of core). The height over the first pass's 157.68 um goes to the middle band. The
+# height is 287 of the top's 0.57 um global-route tiles, so that both pin edges fall on tile
+# edges: at 163.62 um every overflow of the top's global route (51) lay in the tiles cut by the
+# row's north edge, at the partitions' record and report pins (grt-23).
+export DIE_AREA = 0 0 180 163.59
+export CORE_AREA = 1.08 1.08 178.92 162.27
 
 # Rows of the lane input band below the lower SRAM row, and the SRAM in each slot (macros.tcl)
 export WGS_SOUTH_BAND_ROWS = 40

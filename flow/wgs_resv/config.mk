@@ -10,10 +10,10 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib
 # FLOORPLAN
 # wgs_resv stands in the partition row between u_bank1 and u_bank2, at a bank's height. Its
 # width is the one that the 46% utilization target gives for its routed cell area (6,208 um2):
-# 14,896 um2 at most, 91 x 163.62 um here (598 rows of core). The first pass's 196 x 84.78 um
-# outline held it at 41.7%.
-export DIE_AREA = 0 0 91 163.62
-export CORE_AREA = 1.08 1.08 89.92 162.54
+# 14,896 um2 at most, 91 x 163.59 um here (597 rows of core), a bank's height. The first pass's
+# 196 x 84.78 um outline held it at 41.7%.
+export DIE_AREA = 0 0 91 163.59
+export CORE_AREA = 1.08 1.08 89.92 162.27
 
 # SPARE CELLS
 # The B0 changes land here: 6 x 12 groups of twelve gates, and a scan flop in every fourth group.

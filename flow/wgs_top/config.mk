@@ -42,8 +42,8 @@ export SDC_FILE          ?= $(WGS_ROOT)/flow/sdc/wgs_top_func.sdc
 export POST_SYNTH_TCL     = $(WGS_TOP_FLOW)/synth_cells.tcl
 
 # FLOORPLAN
-# The height stacks the south band (52.44 um, on a router tile), the partition row (163.62) and
-# the north strip (35.1). The width is the partition row, four banks of 180 um, wgs_resv's 91 um
+# The height stacks the south band (52.44 um, on a router tile), the partition row (163.59) and
+# the north strip (35.13). The width is the partition row, four banks of 180 um, wgs_resv's 91 um
 # and four channels of 11.95 to 12 um, with 4.56 um at either die edge: 868 x 251.16 um, 3.46:1.
 export DIE_AREA          = 0 0 868.0 251.16
 export CORE_AREA         = 1.08 1.08 866.92 250.08
@@ -90,6 +90,13 @@ export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
 # off (-no_insertion_delay): with it, it put 287 delay buffers into the tree above the regions,
 # and the registers arrived at about 1,000 ps in place of 786 (cts-32, cts-33).
 export WGS_CLOCK_REGION       = 40
+# Clock trunk (clock_trunk.tcl): a north buffer beside each partition's clock pin and a south
+# buffer below it, and the tree builder only above the north buffers and below the regions.
+# On the second floorplan's placement the groups arrived at 288 to 601 ps before balancing, in
+# place of 751 to 1,057 ps with the tree builder alone (cts-41, probe cts-42).
+export WGS_CLOCK_TRUNK        = $(WGS_TOP_FLOW)/clock_trunk.tcl
+export WGS_TRUNK_BUF          = BUFx16f_ASAP7_75t_L
+export WGS_TRUNK_BUILD        = regions
 export WGS_BALANCE_BUF        = BUFx2_ASAP7_75t_L
 export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
   -buf_list $(CTS_BUF_LIST) -no_insertion_delay

@@ -5,7 +5,7 @@ import pathlib
 import re
 
 # OUTLINES
-SIZES = {"wgs_bank": (180.0, 163.62), "wgs_resv": (91.0, 163.62)}
+SIZES = {"wgs_bank": (180.0, 163.59), "wgs_resv": (91.0, 163.59)}
 
 # LAYERS AND GRID
 SIGNAL_LAYER = "M5"

@@ -55,7 +55,8 @@ top-place: top-floorplan
 top-cts: top-place
 	@$(call wgs_top_restart,4_1_cts.odb,$(WGS_TOP_ROOT)/flow/scripts/cts_pre.tcl $(WGS_TOP_ROOT)/flow/scripts/cts_post.tcl \
 	  $(WGS_TOP_DIR)/cts_post.tcl $(WGS_TOP_ROOT)/flow/scripts/hold_from_route.tcl \
-	  $(WGS_TOP_ROOT)/flow/scripts/clock_regions.tcl $(WGS_TOP_ROOT)/flow/scripts/balance_regions.tcl)
+	  $(WGS_TOP_ROOT)/flow/scripts/clock_regions.tcl $(WGS_TOP_ROOT)/flow/scripts/balance_regions.tcl \
+	  $(WGS_TOP_DIR)/clock_trunk.tcl)
 	$(WGS_TOP_ORFS) cts
 
 # Global route alone, to judge a run before its detailed route.
