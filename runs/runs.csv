@@ -182,3 +182,16 @@ synth-22,wgs_resv,9efe55f,synth,B0 (make b0-synth: eco/b0_rtl.patch on a copy of
 signoff-20,wgs_resv,9efe55f,signoff,--only design;bench on A0 with 2 cores: 12 of 12 bench runs pass,,,,,,,,,3.7 min,B0 RTL
 signoff-21,wgs_resv,9efe55f,signoff,--only design;bench with signoff/wgs_resv_b0.toml on the B0 copy with 2 cores: 11 of 12 bench runs pass with A0's output; registers fails (GUARD reads 0000000f after the bench writes ones to it),,,,,,,,,3.7 min,B0 RTL
 synth-23,wgs_resv,4dbbc35,synth,descriptor lock-in fix in an empty work area (2 threads): 5502 flops against 5386; the previous RTL gives synth-19's 46620 cells in the same setting,47291,6179.6,,,,,,,3 min,Record output rate
+place-20,wgs_resv,86070c2,place,second floorplan 91 x 163.62 um (core 598 rows); PLACE_DENSITY 0.52; spares 6 x 12; reservation loop bound 961 ps on 384 registers,,,,0.0,,,,,,Sixth pass
+cts-38,wgs_resv,86070c2,cts,scan chains restitched along the tree's leaves (820 steps between leaves for 5404 flops); 96 gates cloned into 426 more within 20 um; 587 hold buffers (1239 in the fifth pass): 225 on inputs 362 inside,,6265.5,46.0,,,,,,,Sixth pass
+route-20,wgs_resv,86070c2,route,"detailed route on 7 threads after grt-24 (incremental repair, setup 0.102 ns at the end of global route); 0 violations",49211,,,,,,,0,49 min,Sixth pass
+vt-8,wgs_resv,86070c2,vt,vt_eco with the setup target in ps (5 ps): routed -30.1 ps TNS -1036 ps; 485 cells to SLVT 12 taken back; +25.7 ps; hold 6.8 ps,49211,6279.6,46.1,25.7,0,6.8,,0,,Sixth pass
+signoff-22,wgs_resv,86070c2,signoff,whole run -j 4 on route-20/vt-8 from a checkout at 86070c2 (RTL before the lock-in fix): SIGNOFF FAIL only on goals (the pending die-area row now has nothing under it: 14889 um2) and record (die and core area against the recorded first-pass figures; run without --record); 27 passed incl. slack clocks electrical DRC LVS routing IR equiv gatesim mutants,,6219.7,,25.7,,6.8,,0,36 min,Sixth pass
+place-21,wgs_bank,d11afc2,place,second floorplan 180 x 163.62 um; 40.4% placed (6567 um2 over 16262 um2),,6567,40.4,,,,,,,Sixth pass
+cts-39,wgs_bank,d11afc2,cts,gates cloned to 16 flops within 20 um (52 gates into 1050 more) and scan restitched along the tree (1435 steps between leaves): -791.8 ps after the tree on the clones' enable nets; repair stopped at -118.7 ps; stopped,,,,-791.8,-458.5,,,,,Sixth pass
+cts-40,wgs_bank,86070c2,cts,as cts-39 with the enable nets repaired for slew cap and fanout after cloning (389 buffers in 37 nets): -226.2 ps after the tree; setup repaired to 0.0 ps; 1800 hold buffers for 1999 endpoints (7232 in the fifth pass); hold +1.34 ps,,,,0.0,0,1.3,,,,Sixth pass
+top-place-11,wgs_top,93d9bcd,place,second top floorplan 868 x 251.16 um on stand-in views; slow WNS +41.0 ps,,,,41.0,,,,,,Sixth pass
+top-place-12,wgs_top,1ff4ccc,place,"second top floorplan on the partitions' tree-stage views (bank cts-40, wgs_resv cts-38): slow WNS -5.7 ps; fast hold -14.8 ps before the tree",,,,-5.7,,-14.8,,,,Sixth pass
+cts-41,wgs_top,1ff4ccc,cts,"first pass's clock (regions, tree builder above, balance chains): groups 751.4 to 1057.2 ps before balancing (latest the banks); 4695 balance buffers, 1245.8 to 1317.5 ps after legalization; 17036 hold buffers; -10.96 ps setup -15.92 ps hold after repair",,,,-11.0,,-15.9,,,,Sixth pass
+grt-23,wgs_top,1ff4ccc,grt,"global route on cts-41, 30 extra iterations: 51 overflows from iteration 10 on, all in the tiles at y 215.46 to 216.03 under the partition row's north edge (216.06), at rd_data rel_ desc_data pins; stopped",,,,,,,51,,,Sixth pass
+cts-42,wgs_top,d8bc5e5,probe,"runs/probes/top_clock_trunk.tcl on top-place-12: clock trunk with the tree builder on the clock net and the regions only; groups 288.2 to 601.2 ps before balancing; 3540 balance buffers, 670.3 to 736.2 ps after legalization. With the trunk's nets also built by the tree builder a group lost its arrival (-inf) and the banks came at 692 ps; dropped",,,,,,,,,,Sixth pass
