@@ -513,7 +513,7 @@ diff -ruN a/tb/wgs_tb.sv b/tb/wgs_tb.sv
 diff -ruN a/tb/wgs_tb_b0.svh b/tb/wgs_tb_b0.svh
 --- a/tb/wgs_tb_b0.svh
 +++ b/tb/wgs_tb_b0.svh
-@@ -0,0 +1,755 @@
+@@ -0,0 +1,757 @@
 +  // B0 HELPERS
 +  function automatic void verify(bit condition, string text);
 +    model.checks++;
@@ -562,10 +562,10 @@ diff -ruN a/tb/wgs_tb_b0.svh b/tb/wgs_tb_b0.svh
 +    wait_cycles(QUIET + 8);
 +  endtask
 +
-+  // all of a node's reservation handed back
++  // all of a node's reservation handed back, 255 records at most a completion
 +  task automatic release_node(int n);
 +    producer_reset();
-+    direct_completions.push_back('{node: n, count: 255});
++    for (int i = 0; i <= model.node[n].capacity / 255; i++) direct_completions.push_back('{node: n, count: 255});
 +    wait_cycles(QUIET + 8);
 +  endtask
 +
@@ -1002,7 +1002,7 @@ diff -ruN a/tb/wgs_tb_b0.svh b/tb/wgs_tb_b0.svh
 +    config_node(plain, 0, 1, 1, 0, 0);
 +    config_node(pair, 1, 1, 1, 0, 0);
 +    config_node(full, 2, 1, MAX_SIZE, 0, 0);
-+    config_node(loose, 3, 1, 1, 0, 0);
++    config_node(loose, 8, 4, 16, 8, 0);
 +    reg_write_word(node_addr(disabled, NODE_REGION), region_word(4, 1));
 +
 +    // reserved records
@@ -1139,6 +1139,7 @@ diff -ruN a/tb/wgs_tb_b0.svh b/tb/wgs_tb_b0.svh
 +  // An access that starts while the main domain is still in reset is answered after it, with the values after reset.
 +  task automatic first_after_main_reset(bit write, logic [11:0] addr, logic [31:0] data, int hold,
 +                                        output reg_access access);
++    wait_reg_cycles(4);
 +    main_reset_pulse_start(hold);
 +    while (rst_n == 1'b0) @(stepped);
 +    access        = new(write, addr, data);
@@ -1148,7 +1149,7 @@ diff -ruN a/tb/wgs_tb_b0.svh b/tb/wgs_tb_b0.svh
 +    wait_access(access);
 +    $display("%s of %03h from cycle %0d to %0d; rst_n high from cycle %0d, block out of reset in cycle %0d",
 +             write ? "write" : "read", addr, access.start, access.ack, release_edge, left_reset);
-+    verify(access.start <= release_edge + 12, $sformatf("access to %03h started in cycle %0d, rst_n high from %0d",
++    verify(access.start <= release_edge + 10, $sformatf("access to %03h started in cycle %0d, rst_n high from %0d",
 +                                                       addr, access.start, release_edge));
 +  endtask
 +
@@ -1165,6 +1166,7 @@ diff -ruN a/tb/wgs_tb_b0.svh b/tb/wgs_tb_b0.svh
 +
 +    need_b0();
 +    credits(32, 16, 1, 3);
++    agent_gap_max = 0;
 +    start_up();
 +
 +    // register access in the first cycle after power-on
@@ -1185,7 +1187,7 @@ diff -ruN a/tb/wgs_tb_b0.svh b/tb/wgs_tb_b0.svh
 +      access       = new(0, (i % 2 == 0) ? REG_GUARD : REG_COMMIT_CHECK, '0);
 +      access.exact = 1;
 +      reg_reset_then(access, pick(4, 8));
-+      verify(access.start - reg_released <= 12,
++      verify(access.start - reg_released <= 10,
 +             $sformatf("access to %03h started in cycle %0d, reg_rst_n high from cycle %0d", access.addr, access.start,
 +                       reg_released));
 +      verify(access.rdata == ((i % 2 == 0) ? 32'd9 : 32'd1),
