@@ -67,18 +67,18 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload",
-      "+test=random +seed=1",
-      "+test=latency",
-      "+test=errors",
-      "+test=reset",
-      "+test=regreset",
-      "+test=registers",
-      "+test=passthrough",
-      "+test=review",
-      "+test=random +seed=2",
-      "+test=stress",
-      "+test=models"
+      "+test=workload +stepping=b0",
+      "+test=random +seed=1 +stepping=b0",
+      "+test=errors +stepping=b0",
+      "+test=reset +stepping=b0",
+      "+test=regreset +stepping=b0",
+      "+test=registers +stepping=b0",
+      "+test=review +stepping=b0",
+      "+test=models +stepping=b0",
+      "+test=guard +stepping=b0",
+      "+test=recursion +stepping=b0",
+      "+test=commitcheck +stepping=b0",
+      "+test=b0reset +stepping=b0"
     ]
   },
   "spec": "doc/specification.rst",
