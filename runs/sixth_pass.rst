@@ -79,13 +79,15 @@ the first pass's clock structure the tree stage (cts-41) shows why that structur
      - 4,695
      - 1,245.8 to 1,317.5 ps
      - 17,036
-   * - cts-42, clock trunk (probe)
+   * - cts-43, clock trunk
      - 288.2 to 601.2 ps
      - 3,540
      - 670.3 to 736.2 ps
-     - not run
+     - 10,740
 
-The tree builder took about 750 ps to reach anything across the wider die. The clock trunk
+The probe cts-42 gave the same figures as the tree stage cts-43 before repair. After repair
+cts-43 reads 0.0 ps setup and -5.35 ps hold. The tree builder alone took about 750 ps to reach
+anything across the wider die. The clock trunk
 (``flow/wgs_top/clock_trunk.tcl``) gives each partition a column, with a north buffer beside
 its clock pin that drives the pin and the column's regions in the north strip, and a south
 buffer below the row for the column's regions in the south band. The tree builder builds only
