@@ -7,86 +7,77 @@ space to the dispatcher before a producer launches, so that a work graph cannot 
 streams each node's records to the dispatcher in batches. It is built in ASAP7 at 900 MHz
 with OpenROAD-flow-scripts and our own Tcl hooks, as two hardened partitions (`wgs_bank`,
 placed four times, and `wgs_resv`) and a top (`wgs_top`) with the crossbar, the 1,024-bit
-gather and a 576-bit pass-through bus.
+gather and a 576-bit pass-through bus. Two revisions are delivered: A0, and B0, which adds a
+reservation guard and a commit check to `wgs_resv` by two ECOs.
 
 ![wgs_top placed](doc/images/wgs_top_placed.png)
 
-The top placed on the partitions' final views (run top-place-10, `make top-image`). The
-routed pictures are `doc/images/wgs_top_routed.png` (vt-6), `doc/images/wgs_bank_routed.png`
-(vt-5) and `doc/images/wgs_resv_routed.png` (vt-4), drawn by `make top-routed-picture`,
-`bank-routed-picture` and `resv-routed-picture`.
+The top's second floorplan, placed on the partitions' tree-stage views (run top-place-12,
+`make top-image`): the five partitions in one row, 868 x 251.16 um, with the south band below
+and the north strip above. The routed pictures `doc/images/wgs_bank_routed.png`,
+`wgs_resv_routed.png` and `wgs_top_routed.png` are of the first floorplan (vt-5, vt-4, vt-6).
+
+**The design is not signed off.** Every open item stands with its figure in `signoff/pending`.
 
 ## Status
 
-The RTL of every level is complete at `NODES` = 32, the setting nearest the planned size, and
-is frozen at commit f22b141 (RTL freeze, in the specification). The fourth pass
-(`runs/fourth_pass.rst`) took every level to GDS with no routing violations and ran the
-sign-off command on each. The fifth pass (`runs/fifth_pass.rst`) reroutes `wgs_resv` with
-clock gates bounded in spread and rebuilds the top on the partitions' final views; its build
-folder was then lost with the machine, and every level was rebuilt from the committed files
-and has had a whole sign-off run on its final layout:
+The RTL of every level is complete at `NODES` = 32. Since its freeze (commit f22b141) it has
+changed once, in `wgs_resv`'s descriptor path, for the lock-in that the workload showed on
+seeds 13 and 16 (runs/throughput.rst). The first floorplan took every level to GDS with a whole
+sign-off run (runs/fourth_pass.rst, runs/fifth_pass.rst). The sixth pass (runs/sixth_pass.rst)
+builds the second floorplan:
 
-- `wgs_resv` repeats the fifth pass exactly (route-13, vt-4). Its whole `signoff` run
-  (signoff-14) ends **SIGNOFF OPEN**: 27 checks pass, among them slack (setup +15.5 ps, hold
-  +7.0 ps), clocks, electrical, DRC, LVS, routing, IR drop and mutants; the die-area goal is
-  open. The reservation loop has 110.5 ps routed, more than the 100 ps kept for B0 (loop-4).
-- `wgs_bank`'s global route left 4 single-track overflows in an empty build folder (grt-18),
-  which the detailed router now clears: routed clean in 1 h 19 min (route-14). After the
-  threshold-voltage ECO (870 cells to SLVT, vt-5) its whole `signoff` run (signoff-15) fails
-  slack (setup -49.4 ps on 9 endpoints into an SRAM's write data, hold -1.3 ps on one scan
-  input), electrical (71 pins over the slew limit at SS) and clocks.
-- `wgs_top` is rebuilt on the final views with clock regions and balance chains after the
-  tree (`flow/scripts/clock_regions.tcl`, `balance_regions.tcl`): global route without
-  overflow (grt-22), detailed route clean in 1 h 58 min (route-15), and a threshold-voltage
-  ECO (vt-6, `make top-vt-eco`) that took setup from -16.5 to +2.4 ps with 28 cells to SLVT and
-  moved 9,688 cells one flavour slower on the hold paths (LVT to RVT, which shares the LVT
-  layout but for the implant). Its whole `signoff` run (signoff-16) passes 21 checks, DRC,
-  routing, macros, LVS and mutants among them, and setup at every corner (+2.4 ps); hold misses by 42.7 ps at FF (494 endpoints, the shader-engine
-  inputs into the ingress registers), port register skew is 83.2 ps against 55.6 ps, 39 pins
-  are over the slew limit at SS, and the static drop is 3.58% (VDD) and 4.65% (VSS) against
-  2%. The hold and skew misses sit at the late clock regions: the balance chains were sized on
-  placement's estimate, and with extracted parasitics the top's registers spread over 167 ps
-  (route-16). Its verdict read FAIL only on three pending rows whose checks now pass; they
-  are removed. Flat timing across the levels fails (flat-2: setup -122.0 ps at SS from the
-  steering registers into the banks, hold -53.5 ps at FF, port skew 148.9 ps).
-
-On a machine replaced once more, both partitions were rebuilt from the committed files and
-repeat these figures exactly (route-18, route-19; sign-off runs signoff-18 and signoff-19,
-whose worst paths are in `runs/excerpts/`). The top was not rebuilt then; its sign-off reports
-of signoff-16 were not kept, so it has no excerpt yet.
-
-Scan shift and reset simulations pass on every level (checks-2, checks-3, checks-4).
-
-Every open item stands with its figure in `signoff/pending`. **The design is not signed off.**
-
-The design is larger than planned: about 40,800 cells a bank, 46,600 for `wgs_resv` and
-14,000 for the top's own logic at synthesis, about 224,000 in all against 119,000 planned, each
-level within its cell limit (Size at synthesis, in the specification).
+- `wgs_resv` at 91 x 163.62 um routed clean and, after the threshold-voltage ECO, reads
+  +25.7 ps setup and +6.8 ps hold at 46.1% utilization (route-20, vt-8). Its whole sign-off run
+  (signoff-22, on the RTL before the lock-in fix) passed every check, DRC, LVS, slack, clocks,
+  electrical, IR drop and mutants among them, and failed only on two bookkeeping items: a
+  pending row with nothing left under it (removed) and the recorded figures of the first
+  floorplan's outline (the run was made without `--record`).
+- `wgs_bank` at 180 x 163.62 um: scan chains restitched along the tree cut its hold buffers from
+  7,232 to 1,800, and the tree stage ends at 0.0 ps setup and +1.3 ps hold (cts-40). Its run
+  continues past the tree; see the run table.
+- `wgs_top`: the second floorplan is built and checked (`make top-check`, in CI). With the first
+  pass's clock structure its registers arrive at about 1,250 to 1,320 ps (cts-41), and a clock
+  trunk by partition column brings them to 670 to 736 ps and hold buffers from 17,036 to 10,740
+  (cts-43).
+  Its global route (grt-23) showed that the partition row's north edge must lie on a route tile
+  edge, so both partitions now take 163.59 um and are being rebuilt. The top has not been routed
+  on the second floorplan.
+- B0: the specification of both ECOs (Tahoma-WGS interface, Guard and commit check), the RTL
+  and testbench patches `eco/b0_rtl.patch` and `eco/b0_tb.patch` (`make b0-rtl` applies them
+  to a copy), with four B0 bench runs (guard, recursion, commit check, resets) that pass on the
+  B0 RTL and fail on A0's (runs/b0_bench.rst). B0 has no database yet.
 
 ## Targets and measured results
 
-Figures come from the runs named in `runs/runs.csv`. Timing before routing is estimated from
-placement or global routing, and every figure that involves the SRAMs rests on their
-typical-only timing model, so these timing figures are estimates.
+Figures come from the runs named in `runs/runs.csv`, at the commit that the table gives for each
+run. Timing before routing is estimated from placement or global routing, and every figure that
+involves the SRAMs rests on their typical-only timing model, so these timing figures are
+estimates. B0 has been simulated and synthesized only.
 
-| Target (specification) | Goal | Measured | Run |
-|---|---|---|---|
-| Main clock at SS, 0.63 V, 100 C with OCV | 1.111 ns, WNS >= 0 | `wgs_resv` +15.5 ps (sign-off); bank -49.4 ps (sign-off, 9 endpoints); top +2.4 ps (sign-off) | signoff-14, signoff-15, signoff-16 |
-| Reservation loop margin | >= 100 ps | 110.5 ps routed, extracted parasitics and the committed SDC | loop-4 |
-| Hold at FF | WNS >= 0 | `wgs_resv` +7.0 ps (sign-off); bank -1.3 ps on one scan input (sign-off); top -42.7 ps on 494 endpoints (sign-off; the shader-engine inputs into the ingress registers) | signoff-14, signoff-15, signoff-16 |
-| Records in per cycle | 4.0 | 4.0 | bench `+test=workload` |
-| Records out per cycle | 4.0 | 4.0 | bench `+test=workload` |
-| Grants per cycle | 1.0 | 1.0 | bench `+test=workload` |
-| Grant latency | <= 5 cycles | 5 cycles, asserted on every request | bench, every run |
-| Arrival visibility | <= 6 cycles | 4 cycles by construction (specification, Pipeline) | |
-| Utilization, queue bank | 45% | 49.9% routed (7,582 um2 of cells over 15,206 um2), from 42.9% placed | levels-2, place-16 |
-| Utilization, `wgs_resv` | 46% | 41.7% routed (6,378 um2 of cells over 15,290 um2) | levels-2 |
-| Channels between partitions | <= 12 um | 12.0, 11.9 and 12.0 um; 12.0 um below `u_resv` | levels-3 |
-| SLVT share | <= 25% of cells | bank 11.2%, `wgs_resv` 7.5% and top 3.3%; 9.5% of the design's cells | levels-3 |
-| Static IR drop | <= 3% per rail, shared as 2% at the top and 1% in a partition | `wgs_resv` 0.41%, bank 0.53% (fed over each partition's M6 supply pins; estimates, since the SRAMs' power is only what their Liberty states); top 3.58% VDD and 4.65% VSS fed at its 16 um bump pads | signoff-14, signoff-15, signoff-16 |
-| Placed cells | about 119,000 | about 224,000 synthesized | synth-9, synth-10 |
-| Coverage | 90% of lines and branches | 100% of lines, 321 of 322 branches | `signoff --only coverage` |
-| Mutants caught | 85% of 30 and 70% of 20 | top draw 90% (27 of 30) and 100% (20 of 20); `wgs_resv` draw 90% and 90% | `signoff --only mutants`, signoff-6 |
+| Target (specification) | Goal | A0 measured | Run | B0 measured | Run |
+|---|---|---|---|---|---|
+| Main clock at SS, 0.63 V, 100 C with OCV | 1.111 ns, WNS >= 0 | `wgs_resv` +25.7 ps (sign-off, second floorplan); bank -49.4 ps (first floorplan); top +2.4 ps (first floorplan) | signoff-22, signoff-19, signoff-16 | not built | |
+| Hold at FF | WNS >= 0 | `wgs_resv` +6.8 ps; bank -1.3 ps; top -42.7 ps on 494 shader-engine inputs | signoff-22, signoff-19, signoff-16 | not built | |
+| Reservation loop margin | >= 100 ps | 110.5 ps routed (first floorplan) | loop-4 | not built | |
+| Records in and out per cycle | 4.0 | 4.0 and 4.0; seeds 1 to 16 of the workload all 4.0 after the lock-in fix | bench `+test=workload`, runs/throughput.rst | 4.0 and 4.0 with the guard at 0 | signoff-21 |
+| Grants per cycle | 1.0 | 1.0 | bench `+test=workload` | 1.0 | signoff-21 |
+| Grant latency | <= 5 cycles | 5 cycles, asserted on every request | bench, every run | 5 cycles | signoff-21 |
+| Arrival visibility | <= 6 cycles | 4 cycles by construction (specification, Pipeline) | | 4 cycles | |
+| Outline, queue bank | <= 29,520 um2 | 29,452 um2 (180 x 163.62); 29,446 um2 at 163.59 | place-21 | as A0 | |
+| Outline, `wgs_resv` | <= 14,896 um2 | 14,889 um2 (91 x 163.62); 14,887 um2 at 163.59 | signoff-22 | as A0 | |
+| Outline, top | 2.5 to 3.5:1 | 3.46:1 (868 x 251.16) built and placed, not routed; routed top is 2.29:1 | top-place-12, route-15 | as A0 | |
+| Utilization, queue bank | 45% +/- 1.5 | 49.9% routed on the first floorplan | levels-2 | | |
+| Utilization, `wgs_resv` | 46% +/- 1.5 | 46.1% routed | vt-8 | | |
+| Channels between partitions | <= 12 um | 11.95 to 12.0 um | `make top-check` | as A0 | |
+| SLVT share | <= 25% of cells | `wgs_resv` 8.6% (4,217 of 49,211); bank 11.2% and top 3.3% (first floorplan) | vt-8, levels-3 | | |
+| Static IR drop | <= 3% per rail (2% top, 1% partition) | `wgs_resv` within its share (sign-off); bank 0.53%; top 3.58% VDD and 4.65% VSS (first floorplan) | signoff-22, signoff-15, signoff-16 | | |
+| Hold cells by class | 1 to 2 a path end between levels and from inputs, 5% of cells inside | `wgs_resv` 253 on inputs (159 ends), 390 inside (0.8%) | vt-8 (`make level-figures`) | | |
+| Clock insertion at the top | about 650 ps | 670 to 736 ps with the clock trunk at the tree stage (10,740 hold buffers); about 1,250 ps without (17,036) | cts-43, cts-41 | | |
+| Size | synthesized cells within 1.5 times each level's setting | bank 40,757 (44,000), `wgs_resv` 47,291 (36,000), top about 13,700 (26,000) | synth-9, synth-23 | `wgs_resv` 46,249 before the lock-in fix | synth-22 |
+| Coverage | 90% of lines and branches | 100% of lines, 329 of 330 branches | `signoff --only coverage` | `wgs_resv_b0`: 385 of 385 lines, 136 of 136 branches | runs/b0_bench.rst |
+| Mutants caught | 85% of 30 and 70% of 20 | 27 of 30 and 20 of 20 | `signoff --only mutants` | `wgs_resv_b0`: 27 of 30 and 18 of 20 | runs/b0_bench.rst |
+| B0 ECO size | <= 300 cells added or moved a partition | | | about 170 cells for both changes synthesized alone | runs/probes/b0_delta.tcl |
 
 ## Test
 
