@@ -189,10 +189,10 @@ vt-8,wgs_resv,86070c2,vt,vt_eco with the setup target in ps (5 ps): routed -30.1
 signoff-22,wgs_resv,86070c2,signoff,whole run -j 4 on route-20/vt-8 from a checkout at 86070c2 (RTL before the lock-in fix): SIGNOFF FAIL only on goals (the pending die-area row now has nothing under it: 14889 um2) and record (die and core area against the recorded first-pass figures; run without --record); 27 passed incl. slack clocks electrical DRC LVS routing IR equiv gatesim mutants,,6219.7,,25.7,,6.8,,0,36 min,Sixth pass
 place-21,wgs_bank,d11afc2,place,second floorplan 180 x 163.62 um; 40.4% placed (6567 um2 over 16262 um2),,6567,40.4,,,,,,,Sixth pass
 cts-39,wgs_bank,d11afc2,cts,gates cloned to 16 flops within 20 um (52 gates into 1050 more) and scan restitched along the tree (1435 steps between leaves): -791.8 ps after the tree on the clones' enable nets; repair stopped at -118.7 ps; stopped,,,,-791.8,-458.5,,,,,Sixth pass
-cts-40,wgs_bank,86070c2,cts,as cts-39 with the enable nets repaired for slew cap and fanout after cloning (389 buffers in 37 nets): -226.2 ps after the tree; setup repaired to 0.0 ps; 1800 hold buffers for 1999 endpoints (7232 in the fifth pass); hold +1.34 ps,,,,0.0,0,1.3,,,,Sixth pass
+cts-40,wgs_bank,86070c2,cts,as cts-39 with the enable nets repaired for slew cap and fanout after cloning (389 buffers in 37 nets): -226.2 ps after the tree; setup repaired to 0.0 ps; repair reported 1800 hold buffers for 1999 endpoints and the database holds 3495 hold-named cells (level figures: 1611 on inputs for 1536 ends and 1884 inside 3.9% of 48762 cells); the fifth pass's repair reported 7232; hold +1.34 ps,,,,0.0,0,1.3,,,,Sixth pass
 top-place-11,wgs_top,93d9bcd,place,second top floorplan 868 x 251.16 um on stand-in views; slow WNS +41.0 ps,,,,41.0,,,,,,Sixth pass
 top-place-12,wgs_top,1ff4ccc,place,"second top floorplan on the partitions' tree-stage views (bank cts-40, wgs_resv cts-38): slow WNS -5.7 ps; fast hold -14.8 ps before the tree",,,,-5.7,,-14.8,,,,Sixth pass
 cts-41,wgs_top,1ff4ccc,cts,"first pass's clock (regions, tree builder above, balance chains): groups 751.4 to 1057.2 ps before balancing (latest the banks); 4695 balance buffers, 1245.8 to 1317.5 ps after legalization; 17036 hold buffers; -10.96 ps setup -15.92 ps hold after repair",,,,-11.0,,-15.9,,,,Sixth pass
 grt-23,wgs_top,1ff4ccc,grt,"global route on cts-41, 30 extra iterations: 51 overflows from iteration 10 on, all in the tiles at y 215.46 to 216.03 under the partition row's north edge (216.06), at rd_data rel_ desc_data pins; stopped",,,,,,,51,,,Sixth pass
 cts-42,wgs_top,d8bc5e5,probe,"runs/probes/top_clock_trunk.tcl on top-place-12: clock trunk with the tree builder on the clock net and the regions only; groups 288.2 to 601.2 ps before balancing; 3540 balance buffers, 670.3 to 736.2 ps after legalization. With the trunk's nets also built by the tree builder a group lost its arrival (-inf) and the banks came at 692 ps; dropped",,,,,,,,,,Sixth pass
-cts-43,wgs_top,d8bc5e5,cts,"tree stage with the clock trunk (make top-cts on top-place-12's placement): groups 288.2 to 601.2 ps before balancing; 3540 balance buffers, 670.3 to 736.2 ps after legalization; setup repaired to 0.0 ps; 10740 hold buffers for 2716 endpoints (17036 in cts-41); hold -5.35 ps after repair; no global route (the partitions change height)",,,,0.0,0,-5.4,,,,Sixth pass
+cts-43,wgs_top,d8bc5e5,cts,"tree stage with the clock trunk (make top-cts on top-place-12's placement): groups 288.2 to 601.2 ps before balancing; 3540 balance buffers, 670.3 to 736.2 ps after legalization; setup repaired to 0.0 ps; 10740 hold buffers for 2716 endpoints (17036 in cts-41); hold -5.35 ps after repair; level figures: 7795 on inputs for 2347 ends (3.3 an end against 2) 3 between levels and 2942 inside (7.0% of 42043 cells against 5%); no global route (the partitions change height)",,,,0.0,0,-5.4,,,,Sixth pass

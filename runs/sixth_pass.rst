@@ -27,11 +27,35 @@ by leaf, so that only the step from one leaf to the next crosses the tree.
    * - ``wgs_resv`` (cts-38)
      - 820 of 5,404 flops
      - 1,239
-     - 587 (225 on inputs, 362 inside)
+     - 587
    * - ``wgs_bank`` (cts-40)
      - 1,435 of 9,138 flops
      - 7,232
-     - 1,800
+     - 1,800 (3,495 hold-named cells in the database)
+
+The buffer counts are the repair's own messages. For the bank the database holds more
+hold-named cells than its message gives, so the project's own count is the one to compare
+from here on. By class (``make level-figures``, hold cells and the path ends they serve):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - From inputs
+     - Inside the level
+     - Budget
+   * - ``wgs_resv``, routed (vt-8)
+     - 387 for 293 ends
+     - 256, 0.5% of cells
+     - met
+   * - ``wgs_bank``, tree stage (cts-40)
+     - 1,611 for 1,536 ends
+     - 1,884, 3.9% of cells
+     - met
+   * - ``wgs_top``, tree stage (cts-43)
+     - 7,795 for 2,347 ends
+     - 2,942, 7.0% of cells
+     - missed: 3.3 cells an input end, and 7.0% inside
 
 The bank's gates are also cloned to 16 flops within 20 um, as ``wgs_resv``'s are, against its
 463 clock pins over the slew limit. That alone (cts-39) left the write buffer's enable nets

@@ -45,11 +45,17 @@ foreach inst [$block getInsts] {
 # HOLD CELLS BY CLASS
 # Hold buffers (repair names them hold*) by the path that they delay: from an input port, between
 # levels (at a partition's pin, at the top) or to an output port (in a partition), and inside the
-# level. A chain of hold buffers counts once for its class, with every buffer in it; its ends are
-# the first pin before it and the pins after it. Cells slowed for hold are RVT cells other than
+# level. A hold buffer is classed by the first pin before its chain and the pins after it,
+# through any other buffers on the way, and the chain's own loads are the ends that its class
+# counts. Cells slowed for hold are RVT cells other than
 # the clock gates, which the routed threshold-voltage ECO leaves on hold paths.
 proc is_hold {inst} {
   return [string match hold* [$inst getName]]
+}
+
+# Buffers of any kind lie between a hold chain and the pins that class it.
+proc is_buffer {inst} {
+  return [regexp {^(BUF|HB)} [[$inst getMaster] getName]]
 }
 
 proc hold_driver {net} {
@@ -76,7 +82,7 @@ foreach inst [$block getInsts] {
     set input [$source findITerm A]
     if {$input eq "NULL" || [$input getNet] eq "NULL"} break
     lassign [hold_driver [$input getNet]] kind driver
-    if {$kind eq "inst" && [is_hold $driver]} {
+    if {$kind eq "inst" && [is_buffer $driver]} {
       set source $driver
       continue
     }
@@ -111,7 +117,28 @@ foreach inst [$block getInsts] {
   } elseif {$kind eq "inst" && [[$driver getMaster] isBlock]} {
     set class between
   }
+  # Loads that are plain buffers are followed to the pins beyond them, for the class only.
+  set reached $loads
+  set frontier {}
   foreach load $loads {
+    lassign $load load_kind object pin
+    if {$load_kind eq "inst" && [is_buffer $object]} { lappend frontier $object }
+  }
+  for {set depth 0} {$depth < 8 && [llength $frontier] > 0} {incr depth} {
+    set next {}
+    foreach buffer $frontier {
+      set net [[$buffer findITerm Y] getNet]
+      if {$net eq "NULL"} continue
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lappend reached [list inst [$iterm getInst] [[$iterm getMTerm] getName]]
+        if {[is_buffer [$iterm getInst]]} { lappend next [$iterm getInst] }
+      }
+      foreach bterm [$net getBTerms] { lappend reached [list port $bterm [$bterm getName]] }
+    }
+    set frontier $next
+  }
+  foreach load $reached {
     lassign $load load_kind object pin
     if {$load_kind eq "port" && $class eq "inside"} {
       set class outputs

@@ -72,7 +72,7 @@ estimates. B0 has been simulated and synthesized only.
 | Channels between partitions | <= 12 um | 11.95 to 12.0 um | `make top-check` | as A0 | |
 | SLVT share | <= 25% of cells | `wgs_resv` 8.6% (4,217 of 49,211); bank 11.2% and top 3.3% (first floorplan) | vt-8, levels-3 | | |
 | Static IR drop | <= 3% per rail (2% top, 1% partition) | `wgs_resv` within its share (sign-off); bank 0.53%; top 3.58% VDD and 4.65% VSS (first floorplan) | signoff-22, signoff-15, signoff-16 | | |
-| Hold cells by class | 1 to 2 a path end between levels and from inputs, 5% of cells inside | `wgs_resv` 253 on inputs (159 ends), 390 inside (0.8%) | vt-8 (`make level-figures`) | | |
+| Hold cells by class | 1 to 2 a path end between levels and from inputs, 5% of cells inside | `wgs_resv` 387 for 293 input ends, 0.5% inside (routed); bank 1,611 for 1,536 input ends, 3.9% inside (tree stage); top 7,795 for 2,347 input ends and 7.0% inside (tree stage), over budget | vt-8, cts-40, cts-43 | | |
 | Clock insertion at the top | about 650 ps | 670 to 736 ps with the clock trunk at the tree stage (10,740 hold buffers); about 1,250 ps without (17,036) | cts-43, cts-41 | | |
 | Size | synthesized cells within 1.5 times each level's setting | bank 40,757 (44,000), `wgs_resv` 47,291 (36,000), top about 13,700 (26,000) | synth-9, synth-23 | `wgs_resv` 46,249 before the lock-in fix | synth-22 |
 | Coverage | 90% of lines and branches | 100% of lines, 329 of 330 branches | `signoff --only coverage` | `wgs_resv_b0`: 385 of 385 lines, 136 of 136 branches | runs/b0_bench.rst |
