@@ -1,10 +1,13 @@
   // WORKLOAD
+  localparam int RECORD_GOAL = 4;   // records a cycle in and out
+
   int phase_cycles = 3000;
   int phase_fill   = 600;
+  int goal_misses  = 0;
 
-  real figure_in  [2];
-  real figure_out [2];
-  real figure_grants [2];
+  real figure_in [$];
+  real figure_out [$];
+  real figure_grants [$];
 
   // Descriptor words rewritten under traffic, alternating all-zero and all-one upper halves.
   task automatic rewrite_words(int count);
@@ -21,9 +24,14 @@
     end
   endtask
 
-  task automatic workload_phase(int index, int requests, int records);
-    int start;
-    int low_before = ready_low_cycles;
+  function automatic real rate(int records, int cycles);
+    return (cycles > 0) ? real'(records) / real'(cycles) : 0.0;
+  endfunction
+
+  task automatic workload_phase(int pass_seed, bit first, int index, int requests, int records);
+    int    start;
+    int    low_before = ready_low_cycles;
+    string window     = (index == 0) ? "random" : "sweep";
     request_mode    = requests;
     record_mode     = records;
     start           = cycle;
@@ -33,16 +41,31 @@
     window_in       = 0;
     window_out      = 0;
     window_grants   = 0;
-    if (index == 0) $display("FIGURE steady_from_ns %0d", int'($realtime + phase_fill * period_ns));
+    if (first && index == 0) $display("FIGURE steady_from_ns %0d", int'($realtime + phase_fill * period_ns));
     fork
       rewrite_words(6);
       wait_cycles(phase_cycles + 1);
     join
-    figure_in[index]     = real'(window_in) / real'(window_cycles);
-    figure_out[index]    = real'(window_out) / real'(window_cycles);
-    figure_grants[index] = real'(window_grants) / real'(window_cycles);
+    figure_in.push_back(rate(window_in, window_cycles));
+    figure_out.push_back(rate(window_out, window_cycles));
+    figure_grants.push_back(rate(window_grants, window_cycles));
     $display("phase %0d: %0d cycles, %0d records in, %0d records out, %0d responses, se_ready low in %0d cycles",
              index, window_cycles, window_in, window_out, window_grants, ready_low_cycles - low_before);
+
+    // JUDGE THE WINDOW
+    if (window_cycles != phase_cycles - phase_fill)
+      fail($sformatf("workload seed %0d, %s window: %0d cycles measured of %0d", pass_seed, window,
+                     window_cycles, phase_cycles - phase_fill));
+    if (window_in < RECORD_GOAL * window_cycles) begin
+      goal_misses++;
+      fail($sformatf("workload seed %0d, %s window: %0.6f records in a cycle, below the goal of %0d", pass_seed,
+                     window, figure_in[$], RECORD_GOAL));
+    end
+    if (window_out < RECORD_GOAL * window_cycles) begin
+      goal_misses++;
+      fail($sformatf("workload seed %0d, %s window: %0.6f records out a cycle, below the goal of %0d", pass_seed,
+                     window, figure_out[$], RECORD_GOAL));
+    end
   endtask
 
   // Bring every node to one record short of its launch size before the phases. At four
@@ -68,9 +91,10 @@
     end
   endtask
 
-  task automatic test_workload();
+  task automatic workload_pass(int pass_seed, bit first);
     int sizes [NODES];
-    if ($value$plusargs("phase=%d", phase_cycles)) phase_fill = phase_cycles / 5;
+    int misses_before = goal_misses;
+    int windows       = figure_out.size();
     credits(32, 16, 1, 1);
     start_up();
     for (int n = 0; n < NODES; n++) begin
@@ -84,20 +108,28 @@
     record_permille   = 1000;
 
     fill_to_sizes(sizes);
-    workload_phase(0, REQUESTS_RANDOM, RECORDS_RANDOM);
-    workload_phase(1, REQUESTS_SWEEP, RECORDS_SWEEP);
-    $display("FIGURE steady_to_ns %0d", int'($realtime));
+    workload_phase(pass_seed, first, 0, REQUESTS_RANDOM, RECORDS_RANDOM);
+    workload_phase(pass_seed, first, 1, REQUESTS_SWEEP, RECORDS_SWEEP);
+    if (first) $display("FIGURE steady_to_ns %0d", int'($realtime));
 
     request_mode = REQUESTS_OFF;
     wait_drained(4000, "workload");
     record_mode = RECORDS_OFF;
 
-    $display("FIGURE records_in_per_cycle %0.6f", (figure_in[0] < figure_in[1]) ? figure_in[0] : figure_in[1]);
-    $display("FIGURE records_out_per_cycle %0.6f", (figure_out[0] < figure_out[1]) ? figure_out[0] : figure_out[1]);
-    $display("FIGURE grants_per_cycle %0.6f",
-             (figure_grants[0] < figure_grants[1]) ? figure_grants[0] : figure_grants[1]);
     check_globals();
     check_ledgers('{0, 13, 31, NODES - 1});
+    $display("SUMMARY workload seed %0d: records in a cycle %0.6f (random) and %0.6f (sweep), out %0.6f and %0.6f, %s",
+             pass_seed, figure_in[windows], figure_in[windows + 1], figure_out[windows], figure_out[windows + 1],
+             (goal_misses == misses_before) ? $sformatf("goal of %0d met", RECORD_GOAL)
+                                             : $sformatf("below the goal of %0d", RECORD_GOAL));
+  endtask
+
+  task automatic test_workload();
+    if ($value$plusargs("phase=%d", phase_cycles)) phase_fill = phase_cycles / 5;
+    workload_pass(seed, 1);
+    $display("FIGURE records_in_per_cycle %0.6f", figure_in.min()[0]);
+    $display("FIGURE records_out_per_cycle %0.6f", figure_out.min()[0]);
+    $display("FIGURE grants_per_cycle %0.6f", figure_grants.min()[0]);
   endtask
 
   // RANDOM TRAFFIC WITH CREDIT STARVATION
