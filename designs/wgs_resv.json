@@ -56,7 +56,7 @@
     "timescale": "1ns/1ps",
     "instance": "dut.u_resv",
     "plusargs": [
-      "+test=workload",
+      "+test=workload +workload_seeds=1,13,16",
       "+test=random +seed=1",
       "+test=latency",
       "+test=errors",

@@ -67,7 +67,7 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload",
+      "+test=workload +workload_seeds=1,13,16",
       "+test=random +seed=1",
       "+test=latency",
       "+test=errors",
