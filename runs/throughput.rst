@@ -300,3 +300,94 @@ sign-off command accepts, and the workload run does not fail on a lost lane cycl
 seeds would pass on either RTL. The routed ``wgs_resv`` (route-18, vt-4) and the top
 (route-15, vt-6) are of the previous RTL. Neither was placed, routed or signed off again, and
 gate-level runs were not made.
+
+Workload run judged on seeds 1, 13 and 16
+-----------------------------------------
+
+The workload run printed its rates and passed whatever they were, so the lock-in of seeds 13
+and 16 could not fail the bench. The run now reports an error for each window in which records
+in or records out a cycle fall below the goal of 4.0, and for a window that measured fewer than
+its 2,400 cycles. A SUMMARY line for each seed gives the four figures and whether the goal was
+met, and the figures that the run prints are the lowest over all its windows. The power window
+(``steady_from_ns`` to ``steady_to_ns``) stays on the windows of seed 1.
+
+The bench holds 12 runs, the most that the sign-off command accepts, so the two seeds are added
+inside the workload run. With ``+workload_seeds=1,13,16`` the run drains and checks seed 1 as
+before and then starts seeds 13 and 16 from reset in turn:
+
+- It waits for a clk falling edge at a whole number of reg_clk periods (every 1,250 cycles), at
+  which both clocks run as they did from time 0.
+- It asserts both resets for as long as a run does at time 0 and seeds the random stream as a
+  run of that seed does.
+- A run from time 0 has no reg_clk falling edge 3.3 ns in, and the restarted one has. The
+  random draws of that edge are taken back.
+
+Each seed then repeats its own run cycle for cycle. On both RTLs the windows equal those of the
+single-seed runs, and the run's totals of records, descriptors, grants and refusals equal the
+sums of the three single-seed runs (73,715 records on the previous RTL, 74,290 on the current
+one). The list must begin with the run's own seed, and a list that cannot be read fails the
+run.
+
+Before and after
+~~~~~~~~~~~~~~~~
+
+The previous RTL is a copy of the RTL with ``wgs_resv_desc`` of commit 01fae24. Records in read
+4.0 in every window on both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seed
+     - Window
+     - Records out a cycle, previous RTL
+     - Records out a cycle, current RTL
+   * - 1
+     - random, sweep
+     - 4.0, 4.0
+     - 4.0, 4.0
+   * - 13
+     - random, sweep
+     - 4.0, 3.9092
+     - 4.0, 4.0
+   * - 16
+     - random, sweep
+     - 3.9383, 4.0
+     - 4.0, 4.0
+   * - Run
+     -
+     - BENCH FAIL, 2 errors
+     - BENCH PASS
+
+From the run on the previous RTL::
+
+   ERROR: cycle 22618: workload seed 13, sweep window: 3.909167 records out a cycle, below the goal of 4
+   SUMMARY workload seed 13: records in a cycle 4.000000 (random) and 4.000000 (sweep), out 4.000000 and 3.909167, below the goal of 4
+   ERROR: cycle 32173: workload seed 16, random window: 3.938333 records out a cycle, below the goal of 4
+   SUMMARY workload seed 16: records in a cycle 4.000000 (random) and 4.000000 (sweep), out 3.938333 and 4.000000, below the goal of 4
+   BENCH FAIL: 2 errors
+
+What was run
+~~~~~~~~~~~~
+
+- The sign-off command's design and bench checks on a configuration of the previous RTL's copy.
+  The workload run fails as above, and the other 11 runs pass.
+- The workload run alone and seeds 1, 13 and 16 as single runs, on both RTLs, in Verilator
+  builds with the sign-off command's options.
+- The records-in check on seed 1, on a scratch copy whose steering keeps a credit reserve of 15
+  in place of 8 while ``se_ready`` is high. ``se_ready`` fell in 17 and 21 cycles of the
+  windows, and the run failed at 3.9750 and 3.9700 records in (and 3.9813 out in the sweep
+  window).
+- The whole bench on the current RTL (``signoff run signoff/wgs_top.toml --only
+  lock,design,bench,mutants,coverage -j 2``). Lock, design, bench, coverage and mutants pass.
+  Coverage is 888 of 888 lines and 329 of 330 branches, the reset synchronizer's branch as
+  before. The mutants check caught 27 of 30 (2 more proved equivalent) and 20 of 20 in control
+  logic. The 12 runs took 31.4 s of simulation against the budget of 40 s, and 29.4 s in a
+  second run of design and bench alone. The machine's load average was about 22 during both,
+  and the workload run took 3.3 s and 7.2 s of them. The bench with the single-seed run
+  read 18.8 s before the change, with 1.1 s for the workload. The run is now 36,829 cycles
+  long in place of 11,909, which is the figure ``bench_cycles``.
+- The design and bench checks of ``wgs_resv`` and ``wgs_bank``, whose design files carry the
+  same workload entry. Both pass, with 24.2 s and 23.5 s of simulation.
+
+Gate-level runs were not made, and the workload run will be about three times as long there
+too. The B0 design files keep the single-seed workload entry.
