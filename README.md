@@ -60,8 +60,8 @@ estimates. B0 has been simulated and synthesized only.
 | Main clock at SS, 0.63 V, 100 C with OCV | 1.111 ns, WNS >= 0 | `wgs_resv` +25.7 ps (sign-off, second floorplan); bank -49.4 ps (first floorplan); top +2.4 ps (first floorplan) | signoff-22, signoff-19, signoff-16 | not built | |
 | Hold at FF | WNS >= 0 | `wgs_resv` +6.8 ps; bank -1.3 ps; top -42.7 ps on 494 shader-engine inputs | signoff-22, signoff-19, signoff-16 | not built | |
 | Reservation loop margin | >= 100 ps | 110.5 ps routed (first floorplan) | loop-4 | not built | |
-| Records in and out per cycle | 4.0 | 4.0 and 4.0; seeds 1 to 16 of the workload all 4.0 after the lock-in fix | bench `+test=workload`, runs/throughput.rst | 4.0 and 4.0 with the guard at 0 | signoff-21 |
-| Grants per cycle | 1.0 | 1.0 | bench `+test=workload` | 1.0 | signoff-21 |
+| Records in and out per cycle | 4.0 | 4.0 and 4.0 on seeds 1, 13 and 16, judged by the run (13 and 16 read 3.9092 and 3.9383 before the lock-in fix); seeds 1 to 16 all 4.0 | bench `+test=workload +workload_seeds=1,13,16`, runs/throughput.rst | 4.0 and 4.0 with the guard at 0 | signoff-21 |
+| Grants per cycle | 1.0 | 1.0 (printed, not judged by the run) | bench `+test=workload` | 1.0 | signoff-21 |
 | Grant latency | <= 5 cycles | 5 cycles, asserted on every request | bench, every run | 5 cycles | signoff-21 |
 | Arrival visibility | <= 6 cycles | 4 cycles by construction (specification, Pipeline) | | 4 cycles | |
 | Outline, queue bank | <= 29,520 um2 | 29,452 um2 (180 x 163.62); 29,446 um2 at 163.59 | place-21 | as A0 | |
