@@ -196,3 +196,4 @@ cts-41,wgs_top,1ff4ccc,cts,"first pass's clock (regions, tree builder above, bal
 grt-23,wgs_top,1ff4ccc,grt,"global route on cts-41, 30 extra iterations: 51 overflows from iteration 10 on, all in the tiles at y 215.46 to 216.03 under the partition row's north edge (216.06), at rd_data rel_ desc_data pins; stopped",,,,,,,51,,,Sixth pass
 cts-42,wgs_top,d8bc5e5,probe,"runs/probes/top_clock_trunk.tcl on top-place-12: clock trunk with the tree builder on the clock net and the regions only; groups 288.2 to 601.2 ps before balancing; 3540 balance buffers, 670.3 to 736.2 ps after legalization. With the trunk's nets also built by the tree builder a group lost its arrival (-inf) and the banks came at 692 ps; dropped",,,,,,,,,,Sixth pass
 cts-43,wgs_top,d8bc5e5,cts,"tree stage with the clock trunk (make top-cts on top-place-12's placement): groups 288.2 to 601.2 ps before balancing; 3540 balance buffers, 670.3 to 736.2 ps after legalization; setup repaired to 0.0 ps; 10740 hold buffers for 2716 endpoints (17036 in cts-41); hold -5.35 ps after repair; level figures: 7795 on inputs for 2347 ends (3.3 an end against 2) 3 between levels and 2942 inside (7.0% of 42043 cells against 5%); no global route (the partitions change height)",,,,0.0,0,-5.4,,,,Sixth pass
+grt-25,wgs_bank,86070c2,grt,global route on cts-40 (180 x 163.62 um) with incremental repair: setup repair stood at -103.0 ps on lane_data[51] (input port to the lane register) for most of its 68 min; ended at -88.6 ps; hold repaired to +5.7 ps with 15 more buffers,,,,-88.6,,5.7,,,1 h 40 min,Sixth pass
