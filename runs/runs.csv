@@ -197,3 +197,6 @@ grt-23,wgs_top,1ff4ccc,grt,"global route on cts-41, 30 extra iterations: 51 over
 cts-42,wgs_top,d8bc5e5,probe,"runs/probes/top_clock_trunk.tcl on top-place-12: clock trunk with the tree builder on the clock net and the regions only; groups 288.2 to 601.2 ps before balancing; 3540 balance buffers, 670.3 to 736.2 ps after legalization. With the trunk's nets also built by the tree builder a group lost its arrival (-inf) and the banks came at 692 ps; dropped",,,,,,,,,,Sixth pass
 cts-43,wgs_top,d8bc5e5,cts,"tree stage with the clock trunk (make top-cts on top-place-12's placement): groups 288.2 to 601.2 ps before balancing; 3540 balance buffers, 670.3 to 736.2 ps after legalization; setup repaired to 0.0 ps; 10740 hold buffers for 2716 endpoints (17036 in cts-41); hold -5.35 ps after repair; level figures: 7795 on inputs for 2347 ends (3.3 an end against 2) 3 between levels and 2942 inside (7.0% of 42043 cells against 5%); no global route (the partitions change height)",,,,0.0,0,-5.4,,,,Sixth pass
 grt-25,wgs_bank,86070c2,grt,global route on cts-40 (180 x 163.62 um) with incremental repair: setup repair stood at -103.0 ps on lane_data[51] (input port to the lane register) for most of its 68 min; ended at -88.6 ps; hold repaired to +5.7 ps with 15 more buffers,,,,-88.6,,5.7,,,1 h 40 min,Sixth pass
+cts-44,wgs_resv,d8bc5e5,cts,rebuild with the descriptor lock-in fix at 91 x 163.59 um (597 rows): scan restitched along the tree (819 steps between leaves for 5520 flops); 596 hold buffers,,,,,,,,,,Sixth pass
+route-21,wgs_resv,d8bc5e5,route,detailed route on 7 threads beside the bank's route; 0 violations,49648,,,,,,,0,,Sixth pass
+vt-9,wgs_resv,d8bc5e5,vt,"routed -26.9 ps TNS -362.9 ps; 90 cells to SLVT 2 taken back; +12.5 ps; hold 8.1 ps; level figures: 46.7% (6349 um2 over 13596 um2), SLVT 8.1%, hold cells 378 for 292 input ends and 259 inside (0.5%)",49648,6349.1,46.7,12.5,0,8.1,,0,,Sixth pass
