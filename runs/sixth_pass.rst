@@ -132,6 +132,19 @@ This is review finding R3-6: a tile cut by a partition's edge has no capacity at
 it. The partitions now take 163.59 um, 287 tiles, so that both edges of the row fall on tile
 edges. The run was stopped there, and the top's route waits for the partitions at that height.
 
+``wgs_resv`` rebuilt
+--------------------
+
+``wgs_resv`` was rebuilt with the descriptor lock-in fix at 91 x 163.59 um. Its tree needed 596
+hold buffers (cts-44), its route ended clean after 1 h 5 min beside the bank's (route-21), and
+the threshold-voltage ECO took setup from -26.9 to +12.5 ps with 90 cells to SLVT, hold at
++8.1 ps (vt-9). Its utilization is 46.7% (6,349 um2 of cells over 13,596 um2) and its SLVT share
+8.1%.
+
+The bank's global route on the 163.62 um tree (grt-25) ended at -88.6 ps after 68 min of
+setup repair, most of it at -103.0 ps on an input path into ``lane_data[51]``. Its detailed
+route was still running when this record was written.
+
 What was not run
 ----------------
 
