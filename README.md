@@ -83,10 +83,12 @@ estimates. B0 has been simulated and synthesized only.
 
     .ci/run
 
-runs `make ci`: the sign-off command's lock, design and bench checks with mutants, its early
-constraint checks on every level, the flow of `wgs_bank` through global placement, and the
-floorplan and scan target check. It needs the tools below and took 6 min 41 s on a clean
-checkout of this machine.
+runs `make ci`: the sign-off command's lock, design and bench checks with mutants and coverage,
+its early constraint checks on every level, the flow of `wgs_bank` through global placement,
+the partitions' floorplan and scan target check, and the top's floorplan check (`make
+top-check`, with `top-check-bad` showing it fail). It needs the tools below. On a clean
+checkout it took 18 min 11 s while two detailed routes ran beside it, and about 6 to 7 min on
+an idle machine before the top's floorplan joined it.
 
 ## Build and sign-off
 
@@ -105,8 +107,8 @@ final netlists and layouts:
 | `make scan-shift LEVEL=...` | every chain traced and shifted in simulation (`scan-shift-bad` shows it failing) |
 | `make reset-sim LEVEL=...` | no control output unknown after reset, four-state (`reset-sim-bad`) |
 | `make flat-timing` | all levels timed flat in sta at every corner and mode, with port register skew (`flat-timing-bad`) |
-| `make level-figures` | utilization as the plan defines it, channels, SLVT share (`level-figures-bad`) |
-| `make check-floorplan` | floorplan and scan targets of the partitions (`check-floorplan-bad`) |
+| `make level-figures` | utilization as the plan defines it, channels, SLVT share, hold cells by path class against the plan's budget (`level-figures-bad`) |
+| `make check-floorplan` | floorplan and scan targets of the partitions (`check-floorplan-bad`) and the top's outline, partition row, channels and pin sides (`top-check-bad`) |
 | `make model` | the Murphi models of the reservation ledger (rumur) |
 | `make resv-loop` | the reservation loop's routed slack at the slow corner (review finding DR-8) |
 | `make path-excerpt LEVEL=... RUN=...` | the worst setup and hold paths of a sign-off run, for `runs/excerpts/` (stops on a missing report or one without a path) |
