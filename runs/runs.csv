@@ -200,3 +200,4 @@ grt-25,wgs_bank,86070c2,grt,global route on cts-40 (180 x 163.62 um) with increm
 cts-44,wgs_resv,d8bc5e5,cts,rebuild with the descriptor lock-in fix at 91 x 163.59 um (597 rows): scan restitched along the tree (819 steps between leaves for 5520 flops); 596 hold buffers,,,,,,,,,,Sixth pass
 route-21,wgs_resv,d8bc5e5,route,detailed route on 7 threads beside the bank's route; 0 violations,49648,,,,,,,0,,Sixth pass
 vt-9,wgs_resv,d8bc5e5,vt,"routed -26.9 ps TNS -362.9 ps; 90 cells to SLVT 2 taken back; +12.5 ps; hold 8.1 ps; level figures: 46.7% (6349 um2 over 13596 um2), SLVT 8.1%, hold cells 378 for 292 input ends and 259 inside (0.5%)",49648,6349.1,46.7,12.5,0,8.1,,0,,Sixth pass
+signoff-23,wgs_resv,d8bc5e5,signoff,"whole run with --record -j 7 on route-21/vt-9 (lock-in fix, 91 x 163.59 um): SIGNOFF PASS, 28 passed incl. slack (setup +12.5 ps hold +8.1 ps) clocks electrical DRC LVS routing IR equiv rtl gatesim coverage mutants goals (die area 14887 um2); runs/signoff.csv recorded; worst paths in runs/excerpts/signoff-23_wgs_resv.txt",,6289.3,,12.5,,8.1,,0,34 min,Sixth pass

@@ -139,7 +139,11 @@ edges. The run was stopped there, and the top's route waits for the partitions a
 hold buffers (cts-44), its route ended clean after 1 h 5 min beside the bank's (route-21), and
 the threshold-voltage ECO took setup from -26.9 to +12.5 ps with 90 cells to SLVT, hold at
 +8.1 ps (vt-9). Its utilization is 46.7% (6,349 um2 of cells over 13,596 um2) and its SLVT share
-8.1%.
+8.1%. Its whole sign-off run with ``--record`` (signoff-23, 34 min on 7 cores) ends::
+
+    SIGNOFF PASS wgs_resv: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The worst setup and hold paths are in ``runs/excerpts/signoff-23_wgs_resv.txt``.
 
 The bank's global route on the 163.62 um tree (grt-25) ended at -88.6 ps after 68 min of
 setup repair, most of it at -103.0 ps on an input path into ``lane_data[51]``. Its detailed

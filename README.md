@@ -17,7 +17,7 @@ The top's second floorplan, placed on the partitions' tree-stage views (run top-
 and the north strip above. The routed pictures `doc/images/wgs_bank_routed.png`,
 `wgs_resv_routed.png` and `wgs_top_routed.png` are of the first floorplan (vt-5, vt-4, vt-6).
 
-**The design is not signed off.** Every open item stands with its figure in `signoff/pending`.
+**The design is not signed off**: `wgs_resv` is (signoff-23), the bank and the top are not. Every open item stands with its figure in `signoff/pending`.
 
 ## Status
 
@@ -27,8 +27,10 @@ seeds 13 and 16 (runs/throughput.rst). The first floorplan took every level to G
 sign-off run (runs/fourth_pass.rst, runs/fifth_pass.rst). The sixth pass (runs/sixth_pass.rst)
 builds the second floorplan:
 
-- `wgs_resv` at 91 x 163.62 um routed clean and, after the threshold-voltage ECO, reads
-  +25.7 ps setup and +6.8 ps hold at 46.1% utilization (route-20, vt-8). Its whole sign-off run
+- `wgs_resv`, rebuilt with the lock-in fix at 91 x 163.59 um, routed clean and reads +12.5 ps
+  setup and +8.1 ps hold at 46.7% utilization (route-21, vt-9). Its whole sign-off run
+  (signoff-23, with `--record`) ends **SIGNOFF PASS**: the first level signed off. At 163.62 um it had read +25.7 ps
+  and +6.8 ps at 46.1% (route-20, vt-8). Its whole sign-off run
   (signoff-22, on the RTL before the lock-in fix) passed every check, DRC, LVS, slack, clocks,
   electrical, IR drop and mutants among them, and failed only on two bookkeeping items: a
   pending row with nothing left under it (removed) and the recorded figures of the first
@@ -57,18 +59,18 @@ estimates. B0 has been simulated and synthesized only.
 
 | Target (specification) | Goal | A0 measured | Run | B0 measured | Run |
 |---|---|---|---|---|---|
-| Main clock at SS, 0.63 V, 100 C with OCV | 1.111 ns, WNS >= 0 | `wgs_resv` +25.7 ps (sign-off, second floorplan); bank -49.4 ps (first floorplan); top +2.4 ps (first floorplan) | signoff-22, signoff-19, signoff-16 | not built | |
-| Hold at FF | WNS >= 0 | `wgs_resv` +6.8 ps; bank -1.3 ps; top -42.7 ps on 494 shader-engine inputs | signoff-22, signoff-19, signoff-16 | not built | |
+| Main clock at SS, 0.63 V, 100 C with OCV | 1.111 ns, WNS >= 0 | `wgs_resv` +12.5 ps (sign-off); bank -49.4 ps (first floorplan); top +2.4 ps (first floorplan) | signoff-23, signoff-19, signoff-16 | not built | |
+| Hold at FF | WNS >= 0 | `wgs_resv` +8.1 ps (sign-off); bank -1.3 ps; top -42.7 ps on 494 shader-engine inputs | signoff-23, signoff-19, signoff-16 | not built | |
 | Reservation loop margin | >= 100 ps | 110.5 ps routed (first floorplan) | loop-4 | not built | |
 | Records in and out per cycle | 4.0 | 4.0 and 4.0 on seeds 1, 13 and 16, judged by the run (13 and 16 read 3.9092 and 3.9383 before the lock-in fix); seeds 1 to 16 all 4.0 | bench `+test=workload +workload_seeds=1,13,16`, runs/throughput.rst | 4.0 and 4.0 with the guard at 0 | signoff-21 |
 | Grants per cycle | 1.0 | 1.0 (printed, not judged by the run) | bench `+test=workload` | 1.0 | signoff-21 |
 | Grant latency | <= 5 cycles | 5 cycles, asserted on every request | bench, every run | 5 cycles | signoff-21 |
 | Arrival visibility | <= 6 cycles | 4 cycles by construction (specification, Pipeline) | | 4 cycles | |
 | Outline, queue bank | <= 29,520 um2 | 29,452 um2 (180 x 163.62); 29,446 um2 at 163.59 | place-21 | as A0 | |
-| Outline, `wgs_resv` | <= 14,896 um2 | 14,889 um2 (91 x 163.62); 14,887 um2 at 163.59 | signoff-22 | as A0 | |
+| Outline, `wgs_resv` | <= 14,896 um2 | 14,887 um2 (91 x 163.59) | vt-9 | as A0 | |
 | Outline, top | 2.5 to 3.5:1 | 3.46:1 (868 x 251.16) built and placed, not routed; routed top is 2.29:1 | top-place-12, route-15 | as A0 | |
 | Utilization, queue bank | 45% +/- 1.5 | 49.9% routed on the first floorplan | levels-2 | | |
-| Utilization, `wgs_resv` | 46% +/- 1.5 | 46.1% routed | vt-8 | | |
+| Utilization, `wgs_resv` | 46% +/- 1.5 | 46.7% routed | vt-9 | | |
 | Channels between partitions | <= 12 um | 11.95 to 12.0 um | `make top-check` | as A0 | |
 | SLVT share | <= 25% of cells | `wgs_resv` 8.6% (4,217 of 49,211); bank 11.2% and top 3.3% (first floorplan) | vt-8, levels-3 | | |
 | Static IR drop | <= 3% per rail (2% top, 1% partition) | `wgs_resv` within its share (sign-off); bank 0.53%; top 3.58% VDD and 4.65% VSS (first floorplan) | signoff-22, signoff-15, signoff-16 | | |
