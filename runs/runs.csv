@@ -201,3 +201,5 @@ cts-44,wgs_resv,d8bc5e5,cts,rebuild with the descriptor lock-in fix at 91 x 163.
 route-21,wgs_resv,d8bc5e5,route,detailed route on 7 threads beside the bank's route; 0 violations,49648,,,,,,,0,,Sixth pass
 vt-9,wgs_resv,d8bc5e5,vt,"routed -26.9 ps TNS -362.9 ps; 90 cells to SLVT 2 taken back; +12.5 ps; hold 8.1 ps; level figures: 46.7% (6349 um2 over 13596 um2), SLVT 8.1%, hold cells 378 for 292 input ends and 259 inside (0.5%)",49648,6349.1,46.7,12.5,0,8.1,,0,,Sixth pass
 signoff-23,wgs_resv,d8bc5e5,signoff,"whole run with --record -j 7 on route-21/vt-9 (lock-in fix, 91 x 163.59 um): SIGNOFF PASS, 28 passed incl. slack (setup +12.5 ps hold +8.1 ps) clocks electrical DRC LVS routing IR equiv rtl gatesim coverage mutants goals (die area 14887 um2); runs/signoff.csv recorded; worst paths in runs/excerpts/signoff-23_wgs_resv.txt",,6289.3,,12.5,,8.1,,0,34 min,Sixth pass
+route-22,wgs_bank,86070c2,route,"detailed route on grt-25 (180 x 163.62 um, 8 threads), 25 iterations: 32168 violations at the first, 9 left; routed setup -99.7 ps (TNS -10.6 ns, 433 ends), hold +3.4 ps; the outline is the old height, so the database serves as a probe only",53654,,,-99.7,-10.6,3.4,,9,3 h 50 min,Seventh pass
+vt-10,wgs_bank,86070c2,vt,"vt_eco on route-22: 1331 cells to SLVT; -72.7 ps TNS -0.20 ns on 10 ends, all wr_data to lane_data: wr_data[51] at the south edge reaches lane_data[51] placed 73 um north at its loads through 200 ps of wire; port registers at SS 199.4 / 267.5 / 400.4 ps (earliest / mean / latest) against 309.3 ps for all registers: 1099 input registers 20 to 60 ps early (ungated), rd_data behind the output gate up to 116 ps late behind a 155 ps leaf buffer on an 85 fF tree net",53654,,,-72.7,-0.20,3.4,,9,,Seventh pass

@@ -5,6 +5,10 @@
 if { [info exists ::wgs_gates] } {
   source $::env(WGS_FLOW)/scripts/gate_clocks.tcl
 }
+# Port registers near the mean arrival (balance_ports.tcl).
+if { [info exists ::env(WGS_PORT_BALANCE_BUF)] && $::env(WGS_PORT_BALANCE_BUF) != "" } {
+  source $::env(WGS_FLOW)/scripts/balance_ports.tcl
+}
 # Clock regions (clock_regions.tcl) are balanced once the gates have their leaves.
 if { [info exists ::env(WGS_CLOCK_REGION)] && $::env(WGS_CLOCK_REGION) != "" } {
   source $::env(WGS_FLOW)/scripts/balance_regions.tcl

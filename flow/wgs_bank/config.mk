@@ -21,6 +21,12 @@ export CORE_AREA = 1.08 1.08 178.92 162.27
 export WGS_SOUTH_BAND_ROWS = 40
 export WGS_SRAM_SLOTS = 0 3 1 4 6 2 7 5
 
+# PORT REGISTERS
+# Each register at a data port is moved beside its pins after global placement
+# (port_registers.tcl). The placer had put lane_data[51] 73 um from its pin, at its loads,
+# behind 200 ps of wire: -72.7 ps after the routed ECO (route-22).
+export WGS_PORT_REGISTERS = 1
+
 # SPARE CELLS
 # 8 x 4 groups of twelve gates, and a scan flop in every fourth group.
 export WGS_SPARE_GRID = 8 4
@@ -33,6 +39,13 @@ export WGS_SPARE_GRID = 8 4
 # (signoff-15), as in wgs_resv before its span limit (signoff-9).
 export WGS_GATE_SINKS = 16
 export WGS_GATE_SPAN  = 20
+
+# PORT CLOCKS
+# After the tree the port registers are brought near the mean clock arrival of all registers,
+# from which the port budgets count (balance_ports.tcl): on route-22 they spread from 60 ps
+# before it to 116 ps after it at SS.
+export WGS_PORT_BALANCE_BUF = BUFx4_ASAP7_75t_L
+export WGS_PORT_BALANCE_WINDOW = 15
 
 # SCAN ORDER
 # Chains are stitched again along the tree's leaves before hold repair (scan_reorder.tcl).

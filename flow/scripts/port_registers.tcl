@@ -1,0 +1,172 @@
+# PORT REGISTERS
+# A register that a data input reaches, or that drives a data output, is moved beside its pins
+# after global placement, with the cells between them, and detailed placement legalizes it
+# there. The placer puts such a register at the centre of its loads: the bank's lane_data[51]
+# sat 73 um from its wr_data pins, behind 200 ps of wire, and was the worst path at global
+# and detailed route (grt-25, route-22). The port budget leaves about 378 ps for the pin stub
+# and the register, so the stub must be short, and the register's own loads have a cycle.
+# A port that reaches more than a few registers (a reset, an enable) is left where it is.
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set site_width [[lindex [$block getRows] 0] getSpacing]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set inset [expr { 4 * $row_height }]
+set fanout_limit 4
+set skip {clk rst_n scan_en test_mode scan_in* scan_out*}
+
+proc skipped { name patterns } {
+  foreach pattern $patterns {
+    if { [string match $pattern $name] } { return 1 }
+  }
+  return 0
+}
+
+# Database names escape the brackets of flattened registers, so cells go by their database name.
+# The top instance, which a cone that starts at a port holds, has none.
+proc db_name { cell } {
+  set inst [sta::sta_to_db_inst $cell]
+  return [expr { $inst eq "NULL" ? "" : [$inst getName] }]
+}
+
+proc register_of { pin } {
+  set cell [get_cells -of_objects $pin]
+  if { [llength [get_pins -quiet -of_objects $cell -filter "is_register_clock == 1"]] } {
+    return $cell
+  }
+  return ""
+}
+
+proc is_register { cell } {
+  return [expr { [llength [get_pins -quiet -of_objects $cell -filter "is_register_clock == 1"]] > 0 }]
+}
+
+# PINS AND REGISTERS
+# targets: register -> {ports}, between: register -> {cells on the way}
+set targets [dict create]
+set between [dict create]
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if { [$bterm getSigType] != "SIGNAL" || [skipped $name $skip] } { continue }
+  set port [get_ports $name]
+  if { [$bterm getIoType] == "INPUT" } {
+    set ends [get_fanout -from $port -endpoints_only -flat]
+    if { [llength $ends] > $fanout_limit } { continue }
+    set cone [get_fanout -from $port -flat -only_cells]
+    foreach end $ends {
+      set register [register_of $end]
+      if { $register eq "" } { continue }
+      dict lappend targets [db_name $register] $name
+      foreach cell [get_fanin -to $end -flat -only_cells] {
+        if { [db_name $cell] ne "" && ![is_register $cell] && [lsearch -exact $cone $cell] >= 0 } {
+          dict lappend between [db_name $register] [db_name $cell]
+        }
+      }
+    }
+  } elseif { [$bterm getIoType] == "OUTPUT" } {
+    set starts [get_fanin -to $port -startpoints_only -flat]
+    set cone [get_fanin -to $port -flat -only_cells]
+    foreach start $starts {
+      set register [register_of $start]
+      if { $register eq "" } { continue }
+      set q [get_pins -of_objects $register -filter "direction == output"]
+      if { [llength [get_fanout -from $q -endpoints_only -flat]] > $fanout_limit } { continue }
+      dict lappend targets [db_name $register] $name
+      foreach cell [get_fanout -from $q -flat -only_cells] {
+        if { [db_name $cell] ne "" && ![is_register $cell] && [lsearch -exact $cone $cell] >= 0 } {
+          dict lappend between [db_name $register] [db_name $cell]
+        }
+      }
+    }
+  }
+}
+
+# MOVES
+# Each register goes to the mean of its pins along the edge. Along one edge the registers are
+# taken in order and dealt over a few rows (or columns) inside the core, so that detailed
+# placement has little to spread. The cells between go with their register.
+proc snap { value step } {
+  return [expr { int(round($value / double($step))) * $step }]
+}
+
+set lanes [dict create]
+dict for {register ports} $targets {
+  set sides {}
+  set along 0.0
+  set ports [lsort -unique $ports]
+  foreach name $ports {
+    set box [[$block findBTerm $name] getBBox]
+    if { [$box yMin] <= [$die yMin] || [$box yMax] >= [$die yMax] } {
+      lappend sides [expr { [$box yMin] <= [$die yMin] ? "south" : "north" }]
+      set along [expr { $along + ([$box xMin] + [$box xMax]) / 2.0 }]
+    } else {
+      lappend sides [expr { [$box xMin] <= [$die xMin] ? "west" : "east" }]
+      set along [expr { $along + ([$box yMin] + [$box yMax]) / 2.0 }]
+    }
+  }
+  set sides [lsort -unique $sides]
+  if { [llength $sides] != 1 } { continue }
+  dict lappend lanes $sides [list [expr { $along / [llength $ports] }] $register]
+}
+
+# Rows enough for the cells at about 70% of each row.
+proc row_depth { entries between block core } {
+  set width 0
+  foreach entry $entries {
+    set register [lindex $entry 1]
+    foreach name [concat [list $register] [dict get [dict merge [dict create $register {}] $between] $register]] {
+      set inst [$block findInst $name]
+      if { $inst ne "NULL" } { set width [expr { $width + [[$inst getMaster] getWidth] }] }
+    }
+  }
+  return [expr { max(1, int(ceil($width / 0.7 / ([$core xMax] - [$core xMin])))) }]
+}
+
+set moved_registers 0
+set moved_cells 0
+set lines {}
+dict for {side entries} $lanes {
+  set depth [row_depth $entries $between $block $core]
+  set index 0
+  foreach entry [lsort -real -index 0 $entries] {
+    lassign $entry along register
+    set step [expr { $index % $depth }]
+    switch $side {
+      south { set x $along; set y [expr { [$core yMin] + $inset + $step * $row_height }] }
+      north { set x $along; set y [expr { [$core yMax] - $inset - ($step + 1) * $row_height }] }
+      west  { set y $along; set x [expr { [$core xMin] + $inset + $step * 8 * $site_width }] }
+      east  { set y $along; set x [expr { [$core xMax] - $inset - ($step + 1) * 8 * $site_width }] }
+    }
+    incr index
+    set x [expr { max([$core xMin], min([$core xMax] - 8 * $site_width, $x)) }]
+    set y [expr { max([$core yMin], min([$core yMax] - $row_height, $y)) }]
+    set x [snap $x $site_width]
+    set y [snap $y $row_height]
+    set cells [concat [list $register] \
+      [lsort -unique [dict get [dict merge [dict create $register {}] $between] $register]]]
+    foreach name $cells {
+      set inst [$block findInst $name]
+      if { $inst eq "NULL" || [$inst isFixed] } { continue }
+      set before [$inst getLocation]
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+      if { $name eq $register } {
+        incr moved_registers
+        lappend lines [format "%s %s %.1f %.1f -> %.1f %.1f" $side $name \
+          [expr { [lindex $before 0] / double($dbu) }] [expr { [lindex $before 1] / double($dbu) }] \
+          [expr { $x / double($dbu) }] [expr { $y / double($dbu) }]]
+      } else {
+        incr moved_cells
+      }
+    }
+  }
+}
+
+if { $moved_registers == 0 } {
+  utl::error FLW 990 "No port register was found to move beside its pins."
+}
+set report [open $::env(REPORTS_DIR)/port_registers.txt w]
+puts $report [join $lines "\n"]
+close $report
+utl::info FLW 990 "$moved_registers port registers and $moved_cells cells between them moved beside their pins."
