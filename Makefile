@@ -224,5 +224,6 @@ include flow/wgs_top/top.mk
 include model/murphi/model.mk
 include flow/ci.mk
 include flow/signoff.mk
+include flow/handoff.mk
 include scripts/levels.mk
 include scripts/checks.mk

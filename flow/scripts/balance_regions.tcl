@@ -194,8 +194,11 @@ if { $raised > 0 } {
     %.1f ps" $raised [tcl::mathfunc::min {*}[dict values $arrivals]] \
     [tcl::mathfunc::max {*}[dict values $arrivals]]]
 }
+# The target stays at the latest group's arrival before the chains. Taken afresh each round, it
+# rose with every group that a chain took past it. (In cts-43 even the latest group, which had
+# no chain, went from 601 to at least 670 ps, so the chains also slow the nets above them.)
+set target [tcl::mathfunc::max {*}[dict values $arrivals]]
 for { set round 1 } { $round <= 3 } { incr round } {
-  set target [tcl::mathfunc::max {*}[dict values $arrivals]]
   set added [dict create]
   dict for {name arrival} $arrivals {
     set count [expr { int(floor(($target - $arrival) / $unit)) }]
