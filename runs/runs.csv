@@ -203,3 +203,5 @@ vt-9,wgs_resv,d8bc5e5,vt,"routed -26.9 ps TNS -362.9 ps; 90 cells to SLVT 2 take
 signoff-23,wgs_resv,d8bc5e5,signoff,"whole run with --record -j 7 on route-21/vt-9 (lock-in fix, 91 x 163.59 um): SIGNOFF PASS, 28 passed incl. slack (setup +12.5 ps hold +8.1 ps) clocks electrical DRC LVS routing IR equiv rtl gatesim coverage mutants goals (die area 14887 um2); runs/signoff.csv recorded; worst paths in runs/excerpts/signoff-23_wgs_resv.txt",,6289.3,,12.5,,8.1,,0,34 min,Sixth pass
 route-22,wgs_bank,86070c2,route,"detailed route on grt-25 (180 x 163.62 um, 8 threads), 25 iterations: 32168 violations at the first, 9 left; routed setup -99.7 ps (TNS -10.6 ns, 433 ends), hold +3.4 ps; the outline is the old height, so the database serves as a probe only",53654,,,-99.7,-10.6,3.4,,9,3 h 50 min,Seventh pass
 vt-10,wgs_bank,86070c2,vt,"vt_eco on route-22: 1331 cells to SLVT; -72.7 ps TNS -0.20 ns on 10 ends, all wr_data to lane_data: wr_data[51] at the south edge reaches lane_data[51] placed 73 um north at its loads through 200 ps of wire; port registers at SS 199.4 / 267.5 / 400.4 ps (earliest / mean / latest) against 309.3 ps for all registers: 1099 input registers 20 to 60 ps early (ungated), rd_data behind the output gate up to 116 ps late behind a 155 ps leaf buffer on an 85 fF tree net",53654,,,-72.7,-0.20,3.4,,9,,Seventh pass
+place-30,wgs_bank,e8f4ca2,place,"180 x 163.59 um with port registers beside their pins (port_registers.tcl): 1161 moved with 1252 cells between, 219 kept where their pins face the upper SRAM row; a first try that also moved those failed legalization (DPL-0036 at u_read.rd_data[239]); placed WNS 0.0 ps after repair",,,,0.0,,,,,35 min,Seventh pass
+cts-45,wgs_bank,e8f4ca2,cts,"tree on place-30 with balance_ports.tcl: port registers 258.2 to 398.1 ps against a mean of 314.5 ps at SS before, 304.0 to 398.1 against 319.3 after 128 delay buffers (272 of 1381 over 15 ps, the late ones untouched); -387.5 ps after the tree, repaired to 0.0 ps; 5801 hold buffers for 1722 ends (3.4 an end against 2) with the input registers now at the mean; hold +3.9 ps; stopped at global route to free the HB delay cells for hold repair",,,,0.0,0,3.9,,,43 min,Seventh pass

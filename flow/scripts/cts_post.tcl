@@ -24,6 +24,10 @@ if { [info exists ::env(WGS_FLOW_CONSTRAINTS)] && $::env(WGS_FLOW_CONSTRAINTS) !
   source $::env(WGS_FLOW_CONSTRAINTS)
 }
 set_dont_use $::env(DONT_USE_CELLS)
+# A level can free delay cells that the platform bars, for hold repair here only.
+if { [info exists ::env(WGS_HOLD_CELLS)] && $::env(WGS_HOLD_CELLS) != "" } {
+  unset_dont_use [get_lib_cells $::env(WGS_HOLD_CELLS)]
+}
 estimate_parasitics -placement
 report_wns
 report_tns

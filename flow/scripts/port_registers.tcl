@@ -123,8 +123,27 @@ proc row_depth { entries between block core } {
   return [expr { max(1, int(ceil($width / 0.7 / ([$core xMax] - [$core xMin])))) }]
 }
 
+# A register whose place would fall on a macro stays where the placer put it: the bank's upper
+# SRAM row stands flush with its north edge, under the record outputs' pins.
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] isBlock] } {
+    set box [$inst getBBox]
+    lappend macro_boxes [list [expr { [$box xMin] - 2 * $inset }] [expr { [$box yMin] - 2 * $inset }] \
+      [expr { [$box xMax] + 2 * $inset }] [expr { [$box yMax] + 2 * $inset }]]
+  }
+}
+proc on_macro { x y boxes } {
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    if { $x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1 } { return 1 }
+  }
+  return 0
+}
+
 set moved_registers 0
 set moved_cells 0
+set kept_registers 0
 set lines {}
 dict for {side entries} $lanes {
   set depth [row_depth $entries $between $block $core]
@@ -143,6 +162,10 @@ dict for {side entries} $lanes {
     set y [expr { max([$core yMin], min([$core yMax] - $row_height, $y)) }]
     set x [snap $x $site_width]
     set y [snap $y $row_height]
+    if { [on_macro $x $y $macro_boxes] } {
+      incr kept_registers
+      continue
+    }
     set cells [concat [list $register] \
       [lsort -unique [dict get [dict merge [dict create $register {}] $between] $register]]]
     foreach name $cells {
@@ -169,4 +192,5 @@ if { $moved_registers == 0 } {
 set report [open $::env(REPORTS_DIR)/port_registers.txt w]
 puts $report [join $lines "\n"]
 close $report
-utl::info FLW 990 "$moved_registers port registers and $moved_cells cells between them moved beside their pins."
+utl::info FLW 990 "$moved_registers port registers and $moved_cells cells between them moved beside their\
+  pins; $kept_registers kept, their pins facing a macro."

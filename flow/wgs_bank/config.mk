@@ -47,6 +47,12 @@ export WGS_GATE_SPAN  = 20
 export WGS_PORT_BALANCE_BUF = BUFx4_ASAP7_75t_L
 export WGS_PORT_BALANCE_WINDOW = 15
 
+# HOLD CELLS
+# With the input registers at the mean arrival, hold repair after the tree put 5,801 buffers on
+# 1,722 ends (cts-45), 3.4 an end against the budget of 2. The platform bars the HB delay cells
+# with every xp cell, and the repair after the tree may use them.
+export WGS_HOLD_CELLS = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
+
 # SCAN ORDER
 # Chains are stitched again along the tree's leaves before hold repair (scan_reorder.tcl).
 # Stitched by location, most of the 7,232 hold buffers after the tree sat on scan inputs.
