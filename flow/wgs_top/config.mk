@@ -109,6 +109,9 @@ export HOLD_SLACK_MARGIN      = 10
 # 86 ps after the mean arrival that the input budgets count from. Their hold repair alone took
 # over 7,000 buffers, more than the default 20% of the top's instances (RSZ-0060).
 export WGS_MAX_BUFFER_PERCENT = 60
+# The HB delay cells, which the platform bars with every xp cell, serve hold repair after the
+# tree: in the bank they took hold from 3.4 cells an input end to 1.0 (cts-45, cts-46).
+export WGS_HOLD_CELLS = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
 # Global route repairs setup and slew on its own parasitics. Without it (grt-10) the top read
 # -1,188.7 ps and a slew miss of 1,545 ps, on nets that the router had taken round u_resv.
 export SKIP_INCREMENTAL_REPAIR = 0
