@@ -206,3 +206,5 @@ vt-10,wgs_bank,86070c2,vt,"vt_eco on route-22: 1331 cells to SLVT; -72.7 ps TNS 
 place-30,wgs_bank,e8f4ca2,place,"180 x 163.59 um with port registers beside their pins (port_registers.tcl): 1161 moved with 1252 cells between, 219 kept where their pins face the upper SRAM row; a first try that also moved those failed legalization (DPL-0036 at u_read.rd_data[239]); placed WNS 0.0 ps after repair",,,,0.0,,,,,35 min,Seventh pass
 cts-45,wgs_bank,e8f4ca2,cts,"tree on place-30 with balance_ports.tcl: port registers 258.2 to 398.1 ps against a mean of 314.5 ps at SS before, 304.0 to 398.1 against 319.3 after 128 delay buffers (272 of 1381 over 15 ps, the late ones untouched); -387.5 ps after the tree, repaired to 0.0 ps; 5801 hold buffers for 1722 ends (3.4 an end against 2) with the input registers now at the mean; hold +3.9 ps; stopped at global route to free the HB delay cells for hold repair",,,,0.0,0,3.9,,,43 min,Seventh pass
 cts-46,wgs_bank,3f8c31d,cts,"as cts-45 with the HB delay cells free for hold repair after the tree: 2314 hold cells in the database (all HB4xp67) for 1724 ends against 5801 buffers (the repair's last message says 10; RSZ-0064 within the 10 ps margin); setup -4.35 ps and hold +4.63 ps after repair; views from this stage: port registers 235.1 / 294.5 / 364.2 ps at SS (earliest / mean / latest, without the clock port's driving cell); level figures: 1729 hold cells for 1729 input ends (1.0 an end), 585 inside (1.2% of 47807 cells), 45.3% utilization (7339 um2 over 16214 um2), SLVT 10.9%",47807,7338.8,45.3,-4.4,,4.6,,,46 min,Seventh pass
+top-place-13,wgs_top,351deb8,place,"second floorplan on the partitions' 163.59 um views (bank cts-46 tree stage, wgs_resv vt-9 final): slow WNS +48.5 ps; fast hold -12.3 ps before the tree",,,,48.5,,-12.3,,,,Seventh pass
+cts-47,wgs_top,351deb8,cts,"clock trunk, balance target held at the latest group's arrival, HB delay cells for hold: groups 309.8 to 672.7 ps before the chains, 657.6 to 742.0 ps after legalization (3453 balance buffers; the latest group rose with the chains and again in legalization); setup 0.0 ps, hold -9.4 ps after repair; level figures: 3047 hold cells for 2259 input ends (1.3 an end), 4 between levels, 1389 inside (3.9% of 35993 cells)",35993,5161.8,,0.0,0,-9.4,,,,Seventh pass
