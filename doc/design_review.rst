@@ -300,8 +300,12 @@ before the top's first long run on them. We took each finding as follows.
      - Confirmed: the top's global route on the partitions' tree-stage views ended its extra
        iterations with 51 overflows, every one in the tiles under the row's north edge, at
        record, report and descriptor pins. The partitions take 163.59 um (287 tiles), so that
-       both edges fall on tile edges.
-     - grt-23 (the overflow); the top's global route on the new partitions.
+       both edges fall on tile edges. That did not clear it: on the 163.59 um partitions the
+       top's global route (grt-26) again ended its 30 extra iterations with 55 overflowed
+       regions (total overflow 1,714, 1,689 of it on M6, at most 6 on an edge), all in the two
+       tile rows under the north edge (214.89 to 216.03 um), each with no capacity, 38 of them
+       at ``rd_data`` pins. The alignment was not the cause; the finding stays open.
+     - grt-23, grt-26.
    * - R3-7
      - medium
      - 288 odd pass-through bits on M6 in a 35.1 um strip stood on adjacent tracks.

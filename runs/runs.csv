@@ -208,3 +208,4 @@ cts-45,wgs_bank,e8f4ca2,cts,"tree on place-30 with balance_ports.tcl: port regis
 cts-46,wgs_bank,3f8c31d,cts,"as cts-45 with the HB delay cells free for hold repair after the tree: 2314 hold cells in the database (all HB4xp67) for 1724 ends against 5801 buffers (the repair's last message says 10; RSZ-0064 within the 10 ps margin); setup -4.35 ps and hold +4.63 ps after repair; views from this stage: port registers 235.1 / 294.5 / 364.2 ps at SS (earliest / mean / latest, without the clock port's driving cell); level figures: 1729 hold cells for 1729 input ends (1.0 an end), 585 inside (1.2% of 47807 cells), 45.3% utilization (7339 um2 over 16214 um2), SLVT 10.9%",47807,7338.8,45.3,-4.4,,4.6,,,46 min,Seventh pass
 top-place-13,wgs_top,351deb8,place,"second floorplan on the partitions' 163.59 um views (bank cts-46 tree stage, wgs_resv vt-9 final): slow WNS +48.5 ps; fast hold -12.3 ps before the tree",,,,48.5,,-12.3,,,,Seventh pass
 cts-47,wgs_top,351deb8,cts,"clock trunk, balance target held at the latest group's arrival, HB delay cells for hold: groups 309.8 to 672.7 ps before the chains, 657.6 to 742.0 ps after legalization (3453 balance buffers; the latest group rose with the chains and again in legalization); setup 0.0 ps, hold -9.4 ps after repair; level figures: 3047 hold cells for 2259 input ends (1.3 an end), 4 between levels, 1389 inside (3.9% of 35993 cells)",35993,5161.8,,0.0,0,-9.4,,,,Seventh pass
+grt-26,wgs_top,351deb8,grt,"global route on cts-47 (partitions at 163.59 um, row edges on tile edges), 30 extra iterations: 110 overflowed regions at the 5th, 51 at the 15th, 55 at the end (total overflow 1714, 1689 on M6, at most 6 on an edge), all in the tiles 214.89 to 216.03 um under the row's north edge with no capacity, 38 at rd_data pins; GRT-0116, stopped",,,,,,,1714,,28 min,Seventh pass
