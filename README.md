@@ -12,7 +12,7 @@ reservation guard and a commit check to `wgs_resv` by two ECOs.
 
 ![wgs_top placed](doc/images/wgs_top_placed.png)
 
-The top's second floorplan, placed on the partitions' tree-stage views (run top-place-12,
+The top's second floorplan, placed on the 163.59 um partitions' views (run top-place-13,
 `make top-image`): the five partitions in one row, 868 x 251.16 um, with the south band below
 and the north strip above. The routed pictures `doc/images/wgs_bank_routed.png`,
 `wgs_resv_routed.png` and `wgs_top_routed.png` are of the first floorplan (vt-5, vt-4, vt-6).
@@ -45,6 +45,16 @@ builds the second floorplan:
   Its global route (grt-23) showed that the partition row's north edge must lie on a route tile
   edge, so both partitions now take 163.59 um and are being rebuilt. The top has not been routed
   on the second floorplan.
+- The seventh pass (runs/seventh_pass.rst) rebuilds the bank at 180 x 163.59 um. Its port
+  registers now stand at their pins (`flow/scripts/port_registers.tcl`), since the bank at the
+  old height routed to -72.7 ps on `wr_data` into `lane_data` registers that the placer had put
+  73 um away (route-22, vt-10), and its early port registers get delay buffers up to the mean
+  clock arrival (`flow/scripts/balance_ports.tcl`): 304.0 to 398.1 ps against 319.3 ps, where
+  the record outputs are still up to 79 ps late (cts-46). The HB delay cells now serve hold
+  repair after the tree at the bank and the top: the bank went from 3.4 hold cells an input
+  end to 1.0 and the top stands at 1.3, both within budget (cts-45, cts-46, cts-47). The top's
+  global route on the new partitions still overflows under the row's north edge (grt-26), so
+  the tile alignment of the sixth pass was not the cause.
 - B0: the specification of both ECOs (Tahoma-WGS interface, Guard and commit check), the RTL
   and testbench patches `eco/b0_rtl.patch` and `eco/b0_tb.patch` (`make b0-rtl` applies them
   to a copy), with four B0 bench runs (guard, recursion, commit check, resets) that pass on the
@@ -66,16 +76,16 @@ estimates. B0 has been simulated and synthesized only.
 | Grants per cycle | 1.0 | 1.0 (printed, not judged by the run) | bench `+test=workload` | 1.0 | signoff-21 |
 | Grant latency | <= 5 cycles | 5 cycles, asserted on every request | bench, every run | 5 cycles | signoff-21 |
 | Arrival visibility | <= 6 cycles | 4 cycles by construction (specification, Pipeline) | | 4 cycles | |
-| Outline, queue bank | <= 29,520 um2 | 29,452 um2 (180 x 163.62); 29,446 um2 at 163.59 | place-21 | as A0 | |
+| Outline, queue bank | <= 29,520 um2 | 29,446 um2 (180 x 163.59), placed and through its tree | place-30, cts-46 | as A0 | |
 | Outline, `wgs_resv` | <= 14,896 um2 | 14,887 um2 (91 x 163.59) | vt-9 | as A0 | |
 | Outline, top | 2.5 to 3.5:1 | 3.46:1 (868 x 251.16) built and placed, not routed; routed top is 2.29:1 | top-place-12, route-15 | as A0 | |
-| Utilization, queue bank | 45% +/- 1.5 | 49.9% routed on the first floorplan | levels-2 | | |
+| Utilization, queue bank | 45% +/- 1.5 | 45.3% after the tree on the committed outline, not routed; 49.9% routed on the first floorplan | cts-46, levels-2 | | |
 | Utilization, `wgs_resv` | 46% +/- 1.5 | 46.7% routed | vt-9 | | |
 | Channels between partitions | <= 12 um | 11.95 to 12.0 um | `make top-check` | as A0 | |
 | SLVT share | <= 25% of cells | `wgs_resv` 8.6% (4,217 of 49,211); bank 11.2% and top 3.3% (first floorplan) | vt-8, levels-3 | | |
 | Static IR drop | <= 3% per rail (2% top, 1% partition) | `wgs_resv` within its share (sign-off); bank 0.53%; top 3.58% VDD and 4.65% VSS (first floorplan) | signoff-22, signoff-15, signoff-16 | | |
-| Hold cells by class | 1 to 2 a path end between levels and from inputs, 5% of cells inside | `wgs_resv` 387 for 293 input ends, 0.5% inside (routed); bank 1,611 for 1,536 input ends, 3.9% inside (tree stage); top 7,795 for 2,347 input ends and 7.0% inside (tree stage), over budget | vt-8, cts-40, cts-43 | | |
-| Clock insertion at the top | about 650 ps | 670 to 736 ps with the clock trunk at the tree stage (10,740 hold buffers); about 1,250 ps without (17,036) | cts-43, cts-41 | | |
+| Hold cells by class | 1 to 2 a path end between levels and from inputs, 5% of cells inside | `wgs_resv` 387 for 293 input ends, 0.5% inside (routed); bank 1,729 for 1,729 input ends, 1.2% inside (tree stage); top 3,047 for 2,259 input ends, 4 between levels, 3.9% inside (tree stage) | vt-8, cts-46, cts-47 | | |
+| Clock insertion at the top | about 650 ps | 658 to 742 ps with the clock trunk at the tree stage; about 1,250 ps without it | cts-47, cts-41 | | |
 | Size | synthesized cells within 1.5 times each level's setting | bank 40,757 (44,000), `wgs_resv` 47,291 (36,000), top about 13,700 (26,000) | synth-9, synth-23 | `wgs_resv` 46,249 before the lock-in fix | synth-22 |
 | Coverage | 90% of lines and branches | 100% of lines, 329 of 330 branches | `signoff --only coverage` | `wgs_resv_b0`: 385 of 385 lines, 136 of 136 branches | runs/b0_bench.rst |
 | Mutants caught | 85% of 30 and 70% of 20 | 27 of 30 and 20 of 20 | `signoff --only mutants` | `wgs_resv_b0`: 27 of 30 and 18 of 20 | runs/b0_bench.rst |
@@ -97,7 +107,10 @@ an idle machine before the top's floorplan joined it.
     make signoff
 
 builds every level from the committed files to GDS (the partitions first, each with its views
-for the top) and runs the sign-off command on each. The flows take hours; a stage is redone
+for the top) and runs the sign-off command on each. `make handoff-wgs_bank` and
+`make handoff-wgs_resv` then gather a level's hand-off views under `build/handoff/A0/`: GDS,
+LEF, Liberty at SS, TT and FF, netlist, SPEF and an SDC for each mode written from the final
+database (Integration notes, Hand-off views). The flows take hours; a stage is redone
 when its inputs change. Make and the flow judge that by file dates, so before it reads any rule
 the Makefile gives each tracked file whose content matches the build folder's manifest the date
 that it had there (`scripts/content_dates.py`): a checkout laid anew over a kept build folder
