@@ -46,6 +46,7 @@ proc is_register { cell } {
 # targets: register -> {ports}, between: register -> {cells on the way}
 set targets [dict create]
 set between [dict create]
+set far_pin [dict create]
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   if { [$bterm getSigType] != "SIGNAL" || [skipped $name $skip] } { continue }
@@ -58,6 +59,7 @@ foreach bterm [$block getBTerms] {
       set register [register_of $end]
       if { $register eq "" } { continue }
       dict lappend targets [db_name $register] $name
+      dict set far_pin [db_name $register] [get_pins -of_objects $register -filter "direction == output"]
       foreach cell [get_fanin -to $end -flat -only_cells] {
         if { [db_name $cell] ne "" && ![is_register $cell] && [lsearch -exact $cone $cell] >= 0 } {
           dict lappend between [db_name $register] [db_name $cell]
@@ -73,6 +75,7 @@ foreach bterm [$block getBTerms] {
       set q [get_pins -of_objects $register -filter "direction == output"]
       if { [llength [get_fanout -from $q -endpoints_only -flat]] > $fanout_limit } { continue }
       dict lappend targets [db_name $register] $name
+      dict set far_pin [db_name $register] [get_pins "[get_full_name $register]/D"]
       foreach cell [get_fanout -from $q -flat -only_cells] {
         if { [db_name $cell] ne "" && ![is_register $cell] && [lsearch -exact $cone $cell] >= 0 } {
           dict lappend between [db_name $register] [db_name $cell]
@@ -90,6 +93,13 @@ proc snap { value step } {
   return [expr { int(round($value / double($step))) * $step }]
 }
 
+# A register stays at its loads when the paths that it launches (an input's) or ends (an
+# output's) have too little slack for the trip: in place-30 the moved lane_node registers
+# start the write buffer's allocation logic, which then crossed the lower SRAM row and read
+# -142 ps at global route. WGS_PORT_MOVE_COST is the delay allowed a um of move (ps).
+set move_cost $::env(WGS_PORT_MOVE_COST)
+set move_margin 50.0
+set held_registers 0
 set lanes [dict create]
 dict for {register ports} $targets {
   set sides {}
@@ -107,7 +117,24 @@ dict for {register ports} $targets {
   }
   set sides [lsort -unique $sides]
   if { [llength $sides] != 1 } { continue }
-  dict lappend lanes $sides [list [expr { $along / [llength $ports] }] $register]
+  set along [expr { $along / [llength $ports] }]
+
+  # The paths on the register's other side must absorb the move.
+  lassign [[$block findInst $register] getLocation] x y
+  switch $sides {
+    south { set distance [expr { abs($x - $along) + abs($y - [$core yMin]) }] }
+    north { set distance [expr { abs($x - $along) + abs([$core yMax] - $y) }] }
+    west  { set distance [expr { abs($y - $along) + abs($x - [$core xMin]) }] }
+    east  { set distance [expr { abs($y - $along) + abs([$core xMax] - $x) }] }
+  }
+  set distance [expr { $distance / double($dbu) }]
+  set slack [get_property [dict get $far_pin $register] slack_max]
+  if { [string is double -strict $slack]
+       && $slack < $move_margin + $move_cost * $distance } {
+    incr held_registers
+    continue
+  }
+  dict lappend lanes $sides [list $along $register]
 }
 
 # Rows enough for the cells at about 70% of each row.
@@ -193,4 +220,5 @@ set report [open $::env(REPORTS_DIR)/port_registers.txt w]
 puts $report [join $lines "\n"]
 close $report
 utl::info FLW 990 "$moved_registers port registers and $moved_cells cells between them moved beside their\
-  pins; $kept_registers kept, their pins facing a macro."
+  pins; $kept_registers kept, their pins facing a macro, and $held_registers held at their loads\
+  for slack."

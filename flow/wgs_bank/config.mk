@@ -26,6 +26,11 @@ export WGS_SRAM_SLOTS = 0 3 1 4 6 2 7 5
 # (port_registers.tcl). The placer had put lane_data[51] 73 um from its pin, at its loads,
 # behind 200 ps of wire: -72.7 ps after the routed ECO (route-22).
 export WGS_PORT_REGISTERS = 1
+# A register moves only if the paths on its other side keep 50 ps after 6 ps for each um of
+# the move. The lane_node registers, moved 71 um with 317 to 398 ps of placed slack, started
+# the write buffer's allocation logic across the lower SRAM row and read -142 ps at global
+# route (grt-27), about 6.5 ps a um lost between placement and global route.
+export WGS_PORT_MOVE_COST = 6
 
 # SPARE CELLS
 # 8 x 4 groups of twelve gates, and a scan flop in every fourth group.
