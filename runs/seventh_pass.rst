@@ -51,6 +51,24 @@ record outputs too, whose pins stand over the upper SRAM row, and legalization f
      - 219
      - 0.0 ps
 
+The bank's global route on this placement (grt-27) had no overflow, but its setup repair
+stood at -142.2 ps for 100 iterations on paths that start at the moved ``lane_node``
+registers::
+
+    lane_node[6]$_DFF_P_/QN                        389.8
+    ... 22 cells of the write buffer's allocation logic ...
+    place11788/Y (BUFx16f_ASAP7_75t_SL)   +130.9  1073.5
+    u_wbuf.g_column[2].g_row[0].record[97]$_DFF_P_/D   1266.6   (tree stage, +46.9 ps)
+
+These registers were moved 71 um from their loads with 317 to 398 ps of placed slack, and
+the path now crosses the lower SRAM row: about 6.5 ps a um was lost between placement and
+global route. A register therefore moves only if the paths on its other side keep 50 ps after
+6 ps a um of the move (``WGS_PORT_MOVE_COST``). On the old placement this holds back the 24
+``lane_node`` registers, the write credits and the read commands (43 in all) and still moves
+the 1,024 ``lane_data`` registers, whose paths keep 814 to 915 ps. The bank was started
+again from global placement with the rule; it had not reached global route when this record
+was written.
+
 Port register clocks
 --------------------
 
@@ -109,3 +127,29 @@ repair after the tree put 5,801 buffers on 1,722 ends (cts-45), 3.4 an end again
 The bank is at 45.3% utilization after its tree (7,339 um2 of cells over 16,214 um2), against
 45% +/- 1.5, and 10.9% of its cells are SLVT. The top's tree stage takes the same cells from
 this pass on.
+
+The top on the new partitions
+-----------------------------
+
+The top was placed and clocked on the bank's tree-stage views (cts-46) and ``wgs_resv``'s final
+views, both 163.59 um tall (top-place-13, cts-47). The clock trunk's balance now keeps its
+target at the latest group's arrival before the chains. That group still rose, from 672.7 to
+704.5 ps as the chains slowed the nets above it, and to 742.0 ps in legalization, so the top's
+registers arrive at 657.6 to 742.0 ps against the plan's 650 ps. With the HB delay cells the
+top's hold cells are within budget at this stage (1.3 an input end, 3.9% inside, hold -9.4 ps
+after repair).
+
+The global route (grt-26) did not end. After its 30 extra iterations 55 regions stayed
+overflowed, every one in the two tile rows under the partition row's north edge
+(214.89 to 216.03 um), which lie inside the partitions and have no capacity::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M6             1521627        272366           17.90%             6 /  0 / 1689
+    Total         16135830       3571534           22.13%             7 /  2 / 1714
+
+So the sixth pass's reading of R3-6 was wrong: with both row edges on tile edges the same
+regions overflow as at 163.62 um (51 regions in grt-23). The router leaves the north strip
+for the tiles inside the partitions because the strip has too few horizontal tracks. At
+35.13 um it holds about 543 usable M4 tracks and 370 M6 tracks after the router's derating,
+and the pass-through bus alone takes 576 of them along the whole die, which leaves about 340
+for the reports to ``u_resv``, the lanes' sideways runs and the cells' own wiring.
