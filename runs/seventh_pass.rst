@@ -153,3 +153,13 @@ for the tiles inside the partitions because the strip has too few horizontal tra
 35.13 um it holds about 543 usable M4 tracks and 370 M6 tracks after the router's derating,
 and the pass-through bus alone takes 576 of them along the whole die, which leaves about 340
 for the reports to ``u_resv``, the lanes' sideways runs and the cells' own wiring.
+
+That reading did not hold either. A probe with the die 10.26 um taller (grt-28, a north strip
+of 45.39 um, not committed) ended with 54 overflowed regions (total 1,480, 1,454 on M6), 47 of
+them in the same tile row inside the partitions at the same ``rd_data`` pins. The overflow
+follows the pins, not the strip. Each region has no capacity and one net in it, as if the
+router could not leave a pin's tile upward on M5 and moved sideways inside the partition's
+obstruction. The banks' south pins stand the same way in a tile inside the obstruction, three
+or four to a tile, and none of them overflows, so the difference between the two edges is not
+yet understood. The next step is a probe of one bank's north pins alone in a small top, with
+the router's pin access traced.
