@@ -52,9 +52,14 @@ builds the second floorplan:
   clock arrival (`flow/scripts/balance_ports.tcl`): 304.0 to 398.1 ps against 319.3 ps, where
   the record outputs are still up to 79 ps late (cts-46). The HB delay cells now serve hold
   repair after the tree at the bank and the top: the bank went from 3.4 hold cells an input
-  end to 1.0 and the top stands at 1.3, both within budget (cts-45, cts-46, cts-47). The top's
-  global route on the new partitions still overflows under the row's north edge (grt-26), so
-  the tile alignment of the sixth pass was not the cause.
+  end to 1.0 and the top stands at 1.3, both within budget (cts-45, cts-46, cts-47). Moving
+  the `lane_node` registers to their pins cost the write buffer's allocation paths 142 ps at
+  global route (grt-27), so a register now moves only if the paths on its other side can
+  absorb 6 ps a um of the move; the bank was started again with that rule. The top's global
+  route on the new partitions still overflows in the tiles inside the partitions under the
+  row's north edge, at the banks' `rd_data` pins (grt-26), and a probe with a taller north
+  strip changed nothing (grt-28): neither the tile alignment of the sixth pass nor the strip's
+  track count is the cause, and the top has not been routed on the second floorplan.
 - B0: the specification of both ECOs (Tahoma-WGS interface, Guard and commit check), the RTL
   and testbench patches `eco/b0_rtl.patch` and `eco/b0_tb.patch` (`make b0-rtl` applies them
   to a copy), with four B0 bench runs (guard, recursion, commit check, resets) that pass on the
