@@ -118,7 +118,8 @@ batch in different lanes, have no order between them.
 
 Every accepted record of an enabled node counts as a commit: its node's ``reserved`` count
 falls by one (it stays at zero if it is zero) and ``committed`` rises by one. A record for a
-node whose ``reserved`` count is zero is a software error. It is still queued. A record whose
+node whose ``reserved`` count is zero is a software error. It is still queued, and in B0 it
+sets ``COMMIT_CHECK.unreserved`` (Guard and commit check). A record whose
 node's region in the selected queue bank is full is dropped and sets ``OVERFLOW``. That node's
 queue is then undefined until the node is disabled, drained and enabled again. Other nodes are
 not affected.
@@ -171,8 +172,9 @@ except in the cycle after a grant, when the granted count has left ``free`` and 
 reached ``reserved``.
 
 A request transfers when ``dsp_resv_valid`` and ``dsp_resv_ready`` are high. It is granted
-when its node is below ``NODES``, enabled, ``count`` is 1 or more and ``free >= count``. A grant
-moves ``count`` from ``free`` to ``reserved``. A refusal changes nothing. Every request gets
+when its node is below ``NODES``, enabled, ``count`` is 1 or more and ``free >= count + guard``.
+The guard is ``GUARD.guard`` in B0 and 0 in A0 (Guard and commit check). A grant moves
+``count`` from ``free`` to ``reserved``. A refusal changes nothing. Every request gets
 exactly one response, in request order, and the response to a request made in cycle t is on
 ``dsp_grant_valid`` in cycle t+5. A request sees every grant of the requests ahead of it, so
 back-to-back requests for one node are judged one after the other.
@@ -335,15 +337,17 @@ Register map
    * - 0x021
      - ``GUARD``
      - main
-     - RO
+     - RW
      - 0
-     - Reserved for the reservation guard. Reads zero
+     - Bits 3:0 ``guard``: records that a grant must leave in ``free`` (B0). Reads zero and
+       ignores writes in A0
    * - 0x022
      - ``COMMIT_CHECK``
      - main
-     - RO
+     - W1C
      - 0
-     - Reserved for the commit check flag. Reads zero
+     - Bit 0 ``unreserved``: a record was committed with no open reservation (B0). Reads zero
+       and ignores writes in A0
    * - 0x023
      - ``BATCHES``
      - main
@@ -427,6 +431,83 @@ A write to ``NODE_DESC_LO`` holds its data in a staging register shared by all n
 to ``NODE_DESC_HI`` writes the whole word, ``{wdata, staging}``, into the node table. A
 descriptor carries the word in the table when it is sent. A read of either half returns that
 half of the word in the table.
+
+Guard and commit check
+~~~~~~~~~~~~~~~~~~~~~~
+
+The B0 stepping gives ``GUARD`` and ``COMMIT_CHECK`` their function. Both are main-domain
+registers of the reservation partition. Bits that the table does not name read as zero and
+ignore writes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Bits
+     - Access
+     - Reset
+     - Field
+   * - ``GUARD`` (0x021)
+     - 3:0
+     - RW
+     - 0
+     - ``guard``, 0 to 15 records, the same for every node
+   * - ``COMMIT_CHECK`` (0x022)
+     - 0
+     - W1C
+     - 0
+     - ``unreserved``, sticky
+
+Guard. A request for ``count`` records of node n, transferred in cycle t, is granted when n is
+below ``NODES`` and enabled, ``count`` is 1 or more, and
+
+    ``free >= count + guard``
+
+where ``free`` is the count that the request sees (Reservations) and ``guard`` is the value of
+``GUARD.guard`` in cycle t. It is refused otherwise, so a node whose ``free`` is at or below the
+guard is refused every request. A grant moves ``count`` from ``free`` to ``reserved``, and the guard
+itself is never taken from ``free``. With the guard at 0 every request gets A0's response. The
+guard changes nothing else. Completions, commits, returns and batches behave as in A0.
+
+A write to ``GUARD`` takes effect in a single ``clk`` cycle, like every main-domain write
+(Order of register writes and traffic). A request transferred in that cycle is judged with the
+old guard, and every request transferred in a later cycle with the new one. That cycle lies
+between the write's request and its acknowledge, so every request transferred before
+``reg_req`` rises sees the old guard and every request transferred after ``reg_ack`` the new
+one. A change of the guard does not revisit requests already judged and moves no count.
+
+Commit check. Every accepted record of an enabled node is a commit and takes one from its
+node's ``reserved`` count (Record order). A commit finds no open reservation when that count is
+zero as the ledger applies the commit, so that the count stays at zero instead of falling. The
+ledger applies the commit of a record transferred in cycle t after
+
+- the grant of every request transferred in cycle t-1 or earlier,
+- every completion transferred in cycle t or earlier,
+- the commits of every older record of the node, records of cycle t on lower ports included,
+
+and before the grants, completions and commits of later cycles. A record that a queue bank
+later drops for a full region (``OVERFLOW``) is still a commit. Every commit with no open
+reservation sets ``COMMIT_CHECK.unreserved``, and its record is queued and counted as in A0.
+The flag reads as set from cycle t+4 on.
+
+Writing 1 to bit 0 clears the flag, and writing 0 leaves it. The clear takes effect in a single
+``clk`` cycle between the write's request and its acknowledge, and the ledger applies the
+commit of a record of cycle t in cycle t+3. A commit with no open reservation that the ledger
+applies in the clear's own cycle leaves the flag set, because setting wins, so that no such
+commit is lost to a clear. After the clear the flag therefore shows exactly the commits with
+no open reservation applied in the clear's cycle or later. Every such commit of a record
+transferred after ``reg_ack`` of the clearing write sets the flag again, and none applied before
+``reg_req`` rose for the write shows after it.
+
+Resets. A main reset (``rst_n``) sets the guard to 0 and clears the flag, like every register
+and flag of the main domain (Reset of the main domain). In the first cycle in which
+``dsp_resv_ready`` is high after the reset both registers hold zero, so the requests of that
+cycle are judged with a guard of 0. The flag stays clear until a commit finds no open
+reservation, which cannot happen before a node has been enabled, since the reset disables every
+node. ``reg_rst_n`` changes neither register. Requests are judged with the guard held before,
+commits go on setting the flag, and reads after ``reg_rst_n`` return the registers' current
+values. A write to either register that is under way when ``reg_rst_n`` is asserted is
+performed exactly once and not acknowledged (Reset of the register domain).
 
 Order of register writes and traffic
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -263,12 +263,8 @@ pointer, whose counts are not zero, at most four. A bank that reads ahead of the
 therefore cannot make room in ``free`` that the rotation would send to a bank whose region is
 still full.
 
-The B0 reservation guard is added to the request's count in the stage ahead of the loop, so
-the loop compares ``free >= count + guard`` and grows by one bit only. The loop keeps at least
-100 ps of routed setup slack at the slow corner in A0. The per-node condition "commit while
-``reserved`` is zero" already exists in A0 in the saturation, so the B0 commit check adds an
-OR over the nodes, a flop and a read-back. The guard and commit check addresses read as zero
-in A0.
+The loop keeps at least 100 ps of routed setup slack at the slow corner in A0, for B0's
+reservation guard (B0 stepping).
 
 Batch IDs
 ---------
@@ -437,3 +433,48 @@ goals once every level is final:
      - 46%
      - about 196 x 76
      - 196 x 84.78
+
+B0 stepping
+-----------
+
+B0 adds two late changes to ``wgs_resv``: the reservation guard and the commit check. They
+change no port of any level and no other partition. What software sees is given in the
+interface note (Tahoma-WGS interface, Guard and commit check). In A0 both registers read as
+zero. The A0 RTL stays frozen, so that the A0 databases can still be rebuilt, and B0 is kept as
+patches against it, which the build applies to a copy of the RTL (``make b0-rtl``).
+
+Reservation guard. A grant needs ``free >= count + guard``, where the guard (``GUARD``, 0 to 15
+records) keeps room in every node so that recursive nodes can drain. We add the guard to the
+request's count in the stage ahead of the loop (request cycle 2), so the loop compares ``free``
+with a 9-bit operand in place of an 8-bit one and grows by one bit only. Taking the guard off
+``free`` inside the loop would cost 200 to 480 ps at the slow corner, more than the 100 ps of
+routed setup slack that A0 keeps on the loop (review finding DR-8). The stage ahead also
+carries the guard into the loop's cycle, where it is taken off the sum again to give the count
+that a grant moves into ``reserved``. That subtraction feeds the grant registers and not
+``free``, so it stays out of the loop.
+
+Commit check. A0's ledger already finds, for each node, the commits that would take
+``reserved`` below zero, since it saturates the count there (review finding DR-9). B0 ORs these
+conditions over the nodes in the ledger's cycle (commit cycle 3) and registers the result as a
+sticky flag (``COMMIT_CHECK``). The granted node is the exception. Its grant reaches
+``reserved`` in the same cycle, ahead of the commits, so its condition is taken from the sum of
+its count and the grant, which A0 already forms.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Pipeline
+     - New flops
+     - Logic (estimate)
+   * - Reservation guard
+     - request cycle 2, stage ahead of the loop
+     - 4 for the guard, 5 in the stage ahead
+     - about 80 cells: count plus guard, the count for ``reserved``, decode and read-back
+   * - Commit check
+     - commit cycle 3, ledger
+     - 1
+     - about 50 cells: the OR over the nodes, the granted node's condition, the clear
+
+By these estimates both changes fit the spare cells that the flow places in ``wgs_resv`` (864
+gates and 18 scan flops) and the 300 cells that an ECO may add or move.
