@@ -176,6 +176,50 @@ ci-bank:
 		CHECK_ODB=$(CI_WORK)/wgs_bank/results/asap7/wgs_bank/base/3_3_place_gp.odb \
 		CHECK_GROUPS="macros pins scan layers"
 
+# B0 STEPPING
+# The A0 RTL stays frozen. B0 is a copy of it under build/b0/, with the testbench and the model,
+# to which make applies every eco/*.patch in name order. A patch also brings a copy of any other
+# folder that it touches. Its base never moves, so a patch must apply exactly, and a hunk that
+# needs fuzz or an offset stops the build.
+B0_WORK    := $(CURDIR)/build/b0
+B0_PATCHES := $(sort $(wildcard $(CURDIR)/eco/*.patch))
+
+# $(1) is the copy's folder and $(2) the patches.
+b0_apply = ( mkdir -p $(1) && \
+	for dir in $$( { echo rtl; echo model; echo tb; sed -n 's|^+++ b/\([^/]*\)/.*|\1|p' $(2); } | sort -u); do \
+	  rm -rf $(1)/$$dir && cp -r $$dir $(1)/ || exit 1; \
+	done && \
+	for patch in $(2); do \
+	  echo "applying $$patch"; \
+	  if ! patch -p1 -F0 --batch --forward --no-backup-if-mismatch -r - -d $(1) -i $$patch \
+	      > $(1)/patch.log 2>&1 || grep -q -E 'offset|fuzz' $(1)/patch.log; then \
+	    cat $(1)/patch.log; \
+	    echo "$$patch does not apply exactly to the frozen sources"; \
+	    exit 1; \
+	  fi; \
+	done )
+
+.PHONY: b0-rtl b0-rtl-bad b0-synth
+b0-rtl:
+	test -n "$(B0_PATCHES)"
+	$(call b0_apply,$(B0_WORK),$(B0_PATCHES))
+
+# The copy must fail on the RTL patch with one line of its context changed.
+B0_BAD := $(CURDIR)/build/b0-bad
+b0-rtl-bad:
+	rm -rf $(B0_BAD)
+	mkdir -p $(B0_BAD)
+	sed 's|^   // STAGE AHEAD OF THE LOOP$$|   // STAGE AHEAD OF THE LOOPS|' eco/b0_rtl.patch > $(B0_BAD)/broken.patch
+	! cmp -s eco/b0_rtl.patch $(B0_BAD)/broken.patch
+	if $(call b0_apply,$(B0_BAD)/copy,$(B0_BAD)/broken.patch) > $(B0_BAD)/apply.log 2>&1; then \
+	  echo "b0-rtl applied a broken patch"; exit 1; fi
+	grep 'does not apply exactly' $(B0_BAD)/apply.log
+
+# wgs_resv synthesized from the B0 copy, in a work area of its own and on two cores.
+b0-synth: b0-rtl
+	$(MAKE) --no-print-directory WORK=$(B0_WORK)/flow RTL_STANDIN=$(B0_WORK)/rtl CORES_wgs_resv=2 \
+	  resv-synth
+
 include flow/wgs_top/top.mk
 include model/murphi/model.mk
 include flow/ci.mk

@@ -1,0 +1,90 @@
+{
+  "top": "wgs_bank",
+  "files": [
+    "build/b0/rtl/wgs_pkg.v",
+    "build/b0/rtl/wgs_sram_64x256.v",
+    "build/b0/rtl/wgs_clock_gate.v",
+    "build/b0/rtl/wgs_bank_select.v",
+    "build/b0/rtl/wgs_bank_cfg.v",
+    "build/b0/rtl/wgs_bank_wbuf.v",
+    "build/b0/rtl/wgs_bank_nodes.v",
+    "build/b0/rtl/wgs_bank_read.v",
+    "build/b0/rtl/wgs_bank.v"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.111,
+      "target_ns": 1.111
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "wgs_tb",
+    "files": [
+      "build/b0/rtl/wgs_sram_128x64.v",
+      "build/b0/rtl/wgs_resv_cfg.v",
+      "build/b0/rtl/wgs_resv_ledger.v",
+      "build/b0/rtl/wgs_resv_batch.v",
+      "build/b0/rtl/wgs_resv_release.v",
+      "build/b0/rtl/wgs_resv_desc.v",
+      "build/b0/rtl/wgs_resv.v",
+      "build/b0/rtl/wgs_sync.v",
+      "build/b0/rtl/wgs_reset_sync.v",
+      "build/b0/rtl/wgs_regif.v",
+      "build/b0/rtl/wgs_top_reset.v",
+      "build/b0/rtl/wgs_top_ingress.v",
+      "build/b0/rtl/wgs_top_steer.v",
+      "build/b0/rtl/wgs_top_dispatch.v",
+      "build/b0/rtl/wgs_top_egress.v",
+      "build/b0/rtl/wgs_top_passthrough.v",
+      "build/b0/rtl/wgs_top_cfg.v",
+      "build/b0/rtl/wgs_top.v",
+      "build/b0/model/wgs_model.sv",
+      "build/b0/tb/wgs_tb.sv"
+    ],
+    "inc": [
+      "build/b0/tb"
+    ],
+    "data": [],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "instance": "dut.u_bank0",
+    "plusargs": [
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=latency",
+      "+test=errors",
+      "+test=reset",
+      "+test=regreset",
+      "+test=registers",
+      "+test=passthrough",
+      "+test=review",
+      "+test=random +seed=2",
+      "+test=stress",
+      "+test=models"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": null,
+  "macros": [
+    "fakeram7_64x256"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/wgs_bank/config.mk",
+    "sdc": [
+      "flow/sdc/wgs_bank_func.sdc"
+    ]
+  },
+  "goal": null,
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
