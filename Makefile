@@ -220,6 +220,70 @@ b0-synth: b0-rtl
 	$(MAKE) --no-print-directory WORK=$(B0_WORK)/flow RTL_STANDIN=$(B0_WORK)/rtl CORES_wgs_resv=2 \
 	  resv-synth
 
+# B0 ECO
+# B0 goes into A0's routed wgs_resv as a functional ECO in the flow variant b0, from the final
+# database of the variant that A0 hands off (b0_eco.tcl). The patch's nets are routed in a
+# scratch session cut down to their windows (eco_route.tcl), because the detailed router on the
+# whole layout outgrew the two cores' share of memory, and their wiring is spliced back
+# (eco_splice.tcl). The flow's own stages then fill, report and stream the result. The final
+# database is simulated against the B0 netlist again and its cells are counted against A0.
+A0_FINAL   := $(WORK)/wgs_resv/results/asap7/wgs_resv/$(HANDOFF_VARIANT)/6_final.odb
+B0_SYNTH   := $(B0_WORK)/flow/wgs_resv/results/asap7/wgs_resv/base/1_synth.odb
+B0_RESULTS := $(WORK)/wgs_resv/results/asap7/wgs_resv/b0
+B0_HANDOFF := $(B0_WORK)/wgs_resv
+B0_LIMIT   ?= 300
+
+$(B0_SYNTH): $(B0_PATCHES)
+	$(MAKE) --no-print-directory b0-synth
+
+b0_run = $(call orfs,wgs_resv,FLOW_VARIANT=b0 run RUN_SCRIPT=$(CURDIR)/flow/scripts/$(1).tcl \
+	RUN_LOG_NAME_STEM=$(2) WGS_ECO_START=$(A0_FINAL) WGS_ECO_NETLIST=$(B0_SYNTH) $(3))
+
+.PHONY: resv-b0-eco resv-b0-route resv-b0-check resv-b0-check-bad resv-b0-count \
+	resv-b0-count-bad resv-b0-handoff
+resv-b0-eco resv-b0-route resv-b0-check resv-b0-check-bad resv-b0-count resv-b0-count-bad: \
+	CORES_wgs_resv = 2
+
+resv-b0-eco: $(B0_SYNTH)
+	test -f $(A0_FINAL) || { echo "no routed A0 database at $(A0_FINAL)"; exit 1; }
+	rm -rf $(B0_RESULTS) $(WORK)/wgs_resv/objects/asap7/wgs_resv/b0
+	mkdir -p $(B0_RESULTS)
+	cp -r $(WORK)/wgs_resv/objects/asap7/wgs_resv/base $(WORK)/wgs_resv/objects/asap7/wgs_resv/b0
+	cp $(A0_FINAL:.odb=.sdc) $(B0_RESULTS)/5_route.sdc
+	$(call b0_run,b0_eco,5_6_b0_eco)
+	$(MAKE) --no-print-directory resv-b0-route
+
+# From the patched, placed database on: the scratch route, the splice and the flow's last stages.
+resv-b0-route:
+	$(call b0_run,eco_route,5_7_b0_route)
+	$(call b0_run,eco_splice,5_8_b0_splice)
+	$(call orfs,wgs_resv,FLOW_VARIANT=b0 do-finish do-gds)
+	$(MAKE) --no-print-directory resv-b0-handoff resv-b0-check resv-b0-count
+
+resv-b0-check:
+	$(call b0_run,eco_check,6_b0_check,WGS_ECO_CHECKED=$(B0_RESULTS)/6_final.odb)
+
+# The same check must fail on A0's database, which lacks the B0 change.
+resv-b0-check-bad:
+	if $(call b0_run,eco_check,6_b0_check_bad,WGS_ECO_CHECKED=$(A0_FINAL)); then \
+	  echo "eco_check passed A0 against the B0 netlist"; exit 1; fi
+
+resv-b0-count:
+	$(call b0_run,eco_count,6_b0_count,WGS_ECO_LIMIT=$(B0_LIMIT))
+
+# The count must fail where its limit is below what the ECO added.
+resv-b0-count-bad:
+	if $(call b0_run,eco_count,6_b0_count_bad,WGS_ECO_LIMIT=0); then \
+	  echo "eco_count passed a limit of 0"; exit 1; fi
+
+# The B0 sign-off configuration reads these, as A0's reads build/wgs_resv/.
+resv-b0-handoff:
+	mkdir -p $(B0_HANDOFF)
+	cp $(B0_WORK)/flow/wgs_resv/results/asap7/wgs_resv/base/1_2_yosys.v $(B0_HANDOFF)/synth.v
+	WGS_ECO_IN=$(B0_RESULTS)/6_final.odb WGS_ECO_OUT=$(B0_HANDOFF)/final.odb \
+	  openroad -no_init -no_splash -exit $(CURDIR)/flow/scripts/supply_eco.tcl
+	cp $(B0_RESULTS)/6_final.gds $(B0_HANDOFF)/final.gds
+
 include flow/wgs_top/top.mk
 include model/murphi/model.mk
 include flow/ci.mk

@@ -1,0 +1,731 @@
+# CONES BY SIMULATION
+# Synthesis maps the whole flat netlist again, so the new netlist has other gates and inversions
+# than the routed one even where the RTL did not change, and cones cannot be compared gate by
+# gate. They are compared by value instead: both netlists are simulated on the same random words
+# at every register output, macro output and input port (named alike in both), and a net of one
+# is taken for a net of the other when their words agree. A word has eco::width bits.
+#
+# Nets and instances are odb objects, so a database can be simulated again after it is edited.
+# Values are kept by run name, so several runs can stand side by side.
+
+namespace eval eco {
+  variable floor 2
+  variable supports
+  array set supports {}
+  variable width 2048
+  variable mask [expr { (1 << 2048) - 1 }]
+  variable cells
+  variable leaves
+  variable drivers
+  variable values
+  variable forced
+  variable zero_leaves {}
+  array set cells {}
+  array set leaves {}
+  array set drivers {}
+  array set values {}
+  array set forced {}
+}
+interp recursionlimit {} 50000
+expr { srand(20261222) }
+
+# CELL FUNCTIONS
+# Each output's Liberty function as a bitwise expression over the words of the inputs.
+proc eco::liberty_expr { function } {
+  set expr [string map {* " & " + " | " ^ " ^ " ! "~"} $function]
+  return [regsub -all {([A-Za-z_][A-Za-z0-9_]*)} $expr {$word(\1)}]
+}
+
+proc eco::cell { master } {
+  variable cells
+  set name [$master getName]
+  if { [info exists cells($name)] } {
+    return $cells($name)
+  }
+  set inputs {}
+  set outputs {}
+  foreach mterm [$master getMTerms] {
+    if { [$mterm getSigType] in {POWER GROUND} } {
+      continue
+    }
+    if { [$mterm getIoType] == "OUTPUT" } {
+      lappend outputs [$mterm getName]
+    } elseif { [$mterm getIoType] == "INPUT" } {
+      lappend inputs [$mterm getName]
+    }
+  }
+  set info [dict create name $name inputs $inputs outputs $outputs]
+  if { [$master getType] == "BLOCK" } {
+    dict set info kind macro
+  } elseif { [llength $outputs] == 0 } {
+    dict set info kind physical
+  } elseif { [string match ICG* $name] } {
+    dict set info kind gate
+  } else {
+    # A cell is logic when each output is a function of its inputs alone. Flops name an internal
+    # state, and the flag of a second database's masters is not set from Liberty.
+    set library_cell [lindex [get_lib_cells $name] 0]
+    set functions {}
+    foreach output $outputs {
+      set port [lindex [get_lib_pins -of_objects $library_cell -filter "name == $output"] 0]
+      lappend functions [$port function]
+    }
+    set names [lsort -unique [regexp -all -inline {[A-Za-z_][A-Za-z0-9_]*} [join $functions " "]]]
+    set combinational [expr { [lsearch -exact $functions ""] < 0 }]
+    foreach used $names {
+      if { [lsearch -exact $inputs $used] < 0 } {
+        set combinational 0
+      }
+    }
+    if { !$combinational } {
+      dict set info kind register
+      set cells($name) $info
+      return $info
+    }
+    if { [regexp {[^A-Za-z0-9_ ()!*+]} [join $functions ""]] } {
+      utl::error FLW 701 "$name has a function that the ECO cannot read: $functions"
+    }
+    dict set info functions $functions
+    dict set info exprs [lmap function $functions { eco::liberty_expr $function }]
+    # The class is the functions with the inputs renamed by position, so that masters of one
+    # function and pin order share it whatever their size or flavour.
+    set class [join $functions ,]
+    set index 0
+    foreach input $inputs {
+      set class [regsub -all "\\m$input\\M" $class "#$index"]
+      incr index
+    }
+    dict set info class "[llength $inputs]/$class"
+    if { [llength $inputs] == 0 } {
+      dict set info kind tie
+    } elseif { [llength $inputs] == 1 && [lindex $functions 0] == [lindex $inputs 0] } {
+      dict set info kind buffer
+    } elseif { [llength $inputs] == 1 && [lindex $functions 0] == "!$inputs" } {
+      dict set info kind inverter
+    } else {
+      dict set info kind logic
+    }
+  }
+  set cells($name) $info
+  return $info
+}
+
+proc eco::kind { inst } {
+  return [dict get [eco::cell [$inst getMaster]] kind]
+}
+
+# NETS
+# The driving pin of a net: an output iterm, an input port's bterm, or "".
+proc eco::driver { net } {
+  variable drivers
+  if { [info exists drivers($net)] } {
+    return $drivers($net)
+  }
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set driver $iterm
+      break
+    }
+  }
+  if { $driver == "" } {
+    foreach bterm [$net getBTerms] {
+      if { [$bterm getIoType] == "INPUT" } {
+        set driver $bterm
+      }
+    }
+  }
+  set drivers($net) $driver
+  return $driver
+}
+
+proc eco::driver_inst { net } {
+  set driver [eco::driver $net]
+  if { $driver == "" || [string match *dbBTerm $driver] } {
+    return ""
+  }
+  return [$driver getInst]
+}
+
+proc eco::input_nets { inst } {
+  set nets {}
+  foreach pin [dict get [eco::cell [$inst getMaster]] inputs] {
+    lappend nets [[$inst findITerm $pin] getNet]
+  }
+  return $nets
+}
+
+proc eco::output_net { inst } {
+  return [[$inst findITerm [lindex [dict get [eco::cell [$inst getMaster]] outputs] 0]] getNet]
+}
+
+# Loads of a net: the input iterms and the output ports on it.
+proc eco::loads { net } {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      lappend loads $iterm
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if { [$bterm getIoType] == "OUTPUT" } {
+      lappend loads $bterm
+    }
+  }
+  return $loads
+}
+
+# The net at the head of a buffer chain.
+proc eco::head { net } {
+  while { $net != "NULL" } {
+    set inst [eco::driver_inst $net]
+    if { $inst == "" || [eco::kind $inst] != "buffer" } {
+      break
+    }
+    set net [lindex [eco::input_nets $inst] 0]
+  }
+  return $net
+}
+
+# The nets that a buffer tree carries, its head first.
+proc eco::tree { net } {
+  set nets [list $net]
+  for { set index 0 } { $index < [llength $nets] } { incr index } {
+    foreach iterm [[lindex $nets $index] getITerms] {
+      if { [$iterm isInputSignal] && [eco::kind [$iterm getInst]] == "buffer" } {
+        set out [eco::output_net [$iterm getInst]]
+        if { $out != "NULL" } {
+          lappend nets $out
+        }
+      }
+    }
+  }
+  return $nets
+}
+
+# SIMULATION
+# Unbiased words leave a one-hot select nearly full and a reset nearly always on, and a compare
+# behind them then reads the same whatever its other operand, so a change there went unseen. So
+# the bits of a register or port bus (its name without indices) share one bias in each pattern,
+# drawn from seven: one in two, four, sixteen and sixty-four, and their complements but the
+# first. Each bus draws its own.
+proc eco::random_bits { } {
+  set word 0
+  for { set bit 0 } { $bit < $eco::width } { incr bit 30 } {
+    set word [expr { $word | (int(rand() * 1073741824) << $bit) }]
+  }
+  return [expr { $word & $eco::mask }]
+}
+
+proc eco::bias_masks { bus } {
+  variable bias_masks
+  if { ![info exists bias_masks($bus)] } {
+    set masks {0 0 0 0 0 0 0}
+    for { set bit 0 } { $bit < $eco::width } { incr bit } {
+      set class [expr { int(rand() * 7) }]
+      lset masks $class [expr { [lindex $masks $class] | (1 << $bit) }]
+    }
+    set bias_masks($bus) $masks
+  }
+  return $bias_masks($bus)
+}
+
+proc eco::random_word { bus } {
+  set quarter [expr { [eco::random_bits] & [eco::random_bits] }]
+  set sixteenth [expr { $quarter & [eco::random_bits] & [eco::random_bits] }]
+  set sixty_fourth [expr { $sixteenth & [eco::random_bits] & [eco::random_bits] }]
+  set word 0
+  foreach mask [eco::bias_masks $bus] \
+          bits [list [eco::random_bits] $quarter [expr { ~$quarter }] $sixteenth \
+                  [expr { ~$sixteenth }] $sixty_fourth [expr { ~$sixty_fourth }]] {
+    set word [expr { $word | ($bits & $mask) }]
+  }
+  return [expr { $word & $eco::mask }]
+}
+
+# A leaf's word is drawn once and shared by every run. The run b0 holds the registers named in
+# zero_leaves at zero, which is all ones at an inverted output.
+proc eco::leaf { run key } {
+  variable leaves
+  variable zero_leaves
+  if { $run == "b0" && [lsearch -exact $zero_leaves $key] >= 0 } {
+    return [expr { [lindex $key end] == "QN" ? $eco::mask : 0 }]
+  }
+  if { ![info exists leaves($key)] } {
+    set bus [regsub -all {\\\[[0-9]+\\\]|\[[0-9]+\]|\$_.*} [lindex $key 1] ""]
+    set leaves($key) [eco::random_word $bus]
+  }
+  return $leaves($key)
+}
+
+proc eco::leaf_key { net } {
+  set driver [eco::driver $net]
+  if { $driver == "" } {
+    return ""
+  }
+  if { [string match *dbBTerm $driver] } {
+    return "P [$driver getName]"
+  }
+  return "R [[$driver getInst] getName] [[$driver getMTerm] getName]"
+}
+
+proc eco::value { run net } {
+  variable values
+  variable forced
+  variable mask
+  if { $net == "NULL" || $net == "" } {
+    return 0
+  }
+  if { [info exists values($run,$net)] } {
+    if { $values($run,$net) == "busy" } {
+      utl::error FLW 700 "Combinational loop through [$net getName]."
+    }
+    return $values($run,$net)
+  }
+  if { [info exists forced($run,$net)] } {
+    set values($run,$net) $forced($run,$net)
+    return $forced($run,$net)
+  }
+  set values($run,$net) busy
+  set driver [eco::driver $net]
+  if { $driver == "" } {
+    set value 0
+  } elseif { [string match *dbBTerm $driver] } {
+    set value [eco::leaf $run "P [$driver getName]"]
+  } else {
+    set inst [$driver getInst]
+    set info [eco::cell [$inst getMaster]]
+    switch [dict get $info kind] {
+      buffer {
+        set value [eco::value $run [lindex [eco::input_nets $inst] 0]]
+      }
+      inverter {
+        set value [expr { ~[eco::value $run [lindex [eco::input_nets $inst] 0]] & $mask }]
+      }
+      tie -
+      logic {
+        foreach pin [dict get $info inputs] input [eco::input_nets $inst] {
+          set word($pin) [eco::value $run $input]
+        }
+        set output [lsearch -exact [dict get $info outputs] [[$driver getMTerm] getName]]
+        set function [lindex [dict get $info exprs] $output]
+        if { $function == "1" } {
+          set value $mask
+        } else {
+          set value [expr { [expr $function] & $mask }]
+        }
+      }
+      default {
+        set value [eco::leaf $run "R [$inst getName] [[$driver getMTerm] getName]"]
+      }
+    }
+  }
+  set values($run,$net) $value
+  return $value
+}
+
+proc eco::forget { run } {
+  variable values
+  variable forced
+  variable drivers
+  array unset values "$run,*"
+  array unset forced "$run,*"
+  array unset drivers
+  array set drivers {}
+}
+
+proc eco::ones { word } {
+  set bits [format %llb $word]
+  return [expr { [string length $bits] - [string length [string map {1 ""} $bits]] }]
+}
+
+# A word that is nearly constant tells too little to stand for a function: an address decode
+# and a tie can agree on every bit. Such words are telling only between nets whose cones read
+# the same leaves, and below eco::floor ones not at all.
+
+proc eco::telling { word { floor 24 } } {
+  set ones [eco::ones $word]
+  return [expr { $ones >= $floor && $ones <= $eco::width - $floor }]
+}
+
+# The leaves that a net's cone reads, sorted.
+proc eco::support { net } {
+  variable supports
+  if { [info exists supports($net)] } {
+    return $supports($net)
+  }
+  set driver [eco::driver $net]
+  if { $driver == "" } {
+    set support {}
+  } elseif { [string match *dbBTerm $driver] } {
+    set support [list "P [$driver getName]"]
+  } else {
+    set inst [$driver getInst]
+    if { [eco::kind $inst] in {logic buffer inverter tie} } {
+      set support {}
+      foreach input [eco::input_nets $inst] {
+        if { $input != "NULL" } {
+          lappend support {*}[eco::support $input]
+        }
+      }
+      set support [lsort -unique $support]
+    } else {
+      set support [list "R [$inst getName] [[$driver getMTerm] getName]"]
+    }
+  }
+  set supports($net) $support
+  return $support
+}
+
+# ROOTS
+# The points whose cones must agree: each register's and clock gate's data input, each macro's
+# inputs but its clock, and each output port but the scan outputs, which the flow stitched.
+proc eco::roots { block } {
+  set roots [dict create]
+  foreach inst [$block getInsts] {
+    set info [eco::cell [$inst getMaster]]
+    switch [dict get $info kind] {
+      register {
+        dict set roots "D [$inst getName]" [$inst findITerm D]
+      }
+      gate {
+        dict set roots "E [$inst getName]" [$inst findITerm ENA]
+      }
+      macro {
+        foreach pin [dict get $info inputs] {
+          if { $pin != "clk" } {
+            dict set roots "M [$inst getName] $pin" [$inst findITerm $pin]
+          }
+        }
+      }
+    }
+  }
+  foreach bterm [$block getBTerms] {
+    if { [$bterm getIoType] == "OUTPUT" && ![string match scan_out* [$bterm getName]] } {
+      dict set roots "O [$bterm getName]" $bterm
+    }
+  }
+  return $roots
+}
+
+proc eco::location { object } {
+  if { [string match *dbBTerm $object] } {
+    set box [[lindex [$object getBPins] 0] getBBox]
+    return [list [$box xMin] [$box yMin]]
+  }
+  if { [string match *dbITerm $object] } {
+    set object [$object getInst]
+  }
+  return [$object getLocation]
+}
+
+# The roots that a net reaches through gates, by the names that eco::roots gives them.
+proc eco::reach { net } {
+  set reached {}
+  set seen [dict create $net 1]
+  set nets [list $net]
+  for { set index 0 } { $index < [llength $nets] } { incr index } {
+    foreach load [eco::loads [lindex $nets $index]] {
+      if { [string match *dbBTerm $load] } {
+        lappend reached "O [$load getName]"
+        continue
+      }
+      set inst [$load getInst]
+      set pin [[$load getMTerm] getName]
+      switch [eco::kind $inst] {
+        logic - buffer - inverter {
+          foreach output [dict get [eco::cell [$inst getMaster]] outputs] {
+            set out [[$inst findITerm $output] getNet]
+            if { $out != "NULL" && ![dict exists $seen $out] } {
+              dict set seen $out 1
+              lappend nets $out
+            }
+          }
+        }
+        register {
+          if { $pin == "D" } {
+            lappend reached "D [$inst getName]"
+          }
+        }
+        gate {
+          if { $pin == "ENA" } {
+            lappend reached "E [$inst getName]"
+          }
+        }
+        macro {
+          lappend reached "M [$inst getName] $pin"
+        }
+      }
+    }
+  }
+  return [lsort -unique $reached]
+}
+
+# BUILDING IN THE ROUTED DATABASE
+# eco::build gives a net of the routed block that carries what a net of the new netlist carries:
+# a net of the routed block whose word agrees (after eco::index), its complement through a new
+# inverter, or a copy of the new netlist's gate on nets built the same way. Registers, macros and
+# ports are found by name. Every new instance and net is named with eco::prefix.
+namespace eval eco {
+  variable prefix b0_eco
+  variable made 0
+  variable built
+  variable reuse
+  variable weak
+  variable created {}
+  variable touched
+  array set built {}
+  array set reuse {}
+  array set weak {}
+  array set touched {}
+}
+
+# Nets that a run may lend to the new logic: gate and register outputs (heads of buffer trees),
+# with telling words, minus the nets in excluded (a dict).
+proc eco::index { run block excluded } {
+  variable reuse
+  variable weak
+  array unset reuse
+  array unset weak
+  array set reuse {}
+  array set weak {}
+  foreach net [$block getNets] {
+    if { [$net isSpecial] || [dict exists $excluded $net] } {
+      continue
+    }
+    set inst [eco::driver_inst $net]
+    if { $inst == "" || [$inst isDoNotTouch] || [eco::kind $inst] in {buffer physical tie gate} } {
+      continue
+    }
+    set word [eco::value $run $net]
+    if { [eco::telling $word] } {
+      if { ![info exists reuse($word)] } {
+        set reuse($word) $net
+      }
+    } elseif { [eco::telling $word $eco::floor] } {
+      lappend weak($word) $net
+    }
+  }
+}
+
+# A net of the routed block for a word, if one is known: telling, or weakly telling with the
+# same leaves.
+proc eco::lend { word source } {
+  variable reuse
+  variable weak
+  if { [info exists reuse($word)] } {
+    return $reuse($word)
+  }
+  if { [info exists weak($word)] } {
+    foreach net $weak($word) {
+      if { [eco::support $net] == [eco::support $source] } {
+        return $net
+      }
+    }
+  }
+  return ""
+}
+
+# odb hands out the slots of destroyed objects again, so a new net forgets what was known of
+# an old one at the same handle.
+proc eco::new_net { block } {
+  variable made
+  variable drivers
+  incr made
+  set net [odb::dbNet_create $block "${eco::prefix}_net_$made"]
+  unset -nocomplain drivers($net)
+  eco::touch $net
+  return $net
+}
+
+proc eco::new_inst { block master } {
+  variable made
+  variable created
+  incr made
+  set inst [odb::dbInst_create $block $master "${eco::prefix}_$made"]
+  lappend created [$inst getName]
+  return $inst
+}
+
+proc eco::touch { net } {
+  variable touched
+  if { $net != "NULL" && $net != "" } {
+    set touched($net) 1
+  }
+}
+
+proc eco::connect { iterm net } {
+  variable drivers
+  set old [$iterm getNet]
+  eco::touch $old
+  unset -nocomplain drivers($old) drivers($net)
+  $iterm disconnect
+  $iterm connect $net
+  eco::touch $net
+}
+
+proc eco::build { block source } {
+  variable built
+  variable reuse
+  if { [info exists built($source)] } {
+    return $built($source)
+  }
+  set word [eco::value b $source]
+  set lent [eco::lend $word $source]
+  if { $lent != "" } {
+    set built($source) $lent
+    return $lent
+  }
+  set db [$block getDataBase]
+  set lent [eco::lend [expr { ~$word & $eco::mask }] $source]
+  if { $lent != "" } {
+    set inverter [eco::new_inst $block [$db findMaster INVx1_ASAP7_75t_L]]
+    set net [eco::new_net $block]
+    eco::connect [$inverter findITerm A] $lent
+    eco::connect [$inverter findITerm Y] $net
+    set built($source) $net
+    return $net
+  }
+  set driver [eco::driver $source]
+  if { $driver == "" } {
+    utl::error FLW 702 "Net [$source getName] of the new netlist has no driver."
+  }
+  if { [string match *dbBTerm $driver] } {
+    set net [[$block findBTerm [$driver getName]] getNet]
+    set built($source) $net
+    return $net
+  }
+  set inst [$driver getInst]
+  set info [eco::cell [$inst getMaster]]
+  set pin [[$driver getMTerm] getName]
+  switch [dict get $info kind] {
+    buffer {
+      set net [eco::build $block [lindex [eco::input_nets $inst] 0]]
+    }
+    tie - inverter - logic {
+      set copy [eco::new_inst $block [$db findMaster [dict get $info name]]]
+      set net [eco::new_net $block]
+      eco::connect [$copy findITerm $pin] $net
+      set built($source) $net
+      foreach input [dict get $info inputs] source_input [eco::input_nets $inst] {
+        eco::connect [$copy findITerm $input] [eco::build $block $source_input]
+      }
+    }
+    default {
+      set named [$block findInst [$inst getName]]
+      if { $named == "NULL" } {
+        utl::error FLW 703 "[$inst getName] of the new netlist is not in the routed database."
+      }
+      set iterm [$named findITerm $pin]
+      set net [$iterm getNet]
+      if { $net == "NULL" } {
+        set net [eco::new_net $block]
+        eco::connect $iterm $net
+      }
+    }
+  }
+  set built($source) $net
+  return $net
+}
+
+# Drive a net of the routed block from a changed net of the new netlist. The old driver moves to
+# a net of its own, which is lent for the old word, so that the new logic can build on the old
+# function (a read-back mux gains a term). A new gate's output then takes the target net over,
+# and otherwise the loads move to the built net. The old driver goes with the sweep if nothing
+# took its net.
+proc eco::drive { block target source } {
+  variable reuse
+  variable drivers
+  set old [eco::driver $target]
+  if { $old != "" && ![string match *dbBTerm $old] } {
+    set kept [eco::new_net $block]
+    eco::connect $old $kept
+    unset -nocomplain drivers($target)
+    set word [eco::value b0 $source]
+    if { [eco::telling $word] } {
+      set reuse($word) $kept
+    }
+  }
+  set net [eco::build $block $source]
+  set inst [eco::driver_inst $net]
+  if { $inst != "" && [lsearch -exact $eco::created [$inst getName]] >= 0
+       && [llength [eco::loads $net]] == 0 } {
+    set output [eco::driver $net]
+    eco::connect $output $target
+    unset -nocomplain eco::touched($net) drivers($net)
+    odb::dbNet_destroy $net
+    set eco::built($source) $target
+    return
+  }
+  foreach load [eco::loads $target] {
+    if { [string match *dbBTerm $load] } {
+      $load connect $net
+    } else {
+      eco::connect $load $net
+    }
+  }
+  eco::touch $target
+}
+
+# Remove gates whose outputs drive nothing, repeatedly, and the nets left empty. Spares, ties
+# of spare groups and other dont_touch cells stay. Instances are followed by name, since a
+# destroyed one's handle is no longer safe to use.
+proc eco::sweep { block } {
+  set removed {}
+  set work [lmap inst [$block getInsts] { $inst getName }]
+  while { [llength $work] > 0 } {
+    set next {}
+    foreach name $work {
+      set inst [$block findInst $name]
+      if { $inst == "NULL" || [$inst isDoNotTouch] || [eco::kind $inst] ni {logic buffer inverter tie} } {
+        continue
+      }
+      set net [eco::output_net $inst]
+      if { $net != "NULL" && [llength [eco::loads $net]] > 0 } {
+        continue
+      }
+      foreach input [eco::input_nets $inst] {
+        if { $input != "NULL" } {
+          foreach iterm [$input getITerms] {
+            if { [$iterm isOutputSignal] } {
+              lappend next [[$iterm getInst] getName]
+            }
+          }
+        }
+      }
+      lappend removed $name
+      foreach iterm [$inst getITerms] {
+        eco::touch [$iterm getNet]
+      }
+      odb::dbInst_destroy $inst
+      if { $net != "NULL" && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0 } {
+        unset -nocomplain eco::touched($net)
+        odb::dbNet_destroy $net
+      }
+    }
+    set work [lsort -unique $next]
+  }
+  eco::forget_drivers
+  return $removed
+}
+
+proc eco::forget_drivers { } {
+  variable drivers
+  array unset drivers
+  array set drivers {}
+}
+
+# The roots of the new netlist whose words differ in the routed block, or that it lacks. Run v
+# is simulated afresh.
+proc eco::mismatches { block netlist } {
+  eco::forget v
+  set routed_roots [eco::roots $block]
+  set mismatched {}
+  dict for { root pin } [eco::roots $netlist] {
+    if { ![dict exists $routed_roots $root]
+         || [eco::value v [[dict get $routed_roots $root] getNet]] != [eco::value b [$pin getNet]] } {
+      lappend mismatched $root
+    }
+  }
+  return $mismatched
+}
