@@ -222,11 +222,12 @@ b0-synth: b0-rtl
 
 # B0 ECO
 # B0 goes into A0's routed wgs_resv as a functional ECO in the flow variant b0, from the final
-# database of the variant that A0 hands off (b0_eco.tcl). The patch's nets are routed in a
-# scratch session cut down to their windows (eco_route.tcl), because the detailed router on the
-# whole layout outgrew the two cores' share of memory, and their wiring is spliced back
-# (eco_splice.tcl). The flow's own stages then fill, report and stream the result. The final
-# database is simulated against the B0 netlist again and its cells are counted against A0.
+# database of the variant that A0 hands off (b0_eco.tcl). The patch's nets are routed in batches,
+# each in a scratch session cut down to its windows (eco_route.tcl), because the detailed router
+# on the whole layout outgrew the two cores' share of memory; their wiring is spliced into the
+# patch's DEF, which goes into a fresh database with fill (eco_fill.tcl). The flow's own stages
+# then report and stream the result. The final database is simulated against the B0 netlist
+# again and its cells are counted against A0.
 A0_FINAL   := $(WORK)/wgs_resv/results/asap7/wgs_resv/$(HANDOFF_VARIANT)/6_final.odb
 B0_SYNTH   := $(B0_WORK)/flow/wgs_resv/results/asap7/wgs_resv/base/1_synth.odb
 B0_RESULTS := $(WORK)/wgs_resv/results/asap7/wgs_resv/b0
@@ -253,10 +254,16 @@ resv-b0-eco: $(B0_SYNTH)
 	$(call b0_run,b0_eco,5_6_b0_eco)
 	$(MAKE) --no-print-directory resv-b0-route
 
-# From the patched, placed database on: the scratch route, the splice and the flow's last stages.
+# From the patched, placed database on: the batches of the scratch route, the fill and the flow's
+# last stages.
 resv-b0-route:
-	$(call b0_run,eco_route,5_7_b0_route)
-	$(call b0_run,eco_splice,5_8_b0_splice)
+	rm -f $(B0_RESULTS)/b0_route.done
+	for batch in $$(seq 0 40); do \
+	  $(call b0_run,eco_route,5_7_b0_route_$$batch,WGS_ECO_BATCH=$$batch) || exit 1; \
+	  if test -f $(B0_RESULTS)/b0_route.done; then break; fi; \
+	done
+	test -f $(B0_RESULTS)/b0_route.done
+	$(call b0_run,eco_fill,5_8_b0_fill)
 	$(call orfs,wgs_resv,FLOW_VARIANT=b0 do-finish do-gds)
 	$(MAKE) --no-print-directory resv-b0-handoff resv-b0-check resv-b0-count
 

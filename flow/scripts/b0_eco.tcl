@@ -267,9 +267,10 @@ if { [llength $mismatched] > 0 } {
 utl::info FLW 716 "Every root agrees with the new netlist in simulation."
 
 # PLACES OF THE NEW CELLS
-# A new cell starts at the mean place of the placed cells on its nets, and a second pass takes
-# the new cells' first places into account, so that a chain of them spreads between its ends. A
-# net of more than 16 pins counts by its driver alone.
+# A new cell starts at the mean place of the placed cells on its nets. Passes repeat, taking the
+# new cells' places of the pass before into account, so that a chain of new cells spreads between
+# its ends, until every new cell has a place and none moves by more than a site. A net of more
+# than 16 pins counts by its driver alone.
 set dbu [$block getDefUnits]
 set new_cells [lmap name $eco::created { expr { [$block findInst $name] == "NULL" ? [continue] : $name } }]
 lappend new_cells {*}$new_flops
@@ -279,6 +280,11 @@ foreach inst [$block getInsts] {
     dict set places [$inst getName] [$inst getLocation]
   }
 }
+
+proc distance { a b } {
+  return [expr { abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1]) }]
+}
+
 proc mean_place { inst places } {
   set xs {}
   set ys {}
@@ -309,15 +315,26 @@ proc mean_place { inst places } {
   return [list [expr { round([tcl::mathop::+ {*}$xs] / double([llength $xs])) }] \
     [expr { round([tcl::mathop::+ {*}$ys] / double([llength $ys])) }]]
 }
-foreach pass {1 2} {
+set fixed $places
+for { set pass 1 } { $pass <= 20 } { incr pass } {
   set estimates [dict create]
+  set shift 0
   foreach name $new_cells {
     set place [mean_place [$block findInst $name] $places]
-    if { $place != "" } {
-      dict set estimates $name $place
+    if { $place == "" } {
+      continue
+    }
+    dict set estimates $name $place
+    if { ![dict exists $places $name] } {
+      set shift [expr { 1 << 30 }]
+    } else {
+      set shift [expr { max($shift, [distance $place [dict get $places $name]]) }]
     }
   }
-  set places [dict merge $places $estimates]
+  set places [dict merge $fixed $estimates]
+  if { $shift <= 54 } {
+    break
+  }
 }
 foreach name $new_cells {
   if { ![dict exists $places $name] } {
@@ -343,9 +360,6 @@ foreach inst [$block getInsts] {
   if { $free } {
     dict lappend spares [dict get [eco::cell [$inst getMaster]] class] $inst
   }
-}
-proc distance { a b } {
-  return [expr { abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1]) }]
 }
 set spares_used {}
 foreach name $new_cells {
@@ -467,9 +481,10 @@ foreach name $new_flops {
       eco::connect $load $spare_output
     }
   }
-  lappend spares_used [$best getName]
+  utl::info FLW 725 "$name takes the place of [$best getName]."
   odb::dbInst_destroy $flop
   $best rename $name
+  lappend spares_used $name
   lappend spare_taken $name
   set new_cells [lsearch -all -inline -not -exact $new_cells $name]
 }

@@ -472,9 +472,11 @@ namespace eval eco {
   variable built
   variable reuse
   variable weak
+  variable costs
   variable created {}
   variable touched
   array set built {}
+  array set costs {}
   array set reuse {}
   array set weak {}
   array set touched {}
@@ -628,6 +630,253 @@ proc eco::build { block source } {
   return $net
 }
 
+# The gates that eco::build would copy for a net, shared gates counted once for each use.
+proc eco::cost { source } {
+  variable costs
+  if { [info exists costs($source)] } {
+    return $costs($source)
+  }
+  set costs($source) 0
+  set word [eco::value b $source]
+  if { [eco::lend $word $source] != "" } {
+    return 0
+  }
+  if { [eco::lend [expr { ~$word & $eco::mask }] $source] != "" } {
+    set costs($source) 1
+    return 1
+  }
+  set inst [eco::driver_inst $source]
+  if { $inst == "" } {
+    return 0
+  }
+  switch [eco::kind $inst] {
+    buffer {
+      set cost [eco::cost [lindex [eco::input_nets $inst] 0]]
+    }
+    tie - inverter - logic {
+      set cost 1
+      foreach input [eco::input_nets $inst] {
+        incr cost [eco::cost $input]
+      }
+    }
+    default {
+      set cost 0
+    }
+  }
+  set costs($source) $cost
+  return $cost
+}
+
+# A changed net as a gate over the old function and one or two nets of its cone, when that is
+# cheaper than its own cone: a read-back mux that gains a term is then one gate on the old mux
+# and the new term. Forms: z, old | z, old & z, (old | z1) & z2, (old & z1) | z2,
+# old | (z1 & z2) and old & (z1 | z2), over the cheapest nets within ten levels. The result is
+# the cost and the form, or an empty list.
+proc eco::formula { source old_word } {
+  set target [eco::value b $source]
+  set mask $eco::mask
+  set cone {}
+  set seen [dict create $source 1]
+  set level [list $source]
+  for { set depth 0 } { $depth < 10 } { incr depth } {
+    set next {}
+    foreach net $level {
+      set inst [eco::driver_inst $net]
+      if { $inst == "" || [eco::kind $inst] ni {logic inverter buffer} } {
+        continue
+      }
+      foreach input [eco::input_nets $inst] {
+        if { $input != "NULL" && ![dict exists $seen $input] } {
+          dict set seen $input 1
+          lappend next $input
+          lappend cone [list $input [eco::value b $input] [eco::cost $input]]
+        }
+      }
+    }
+    set level $next
+  }
+  set cone [lsort -integer -index 2 $cone]
+  set best [list [eco::cost $source]]
+  foreach entry $cone {
+    lassign $entry net word cost
+    if { $cost + 1 >= [lindex $best 0] } {
+      break
+    }
+    if { $word == $target } {
+      set best [list $cost same $net]
+    } elseif { ($old_word | $word) == $target } {
+      set best [list [expr { $cost + 1 }] or $net]
+    } elseif { ($old_word & $word) == $target } {
+      set best [list [expr { $cost + 1 }] and $net]
+    }
+  }
+  set short [lrange $cone 0 59]
+  foreach first $short {
+    lassign $first net1 word1 cost1
+    foreach second $short {
+      lassign $second net2 word2 cost2
+      set cost [expr { $cost1 + $cost2 + 1 }]
+      if { $cost >= [lindex $best 0] || $net1 == $net2 } {
+        continue
+      }
+      if { (($old_word | $word1) & $word2) == $target } {
+        set best [list $cost or_and $net1 $net2]
+      } elseif { (($old_word & $word1) | $word2) == $target } {
+        set best [list $cost and_or $net1 $net2]
+      } elseif { ($old_word | ($word1 & $word2)) == $target } {
+        set best [list $cost or_of_and $net1 $net2]
+      } elseif { ($old_word & ($word1 | $word2)) == $target } {
+        set best [list $cost and_of_or $net1 $net2]
+      }
+    }
+  }
+  if { [llength $best] == 1 } {
+    return {}
+  }
+  return $best
+}
+
+# A changed net that gained terms (its word covers the old one) as the old function ORed with
+# products of nets from its cone, which costs a gate or two a product where its cone often cost
+# sixty: a read-back bit that gains a register behind an AND-OR mux is the old bit ORed with the
+# register and the conditions on its path. Products are grown greedily: each takes the net that
+# keeps most of the bits still to add while dropping the most bits outside the target, until it
+# lies inside the target. The result is the cost and the products (lists of nets, a net given as
+# {not net} when its complement is meant), or an empty list.
+proc eco::products { source old_word } {
+  set target [eco::value b $source]
+  set mask $eco::mask
+  if { ($old_word & ~$target & $mask) != 0 } {
+    return {}
+  }
+  set candidates {}
+  set seen [dict create $source 1]
+  set level [list $source]
+  for { set depth 0 } { $depth < 12 } { incr depth } {
+    set next {}
+    foreach net $level {
+      set inst [eco::driver_inst $net]
+      if { $inst == "" || [eco::kind $inst] ni {logic inverter buffer} } {
+        continue
+      }
+      foreach input [eco::input_nets $inst] {
+        if { $input != "NULL" && ![dict exists $seen $input] } {
+          dict set seen $input 1
+          lappend next $input
+          set word [eco::value b $input]
+          set cost [eco::cost $input]
+          if { $cost <= 4 } {
+            lappend candidates [list $input $word $cost]
+            lappend candidates [list [list not $input] [expr { ~$word & $mask }] [expr { $cost + 1 }]]
+          }
+        }
+      }
+    }
+    set level $next
+  }
+  set remaining [expr { $target & ~$old_word & $mask }]
+  set products {}
+  set total 0
+  while { $remaining != 0 && [llength $products] < 4 } {
+    set product $mask
+    set terms {}
+    while { ($product & ~$target & $mask) != 0 && [llength $terms] < 8 } {
+      set best ""
+      foreach candidate $candidates {
+        lassign $candidate net word cost
+        set kept [eco::ones [expr { $product & $word & $remaining }]]
+        if { $kept == 0 } {
+          continue
+        }
+        set outside [eco::ones [expr { $product & $word & ~$target & $mask }]]
+        set score [expr { $kept * 4 - $outside - 8 * $cost }]
+        if { $best == "" || $score > $best_score } {
+          set best $candidate
+          set best_score $score
+        }
+      }
+      if { $best == "" } {
+        return {}
+      }
+      lassign $best net word cost
+      set product [expr { $product & $word }]
+      lappend terms $net
+      incr total [expr { $cost + 1 }]
+    }
+    if { ($product & ~$target & $mask) != 0 } {
+      return {}
+    }
+    lappend products $terms
+    set remaining [expr { $remaining & ~$product & $mask }]
+  }
+  if { $remaining != 0 } {
+    return {}
+  }
+  return [list $total $products]
+}
+
+proc eco::build_products { block kept products } {
+  set db [$block getDataBase]
+  set result $kept
+  foreach terms $products {
+    set product ""
+    foreach term $terms {
+      if { [lindex $term 0] == "not" && [llength $term] == 2 } {
+        set inverter [eco::new_inst $block [$db findMaster INVx1_ASAP7_75t_L]]
+        set net [eco::new_net $block]
+        eco::connect [$inverter findITerm A] [eco::build $block [lindex $term 1]]
+        eco::connect [$inverter findITerm Y] $net
+      } else {
+        set net [eco::build $block $term]
+      }
+      if { $product == "" } {
+        set product $net
+        continue
+      }
+      set gate [eco::new_inst $block [$db findMaster AND2x2_ASAP7_75t_L]]
+      set out [eco::new_net $block]
+      eco::connect [$gate findITerm A] $product
+      eco::connect [$gate findITerm B] $net
+      eco::connect [$gate findITerm Y] $out
+      set product $out
+    }
+    set gate [eco::new_inst $block [$db findMaster OR2x2_ASAP7_75t_L]]
+    set out [eco::new_net $block]
+    eco::connect [$gate findITerm A] $result
+    eco::connect [$gate findITerm B] $product
+    eco::connect [$gate findITerm Y] $out
+    set result $out
+  }
+  return $result
+}
+
+# The form's gate, on the old function's net and the built nets of the form.
+proc eco::build_formula { block kept form } {
+  set db [$block getDataBase]
+  lassign $form cost shape first second
+  if { $shape == "same" } {
+    return [eco::build $block $first]
+  }
+  set masters [dict create or OR2x2 and AND2x2 or_and OA21x2 and_or AO21x1 or_of_and AO21x1 \
+    and_of_or OA21x2]
+  set gate [eco::new_inst $block [$db findMaster "[dict get $masters $shape]_ASAP7_75t_L"]]
+  set net [eco::new_net $block]
+  eco::connect [$gate findITerm Y] $net
+  if { $shape in {or and} } {
+    eco::connect [$gate findITerm A] $kept
+    eco::connect [$gate findITerm B] [eco::build $block $first]
+  } elseif { $shape in {or_of_and and_of_or} } {
+    eco::connect [$gate findITerm A1] [eco::build $block $first]
+    eco::connect [$gate findITerm A2] [eco::build $block $second]
+    eco::connect [$gate findITerm B] $kept
+  } else {
+    eco::connect [$gate findITerm A1] $kept
+    eco::connect [$gate findITerm A2] [eco::build $block $first]
+    eco::connect [$gate findITerm B] [eco::build $block $second]
+  }
+  return $net
+}
+
 # Drive a net of the routed block from a changed net of the new netlist. The old driver moves to
 # a net of its own, which is lent for the old word, so that the new logic can build on the old
 # function (a read-back mux gains a term). A new gate's output then takes the target net over,
@@ -645,8 +894,23 @@ proc eco::drive { block target source } {
     if { [eco::telling $word] } {
       set reuse($word) $kept
     }
+    set form [eco::formula $source $word]
+    set sums [eco::products $source $word]
+    if { $sums != "" && ($form == "" || [lindex $sums 0] < [lindex $form 0]) } {
+      set form ""
+    } else {
+      set sums ""
+    }
   }
-  set net [eco::build $block $source]
+  if { [info exists sums] && $sums != "" } {
+    set net [eco::build_products $block $kept [lindex $sums 1]]
+    set eco::built($source) $net
+  } elseif { [info exists form] && $form != "" } {
+    set net [eco::build_formula $block $kept $form]
+    set eco::built($source) $net
+  } else {
+    set net [eco::build $block $source]
+  }
   set inst [eco::driver_inst $net]
   if { $inst != "" && [lsearch -exact $eco::created [$inst getName]] >= 0
        && [llength [eco::loads $net]] == 0 } {

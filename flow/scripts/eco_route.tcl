@@ -1,10 +1,13 @@
-# A scratch session that routes only the ECO's nets. The detailed router walks the whole layout
-# whatever it has to route, and on wgs_resv its memory grew by about 5 GB over one pass with 19
-# nets to route and every other net held (7 GB in all), so this session keeps only the windows
-# around the nets to route: cells and wires elsewhere go, and obstructions close the rest of the
-# die. Wires that cross a window are held as special wires. It reads the patch from DEF, as the
-# router crashed on nets made special from a database. Only its DEF is kept, from which
-# eco_splice.tcl takes the new wires.
+# A scratch session that routes one batch of the ECO's nets. The detailed router walks the whole
+# layout whatever it has to route: on wgs_resv its memory grew by about 5 GB over one pass with
+# 19 nets to route and every other net held (7 GB in all), and it passed 5.6 GB in pin access
+# with the 1,605 nets of the patch open at once. So the nets are cut into batches whose windows
+# cover at most 30% of the die, each batch is routed in a session of its own, and a session
+# keeps only its windows: cells and wires elsewhere go, and obstructions close the rest of the
+# die. Wires that cross a window are held as special wires. The session reads DEF, as the router
+# crashed on nets made special from a database, and its new wiring is spliced into the DEF that
+# it read, which the next batch reads in turn. WGS_ECO_BATCH numbers the batch from 0, and the
+# last one leaves b0_route.done.
 if { [info exists ::env(PLATFORM_TCL)] } {
   source $::env(PLATFORM_TCL)
 }
@@ -13,7 +16,10 @@ read_lef $::env(SC_LEF)
 foreach lef $::env(ADDITIONAL_LEFS) {
   read_lef $lef
 }
-read_def $::env(RESULTS_DIR)/b0_patch.def
+set batch $::env(WGS_ECO_BATCH)
+set input [expr { $batch == 0 ? "b0_patch.def" : "b0_routed.def" }]
+file copy -force $::env(RESULTS_DIR)/$input $::env(RESULTS_DIR)/b0_input.def
+read_def $::env(RESULTS_DIR)/b0_input.def
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 set dbu [$block getDefUnits]
@@ -21,31 +27,39 @@ set dbu [$block getDefUnits]
 set stream [open $::env(RESULTS_DIR)/b0_patch_nets.txt]
 set names [split [string trim [read $stream]] \n]
 close $stream
-set routed [dict create]
+set patch_nets {}
 foreach name $names {
   set net [$block findNet $name]
   if { $net == "NULL" } {
     utl::error FLW 730 "Net $name of the patch is not in its DEF."
   }
-  dict set routed $net 1
+  lappend patch_nets $net
 }
 
 # WINDOWS
-# The die is cut into 5 um tiles, and a tile is open when it lies within 8 um of the box of a
-# net to route.
-set tile [expr { 5 * $dbu }]
-set margin [expr { 8 * $dbu }]
+# The die is cut into 4 um tiles, some 110 tracks of M2 each way. A net to route opens the tiles
+# along the two L-shaped paths of each edge of a spanning tree over its pins: a window of its whole
+# box opened the entire die once a few nets ran 100 um.
+set tile [expr { 4 * $dbu }]
 set die [$block getDieArea]
 set columns [expr { ([$die xMax] - [$die xMin] + $tile - 1) / $tile }]
 set rows [expr { ([$die yMax] - [$die yMin] + $tile - 1) / $tile }]
 set open [dict create]
-proc tiles { x0 y0 x1 y1 } {
+proc tile_of { x y } {
   global die tile columns rows
-  set c0 [expr { max(0, ($x0 - [$die xMin]) / $tile) }]
-  set c1 [expr { min($columns - 1, ($x1 - [$die xMin]) / $tile) }]
-  set r0 [expr { max(0, ($y0 - [$die yMin]) / $tile) }]
-  set r1 [expr { min($rows - 1, ($y1 - [$die yMin]) / $tile) }]
-  return [list $c0 $r0 $c1 $r1]
+  return [list [expr { min($columns - 1, max(0, ($x - [$die xMin]) / $tile)) }] \
+    [expr { min($rows - 1, max(0, ($y - [$die yMin]) / $tile)) }]]
+}
+proc tiles { x0 y0 x1 y1 } {
+  return [concat [tile_of $x0 $y0] [tile_of $x1 $y1]]
+}
+proc open_span { c0 r0 c1 r1 } {
+  global open columns rows
+  for { set c [expr { min($c0, $c1) }] } { $c <= max($c0, $c1) } { incr c } {
+    for { set r [expr { min($r0, $r1) }] } { $r <= max($r0, $r1) } { incr r } {
+      dict set open $c,$r 1
+    }
+  }
 }
 proc is_open { box } {
   global open
@@ -59,31 +73,98 @@ proc is_open { box } {
   }
   return 0
 }
-dict for { net unused } $routed {
-  set xs {}
-  set ys {}
+proc net_tiles { net } {
+  global open
+  set open [dict create]
+  set points {}
   foreach iterm [$net getITerms] {
     set box [[$iterm getInst] getBBox]
-    lappend xs [$box xMin] [$box xMax]
-    lappend ys [$box yMin] [$box yMax]
+    lappend points [tile_of [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
   }
   foreach bterm [$net getBTerms] {
     set box [$bterm getBBox]
-    lappend xs [$box xMin] [$box xMax]
-    lappend ys [$box yMin] [$box yMax]
+    lappend points [tile_of [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
   }
-  if { [llength $xs] == 0 } {
-    continue
+  if { [llength $points] == 0 } {
+    return {}
   }
-  lassign [tiles [expr { [tcl::mathfunc::min {*}$xs] - $margin }] [expr { [tcl::mathfunc::min {*}$ys] - $margin }] \
-    [expr { [tcl::mathfunc::max {*}$xs] + $margin }] [expr { [tcl::mathfunc::max {*}$ys] + $margin }]] c0 r0 c1 r1
-  for { set c $c0 } { $c <= $c1 } { incr c } {
-    for { set r $r0 } { $r <= $r1 } { incr r } {
-      dict set open $c,$r 1
+  set tree [list [lindex $points 0]]
+  set rest [lrange $points 1 end]
+  lassign [lindex $points 0] c r
+  open_span $c $r $c $r
+  while { [llength $rest] > 0 } {
+    set best ""
+    foreach point $rest {
+      foreach node $tree {
+        set gap [expr { abs([lindex $point 0] - [lindex $node 0]) + abs([lindex $point 1] - [lindex $node 1]) }]
+        if { $best == "" || $gap < $best } {
+          set best $gap
+          set pair [list $point $node]
+        }
+      }
+    }
+    lassign $pair point node
+    lassign $point c0 r0
+    lassign $node c1 r1
+    open_span $c0 $r0 $c1 $r0
+    open_span $c1 $r0 $c1 $r1
+    open_span $c0 $r0 $c0 $r1
+    open_span $c0 $r1 $c1 $r1
+    lappend tree $point
+    set rest [lreplace $rest [lsearch -exact $rest $point] [lsearch -exact $rest $point]]
+  }
+  return [dict keys $open]
+}
+
+# BATCHES
+# Nets are taken west to east by the middle of their windows, and a batch closes before its
+# windows pass 30% of the tiles (a quarter peaked at 3.5 GB). The cut depends only on the
+# placement, so every session draws the same batches.
+set budget [expr { $columns * $rows * 3 / 10 }]
+set windows {}
+foreach net $patch_nets {
+  set net_open [net_tiles $net]
+  set columns_used [lmap key $net_open { lindex [split $key ,] 0 }]
+  set middle [expr { [llength $columns_used] ? [tcl::mathop::+ {*}$columns_used] / double([llength $columns_used]) : 0 }]
+  lappend windows [list [$net getName] $middle $net_open]
+}
+set batches {}
+set current {}
+set union [dict create]
+foreach entry [lsort -real -index 1 [lsort -index 0 $windows]] {
+  lassign $entry name middle net_open
+  set grown $union
+  foreach key $net_open {
+    dict set grown $key 1
+  }
+  if { [llength $current] > 0 && [dict size $grown] > $budget } {
+    lappend batches [list $current $union]
+    set current {}
+    set grown [dict create]
+    foreach key $net_open {
+      dict set grown $key 1
     }
   }
+  lappend current $name
+  set union $grown
 }
-utl::info FLW 731 "[dict size $routed] nets to route in [dict size $open] of [expr { $columns * $rows }] tiles."
+lappend batches [list $current $union]
+if { $batch >= [llength $batches] } {
+  utl::error FLW 734 "Batch $batch of [llength $batches] asked for."
+}
+lassign [lindex $batches $batch] batch_names open
+set routed [dict create]
+foreach name $batch_names {
+  dict set routed [$block findNet $name] 1
+}
+# The nets of later batches have no wires yet; they leave this session.
+foreach net $patch_nets {
+  if { ![dict exists $routed $net] && [$net getWire] == "NULL" } {
+    odb::dbNet_destroy $net
+  }
+}
+utl::info FLW 731 "Batch $batch of [llength $batches]: [dict size $routed] nets to route in\
+  [dict size $open] of [expr { $columns * $rows }] tiles."
 
 # CUT AWAY
 set cells 0
@@ -188,3 +269,70 @@ if { $violations > 0 } {
   utl::error FLW 733 "The ECO's route left $violations violations."
 }
 write_def $::env(RESULTS_DIR)/b0_route.def
+
+# SPLICE
+proc net_entries { path } {
+  set entries [dict create]
+  set stream [open $path]
+  set inside 0
+  set name ""
+  while { [gets $stream line] >= 0 } {
+    if { [string match "NETS *" $line] } {
+      set inside 1
+      continue
+    }
+    if { !$inside } {
+      continue
+    }
+    if { [string match "END NETS*" $line] } {
+      break
+    }
+    if { [regexp {^\s*- (\S+)} $line -> name] } {
+      dict set entries $name $line
+    } elseif { $name != "" } {
+      dict append entries $name "\n$line"
+    }
+  }
+  close $stream
+  return $entries
+}
+
+set wiring [net_entries $::env(RESULTS_DIR)/b0_route.def]
+set source [open $::env(RESULTS_DIR)/b0_input.def]
+set spliced [open $::env(RESULTS_DIR)/b0_routed.def w]
+set inside 0
+set skipping 0
+set replaced 0
+while { [gets $source line] >= 0 } {
+  if { [string match "NETS *" $line] } {
+    set inside 1
+  } elseif { [string match "END NETS*" $line] } {
+    set inside 0
+  }
+  if { $inside && [regexp {^\s*- (\S+)} $line -> name] } {
+    set skipping [expr { [lsearch -exact $batch_names $name] >= 0 }]
+    if { $skipping } {
+      if { ![dict exists $wiring $name] } {
+        utl::error FLW 740 "The scratch route has no net $name."
+      }
+      puts $spliced [dict get $wiring $name]
+      incr replaced
+    }
+  }
+  if { $skipping } {
+    if { [string match {*;} [string trimright $line]] } {
+      set skipping 0
+    }
+    continue
+  }
+  puts $spliced $line
+}
+close $source
+close $spliced
+if { $replaced != [llength $batch_names] } {
+  utl::error FLW 741 "$replaced of [llength $batch_names] nets were spliced."
+}
+utl::info FLW 742 "Wiring of $replaced nets spliced in."
+if { $batch == [llength $batches] - 1 } {
+  close [open $::env(RESULTS_DIR)/b0_route.done w]
+}
