@@ -256,9 +256,11 @@ resv-b0-eco: $(B0_SYNTH)
 
 # From the patched, placed database on: the batches of the scratch route, the fill and the flow's
 # last stages.
+# B0_FIRST_BATCH resumes the route after the batches that went before it.
+B0_FIRST_BATCH ?= 0
 resv-b0-route:
 	rm -f $(B0_RESULTS)/b0_route.done
-	for batch in $$(seq 0 40); do \
+	for batch in $$(seq $(B0_FIRST_BATCH) 40); do \
 	  $(call b0_run,eco_route,5_7_b0_route_$$batch,WGS_ECO_BATCH=$$batch) || exit 1; \
 	  if test -f $(B0_RESULTS)/b0_route.done; then break; fi; \
 	done

@@ -563,6 +563,63 @@ foreach name [concat $new_cells $spares_used] {
     }
   }
 }
+# Wires of other nets that cross a new cell on M1 or M2, or with a via from M1 or M2, would block
+# its pins (the router held them and left 30 shorts on M2), so those nets are routed again too.
+set footprints [dict create]
+foreach name $new_cells {
+  set box [[$block findInst $name] getBBox]
+  dict lappend footprints [expr { [$box xMin] / (4 * $dbu) }] \
+    [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+proc crosses_new_cell { shape } {
+  global footprints dbu
+  set column [expr { [$shape xMin] / (4 * $dbu) }]
+  foreach key [list [expr { $column - 1 }] $column [expr { $column + 1 }]] {
+    if { ![dict exists $footprints $key] } {
+      continue
+    }
+    foreach box [dict get $footprints $key] {
+      lassign $box x0 y0 x1 y1
+      if { [$shape xMin] < $x1 && [$shape xMax] > $x0 && [$shape yMin] < $y1 && [$shape yMax] > $y0 } {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+set path [odb::new_dbWirePath]
+set path_shape [odb::new_dbWirePathShape]
+set crossing 0
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if { [$net isSpecial] || $wire == "NULL" || [info exists eco::touched($net)] } {
+    continue
+  }
+  set walk [odb::new_dbWirePathItr]
+  $walk begin $wire
+  set hit 0
+  while { !$hit && [$walk getNextPath $path] } {
+    while { !$hit && [$walk getNextShape $path_shape] } {
+      set shape [odb::dbWirePathShape_shape_get $path_shape]
+      if { [$shape isVia] } {
+        set via [$shape getTechVia]
+        set layer [expr { $via == "NULL" ? "NULL" : [$via getBottomLayer] }]
+      } else {
+        set layer [$shape getTechLayer]
+      }
+      if { $layer != "NULL" && [$layer getRoutingLevel] <= 2 && [crosses_new_cell $shape] } {
+        set hit 1
+      }
+    }
+  }
+  odb::delete_dbWirePathItr $walk
+  if { $hit } {
+    eco::touch $net
+    incr crossing
+  }
+}
+utl::info FLW 726 "$crossing nets cross new cells and are routed again."
+
 set rerouted {}
 foreach net [array names eco::touched] {
   if { [$net isSpecial] } {

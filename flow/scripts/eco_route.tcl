@@ -2,12 +2,12 @@
 # layout whatever it has to route: on wgs_resv its memory grew by about 5 GB over one pass with
 # 19 nets to route and every other net held (7 GB in all), and it passed 5.6 GB in pin access
 # with the 1,605 nets of the patch open at once. So the nets are cut into batches whose windows
-# cover at most 30% of the die, each batch is routed in a session of its own, and a session
+# cover at most a fifth of the die, each batch is routed in a session of its own, and a session
 # keeps only its windows: cells and wires elsewhere go, and obstructions close the rest of the
 # die. Wires that cross a window are held as special wires. The session reads DEF, as the router
 # crashed on nets made special from a database, and its new wiring is spliced into the DEF that
 # it read, which the next batch reads in turn. WGS_ECO_BATCH numbers the batch from 0, and the
-# last one leaves b0_route.done.
+# last one, which routes again the nets of any violations left, leaves b0_route.done.
 if { [info exists ::env(PLATFORM_TCL)] } {
   source $::env(PLATFORM_TCL)
 }
@@ -38,8 +38,9 @@ foreach name $names {
 
 # WINDOWS
 # The die is cut into 4 um tiles, some 110 tracks of M2 each way. A net to route opens the tiles
-# along the two L-shaped paths of each edge of a spanning tree over its pins: a window of its whole
-# box opened the entire die once a few nets ran 100 um.
+# under its cells and along the two L-shaped paths of each edge of a spanning tree over its pins:
+# a window of its whole box opened the entire die once a few nets ran 100 um, and a pin under an
+# obstruction was left shorted to it.
 set tile [expr { 4 * $dbu }]
 set die [$block getDieArea]
 set columns [expr { ([$die xMax] - [$die xMin] + $tile - 1) / $tile }]
@@ -80,10 +81,12 @@ proc net_tiles { net } {
   foreach iterm [$net getITerms] {
     set box [[$iterm getInst] getBBox]
     lappend points [tile_of [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+    open_span {*}[tiles [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
   foreach bterm [$net getBTerms] {
     set box [$bterm getBBox]
     lappend points [tile_of [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+    open_span {*}[tiles [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
   if { [llength $points] == 0 } {
     return {}
@@ -118,9 +121,9 @@ proc net_tiles { net } {
 
 # BATCHES
 # Nets are taken west to east by the middle of their windows, and a batch closes before its
-# windows pass 30% of the tiles (a quarter peaked at 3.5 GB). The cut depends only on the
-# placement, so every session draws the same batches.
-set budget [expr { $columns * $rows * 3 / 10 }]
+# windows pass a fifth of the tiles (a quarter peaked at 3.5 GB, and 30% with 340 nets passed
+# 5.6 GB). The cut depends only on the placement, so every session draws the same batches.
+set budget [expr { $columns * $rows / 5 }]
 set windows {}
 foreach net $patch_nets {
   set net_open [net_tiles $net]
@@ -149,13 +152,45 @@ foreach entry [lsort -real -index 1 [lsort -index 0 $windows]] {
   set union $grown
 }
 lappend batches [list $current $union]
-if { $batch >= [llength $batches] } {
-  utl::error FLW 734 "Batch $batch of [llength $batches] asked for."
+# A batch that ends with violations against wires held from earlier batches hands the nets of
+# each violation to one more batch, which routes them again together.
+set redo_file $::env(RESULTS_DIR)/b0_route_redo.txt
+if { $batch == 0 } {
+  file delete $redo_file
 }
-lassign [lindex $batches $batch] batch_names open
+set last [expr { $batch == [llength $batches] }]
+if { $last } {
+  set batch_names {}
+  if { [file exists $redo_file] } {
+    set stream [open $redo_file]
+    set batch_names [lsort -unique [split [string trim [read $stream]] \n]]
+    close $stream
+  }
+  if { [llength $batch_names] == 0 } {
+    close [open $::env(RESULTS_DIR)/b0_route.done w]
+    file copy -force $::env(RESULTS_DIR)/b0_input.def $::env(RESULTS_DIR)/b0_routed.def
+    utl::info FLW 735 "No net to route again."
+    exit
+  }
+  set union [dict create]
+  foreach name $batch_names {
+    foreach key [net_tiles [$block findNet $name]] {
+      dict set union $key 1
+    }
+  }
+  set open $union
+} elseif { $batch > [llength $batches] } {
+  utl::error FLW 734 "Batch $batch of [llength $batches] asked for."
+} else {
+  lassign [lindex $batches $batch] batch_names open
+}
 set routed [dict create]
 foreach name $batch_names {
-  dict set routed [$block findNet $name] 1
+  set net [$block findNet $name]
+  dict set routed $net 1
+  if { [$net getWire] != "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+  }
 }
 # The nets of later batches have no wires yet; they leave this session.
 foreach net $patch_nets {
@@ -259,14 +294,26 @@ for { set r 0 } { $r < $rows } { incr r } {
 utl::info FLW 732 "$cells cells and $dropped nets cut away, $held nets held, $blocked obstructions."
 
 # ROUTE
+# The windows are narrow, so the global router may leave overflow for the detailed router.
 source $::env(FASTROUTE_TCL)
 source $::env(WGS_FLOW)/scripts/grt_pre.tcl
-global_route -congestion_report_file $::env(REPORTS_DIR)/b0_route_congestion.rpt
+global_route -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/b0_route_congestion.rpt
 set_thread_count $::env(NUM_CORES)
-detailed_route -output_drc $::env(REPORTS_DIR)/b0_route_drc.rpt -verbose 1
+detailed_route -output_drc $::env(REPORTS_DIR)/b0_route_drc.rpt -verbose 1 -droute_end_iter 30
 set violations [detailed_route_num_drvs]
-if { $violations > 0 } {
+if { $violations > 0 && $last } {
   utl::error FLW 733 "The ECO's route left $violations violations."
+}
+if { $violations > 0 } {
+  set stream [open $::env(REPORTS_DIR)/b0_route_drc.rpt]
+  set nets [lsort -unique [regexp -all -inline {net:\S+} [read $stream]]]
+  close $stream
+  set redo [open $redo_file a]
+  foreach net $nets {
+    puts $redo [string range $net 4 end]
+  }
+  close $redo
+  utl::warn FLW 736 "$violations violations left; [llength $nets] nets go to the last batch."
 }
 write_def $::env(RESULTS_DIR)/b0_route.def
 
@@ -333,6 +380,6 @@ if { $replaced != [llength $batch_names] } {
   utl::error FLW 741 "$replaced of [llength $batch_names] nets were spliced."
 }
 utl::info FLW 742 "Wiring of $replaced nets spliced in."
-if { $batch == [llength $batches] - 1 } {
+if { $last } {
   close [open $::env(RESULTS_DIR)/b0_route.done w]
 }
