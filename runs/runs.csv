@@ -177,3 +177,27 @@ route-18,wgs_resv,9637a0a,route,make resv-handoff in an empty build folder on a 
 route-19,wgs_bank,9637a0a,route,make bank-handoff in an empty build folder on a replaced machine (8 threads): global route 1 h 15 min from synthesis; detailed route 0 violations after 17 reports in 1 h 9 min; setup -143.4 ps (TNS -7.81 ns) and hold -1.2 ps as route-14; threshold-voltage ECO as vt-5 (870 cells LVT to SLVT in 9 rounds; setup -49.4 ps; hold -1.3 ps),,,,-49.4,-0.144,-1.3,,0,2 h 36 min,Rebuild on a replaced machine
 signoff-18,wgs_resv,9637a0a,signoff,whole run with --record on route-18: SIGNOFF OPEN; 27 passed incl. slack clocks electrical DRC (36 of 180 windows) LVS routing IR mutants; open goals (die area 16617 um2); figures equal to signoff-14's (runs/signoff.csv unchanged); worst paths in runs/excerpts/signoff-18_wgs_resv.txt,,6329.4,,15.5,,7.0,,0,8 min,Rebuild on a replaced machine
 signoff-19,wgs_bank,9637a0a,signoff,whole run with --record -j 14 on route-19: SIGNOFF OPEN; 25 passed incl. DRC LVS routing IR mutants goals; open slack (setup -49.4 ps on 9 endpoints into u_sram2's write data; hold -1.3 ps on one scan input) clocks electrical (71 slew pins at SS); figures equal to signoff-15's (runs/signoff.csv unchanged); worst paths in runs/excerpts/signoff-19_wgs_bank.txt,,,,-49.4,,-1.3,,0,25 min,Rebuild on a replaced machine
+synth-21,wgs_resv,9efe55f,synth,A0 (make resv-synth) on 2 threads for comparison with B0; repeats synth-19 (46620 with the SRAMs),46618,5409.5,,,,,,,3.5 min,B0 RTL
+synth-22,wgs_resv,9efe55f,synth,B0 (make b0-synth: eco/b0_rtl.patch on a copy of rtl/) on 2 threads; 5396 flops against A0's 5386; the added logic alone maps to 170 cells (runs/probes/b0_delta.tcl),46249,5388.7,,,,,,,3.7 min,B0 RTL
+signoff-20,wgs_resv,9efe55f,signoff,--only design;bench on A0 with 2 cores: 12 of 12 bench runs pass,,,,,,,,,3.7 min,B0 RTL
+signoff-21,wgs_resv,9efe55f,signoff,--only design;bench with signoff/wgs_resv_b0.toml on the B0 copy with 2 cores: 11 of 12 bench runs pass with A0's output; registers fails (GUARD reads 0000000f after the bench writes ones to it),,,,,,,,,3.7 min,B0 RTL
+synth-23,wgs_resv,4dbbc35,synth,descriptor lock-in fix in an empty work area (2 threads): 5502 flops against 5386; the previous RTL gives synth-19's 46620 cells in the same setting,47291,6179.6,,,,,,,3 min,Record output rate
+place-20,wgs_resv,86070c2,place,second floorplan 91 x 163.62 um (core 598 rows); PLACE_DENSITY 0.52; spares 6 x 12; reservation loop bound 961 ps on 384 registers,,,,0.0,,,,,,Sixth pass
+cts-38,wgs_resv,86070c2,cts,scan chains restitched along the tree's leaves (820 steps between leaves for 5404 flops); 96 gates cloned into 426 more within 20 um; 587 hold buffers (1239 in the fifth pass): 225 on inputs 362 inside,,6265.5,46.0,,,,,,,Sixth pass
+route-20,wgs_resv,86070c2,route,"detailed route on 7 threads after grt-24 (incremental repair, setup 0.102 ns at the end of global route); 0 violations",49211,,,,,,,0,49 min,Sixth pass
+vt-8,wgs_resv,86070c2,vt,vt_eco with the setup target in ps (5 ps): routed -30.1 ps TNS -1036 ps; 485 cells to SLVT 12 taken back; +25.7 ps; hold 6.8 ps,49211,6279.6,46.1,25.7,0,6.8,,0,,Sixth pass
+signoff-22,wgs_resv,86070c2,signoff,whole run -j 4 on route-20/vt-8 from a checkout at 86070c2 (RTL before the lock-in fix): SIGNOFF FAIL only on goals (the pending die-area row now has nothing under it: 14889 um2) and record (die and core area against the recorded first-pass figures; run without --record); 27 passed incl. slack clocks electrical DRC LVS routing IR equiv gatesim mutants,,6219.7,,25.7,,6.8,,0,36 min,Sixth pass
+place-21,wgs_bank,d11afc2,place,second floorplan 180 x 163.62 um; 40.4% placed (6567 um2 over 16262 um2),,6567,40.4,,,,,,,Sixth pass
+cts-39,wgs_bank,d11afc2,cts,gates cloned to 16 flops within 20 um (52 gates into 1050 more) and scan restitched along the tree (1435 steps between leaves): -791.8 ps after the tree on the clones' enable nets; repair stopped at -118.7 ps; stopped,,,,-791.8,-458.5,,,,,Sixth pass
+cts-40,wgs_bank,86070c2,cts,as cts-39 with the enable nets repaired for slew cap and fanout after cloning (389 buffers in 37 nets): -226.2 ps after the tree; setup repaired to 0.0 ps; repair reported 1800 hold buffers for 1999 endpoints and the database holds 3495 hold-named cells (level figures: 1611 on inputs for 1536 ends and 1884 inside 3.9% of 48762 cells); the fifth pass's repair reported 7232; hold +1.34 ps,,,,0.0,0,1.3,,,,Sixth pass
+top-place-11,wgs_top,93d9bcd,place,second top floorplan 868 x 251.16 um on stand-in views; slow WNS +41.0 ps,,,,41.0,,,,,,Sixth pass
+top-place-12,wgs_top,1ff4ccc,place,"second top floorplan on the partitions' tree-stage views (bank cts-40, wgs_resv cts-38): slow WNS -5.7 ps; fast hold -14.8 ps before the tree",,,,-5.7,,-14.8,,,,Sixth pass
+cts-41,wgs_top,1ff4ccc,cts,"first pass's clock (regions, tree builder above, balance chains): groups 751.4 to 1057.2 ps before balancing (latest the banks); 4695 balance buffers, 1245.8 to 1317.5 ps after legalization; 17036 hold buffers; -10.96 ps setup -15.92 ps hold after repair",,,,-11.0,,-15.9,,,,Sixth pass
+grt-23,wgs_top,1ff4ccc,grt,"global route on cts-41, 30 extra iterations: 51 overflows from iteration 10 on, all in the tiles at y 215.46 to 216.03 under the partition row's north edge (216.06), at rd_data rel_ desc_data pins; stopped",,,,,,,51,,,Sixth pass
+cts-42,wgs_top,d8bc5e5,probe,"runs/probes/top_clock_trunk.tcl on top-place-12: clock trunk with the tree builder on the clock net and the regions only; groups 288.2 to 601.2 ps before balancing; 3540 balance buffers, 670.3 to 736.2 ps after legalization. With the trunk's nets also built by the tree builder a group lost its arrival (-inf) and the banks came at 692 ps; dropped",,,,,,,,,,Sixth pass
+cts-43,wgs_top,d8bc5e5,cts,"tree stage with the clock trunk (make top-cts on top-place-12's placement): groups 288.2 to 601.2 ps before balancing; 3540 balance buffers, 670.3 to 736.2 ps after legalization; setup repaired to 0.0 ps; 10740 hold buffers for 2716 endpoints (17036 in cts-41); hold -5.35 ps after repair; level figures: 7795 on inputs for 2347 ends (3.3 an end against 2) 3 between levels and 2942 inside (7.0% of 42043 cells against 5%); no global route (the partitions change height)",,,,0.0,0,-5.4,,,,Sixth pass
+grt-25,wgs_bank,86070c2,grt,global route on cts-40 (180 x 163.62 um) with incremental repair: setup repair stood at -103.0 ps on lane_data[51] (input port to the lane register) for most of its 68 min; ended at -88.6 ps; hold repaired to +5.7 ps with 15 more buffers,,,,-88.6,,5.7,,,1 h 40 min,Sixth pass
+cts-44,wgs_resv,d8bc5e5,cts,rebuild with the descriptor lock-in fix at 91 x 163.59 um (597 rows): scan restitched along the tree (819 steps between leaves for 5520 flops); 596 hold buffers,,,,,,,,,,Sixth pass
+route-21,wgs_resv,d8bc5e5,route,detailed route on 7 threads beside the bank's route; 0 violations,49648,,,,,,,0,,Sixth pass
+vt-9,wgs_resv,d8bc5e5,vt,"routed -26.9 ps TNS -362.9 ps; 90 cells to SLVT 2 taken back; +12.5 ps; hold 8.1 ps; level figures: 46.7% (6349 um2 over 13596 um2), SLVT 8.1%, hold cells 378 for 292 input ends and 259 inside (0.5%)",49648,6349.1,46.7,12.5,0,8.1,,0,,Sixth pass
+signoff-23,wgs_resv,d8bc5e5,signoff,"whole run with --record -j 7 on route-21/vt-9 (lock-in fix, 91 x 163.59 um): SIGNOFF PASS, 28 passed incl. slack (setup +12.5 ps hold +8.1 ps) clocks electrical DRC LVS routing IR equiv rtl gatesim coverage mutants goals (die area 14887 um2); runs/signoff.csv recorded; worst paths in runs/excerpts/signoff-23_wgs_resv.txt",,6289.3,,12.5,,8.1,,0,34 min,Sixth pass

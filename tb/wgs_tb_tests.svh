@@ -1,10 +1,13 @@
   // WORKLOAD
+  localparam int RECORD_GOAL = 4;   // records a cycle in and out
+
   int phase_cycles = 3000;
   int phase_fill   = 600;
+  int goal_misses  = 0;
 
-  real figure_in  [2];
-  real figure_out [2];
-  real figure_grants [2];
+  real figure_in [$];
+  real figure_out [$];
+  real figure_grants [$];
 
   // Descriptor words rewritten under traffic, alternating all-zero and all-one upper halves.
   task automatic rewrite_words(int count);
@@ -21,9 +24,14 @@
     end
   endtask
 
-  task automatic workload_phase(int index, int requests, int records);
-    int start;
-    int low_before = ready_low_cycles;
+  function automatic real rate(int records, int cycles);
+    return (cycles > 0) ? real'(records) / real'(cycles) : 0.0;
+  endfunction
+
+  task automatic workload_phase(int pass_seed, bit first, int index, int requests, int records);
+    int    start;
+    int    low_before = ready_low_cycles;
+    string window     = (index == 0) ? "random" : "sweep";
     request_mode    = requests;
     record_mode     = records;
     start           = cycle;
@@ -33,16 +41,31 @@
     window_in       = 0;
     window_out      = 0;
     window_grants   = 0;
-    if (index == 0) $display("FIGURE steady_from_ns %0d", int'($realtime + phase_fill * period_ns));
+    if (first && index == 0) $display("FIGURE steady_from_ns %0d", int'($realtime + phase_fill * period_ns));
     fork
       rewrite_words(6);
       wait_cycles(phase_cycles + 1);
     join
-    figure_in[index]     = real'(window_in) / real'(window_cycles);
-    figure_out[index]    = real'(window_out) / real'(window_cycles);
-    figure_grants[index] = real'(window_grants) / real'(window_cycles);
+    figure_in.push_back(rate(window_in, window_cycles));
+    figure_out.push_back(rate(window_out, window_cycles));
+    figure_grants.push_back(rate(window_grants, window_cycles));
     $display("phase %0d: %0d cycles, %0d records in, %0d records out, %0d responses, se_ready low in %0d cycles",
              index, window_cycles, window_in, window_out, window_grants, ready_low_cycles - low_before);
+
+    // JUDGE THE WINDOW
+    if (window_cycles != phase_cycles - phase_fill)
+      fail($sformatf("workload seed %0d, %s window: %0d cycles measured of %0d", pass_seed, window,
+                     window_cycles, phase_cycles - phase_fill));
+    if (window_in < RECORD_GOAL * window_cycles) begin
+      goal_misses++;
+      fail($sformatf("workload seed %0d, %s window: %0.6f records in a cycle, below the goal of %0d", pass_seed,
+                     window, figure_in[$], RECORD_GOAL));
+    end
+    if (window_out < RECORD_GOAL * window_cycles) begin
+      goal_misses++;
+      fail($sformatf("workload seed %0d, %s window: %0.6f records out a cycle, below the goal of %0d", pass_seed,
+                     window, figure_out[$], RECORD_GOAL));
+    end
   endtask
 
   // Bring every node to one record short of its launch size before the phases. At four
@@ -68,9 +91,10 @@
     end
   endtask
 
-  task automatic test_workload();
+  task automatic workload_pass(int pass_seed, bit first);
     int sizes [NODES];
-    if ($value$plusargs("phase=%d", phase_cycles)) phase_fill = phase_cycles / 5;
+    int misses_before = goal_misses;
+    int windows       = figure_out.size();
     credits(32, 16, 1, 1);
     start_up();
     for (int n = 0; n < NODES; n++) begin
@@ -84,20 +108,120 @@
     record_permille   = 1000;
 
     fill_to_sizes(sizes);
-    workload_phase(0, REQUESTS_RANDOM, RECORDS_RANDOM);
-    workload_phase(1, REQUESTS_SWEEP, RECORDS_SWEEP);
-    $display("FIGURE steady_to_ns %0d", int'($realtime));
+    workload_phase(pass_seed, first, 0, REQUESTS_RANDOM, RECORDS_RANDOM);
+    workload_phase(pass_seed, first, 1, REQUESTS_SWEEP, RECORDS_SWEEP);
+    if (first) $display("FIGURE steady_to_ns %0d", int'($realtime));
 
     request_mode = REQUESTS_OFF;
     wait_drained(4000, "workload");
     record_mode = RECORDS_OFF;
 
-    $display("FIGURE records_in_per_cycle %0.6f", (figure_in[0] < figure_in[1]) ? figure_in[0] : figure_in[1]);
-    $display("FIGURE records_out_per_cycle %0.6f", (figure_out[0] < figure_out[1]) ? figure_out[0] : figure_out[1]);
-    $display("FIGURE grants_per_cycle %0.6f",
-             (figure_grants[0] < figure_grants[1]) ? figure_grants[0] : figure_grants[1]);
     check_globals();
     check_ledgers('{0, 13, 31, NODES - 1});
+    $display("SUMMARY workload seed %0d: records in a cycle %0.6f (random) and %0.6f (sweep), out %0.6f and %0.6f, %s",
+             pass_seed, figure_in[windows], figure_in[windows + 1], figure_out[windows], figure_out[windows + 1],
+             (goal_misses == misses_before) ? $sformatf("goal of %0d met", RECORD_GOAL)
+                                             : $sformatf("below the goal of %0d", RECORD_GOAL));
+  endtask
+
+  // Start the next seed as a run of its own starts at time 0, so that the resets, register
+  // accesses and random draws follow that run cycle for cycle. At a clk falling edge that is a
+  // whole number of reg_clk periods in, both clocks run as they did from time 0, except for one
+  // reg_clk falling edge 3.3 ns later, whose draws are undone.
+  task automatic restart_workload(int next_seed, int reset_cycles, int reg_reset_cycles, output bit started);
+    int              start = cycle;
+    real             now_ns;
+    longint unsigned kept;
+    started = 0;
+    model.final_check();
+    while (reg_queue.size() > 0 || agent_state != AGENT_IDLE) @(reg_stepped);
+    @(stepped);
+    now_ns = $realtime;
+    while (longint'(now_ns * 1000.0) % 64'd10000 != 0) begin
+      @(stepped);
+      now_ns = $realtime;
+      if (cycle - start > 20000) begin
+        fail($sformatf("workload: no clk edge in the phase of time 0 for seed %0d", next_seed));
+        return;
+      end
+    end
+    $display("workload seed %0d from reset at cycle %0d", next_seed, cycle);
+
+    // SEED AND BOTH RESETS
+    random_state = 64'h9e37_79b9_7f4a_7c15 ^ (64'(next_seed) * 64'h0000_0100_0000_01b3);
+    void'(random32());
+    rst_n         = 1'b0;
+    reset_request = 0;
+    reset_count   = reset_cycles;
+    reg_rst_n     = 1'b0;
+    reg_req       = 1'b0;
+    reg_in_reset  = 1;
+    agent_state   = AGENT_RESET;
+    agent_count   = reg_reset_cycles;
+    model.reg_reset();
+
+    // EXTRA REG_CLK EDGE
+    kept = random_state;
+    while (agent_count == reg_reset_cycles) begin
+      @(stepped or reg_stepped);
+      if (agent_count == reg_reset_cycles) kept = random_state;
+    end
+    random_state = kept;
+    agent_count  = reg_reset_cycles;
+
+    // PRODUCER STATE
+    active.delete();
+    sweep_record_index  = 0;
+    sweep_request_index = 0;
+    started = 1;
+  endtask
+
+  function automatic bit parse_seeds(string text, ref int seeds [$]);
+    int value  = 0;
+    int digits = 0;
+    for (int i = 0; i <= text.len(); i++) begin
+      if (i < text.len() && text[i] >= "0" && text[i] <= "9") begin
+        value = value * 10 + (text[i] - "0");
+        digits++;
+      end else if (digits > 0 && (i == text.len() || text[i] == ",")) begin
+        seeds.push_back(value);
+        value  = 0;
+        digits = 0;
+      end else begin
+        return 0;
+      end
+    end
+    return 1;
+  endfunction
+
+  task automatic test_workload();
+    int    seeds [$];
+    string text;
+    bit    started;
+    int    reset_cycles     = reset_count;
+    int    reg_reset_cycles = agent_count;
+    if ($value$plusargs("phase=%d", phase_cycles)) phase_fill = phase_cycles / 5;
+    if (!$value$plusargs("workload_seeds=%s", text)) text = $sformatf("%0d", seed);
+    if (!parse_seeds(text, seeds)) begin
+      fail($sformatf("workload_seeds %s is not a list of seeds", text));
+      return;
+    end
+    if (seeds[0] != seed) begin
+      fail($sformatf("workload_seeds %s does not begin with the run's seed %0d", text, seed));
+      return;
+    end
+
+    foreach (seeds[i]) begin
+      if (i > 0) begin
+        restart_workload(seeds[i], reset_cycles, reg_reset_cycles, started);
+        if (!started) break;
+      end
+      workload_pass(seeds[i], i == 0);
+    end
+
+    $display("FIGURE records_in_per_cycle %0.6f", figure_in.min()[0]);
+    $display("FIGURE records_out_per_cycle %0.6f", figure_out.min()[0]);
+    $display("FIGURE grants_per_cycle %0.6f", figure_grants.min()[0]);
   endtask
 
   // RANDOM TRAFFIC WITH CREDIT STARVATION
