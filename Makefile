@@ -221,14 +221,15 @@ b0-synth: b0-rtl
 	  resv-synth
 
 # B0 ECO
-# B0 goes into A0's routed wgs_resv as a functional ECO in the flow variant b0, from the final
-# database of the variant that A0 hands off (b0_eco.tcl). The patch's nets are routed in batches,
-# each in a scratch session cut down to its windows (eco_route.tcl), because the detailed router
-# on the whole layout outgrew the two cores' share of memory; their wiring is spliced into the
-# patch's DEF, which goes into a fresh database with fill (eco_fill.tcl). The flow's own stages
-# then report and stream the result. The final database is simulated against the B0 netlist
-# again and its cells are counted against A0.
-A0_FINAL   := $(WORK)/wgs_resv/results/asap7/wgs_resv/$(HANDOFF_VARIANT)/6_final.odb
+# B0 goes into A0's signed-off wgs_resv as a functional ECO in the flow variant b0, from the
+# database that A0 hands off (build/wgs_resv/final.odb). The patch is made, placed and routed
+# globally in one session (b0_eco.tcl). The detailed router then runs on the whole patched
+# database, where it keeps every wire that it finds and routes the nets that the patch cleared,
+# and fill goes back in (eco_route.tcl). The flow's own stages report and stream the result. The
+# final database is simulated against the B0 netlist again and its cells are counted against A0.
+# Every step runs on four threads, so that a run repeats exactly.
+A0_FINAL   := $(WORK)/wgs_resv/final.odb
+A0_SDC     := $(call results,wgs_resv)/5_route.sdc
 B0_SYNTH   := $(B0_WORK)/flow/wgs_resv/results/asap7/wgs_resv/base/1_synth.odb
 B0_RESULTS := $(WORK)/wgs_resv/results/asap7/wgs_resv/b0
 B0_HANDOFF := $(B0_WORK)/wgs_resv
@@ -240,32 +241,19 @@ $(B0_SYNTH): $(B0_PATCHES)
 b0_run = $(call orfs,wgs_resv,FLOW_VARIANT=b0 run RUN_SCRIPT=$(CURDIR)/flow/scripts/$(1).tcl \
 	RUN_LOG_NAME_STEM=$(2) WGS_ECO_START=$(A0_FINAL) WGS_ECO_NETLIST=$(B0_SYNTH) $(3))
 
-.PHONY: resv-b0-eco resv-b0-route resv-b0-check resv-b0-check-bad resv-b0-count \
-	resv-b0-count-bad resv-b0-handoff
-resv-b0-eco resv-b0-route resv-b0-check resv-b0-check-bad resv-b0-count resv-b0-count-bad: \
-	CORES_wgs_resv = 2
+.PHONY: resv-b0-eco resv-b0-check resv-b0-check-bad resv-b0-count resv-b0-count-bad \
+	resv-b0-handoff
+resv-b0-eco resv-b0-check resv-b0-check-bad resv-b0-count resv-b0-count-bad: CORES_wgs_resv = 4
 
 resv-b0-eco: $(B0_SYNTH)
 	test -f $(A0_FINAL) || { echo "no routed A0 database at $(A0_FINAL)"; exit 1; }
+	test -f $(A0_SDC) || { echo "no A0 route constraints at $(A0_SDC)"; exit 1; }
 	rm -rf $(B0_RESULTS) $(WORK)/wgs_resv/objects/asap7/wgs_resv/b0
 	mkdir -p $(B0_RESULTS)
 	cp -r $(WORK)/wgs_resv/objects/asap7/wgs_resv/base $(WORK)/wgs_resv/objects/asap7/wgs_resv/b0
-	cp $(A0_FINAL:.odb=.sdc) $(B0_RESULTS)/5_route.sdc
+	cp $(A0_SDC) $(B0_RESULTS)/5_route.sdc
 	$(call b0_run,b0_eco,5_6_b0_eco)
-	$(MAKE) --no-print-directory resv-b0-route
-
-# From the patched, placed database on: the batches of the scratch route, the fill and the flow's
-# last stages.
-# B0_FIRST_BATCH resumes the route after the batches that went before it.
-B0_FIRST_BATCH ?= 0
-resv-b0-route:
-	rm -f $(B0_RESULTS)/b0_route.done
-	for batch in $$(seq $(B0_FIRST_BATCH) 40); do \
-	  $(call b0_run,eco_route,5_7_b0_route_$$batch,WGS_ECO_BATCH=$$batch) || exit 1; \
-	  if test -f $(B0_RESULTS)/b0_route.done; then break; fi; \
-	done
-	test -f $(B0_RESULTS)/b0_route.done
-	$(call b0_run,eco_fill,5_8_b0_fill)
+	$(call b0_run,eco_route,5_7_b0_route)
 	$(call orfs,wgs_resv,FLOW_VARIANT=b0 do-finish do-gds)
 	$(MAKE) --no-print-directory resv-b0-handoff resv-b0-check resv-b0-count
 

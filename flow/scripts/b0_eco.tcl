@@ -180,8 +180,9 @@ for { set round 1 } { $round <= 20 } { incr round } {
 
 # FILL AND INCREMENTAL GLOBAL ROUTE
 # The fill comes out so that new cells find room, and the global router follows every edit from
-# here on.
+# here on, with the layers and adjustments of A0's route.
 remove_fillers
+source $::env(FASTROUTE_TCL)
 source $::env(WGS_FLOW)/scripts/grt_pre.tcl
 global_route -start_incremental
 
@@ -636,7 +637,3 @@ utl::info FLW 724 "[llength $new_cells] cells added, [llength $spares_used] spar
   [llength $removed] cells swept, [llength $rerouted] nets to route."
 
 write_db $::env(RESULTS_DIR)/b0_patch.odb
-write_def $::env(RESULTS_DIR)/b0_patch.def
-set stream [open $::env(RESULTS_DIR)/b0_patch_nets.txt w]
-puts $stream [join [lsort $rerouted] \n]
-close $stream
