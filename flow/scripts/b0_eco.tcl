@@ -55,7 +55,9 @@ utl::info FLW 711 "[llength $new_registers] new registers, [llength $changed_roo
 # A changed net of the new netlist whose word with the new registers at zero is that of a gate's
 # output in the routed block has that net for its counterpart, unless the new netlist still
 # needs the old function somewhere. Driving the counterpart from the changed net then changes
-# everything behind it alike.
+# everything behind it alike. A counterpart of the opposite sense is driven through an inverter:
+# the two syntheses often differ by an inversion at the reservation grant, and without it the
+# patch climbed from the grant to its 300 roots.
 foreach net [$block getNets] {
   set inst [eco::driver_inst $net]
   if { $inst != "" && ![$inst isDoNotTouch] && [eco::kind $inst] in {logic inverter} } {
@@ -70,6 +72,7 @@ foreach net [$netlist getNets] {
 }
 set changed_nets 0
 array set counterparts {}
+array set inverted {}
 foreach net [$netlist getNets] {
   set inst [eco::driver_inst $net]
   if { $inst == "" || [eco::kind $inst] ni {logic inverter} } {
@@ -80,11 +83,24 @@ foreach net [$netlist getNets] {
     continue
   }
   incr changed_nets
-  if { [eco::telling $old] && [info exists routed_words($old)] && ![info exists netlist_words($old)] } {
+  if { ![eco::telling $old] || [info exists netlist_words($old)] } {
+    continue
+  }
+  set flipped [expr { ~$old & $eco::mask }]
+  if { [info exists routed_words($old)] } {
     set counterparts($net) $routed_words($old)
+  } elseif { [info exists routed_words($flipped)] && ![info exists netlist_words($flipped)] } {
+    set counterparts($net) $routed_words($flipped)
+    set inverted($net) 1
   }
 }
-utl::info FLW 712 "$changed_nets changed nets, [array size counterparts] with counterparts."
+utl::info FLW 712 "$changed_nets changed nets, [array size counterparts] with counterparts,\
+  [array size inverted] of them inverted."
+
+proc sense { net word } {
+  global inverted
+  return [expr { [info exists inverted($net)] ? ~$word & $eco::mask : $word }]
+}
 
 # A changed net lies below another when a changed input, or one below it, has a counterpart
 # that is still in play. Only the lowest are driven.
@@ -152,7 +168,7 @@ for { set round 1 } { $round <= 20 } { incr round } {
   eco::forget a1
   foreach net $chosen {
     foreach target $counterparts($net) {
-      set eco::forced(a1,$target) [eco::value b $net]
+      set eco::forced(a1,$target) [sense $net [eco::value b $net]]
     }
   }
   set wrong {}
@@ -217,7 +233,7 @@ foreach inst $new_registers {
 
 foreach net $chosen {
   foreach target $counterparts($net) {
-    eco::drive $block $target $net
+    eco::drive $block $target $net [info exists inverted($net)]
   }
 }
 

@@ -877,39 +877,54 @@ proc eco::build_formula { block kept form } {
   return $net
 }
 
-# Drive a net of the routed block from a changed net of the new netlist. The old driver moves to
-# a net of its own, which is lent for the old word, so that the new logic can build on the old
-# function (a read-back mux gains a term). A new gate's output then takes the target net over,
-# and otherwise the loads move to the built net. The old driver goes with the sweep if nothing
-# took its net.
-proc eco::drive { block target source } {
+# Drive a net of the routed block from a changed net of the new netlist, or from its complement
+# through a new inverter when inverted is set. The old driver moves to a net of its own, which is
+# lent for the old word, so that the new logic can build on the old function (a read-back mux
+# gains a term). A new gate's output then takes the target net over, and otherwise the loads
+# move to the built net. The old driver goes with the sweep if nothing took its net.
+proc eco::drive { block target source { inverted 0 } } {
   variable reuse
   variable drivers
+  set form ""
+  set sums ""
   set old [eco::driver $target]
   if { $old != "" && ![string match *dbBTerm $old] } {
     set kept [eco::new_net $block]
     eco::connect $old $kept
     unset -nocomplain drivers($target)
     set word [eco::value b0 $source]
+    if { $inverted } {
+      set word [expr { ~$word & $eco::mask }]
+    }
     if { [eco::telling $word] } {
       set reuse($word) $kept
     }
-    set form [eco::formula $source $word]
-    set sums [eco::products $source $word]
-    if { $sums != "" && ($form == "" || [lindex $sums 0] < [lindex $form 0]) } {
-      set form ""
-    } else {
-      set sums ""
+    # The forms build on the old function in the source's own sense.
+    if { !$inverted } {
+      set form [eco::formula $source $word]
+      set sums [eco::products $source $word]
+      if { $sums != "" && ($form == "" || [lindex $sums 0] < [lindex $form 0]) } {
+        set form ""
+      } else {
+        set sums ""
+      }
     }
   }
-  if { [info exists sums] && $sums != "" } {
+  if { $sums != "" } {
     set net [eco::build_products $block $kept [lindex $sums 1]]
     set eco::built($source) $net
-  } elseif { [info exists form] && $form != "" } {
+  } elseif { $form != "" } {
     set net [eco::build_formula $block $kept $form]
     set eco::built($source) $net
   } else {
     set net [eco::build $block $source]
+  }
+  if { $inverted } {
+    set inverter [eco::new_inst $block [[$block getDataBase] findMaster INVx1_ASAP7_75t_L]]
+    set flipped [eco::new_net $block]
+    eco::connect [$inverter findITerm A] $net
+    eco::connect [$inverter findITerm Y] $flipped
+    set net $flipped
   }
   set inst [eco::driver_inst $net]
   if { $inst != "" && [lsearch -exact $eco::created [$inst getName]] >= 0
@@ -918,7 +933,9 @@ proc eco::drive { block target source } {
     eco::connect $output $target
     unset -nocomplain eco::touched($net) drivers($net)
     odb::dbNet_destroy $net
-    set eco::built($source) $target
+    if { !$inverted } {
+      set eco::built($source) $target
+    }
     return
   }
   foreach load [eco::loads $target] {
