@@ -203,6 +203,8 @@ source $::env(WGS_FLOW)/scripts/grt_pre.tcl
 global_route -start_incremental
 
 # PATCH
+set idle [eco::idle $block]
+
 # Nets behind a driven counterpart change, so none of them is lent to the new logic.
 set excluded [dict create]
 foreach net $chosen {
@@ -267,7 +269,7 @@ foreach name $new_flops {
   eco::connect [[$block findInst $name] findITerm D] [eco::build $block $source]
 }
 eco::forget_drivers
-set removed [eco::sweep $block]
+set removed [eco::sweep $block $idle]
 set added [llength [lmap name $eco::created { expr { [$block findInst $name] == "NULL" ? [continue] : $name } }]]
 utl::info FLW 714 "Patch: [llength $chosen] nets driven anew, [llength $wrong] cones copied,\
   [llength $new_flops] registers and $added gates added, [llength $removed] gates swept."

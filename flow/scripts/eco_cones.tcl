@@ -948,17 +948,33 @@ proc eco::drive { block target source { inverted 0 } } {
   eco::touch $target
 }
 
+# Gates whose outputs drive nothing before the patch. The clock tree's dummy loads (clkload*)
+# are such gates, and the sweep once took 271 of them.
+proc eco::idle { block } {
+  set idle [dict create]
+  foreach inst [$block getInsts] {
+    if { [eco::kind $inst] in {logic buffer inverter tie} } {
+      set net [eco::output_net $inst]
+      if { $net == "NULL" || [llength [eco::loads $net]] == 0 } {
+        dict set idle [$inst getName] 1
+      }
+    }
+  }
+  return $idle
+}
+
 # Remove gates whose outputs drive nothing, repeatedly, and the nets left empty. Spares, ties
-# of spare groups and other dont_touch cells stay. Instances are followed by name, since a
-# destroyed one's handle is no longer safe to use.
-proc eco::sweep { block } {
+# of spare groups, other dont_touch cells and the gates in idle stay. Instances are followed by
+# name, since a destroyed one's handle is no longer safe to use.
+proc eco::sweep { block { idle {} } } {
   set removed {}
   set work [lmap inst [$block getInsts] { $inst getName }]
   while { [llength $work] > 0 } {
     set next {}
     foreach name $work {
       set inst [$block findInst $name]
-      if { $inst == "NULL" || [$inst isDoNotTouch] || [eco::kind $inst] ni {logic buffer inverter tie} } {
+      if { $inst == "NULL" || [$inst isDoNotTouch] || [dict exists $idle $name]
+           || [eco::kind $inst] ni {logic buffer inverter tie} } {
         continue
       }
       set net [eco::output_net $inst]
