@@ -227,7 +227,10 @@ b0-synth: b0-rtl
 # database, where it keeps every wire that it finds and routes the nets that the patch cleared,
 # and fill goes back in (eco_route.tcl). The flow's own stages report and stream the result. The
 # final database is simulated against the B0 netlist again and its cells are counted against A0.
-# Every step runs on four threads, so that a run repeats exactly.
+# Every step runs on four threads, so that a run repeats exactly. Note that the detailed router
+# on the whole database needs more memory than a shared run may take: its first pass passed
+# 9.7 GB a tenth of the way in, with or without the untouched nets held as obstructions, and
+# A0's own route peaked at 16.7 GB.
 A0_FINAL   := $(WORK)/wgs_resv/final.odb
 A0_SDC     := $(call results,wgs_resv)/5_route.sdc
 B0_SYNTH   := $(B0_WORK)/flow/wgs_resv/results/asap7/wgs_resv/base/1_synth.odb
@@ -241,9 +244,10 @@ $(B0_SYNTH): $(B0_PATCHES)
 b0_run = $(call orfs,wgs_resv,FLOW_VARIANT=b0 run RUN_SCRIPT=$(CURDIR)/flow/scripts/$(1).tcl \
 	RUN_LOG_NAME_STEM=$(2) WGS_ECO_START=$(A0_FINAL) WGS_ECO_NETLIST=$(B0_SYNTH) $(3))
 
-.PHONY: resv-b0-eco resv-b0-check resv-b0-check-bad resv-b0-count resv-b0-count-bad \
-	resv-b0-handoff
-resv-b0-eco resv-b0-check resv-b0-check-bad resv-b0-count resv-b0-count-bad: CORES_wgs_resv = 4
+.PHONY: resv-b0-eco resv-b0-route resv-b0-check resv-b0-check-bad resv-b0-count \
+	resv-b0-count-bad resv-b0-handoff
+resv-b0-eco resv-b0-route resv-b0-check resv-b0-check-bad resv-b0-count resv-b0-count-bad: \
+	CORES_wgs_resv = 4
 
 resv-b0-eco: $(B0_SYNTH)
 	test -f $(A0_FINAL) || { echo "no routed A0 database at $(A0_FINAL)"; exit 1; }
@@ -253,6 +257,10 @@ resv-b0-eco: $(B0_SYNTH)
 	cp -r $(WORK)/wgs_resv/objects/asap7/wgs_resv/base $(WORK)/wgs_resv/objects/asap7/wgs_resv/b0
 	cp $(A0_SDC) $(B0_RESULTS)/5_route.sdc
 	$(call b0_run,b0_eco,5_6_b0_eco)
+	$(MAKE) --no-print-directory resv-b0-route
+
+# From the patched database on: the route, the flow's last stages, hand-off and checks.
+resv-b0-route:
 	$(call b0_run,eco_route,5_7_b0_route)
 	$(call orfs,wgs_resv,FLOW_VARIANT=b0 do-finish do-gds)
 	$(MAKE) --no-print-directory resv-b0-handoff resv-b0-check resv-b0-count
