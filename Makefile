@@ -224,8 +224,7 @@ b0-synth: b0-rtl
 # B0 goes into A0's signed-off wgs_resv as a functional ECO in the flow variant b0, from the
 # database that A0 hands off (build/wgs_resv/final.odb). The patch is made, placed and routed
 # globally in one session (b0_eco.tcl). The detailed router then runs on the whole patched
-# database, where it keeps every wire that it finds and routes the nets that the patch cleared,
-# and fill goes back in (eco_route.tcl). The flow's own stages report and stream the result. The
+# database, and fill goes back in (eco_route.tcl). The flow's own stages report and stream the result. The
 # final database is simulated against the B0 netlist again and its cells are counted against A0.
 # Every step runs on four threads, so that a run repeats exactly. Note that the detailed router
 # on the whole database needs more memory than a shared run may take: its first pass passed

@@ -6,9 +6,8 @@ if { ![grt::have_routes] } {
 set_thread_count $::env(NUM_CORES)
 
 # DETAILED ROUTE
-# The router keeps the wires that it finds and routes what has none. Its pin access can stop with
-# DRT-1231 on a net that the patch left alone, beside a new cell. Such nets lose their wires as
-# well, and the router starts again.
+# Pin access can stop with DRT-1231 on a net that the patch left alone, beside a new cell. Such
+# nets lose their wires as well, and the router starts again.
 set attempt 1
 while { 1 } {
   utl::teeStringBegin
