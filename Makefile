@@ -225,17 +225,18 @@ b0-synth: b0-rtl
 # database that A0 hands off (build/wgs_resv/final.odb). The patch is made, placed and routed
 # globally in one session (b0_eco.tcl). The detailed router then runs on the whole patched
 # database, and fill goes back in (eco_route.tcl). The flow's own stages report and stream the result. The
-# final database is simulated against the B0 netlist again and its cells are counted against A0.
-# Every step runs on four threads, so that a run repeats exactly. Note that the detailed router
-# on the whole database needs more memory than a shared run may take: its first pass passed
-# 9.7 GB a tenth of the way in, with or without the untouched nets held as obstructions, and
-# A0's own route peaked at 16.7 GB.
+# final database is simulated against the B0 netlist again, its changed roots are proved equal
+# to it, and its cells are counted against A0. Every step runs on four threads, so that a run
+# repeats exactly. Note that the detailed router on the whole database takes about as much
+# memory as A0's own route (16.7 GB at its peak), so the route step needs 18 GB of the machine.
+# MALLOC_ARENA_MAX=2 keeps the allocator's arenas from adding to that.
 A0_FINAL   := $(WORK)/wgs_resv/final.odb
 A0_SDC     := $(call results,wgs_resv)/5_route.sdc
 B0_SYNTH   := $(B0_WORK)/flow/wgs_resv/results/asap7/wgs_resv/base/1_synth.odb
 B0_RESULTS := $(WORK)/wgs_resv/results/asap7/wgs_resv/b0
 B0_HANDOFF := $(B0_WORK)/wgs_resv
 B0_LIMIT   ?= 300
+B0_CHECKED ?= $(B0_RESULTS)/6_final.odb
 
 $(B0_SYNTH): $(B0_PATCHES)
 	$(MAKE) --no-print-directory b0-synth
@@ -260,12 +261,13 @@ resv-b0-eco: $(B0_SYNTH)
 
 # From the patched database on: the route, the flow's last stages, hand-off and checks.
 resv-b0-route:
-	$(call b0_run,eco_route,5_7_b0_route)
+	MALLOC_ARENA_MAX=2 $(call b0_run,eco_route,5_7_b0_route)
 	$(call orfs,wgs_resv,FLOW_VARIANT=b0 do-finish do-gds)
 	$(MAKE) --no-print-directory resv-b0-handoff resv-b0-check resv-b0-count
 
+# B0_CHECKED names another database to check, such as the patch before its route.
 resv-b0-check:
-	$(call b0_run,eco_check,6_b0_check,WGS_ECO_CHECKED=$(B0_RESULTS)/6_final.odb)
+	$(call b0_run,eco_check,6_b0_check,WGS_ECO_CHECKED=$(B0_CHECKED))
 
 # The same check must fail on A0's database, which lacks the B0 change.
 resv-b0-check-bad:

@@ -419,11 +419,13 @@ proc eco::location { object } {
   return [$object getLocation]
 }
 
-# The roots that a net reaches through gates, by the names that eco::roots gives them.
-proc eco::reach { net } {
+# The roots that nets reach through gates, by the names that eco::roots gives them.
+proc eco::reach { nets } {
   set reached {}
-  set seen [dict create $net 1]
-  set nets [list $net]
+  set seen [dict create]
+  foreach net $nets {
+    dict set seen $net 1
+  }
   for { set index 0 } { $index < [llength $nets] } { incr index } {
     foreach load [eco::loads [lindex $nets $index]] {
       if { [string match *dbBTerm $load] } {
@@ -480,6 +482,10 @@ namespace eval eco {
   array set reuse {}
   array set weak {}
   array set touched {}
+  variable lends
+  variable refused
+  array set lends {}
+  array set refused {}
 }
 
 # Nets that a run may lend to the new logic: gate and register outputs (heads of buffer trees),
@@ -515,6 +521,10 @@ proc eco::index { run block excluded } {
 proc eco::lend { word source } {
   variable reuse
   variable weak
+  variable refused
+  if { [info exists refused($source)] } {
+    return ""
+  }
   if { [info exists reuse($word)] } {
     return $reuse($word)
   }
@@ -575,12 +585,14 @@ proc eco::build { block source } {
   set word [eco::value b $source]
   set lent [eco::lend $word $source]
   if { $lent != "" } {
+    set eco::lends($source) [list $lent 0]
     set built($source) $lent
     return $lent
   }
   set db [$block getDataBase]
   set lent [eco::lend [expr { ~$word & $eco::mask }] $source]
   if { $lent != "" } {
+    set eco::lends($source) [list $lent 1]
     set inverter [eco::new_inst $block [$db findMaster INVx1_ASAP7_75t_L]]
     set net [eco::new_net $block]
     eco::connect [$inverter findITerm A] $lent
@@ -877,6 +889,61 @@ proc eco::build_formula { block kept form } {
   return $net
 }
 
+# Whether the source equals its form, taken with the new registers at zero for the old function,
+# by proof on the new netlist alone.
+proc eco::form_holds { source form sums } {
+  variable cone_zeroed
+  variable made
+  eco::forget_leaves
+  lassign [eco::cones gold [list $source]] gold_body gold_ids
+  lappend gold_body "  assign root_0 = [lindex $gold_ids 0];"
+  set cone_zeroed 1
+  lassign [eco::cones old [list $source]] old_body old_ids
+  set cone_zeroed 0
+  set old [lindex $old_ids 0]
+  set nets {}
+  if { $form != "" } {
+    lassign $form cost shape first second
+    lappend nets $first
+    if { $second != "" } {
+      lappend nets $second
+    }
+  } else {
+    foreach terms [lindex $sums 1] {
+      foreach term $terms {
+        lappend nets [lindex $term end]
+      }
+    }
+  }
+  lassign [eco::cones term $nets] term_body term_ids
+  set ids [dict create]
+  foreach net $nets id $term_ids {
+    dict set ids $net $id
+  }
+  if { $form != "" } {
+    set first [dict get $ids $first]
+    set second [expr { $second == "" ? "" : [dict get $ids $second] }]
+    set expr [dict get [dict create same $first or "$old | $first" and "$old & $first" \
+      or_and "($old | $first) & $second" and_or "($old & $first) | $second" \
+      or_of_and "$old | ($first & $second)" and_of_or "$old & ($first | $second)"] $shape]
+  } else {
+    set expr $old
+    foreach terms [lindex $sums 1] {
+      set factors {}
+      foreach term $terms {
+        set id [dict get $ids [lindex $term end]]
+        lappend factors [expr { [llength $term] == 2 ? "~$id" : $id }]
+      }
+      append expr " | ([join $factors { & }])"
+    }
+  }
+  set gate_body [concat $old_body $term_body [list "  assign root_0 = $expr;"]]
+  incr made
+  set result [eco::equivalent $::env(REPORTS_DIR)/b0_forms/form_$made $gold_body $gate_body 1]
+  utl::info FLW 746 "Form for [$source getName]: $result."
+  return [expr { $result == "equal" }]
+}
+
 # Drive a net of the routed block from a changed net of the new netlist, or from its complement
 # through a new inverter when inverted is set. The old driver moves to a net of its own, which is
 # lent for the old word, so that the new logic can build on the old function (a read-back mux
@@ -906,6 +973,13 @@ proc eco::drive { block target source { inverted 0 } } {
       if { $sums != "" && ($form == "" || [lindex $sums 0] < [lindex $form 0]) } {
         set form ""
       } else {
+        set sums ""
+      }
+      # A form agrees with the source on the random words only, so it is proved before it is
+      # built, and the source's whole cone is built where the proof fails.
+      if { ($form != "" || $sums != "") && ![eco::form_holds $source $form $sums] } {
+        utl::warn FLW 745 "The form for [$source getName] is not proved, so its cone is built whole."
+        set form ""
         set sums ""
       }
     }
@@ -1025,4 +1099,353 @@ proc eco::mismatches { block netlist } {
     }
   }
   return $mismatched
+}
+
+# PROOF
+# Simulation on random words only samples a cone, and terms built for rare conditions passed it
+# while they were wrong. So every root that the patch may have changed is also proved equal to
+# the new netlist. Both cones are written out as gates over their leaves (register, macro and
+# clock gate outputs and input ports, named alike on both sides), which makes the registers cut
+# points, and Yosys maps them for ABC's combinational equivalence check. An undriven net becomes
+# a leaf of its own side, so a cone that reads one is never proved.
+namespace eval eco {
+  variable cone_ids
+  variable cone_lines
+  variable leaf_ids
+  variable cone_zeroed 0
+  array set cone_ids {}
+  array set leaf_ids {}
+}
+
+proc eco::verilog_function { function pins } {
+  if { $function in {0 1} } {
+    return "1'b$function"
+  }
+  set expr [string map {* " & " + " | " ^ " ^ " ! "~"} $function]
+  regsub -all {([A-Za-z_][A-Za-z0-9_]*)} $expr {[dict get $pins \1]} expr
+  return [subst -nobackslashes -novariables $expr]
+}
+
+# With cone_zeroed set, the registers in zero_leaves read zero, as in the run b0.
+proc eco::leaf_id { key } {
+  variable leaf_ids
+  variable cone_zeroed
+  variable zero_leaves
+  if { $cone_zeroed && [lsearch -exact $zero_leaves $key] >= 0 } {
+    return [expr { [lindex $key end] == "QN" ? "1'b1" : "1'b0" }]
+  }
+  if { ![info exists leaf_ids($key)] } {
+    set leaf_ids($key) "leaf_[array size leaf_ids]"
+  }
+  return $leaf_ids($key)
+}
+
+proc eco::cone_net { side net } {
+  variable cone_ids
+  variable cone_lines
+  if { [info exists cone_ids($net)] } {
+    return $cone_ids($net)
+  }
+  set driver [eco::driver $net]
+  if { $driver == "" } {
+    set id [eco::leaf_id "U $side [$net getName]"]
+  } elseif { [string match *dbBTerm $driver] } {
+    set id [eco::leaf_id "P [$driver getName]"]
+  } else {
+    set inst [$driver getInst]
+    set info [eco::cell [$inst getMaster]]
+    if { [dict get $info kind] in {logic inverter buffer tie} } {
+      set pins [dict create]
+      foreach pin [dict get $info inputs] input [eco::input_nets $inst] {
+        if { $input == "NULL" } {
+          dict set pins $pin [eco::leaf_id "U $side [$inst getName]/$pin"]
+        } else {
+          dict set pins $pin [eco::cone_net $side $input]
+        }
+      }
+      set output [lsearch -exact [dict get $info outputs] [[$driver getMTerm] getName]]
+      set function [lindex [dict get $info functions] $output]
+      set id "${side}_[llength $cone_lines]"
+      lappend cone_lines "  wire $id = [eco::verilog_function $function $pins];"
+    } else {
+      set id [eco::leaf_id "R [$inst getName] [[$driver getMTerm] getName]"]
+    }
+  }
+  set cone_ids($net) $id
+  return $id
+}
+
+# The wires of the cones of nets, named after side, and the names that carry the nets. Cones
+# of several calls go into one module when their sides differ.
+proc eco::cones { side nets } {
+  variable cone_ids
+  variable cone_lines
+  array unset cone_ids
+  array set cone_ids {}
+  set cone_lines {}
+  set ids [lmap net $nets { eco::cone_net $side $net }]
+  return [list $cone_lines $ids]
+}
+
+proc eco::forget_leaves { } {
+  variable leaf_ids
+  array unset leaf_ids
+  array set leaf_ids {}
+}
+
+# Check that outputs root_0, root_1 and so on agree between the modules gold and gate, whose
+# bodies are given. Returns "equal", or "differ" and the indices of the outputs that ABC found
+# to differ, or "failed" when a tool fails or its result cannot be read.
+proc eco::equivalent { folder gold_body gate_body count } {
+  variable leaf_ids
+  set ports {}
+  foreach key [lsort [array names leaf_ids]] {
+    lappend ports "  input $leaf_ids($key), // $key"
+  }
+  set outputs {}
+  for { set index 0 } { $index < $count } { incr index } {
+    lappend outputs "root_$index"
+  }
+  lappend ports "  output [join $outputs {, }]"
+  file delete -force $folder
+  file mkdir $folder
+  set stream [open $folder/cones.v w]
+  foreach module {gold gate} body [list $gold_body $gate_body] {
+    puts $stream "module $module ("
+    puts $stream [join $ports \n]
+    puts $stream ");"
+    puts $stream [join $body \n]
+    puts $stream "endmodule\n"
+  }
+  close $stream
+
+  set stream [open $folder/gates.ys w]
+  puts $stream "read_verilog $folder/cones.v"
+  puts $stream "proc"
+  puts $stream "aigmap"
+  puts $stream "opt_clean"
+  puts $stream "write_blif -noalias $folder/both.blif"
+  close $stream
+  if { [catch { exec timeout 1800 yosys -q -s $folder/gates.ys >& $folder/gates.log } message] } {
+    utl::warn FLW 740 "Yosys failed on the cones in $folder: [string range $message 0 300]"
+    return failed
+  }
+  set stream [open $folder/both.blif]
+  set text [read $stream]
+  close $stream
+  foreach module {gold gate} {
+    if { ![regexp "\n(\\.model $module\n.*?\n\\.end)\n" $text -> model] } {
+      utl::warn FLW 741 "Yosys wrote no model $module in $folder."
+      return failed
+    }
+    set stream [open $folder/$module.blif w]
+    puts $stream $model
+    close $stream
+  }
+
+  # The limits are raised far above ABC's defaults (20 s, 10,000 conflicts), and a check that
+  # reaches them is undecided, which fails.
+  set command "cec -T 1500 -C 1000000 $folder/gold.blif $folder/gate.blif"
+  if { [catch { exec timeout 1800 yosys-abc -c $command >& $folder/cec.log } message] } {
+    utl::warn FLW 742 "ABC failed on the proof in $folder: [string range $message 0 300]"
+    return failed
+  }
+  set stream [open $folder/cec.log]
+  set log [read $stream]
+  close $stream
+  if { [regexp -line {^Networks are equivalent\.} $log] } {
+    return equal
+  }
+  set differ {}
+  if { [regexp -line {^Verification failed for at least \d+ outputs?:\s+(.*)$} $log -> names] } {
+    foreach name $names {
+      if { [regexp {^root_(\d+)$} $name -> index] } {
+        lappend differ $index
+      }
+    }
+  }
+  if { [llength $differ] == 0 } {
+    utl::warn FLW 743 "ABC neither proved nor refuted the cones in $folder."
+    return failed
+  }
+  return [list differ $differ]
+}
+
+# Prove the given roots of block equal to those of netlist. A clock gate's clone is proved
+# against the gate that it was cloned from, and a root that the netlist lacks (a spare flop) is
+# left out. Returns the roots that were not proved, all of them when a tool fails. The files go
+# to folder, with the roots' names in roots.txt.
+proc eco::prove { block netlist roots folder } {
+  eco::forget_leaves
+  eco::forget_drivers
+  set block_roots [eco::roots $block]
+  set netlist_roots [eco::roots $netlist]
+  set missing {}
+  set proved_roots {}
+  set block_nets {}
+  set netlist_nets {}
+  foreach root $roots {
+    set source $root
+    regsub {^(E .*)_clone\d+$} $root {\1} source
+    if { ![dict exists $netlist_roots $source] } {
+      continue
+    }
+    if { ![dict exists $block_roots $root] || [[dict get $block_roots $root] getNet] == "NULL" } {
+      lappend missing $root
+      continue
+    }
+    lappend proved_roots $root
+    lappend block_nets [[dict get $block_roots $root] getNet]
+    lappend netlist_nets [[dict get $netlist_roots $source] getNet]
+  }
+  if { [llength $proved_roots] == 0 } {
+    return $missing
+  }
+  lassign [eco::cones gate $block_nets] gate_body gate_ids
+  lassign [eco::cones gold $netlist_nets] gold_body gold_ids
+  file mkdir [file dirname $folder]
+  set stream [open $folder.roots w]
+  set index 0
+  foreach root $proved_roots {
+    puts $stream "root_$index $root"
+    incr index
+  }
+  close $stream
+  lassign [eco::compare $folder $gold_body $gate_body $gold_ids $gate_ids] status differ
+  set differ [lmap index $differ { lindex $proved_roots $index }]
+  if { [llength $differ] > 0 } {
+    utl::warn FLW 747 "[llength $differ] roots differ from the netlist: $differ"
+  }
+  if { $status == "equal" } {
+    return [concat $missing $differ]
+  }
+  return [concat $missing $proved_roots]
+}
+
+# Compare gold_ids with gate_ids, output by output, in modules of the given bodies. ABC reports
+# a few differing outputs at a time, so they are tied off in both modules and the check runs
+# again, up to five rounds, to name the others. Returns "equal" when the rest are proved, or
+# "open", and the indices of the outputs that differ.
+proc eco::compare { folder gold_body gate_body gold_ids gate_ids } {
+  set index 0
+  foreach gold_id $gold_ids gate_id $gate_ids {
+    lappend gold_body "  assign root_$index = $gold_id;"
+    lappend gate_body "  assign root_$index = $gate_id;"
+    incr index
+  }
+  set differ {}
+  set status open
+  for { set round 1 } { $round <= 5 } { incr round } {
+    set result [eco::equivalent $folder $gold_body $gate_body [llength $gold_ids]]
+    if { [lindex $result 0] == "equal" } {
+      set status equal
+      break
+    }
+    if { [lindex $result 0] != "differ" } {
+      break
+    }
+    foreach index [lindex $result 1] {
+      lappend differ $index
+      set gold_body [lsearch -all -inline -not -exact $gold_body "  assign root_$index = [lindex $gold_ids $index];"]
+      set gate_body [lsearch -all -inline -not -exact $gate_body "  assign root_$index = [lindex $gate_ids $index];"]
+      lappend gold_body "  assign root_$index = 1'b0;"
+      lappend gate_body "  assign root_$index = 1'b0;"
+    }
+  }
+  return [list $status [lsort -integer -unique $differ]]
+}
+
+# REPAIR
+# Every net that eco::build lent for a net of the new netlist is proved against it. Returns the
+# sources whose lent nets differ, or "failed" when the check does not decide.
+proc eco::check_lends { folder } {
+  variable lends
+  eco::forget_leaves
+  eco::forget_drivers
+  set sources [array names lends]
+  lassign [eco::cones gold $sources] gold_body gold_ids
+  lassign [eco::cones gate [lmap source $sources { lindex $lends($source) 0 }]] gate_body gate_ids
+  set gate_ids [lmap source $sources id $gate_ids {
+    expr { [lindex $lends($source) 1] ? "~$id" : $id }
+  }]
+  lassign [eco::compare $folder $gold_body $gate_body $gold_ids $gate_ids] status differ
+  if { $status != "equal" } {
+    return failed
+  }
+  return [lmap index $differ { lindex $sources $index }]
+}
+
+# Build the given roots again with the refused sources never lent. What was built on a refused
+# source, in its fanout in the new netlist, is forgotten and built afresh, and the gates left
+# idle are swept. Returns the swept gates.
+proc eco::rebuild { block netlist roots refused_sources idle } {
+  variable built
+  variable refused
+  variable lends
+  set nets {}
+  foreach source $refused_sources {
+    set refused($source) 1
+    unset -nocomplain lends($source)
+    lappend nets $source
+  }
+  set seen [dict create]
+  for { set index 0 } { $index < [llength $nets] } { incr index } {
+    set net [lindex $nets $index]
+    unset -nocomplain built($net)
+    foreach load [eco::loads $net] {
+      if { [string match *dbITerm $load] && [eco::kind [$load getInst]] in {logic inverter buffer} } {
+        set out [eco::output_net [$load getInst]]
+        if { $out != "NULL" && ![dict exists $seen $out] } {
+          dict set seen $out 1
+          lappend nets $out
+        }
+      }
+    }
+  }
+  set block_roots [eco::roots $block]
+  set netlist_roots [eco::roots $netlist]
+  foreach root $roots {
+    set source $root
+    regsub {^(E .*)_clone\d+$} $root {\1} source
+    set pin [dict get $block_roots $root]
+    set net [eco::build $block [[dict get $netlist_roots $source] getNet]]
+    if { [string match *dbBTerm $pin] } {
+      $pin disconnect
+      $pin connect $net
+    } else {
+      eco::connect $pin $net
+    }
+  }
+  eco::forget_drivers
+  return [eco::sweep $block $idle]
+}
+
+# The roots of block that read a net whose driver or loads differ, by name, from the net of the
+# same name in start, or that start lacks.
+proc eco::pin_names { net } {
+  set names {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend names "[$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend names [$bterm getName]
+  }
+  return [lsort $names]
+}
+
+proc eco::edited_roots { block start } {
+  set edited {}
+  foreach net [$block getNets] {
+    if { [$net isSpecial] } {
+      continue
+    }
+    set old [$start findNet [$net getName]]
+    if { $old != "NULL" && [eco::pin_names $old] == [eco::pin_names $net] } {
+      continue
+    }
+    lappend edited $net
+  }
+  utl::info FLW 744 "[llength $edited] nets differ from the start database."
+  return [eco::reach $edited]
 }
