@@ -63,9 +63,9 @@ reason = "Node IDs stay 6 bits at every port, and with NODES = 32 a read command
 start = "build/wgs_resv/final.odb"
 keep = ["clock_tree", "outline", "pins", "pin_order", "placement"]
 reason = """The gates that the patch swept computed only functions that B0 replaces, and nothing \
-else reads them. Three spare scan flops become B0 registers in place and take the registers' \
-names, and the other seven B0 registers are new flops on existing clock leaves, so the tree's \
-sinks change by exactly these. The 108 spare gates that the patch takes keep their places and \
+else reads them. Four spare scan flops become B0 registers in place and take the registers' \
+names, and the other six B0 registers are new flops on existing clock leaves, so the tree's \
+sinks change by exactly these. The 118 spare gates that the patch takes keep their places and \
 change only their inputs, so they are no change here."""
 except = [
   # gates swept by the patch
@@ -75,6 +75,49 @@ except = [
   '_49589_',
   '_49590_',
   '_49924_',
+  '_84908_',
+  '_84909_',
+  '_84983_',
+  '_85002_',
+  '_85010_',
+  '_85011_',
+  '_85012_',
+  '_85013_',
+  '_85014_',
+  '_85015_',
+  '_85016_',
+  '_85017_',
+  '_85018_',
+  '_85021_',
+  '_85039_',
+  '_85068_',
+  '_85073_',
+  '_85074_',
+  '_85075_',
+  '_85076_',
+  '_85077_',
+  '_85093_',
+  '_85094_',
+  '_85096_',
+  '_85097_',
+  '_85098_',
+  '_85099_',
+  '_85100_',
+  '_85114_',
+  '_85115_',
+  '_85116_',
+  '_85118_',
+  '_85119_',
+  '_85129_',
+  '_85139_',
+  '_85149_',
+  '_85150_',
+  '_85169_',
+  '_85170_',
+  '_85171_',
+  '_85172_',
+  '_85173_',
+  '_85174_',
   '_85176_',
   '_85177_',
   '_85178_',
@@ -199,11 +242,13 @@ except = [
   '_85483_',
   '_85484_',
   '_85485_',
+  'place3111',
   'place3196',
   # spare flops that become B0 registers
   'spare_1_8_flop',
   'spare_2_8_flop',
   'spare_3_8_flop',
+  'spare_4_8_flop',
   # B0 registers
   'u_cfg.guard\[0\]$_SDFFE_PN0P_',
   'u_cfg.guard\[1\]$_SDFFE_PN0P_',

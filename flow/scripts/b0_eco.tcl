@@ -285,6 +285,57 @@ if { [llength $mismatched] > 0 } {
 }
 utl::info FLW 716 "Every root agrees with the new netlist in simulation."
 
+# PROOF AND REPAIR
+# Every root that reads an edited net, every root that B0 changes and every new register is
+# proved equal to the new netlist. A net lent by its word may still differ from its source in
+# rare conditions, so where a root is not proved, the lent nets are proved against their
+# sources, the ones that differ are refused, and the roots are built again without them.
+set start_db [odb::dbDatabase_create]
+odb::read_db $start_db $::env(WGS_ECO_START)
+set start [[$start_db getChip] getBlock]
+
+proc roots_to_prove { } {
+  global block start changed_roots new_flops
+  set roots [concat [eco::edited_roots $block $start] $changed_roots]
+  foreach name $new_flops {
+    lappend roots [list D $name]
+  }
+  return [lsort -unique $roots]
+}
+
+# A rebuilt cone lends nets further down, which may differ as well, so the lent nets are proved
+# again after each rebuild until none is refused, before the roots are proved again.
+for { set attempt 1 } { 1 } { incr attempt } {
+  set unproved [eco::prove $block $netlist [roots_to_prove] $::env(REPORTS_DIR)/b0_proof_$attempt]
+  if { [llength $unproved] == 0 } {
+    break
+  }
+  if { $attempt == 3 } {
+    utl::error FLW 717 "[llength $unproved] roots are still not proved after $attempt attempts,\
+      for example [lrange $unproved 0 5]."
+  }
+  set refused_total 0
+  for { set round 1 } { $round <= 10 } { incr round } {
+    set refused [eco::check_lends $::env(REPORTS_DIR)/b0_lends_${attempt}_$round]
+    if { $refused == "failed" } {
+      utl::error FLW 739 "The lent nets could not be proved against their sources."
+    }
+    if { [llength $refused] == 0 } {
+      break
+    }
+    incr refused_total [llength $refused]
+    utl::warn FLW 727 "[llength $unproved] roots not proved; [llength $refused] lent nets refused:\
+      [lmap net $refused { $net getName }]."
+    lappend removed {*}[eco::rebuild $block $netlist $unproved $refused $idle]
+  }
+  if { $refused_total == 0 } {
+    utl::error FLW 719 "[llength $unproved] roots are not proved, and every lent net is proved,\
+      for example [lrange $unproved 0 5]."
+  }
+}
+set added [llength [lmap name $eco::created { expr { [$block findInst $name] == "NULL" ? [continue] : $name } }]]
+utl::info FLW 728 "After the proof, $added gates added and [llength $removed] gates swept."
+
 # PLACES OF THE NEW CELLS
 # A new cell starts at the mean place of the placed cells on its nets. Passes repeat, taking the
 # new cells' places of the pass before into account, so that a chain of new cells spreads between
@@ -362,9 +413,10 @@ foreach name $new_cells {
 }
 
 # SPARE GATES
-# A new gate takes a free spare of its function within 15 um of its place. A spare is free while
-# its inputs hang on its group's tie net.
-set reach [expr { 15 * $dbu }]
+# A new gate takes a free spare of its function within 20 um of its place. A spare is free while
+# its inputs hang on its group's tie net. Within 15 um the proved patch added 302 cells by name,
+# two over the limit.
+set reach [expr { 20 * $dbu }]
 set spares [dict create]
 foreach inst [$block getInsts] {
   if { ![regexp {^spare_\d+_\d+_\d+$} [$inst getName]] } {
@@ -548,6 +600,17 @@ foreach name $new_flops {
   utl::info FLW 722 "$name joins the clock of [$best getName] and follows it on its chain."
 }
 utl::info FLW 723 "[llength $spares_used] spares used: $spares_used."
+
+# FINAL PROOF
+# The spare flops and the chains edit the block again.
+set proved [roots_to_prove]
+odb::dbDatabase_destroy $start_db
+set unproved [eco::prove $block $netlist $proved $::env(REPORTS_DIR)/b0_proof]
+if { [llength $unproved] > 0 } {
+  utl::error FLW 729 "[llength $unproved] of [llength $proved] roots are not proved equal to the\
+    new netlist, for example [lrange $unproved 0 5]."
+}
+utl::info FLW 718 "[llength $proved] roots proved equal to the new netlist."
 
 # LEGALIZATION
 # Only the new cells move: every other cell is locked around detailed placement.
