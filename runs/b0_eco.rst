@@ -116,7 +116,18 @@ Before the route we handed the patched database off and ran
     PASS  goals        4 of 4 items passed, 0 s
     SIGNOFF PARTIAL wgs_resv_b0 (not signed off): 4 passed; ...
 
-The goals read ``cells_added`` 289 and ``cells_moved`` 0 against 300 each.
+The goals read ``cells_added`` 289 and ``cells_moved`` 0 against 300 each. Beside the route we
+then ran ``--only gatesim,rtl -j 1`` on the same database, the two checks that had failed
+besides ``equiv``:
+
+::
+
+    PASS  rtl          7 of 7 items passed, 1474 s
+            note: not a full proof: 3 of 16692 compare points rest on 20000 random cycles
+            (u_ledger.completed_amount[2], u_ledger.completed_amount[3], u_ledger.completed_amount[6])
+    PASS  gatesim      24 of 24 items passed, 1484 s
+
+The three points that ``rtl`` leaves to random cycles are A0 registers outside the patch.
 
 Route
 -----
