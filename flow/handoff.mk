@@ -2,9 +2,10 @@
 # make handoff-wgs_resv gathers a handed-off level under build/handoff/A0/wgs_resv/: GDS,
 # abstract LEF, Liberty at SS, TT and FF, the final netlist and its SPEF, and an SDC for each
 # mode written from the final database. It copies what the level's hand-off built (make
-# resv-handoff, bank-handoff) and fails on anything missing. REVISION=B0 with B0_LEVEL_DIR and
-# B0_RESULTS takes a B0 build instead.
+# resv-handoff, bank-handoff) and fails on anything missing. REVISION=B0 takes wgs_resv's B0
+# build (make resv-b0-eco) instead, whose timing views are not yet written.
 REVISION ?= A0
+B0_LEVEL_DIR ?= $(B0_HANDOFF)
 HANDOFF_OUT := $(WORK)/handoff
 
 level_dir = $(if $(filter B0,$(REVISION)),$(B0_LEVEL_DIR),$(WORK)/$(1))
