@@ -109,15 +109,20 @@ First review
        the committed SDC (run route-2, ``make resv-loop``). The third pass's route has
        118.2 ps into ``u_ledger.free[335]`` (run loop-2), and the fourth pass's, after its
        threshold-voltage ECO, 105.1 ps into the same register (run loop-3). The fifth pass's
-       (rebuilt as vt-4) has 110.5 ps into ``u_ledger.free[83]`` (run loop-4). Open: the B0
-       sign-off.
+       (rebuilt as vt-4) has 110.5 ps into ``u_ledger.free[83]`` (run loop-4). Open: B0's
+       patched database has not been routed, so the loop's routed slack with the guard is
+       not measured (B0 ECO on the signed-off wgs_resv, run record).
    * - DR-9
      - medium
      - The commit check needs a per-node zero detect of reserved that A0 does not have:
        about 260 cells against the 300-cell limit.
      - A0's saturation of reserved provides the per-node condition. B0 adds an OR, a flop
        and a read-back.
-     - B0 ECO cell count. Open until B0.
+     - B0 ECO cell count, both changes in one patch on A0's signed-off database: 289 cells
+       added by name (285 new cells and 4 spare flops that become B0 registers), 122 spares
+       taken, 175 A0 gates swept and 0 cells moved, against 300 added and 300 moved, by the
+       sign-off command's goals before the route. The patch is proved equal to the B0
+       netlist (equiv). Its route and the full sign-off are open.
    * - DR-10
      - medium
      - A clock gate whose enable is low during reset keeps its registers out of the
