@@ -163,3 +163,24 @@ obstruction. The banks' south pins stand the same way in a tile inside the obstr
 or four to a tile, and none of them overflows, so the difference between the two edges is not
 yet understood. The next step is a probe of one bank's north pins alone in a small top, with
 the router's pin access traced.
+
+B0 on the signed-off wgs_resv
+-----------------------------
+
+The B0 ECO stage now runs on A0's signed-off ``wgs_resv`` (signoff-23). Its record is
+``runs/b0_eco.rst``. In short: the first patch passed the stage's own check on random words
+and failed the sign-off command's equiv, rtl and gatesim on four registers; roots are now
+proved with ABC, and the proved patch adds 289 cells by name and moves none. equiv, frozen,
+placement, goals, rtl and gatesim pass on the patched, unrouted database. The route on the
+whole database was stopped at the memory that the stage had been given (9.7 to 14.4 GB, where
+A0's own route peaked at 16.7 GB), and was started again with more; B0 has no routed
+database, no whole sign-off run and no timing views.
+
+Not run
+-------
+
+- The bank at its committed outline has no global route with the move rule yet: its tree
+  stage was still repairing setup (-331.9 ps after the tree) when this record was written.
+- No detailed route of the bank at its committed outline, and no route of the top on the
+  second floorplan. The top's partition views are the bank's tree-stage views.
+- No sign-off run of the bank or the top, no flat timing and no IR analysis this pass.

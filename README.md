@@ -63,14 +63,19 @@ builds the second floorplan:
 - B0: the specification of both ECOs (Tahoma-WGS interface, Guard and commit check), the RTL
   and testbench patches `eco/b0_rtl.patch` and `eco/b0_tb.patch` (`make b0-rtl` applies them
   to a copy), with four B0 bench runs (guard, recursion, commit check, resets) that pass on the
-  B0 RTL and fail on A0's (runs/b0_bench.rst). B0 has no database yet.
+  B0 RTL and fail on A0's (runs/b0_bench.rst). The ECO stage (`make resv-b0-eco`) patches A0's
+  signed-off `wgs_resv` with both changes: 289 cells added by name and none moved, every
+  changed register proved equal to the B0 netlist, and the sign-off command's equiv, frozen,
+  placement, goals, rtl and gatesim checks pass on the patched database (runs/b0_eco.rst). Its
+  detailed route and B0's whole sign-off are not done: the router on the whole database passed
+  the memory that the stage had been given.
 
 ## Targets and measured results
 
 Figures come from the runs named in `runs/runs.csv`, at the commit that the table gives for each
 run. Timing before routing is estimated from placement or global routing, and every figure that
 involves the SRAMs rests on their typical-only timing model, so these timing figures are
-estimates. B0 has been simulated and synthesized only.
+estimates. B0 has been simulated, synthesized and patched into A0's database, not routed.
 
 | Target (specification) | Goal | A0 measured | Run | B0 measured | Run |
 |---|---|---|---|---|---|
@@ -94,7 +99,7 @@ estimates. B0 has been simulated and synthesized only.
 | Size | synthesized cells within 1.5 times each level's setting | bank 40,757 (44,000), `wgs_resv` 47,291 (36,000), top about 13,700 (26,000) | synth-9, synth-23 | `wgs_resv` 46,249 before the lock-in fix | synth-22 |
 | Coverage | 90% of lines and branches | 100% of lines, 329 of 330 branches | `signoff --only coverage` | `wgs_resv_b0`: 385 of 385 lines, 136 of 136 branches | runs/b0_bench.rst |
 | Mutants caught | 85% of 30 and 70% of 20 | 27 of 30 and 20 of 20 | `signoff --only mutants` | `wgs_resv_b0`: 27 of 30 and 18 of 20 | runs/b0_bench.rst |
-| B0 ECO size | <= 300 cells added or moved a partition | | | about 170 cells for both changes synthesized alone | runs/probes/b0_delta.tcl |
+| B0 ECO size | <= 300 cells added or moved a partition | | | 289 added, 0 moved, on A0's signed-off database, before the route; proved equal to the B0 netlist | runs/b0_eco.rst (goals, equiv) |
 
 ## Test
 
