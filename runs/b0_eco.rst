@@ -127,17 +127,37 @@ besides ``equiv``:
             (u_ledger.completed_amount[2], u_ledger.completed_amount[3], u_ledger.completed_amount[6])
     PASS  gatesim      24 of 24 items passed, 1484 s
 
-The three points that ``rtl`` leaves to random cycles are A0 registers outside the patch.
+``rtl`` is no full proof for the three registers that its note names.
 
 Route
 -----
 
 The route step runs with ``MALLOC_ARENA_MAX=2`` and may now take up to 18 GB, as A0's own
 route peaked at 16.7 GB. We ran it on three threads, not the stage's four, so that the
-functional sign-off checks below could run on the fourth core beside it.
+functional sign-off checks above could run on the fourth core beside it.
+
+Pin access took 20 minutes. The first pass then grew to about 14 GB by a third of the die and
+stayed there (14.99 GB RSS at its peak, under the 18 GB):
+
+::
+
+    Completing 30% with 3749 violations.
+    elapsed time = 00:08:57, memory = 13677.71 (MB).
+    Completing 90% with 8151 violations.
+    elapsed time = 00:32:45, memory = 14349.19 (MB).
+
+The run was stopped at 90% of the first pass, when the time for this run was up. A0's own
+route needed three more passes after its first, so the whole route on three threads would take
+roughly another hour. The route therefore fits in memory, but it has not finished, and nothing
+after it has run.
 
 Not checked
 -----------
 
-- The whole sign-off run on the routed database, and so the timing with extracted parasitics
-  and the reservation loop's routed slack with the guard.
+- The detailed route past 90% of its first pass, antenna repair, fill, supplies, and the
+  flow's last stages (finish and GDS).
+- ``resv-b0-check`` and ``resv-b0-count`` on a final database.
+- The whole sign-off run on a routed database, so there is no verdict, no setup or hold slack
+  with extracted parasitics in either mode at any corner, and no row in ``runs/signoff.csv``.
+- The reservation loop's routed setup slack at SS with the guard (``make resv-loop``), which
+  needs the final SPEF.
