@@ -173,8 +173,10 @@ and failed the sign-off command's equiv, rtl and gatesim on four registers; root
 proved with ABC, and the proved patch adds 289 cells by name and moves none. equiv, frozen,
 placement, goals, rtl and gatesim pass on the patched, unrouted database. The route on the
 whole database was stopped at the memory that the stage had been given (9.7 to 14.4 GB, where
-A0's own route peaked at 16.7 GB), and was started again with more; B0 has no routed
-database, no whole sign-off run and no timing views.
+A0's own route peaked at 16.7 GB). Started again with more (peak 15.0 GB, three threads),
+it had reached 90% of its first pass, with 8,151 violations, after 33 minutes of routing and
+20 of pin access, when it was stopped for the end of the session. B0 has no routed database,
+no whole sign-off run and no timing views.
 
 Not run
 -------

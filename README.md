@@ -68,7 +68,7 @@ builds the second floorplan:
   changed register proved equal to the B0 netlist, and the sign-off command's equiv, frozen,
   placement, goals, rtl and gatesim checks pass on the patched database (runs/b0_eco.rst). Its
   detailed route and B0's whole sign-off are not done: the router on the whole database passed
-  the memory that the stage had been given.
+  the memory that the stage had first been given, and a run with more was stopped at 90% of its first pass.
 
 ## Targets and measured results
 
