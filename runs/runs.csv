@@ -211,3 +211,4 @@ cts-47,wgs_top,351deb8,cts,"clock trunk, balance target held at the latest group
 grt-26,wgs_top,351deb8,grt,"global route on cts-47 (partitions at 163.59 um, row edges on tile edges), 30 extra iterations: 110 overflowed regions at the 5th, 51 at the 15th, 55 at the end (total overflow 1714, 1689 on M6, at most 6 on an edge), all in the tiles 214.89 to 216.03 um under the row's north edge with no capacity, 38 at rd_data pins; GRT-0116, stopped",,,,,,,1714,,28 min,Seventh pass
 grt-27,wgs_bank,351deb8,grt,"global route on cts-46: no overflow after the extra iterations (0 / 0 / 0, 904649 um); 421 slew misses repaired with 634 buffers; setup repair started at -193.7 ps on 3302 ends and stood at -142.2 ps for 100 iterations on u_wbuf.g_column[2].g_row[0].record[97], whose path starts at the moved lane_node[6] (71 um from its loads) and runs the write buffer's allocation logic across the lower SRAM row (+46.9 ps on the tree stage's estimate); stopped",,,,-142.2,-44.1,,0,,1 h 05 min,Seventh pass
 grt-28,wgs_top,84ea7b8,probe,"as grt-26 with the die 10.26 um taller (868 x 261.42 um, north strip 45.39 um; not committed): groups 631.2 to 704.3 ps after the chains, hold +3.6 ps after repair; the global route still ended with 54 overflowed regions (total 1480, 1454 on M6), 47 in the tile row 215.46 to 216.03 um inside the partitions at rd_data pins, so the strip's track count is not the cause either; GRT-0116",,,,,,3.6,1480,,28 min,Seventh pass
+cts-48,wgs_bank,750552c,cts,"place and tree with the move rule (1106 port registers moved, 150 kept over a macro, 124 held for slack, among them lane_node and the write credits): 159 delay buffers; port registers 306.1 to 400.3 ps against 320.5 ps after legalization, 259 of 1381 more than 15 ps off; -331.9 ps after the tree, repaired to 0.0 ps in 83 min; hold +5.5 ps; level figures: 1764 hold cells for 1763 input ends, 797 inside (1.7% of 48004 cells), 45.3% utilization (7346 um2 over 16214 um2), SLVT 10.8%; global route started at the end of the session",48004,7346.2,45.3,0.0,,5.5,,,1 h 27 min,Seventh pass

@@ -181,8 +181,10 @@ no whole sign-off run and no timing views.
 Not run
 -------
 
-- The bank at its committed outline has no global route with the move rule yet: its tree
-  stage was still repairing setup (-331.9 ps after the tree) when this record was written.
+- The bank at its committed outline has no global route with the move rule yet. Its tree
+  stage (cts-48) ended at 0.0 ps setup and +5.5 ps hold after 83 min of repair (-331.9 ps
+  after the tree), with 1,764 hold cells for 1,763 input ends and 1.7% inside, 45.3%
+  utilization, and port registers at 306.1 to 400.3 ps against a mean of 320.5 ps.
 - No detailed route of the bank at its committed outline, and no route of the top on the
   second floorplan. The top's partition views are the bank's tree-stage views.
 - No sign-off run of the bank or the top, no flat timing and no IR analysis this pass.
