@@ -2,14 +2,14 @@
 
 Each bump sits where a rail's pair of M9 straps crosses its pair of M8 straps (flow/wgs_top/pdn.tcl:
 two 1.6 um straps a rail, their centres 2.8 um either side of the bump's, 50 um pitch, the
-bumps of VDD from 25.28 um and of VSS from 50.28 um on an 868 x 261.42 um die).
+bumps of VDD from 25.28 um and of VSS from 50.28 um on an 868 x 251.16 um die).
 
 A bump is a pad of PAD um a side on the top metal, which touches every M9 strap of its rail
 beneath it. Its source points lie on those straps, STEP um apart along each strap, within the
 pad. The layout draws no pad: the points stand for its contact.
 """
 
-WIDTH, HEIGHT = 868.0, 261.42
+WIDTH, HEIGHT = 868.0, 251.16
 PITCH, STRAP, BUNDLE = 50.0, 1.6, 2.8
 FIRST = {"VDD": 24.48, "VSS": 49.48}  # where a single 1.6 um strap centred on the bump would start
 PAD, STEP = 16.0, 3.5

@@ -45,8 +45,8 @@ export POST_SYNTH_TCL     = $(WGS_TOP_FLOW)/synth_cells.tcl
 # The height stacks the south band (52.44 um, on a router tile), the partition row (163.59) and
 # the north strip (35.13). The width is the partition row, four banks of 180 um, wgs_resv's 91 um
 # and four channels of 11.95 to 12 um, with 4.56 um at either die edge: 868 x 251.16 um, 3.46:1.
-export DIE_AREA          = 0 0 868.0 261.42
-export CORE_AREA         = 1.08 1.08 866.92 260.34
+export DIE_AREA          = 0 0 868.0 251.16
+export CORE_AREA         = 1.08 1.08 866.92 250.08
 # The floorplan script runs as FOOTPRINT_TCL, right after the die is made. With it set, the flow
 # also leaves the ports where the script put them.
 export FOOTPRINT_TCL     = $(WGS_TOP_FLOW)/floorplan.tcl
