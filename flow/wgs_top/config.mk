@@ -42,8 +42,8 @@ export SDC_FILE          ?= $(WGS_ROOT)/flow/sdc/wgs_top_func.sdc
 export POST_SYNTH_TCL     = $(WGS_TOP_FLOW)/synth_cells.tcl
 
 # FLOORPLAN
-# The height stacks the south band (52.44 um, on a router tile), the partition row (163.59) and
-# the north strip (35.13). The width is the partition row, four banks of 180 um, wgs_resv's 91 um
+# The height stacks the south band (52.25 um, 0.19 um short of a router tile edge), the
+# partition row (163.59) and the north strip (35.32). The width is the partition row, four banks of 180 um, wgs_resv's 91 um
 # and four channels of 11.95 to 12 um, with 4.56 um at either die edge: 868 x 251.16 um, 3.46:1.
 export DIE_AREA          = 0 0 868.0 251.16
 export CORE_AREA         = 1.08 1.08 866.92 250.08

@@ -24,12 +24,17 @@ if {[llength $banks] != 4 || [llength $resv] != 1} {
 # equal channels and what is left at the die edges. The eastern banks are mirrored, so that every
 # bank has its read-out reports at the end nearer u_resv. Channels are asked for at 11.97 um,
 # because place_macro moves a mirrored bank onto the M5 tracks and would otherwise open its
-# channel to 12.024 um. The row stands at 52 um or a little above, on an edge of the global
-# router's 0.57 um tiles: in the first full pass a tile cut by u_resv's south edge had no
-# capacity at its pins, and the global route could not end there.
+# channel to 12.024 um. The row stands at 52 um or a little above, 0.378 um into one of the global
+# router's 0.57 um tiles (0.192 um, four M4 and three M6 pitches, below a tile edge). The
+# partitions are 287 tiles tall, so the north edge lies as far into its tile. On a tile edge, or
+# 0.03 um past one, the global route kept overflow in the tiles under the north edge at the
+# record-output and report pins (grt-23, grt-26). With one bank's edge nets alone it kept a
+# total overflow of 623 there with the bank's master typed CORE, as the full route types it
+# (grt_pre.tcl), none with it typed BLOCK, and none with the bank 0.27 or 0.192 um lower
+# (probe grt-29).
 set channel 11.97
 set router_tile 0.57
-set row_y [expr {ceil(52.0 / $router_tile - 1e-6) * $router_tile}]
+set row_y [expr {ceil(52.0 / $router_tile - 1e-6) * $router_tile - 0.192}]
 set row [list [lindex $banks 0] [lindex $banks 1] $resv [lindex $banks 2] [lindex $banks 3]]
 set row_width [expr {4 * $channel}]
 foreach name $row {
