@@ -290,14 +290,14 @@ and the top owns a band below them and a strip above them. From south to north:
      - y (um)
      - Content
    * - south band (top)
-     - 0 to 52.44
+     - 0 to 52.25
      - shader-port input registers, parity, steering, crossbar broadcast
    * - partition row
-     - 52.44 to 216.03
+     - 52.25 to 215.84
      - ``u_bank0``, ``u_bank1``, ``u_resv``, ``u_bank2``, ``u_bank3``, west to east, with
        12 um channels and 4.56 um at each die edge
    * - north strip (top)
-     - 216.03 to 251.16
+     - 215.84 to 251.16
      - record output registers (lane k above ``u_bank<k>``), pass-through registers,
        register interface, dispatcher port logic above ``u_resv``
 
@@ -305,8 +305,8 @@ The outlines come from the cell areas at RTL freeze and the utilization targets,
 locked die-area goals: at most 29,520 um2 for a bank and 14,896 um2 for ``u_resv``. A bank keeps
 the 180 um pitch of the first pass and takes 163.59 um, 29,446 um2, and ``u_resv`` takes the
 same height and a width of 91 um, 14,887 um2. The height is 287 of the top's 0.57 um
-global-route tiles, so that the row's north and south edges, which both carry pins, fall on
-tile edges. Each core stands 1.08 um inside its outline and holds 597 rows. Its area less the
+global-route tiles, so that the row's north and south edges, which both carry pins, lie the
+same distance into their tiles. Each core stands 1.08 um inside its outline and holds 597 rows. Its area less the
 SRAMs is 16,217 um2 in a bank and 13,598 um2 in ``u_resv``, so the bank's area after its tree
 (7,324 um2) gives 45.2% and ``u_resv``'s routed area (6,208 um2) 45.7%. The row is 4 x 180 + 91 + 4 x 11.97 = 858.9 um wide (channels are asked for
 at 11.97 um because a mirrored bank snaps to the M5 tracks), and the die adds 4.56 um a side,
@@ -323,10 +323,13 @@ The heights are set by the wiring:
   layers' track counts, 329 and 247 a side, about 24 um of tracks), with its register stages near a third and two thirds of
   the die's width, and the lane output registers above their banks. The
   gather crosses the pass-through bus in the strip.
-- Both edges of the row lie on edges of the global router's 0.57 um tiles (92 and 379 tiles),
-  because a tile cut by a partition's edge has no capacity at the pins inside it. In the first
-  full pass this stopped the top's route at ``u_resv``'s south edge, and with a row of
-  163.62 um all 51 overflows of the top's global route lay under the row's north edge (grt-23).
+- Both edges of the row lie 0.378 um into one of the global router's 0.57 um tiles, clear of
+  the tile edges. With the row's north edge on a tile edge (grt-26) or 0.03 um past one
+  (grt-23), every overflow of the top's global route lay in the tiles under that edge, at the
+  record-output and report pins. The global route of one bank's edge nets alone kept a total
+  overflow of 623 there with the edge on a tile edge and none with the row 0.27 or 0.192 um
+  lower (grt-29). It comes only with the partitions' masters typed as cells, which the full
+  route needs to free M7 over them, so the row moves instead.
 - The pass-through register stages stand 24 um inward of the thirds, clear of the clock pins
   of ``u_bank1`` and ``u_bank2``.
 

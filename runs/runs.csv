@@ -212,3 +212,4 @@ grt-26,wgs_top,351deb8,grt,"global route on cts-47 (partitions at 163.59 um, row
 grt-27,wgs_bank,351deb8,grt,"global route on cts-46: no overflow after the extra iterations (0 / 0 / 0, 904649 um); 421 slew misses repaired with 634 buffers; setup repair started at -193.7 ps on 3302 ends and stood at -142.2 ps for 100 iterations on u_wbuf.g_column[2].g_row[0].record[97], whose path starts at the moved lane_node[6] (71 um from its loads) and runs the write buffer's allocation logic across the lower SRAM row (+46.9 ps on the tree stage's estimate); stopped",,,,-142.2,-44.1,,0,,1 h 05 min,Seventh pass
 grt-28,wgs_top,84ea7b8,probe,"as grt-26 with the die 10.26 um taller (868 x 261.42 um, north strip 45.39 um; not committed): groups 631.2 to 704.3 ps after the chains, hold +3.6 ps after repair; the global route still ended with 54 overflowed regions (total 1480, 1454 on M6), 47 in the tile row 215.46 to 216.03 um inside the partitions at rd_data pins, so the strip's track count is not the cause either; GRT-0116",,,,,,3.6,1480,,28 min,Seventh pass
 cts-48,wgs_bank,750552c,cts,"place and tree with the move rule (1106 port registers moved, 150 kept over a macro, 124 held for slack, among them lane_node and the write credits): 159 delay buffers; port registers 306.1 to 400.3 ps against 320.5 ps after legalization, 259 of 1381 more than 15 ps off; -331.9 ps after the tree, repaired to 0.0 ps in 83 min; hold +5.5 ps; level figures: 1764 hold cells for 1763 input ends, 797 inside (1.7% of 48004 cells), 45.3% utilization (7346 um2 over 16214 um2), SLVT 10.8%; global route started at the end of the session",48004,7346.2,45.3,0.0,,5.5,,,1 h 27 min,Seventh pass
+grt-29,wgs_top,a45ca53,probe,"global route of u_bank1's 1,406 north- and south-edge nets alone on the top's tree-stage database of grt-28 (all other signal nets removed, flow's layer adjustments): bank master typed CORE as the full route types it: total overflow 623 (617 on M6), all in the tile rows 214.32 to 216.03 um under the north edge; typed BLOCK: 0; typed CORE with the bank 0.27 um lower (52.17 to 215.76 um): 0; 0.192 um lower: 0; runs/probes/grt_edge_nets.tcl",,,,,,,623,,3 min,Eighth pass
