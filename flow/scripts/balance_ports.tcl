@@ -3,9 +3,16 @@
 # lie close to it. Most of a bank's registers sit behind clock gates that the tree balanced as
 # registers, so they come a gate's delay after the ungated ones: on route-22 the 1,099 input
 # registers arrived 20 to 60 ps before the mean (309 ps at SS). Buffers go in front of the early
-# registers, a group for each clock net. Late registers are left as they are: moved up the tree
-# (tried on route-22's tree), they hung on longer nets and came later still. Runs after the
-# gates have their leaves and before the SDC is read again.
+# registers, a group for each clock net. Runs after the gates have their leaves and before the
+# SDC is read again.
+#
+# The record outputs behind their gate came up to 78 ps late on cts-48, where their leaf buffers
+# hung at the end of a long level-5 net (161 ps slew at the leaf) and the gate added 44 ps.
+# Moving the gates or the leaves up the tree hung them on longer nets still (route-22, and
+# 3 ps on cts-48); with WGS_PORT_LIFT_BUF, each leaf above a late port register is driven
+# instead from the net two levels up, through a buffer of its own placed midway, which took the
+# latest from +78 to +40 ps on cts-48. A lift gains about 38 ps, so only leaves more than twice
+# the window late are lifted.
 set block [ord::get_db_block]
 set delay_master [[ord::get_db] findMaster $::env(WGS_PORT_BALANCE_BUF)]
 if { $delay_master == "NULL" } {
@@ -76,6 +83,7 @@ proc spread { iterms } {
 
 # A chain of buffers between a net and some of its loads, placed at their centre.
 set ::wgs_port_balance_count 0
+set ::wgs_port_balance_name 0
 proc delay_loads { block master upstream iterms count } {
   set x 0
   set y 0
@@ -85,7 +93,10 @@ proc delay_loads { block master upstream iterms count } {
     set y [expr { $y + ([$box yMin] + [$box yMax]) / 2 }]
   }
   for { set i 0 } { $i < $count } { incr i } {
-    set name "clkport_${::wgs_port_balance_count}"
+    while { [$block findInst "clkport_${::wgs_port_balance_name}"] != "NULL" } {
+      incr ::wgs_port_balance_name
+    }
+    set name "clkport_${::wgs_port_balance_name}"
     incr ::wgs_port_balance_count
     set buffer [odb::dbInst_create $block $master $name]
     set net [odb::dbNet_create $block "${name}_clk"]
@@ -107,6 +118,63 @@ set mean [mean_arrival]
 lassign [spread $port_clocks] first last
 utl::info FLW 975 [format "%d port registers at %.1f to %.1f ps, all registers %.1f ps on average,\
   before balancing" [llength $port_clocks] $first $last $mean]
+
+# LATE LEAVES
+proc net_driver { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } { return [$iterm getInst] }
+  }
+  return "NULL"
+}
+
+if { [info exists ::env(WGS_PORT_LIFT_BUF)] && $::env(WGS_PORT_LIFT_BUF) != "" } {
+  set lift_master [[ord::get_db] findMaster $::env(WGS_PORT_LIFT_BUF)]
+  if { $lift_master == "NULL" } {
+    utl::error FLW 979 "No master $::env(WGS_PORT_LIFT_BUF) for the late port registers."
+  }
+  set leaves [dict create]
+  foreach iterm $port_clocks {
+    if { [iterm_arrival $iterm] <= $mean + 2 * $window } { continue }
+    set leaf [net_driver [$iterm getNet]]
+    if { $leaf != "NULL" && [string match ICG* [[$leaf getMaster] getName]] } {
+      set leaf [net_driver [[$leaf findITerm CLK] getNet]]
+    }
+    if { $leaf != "NULL" && [string match BUF* [[$leaf getMaster] getName]] } {
+      dict set leaves [$leaf getName] 1
+    }
+  }
+  set lifted 0
+  foreach name [dict keys $leaves] {
+    set leaf [$block findInst $name]
+    set input [$leaf findITerm A]
+    set parent [net_driver [$input getNet]]
+    if { $parent == "NULL" || ![string match BUF* [[$parent getMaster] getName]] } { continue }
+    set upstream [[$parent findITerm A] getNet]
+    set grandparent [net_driver $upstream]
+    if { $grandparent == "NULL" } { continue }
+    lassign [$leaf getLocation] leaf_x leaf_y
+    lassign [$grandparent getLocation] top_x top_y
+    set buffer_name "clklift_$lifted"
+    while { [$block findInst $buffer_name] != "NULL" } {
+      set buffer_name "${buffer_name}_"
+    }
+    set buffer [odb::dbInst_create $block $lift_master $buffer_name]
+    set net [odb::dbNet_create $block "${buffer_name}_clk"]
+    $net setSigType CLOCK
+    $input disconnect
+    [$buffer findITerm A] connect $upstream
+    [$buffer findITerm Y] connect $net
+    $input connect $net
+    $buffer setLocation [expr { ($leaf_x + $top_x) / 2 }] [expr { ($leaf_y + $top_y) / 2 }]
+    $buffer setPlacementStatus PLACED
+    incr lifted
+  }
+  estimate_parasitics -placement
+  set mean [mean_arrival]
+  lassign [spread $port_clocks] first last
+  utl::info FLW 986 [format "%d leaves above late port registers driven from two levels up;\
+    port registers %.1f to %.1f ps against %.1f ps" $lifted $first $last $mean]
+}
 
 # Each round gives each early group as many buffers as its deficit over the delay that the
 # previous round measured for one.
