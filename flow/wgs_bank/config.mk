@@ -91,3 +91,5 @@ export WGS_LAYER_ADJUSTMENTS = M5 0.0 M6 0.10
 # sign-off command's routing and DRC checks judge.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose \
   -allow_congestion
+# The bank's global route legalizes again with a wider search after DPL-0036 (grt_legalize.tcl).
+export PRE_GLOBAL_ROUTE_TCL = $(WGS_FLOW)/scripts/grt_legalize.tcl
