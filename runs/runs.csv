@@ -214,3 +214,4 @@ grt-28,wgs_top,84ea7b8,probe,"as grt-26 with the die 10.26 um taller (868 x 261.
 cts-48,wgs_bank,750552c,cts,"place and tree with the move rule (1106 port registers moved, 150 kept over a macro, 124 held for slack, among them lane_node and the write credits): 159 delay buffers; port registers 306.1 to 400.3 ps against 320.5 ps after legalization, 259 of 1381 more than 15 ps off; -331.9 ps after the tree, repaired to 0.0 ps in 83 min; hold +5.5 ps; level figures: 1764 hold cells for 1763 input ends, 797 inside (1.7% of 48004 cells), 45.3% utilization (7346 um2 over 16214 um2), SLVT 10.8%; global route started at the end of the session",48004,7346.2,45.3,0.0,,5.5,,,1 h 27 min,Seventh pass
 grt-29,wgs_top,a45ca53,probe,"global route of u_bank1's 1,406 north- and south-edge nets alone on the top's tree-stage database of grt-28 (all other signal nets removed, flow's layer adjustments): bank master typed CORE as the full route types it: total overflow 623 (617 on M6), all in the tile rows 214.32 to 216.03 um under the north edge; typed BLOCK: 0; typed CORE with the bank 0.27 um lower (52.17 to 215.76 um): 0; 0.192 um lower: 0; runs/probes/grt_edge_nets.tcl",,,,,,,623,,3 min,Eighth pass
 cts-49,wgs_bank,00b1bb9,probe,"balance_ports.tcl with WGS_PORT_LIFT_BUF = BUFx12 run again on cts-48's tree-stage database (placement parasitics, no repair after): 10 leaf buffers above port registers more than 30 ps late driven from two levels up through a buffer midway, port registers 304.2 to 397.5 ps -> 267.5 to 346.7 ps against 318.2; the early round then added 23 delay buffers: 306.0 to 348.6 ps against 319.6 ps after legalization, 11 of 1381 more than 15 ps off (cts-48: 259); setup -10.7 ps, hold -25.8 ps before repair. Earlier probes on the same database: the 31 output gates one buffer up 397.5 -> 394.1 ps; repair_clock_nets added nothing (173 um limit); a repeater midway in front of the 9 late leaves 397.5 -> 396.8 ps",,,,-10.7,,-25.8,,,4 min,Eighth pass
+grt-30,wgs_bank,750552c,grt,"global route on cts-48 (move rule): no overflow after the extra iterations (903138 um); slew repair added 660 buffers in 387 nets and resized 164 cells in 17.5 min; legalization then stopped with DPL-0036 on two of those buffers (load_slew16906, wire17236) beyond its 500-site, 100-row search; stopped by the error after 50 min",,,,,,,0,,50 min,Eighth pass
