@@ -246,8 +246,8 @@ b0_run = $(call orfs,wgs_resv,FLOW_VARIANT=b0 run RUN_SCRIPT=$(CURDIR)/flow/scri
 
 .PHONY: resv-b0-eco resv-b0-route resv-b0-check resv-b0-check-bad resv-b0-count \
 	resv-b0-count-bad resv-b0-handoff
-resv-b0-eco resv-b0-route resv-b0-check resv-b0-check-bad resv-b0-count resv-b0-count-bad: \
-	CORES_wgs_resv = 4
+resv-b0-eco resv-b0-route resv-b0-check resv-b0-check-bad resv-b0-count resv-b0-count-bad \
+	resv-b0-views: CORES_wgs_resv = 4
 
 resv-b0-eco: $(B0_SYNTH)
 	test -f $(A0_FINAL) || { echo "no routed A0 database at $(A0_FINAL)"; exit 1; }
@@ -282,13 +282,23 @@ resv-b0-count-bad:
 	if $(call b0_run,eco_count,6_b0_count_bad,WGS_ECO_LIMIT=0); then \
 	  echo "eco_count passed a limit of 0"; exit 1; fi
 
-# The B0 sign-off configuration reads these, as A0's reads build/wgs_resv/.
+# The B0 sign-off configuration reads these, as A0's reads build/wgs_resv/, and the top's B0
+# reads the views.
 resv-b0-handoff:
 	mkdir -p $(B0_HANDOFF)
 	cp $(B0_WORK)/flow/wgs_resv/results/asap7/wgs_resv/base/1_2_yosys.v $(B0_HANDOFF)/synth.v
 	WGS_ECO_IN=$(B0_RESULTS)/6_final.odb WGS_ECO_OUT=$(B0_HANDOFF)/final.odb \
 	  openroad -no_init -no_splash -exit $(CURDIR)/flow/scripts/supply_eco.tcl
 	cp $(B0_RESULTS)/6_final.gds $(B0_HANDOFF)/final.gds
+	$(MAKE) --no-print-directory resv-b0-views
+
+.PHONY: resv-b0-views
+resv-b0-views:
+	for corner in ss tt ff; do \
+	  $(call orfs,wgs_resv,FLOW_VARIANT=b0 run RUN_SCRIPT=$(CURDIR)/flow/scripts/views.tcl \
+	    RUN_LOG_NAME_STEM=views_$$corner WGS_VIEW_CORNER=$$corner WGS_VIEWS=$(B0_HANDOFF)/views) \
+	    || exit 1; \
+	done
 
 include flow/wgs_top/top.mk
 include model/murphi/model.mk

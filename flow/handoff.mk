@@ -3,7 +3,7 @@
 # abstract LEF, Liberty at SS, TT and FF, the final netlist and its SPEF, and an SDC for each
 # mode written from the final database. It copies what the level's hand-off built (make
 # resv-handoff, bank-handoff) and fails on anything missing. REVISION=B0 takes wgs_resv's B0
-# build (make resv-b0-eco) instead, whose timing views are not yet written.
+# build (make resv-b0-eco) instead.
 REVISION ?= A0
 B0_LEVEL_DIR ?= $(B0_HANDOFF)
 HANDOFF_OUT := $(WORK)/handoff
