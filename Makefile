@@ -236,6 +236,7 @@ B0_SYNTH   := $(B0_WORK)/flow/wgs_resv/results/asap7/wgs_resv/base/1_synth.odb
 B0_RESULTS := $(WORK)/wgs_resv/results/asap7/wgs_resv/b0
 B0_HANDOFF := $(B0_WORK)/wgs_resv
 B0_LIMIT   ?= 300
+B0_SETUP_MARGIN ?= 50
 B0_CHECKED ?= $(B0_RESULTS)/6_final.odb
 
 $(B0_SYNTH): $(B0_PATCHES)
@@ -259,8 +260,10 @@ resv-b0-eco: $(B0_SYNTH)
 	$(call b0_run,b0_eco,5_6_b0_eco)
 	$(MAKE) --no-print-directory resv-b0-route
 
-# From the patched database on: the route, the flow's last stages, hand-off and checks.
+# From the patched database on: setup repair by sizing (b0_timing.tcl), the route, the flow's last
+# stages, hand-off and checks.
 resv-b0-route:
+	$(call b0_run,b0_timing,5_6_b0_timing,WGS_B0_SETUP_MARGIN=$(B0_SETUP_MARGIN))
 	MALLOC_ARENA_MAX=2 $(call b0_run,eco_route,5_7_b0_route)
 	$(call orfs,wgs_resv,FLOW_VARIANT=b0 do-finish do-gds)
 	$(MAKE) --no-print-directory resv-b0-handoff resv-b0-check resv-b0-count

@@ -1,4 +1,4 @@
-read_db $::env(RESULTS_DIR)/b0_patch.odb
+read_db $::env(RESULTS_DIR)/b0_timed.odb
 set block [ord::get_db_block]
 if { ![grt::have_routes] } {
   utl::error FLW 730 "The patched database has no global route."
