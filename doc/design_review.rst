@@ -309,8 +309,13 @@ before the top's first long run on them. We took each finding as follows.
        top's global route (grt-26) again ended its 30 extra iterations with 55 overflowed
        regions (total overflow 1,714, 1,689 of it on M6, at most 6 on an edge), all in the two
        tile rows under the north edge (214.89 to 216.03 um), each with no capacity, 38 of them
-       at ``rd_data`` pins. The alignment was not the cause; the finding stays open.
-     - grt-23, grt-26.
+       at ``rd_data`` pins. The alignment was not the cause. A global route of one bank's
+       edge nets alone (grt-29) kept a total overflow of 623 under the north edge on the tile
+       edge with the bank's master typed as a cell, as the full route types it to free M7, none
+       with it typed as a block, and none with the bank 0.27 or 0.192 um lower. The row now
+       stands 0.378 um into its tiles (52.248 um), and the top's global route ends with no
+       overflow (grt-31). Closed.
+     - grt-23, grt-26, grt-29, grt-31.
    * - R3-7
      - medium
      - 288 odd pass-through bits on M6 in a 35.1 um strip stood on adjacent tracks.

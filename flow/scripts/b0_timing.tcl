@@ -94,43 +94,79 @@ utl::info FLW 741 [format "%d new loads moved behind A0's buffers on %d nets: se
   [expr { [sta::total_negative_slack_cmd max] * 1e12 }]]
 
 # SIZING
-# Sizing and threshold swaps only, so that the ECO adds no cell. Every cell keeps its place
-# unless legalization must make room for a larger one. Placement parasitics read the first
-# routed B0's worst path at -169 ps where its extraction gave -374 ps, so the repair aims at a
-# margin (WGS_B0_SETUP_MARGIN, ps).
+# Sizing and threshold swaps only, so that the ECO adds no cell, and no cell of A0 moves: a
+# larger cell that no longer fits between its neighbours goes back to its old size and is left
+# alone in the next round. Placement parasitics read the first routed B0's worst path at
+# -169 ps where its extraction gave -374 ps, so the repair aims at a margin
+# (WGS_B0_SETUP_MARGIN, ps).
 set margin [expr { [info exists ::env(WGS_B0_SETUP_MARGIN)] ? $::env(WGS_B0_SETUP_MARGIN) : 0 }]
 set masters [dict create]
-set places [dict create]
 foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [[$inst getMaster] getName]
-  dict set places [$inst getName] [$inst getLocation]
+  dict set masters [$inst getName] [$inst getMaster]
 }
-repair_timing -setup -setup_margin $margin -sequence sizeup,swap,vt_swap -skip_last_gasp -verbose
-detailed_placement
+set core [$block getCoreArea]
+
+proc overlaps { block inst } {
+  set box [$inst getBBox]
+  if { [$box xMin] < [$::core xMin] || [$box xMax] > [$::core xMax] } {
+    return 1
+  }
+  foreach other [$block getInsts] {
+    if { $other == $inst || [[$other getMaster] getType] == "CORE_SPACER" } { continue }
+    set edge [$other getBBox]
+    if { [$edge yMin] < [$box yMax] && [$edge yMax] > [$box yMin]
+         && [$edge xMin] < [$box xMax] && [$edge xMax] > [$box xMin] } {
+      return 1
+    }
+  }
+  return 0
+}
+
+set reverted 0
+set held {}
+for { set round 1 } { $round <= 3 } { incr round } {
+  repair_timing -setup -setup_margin $margin -sequence sizeup,swap,vt_swap -skip_last_gasp
+  set grown {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { ![dict exists $masters $name] } {
+      utl::error FLW 742 "Timing repair added $name; the B0 ECO adds cells only in its patch."
+    }
+    set old [dict get $masters $name]
+    if { $old != [$inst getMaster] && [[$inst getMaster] getWidth] > [$old getWidth] } {
+      lappend grown $inst
+    }
+  }
+  set undone 0
+  foreach inst $grown {
+    if { [overlaps $block $inst] } {
+      $inst swapMaster [dict get $masters [$inst getName]]
+      set_dont_touch [get_cells [$inst getName]]
+      lappend held [$inst getName]
+      incr undone
+    }
+  }
+  estimate_parasitics -placement
+  incr reverted $undone
+  utl::info FLW 743 [format "round %d: %d cells grew, %d of them did not fit and went back; setup WNS %.1f ps, TNS %.1f ps" \
+    $round [llength $grown] $undone [expr { [sta::worst_slack_cmd max] * 1e12 }] \
+    [expr { [sta::total_negative_slack_cmd max] * 1e12 }]]
+  if { $undone == 0 } { break }
+}
+if { [llength $held] > 0 } {
+  unset_dont_touch [get_cells $held]
+}
+
 set resized 0
-set shifted 0
 foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if { ![dict exists $masters $name] } {
-    utl::error FLW 742 "Timing repair added $name; the B0 ECO adds cells only in its patch."
-  }
-  set changed 0
-  if { [dict get $masters $name] != [[$inst getMaster] getName] } {
+  if { [dict get $masters [$inst getName]] != [$inst getMaster] } {
     incr resized
-    set changed 1
-  }
-  if { [dict get $places $name] != [$inst getLocation] } {
-    incr shifted
-    set changed 1
-  }
-  if { $changed } {
     touch_cell $inst
   }
 }
 check_placement -verbose
-estimate_parasitics -placement
-utl::info FLW 743 [format "%d cells resized, %d moved by legalization: setup WNS %.1f ps, TNS %.1f ps." \
-  $resized $shifted [expr { [sta::worst_slack_cmd max] * 1e12 }] \
+utl::info FLW 745 [format "%d cells resized in place, %d sizes undone: setup WNS %.1f ps, TNS %.1f ps." \
+  $resized $reverted [expr { [sta::worst_slack_cmd max] * 1e12 }] \
   [expr { [sta::total_negative_slack_cmd max] * 1e12 }]]
 
 # ROUTE AGAIN
