@@ -39,6 +39,9 @@ foreach inst [[ord::get_db_block] getInsts] {
     lappend partition_masters [[$inst getMaster] getName]
   }
 }
+# The halo is 1 um. Rows stop 2 um from the partitions, and with a 2 um halo the top's M5 straps
+# stopped short of the outer rail of the rows next to them, which then drew through 7 to 9 via
+# stacks across the die (280 mV at the row above u_resv).
 define_pdn_grid -name partitions -macro -cells [lsort -unique $partition_masters] \
-  -voltage_domains CORE -halo {2.0 2.0 2.0 2.0}
+  -voltage_domains CORE -halo {1.0 1.0 1.0 1.0}
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.078 0.078}
