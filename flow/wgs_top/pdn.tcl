@@ -6,21 +6,21 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # TOP GRID
 # Rails and M5/M6 straps feed the top's own cells and stop at the partitions, which own M1 to M6.
-# M7 runs over everything and picks up the partitions' M6 supply pins. M8 and M9 carry the bumps,
-# one rail every 25 um, so that each rail's straps follow the 50 um bump pitch.
+# M7 runs over everything and picks up the partitions' M6 supply pins. M8 and M9 carry the bumps.
 define_pdn_grid -name top -voltage_domains CORE -starts_with POWER
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 2.58 -pitch 5.4 -offset 1.5 -extend_to_boundary
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 5.112 -pitch 10.8 -offset 2.7 -extend_to_boundary
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0 -extend_to_boundary
-# M8 and M9 give 0.401 ohm a square and allow straps 2 um wide at most (M8.W.5, M9.W.5), so each
-# rail takes a pair of 1.6 um straps, 4 um apart, centred where the single strap stood. (A third
-# strap between them, 1.2 um from each, was asked for and pdngen left it out without a message.)
-# With one strap a rail the fourth pass's top dropped 3.2% in the south band between two bumps
-# (signoff-11), about 0.8% of it along the M8 and M9 straps.
+# M8 and M9 give 0.401 ohm a square and allow straps 2 um wide at most (M8.W.5, M9.W.5).
+# M8 carries no signal, so it takes 1.8 um straps of either rail in turn, one of each rail every
+# 6.25 um: with a pair of each rail every 50 um, the M8 straps took up to 14 mV of a partition's
+# drop and the M7 straps up to 15 mV in the bands, between M8 rows 50 um apart. M9 keeps a pair
+# of 1.6 um straps for each rail every 50 um, 4 um apart, under the bumps. (A third M9 strap
+# between the two, 1.2 um from each, was asked for and pdngen left it out without a message.)
+add_pdn_stripe -grid top -layer M8 -width 1.8 -spacing 1.325 -pitch 6.25 -offset 3.0 -extend_to_boundary
 foreach offset {21.4 27.0} {
-  add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 23.4 -pitch 50.0 -offset $offset -extend_to_boundary
   add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 23.4 -pitch 50.0 -offset $offset -extend_to_boundary
 }
 
