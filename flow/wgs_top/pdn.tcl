@@ -6,7 +6,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # TOP GRID
 # Rails and M5/M6 straps feed the top's own cells and stop at the partitions, which own M1 to M6.
-# M7 runs over everything and picks up the partitions' M6 supply pins. M8 and M9 carry the bumps.
+# M7 over the partitions belongs to their own grids (PARTITIONS); the top's M7 straps run in the
+# bands and channels. M8 and M9 carry the bumps.
 define_pdn_grid -name top -voltage_domains CORE -starts_with POWER
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -33,15 +34,26 @@ add_pdn_connect -grid top -layers {M7 M8} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # PARTITIONS
-set partition_masters {}
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    lappend partition_masters [[$inst getMaster] getName]
-  }
-}
+# Each partition's own grid puts a VDD and a VSS strap on M7 either side of its centre line,
+# 0.32 um off it, and repeats the pair every 10.8 um. PSM, which the sign-off's drop check runs,
+# joins a partition's supply terminal to the middle of each of its M6 pins, so the partition's
+# current leaves the top's grid near that line: with the nearest strap up to 6 um away, the
+# pins alone took 9 to 18 mV.
 # The halo is 1 um. Rows stop 2 um from the partitions, and with a 2 um halo the top's M5 straps
 # stopped short of the outer rail of the rows next to them, which then drew through 7 to 9 via
 # stacks across the die (280 mV at the row above u_resv).
-define_pdn_grid -name partitions -macro -cells [lsort -unique $partition_masters] \
-  -voltage_domains CORE -halo {1.0 1.0 1.0 1.0}
-add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.078 0.078}
+set partition_widths [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    dict set partition_widths [$master getName] [expr {[$master getWidth] / 1000.0}]
+  }
+}
+dict for {master width} $partition_widths {
+  set offset [expr {fmod($width / 2 - 0.322, 10.8)}]
+  define_pdn_grid -name $master -macro -cells $master -voltage_domains CORE -halo {1.0 1.0 1.0 1.0}
+  add_pdn_stripe -grid $master -layer M7 -width 0.544 -spacing 0.1 -pitch 10.8 -offset $offset \
+    -starts_with POWER
+  add_pdn_connect -grid $master -layers {M6 M7} -cut_pitch {0.078 0.078}
+  add_pdn_connect -grid $master -layers {M7 M8} -cut_pitch {0.078 0.078}
+}
