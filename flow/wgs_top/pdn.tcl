@@ -4,6 +4,22 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
+# PARTITION ROW
+set block [ord::get_db_block]
+set partition_widths [dict create]
+set row_south Inf
+set row_north -Inf
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    dict set partition_widths [$master getName] [expr {[$master getWidth] / 1000.0}]
+    set row_south [expr {min($row_south, [[$inst getBBox] yMin] / 1000.0)}]
+    set row_north [expr {max($row_north, [[$inst getBBox] yMax] / 1000.0)}]
+  }
+}
+set core_bottom [expr {[[$block getCoreArea] yMin] / 1000.0}]
+set core_top [expr {[[$block getCoreArea] yMax] / 1000.0}]
+
 # TOP GRID
 # Rails and M5/M6 straps feed the top's own cells and stop at the partitions, which own M1 to M6.
 # M7 over the partitions belongs to their own grids (PARTITIONS); the top's M7 straps run in the
@@ -13,6 +29,19 @@ add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 2.58 -pitch 5.4 -offset 1.5 -extend_to_boundary
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 5.112 -pitch 10.8 -offset 2.7 -extend_to_boundary
+# Extra M6 straps where the regular ones lie far from a row of cells. The rows next to the
+# partition row hold the repeaters at the partitions' pins and were 8 um from a VSS strap
+# (15 mV on M5), so a pair runs along either edge of the row, 2.0 and 2.6 um out. The rows at
+# the die's south edge were 8 um from a VSS strap and those at its north edge 8.7 um from a VDD
+# strap (9 and 5 mV on M5), so each edge gets one strap 1 um inside the core.
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.312 -pitch 10.8 -number_of_straps 1 \
+  -offset [expr {$row_south - 2.6 - $core_bottom}] -starts_with POWER -extend_to_boundary
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.312 -pitch 10.8 -number_of_straps 1 \
+  -offset [expr {$row_north + 2.0 - $core_bottom}] -starts_with GROUND -extend_to_boundary
+add_pdn_stripe -grid top -layer M6 -width 0.288 -pitch 10.8 -number_of_straps 1 -nets VSS \
+  -offset 1.0 -extend_to_boundary
+add_pdn_stripe -grid top -layer M6 -width 0.288 -pitch 10.8 -number_of_straps 1 -nets VDD \
+  -offset [expr {$core_top - 1.0 - $core_bottom}] -extend_to_boundary
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0 -extend_to_boundary
 # M8 and M9 give 0.401 ohm a square and allow straps 2 um wide at most (M8.W.5, M9.W.5).
 # M8 carries no signal, so it takes 1.8 um straps of either rail in turn, one of each rail every
@@ -42,13 +71,6 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 # The halo is 1 um. Rows stop 2 um from the partitions, and with a 2 um halo the top's M5 straps
 # stopped short of the outer rail of the rows next to them, which then drew through 7 to 9 via
 # stacks across the die (280 mV at the row above u_resv).
-set partition_widths [dict create]
-foreach inst [[ord::get_db_block] getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock]} {
-    dict set partition_widths [$master getName] [expr {[$master getWidth] / 1000.0}]
-  }
-}
 dict for {master width} $partition_widths {
   set offset [expr {fmod($width / 2 - 0.322, 10.8)}]
   define_pdn_grid -name $master -macro -cells $master -voltage_domains CORE -halo {1.0 1.0 1.0 1.0}
