@@ -135,9 +135,11 @@ Supplies
 --------
 
 One supply pair, ``VDD`` and ``VSS``, at 0.7 V. The partitions route M1 to M6 and have their
-supply pins on M6. The top routes signals on M1 to M7, joins the partitions' M6 pins from M7,
-and carries power on M8 and M9 in pairs of 1.6 um straps, one pair for each rail every 50 um,
-fed from a bump array of 50 um pitch for each rail (16 um pads). The static IR-drop limit of 3%
+supply pins on M6. The top routes signals on M1 to M7 and joins the partitions' M6 pins from
+M7 straps of its own over each partition, one pair of them on the partition's centre line. It
+carries power on M8 in 1.8 um straps of either rail in turn (each rail every 6.25 um) and on M9
+in pairs of 1.6 um straps, one pair for each rail every 50 um, fed from a bump array of 50 um
+pitch for each rail (16 um pads) with five rows of each rail. The static IR-drop limit of 3%
 is shared out as 2% in the top and 1% in each partition. The SRAM powers assumed are 1.5 mW for
 each 64x256 macro and 1 mW for each 128x64 macro; the SRAM models are abstract, so every power
 and drop figure is an estimate.

@@ -1,8 +1,10 @@
 """Prints the [power] sources of signoff/wgs_top.toml: one bump a rail every 50 um.
 
-Each bump sits where a rail's pair of M9 straps crosses its pair of M8 straps (flow/wgs_top/pdn.tcl:
-two 1.6 um straps a rail, their centres 2.8 um either side of the bump's, 50 um pitch, the
-bumps of VDD from 25.28 um and of VSS from 50.28 um on an 868 x 251.16 um die).
+Each bump's column is a rail's pair of M9 straps (flow/wgs_top/pdn.tcl: two 1.6 um straps a rail,
+their centres 2.8 um either side of the bump's, 50 um pitch, the columns of VDD from 25.28 um
+and of VSS from 50.28 um on an 868 x 251.16 um die). The rows of VDD start at 12.78 um and those
+of VSS at 37.78 um, so that either rail has five rows and a row in both the south band and the
+north strip.
 
 A bump is a pad of PAD um a side on the top metal, which touches every M9 strap of its rail
 beneath it. Its source points lie on those straps, STEP um apart along each strap, within the
@@ -11,13 +13,21 @@ pad. The layout draws no pad: the points stand for its contact.
 
 WIDTH, HEIGHT = 868.0, 251.16
 PITCH, STRAP, BUNDLE = 50.0, 1.6, 2.8
-FIRST = {"VDD": 24.48, "VSS": 49.48}  # where a single 1.6 um strap centred on the bump would start
+COLUMN = {"VDD": 25.28, "VSS": 50.28}
+ROW = {"VDD": 12.78, "VSS": 37.78}
 PAD, STEP = 16.0, 3.5
 
 
-def centres(first, limit):
-    position = first + STRAP / 2
-    while position + STRAP / 2 + BUNDLE <= limit:
+def columns(first, limit):
+    position = first
+    while position + BUNDLE + STRAP / 2 <= limit:
+        yield round(position, 3)
+        position += PITCH
+
+
+def rows(first, limit):
+    position = first
+    while position + PAD / 2 <= limit:
         yield round(position, 3)
         position += PITCH
 
@@ -32,9 +42,9 @@ def pad_points(x, y):
 
 def main():
     print("[power]")
-    for net, first in FIRST.items():
+    for net in COLUMN:
         points = [f'["M9", {px}, {py}]'
-                  for x in centres(first, WIDTH) for y in centres(first, HEIGHT)
+                  for x in columns(COLUMN[net], WIDTH) for y in rows(ROW[net], HEIGHT)
                   for px, py in pad_points(x, y)]
         print(f"sources.{net} = [")
         for start in range(0, len(points), 6):
