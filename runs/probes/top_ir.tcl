@@ -106,11 +106,18 @@ estimate_parasitics -placement
 
 # POWER
 # The top's cells keep STA's own spread of power at the default activity, scaled to the
-# workload's total less the partitions'. Each partition draws its own run's power.
+# workload's total less the partitions'. Each partition draws its own run's power. IR_STATIC
+# names input ports that hold still through the workload (the register port, scan and resets),
+# whose cones then draw no switching power.
+if { [info exists ::env(IR_STATIC)] && $::env(IR_STATIC) ne "" } {
+  set static [get_ports $::env(IR_STATIC)]
+  puts "IR static inputs: [llength $static]"
+  set_power_activity -input_ports $static -activity 0 -duty 0
+}
 set partition_mw {u_bank0 49.2 u_bank1 49.2 u_bank2 49.2 u_bank3 49.2 u_resv 16.7}
 set top_mw [expr { [info exists ::env(IR_TOP_MW)] ? $::env(IR_TOP_MW) : 64.6 }]
 set scene [sta::cmd_scene]
-set cells {}
+set cell_watts [dict create]
 set estimated 0.0
 set no_power [dict create]
 foreach inst [$block getInsts] {
@@ -122,8 +129,28 @@ foreach inst [$block getInsts] {
     continue
   }
   set watts [lindex [sta::instance_power $sta_inst $scene] 3]
-  lappend cells $inst $watts
+  dict set cell_watts $inst $watts
   set estimated [expr { $estimated + $watts }]
+}
+# Before the tree a clock gate drives every clock pin behind it, so STA puts the whole gated
+# net's switching power on the gate (each egress lane's gate drew five times any other cell).
+# That power goes to the gated registers instead, where the tree's buffers will stand.
+foreach inst [dict keys $cell_watts] {
+  if { ![string match ICG* [[$inst getMaster] getName]] } { continue }
+  set switching [lindex [sta::instance_power [sta::find_instance [$inst getName]] $scene] 1]
+  set sinks {}
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if { [$iterm isInputSignal] && [dict exists $cell_watts [$iterm getInst]] } {
+      lappend sinks [$iterm getInst]
+    }
+  }
+  if { [llength $sinks] == 0 } { continue }
+  dict set cell_watts $inst [expr { [dict get $cell_watts $inst] - $switching }]
+  foreach sink $sinks {
+    dict set cell_watts $sink [expr { [dict get $cell_watts $sink] + $switching / [llength $sinks] }]
+  }
+  puts [format "IR clock gate %s: %.4f mW of switching to %d registers" [$inst getName] \
+    [expr { $switching * 1e3 }] [llength $sinks]]
 }
 dict for {master count} $no_power {
   puts "IR no Liberty: $count $master"
@@ -133,10 +160,10 @@ if { $estimated <= 0.0 } {
 }
 set scale [expr { $top_mw * 1e-3 / $estimated }]
 puts [format "IR top cells %d, estimated %.2f mW at TT, scaled by %.3f to %.1f mW" \
-  [expr { [llength $cells] / 2 }] [expr { $estimated * 1e3 }] $scale $top_mw]
+  [dict size $cell_watts] [expr { $estimated * 1e3 }] $scale $top_mw]
 set table [open $out/cells.csv w]
 puts $table "instance,master,x,y,mw"
-foreach {inst watts} $cells {
+dict for {inst watts} $cell_watts {
   set watts [expr { $watts * $scale }]
   set_pdnsim_inst_power -inst [$inst getName] -power $watts
   set box [$inst getBBox]
@@ -157,7 +184,8 @@ dict for {name mw} $partition_mw {
     [expr { [$box yMin] / 1000.0 }] [expr { [$box xMax] / 1000.0 }] [expr { [$box yMax] / 1000.0 }]]
 }
 close $table
-exec python3 [file dirname [info script]]/top_ir_map.py sources signoff/wgs_top.toml $out
+set config [expr { [info exists ::env(IR_CONFIG)] ? $::env(IR_CONFIG) : "signoff/wgs_top.toml" }]
+exec python3 [file dirname [info script]]/top_ir_map.py sources $config $out
 set nets [expr { [info exists ::env(IR_NETS)] ? $::env(IR_NETS) : "VDD VSS" }]
 foreach name $nets {
   set volts [dict get {VDD 0.7 VSS 0.0} $name]
