@@ -109,9 +109,10 @@ First review
        the committed SDC (run route-2, ``make resv-loop``). The third pass's route has
        118.2 ps into ``u_ledger.free[335]`` (run loop-2), and the fourth pass's, after its
        threshold-voltage ECO, 105.1 ps into the same register (run loop-3). The fifth pass's
-       (rebuilt as vt-4) has 110.5 ps into ``u_ledger.free[83]`` (run loop-4). Open: B0's
-       patched database has not been routed, so the loop's routed slack with the guard is
-       not measured (B0 ECO on the signed-off wgs_resv, run record).
+       (rebuilt as vt-4) has 110.5 ps into ``u_ledger.free[83]`` (run loop-4). On B0's first routed
+       database the loop with the guard reads +25.7 ps into ``u_ledger.free[307]``, through
+       three of B0's cells (run loop-1): positive, but the 100 ps that A0 kept is not held.
+       Open: the loop on B0's second route, after its timing stage, is not measured.
    * - DR-9
      - medium
      - The commit check needs a per-node zero detect of reserved that A0 does not have:

@@ -24,82 +24,62 @@ and the north strip above. The routed pictures `doc/images/wgs_bank_routed.png`,
 The RTL of every level is complete at `NODES` = 32. Since its freeze (commit f22b141) it has
 changed once, in `wgs_resv`'s descriptor path, for the lock-in that the workload showed on
 seeds 13 and 16 (runs/throughput.rst). The first floorplan took every level to GDS with a whole
-sign-off run (runs/fourth_pass.rst, runs/fifth_pass.rst). The sixth pass (runs/sixth_pass.rst)
-builds the second floorplan:
+sign-off run (runs/fourth_pass.rst, runs/fifth_pass.rst). The second floorplan is built from
+the sixth pass on; the latest pass is runs/eighth_pass.rst.
 
-- `wgs_resv`, rebuilt with the lock-in fix at 91 x 163.59 um, routed clean and reads +12.5 ps
-  setup and +8.1 ps hold at 46.7% utilization (route-21, vt-9). Its whole sign-off run
-  (signoff-23, with `--record`) ends **SIGNOFF PASS**: the first level signed off. At 163.62 um it had read +25.7 ps
-  and +6.8 ps at 46.1% (route-20, vt-8). Its whole sign-off run
-  (signoff-22, on the RTL before the lock-in fix) passed every check, DRC, LVS, slack, clocks,
-  electrical, IR drop and mutants among them, and failed only on two bookkeeping items: a
-  pending row with nothing left under it (removed) and the recorded figures of the first
-  floorplan's outline (the run was made without `--record`).
-- `wgs_bank` at 180 x 163.62 um: scan chains restitched along the tree cut its hold buffers from
-  7,232 to 1,800, and the tree stage ends at 0.0 ps setup and +1.3 ps hold (cts-40). Its run
-  continues past the tree; see the run table.
-- `wgs_top`: the second floorplan is built and checked (`make top-check`, in CI). With the first
-  pass's clock structure its registers arrive at about 1,250 to 1,320 ps (cts-41), and a clock
-  trunk by partition column brings them to 670 to 736 ps and hold buffers from 17,036 to 10,740
-  (cts-43).
-  Its global route (grt-23) showed that the partition row's north edge must lie on a route tile
-  edge, so both partitions now take 163.59 um and are being rebuilt. The top has not been routed
-  on the second floorplan.
-- The seventh pass (runs/seventh_pass.rst) rebuilds the bank at 180 x 163.59 um. Its port
-  registers now stand at their pins (`flow/scripts/port_registers.tcl`), since the bank at the
-  old height routed to -72.7 ps on `wr_data` into `lane_data` registers that the placer had put
-  73 um away (route-22, vt-10), and its early port registers get delay buffers up to the mean
-  clock arrival (`flow/scripts/balance_ports.tcl`): 304.0 to 398.1 ps against 319.3 ps, where
-  the record outputs are still up to 79 ps late (cts-46). The HB delay cells now serve hold
-  repair after the tree at the bank and the top: the bank went from 3.4 hold cells an input
-  end to 1.0 and the top stands at 1.3, both within budget (cts-45, cts-46, cts-47). Moving
-  the `lane_node` registers to their pins cost the write buffer's allocation paths 142 ps at
-  global route (grt-27), so a register now moves only if the paths on its other side can
-  absorb 6 ps a um of the move; the bank was started again with that rule. The top's global
-  route on the new partitions still overflows in the tiles inside the partitions under the
-  row's north edge, at the banks' `rd_data` pins (grt-26), and a probe with a taller north
-  strip changed nothing (grt-28): neither the tile alignment of the sixth pass nor the strip's
-  track count is the cause, and the top has not been routed on the second floorplan.
-- B0: the specification of both ECOs (Tahoma-WGS interface, Guard and commit check), the RTL
-  and testbench patches `eco/b0_rtl.patch` and `eco/b0_tb.patch` (`make b0-rtl` applies them
-  to a copy), with four B0 bench runs (guard, recursion, commit check, resets) that pass on the
-  B0 RTL and fail on A0's (runs/b0_bench.rst). The ECO stage (`make resv-b0-eco`) patches A0's
-  signed-off `wgs_resv` with both changes: 289 cells added by name and none moved, every
-  changed register proved equal to the B0 netlist, and the sign-off command's equiv, frozen,
-  placement, goals, rtl and gatesim checks pass on the patched database (runs/b0_eco.rst). Its
-  detailed route and B0's whole sign-off are not done: the router on the whole database passed
-  the memory that the stage had first been given, and a run with more was stopped at 90% of its first pass.
+- `wgs_resv` (A0) at 91 x 163.59 um is signed off: SIGNOFF PASS with +12.5 ps setup and
+  +8.1 ps hold at 46.7% utilization (signoff-23, runs/sixth_pass.rst).
+- `wgs_bank` at 180 x 163.59 um: port registers stand at their pins (`port_registers.tcl`)
+  and are clocked near the mean arrival of all registers (`balance_ports.tcl`), the record
+  outputs' late leaves now driven from two levels up: 303.3 to 339.3 ps against 319.2 ps at
+  the tree stage, 0.0 ps setup and +5.5 ps hold (cts-51). Its global route has no overflow
+  and reads -65.2 ps on write data into an SRAM (grt-32). Its detailed route, threshold ECO and
+  sign-off are not done.
+- `wgs_top` at 868 x 251.16 um: the partition row now stands 0.378 um into the global router's
+  tiles, which cleared every overflow under the banks' north edge (grt-29 probe, grt-31). After
+  global-route repair it reads -51.9 ps into `u_bank0`'s `wr_data` pins, and its registers
+  arrive at 642.8 to 707.1 ps at the tree stage (cts-50). Its power grid was redesigned from a
+  drop map on the placed top (runs/top_ir.rst, estimate 1.60% and 1.73% with the register
+  port, scan and resets held, 3.53% and 4.05% at default activity). It has not been routed in
+  detail on the second floorplan.
+- B0 (`wgs_resv_b0`): both ECOs are specified (Tahoma-WGS interface, Guard and commit check),
+  patched into A0's signed-off database (289 cells added, none moved, proved equal to the B0
+  netlist, runs/b0_eco.rst) and routed clean. Its first whole sign-off (signoff-24) failed only
+  on slack (-374.2 ps on the register read) and slew, where the patch had hung new loads on an
+  unbuffered A0 net; a timing stage (`b0_timing.tcl`) now moves those loads behind A0's
+  buffers and sizes cells in place, and the second route is clean. The reservation loop with
+  the guard reads +25.7 ps on the first route (DR-8, loop-1).
 
 ## Targets and measured results
 
 Figures come from the runs named in `runs/runs.csv`, at the commit that the table gives for each
 run. Timing before routing is estimated from placement or global routing, and every figure that
 involves the SRAMs rests on their typical-only timing model, so these timing figures are
-estimates. B0 has been simulated, synthesized and patched into A0's database, not routed.
+estimates. B0 has been patched into A0's database and routed; its last whole sign-off is signoff-24.
 
 | Target (specification) | Goal | A0 measured | Run | B0 measured | Run |
 |---|---|---|---|---|---|
-| Main clock at SS, 0.63 V, 100 C with OCV | 1.111 ns, WNS >= 0 | `wgs_resv` +12.5 ps (sign-off); bank -49.4 ps (first floorplan); top +2.4 ps (first floorplan) | signoff-23, signoff-19, signoff-16 | not built | |
+| Main clock at SS, 0.63 V, 100 C with OCV | 1.111 ns, WNS >= 0 | `wgs_resv` +12.5 ps (sign-off); bank -49.4 ps (first floorplan), -65.2 ps at global route on the second; top +2.4 ps (first floorplan), -51.9 ps at global route on the second | signoff-23, signoff-19, grt-32, signoff-16, grt-31 | `wgs_resv_b0` -374.2 ps on the first route (sign-off) | signoff-24 |
 | Hold at FF | WNS >= 0 | `wgs_resv` +8.1 ps (sign-off); bank -1.3 ps; top -42.7 ps on 494 shader-engine inputs | signoff-23, signoff-19, signoff-16 | not built | |
-| Reservation loop margin | >= 100 ps | 110.5 ps routed (first floorplan) | loop-4 | not built | |
+| Reservation loop margin | >= 100 ps | 110.5 ps routed (first floorplan) | loop-4 | +25.7 ps with the guard, first B0 route | loop-1 |
 | Records in and out per cycle | 4.0 | 4.0 and 4.0 on seeds 1, 13 and 16, judged by the run (13 and 16 read 3.9092 and 3.9383 before the lock-in fix); seeds 1 to 16 all 4.0 | bench `+test=workload +workload_seeds=1,13,16`, runs/throughput.rst | 4.0 and 4.0 with the guard at 0 | signoff-21 |
 | Grants per cycle | 1.0 | 1.0 (printed, not judged by the run) | bench `+test=workload` | 1.0 | signoff-21 |
 | Grant latency | <= 5 cycles | 5 cycles, asserted on every request | bench, every run | 5 cycles | signoff-21 |
 | Arrival visibility | <= 6 cycles | 4 cycles by construction (specification, Pipeline) | | 4 cycles | |
 | Outline, queue bank | <= 29,520 um2 | 29,446 um2 (180 x 163.59), placed and through its tree | place-30, cts-46 | as A0 | |
 | Outline, `wgs_resv` | <= 14,896 um2 | 14,887 um2 (91 x 163.59) | vt-9 | as A0 | |
-| Outline, top | 2.5 to 3.5:1 | 3.46:1 (868 x 251.16) built and placed, not routed; routed top is 2.29:1 | top-place-12, route-15 | as A0 | |
+| Outline, top | 2.5 to 3.5:1 | 3.46:1 (868 x 251.16) through global route, not routed in detail; routed top is 2.29:1 | grt-31, route-15 | as A0 | |
 | Utilization, queue bank | 45% +/- 1.5 | 45.3% after the tree on the committed outline, not routed; 49.9% routed on the first floorplan | cts-46, levels-2 | | |
 | Utilization, `wgs_resv` | 46% +/- 1.5 | 46.7% routed | vt-9 | | |
 | Channels between partitions | <= 12 um | 11.95 to 12.0 um | `make top-check` | as A0 | |
 | SLVT share | <= 25% of cells | `wgs_resv` 8.6% (4,217 of 49,211); bank 11.2% and top 3.3% (first floorplan) | vt-8, levels-3 | | |
 | Static IR drop | <= 3% per rail (2% top, 1% partition) | `wgs_resv` within its share (sign-off); bank 0.53%; top 3.58% VDD and 4.65% VSS (first floorplan) | signoff-22, signoff-15, signoff-16 | | |
 | Hold cells by class | 1 to 2 a path end between levels and from inputs, 5% of cells inside | `wgs_resv` 387 for 293 input ends, 0.5% inside (routed); bank 1,729 for 1,729 input ends, 1.2% inside (tree stage); top 3,047 for 2,259 input ends, 4 between levels, 3.9% inside (tree stage) | vt-8, cts-46, cts-47 | | |
-| Clock insertion at the top | about 650 ps | 658 to 742 ps with the clock trunk at the tree stage; about 1,250 ps without it | cts-47, cts-41 | | |
+| Clock insertion at the top | about 650 ps | 642.8 to 707.1 ps with the clock trunk at the tree stage; about 1,250 ps without it | cts-50, cts-41 | | |
 | Size | synthesized cells within 1.5 times each level's setting | bank 40,757 (44,000), `wgs_resv` 47,291 (36,000), top about 13,700 (26,000) | synth-9, synth-23 | `wgs_resv` 46,249 before the lock-in fix | synth-22 |
 | Coverage | 90% of lines and branches | 100% of lines, 329 of 330 branches | `signoff --only coverage` | `wgs_resv_b0`: 385 of 385 lines, 136 of 136 branches | runs/b0_bench.rst |
 | Mutants caught | 85% of 30 and 70% of 20 | 27 of 30 and 20 of 20 | `signoff --only mutants` | `wgs_resv_b0`: 27 of 30 and 18 of 20 | runs/b0_bench.rst |
-| B0 ECO size | <= 300 cells added or moved a partition | | | 289 added, 0 moved, on A0's signed-off database, before the route; proved equal to the B0 netlist | runs/b0_eco.rst (goals, equiv) |
+| B0 ECO size | <= 300 cells added or moved a partition | | | 289 added, 0 moved, 145 resized, routed; proved equal to the B0 netlist | b0-timing-1, runs/eighth_pass.rst |
 
 ## Test
 
