@@ -48,7 +48,7 @@ the sixth pass on; the latest pass is runs/eighth_pass.rst.
   on slack (-374.2 ps on the register read) and slew, where the patch had hung new loads on an
   unbuffered A0 net; a timing stage (`b0_timing.tcl`) now moves those loads behind A0's
   buffers and sizes cells in place, and the second route is clean. The reservation loop with
-  the guard reads +25.7 ps on the first route (DR-8, loop-1).
+  the guard reads +25.7 ps on the first route and +103.9 ps on the second (DR-8, loop-1, loop-2); the register read still misses by 95.7 ps on the second.
 
 ## Targets and measured results
 
@@ -61,7 +61,7 @@ estimates. B0 has been patched into A0's database and routed; its last whole sig
 |---|---|---|---|---|---|
 | Main clock at SS, 0.63 V, 100 C with OCV | 1.111 ns, WNS >= 0 | `wgs_resv` +12.5 ps (sign-off); bank -49.4 ps (first floorplan), -65.2 ps at global route on the second; top +2.4 ps (first floorplan), -51.9 ps at global route on the second | signoff-23, signoff-19, grt-32, signoff-16, grt-31 | `wgs_resv_b0` -374.2 ps on the first route (sign-off) | signoff-24 |
 | Hold at FF | WNS >= 0 | `wgs_resv` +8.1 ps (sign-off); bank -1.3 ps; top -42.7 ps on 494 shader-engine inputs | signoff-23, signoff-19, signoff-16 | not built | |
-| Reservation loop margin | >= 100 ps | 110.5 ps routed (first floorplan) | loop-4 | +25.7 ps with the guard, first B0 route | loop-1 |
+| Reservation loop margin | >= 100 ps | 110.5 ps routed (first floorplan) | loop-4 | +103.9 ps with the guard, second B0 route (+25.7 on the first) | loop-2, loop-1 |
 | Records in and out per cycle | 4.0 | 4.0 and 4.0 on seeds 1, 13 and 16, judged by the run (13 and 16 read 3.9092 and 3.9383 before the lock-in fix); seeds 1 to 16 all 4.0 | bench `+test=workload +workload_seeds=1,13,16`, runs/throughput.rst | 4.0 and 4.0 with the guard at 0 | signoff-21 |
 | Grants per cycle | 1.0 | 1.0 (printed, not judged by the run) | bench `+test=workload` | 1.0 | signoff-21 |
 | Grant latency | <= 5 cycles | 5 cycles, asserted on every request | bench, every run | 5 cycles | signoff-21 |
