@@ -114,7 +114,7 @@ First review
        three of B0's cells (run loop-1). After B0's timing stage, which moved the patch's loads
        behind A0's buffers and sized cells in place, the second route reads +103.9 ps into
        ``u_ledger.free[260]`` (run loop-2), so the guard costs the loop about 7 ps against
-       A0's 110.5 ps. Closed for the loop; B0's register read still misses (runs signoff-25).
+       A0's 110.5 ps. Closed for the loop; B0's register read still misses by 95.7 ps (run signoff-25).
    * - DR-9
      - medium
      - The commit check needs a per-node zero detect of reserved that A0 does not have:
