@@ -140,12 +140,19 @@ no longer fits between A0's neighbours goes back, since ``[frozen]`` keeps A0's 
      - 0
 
 The second route ended with no violation, eco_check proved the 5,644 roots that the edit or B0
-reaches, and eco_count gives 289 cells added, 145 resized and none moved. The timing and
-electrical checks on it are in the run table (signoff-25); B0's whole sign-off was not run
-again within the session.
+reaches, and eco_count gives 289 cells added, 145 resized and none moved. The sign-off
+command's slack, electrical, frozen, goals and placement checks on it (signoff-25)::
 
-DR-8: on the first routed B0 the reservation loop with the guard reads +25.7 ps at SS
-(``make resv-loop LOOP_VARIANT=b0``, loop-1), through three of B0's cells.
+    PASS  frozen, goals, placement
+    FAIL  slack        setup -95.7 ps, 39 of 11,659 endpoints, 0.601 ns in all
+    FAIL  electrical   45 pins over 320 ps slew at SS, worst b0_eco_94/B1 373.1 ps
+
+The stage's placement estimate (+41.0 ps) missed the routed register read by 137 ps, so its
+margin or its parasitics are the next thing to change. B0's whole sign-off was not run again.
+
+DR-8: the reservation loop with the guard reads +25.7 ps at SS on the first routed B0 and
++103.9 ps on the second (``make resv-loop LOOP_VARIANT=b0``, loop-1 and loop-2), against
+A0's 110.5 ps.
 
 Not done
 --------

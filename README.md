@@ -47,7 +47,8 @@ the sixth pass on; the latest pass is runs/eighth_pass.rst.
   netlist, runs/b0_eco.rst) and routed clean. Its first whole sign-off (signoff-24) failed only
   on slack (-374.2 ps on the register read) and slew, where the patch had hung new loads on an
   unbuffered A0 net; a timing stage (`b0_timing.tcl`) now moves those loads behind A0's
-  buffers and sizes cells in place, and the second route is clean. The reservation loop with
+  buffers and sizes cells in place; the second route is clean and misses by 95.7 ps on the
+  register read, with 45 pins over the slew limit (signoff-25). The reservation loop with
   the guard reads +25.7 ps on the first route and +103.9 ps on the second (DR-8, loop-1, loop-2); the register read still misses by 95.7 ps on the second.
 
 ## Targets and measured results
