@@ -70,6 +70,18 @@ bank-eco resv-eco: %-eco: %-route
 # the implant, so nothing is routed again; the flow's own stages then fill, report and stream
 # the result. This is the variant that the partitions hand off.
 vt = $(WORK)/$(1)/results/asap7/$(1)/vt
+
+# Where swaps alone leave setup or slew misses, cells are resized in place on the route's own
+# extraction and the nets on them routed again (route_timing.tcl, eco_route.tcl). The bank's
+# global route read -65.2 ps on an SRAM's write data behind a BUFx2 hold buffer on a 35 fF net
+# (grt-32). wgs_resv A0 keeps its signed-off variant as it is.
+ROUTE_TIMING_wgs_bank ?= 1
+ROUTE_TIMING_wgs_resv ?= 0
+route_timing = $(call orfs,$(1),FLOW_VARIANT=vt run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_timing.tcl \
+	  RUN_LOG_NAME_STEM=5_6_route_timing) && \
+	MALLOC_ARENA_MAX=2 $(call orfs,$(1),FLOW_VARIANT=vt run \
+	  RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=5_7_route_again \
+	  WGS_ECO_ROUTE_IN=route_timed.odb)
 .PHONY: bank-vt-eco resv-vt-eco
 bank-vt-eco resv-vt-eco: %-vt-eco: %-finish
 	rm -rf $(call vt,wgs_$*) $(WORK)/wgs_$*/objects/asap7/wgs_$*/vt
@@ -78,6 +90,7 @@ bank-vt-eco resv-vt-eco: %-vt-eco: %-finish
 	cp $(call results,wgs_$*)/5_route.odb $(call results,wgs_$*)/5_route.sdc $(call vt,wgs_$*)/
 	$(call orfs,wgs_$*,FLOW_VARIANT=vt run RUN_SCRIPT=$(CURDIR)/flow/scripts/vt_eco.tcl \
 	  RUN_LOG_NAME_STEM=5_5_vt_eco WGS_VT_SPEF=$(call results,wgs_$*)/6_final.spef)
+	$(if $(filter 1,$(ROUTE_TIMING_wgs_$*)),$(call route_timing,wgs_$*))
 	$(call orfs,wgs_$*,FLOW_VARIANT=vt do-finish do-gds)
 
 # HAND-OFF
@@ -237,6 +250,7 @@ B0_RESULTS := $(WORK)/wgs_resv/results/asap7/wgs_resv/b0
 B0_HANDOFF := $(B0_WORK)/wgs_resv
 B0_LIMIT   ?= 300
 B0_SETUP_MARGIN ?= 50
+B0_ROUTE_MARGIN ?= 20
 B0_CHECKED ?= $(B0_RESULTS)/6_final.odb
 
 $(B0_SYNTH): $(B0_PATCHES)
@@ -260,11 +274,15 @@ resv-b0-eco: $(B0_SYNTH)
 	$(call b0_run,b0_eco,5_6_b0_eco)
 	$(MAKE) --no-print-directory resv-b0-route
 
-# From the patched database on: setup repair by sizing (b0_timing.tcl), the route, the flow's last
-# stages, hand-off and checks.
+# From the patched database on: setup repair by sizing (b0_timing.tcl), the route, sizing again
+# on the route's own extraction (route_timing.tcl) and the route of the nets that it touched, the
+# flow's last stages, hand-off and checks. The first routed B0 read -95.7 ps at sign-off where
+# the placement estimate had +41.0 ps, so only the routed database's parasitics close it.
 resv-b0-route:
 	$(call b0_run,b0_timing,5_6_b0_timing,WGS_B0_SETUP_MARGIN=$(B0_SETUP_MARGIN))
 	MALLOC_ARENA_MAX=2 $(call b0_run,eco_route,5_7_b0_route)
+	$(call b0_run,route_timing,5_8_b0_route_timing,WGS_ROUTE_SETUP_MARGIN=$(B0_ROUTE_MARGIN))
+	MALLOC_ARENA_MAX=2 $(call b0_run,eco_route,5_9_b0_route_again,WGS_ECO_ROUTE_IN=route_timed.odb)
 	$(call orfs,wgs_resv,FLOW_VARIANT=b0 do-finish do-gds)
 	$(MAKE) --no-print-directory resv-b0-handoff resv-b0-check resv-b0-count
 

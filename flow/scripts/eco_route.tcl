@@ -1,4 +1,9 @@
-read_db $::env(RESULTS_DIR)/b0_timed.odb
+# The patch's database, or a routed one whose edits have global routes only (WGS_ECO_ROUTE_IN).
+if { [info exists ::env(WGS_ECO_ROUTE_IN)] } {
+  read_db $::env(RESULTS_DIR)/$::env(WGS_ECO_ROUTE_IN)
+} else {
+  read_db $::env(RESULTS_DIR)/b0_timed.odb
+}
 set block [ord::get_db_block]
 if { ![grt::have_routes] } {
   utl::error FLW 730 "The patched database has no global route."

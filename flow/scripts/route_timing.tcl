@@ -1,0 +1,226 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+if { [info exists ::env(PLATFORM_TCL)] } {
+  source $::env(PLATFORM_TCL)
+}
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/5_route.odb
+read_sdc $::env(RESULTS_DIR)/5_route.sdc
+set ::clock_tree_built 1
+set ::leave_scan_free 0
+read_sdc $::env(WGS_SDC)
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+set_thread_count $::env(NUM_CORES)
+set block [ord::get_db_block]
+if { ![grt::have_routes] } {
+  utl::error FLW 750 "The routed database has no global route to follow the edits."
+}
+
+# EXTRACTION
+# The same rules and via resistances as sign-off's extraction: on the first routed B0 these gave
+# the sign-off's worst setup slack to the picosecond (-95.7 ps), where the placement estimate
+# of the stage before the route read -56.4 ps.
+source $::env(PLATFORM_DIR)/setRC.tcl
+foreach { layer ohms } { V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3 } {
+  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set spef $::env(RESULTS_DIR)/route_timing.spef
+write_spef $spef
+read_spef $spef
+
+proc figures { } {
+  return [format "setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, %d slew and %d capacitance violations" \
+    [expr { [sta::worst_slack_cmd max] * 1e12 }] [expr { [sta::total_negative_slack_cmd max] * 1e12 }] \
+    [expr { [sta::worst_slack_cmd min] * 1e12 }] [sta::max_slew_violation_count] \
+    [sta::max_capacitance_violation_count]]
+}
+utl::info FLW 751 "Routed database: [figures]."
+
+# IN-PLACE SIZING
+# Cells change size where they stand, and a cell that no longer fits between its neighbours
+# goes back and is held, so that no cell moves and no cell is added.
+remove_fillers
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [$inst getMaster]
+}
+set core [$block getCoreArea]
+set held {}
+
+proc overlaps { inst } {
+  set box [$inst getBBox]
+  if { [$box xMin] < [$::core xMin] || [$box xMax] > [$::core xMax] } {
+    return 1
+  }
+  foreach other [$::block getInsts] {
+    if { $other == $inst } { continue }
+    set edge [$other getBBox]
+    if { [$edge yMin] < [$box yMax] && [$edge yMax] > [$box yMin]
+         && [$edge xMin] < [$box xMax] && [$edge xMax] > [$box xMin] } {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc hold_back { inst } {
+  $inst swapMaster [dict get $::masters [$inst getName]]
+  set_dont_touch [get_cells [$inst getName]]
+  lappend ::held [$inst getName]
+}
+
+proc vt_suffix { name } {
+  regexp {_ASAP7_75t_(\w+)$} $name -> suffix
+  return $suffix
+}
+
+# SLEW
+# A driver whose net is over the slew limit takes the next larger cell of its function and
+# threshold.
+proc slew_drivers { } {
+  sta::with_output_to_variable text { report_check_types -max_slew -violators }
+  set drivers [dict create]
+  set count 0
+  foreach line [split $text "\n"] {
+    if { ![regexp {^(\S+)/(\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)$} $line -> name pin] } {
+      continue
+    }
+    incr count
+    set inst [$::block findInst $name]
+    if { $inst == "NULL" } {
+      utl::error FLW 752 "Slew report names $name, which the block lacks."
+    }
+    set iterm [$inst findITerm $pin]
+    if { [$iterm isOutputSignal] } {
+      set driver $inst
+    } else {
+      set driver ""
+      foreach other [[$iterm getNet] getITerms] {
+        if { [$other isOutputSignal] } { set driver [$other getInst] }
+      }
+    }
+    if { $driver != "" } {
+      dict set drivers [$driver getName] $driver
+    }
+  }
+  if { $count != [sta::max_slew_violation_count] } {
+    utl::error FLW 753 "Read $count slew violations from the report, where the timer counts [sta::max_slew_violation_count]."
+  }
+  return [dict values $drivers]
+}
+
+proc larger_cell { inst } {
+  set master [$inst getMaster]
+  if { ![regexp {^(.+)x[0-9p]+f?_(ASAP7_75t_\w+)$} [$master getName] -> function suffix] } {
+    return ""
+  }
+  set best ""
+  foreach library [[ord::get_db] getLibs] {
+    foreach other [$library getMasters] {
+      set name [$other getName]
+      if { ![regexp "^[string map {+ \\+} $function]x\[0-9p\]+f?_${suffix}\$" $name]
+           || [$other getWidth] <= [$master getWidth]
+           || [get_property [lindex [get_lib_cells */$name] 0] dont_use] } {
+        continue
+      }
+      if { $best == "" || [$other getWidth] < [$best getWidth] } {
+        set best $other
+      }
+    }
+  }
+  return $best
+}
+
+set upsized 0
+for { set round 1 } { $round <= 3 && [sta::max_slew_violation_count] > 0 } { incr round } {
+  set changed 0
+  foreach inst [slew_drivers] {
+    if { [lsearch -exact $held [$inst getName]] >= 0 } { continue }
+    set larger [larger_cell $inst]
+    if { $larger == "" } { continue }
+    set before [$inst getMaster]
+    $inst swapMaster $larger
+    if { [overlaps $inst] } {
+      $inst swapMaster $before
+      set_dont_touch [get_cells [$inst getName]]
+      lappend held [$inst getName]
+    } else {
+      incr changed
+    }
+  }
+  incr upsized $changed
+  utl::info FLW 754 "Slew round $round: $changed drivers upsized. [figures]."
+  if { $changed == 0 } { break }
+}
+
+# SETUP
+set margin [expr { [info exists ::env(WGS_ROUTE_SETUP_MARGIN)] ? $::env(WGS_ROUTE_SETUP_MARGIN) : 0 }]
+for { set round 1 } { $round <= 3 } { incr round } {
+  repair_timing -setup -setup_margin $margin -sequence sizeup,swap,vt_swap -skip_last_gasp
+  set undone 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { ![dict exists $masters $name] } {
+      utl::error FLW 755 "Timing repair added $name; this stage only resizes cells."
+    }
+    set old [dict get $masters $name]
+    if { $old != [$inst getMaster] && [[$inst getMaster] getWidth] > [$old getWidth]
+         && [lsearch -exact $held $name] < 0 && [overlaps $inst] } {
+      hold_back $inst
+      incr undone
+    }
+  }
+  utl::info FLW 756 "Setup round $round: $undone sizes did not fit and went back. [figures]."
+  if { $undone == 0 } { break }
+}
+
+# HOLD
+# A cell resized here that stands on a path now under zero hold slack goes back.
+for { set round 1 } { $round <= 3 } { incr round } {
+  set reverted 0
+  foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
+                  -slack_max 0] {
+    foreach point [get_property $path points] {
+      set cell [get_cells -quiet -of_objects [get_property $point pin]]
+      if { $cell == "" } { continue }
+      set inst [$block findInst [get_full_name $cell]]
+      if { $inst == "NULL" || [dict get $masters [$inst getName]] == [$inst getMaster] } { continue }
+      hold_back $inst
+      incr reverted
+    }
+  }
+  utl::info FLW 758 "Hold round $round: $reverted sizes went back. [figures]."
+  if { $reverted == 0 } { break }
+}
+if { [llength $held] > 0 } {
+  unset_dont_touch [get_cells $held]
+}
+
+# ROUTE AGAIN
+# Every net on a resized cell loses its wires, and the global router's guides lead the
+# detailed route of those nets (eco_route.tcl).
+set touched [dict create]
+set resized 0
+foreach inst [$block getInsts] {
+  if { [dict get $masters [$inst getName]] == [$inst getMaster] } { continue }
+  incr resized
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net != "NULL" && ![$net isSpecial] } {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/route_timing_congestion.rpt
+foreach net [dict values $touched] {
+  if { [$net getWire] != "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+utl::info FLW 757 "$resized cells resized in place ($upsized for slew), [llength $held] sizes held back, [dict size $touched] nets to route again. Estimate: [figures]."
+write_db $::env(RESULTS_DIR)/route_timed.odb
