@@ -77,8 +77,10 @@ vt = $(WORK)/$(1)/results/asap7/$(1)/vt
 # (grt-32). wgs_resv A0 keeps its signed-off variant as it is.
 ROUTE_TIMING_wgs_bank ?= 1
 ROUTE_TIMING_wgs_resv ?= 0
-route_timing = $(call orfs,$(1),FLOW_VARIANT=vt run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_timing.tcl \
-	  RUN_LOG_NAME_STEM=5_6_route_timing) && \
+route_timing = $(call orfs,$(1),FLOW_VARIANT=vt run RUN_SCRIPT=$(CURDIR)/flow/scripts/extract_spef.tcl \
+	  RUN_LOG_NAME_STEM=5_6_extract WGS_SPEF_OUT=$(call vt,$(1))/route_timing.spef) && \
+	$(call orfs,$(1),FLOW_VARIANT=vt run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_timing.tcl \
+	  RUN_LOG_NAME_STEM=5_6_route_timing WGS_ROUTE_SPEF=$(call vt,$(1))/route_timing.spef) && \
 	MALLOC_ARENA_MAX=2 $(call orfs,$(1),FLOW_VARIANT=vt run \
 	  RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=5_7_route_again \
 	  WGS_ECO_ROUTE_IN=route_timed.odb)
@@ -281,7 +283,9 @@ resv-b0-eco: $(B0_SYNTH)
 resv-b0-route:
 	$(call b0_run,b0_timing,5_6_b0_timing,WGS_B0_SETUP_MARGIN=$(B0_SETUP_MARGIN))
 	MALLOC_ARENA_MAX=2 $(call b0_run,eco_route,5_7_b0_route)
-	$(call b0_run,route_timing,5_8_b0_route_timing,WGS_ROUTE_SETUP_MARGIN=$(B0_ROUTE_MARGIN))
+	$(call b0_run,extract_spef,5_8_b0_extract,WGS_SPEF_OUT=$(B0_RESULTS)/route_timing.spef)
+	$(call b0_run,route_timing,5_8_b0_route_timing,WGS_ROUTE_SETUP_MARGIN=$(B0_ROUTE_MARGIN) \
+	  WGS_ROUTE_SPEF=$(B0_RESULTS)/route_timing.spef)
 	MALLOC_ARENA_MAX=2 $(call b0_run,eco_route,5_9_b0_route_again,WGS_ECO_ROUTE_IN=route_timed.odb)
 	$(call orfs,wgs_resv,FLOW_VARIANT=b0 do-finish do-gds)
 	$(MAKE) --no-print-directory resv-b0-handoff resv-b0-check resv-b0-count

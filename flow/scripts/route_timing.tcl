@@ -16,19 +16,14 @@ if { ![grt::have_routes] } {
   utl::error FLW 750 "The routed database has no global route to follow the edits."
 }
 
-# EXTRACTION
-# The same rules and via resistances as sign-off's extraction: on the first routed B0 these gave
-# the sign-off's worst setup slack to the picosecond (-95.7 ps), where the placement estimate
-# of the stage before the route read -56.4 ps.
+# PARASITICS
+# The route's own extraction, made in a session of its own (extract_spef.tcl): an extraction in
+# this session drops the detailed router's patches from the database that is written at the
+# end, and the detailed router then stopped on broken nets (DRT checkConnectivity). The rules
+# and via resistances are sign-off's: on the first routed B0 they gave its worst setup slack to
+# the picosecond (-95.7 ps), where the placement estimate before the route read -56.4 ps.
 source $::env(PLATFORM_DIR)/setRC.tcl
-foreach { layer ohms } { V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3 } {
-  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
-}
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-set spef $::env(RESULTS_DIR)/route_timing.spef
-write_spef $spef
-read_spef $spef
+read_spef $::env(WGS_ROUTE_SPEF)
 
 proc figures { } {
   return [format "setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, %d slew and %d capacitance violations" \
