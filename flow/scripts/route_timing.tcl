@@ -35,13 +35,18 @@ utl::info FLW 751 "Routed database: [figures]."
 
 # IN-PLACE SIZING
 # Cells change size where they stand, and a cell that no longer fits between its neighbours
-# goes back and is held, so that no cell moves and no cell is added.
+# goes back and is held, so that no cell moves and no cell is added. With WGS_ROUTE_BUFFERS = 1
+# (A0 levels, which have no frozen placement) repair may also buffer, and legalization then
+# makes room.
+set buffering [expr { [info exists ::env(WGS_ROUTE_BUFFERS)] && $::env(WGS_ROUTE_BUFFERS) == 1 }]
 remove_fillers
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 set masters [dict create]
+set places [dict create]
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [$inst getMaster]
+  dict set places [$inst getName] [$inst getLocation]
 }
 set core [$block getCoreArea]
 set held {}
@@ -131,7 +136,7 @@ proc larger_cell { inst } {
 }
 
 set upsized 0
-for { set round 1 } { $round <= 3 && [sta::max_slew_violation_count] > 0 } { incr round } {
+for { set round 1 } { $round <= 6 && [sta::max_slew_violation_count] > 0 } { incr round } {
   set changed 0
   foreach inst [slew_drivers] {
     if { [lsearch -exact $held [$inst getName]] >= 0 } { continue }
@@ -154,7 +159,16 @@ for { set round 1 } { $round <= 3 && [sta::max_slew_violation_count] > 0 } { inc
 
 # SETUP
 set margin [expr { [info exists ::env(WGS_ROUTE_SETUP_MARGIN)] ? $::env(WGS_ROUTE_SETUP_MARGIN) : 0 }]
-for { set round 1 } { $round <= 3 } { incr round } {
+if { $buffering } {
+  repair_design -slew_margin 0 -cap_margin 0
+  utl::info FLW 759 "After buffering for slew and capacitance: [figures]."
+  repair_timing -setup -setup_margin $margin -skip_last_gasp
+  if { [catch { detailed_placement }] } {
+    detailed_placement -max_displacement {3000 400}
+  }
+  utl::info FLW 756 "Setup repair with buffers, legalized: [figures]."
+}
+for { set round 1 } { !$buffering && $round <= 3 } { incr round } {
   repair_timing -setup -setup_margin $margin -sequence sizeup,swap,vt_swap -skip_last_gasp
   set undone 0
   foreach inst [$block getInsts] {
@@ -183,7 +197,8 @@ for { set round 1 } { $round <= 3 } { incr round } {
       set cell [get_cells -quiet -of_objects [get_property $point pin]]
       if { $cell == "" } { continue }
       set inst [$block findInst [get_full_name $cell]]
-      if { $inst == "NULL" || [dict get $masters [$inst getName]] == [$inst getMaster] } { continue }
+      if { $inst == "NULL" || ![dict exists $masters [$inst getName]]
+           || [dict get $masters [$inst getName]] == [$inst getMaster] } { continue }
       hold_back $inst
       incr reverted
     }
@@ -201,7 +216,9 @@ if { [llength $held] > 0 } {
 set touched [dict create]
 set resized 0
 foreach inst [$block getInsts] {
-  if { [dict get $masters [$inst getName]] == [$inst getMaster] } { continue }
+  set name [$inst getName]
+  if { [dict exists $masters $name] && [dict get $masters $name] == [$inst getMaster]
+       && [dict get $places $name] == [$inst getLocation] } { continue }
   incr resized
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
@@ -217,5 +234,5 @@ foreach net [dict values $touched] {
     odb::dbWire_destroy [$net getWire]
   }
 }
-utl::info FLW 757 "$resized cells resized in place ($upsized for slew), [llength $held] sizes held back, [dict size $touched] nets to route again. Estimate: [figures]."
+utl::info FLW 757 "$resized cells new, resized or moved ($upsized for slew), [llength $held] sizes held back, [dict size $touched] nets to route again. Estimate: [figures]."
 write_db $::env(RESULTS_DIR)/route_timed.odb

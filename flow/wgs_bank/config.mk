@@ -93,3 +93,11 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
   -allow_congestion
 # The bank's global route legalizes again with a wider search after DPL-0036 (grt_legalize.tcl).
 export PRE_GLOBAL_ROUTE_TCL = $(WGS_FLOW)/scripts/grt_legalize.tcl
+
+# REPAIR ON THE ROUTE
+# The first route on the committed outline read -125.8 ps (TNS -9.79 ns) and 257 pins over the
+# slew limit at the finish stage, many of them on nets that the detailed router took longer
+# than the global route. Sizing alone cannot reach those, so the route's repair may buffer as
+# well (route_timing.tcl), with a 10 ps margin over the extraction.
+export WGS_ROUTE_BUFFERS       = 1
+export WGS_ROUTE_SETUP_MARGIN  = 10
