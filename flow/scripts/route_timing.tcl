@@ -92,6 +92,9 @@ proc slew_drivers { } {
     incr count
     set inst [$::block findInst $name]
     if { $inst == "NULL" } {
+      set inst [$::block findInst [string map {[ \\[ ] \\]} $name]]
+    }
+    if { $inst == "NULL" } {
       utl::error FLW 752 "Slew report names $name, which the block lacks."
     }
     set iterm [$inst findITerm $pin]
