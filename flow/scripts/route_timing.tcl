@@ -165,7 +165,15 @@ set margin [expr { [info exists ::env(WGS_ROUTE_SETUP_MARGIN)] ? $::env(WGS_ROUT
 if { $buffering } {
   repair_design -slew_margin 0 -cap_margin 0
   utl::info FLW 759 "After buffering for slew and capacitance: [figures]."
-  repair_timing -setup -setup_margin $margin -skip_last_gasp
+  # Buffer removal would take out the hold buffers on the SRAMs' write data: on the bank it
+  # did, and hold went from +3.7 to -10.9 ps.
+  repair_timing -setup -setup_margin $margin -skip_last_gasp -skip_buffer_removal
+  set hold_margin [expr { [info exists ::env(HOLD_SLACK_MARGIN)] ? $::env(HOLD_SLACK_MARGIN) : 0 }]
+  if { [info exists ::env(WGS_HOLD_CELLS)] && $::env(WGS_HOLD_CELLS) != "" } {
+    unset_dont_use [get_lib_cells $::env(WGS_HOLD_CELLS)]
+  }
+  repair_timing -hold -hold_margin $hold_margin
+  set_dont_use $::env(DONT_USE_CELLS)
   if { [catch { detailed_placement }] } {
     detailed_placement -max_displacement {3000 400}
   }
