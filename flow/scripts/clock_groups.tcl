@@ -1,5 +1,6 @@
 # CLOCK GROUP PROCEDURES
-# Shared by clone_gates.tcl, clock_regions.tcl, balance_regions.tcl and the top's clock probes.
+# Shared by clone_gates.tcl, clock_regions.tcl, balance_regions.tcl, the top's clock trunk and its
+# clock probes.
 
 # Splits sinks ({iterm x y} entries) in halves across their longer side until each group has at
 # most limit sinks within span database units either way.

@@ -86,6 +86,55 @@ foreach partition $partitions span $bounds {
     [expr { $x / double($dbu) }] $moved]
 }
 
+# TRUNK TAPS
+# One trunk net carried every region and gate of its column in the south band (up to 37 loads
+# over 158 x 47 um), and the global route read 118 ps of wire and 357 ps of slew on it where the
+# tree stage's M5 estimate saw 67 and 204 ps (cts-50, grt-31). With WGS_TRUNK_TAP (um) the loads
+# of each side of a column are grouped by place as the regions are, and each group hangs from a
+# tap buffer at its centre, so that a trunk net drives its partition's pin, the other trunk buffer
+# and a few taps only.
+proc trunk_taps { block master net prefix span limit } {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if { ![$iterm isInputSignal] || [[$inst getMaster] isBlock]
+         || [string match clktrunk_* [$inst getName]] } {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    lappend loads [list $iterm $x $y]
+  }
+  if { [llength $loads] == 0 } {
+    return 0
+  }
+  set taps 0
+  foreach group [sink_groups $loads $limit $span] {
+    set tap [odb::dbInst_create $block $master "${prefix}_$taps"]
+    set tap_net [odb::dbNet_create $block "${prefix}_${taps}_clk"]
+    $tap_net setSigType CLOCK
+    [$tap findITerm A] connect $net
+    [$tap findITerm Y] connect $tap_net
+    wgs_move_sinks $group $tap_net $tap
+    incr taps
+  }
+  return $taps
+}
+
+if { [info exists ::env(WGS_TRUNK_TAP)] && $::env(WGS_TRUNK_TAP) != "" } {
+  source $::env(WGS_FLOW)/scripts/clock_groups.tcl
+  set tap_master [[ord::get_db] findMaster $::env(CTS_BUF_LIST)]
+  set tap_span [expr { round($::env(WGS_TRUNK_TAP) * $dbu) }]
+  set tap_limit [expr { [info exists ::env(WGS_TRUNK_TAP_LOADS)] ? $::env(WGS_TRUNK_TAP_LOADS) : 12 }]
+  foreach partition $partitions {
+    set name [$partition getName]
+    foreach side {north south} {
+      set net [$block findNet "clktrunk_${name}_${side}_clk"]
+      set taps [trunk_taps $block $tap_master $net "clktap_${name}_${side}" $tap_span $tap_limit]
+      utl::info FLW 988 "$name: $taps taps on the $side trunk net"
+    }
+  }
+}
+
 set left {}
 foreach iterm [$clock_net getITerms] {
   if { [$iterm isInputSignal] && ![string match clktrunk_* [[$iterm getInst] getName]] } {

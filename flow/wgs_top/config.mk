@@ -98,6 +98,11 @@ export WGS_CLOCK_TRUNK        = $(WGS_TOP_FLOW)/clock_trunk.tcl
 export WGS_TRUNK_BUF          = BUFx16f_ASAP7_75t_L
 export WGS_TRUNK_BUILD        = regions
 export WGS_BALANCE_BUF        = BUFx2_ASAP7_75t_L
+# Trunk taps (clock_trunk.tcl): the regions and gates on each side of a column hang from BUFx12
+# taps over at most 50 um and 12 loads. With one south trunk net of up to 37 loads, cts-50's
+# global route without repair read up to 165 ps of wire and 493 ps of slew on it and put the
+# registers at 628 to 877 ps; with taps 52 and 159 ps, and 583 to 740 ps (probe-topclk-1, -4).
+export WGS_TRUNK_TAP          = 50
 export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
   -buf_list $(CTS_BUF_LIST) -no_insertion_delay
 export WGS_GATE_SINKS         = 16
