@@ -72,6 +72,15 @@ export POST_DETAIL_PLACE_TCL  = $(WGS_TOP_FLOW)/place_report.tcl
 # fourth pass's routed top had 349 pins over 320 ps at the slow corner, nearly all on the
 # outputs and loads of placement's repair buffers on long nets (signoff-11).
 export SLEW_MARGIN            = 20
+# The partitions' timing views carry no slew limit, so repair took their input pins as unlimited:
+# on grt-31 1,855 of them were over 320 ps at SS (u_bank0's write data up to 1,619 ps) while the
+# flow counted 77 violations. partition_slew.tcl gives every pin without a limit the cells' 320 ps
+# for placement repair and, through WGS_FLOW_CONSTRAINTS, for the repair after the tree, whose
+# SDC takes it on to the global route. Placement repair then buffered 1,892 nets in place of 224,
+# and after the global route 20 write-data pins were over the limit in place of 1,563, with
+# u_bank0's worst at -11.6 ps in place of -51.9 ps (probe-topclk-6).
+export PRE_RESIZE_TCL         = $(WGS_TOP_FLOW)/partition_slew.tcl
+export WGS_FLOW_CONSTRAINTS   = $(WGS_TOP_FLOW)/partition_slew.tcl
 
 # CLOCK TREE
 # The partitions' clock pins are sinks with the insertion delay of their views, so the tree

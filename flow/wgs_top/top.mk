@@ -49,6 +49,7 @@ top-floorplan: top-synth
 
 top-place: top-floorplan
 	@$(call wgs_top_restart,3_3_place_gp.odb,$(WGS_TOP_DIR)/scan_stitch.tcl $(WGS_TOP_ROOT)/flow/scripts/scan_procs.tcl)
+	@$(call wgs_top_restart,3_4_place_resized.odb,$(WGS_TOP_DIR)/partition_slew.tcl)
 	@$(call wgs_top_restart,3_5_place_dp.odb,$(WGS_TOP_DIR)/release_regions.tcl $(WGS_TOP_DIR)/place_report.tcl)
 	$(WGS_TOP_ORFS) place
 
@@ -56,7 +57,7 @@ top-cts: top-place
 	@$(call wgs_top_restart,4_1_cts.odb,$(WGS_TOP_ROOT)/flow/scripts/cts_pre.tcl $(WGS_TOP_ROOT)/flow/scripts/cts_post.tcl \
 	  $(WGS_TOP_DIR)/cts_post.tcl $(WGS_TOP_ROOT)/flow/scripts/hold_from_route.tcl \
 	  $(WGS_TOP_ROOT)/flow/scripts/clock_regions.tcl $(WGS_TOP_ROOT)/flow/scripts/balance_regions.tcl \
-	  $(WGS_TOP_DIR)/clock_trunk.tcl)
+	  $(WGS_TOP_DIR)/clock_trunk.tcl $(WGS_TOP_DIR)/partition_slew.tcl)
 	$(WGS_TOP_ORFS) cts
 
 # Global route alone, to judge a run before its detailed route.

@@ -104,7 +104,7 @@ foreach name {u_bank0 u_bank1 u_resv u_bank2 u_bank3} {
 puts "all top registers: [summary $all]"
 report_worst_slack -min
 puts "setup violations [sta::endpoint_violation_count max], hold violations [sta::endpoint_violation_count min]"
-puts "slew violations [sta::max_slew_violation_count] (partitions' pins unlimited)"
+puts "slew violations [sta::max_slew_violation_count] with the database's limits"
 set worst 1e9
 set failing 0
 foreach bank {u_bank0 u_bank1 u_bank2 u_bank3} {

@@ -39,6 +39,9 @@ foreach net [$block getNets] {
     lappend nets $net
   }
 }
+if { [llength $nets] == 0 } {
+  utl::error FLW 998 "top_trunk_route.tcl: no clock trunk nets in $stem"
+}
 set nets [lsort -command { apply {{a b} { string compare [$a getName] [$b getName] }} } $nets]
 
 estimate_parasitics -placement
