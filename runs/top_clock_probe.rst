@@ -172,6 +172,12 @@ route on grt-31's global placement, with both fixes and one thread:
    * - Worst south trunk net: wire, slew
      - 132.0, 394.9 ps
      - 37.4, 115.7 ps
+   * - Trunk and tap loads over 60 ps at TT (worst)
+     - 112 (388.2 ps)
+     - 14 (110.2 ps)
+   * - ``clk`` register and partition pins over 60 ps at TT (worst)
+     - 3 (66.9 ps)
+     - 5 (67.8 ps)
    * - Hold WNS, endpoints (before the routed hold repair)
      - -40.5 ps, 254
      - -12.7 ps, 64
