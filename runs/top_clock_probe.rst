@@ -203,6 +203,42 @@ Global-route repair estimates a new buffer's wires on the signal layers' average
 route, so it found the leg within the limit and left it. 137 slew violations remain, and of the
 24 partition pins among them, ``rcmd_node[5]`` at the four banks is the worst (998.8 ps).
 
+Long legs
+---------
+
+``grt_pre.tcl`` can add a maximum wire length to the global route's slew repair
+(``WGS_GRT_MAX_WIRE_LENGTH``). We probed it on probe-topclk-6's database, with the flow's slew
+repair, an incremental route and its setup repair run again (``runs/probes/top_wire_length.tcl``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step (probe-topclk-8, 200 um)
+     - Setup WNS, TNS
+     - Endpoints
+     - ``wr_data``: worst slack, pins over 320 ps
+     - Slew violations
+   * - probe-topclk-6
+     - -99.3 ps, -0.271 ns
+     - 10
+     - -99.3 ps, 20
+     - 137
+   * - slew repair: 138 long wires, 232 buffers in 373 nets
+     - -227.6 ps, -0.802 ns
+     - 27
+     - -67.8 ps, 0
+     - 106
+   * - setup repair: 28 buffers in, 46 out, 198 resized
+     - -148.2 ps, -0.198 ns
+     - 4
+     - -39.9 ps, 7
+     - 122
+
+The write data gained 59 ps, but a scan path from ``scan_in[12]`` to ``u_pt_stage2`` crossed
+``u_bank1``, took its new buffer at the far side of the partition and read -150.0 ps on the written
+database, with 332 ps on the wire across the bank. Setup repair also took out buffers that slew repair had put
+in, so write-data pins went over the limit again. The setting therefore stays off.
+
 Not done
 --------
 
