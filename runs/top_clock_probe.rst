@@ -109,8 +109,8 @@ trunk buffer and two to five taps. The tree stage from cts-50's placement (4 min
 thread) put the groups at 604.3 to 661.2 ps after 2,399 balance buffers (3,318 in cts-50), and
 its hold repair ended at +0.8 ps with 3,957 buffers (cts-50: -3.4 ps, 4,324). At TT the worst
 slew at a trunk net's load fell from 475.8 to 152.4 ps and the loads over 60 ps from 114 to 17
-(``runs/probes/top_trunk_slew_tt.tcl``). The register and partition clock pins over 60 ps at TT
-rose from 3 (worst 67.2 ps) to 11 (worst 70.3 ps), so the leaf trees are unchanged in kind.
+(``runs/probes/top_trunk_slew_tt.tcl``). The register and partition clock pins over 60 ps at TT,
+which hang on the regions' own trees, rose from 3 to 11, and the worst from 67.2 to 70.3 ps.
 
 Write data
 ----------
@@ -118,8 +118,8 @@ Write data
 Each ``wr_data`` bit is one net from ``u_steer`` to the same pin of all four banks. Placement
 repair split it into a repeater chain, and the chain's last buffer stood next to ``u_bank1``'s
 pin and drove a 192 um leg to ``u_bank0``'s. Repair never saw that leg, because the partitions'
-timing views carry no slew limit and the SDC sets none. ``report_check_types`` listed 77 slew
-violations on grt-31. With ``set_max_transition 320 [current_design]`` it lists 1,977, and 1,855
+timing views carry no slew limit and the SDC sets none. The timer counted 77 slew violations on
+grt-31. With ``set_max_transition 320 [current_design]`` it counts 1,977, and 1,855
 of them are partition input pins. These include 1,563 ``wr_data`` pins, of which 583 are at
 ``u_bank0`` and 636 at ``u_bank3``, and the worst reads 2,067 ps. The stand-in views of the
 first passes had ``default_max_transition : 320``, so the limit was lost when the real views
@@ -130,8 +130,8 @@ The fix is ``partition_slew.tcl``, which sets that limit. It runs before placeme
 the global route. A probe on grt-31 ran global-route slew repair again with the limit
 (probe-topclk-5, ``runs/probes/top_pin_slew.tcl``). It left 27 ``wr_data`` pins over 320 ps in
 place of 1,563. Setup repair was not run again, and the write-data slack fell to -100.4 ps at
-``u_bank0`` and -107.2 ps at ``u_bank3``. The probe stopped on an error after its report, before
-it wrote its database.
+``u_bank0`` and -107.2 ps at ``u_bank3``. The probe's script file changed while it ran, so it
+stopped on an error after its report and wrote no database.
 
 Both fixes through the flow
 ---------------------------
