@@ -234,7 +234,12 @@ repair, an incremental route and its setup repair run again (``runs/probes/top_w
      - -39.9 ps, 7
      - 122
 
-The write data gained 59 ps, but a scan path from ``scan_in[12]`` to ``u_pt_stage2`` crossed
+At 120 um (probe-topclk-7) slew repair found 4,234 long wires and inserted 4,357 buffers
+(RSZ-0065 warns below 151 um). Before setup repair the write data read -126.1 ps on 64 endpoints
+at ``u_bank3`` and the design -237.9 ps (TNS -3.355 ns, 89 endpoints). The incremental route
+after setup repair then stopped with congestion (GRT-0116), so that probe has no final figure.
+
+At 200 um the write data gained 59 ps, but a scan path from ``scan_in[12]`` to ``u_pt_stage2`` crossed
 ``u_bank1``, took its new buffer at the far side of the partition and read -150.0 ps on the written
 database, with 332 ps on the wire across the bank. Setup repair also took out buffers that slew repair had put
 in, so write-data pins went over the limit again. The setting therefore stays off.
@@ -251,5 +256,9 @@ Not done
   unbuffered link of about 170 um over their partition (up to 44.4 ps of wire and 140 ps of slew
   on probe-topclk-4).
 - A partition pin with a balance chain hangs on a BUFx2 (``u_bank3/clk`` at 101 ps of slew in
-  probe-topclk-6). This was not changed.
+  probe-topclk-6). A BUFx12 next to the pin in place of the BUFx2 was probed on the taps' tree
+  stage (probe-topclk-9, global route without repair). The clock pins over 60 ps at TT fell
+  from 11 to 0, but the banks' pins came 10 to 35 ps earlier (``u_bank3`` 376.3 ps in place
+  of 408.7 ps), which the write data into ``u_bank3`` would lose, and the latest register rose
+  from 739.8 to 761.5 ps. The change was not kept.
 - Hold after the tree was not repaired again on probe-topclk-6's global route.
