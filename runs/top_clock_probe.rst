@@ -5,8 +5,9 @@ The top's global route on the moved partition row (grt-31, on the tree stage cts
 two classes of setup misses. Every endpoint lay at ``u_bank0``'s ``wr_data``, and the top's
 registers were clocked about 100 ps later than the banks' port registers. We looked for the
 causes on copies of cts-50 and grt-31 and tried each fix on a probe. Figures are at SS with
-global-route parasitics unless a line says otherwise. The register arrivals are the rise arrivals
-at the clock pins of the top's ``clk`` registers (4,761, or 4,758 after probe-topclk-6's placement) (``runs/probes/top_trunk_arrival.tcl``).
+global-route parasitics unless a line says otherwise. The register arrivals are the rise
+arrivals at the clock pins of the top's ``clk`` registers, 4,761 of them (4,758 after
+probe-topclk-6's placement), as ``runs/probes/top_trunk_arrival.tcl`` reads them.
 
 The worst path of grt-31::
 
@@ -186,11 +187,10 @@ route on grt-31's global placement, with both fixes and one thread:
      - 1 h 9 min on 1 thread, 3.4 GB
 
 The registers arrive 58 ps earlier on average and 61 ps earlier at the latest, and
-``u_bank0``'s class is nearly closed.
-The worst path moved to ``u_bank3``. It runs from a ``u_steer`` register in ``u_bank0``'s column
-at 619.1 ps, and one leg of its repeater chain is a 240 um two-pin net under the partition row
-that the router put mostly on M2 (181 um). That leg takes 232.8 ps of wire and reaches 709 ps of
-slew::
+``u_bank0``'s class is nearly closed. The worst path moved to ``u_bank3``. It runs from a
+``u_steer`` register in ``u_bank0``'s column at 619.1 ps, and one leg of its repeater chain is a
+240 um two-pin net under the partition row that the router put mostly on M2 (181 um). That leg
+takes 232.8 ps of wire and reaches 709 ps of slew::
 
     u_steer.wr_data[13]$_DFF_P_/CLK                       619.12
     place30905/Y (BUFx6f_ASAP7_75t_SL)   50.9 fF         1007.05
@@ -239,16 +239,18 @@ At 120 um (probe-topclk-7) slew repair found 4,234 long wires and inserted 4,357
 at ``u_bank3`` and the design -237.9 ps (TNS -3.355 ns, 89 endpoints). The incremental route
 after setup repair then stopped with congestion (GRT-0116), so that probe has no final figure.
 
-At 200 um the write data gained 59 ps, but a scan path from ``scan_in[12]`` to ``u_pt_stage2`` crossed
-``u_bank1``, took its new buffer at the far side of the partition and read -150.0 ps on the written
-database, with 332 ps on the wire across the bank. Setup repair also took out buffers that slew repair had put
-in, so write-data pins went over the limit again. The setting therefore stays off.
+At 200 um the write data gained 59 ps, but a scan path from ``scan_in[12]`` to
+``u_pt_stage2`` crossed ``u_bank1``, took its new buffer at the far side of the partition and
+read -150.0 ps on the written database, with 332 ps on the wire across the bank. Setup repair
+also took out buffers that slew repair had put in, so write-data pins went over the limit
+again. The setting therefore stays off. Note that probe-topclk-6's database, read again, gives
+-0.271 ns and 10 endpoints where its stage reported -0.290 ns and 11.
 
 Not done
 --------
 
-- No detailed route, extraction or sign-off has seen either fix. The probes have no pin access
-  before their global routes, so their routes differ a little from the flow's.
+- No detailed route, extraction or sign-off has seen either fix. Probes 1 to 4 and 9 route
+  without pin access, so their routes differ a little from the flow's.
 - The M2 routes of the trunk nets in grt-31 were not reproduced, so their cause in the router is
   not known.
 - A balance target taken from the partitions' port registers and a repair of clock nets on
@@ -261,4 +263,5 @@ Not done
   from 11 to 0, but the banks' pins came 10 to 35 ps earlier (``u_bank3`` 376.3 ps in place
   of 408.7 ps), which the write data into ``u_bank3`` would lose, and the latest register rose
   from 739.8 to 761.5 ps. The change was not kept.
-- Hold after the tree was not repaired again on probe-topclk-6's global route.
+- Hold at the global route (-12.7 ps on 64 endpoints in probe-topclk-6) was not repaired,
+  since the flow repairs hold after the tree only.

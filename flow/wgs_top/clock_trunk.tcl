@@ -124,7 +124,8 @@ if { [info exists ::env(WGS_TRUNK_TAP)] && $::env(WGS_TRUNK_TAP) != "" } {
   source $::env(WGS_FLOW)/scripts/clock_groups.tcl
   set tap_master [[ord::get_db] findMaster $::env(CTS_BUF_LIST)]
   set tap_span [expr { round($::env(WGS_TRUNK_TAP) * $dbu) }]
-  set tap_limit [expr { [info exists ::env(WGS_TRUNK_TAP_LOADS)] ? $::env(WGS_TRUNK_TAP_LOADS) : 12 }]
+  set tap_limit [expr { [info exists ::env(WGS_TRUNK_TAP_LOADS)]
+                         ? $::env(WGS_TRUNK_TAP_LOADS) : 12 }]
   foreach partition $partitions {
     set name [$partition getName]
     foreach side {north south} {
