@@ -72,6 +72,15 @@ export POST_DETAIL_PLACE_TCL  = $(WGS_TOP_FLOW)/place_report.tcl
 # fourth pass's routed top had 349 pins over 320 ps at the slow corner, nearly all on the
 # outputs and loads of placement's repair buffers on long nets (signoff-11).
 export SLEW_MARGIN            = 20
+# The partitions' timing views carry no slew limit, so repair took their input pins as unlimited:
+# on grt-31 1,855 of them were over 320 ps at SS (u_bank0's write data up to 1,619 ps) while the
+# flow counted 77 violations. partition_slew.tcl gives every pin without a limit the cells' 320 ps
+# for placement repair and, through WGS_FLOW_CONSTRAINTS, for the repair after the tree, whose
+# SDC takes it on to the global route. Placement repair then buffered 1,892 nets in place of 224,
+# and after the global route 20 write-data pins were over the limit in place of 1,563, with
+# u_bank0's worst at -11.6 ps in place of -51.9 ps (probe-topclk-6).
+export PRE_RESIZE_TCL         = $(WGS_TOP_FLOW)/partition_slew.tcl
+export WGS_FLOW_CONSTRAINTS   = $(WGS_TOP_FLOW)/partition_slew.tcl
 
 # CLOCK TREE
 # The partitions' clock pins are sinks with the insertion delay of their views, so the tree
@@ -98,6 +107,11 @@ export WGS_CLOCK_TRUNK        = $(WGS_TOP_FLOW)/clock_trunk.tcl
 export WGS_TRUNK_BUF          = BUFx16f_ASAP7_75t_L
 export WGS_TRUNK_BUILD        = regions
 export WGS_BALANCE_BUF        = BUFx2_ASAP7_75t_L
+# Trunk taps (clock_trunk.tcl): the regions and gates on each side of a column hang from BUFx12
+# taps over at most 50 um and 12 loads. With one south trunk net of up to 37 loads, cts-50's
+# global route without repair read up to 165 ps of wire and 493 ps of slew on it and put the
+# registers at 628 to 877 ps; with taps 52 and 159 ps, and 583 to 740 ps (probe-topclk-1, -4).
+export WGS_TRUNK_TAP          = 50
 export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
   -buf_list $(CTS_BUF_LIST) -no_insertion_delay
 export WGS_GATE_SINKS         = 16
@@ -119,6 +133,11 @@ export SKIP_INCREMENTAL_REPAIR = 0
 # 13 s an iteration over 1,472 endpoints (-58.9 ps, input ports into the ingress registers), a
 # projected five hours; it was stopped (grt-14).
 export WGS_GRT_REPAIR = setup
+# With WGS_GRT_MAX_WIRE_LENGTH (um) the global route's slew repair also splits every longer wire
+# (grt_pre.tcl), for legs such as the 240 um one into u_bank3's write data that the router put
+# on M2. It is off. At 200 um the write data went from -99.3 to -39.9 ps, but a scan path over
+# u_bank1 took its new buffer beyond the partition and fell to -150.0 ps (probe-topclk-8).
+export WGS_GRT_MAX_WIRE_LENGTH =
 # With WGS_HOLD_FROM_ROUTE = 1 the tree stage's hold repair reads the routed clock (cts_post.tcl
 # here): the tree is routed globally once, and each register that the route makes worse for hold
 # gets that much more hold uncertainty for the repair. A pin's uncertainty replaces the clock's,
