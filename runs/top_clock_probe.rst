@@ -206,9 +206,9 @@ route, so it found the leg within the limit and left it. 137 slew violations rem
 Long legs
 ---------
 
-``grt_pre.tcl`` can add a maximum wire length to the global route's slew repair
-(``WGS_GRT_MAX_WIRE_LENGTH``). We probed it on probe-topclk-6's database, with the flow's slew
-repair, an incremental route and its setup repair run again (``runs/probes/top_wire_length.tcl``):
+A maximum wire length for the global route's slew repair was probed on probe-topclk-6's
+database, with the flow's slew repair, an incremental route and its setup repair run again
+(``runs/probes/top_wire_length.tcl``):
 
 .. list-table::
    :header-rows: 1

@@ -54,17 +54,3 @@ if { [info exists ::env(WGS_GRT_REPAIR)] && $::env(WGS_GRT_REPAIR) == "setup" } 
     return [wgs_repair_timing {*}$args]
   }
 }
-
-# MAXIMUM WIRE LENGTH
-# Slew repair places its buffers on an estimate of the signal layers' average, so a long leg that
-# the router puts on M2 can pass it and still miss the limit on the route. With
-# WGS_GRT_MAX_WIRE_LENGTH (um) the flow's slew repair also splits every longer wire.
-if { [info exists ::env(WGS_GRT_MAX_WIRE_LENGTH)] && $::env(WGS_GRT_MAX_WIRE_LENGTH) != "" } {
-  rename repair_design wgs_repair_design
-  proc repair_design { args } {
-    if { "-max_wire_length" ni $args } {
-      lappend args -max_wire_length $::env(WGS_GRT_MAX_WIRE_LENGTH)
-    }
-    return [wgs_repair_design {*}$args]
-  }
-}

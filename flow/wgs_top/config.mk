@@ -133,11 +133,11 @@ export SKIP_INCREMENTAL_REPAIR = 0
 # 13 s an iteration over 1,472 endpoints (-58.9 ps, input ports into the ingress registers), a
 # projected five hours; it was stopped (grt-14).
 export WGS_GRT_REPAIR = setup
-# With WGS_GRT_MAX_WIRE_LENGTH (um) the global route's slew repair also splits every longer wire
-# (grt_pre.tcl), for legs such as the 240 um one into u_bank3's write data that the router put
-# on M2. It is off. At 200 um the write data went from -99.3 to -39.9 ps, but a scan path over
-# u_bank1 took its new buffer beyond the partition and fell to -150.0 ps (probe-topclk-8).
-export WGS_GRT_MAX_WIRE_LENGTH =
+# A maximum wire length for the global route's slew repair, for legs such as the 240 um one into
+# u_bank3's write data that the router put on M2, was probed and is not used: at 200 um the write
+# data went from -99.3 to -39.9 ps, but a scan path over u_bank1 took its new buffer beyond the
+# partition and fell to -150.0 ps (probe-topclk-8). grt_pre.tcl, which wgs_resv's signed-off
+# route also reads, stays as it was.
 # With WGS_HOLD_FROM_ROUTE = 1 the tree stage's hold repair reads the routed clock (cts_post.tcl
 # here): the tree is routed globally once, and each register that the route makes worse for hold
 # gets that much more hold uncertainty for the repair. A pin's uncertainty replaces the clock's,
