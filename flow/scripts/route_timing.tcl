@@ -165,8 +165,9 @@ set margin [expr { [info exists ::env(WGS_ROUTE_SETUP_MARGIN)] ? $::env(WGS_ROUT
 if { $buffering } {
   repair_design -slew_margin 0 -cap_margin 0
   utl::info FLW 759 "After buffering for slew and capacitance: [figures]."
-  # Buffer removal would take out the hold buffers on the SRAMs' write data: on the bank it
-  # did, and hold went from +3.7 to -10.9 ps.
+  # Buffer removal is kept off so that the hold buffers on the SRAMs' write data stay. The slew
+  # buffers above took the bank's hold from +3.7 to -10.9 ps, and the hold repair below brought
+  # it to +10.0 ps on the estimate (rt-2).
   repair_timing -setup -setup_margin $margin -skip_last_gasp -skip_buffer_removal
   set hold_margin [expr { [info exists ::env(HOLD_SLACK_MARGIN)] ? $::env(HOLD_SLACK_MARGIN) : 0 }]
   if { [info exists ::env(WGS_HOLD_CELLS)] && $::env(WGS_HOLD_CELLS) != "" } {

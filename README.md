@@ -25,31 +25,37 @@ The RTL of every level is complete at `NODES` = 32. Since its freeze (commit f22
 changed once, in `wgs_resv`'s descriptor path, for the lock-in that the workload showed on
 seeds 13 and 16 (runs/throughput.rst). The first floorplan took every level to GDS with a whole
 sign-off run (runs/fourth_pass.rst, runs/fifth_pass.rst). The second floorplan is built from
-the sixth pass on; the latest pass is runs/eighth_pass.rst.
+the sixth pass on; the latest pass is runs/ninth_pass.rst.
 
 - `wgs_resv` (A0) at 91 x 163.59 um is signed off: SIGNOFF PASS with +12.5 ps setup and
   +8.1 ps hold at 46.7% utilization (signoff-23, runs/sixth_pass.rst).
 - `wgs_bank` at 180 x 163.59 um: port registers stand at their pins (`port_registers.tcl`)
-  and are clocked near the mean arrival of all registers (`balance_ports.tcl`), the record
-  outputs' late leaves now driven from two levels up: 303.3 to 339.3 ps against 319.2 ps at
-  the tree stage, 0.0 ps setup and +5.5 ps hold (cts-51). Its global route has no overflow
-  and reads -65.2 ps on write data into an SRAM (grt-32). Its detailed route, threshold ECO and
-  sign-off are not done.
+  and are clocked near the mean arrival of all registers (`balance_ports.tcl`): 303.3 to
+  339.3 ps against 319.2 ps at the tree stage (cts-51). Its route has no violations
+  (route-23) and reads -125.8 ps into an SRAM's write data behind two hold buffers, -52.5 ps
+  after the threshold ECO (vt-11), with 223 pins over the slew limit. Repair on the route's own
+  extraction (`route_timing.tcl`) estimates +10.1 ps setup, +10.0 ps hold and 126 slew pins
+  (rt-2); the route of the nets it touched and the sign-off are not done (runs/ninth_pass.rst).
 - `wgs_top` at 868 x 251.16 um: the partition row now stands 0.378 um into the global router's
   tiles, which cleared every overflow under the banks' north edge (grt-29 probe, grt-31). After
   global-route repair it reads -51.9 ps into `u_bank0`'s `wr_data` pins, and its registers
-  arrive at 642.8 to 707.1 ps at the tree stage (cts-50). Its power grid was redesigned from a
-  drop map on the placed top (runs/top_ir.rst, estimate 1.60% and 1.73% with the register
-  port, scan and resets held, 3.53% and 4.05% at default activity). It has not been routed in
-  detail on the second floorplan.
+  arrive at 642.8 to 707.1 ps at the tree stage (cts-50). Trunk taps and a slew limit on the
+  partitions' pins bring the registers to 607 to 740 ps and `u_bank0`'s write data to -11.6 ps
+  on a probe, with a 240 um leg into `u_bank3` left at -99.3 ps (probe-topclk-6,
+  runs/top_clock_probe.rst). Its power grid was redesigned from a drop map on the placed top
+  (runs/top_ir.rst, estimate 1.60% and 1.73% with the register port, scan and resets held,
+  3.53% and 4.05% at default activity). It has not been routed in detail on the second
+  floorplan.
 - B0 (`wgs_resv_b0`): both ECOs are specified (Tahoma-WGS interface, Guard and commit check),
   patched into A0's signed-off database (289 cells added, none moved, proved equal to the B0
   netlist, runs/b0_eco.rst) and routed clean. Its first whole sign-off (signoff-24) failed only
   on slack (-374.2 ps on the register read) and slew, where the patch had hung new loads on an
   unbuffered A0 net; a timing stage (`b0_timing.tcl`) now moves those loads behind A0's
   buffers and sizes cells in place; the second route is clean and misses by 95.7 ps on the
-  register read, with 45 pins over the slew limit (signoff-25). The reservation loop with
-  the guard reads +25.7 ps on the first route and +103.9 ps on the second (DR-8, loop-1, loop-2); the register read still misses by 95.7 ps on the second.
+  register read, with 45 pins over the slew limit (signoff-25). Sizing on the route's own
+  extraction estimates +20.5 ps and no slew pin with 64 cells resized in place (rt-1); its
+  route stopped on a pin without access (b0-route-3). The reservation loop with the guard
+  reads +25.7 ps on the first route and +103.9 ps on the second (DR-8, loop-1, loop-2).
 
 ## Targets and measured results
 
@@ -60,7 +66,7 @@ estimates. B0 has been patched into A0's database and routed; its last whole sig
 
 | Target (specification) | Goal | A0 measured | Run | B0 measured | Run |
 |---|---|---|---|---|---|
-| Main clock at SS, 0.63 V, 100 C with OCV | 1.111 ns, WNS >= 0 | `wgs_resv` +12.5 ps (sign-off); bank -49.4 ps (first floorplan), -65.2 ps at global route on the second; top +2.4 ps (first floorplan), -51.9 ps at global route on the second | signoff-23, signoff-19, grt-32, signoff-16, grt-31 | `wgs_resv_b0` -374.2 ps on the first route (sign-off) | signoff-24 |
+| Main clock at SS, 0.63 V, 100 C with OCV | 1.111 ns, WNS >= 0 | `wgs_resv` +12.5 ps (sign-off); bank -49.4 ps (first floorplan), -52.5 ps routed on the second after the threshold ECO (own extraction, no sign-off run); top +2.4 ps (first floorplan), -51.9 ps at global route on the second | signoff-23, signoff-19, vt-11, signoff-16, grt-31 | `wgs_resv_b0` -374.2 ps on the first route (sign-off) | signoff-24 |
 | Hold at FF | WNS >= 0 | `wgs_resv` +8.1 ps (sign-off); bank -1.3 ps; top -42.7 ps on 494 shader-engine inputs | signoff-23, signoff-19, signoff-16 | not built | |
 | Reservation loop margin | >= 100 ps | 110.5 ps routed (first floorplan) | loop-4 | +103.9 ps with the guard, second B0 route (+25.7 on the first) | loop-2, loop-1 |
 | Records in and out per cycle | 4.0 | 4.0 and 4.0 on seeds 1, 13 and 16, judged by the run (13 and 16 read 3.9092 and 3.9383 before the lock-in fix); seeds 1 to 16 all 4.0 | bench `+test=workload +workload_seeds=1,13,16`, runs/throughput.rst | 4.0 and 4.0 with the guard at 0 | signoff-21 |
@@ -126,6 +132,14 @@ LVT to their SLVT twins, which share their layout but for the implant, so no wir
 paths under the hold margin go one flavour slower, SLVT to LVT and LVT to RVT, with the same
 rule, and a swap on a path that then misses setup is taken back. `HANDOFF_VARIANT=base` (at
 the top `WGS_TOP_HANDOFF=base`) hands off the route as it came.
+
+After the threshold ECO the bank (`ROUTE_TIMING_wgs_bank`), and B0 after its route, go through
+a repair on the route's own extraction (`flow/scripts/route_timing.tcl`, with
+`extract_spef.tcl` in a session of its own): drivers over the slew limit are upsized and cells
+sized for setup in place, in the bank buffers are added and legalized as well
+(`WGS_ROUTE_BUFFERS`), and the nets on every changed cell are routed again
+(`eco_route.tcl`). That route still walks the whole layout: on the bank its pin access alone
+took 1 h 17 min on eight threads (route-24).
 
 The routed ECO stage (`make bank-eco`, `resv-eco`, `top-eco`) repairs the routed database
 against extracted parasitics and routes it again in full. It is run by hand, since its full
