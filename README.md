@@ -96,7 +96,7 @@ runs `make ci`: the sign-off command's lock, design and bench checks with mutant
 its early constraint checks on every level, the flow of `wgs_bank` through global placement,
 the partitions' floorplan and scan target check, and the top's floorplan check (`make
 top-check`, with `top-check-bad` showing it fail). It needs the tools below. On a clean
-checkout it took about 12 min 30 s while the bank's detailed route ran beside it (eighth pass), and about 6 to 7 min on
+checkout it took 10 min 10 s on this machine in the ninth pass, and about 6 to 7 min on
 an idle machine before the top's floorplan joined it.
 
 ## Build and sign-off
