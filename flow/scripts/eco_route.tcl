@@ -12,7 +12,11 @@ set_thread_count $::env(NUM_CORES)
 
 # DETAILED ROUTE
 # Pin access can stop with DRT-1231 on a net that the patch left alone, beside a new cell. Such
-# nets lose their wires as well, and the router starts again.
+# nets lose their wires as well, and the router starts again. The router can also stop in a later
+# iteration with "Pin <inst>/<pin> does not have access point", when it rips up a net whose pin
+# access was planned among wires that stay (b0-route-3: no cell near that pin had changed). Then
+# every signal and clock net on a cell within 2 um and one row of that instance loses its wire, so
+# that pin access is planned again without them.
 set attempt 1
 while { 1 } {
   utl::teeStringBegin
@@ -27,6 +31,34 @@ while { 1 } {
     lappend names $name
   }
   set cleared 0
+  foreach { line pin } [regexp -all -inline -line \
+      {DRT-1231\] Pin (\S+) does not have access point} $messages] {
+    set name [string range $pin 0 [expr { [string last / $pin] - 1 }]]
+    set inst [$block findInst $name]
+    if { $inst == "NULL" } {
+      set inst [$block findInst [string map {\\ {}} $name]]
+    }
+    if { $inst == "NULL" } {
+      utl::error FLW 736 "No instance $name for the pin that has no access point."
+    }
+    set box [$inst getBBox]
+    set x0 [expr { [$box xMin] - 2000 }]
+    set x1 [expr { [$box xMax] + 2000 }]
+    set y0 [expr { [$box yMin] - [$box getDY] }]
+    set y1 [expr { [$box yMax] + [$box getDY] }]
+    foreach other [$block getInsts] {
+      set b [$other getBBox]
+      if { [$b xMax] < $x0 || [$b xMin] > $x1 || [$b yMax] < $y0 || [$b yMin] > $y1 } {
+        continue
+      }
+      foreach iterm [$other getITerms] {
+        set net [$iterm getNet]
+        if { $net != "NULL" && [lsearch -exact {SIGNAL CLOCK} [$net getSigType]] >= 0 } {
+          lappend names [$net getName]
+        }
+      }
+    }
+  }
   foreach name [lsort -unique $names] {
     set net [$block findNet $name]
     if { $net != "NULL" && [$net getWire] != "NULL" } {
