@@ -246,6 +246,54 @@ also took out buffers that slew repair had put in, so write-data pins went over 
 again. The setting therefore stays off. Note that probe-topclk-6's database, read again, gives
 -0.271 ns and 10 endpoints where its stage reported -0.290 ns and 11.
 
+Resistance-aware global route
+-----------------------------
+
+probe-topclk-10 ran the flow's global route stage again on probe-topclk-6's tree stage, with
+the same scripts, views and single thread, and with ``ENABLE_RESISTANCE_AWARE = 1`` (the flow's
+``global_route -resistance_aware``), which weighs each layer's resistance for the nets that
+timing finds critical. The figures after the stage, read the same way on both databases
+(global-route parasitics, slow corner):
+
+.. list-table::
+   :header-rows: 1
+
+   * - 
+     - probe-topclk-6
+     - probe-topclk-10
+   * - Global-route slew repair: violations, buffers
+     - 1,020, 1,041
+     - 627, 598
+   * - Setup endpoints before setup repair
+     - 89
+     - 3 (worst -24.4 ps)
+   * - Setup WNS, TNS after repair
+     - -99.3 ps, -0.271 ns
+     - +0.8 ps, 0
+   * - ``wr_data``: worst slack, pins over 320 ps
+     - -99.3 ps (``u_bank3``), 20
+     - +0.8 ps (``u_bank3``), 0
+   * - Slew violations
+     - 137
+     - 52
+   * - Hold WNS, endpoints
+     - -12.7 ps, 64
+     - -15.1 ps, 2
+   * - Registers: earliest, mean, latest
+     - 607.1, 642.3, 740.5 ps
+     - 570.2, 618.0, 719.8 ps
+   * - Demand on M2, M3, M4, M5, M6, M7
+     - 45.6, 17.7, 42.6, 12.0, 24.5, 1.9%
+     - 45.6, 12.5, 37.8, 9.0, 31.7, 2.3%
+   * - Stage time on one thread, peak memory
+     - 1 h 9 min, 3.4 GB
+     - 1 h 43 min, 3.4 GB
+
+The write-data legs into ``u_bank3`` are now about 99 um long, each behind a BUFx12f, and the
+worst of them still runs 90 um on M2 (``wr_data[30]``, 154 ps of slew). The setting is taken
+into the top's configuration. It was not tried with a detailed route, and the partitions, whose
+routes are made, do not use it.
+
 Not done
 --------
 

@@ -158,6 +158,15 @@ export WGS_LAYER_ADJUSTMENTS = M7 0.10
 # u_resv on M7 in a probe (114 and 104 um against 312 and 293 um).
 export WGS_GRT_PARTITIONS_AS_CELLS = 1
 
+# The router weighs each layer's resistance for the nets that timing finds critical
+# (ENABLE_RESISTANCE_AWARE, the flow's -resistance_aware). Without it the write-data leg into
+# u_bank3 ran 181 of its 240 um on M2 and read -99.3 ps at the global route (probe-topclk-6).
+# With it, on the same tree stage, 3 endpoints failed before setup repair in place of 89 and the
+# global route ended at +0.8 ps, with 52 slew pins in place of 137 and hold at -15.1 ps in place
+# of -12.7 ps; the global route stage took 1 h 43 min on one thread in place of 1 h 9 min
+# (probe-topclk-10).
+export ENABLE_RESISTANCE_AWARE = 1
+
 # FINISH
 export PRE_FINAL_REPORT_TCL = $(WGS_TOP_FLOW)/final_pre.tcl
 # The partitions' layouts come from their own flows. Their fakeram cells are empty.
