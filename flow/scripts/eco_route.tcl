@@ -72,7 +72,30 @@ while { 1 } {
   utl::warn FLW 732 "Attempt $attempt stopped with DRT-1231; $cleared more nets lose their wires."
   incr attempt
 }
+# A route that ends with violations that the router no longer mends goes again once with the
+# wires of every signal and clock net in the report cleared (b0-route-4 kept 88 from its fourth
+# iteration to its last).
 set violations [detailed_route_num_drvs]
+if { $violations > 0 && $attempt < 5 } {
+  set fh [open $::env(REPORTS_DIR)/b0_route_drc.rpt]
+  set report [read $fh]
+  close $fh
+  set cleared 0
+  foreach { item name } [regexp -all -inline {net:(\S+)} $report] {
+    set net [$block findNet $name]
+    if { $net != "NULL" && [lsearch -exact {SIGNAL CLOCK} [$net getSigType]] >= 0
+         && [$net getWire] != "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+      incr cleared
+    }
+  }
+  if { $cleared == 0 } {
+    utl::error FLW 737 "The ECO's route left $violations violations on no signal or clock net's wire."
+  }
+  utl::warn FLW 738 "The route left $violations violations; $cleared nets in them lose their wires and the route goes again."
+  detailed_route -output_drc $::env(REPORTS_DIR)/b0_route_drc.rpt -verbose 1
+  set violations [detailed_route_num_drvs]
+}
 if { $violations > 0 } {
   utl::error FLW 733 "The ECO's route left $violations violations."
 }

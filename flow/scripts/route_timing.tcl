@@ -223,14 +223,28 @@ if { [llength $held] > 0 } {
 }
 
 # ROUTE AGAIN
-# Every net on a resized cell loses its wires, and the global router's guides lead the
-# detailed route of those nets (eco_route.tcl).
+# Every net on a new, moved or resized cell loses its wires, and the global router's guides lead
+# the detailed route of those nets (eco_route.tcl). A cell that only changed flavour (LVT, SLVT,
+# RVT) keeps its nets' wires, since the flavours share size, pins and obstructions (as in
+# vt_eco.tcl). On B0 those nets had taken fan-outs of 20 to 75 pins into the route again, and the
+# route ended with 88 violations around them (b0-route-4).
+proc same_layout { a b } {
+  regsub {_ASAP7_75t_(L|SL|R)$} [$a getName] {} a
+  regsub {_ASAP7_75t_(L|SL|R)$} [$b getName] {} b
+  return [expr { $a == $b }]
+}
 set touched [dict create]
 set resized 0
+set flavoured 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if { [dict exists $masters $name] && [dict get $masters $name] == [$inst getMaster]
-       && [dict get $places $name] == [$inst getLocation] } { continue }
+  if { [dict exists $masters $name] && [dict get $places $name] == [$inst getLocation] } {
+    if { [dict get $masters $name] == [$inst getMaster] } { continue }
+    if { [same_layout [dict get $masters $name] [$inst getMaster]] } {
+      incr flavoured
+      continue
+    }
+  }
   incr resized
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
@@ -246,5 +260,5 @@ foreach net [dict values $touched] {
     odb::dbWire_destroy [$net getWire]
   }
 }
-utl::info FLW 757 "$resized cells new, resized or moved ($upsized for slew), [llength $held] sizes held back, [dict size $touched] nets to route again. Estimate: [figures]."
+utl::info FLW 757 "$resized cells new, resized or moved ($upsized for slew), $flavoured of another flavour only, [llength $held] sizes held back, [dict size $touched] nets to route again. Estimate: [figures]."
 write_db $::env(RESULTS_DIR)/route_timed.odb
