@@ -25,7 +25,7 @@ The RTL of every level is complete at `NODES` = 32. Since its freeze (commit f22
 changed once, in `wgs_resv`'s descriptor path, for the lock-in that the workload showed on
 seeds 13 and 16 (runs/throughput.rst). The first floorplan took every level to GDS with a whole
 sign-off run (runs/fourth_pass.rst, runs/fifth_pass.rst). The second floorplan is built from
-the sixth pass on; the latest pass is runs/ninth_pass.rst.
+the sixth pass on; the latest pass is runs/tenth_pass.rst.
 
 - `wgs_resv` (A0) at 91 x 163.59 um is signed off: SIGNOFF PASS with +12.5 ps setup and
   +8.1 ps hold at 46.7% utilization (signoff-23, runs/sixth_pass.rst).
@@ -35,7 +35,10 @@ the sixth pass on; the latest pass is runs/ninth_pass.rst.
   (route-23) and reads -125.8 ps into an SRAM's write data behind two hold buffers, -52.5 ps
   after the threshold ECO (vt-11), with 223 pins over the slew limit. Repair on the route's own
   extraction (`route_timing.tcl`) estimates +10.1 ps setup, +10.0 ps hold and 126 slew pins
-  (rt-2); the route of the nets it touched and the sign-off are not done (runs/ninth_pass.rst).
+  (rt-2). The route of the nets it touched reached 362 violations in six iterations and stopped
+  on a pin without access (route-25); the stage now keeps the wires of cells that only changed
+  flavour (rt-4, 1,223 nets to route). The route and the sign-off are not done
+  (runs/tenth_pass.rst).
 - `wgs_top` at 868 x 251.16 um: the partition row now stands 0.378 um into the global router's
   tiles, which cleared every overflow under the banks' north edge (grt-29 probe, grt-31). After
   global-route repair it reads -51.9 ps into `u_bank0`'s `wr_data` pins, and its registers
@@ -44,7 +47,10 @@ the sixth pass on; the latest pass is runs/ninth_pass.rst.
   on a probe, with a 240 um leg into `u_bank3` left at -99.3 ps (probe-topclk-6,
   runs/top_clock_probe.rst). Its power grid was redesigned from a drop map on the placed top
   (runs/top_ir.rst, estimate 1.60% and 1.73% with the register port, scan and resets held,
-  3.53% and 4.05% at default activity). It has not been routed in detail on the second
+  3.53% and 4.05% at default activity). With a resistance-aware global route the write-data
+  legs came off M2 (probe-topclk-10), and the top built from synthesis with all of these
+  reads +2.7 ps setup and -4.6 ps hold at its global route, with its registers at 573 to
+  720 ps (grt-33, runs/tenth_pass.rst). It has not been routed in detail on the second
   floorplan.
 - B0 (`wgs_resv_b0`): both ECOs are specified (Tahoma-WGS interface, Guard and commit check),
   patched into A0's signed-off database (289 cells added, none moved, proved equal to the B0
