@@ -10,6 +10,21 @@ if { ![grt::have_routes] } {
 }
 set_thread_count $::env(NUM_CORES)
 
+# With WGS_ECO_ROUTE_ALL = 1 every signal and clock net loses its wires and the whole design is
+# routed again from the global route. Pin access among the wires that stay took the bank 1 h 25
+# min on eight threads and its iterations 25 to 46 min each (route-25), where its whole route
+# took 5 min of pin access and 2 h 24 min in all (route-23).
+if { [info exists ::env(WGS_ECO_ROUTE_ALL)] && $::env(WGS_ECO_ROUTE_ALL) == 1 } {
+  set cleared 0
+  foreach net [$block getNets] {
+    if { [lsearch -exact {SIGNAL CLOCK} [$net getSigType]] >= 0 && [$net getWire] != "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+      incr cleared
+    }
+  }
+  utl::info FLW 739 "$cleared nets lose their wires; the whole design is routed again."
+}
+
 # DETAILED ROUTE
 # Pin access can stop with DRT-1231 on a net that the patch left alone, beside a new cell. Such
 # nets lose their wires as well, and the router starts again. The router can also stop in a later

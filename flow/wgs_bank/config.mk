@@ -101,3 +101,7 @@ export PRE_GLOBAL_ROUTE_TCL = $(WGS_FLOW)/scripts/grt_legalize.tcl
 # well (route_timing.tcl), with a 10 ps margin over the extraction.
 export WGS_ROUTE_BUFFERS       = 1
 export WGS_ROUTE_SETUP_MARGIN  = 10
+# The repair moves about 600 cells and touches some 1,200 nets, so the route after it routes the
+# whole bank again from the global route (eco_route.tcl): around the wires that stayed, pin
+# access alone took 1 h 25 min and the route had not ended after six iterations (route-25).
+export WGS_ECO_ROUTE_ALL       = 1
