@@ -102,8 +102,9 @@ runs `make ci`: the sign-off command's lock, design and bench checks with mutant
 its early constraint checks on every level, the flow of `wgs_bank` through global placement,
 the partitions' floorplan and scan target check, and the top's floorplan check (`make
 top-check`, with `top-check-bad` showing it fail). It needs the tools below. On a clean
-checkout it took 10 min 10 s on this machine in the ninth pass, and about 6 to 7 min on
-an idle machine before the top's floorplan joined it.
+checkout it took 13 min 51 s on this machine in the tenth pass, beside a detailed route on
+four threads (10 min 10 s in the ninth pass), and about 6 to 7 min on an idle machine before
+the top's floorplan joined it.
 
 ## Build and sign-off
 
@@ -143,9 +144,13 @@ After the threshold ECO the bank (`ROUTE_TIMING_wgs_bank`), and B0 after its rou
 a repair on the route's own extraction (`flow/scripts/route_timing.tcl`, with
 `extract_spef.tcl` in a session of its own): drivers over the slew limit are upsized and cells
 sized for setup in place, in the bank buffers are added and legalized as well
-(`WGS_ROUTE_BUFFERS`), and the nets on every changed cell are routed again
-(`eco_route.tcl`). That route still walks the whole layout: on the bank its pin access alone
-took 1 h 17 min on eight threads (route-24).
+(`WGS_ROUTE_BUFFERS`), and the nets on every new, moved or resized cell are routed again
+(`eco_route.tcl`); a cell that changed flavour only keeps its wires. That route still walks
+the whole layout: around the kept wires the bank's pin access alone took 1 h 25 min on eight
+threads (route-25), so the bank routes the whole design again from the global route
+(`WGS_ECO_ROUTE_ALL`). `eco_route.tcl` starts the route again when it stops on a pin without
+access (DRT-1231, with the wires round that pin cleared) and once when it ends with
+violations (with the wires of the nets in them cleared).
 
 The routed ECO stage (`make bank-eco`, `resv-eco`, `top-eco`) repairs the routed database
 against extracted parasitics and routes it again in full. It is run by hand, since its full
