@@ -12,8 +12,8 @@ reservation guard and a commit check to `wgs_resv` by two ECOs.
 
 ![wgs_top placed](doc/images/wgs_top_placed.png)
 
-The top's second floorplan, placed on the 163.59 um partitions' views (run top-place-13,
-`make top-image`): the five partitions in one row, 868 x 251.16 um, with the south band below
+The top's second floorplan, placed on the 163.59 um partitions' views with the clock trunk's
+taps and the partitions' slew limit (the placement of cts-52, `make top-image`): the five partitions in one row, 868 x 251.16 um, with the south band below
 and the north strip above. The routed pictures `doc/images/wgs_bank_routed.png`,
 `wgs_resv_routed.png` and `wgs_top_routed.png` are of the first floorplan (vt-5, vt-4, vt-6).
 
