@@ -51,6 +51,14 @@ instead of 174. The estimate is the same: +20.5 ps setup, +6.4 ps hold and no sl
 route still ends with violations, ``eco_route.tcl`` clears the wires of the nets that the report
 names and routes once more before it stops.
 
+The route of rt-3's database (b0-route-5) disproved the flavour nets as the cause. It read the
+same violations as b0-route-4 at every step: 1,857 after iteration 0, 88 after iteration 1,
+DRT-1231 at the same pin in iteration 2, then 88 from iteration 3 to the last. The new
+retry then cleared the 64 nets in the report, and the third attempt still read 88 at 10% of
+its first iteration when the session ended. The cause of the 88 violations is not
+known. The first B0 route, on the patch before sizing, ended with none (5_7_b0_route), so they
+come with the route of the sized database, not with A0's wires alone.
+
 The bank's route of rt-2's database (route-25, eight threads) spent 1 h 25 min in pin access.
 Its violations went 11,140, 2,007, 1,570, 739, 495 and 362 over iterations 0 to 5, at 25 to
 46 min each. In iteration 6 it stopped on DRT-1231 at

@@ -226,8 +226,9 @@ if { [llength $held] > 0 } {
 # Every net on a new, moved or resized cell loses its wires, and the global router's guides lead
 # the detailed route of those nets (eco_route.tcl). A cell that only changed flavour (LVT, SLVT,
 # RVT) keeps its nets' wires, since the flavours share size, pins and obstructions (as in
-# vt_eco.tcl). On B0 those nets had taken fan-outs of 20 to 75 pins into the route again, and the
-# route ended with 88 violations around them (b0-route-4).
+# vt_eco.tcl). On B0 that leaves 73 nets to route in place of 174 (rt-3); the route's first two
+# iterations read the same violations either way (b0-route-5), so the rule saves routing but
+# did not remove the violations that b0-route-4 ended with.
 proc same_layout { a b } {
   regsub {_ASAP7_75t_(L|SL|R)$} [$a getName] {} a
   regsub {_ASAP7_75t_(L|SL|R)$} [$b getName] {} b

@@ -60,7 +60,7 @@ the sixth pass on; the latest pass is runs/tenth_pass.rst.
   buffers and sizes cells in place; the second route is clean and misses by 95.7 ps on the
   register read, with 45 pins over the slew limit (signoff-25). Sizing on the route's own
   extraction estimates +20.5 ps and no slew pin with 64 cells resized in place (rt-1); its
-  route stopped on a pin without access (b0-route-3). The reservation loop with the guard
+  route stops on a pin without access and, restarted, keeps 88 violations whose cause is not known (b0-route-3 to -5, runs/tenth_pass.rst). The reservation loop with the guard
   reads +25.7 ps on the first route and +103.9 ps on the second (DR-8, loop-1, loop-2).
 
 ## Targets and measured results
