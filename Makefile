@@ -279,14 +279,18 @@ resv-b0-eco: $(B0_SYNTH)
 # From the patched database on: setup repair by sizing (b0_timing.tcl), the route, sizing again
 # on the route's own extraction (route_timing.tcl) and the route of the nets that it touched, the
 # flow's last stages, hand-off and checks. The first routed B0 read -95.7 ps at sign-off where
-# the placement estimate had +41.0 ps, so only the routed database's parasitics close it.
+# the placement estimate had +41.0 ps, so only the routed database's parasitics close it. The
+# second route clears every signal and clock wire and routes the whole partition again from the
+# global route (WGS_ECO_ROUTE_ALL): routed around the kept wires, it stopped on DRT-1231 and then
+# held 88 violations from its third iteration to its 64th, twice (b0-route-4, b0-route-5).
 resv-b0-route:
 	$(call b0_run,b0_timing,5_6_b0_timing,WGS_B0_SETUP_MARGIN=$(B0_SETUP_MARGIN))
 	MALLOC_ARENA_MAX=2 $(call b0_run,eco_route,5_7_b0_route)
 	$(call b0_run,extract_spef,5_8_b0_extract,WGS_SPEF_OUT=$(B0_RESULTS)/route_timing.spef)
 	$(call b0_run,route_timing,5_8_b0_route_timing,WGS_ROUTE_SETUP_MARGIN=$(B0_ROUTE_MARGIN) \
 	  WGS_ROUTE_SPEF=$(B0_RESULTS)/route_timing.spef)
-	MALLOC_ARENA_MAX=2 $(call b0_run,eco_route,5_9_b0_route_again,WGS_ECO_ROUTE_IN=route_timed.odb)
+	MALLOC_ARENA_MAX=2 $(call b0_run,eco_route,5_9_b0_route_again,WGS_ECO_ROUTE_IN=route_timed.odb \
+	  WGS_ECO_ROUTE_ALL=1)
 	$(call orfs,wgs_resv,FLOW_VARIANT=b0 do-finish do-gds)
 	$(MAKE) --no-print-directory resv-b0-handoff resv-b0-check resv-b0-count
 

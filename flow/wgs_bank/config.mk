@@ -52,6 +52,8 @@ export WGS_GATE_SPAN  = 20
 export WGS_PORT_BALANCE_BUF = BUFx4_ASAP7_75t_L
 export WGS_PORT_BALANCE_WINDOW = 15
 export WGS_PORT_LIFT_BUF = BUFx12_ASAP7_75t_L
+# Each SRAM's clock pin takes a buffer of its own beside it (gate_clocks.tcl).
+export WGS_SRAM_CLOCK_BUF = BUFx12_ASAP7_75t_L
 
 # HOLD CELLS
 # With the input registers at the mean arrival, hold repair after the tree put 5,801 buffers on
