@@ -95,6 +95,7 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
   -allow_congestion
 # The bank's global route legalizes again with a wider search after DPL-0036 (grt_legalize.tcl).
 export PRE_GLOBAL_ROUTE_TCL = $(WGS_FLOW)/scripts/grt_legalize.tcl
+export POST_GLOBAL_ROUTE_TCL = $(WGS_FLOW)/scripts/grt_post.tcl
 
 # REPAIR ON THE ROUTE
 # The first route on the committed outline read -125.8 ps (TNS -9.79 ns) and 257 pins over the
