@@ -241,10 +241,11 @@ b0-synth: b0-rtl
 # globally in one session (b0_eco.tcl). The detailed router then runs on the whole patched
 # database, and fill goes back in (eco_route.tcl). The flow's own stages report and stream the result. The
 # final database is simulated against the B0 netlist again, its changed roots are proved equal
-# to it, and its cells are counted against A0. Every step runs on four threads, so that a run
-# repeats exactly. Note that the detailed router on the whole database takes about as much
-# memory as A0's own route (16.7 GB at its peak), so the route step needs 18 GB of the machine.
-# MALLOC_ARENA_MAX=2 keeps the allocator's arenas from adding to that.
+# to it, and its cells are counted against A0. Every step runs on seven threads, as A0's, so
+# that a run repeats exactly (four before the eleventh pass). Note that the detailed router on
+# the whole database takes about as much memory as A0's own route (16.7 GB at its peak), so the
+# route step needs 18 GB of the machine. MALLOC_ARENA_MAX=2 keeps the allocator's arenas from
+# adding to that.
 A0_FINAL   := $(WORK)/wgs_resv/final.odb
 A0_SDC     := $(call results,wgs_resv)/5_route.sdc
 B0_SYNTH   := $(B0_WORK)/flow/wgs_resv/results/asap7/wgs_resv/base/1_synth.odb
@@ -264,7 +265,7 @@ b0_run = $(call orfs,wgs_resv,FLOW_VARIANT=b0 run RUN_SCRIPT=$(CURDIR)/flow/scri
 .PHONY: resv-b0-eco resv-b0-route resv-b0-check resv-b0-check-bad resv-b0-count \
 	resv-b0-count-bad resv-b0-handoff
 resv-b0-eco resv-b0-route resv-b0-check resv-b0-check-bad resv-b0-count resv-b0-count-bad \
-	resv-b0-views: CORES_wgs_resv = 4
+	resv-b0-views: CORES_wgs_resv = 7
 
 resv-b0-eco: $(B0_SYNTH)
 	test -f $(A0_FINAL) || { echo "no routed A0 database at $(A0_FINAL)"; exit 1; }
@@ -279,13 +280,15 @@ resv-b0-eco: $(B0_SYNTH)
 # From the patched database on: setup repair by sizing (b0_timing.tcl), the route, sizing again
 # on the route's own extraction (route_timing.tcl) and the route of the nets that it touched, the
 # flow's last stages, hand-off and checks. The first routed B0 read -95.7 ps at sign-off where
-# the placement estimate had +41.0 ps, so only the routed database's parasitics close it. The
-# second route clears every signal and clock wire and routes the whole partition again from the
-# global route (WGS_ECO_ROUTE_ALL): routed around the kept wires, it stopped on DRT-1231 and then
-# held 88 violations from its third iteration to its 64th, twice (b0-route-4, b0-route-5).
+# the placement estimate had +41.0 ps, so only the routed database's parasitics close it. Both
+# routes clear every signal and clock wire and route the whole partition again from the global
+# route (WGS_ECO_ROUTE_ALL). Routed around the kept wires, the second stopped on DRT-1231 and
+# then held 88 violations from its third iteration to its 64th, twice (b0-route-4, b0-route-5),
+# and on this machine's router the first, which had ended clean in the eighth pass, held 930
+# from its sixth iteration on (b0-route-6).
 resv-b0-route:
 	$(call b0_run,b0_timing,5_6_b0_timing,WGS_B0_SETUP_MARGIN=$(B0_SETUP_MARGIN))
-	MALLOC_ARENA_MAX=2 $(call b0_run,eco_route,5_7_b0_route)
+	MALLOC_ARENA_MAX=2 $(call b0_run,eco_route,5_7_b0_route,WGS_ECO_ROUTE_ALL=1)
 	$(call b0_run,extract_spef,5_8_b0_extract,WGS_SPEF_OUT=$(B0_RESULTS)/route_timing.spef)
 	$(call b0_run,route_timing,5_8_b0_route_timing,WGS_ROUTE_SETUP_MARGIN=$(B0_ROUTE_MARGIN) \
 	  WGS_ROUTE_SPEF=$(B0_RESULTS)/route_timing.spef)
