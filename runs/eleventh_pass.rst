@@ -142,3 +142,76 @@ buffers, and the registers behind them, came earlier: the mean moved 5.8 ps and 
 port register 58.6 ps. The balance then adds fewer buffers. The latest port registers
 (339.2 ps) are now 25.4 ps after the mean, against 20.1 ps, which is why more of them lie over
 15 ps off; they are within the 30 ps of the plan's budget.
+
+The bank's global route
+-----------------------
+
+The global route of cts-53 (grt-34, eight threads, 1 h 4 min) has no overflow. Its setup repair
+began at -480.3 ps on 660 endpoints, most of them write-buffer records, and ended at +1.6 ps;
+9 hold buffers and the legalization after them left -29.1 ps (TNS -0.260 ns, 24 endpoints).
+grt-32 had ended at -65.2 ps. The worst path is no longer a hold buffer's wire into an SRAM: it
+runs from a write-buffer record through the ``bus_data`` multiplexer and two wire buffers into
+``u_sram5``'s write data, and the SRAM's clock comes through its own BUFx12, 3.4 um from the
+pin, at 39.8 ps of slew (the pin itself is 25 fF)::
+
+    _48199_/Y (AO221x2_ASAP7_75t_L)       bus_data[570]  25.2 fF       1112.28
+    wire16483/Y (BUFx10_ASAP7_75t_L)                                  1336.50
+    u_sram5.u_macro/wd_in[58]                                         1345.14 (arrival)
+    clknet_5_30__leaf_clk -> u_sram5.u_macro_clkbuf/A      slew 68.9  1340.16
+    u_sram5.u_macro_clkbuf/Y (BUFx12)      25.8 fF        slew 39.8  1385.26
+    u_sram5.u_macro/clk                                               1390.70
+    library setup time                                      -50.00    1316.08 (required)
+    slack (VIOLATED)                                                    -29.05
+
+The route left 176 pins over the slew limit (worst 940.9 ps) and one over the capacitance
+limit. ``runs/probes/slew_nets.tcl`` lists the nets behind them: two-pin nets of 52 to 146 um
+half perimeter behind a BUFx2 from placement repair, an AO32x1 or a scan flop's QN, which the
+setup repair had left after the slew repair. A second ``repair_design`` on the same database
+(``runs/probes/grt_slew_repair.tcl``) found 144 of them, inserted 237 buffers in 140 nets and
+resized 38 cells, and left no slew or capacitance violation; setup went from -29.1 to -24.2 ps
+and hold stayed at -0.4 ps. Legalization needed the wider search of ``grt_legalize.tcl``. The
+bank's global route stage now ends with that repair (``grt_post.tcl``, the flow's hook after
+the global route). The detailed route of this pass had already started from grt-34, so it does
+not have it.
+
+The top through global route
+----------------------------
+
+With three cores left over, the top was built from synthesis through global route on the bank's
+views from cts-53's tree stage (``make bank-views WGS_VIEW_SOURCE=4_cts``) and ``wgs_resv``'s
+signed-off views (``make top-grt WGS_TOP_CORES=3``, low priority). Synthesis to the tree stage
+took 10 min; the global route stage took 52 min, of which the global route took 22 min and the
+incremental route after slew repair 13 min. Figures from the stage's report and
+``runs/probes/top_trunk_arrival.tcl`` (bank port offset 313.8 ps, the cts-53 mean):
+
+.. list-table::
+   :header-rows: 1
+
+   * -
+     - grt-33 (tenth pass)
+     - grt-35
+   * - Overflow
+     - 0
+     - 0
+   * - Balance buffers, group means after legalization
+     - 2,522, 605.9 to 674.9 ps
+     - 2,771, 627.7 to 669.7 ps
+   * - Hold buffers at the tree stage
+     - 3,913
+     - 3,526
+   * - Setup WNS
+     - +2.7 ps
+     - +1.1 ps
+   * - Hold WNS, endpoints
+     - -4.6 ps, 1
+     - -15.7 ps, 3
+   * - Slew violations
+     - 63
+     - 85
+   * - Top registers: earliest, mean, latest
+     - 573.4, 617.5, 719.7 ps
+     - 601.6, 635.1, 688.9 ps
+
+The bank's tree-stage views are not its final views: the top must be timed again on the views
+of the bank's routed database before its detailed route (about 37 GB on six threads), which did
+not fit beside the bank's route and B0's in this pass.

@@ -17,7 +17,7 @@ taps and the partitions' slew limit (the placement of cts-52, `make top-image`):
 and the north strip above. The routed pictures `doc/images/wgs_bank_routed.png`,
 `wgs_resv_routed.png` and `wgs_top_routed.png` are of the first floorplan (vt-5, vt-4, vt-6).
 
-**The design is not signed off**: `wgs_resv` is (signoff-23), the bank and the top are not. Every open item stands with its figure in `signoff/pending`.
+**The design is not signed off**: `wgs_resv` is (signoff-23, and signoff-26 from an empty build folder on a new machine), the bank and the top are not. Every open item stands with its figure in `signoff/pending`.
 
 ## Status
 
@@ -25,10 +25,14 @@ The RTL of every level is complete at `NODES` = 32. Since its freeze (commit f22
 changed once, in `wgs_resv`'s descriptor path, for the lock-in that the workload showed on
 seeds 13 and 16 (runs/throughput.rst). The first floorplan took every level to GDS with a whole
 sign-off run (runs/fourth_pass.rst, runs/fifth_pass.rst). The second floorplan is built from
-the sixth pass on; the latest pass is runs/tenth_pass.rst.
+the sixth pass on; the latest pass is runs/eleventh_pass.rst, which began on a new machine with
+an empty build folder.
 
 - `wgs_resv` (A0) at 91 x 163.59 um is signed off: SIGNOFF PASS with +12.5 ps setup and
-  +8.1 ps hold at 46.7% utilization (signoff-23, runs/sixth_pass.rst).
+  +8.1 ps hold at 46.7% utilization (signoff-23, runs/sixth_pass.rst). Rebuilt from the
+  committed files in an empty build folder (1 h 0 min beside the bank's build), it signed off
+  again with the same figures and worst paths, and its scan shift and reset simulation pass
+  (signoff-26, runs/eleventh_pass.rst).
 - `wgs_bank` at 180 x 163.59 um: port registers stand at their pins (`port_registers.tcl`)
   and are clocked near the mean arrival of all registers (`balance_ports.tcl`): 303.3 to
   339.3 ps against 319.2 ps at the tree stage (cts-51). Its route has no violations
