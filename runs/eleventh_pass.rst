@@ -215,3 +215,83 @@ incremental route after slew repair 13 min. Figures from the stage's report and
 The bank's tree-stage views are not its final views: the top must be timed again on the views
 of the bank's routed database before its detailed route (about 37 GB on six threads), which did
 not fit beside the bank's route and B0's in this pass.
+
+The bank's route
+----------------
+
+grt-34 was routed in detail on eight threads (route-27). It reached no violations after 21
+iterations in 1 h 28 min at 22.8 GB; route-23 had taken 2 h 24 min for the same count of
+iterations. Iteration 0 read 31,071 violations, most of them on M2 (7,564 end-of-line keep-out,
+2,853 rechecks, 2,811 shorts) and M3 (1,702 spacing, 2,338 rechecks, 1,319 shorts).
+
+.. list-table::
+   :header-rows: 1
+
+   * -
+     - route-23 / vt-11 (ninth pass)
+     - route-27 / vt-13
+   * - Setup at the flow's finish report
+     - -125.8 ps, TNS -9.79 ns
+     - -74.6 ps, TNS -6.80 ns, 368 endpoints
+   * - Worst path
+     - write data into ``u_sram5`` behind two hold buffers
+     - ``lane_node[16]`` through the write-buffer data path into a record register
+   * - After the threshold ECO
+     - -52.5 ps, TNS -0.299 ns, 1,443 cells to SLVT
+     - -43.6 ps, TNS -0.179 ns, 1,339 cells to SLVT
+   * - Hold (FF)
+     - +5.8 ps
+     - -4.2 ps (vt_eco's reading), -5.1 ps on one endpoint (finish report)
+   * - Slew pins over 320 ps (finish report)
+     - 257
+     - 295, worst 906.1 ps at ``place12890/A``
+
+No SRAM pin is on the worst paths any more. The worst path now runs from a lane register
+through a 43-load buffer, the write buffer's column select and a 34-load buffer to an OAI21x1
+that drives 15.6 fF at 172 ps of slew, into a record register behind its clock gate. The worst
+slew pin is the net that ``grt_post.tcl`` buffers; this route was started before that hook
+existed, so the hook's effect on a routed bank is not yet measured.
+
+The bank at sign-off
+--------------------
+
+The threshold ECO's database was finished, streamed and handed off by the steps of ``make
+bank-handoff`` run one by one, without the repair on the route's own extraction and its second
+route, which did not fit in the session. ``signoff run signoff/wgs_bank.toml --only
+slack,clocks,electrical`` (signoff-27) read:
+
+- slack: setup -43.6 ps at SS in func on 12 of 21,596 endpoints (TNS 0.180 ns), from
+  ``u_read.read_row[2]`` into ``u_sram5``'s write data (signoff-15, first floorplan: -49.4 ps);
+  hold -4.2 ps at FF on one endpoint in both modes, between two write-buffer records. The
+  SRAM's clock now comes through its own buffer at 29 ps of slew; the data misses on its last
+  net, a BUFx16f wire buffer that drives 60 fF, 169.5 ps of wire and 382 ps of slew into
+  ``wd_in[48]`` (``runs/excerpts/signoff-27_wgs_bank.txt``).
+- electrical: 288 pins over the 320 ps slew limit at SS, 159 at TT and 146 at FF, worst
+  906.1 ps at ``place12890/A``, and one capacitance violation (54.3 fF on ``_57458_/Y``). These
+  are the long two-pin nets that ``grt_post.tcl`` now buffers at the global route.
+
+B0 on the rebuilt A0
+--------------------
+
+B0 was patched into the rebuilt A0 database with the committed scripts (``make
+resv-b0-eco``): the same 10 new registers and 369 changed roots as before. Its first route,
+around A0's wires on four threads as before (b0-route-6), stopped on DRT-1231 at
+``u_ledger.free[262]/SI`` in iteration 2, the pin of b0-route-3 to -5. The restart cleared
+66 nets, and then read 13,207, 1,834, 1,457 and 959 violations, and 930 for the remaining 61
+iterations. In the eighth pass this same route, of the same database, had ended clean, on the
+machine before. The leftover retry cleared 539 nets and was stopped by hand.
+
+The help's note on ECO routes in ASAP7 (an ECO's detailed route that stops on DRT-1231 among
+untouched nets; clearing every wire and keeping the guides took 20 minutes, with slack within
+7 ps) describes the same failure. Both B0 routes now clear every signal and clock wire and route
+the whole partition from its global route (``WGS_ECO_ROUTE_ALL``), on seven threads as A0. The
+first such route (b0-route-7) took 54 min of detailed route beside the bank's route and read
+15,046, 2,367, 1,665, 28, 4, 4 and 0 violations. The placement, the clock tree and the cell
+count do not change with it: ``[frozen]`` of ``wgs_resv_b0`` keeps no layer.
+
+The repair on its own extraction (rt-5) read -147.5 ps (TNS -1.82 ns), hold +5.6 ps and 60 slew
+pins on that route, against -95.7 ps on the route of the ninth pass, which had kept A0's wires.
+It upsized 6 drivers and resized 32 cells (15 of another flavour only, 17 held back), and
+estimates +20.3 ps setup, +5.6 ps hold, 25 slew pins and one capacitance violation, with 85
+nets to route again. That second whole route (b0-route-8) started at the end of the session;
+its result, B0's hand-off and its sign-off are not in this pass.

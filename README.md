@@ -34,15 +34,16 @@ an empty build folder.
   again with the same figures and worst paths, and its scan shift and reset simulation pass
   (signoff-26, runs/eleventh_pass.rst).
 - `wgs_bank` at 180 x 163.59 um: port registers stand at their pins (`port_registers.tcl`)
-  and are clocked near the mean arrival of all registers (`balance_ports.tcl`): 303.3 to
-  339.3 ps against 319.2 ps at the tree stage (cts-51). Its route has no violations
-  (route-23) and reads -125.8 ps into an SRAM's write data behind two hold buffers, -52.5 ps
-  after the threshold ECO (vt-11), with 223 pins over the slew limit. Repair on the route's own
-  extraction (`route_timing.tcl`) estimates +10.1 ps setup, +10.0 ps hold and 126 slew pins
-  (rt-2). The route of the nets it touched reached 362 violations in six iterations and stopped
-  on a pin without access (route-25); the stage now keeps the wires of cells that only changed
-  flavour (rt-4, 1,223 nets to route). The route and the sign-off are not done
-  (runs/tenth_pass.rst).
+  and are clocked near the mean arrival of all registers (`balance_ports.tcl`). Each SRAM's
+  clock pin now takes a BUFx12 of its own beside it (`gate_clocks.tcl`): the SRAMs had hung at
+  the far end of level-5 clock nets, 200 ps of slew once routed, and the write data into
+  `u_sram5` had missed by 125.8 ps (route-23). With the buffers the route has no violations
+  after 1 h 28 min (route-27, against 2 h 24 min), reads -74.6 ps on the write buffer's data
+  path, and -43.6 ps (TNS -0.179 ns) after the threshold ECO (vt-13), with 295 pins over the
+  slew limit. Its global route stage now ends with a second slew repair (`grt_post.tcl`), which
+  cleared all 176 slew pins of the global route on a probe; no route has it yet. Repair on the
+  route's own extraction and the route after it (`route_timing.tcl`, `eco_route.tcl`) and the
+  bank's sign-off are not done (runs/eleventh_pass.rst).
 - `wgs_top` at 868 x 251.16 um: the partition row now stands 0.378 um into the global router's
   tiles, which cleared every overflow under the banks' north edge (grt-29 probe, grt-31). After
   global-route repair it reads -51.9 ps into `u_bank0`'s `wr_data` pins, and its registers
@@ -54,8 +55,10 @@ an empty build folder.
   3.53% and 4.05% at default activity). With a resistance-aware global route the write-data
   legs came off M2 (probe-topclk-10), and the top built from synthesis with all of these
   reads +2.7 ps setup and -4.6 ps hold at its global route, with its registers at 573 to
-  720 ps (grt-33, runs/tenth_pass.rst). It has not been routed in detail on the second
-  floorplan.
+  720 ps (grt-33, runs/tenth_pass.rst). Built again on the bank's tree-stage views with the
+  SRAM clock buffers, it reads +1.1 ps setup and -15.7 ps hold on 3 endpoints at its global
+  route, with its registers at 602 to 689 ps (grt-35, runs/eleventh_pass.rst). It has not been
+  routed in detail on the second floorplan.
 - B0 (`wgs_resv_b0`): both ECOs are specified (Tahoma-WGS interface, Guard and commit check),
   patched into A0's signed-off database (289 cells added, none moved, proved equal to the B0
   netlist, runs/b0_eco.rst) and routed clean. Its first whole sign-off (signoff-24) failed only
@@ -64,7 +67,10 @@ an empty build folder.
   buffers and sizes cells in place; the second route is clean and misses by 95.7 ps on the
   register read, with 45 pins over the slew limit (signoff-25). Sizing on the route's own
   extraction estimates +20.5 ps and no slew pin with 64 cells resized in place (rt-1); its
-  route stops on a pin without access and, restarted, keeps 88 violations whose cause is not known (b0-route-3 to -5, runs/tenth_pass.rst). The reservation loop with the guard
+  route stops on a pin without access (u_ledger.free[262]/SI) and, restarted, keeps 88
+  violations (b0-route-3 to -5, runs/tenth_pass.rst). On the rebuilt A0 the first route around
+  A0's wires stopped the same way and kept 930 (b0-route-6), so both B0 routes now clear every
+  wire and route the partition again from its global route (runs/eleventh_pass.rst). The reservation loop with the guard
   reads +25.7 ps on the first route and +103.9 ps on the second (DR-8, loop-1, loop-2).
 
 ## Targets and measured results
@@ -76,8 +82,8 @@ estimates. B0 has been patched into A0's database and routed; its last whole sig
 
 | Target (specification) | Goal | A0 measured | Run | B0 measured | Run |
 |---|---|---|---|---|---|
-| Main clock at SS, 0.63 V, 100 C with OCV | 1.111 ns, WNS >= 0 | `wgs_resv` +12.5 ps (sign-off); bank -49.4 ps (first floorplan), -52.5 ps routed on the second after the threshold ECO (own extraction, no sign-off run); top +2.4 ps (first floorplan), -51.9 ps at global route on the second | signoff-23, signoff-19, vt-11, signoff-16, grt-31 | `wgs_resv_b0` -374.2 ps on the first route (sign-off) | signoff-24 |
-| Hold at FF | WNS >= 0 | `wgs_resv` +8.1 ps (sign-off); bank -1.3 ps; top -42.7 ps on 494 shader-engine inputs | signoff-23, signoff-19, signoff-16 | not built | |
+| Main clock at SS, 0.63 V, 100 C with OCV | 1.111 ns, WNS >= 0 | `wgs_resv` +12.5 ps (sign-off); bank -49.4 ps (first floorplan), -43.6 ps routed on the second after the threshold ECO (sign-off, slack, clocks and electrical only); top +2.4 ps (first floorplan), +1.1 ps at global route on the second | signoff-23, signoff-19, signoff-27, signoff-16, grt-35 | `wgs_resv_b0` -374.2 ps on the first route (sign-off) | signoff-24 |
+| Hold at FF | WNS >= 0 | `wgs_resv` +8.1 ps (sign-off); bank -1.3 ps (first floorplan), -4.2 ps on one endpoint on the second; top -42.7 ps on 494 shader-engine inputs | signoff-23, signoff-19, signoff-27, signoff-16 | not built | |
 | Reservation loop margin | >= 100 ps | 110.5 ps routed (first floorplan) | loop-4 | +103.9 ps with the guard, second B0 route (+25.7 on the first) | loop-2, loop-1 |
 | Records in and out per cycle | 4.0 | 4.0 and 4.0 on seeds 1, 13 and 16, judged by the run (13 and 16 read 3.9092 and 3.9383 before the lock-in fix); seeds 1 to 16 all 4.0 | bench `+test=workload +workload_seeds=1,13,16`, runs/throughput.rst | 4.0 and 4.0 with the guard at 0 | signoff-21 |
 | Grants per cycle | 1.0 | 1.0 (printed, not judged by the run) | bench `+test=workload` | 1.0 | signoff-21 |
