@@ -14,8 +14,9 @@ reservation guard and a commit check to `wgs_resv` by two ECOs.
 
 The top's second floorplan, placed on the 163.59 um partitions' views with the clock trunk's
 taps and the partitions' slew limit (the placement of cts-52, `make top-image`): the five partitions in one row, 868 x 251.16 um, with the south band below
-and the north strip above. The routed pictures `doc/images/wgs_bank_routed.png`,
-`wgs_resv_routed.png` and `wgs_top_routed.png` are of the first floorplan (vt-5, vt-4, vt-6).
+and the north strip above. The routed pictures `doc/images/wgs_bank_routed.png` and
+`wgs_resv_routed.png` are of the second floorplan (vt-13 and vt-12, `make bank-routed-picture`,
+`resv-routed-picture`); `wgs_top_routed.png` is of the first (vt-6).
 
 **The design is not signed off**: `wgs_resv` is (signoff-23, and signoff-26 from an empty build folder on a new machine), the bank and the top are not. Every open item stands with its figure in `signoff/pending`.
 
