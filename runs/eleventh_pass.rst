@@ -295,3 +295,40 @@ It upsized 6 drivers and resized 32 cells (15 of another flavour only, 17 held b
 estimates +20.3 ps setup, +5.6 ps hold, 25 slew pins and one capacitance violation, with 85
 nets to route again. That second whole route (b0-route-8) started at the end of the session;
 its result, B0's hand-off and its sign-off are not in this pass.
+
+Build time
+----------
+
+Measured in this pass from an empty build folder, with the partitions side by side:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - wgs_bank (8 threads)
+     - wgs_resv (7 threads)
+   * - Synthesis to placement
+     - 11 min
+     - about 15 min
+   * - Tree stage
+     - 41 min
+     - 2.5 min
+   * - Global route with repair
+     - 1 h 4 min
+     - 6.4 min
+   * - Detailed route
+     - 1 h 28 min
+     - 31.7 min
+   * - Finish, threshold ECO, views and hand-off
+     - about 30 min
+     - about 5 min
+   * - In all
+     - about 3 h 55 min to the hand-off without the repair on the route and its second route
+     - 1 h 0 min
+
+The bank's repair on its routed database and the whole route after it would add about 1 h 40 min
+at route-27's pace, and the top after the bank about 4 h (10 min to the tree stage, 52 min of
+global route on three threads, about 2 h of detailed route and its finish), so ``make signoff``
+from an empty folder is still well over 6 hours. The bank's global route repair (35 min of setup
+repair) and tree stage (41 min, most of it setup and hold repair after the tree) and the two
+detailed routes are where the time goes.
