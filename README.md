@@ -71,7 +71,10 @@ an empty build folder.
   route stops on a pin without access (u_ledger.free[262]/SI) and, restarted, keeps 88
   violations (b0-route-3 to -5, runs/tenth_pass.rst). On the rebuilt A0 the first route around
   A0's wires stopped the same way and kept 930 (b0-route-6), so both B0 routes now clear every
-  wire and route the partition again from its global route (runs/eleventh_pass.rst). The reservation loop with the guard
+  wire and route the partition again from its global route: the first such route is clean
+  (b0-route-7), and sizing on its extraction estimates +20.3 ps from -147.5 ps (rt-5); the
+  second route, B0's hand-off and its sign-off did not fit in the eleventh pass
+  (runs/eleventh_pass.rst). The reservation loop with the guard
   reads +25.7 ps on the first route and +103.9 ps on the second (DR-8, loop-1, loop-2).
 
 ## Targets and measured results
@@ -113,8 +116,8 @@ runs `make ci`: the sign-off command's lock, design and bench checks with mutant
 its early constraint checks on every level, the flow of `wgs_bank` through global placement,
 the partitions' floorplan and scan target check, and the top's floorplan check (`make
 top-check`, with `top-check-bad` showing it fail). It needs the tools below. On a clean
-checkout it took 13 min 51 s on this machine in the tenth pass, beside a detailed route on
-four threads (10 min 10 s in the ninth pass), and about 6 to 7 min on an idle machine before
+checkout it took 14 min 8 s on a new machine in the eleventh pass, beside two detailed
+routes (13 min 51 s in the tenth pass, 10 min 10 s in the ninth), and about 6 to 7 min on an idle machine before
 the top's floorplan joined it.
 
 ## Build and sign-off
