@@ -161,8 +161,9 @@ sized for setup in place, in the bank buffers are added and legalized as well
 (`WGS_ROUTE_BUFFERS`), and the nets on every new, moved or resized cell are routed again
 (`eco_route.tcl`); a cell that changed flavour only keeps its wires. That route still walks
 the whole layout: around the kept wires the bank's pin access alone took 1 h 25 min on eight
-threads (route-25), so the bank routes the whole design again from the global route
-(`WGS_ECO_ROUTE_ALL`). `eco_route.tcl` starts the route again when it stops on a pin without
+threads (route-25), so the bank, and B0 in both of its routes, route the whole partition
+again from the global route (`WGS_ECO_ROUTE_ALL`); around A0's wires B0's routes kept 88 and
+930 violations (b0-route-5, b0-route-6). `eco_route.tcl` starts the route again when it stops on a pin without
 access (DRT-1231, with the wires round that pin cleared) and once when it ends with
 violations (with the wires of the nets in them cleared).
 
