@@ -269,6 +269,9 @@ slack,clocks,electrical`` (signoff-27) read:
 - electrical: 288 pins over the 320 ps slew limit at SS, 159 at TT and 146 at FF, worst
   906.1 ps at ``place12890/A``, and one capacitance violation (54.3 fF on ``_57458_/Y``). These
   are the long two-pin nets that ``grt_post.tcl`` now buffers at the global route.
+- clocks: 8 of 10 items pass, port register skew among them. Clock slew at TT fails on 13 of
+  9,138 clock pins, worst 78.7 ps at ``u_nodes.g_node[10].rows[4]`` against 60 ps
+  (signoff-15, first floorplan: 463 pins). The clock audit took 43 min of the run.
 
 B0 on the rebuilt A0
 --------------------

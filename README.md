@@ -40,8 +40,10 @@ an empty build folder.
   the far end of level-5 clock nets, 200 ps of slew once routed, and the write data into
   `u_sram5` had missed by 125.8 ps (route-23). With the buffers the route has no violations
   after 1 h 28 min (route-27, against 2 h 24 min), reads -74.6 ps on the write buffer's data
-  path, and -43.6 ps (TNS -0.179 ns) after the threshold ECO (vt-13), with 295 pins over the
-  slew limit. Its global route stage now ends with a second slew repair (`grt_post.tcl`), which
+  path, and -43.6 ps (TNS -0.179 ns) after the threshold ECO (vt-13). Sign-off's slack,
+  clocks and electrical checks on it (signoff-27) read -43.6 ps on 12 endpoints into
+  `u_sram5`'s write data, -4.2 ps hold on one, port register skew within its limit, 13 of
+  9,138 clock pins over 60 ps at TT (463 on the first floorplan) and 288 slew pins at SS. Its global route stage now ends with a second slew repair (`grt_post.tcl`), which
   cleared all 176 slew pins of the global route on a probe; no route has it yet. Repair on the
   route's own extraction and the route after it (`route_timing.tcl`, `eco_route.tcl`) and the
   bank's sign-off are not done (runs/eleventh_pass.rst).
