@@ -296,7 +296,7 @@ The repair on its own extraction (rt-5) read -147.5 ps (TNS -1.82 ns), hold +5.6
 pins on that route, against -95.7 ps on the route of the ninth pass, which had kept A0's wires.
 It upsized 6 drivers and resized 32 cells (15 of another flavour only, 17 held back), and
 estimates +20.3 ps setup, +5.6 ps hold, 25 slew pins and one capacitance violation, with 85
-nets to route again. That second whole route (b0-route-8) started at the end of the session;
+nets to route again. That second whole route (b0-route-8) read 14,915 violations after iteration 0 and was stopped by hand in iteration 1, so that the session could land;
 its result, B0's hand-off and its sign-off are not in this pass.
 
 Build time
