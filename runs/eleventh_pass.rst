@@ -284,7 +284,7 @@ around A0's wires on four threads as before (b0-route-6), stopped on DRT-1231 at
 iterations. In the eighth pass this same route, of the same database, had ended clean, on the
 machine before. The leftover retry cleared 539 nets and was stopped by hand.
 
-The help's note on ECO routes in ASAP7 (an ECO's detailed route that stops on DRT-1231 among
+The sign-off command's help on closing (section "asap7, at 20,000 cells and more": an ECO's detailed route that stops on DRT-1231 among
 untouched nets; clearing every wire and keeping the guides took 20 minutes, with slack within
 7 ps) describes the same failure. Both B0 routes now clear every signal and clock wire and route
 the whole partition from its global route (``WGS_ECO_ROUTE_ALL``), on seven threads as A0. The
@@ -296,8 +296,8 @@ The repair on its own extraction (rt-5) read -147.5 ps (TNS -1.82 ns), hold +5.6
 pins on that route, against -95.7 ps on the route of the ninth pass, which had kept A0's wires.
 It upsized 6 drivers and resized 32 cells (15 of another flavour only, 17 held back), and
 estimates +20.3 ps setup, +5.6 ps hold, 25 slew pins and one capacitance violation, with 85
-nets to route again. That second whole route (b0-route-8) read 14,915 violations after iteration 0 and was stopped by hand in iteration 1, so that the session could land;
-its result, B0's hand-off and its sign-off are not in this pass.
+nets to route again. That second whole route (b0-route-8) read 14,915 violations after iteration 0 and was stopped by hand in iteration 1, so that the session could land.
+B0's hand-off and its sign-off are not in this pass.
 
 Build time
 ----------
