@@ -57,7 +57,7 @@
     "instance": "dut.u_resv",
     "plusargs": [
       "+test=workload +workload_seeds=1,13,16",
-      "+test=random +seed=1",
+      "+test=random +random_seeds=1,2",
       "+test=latency",
       "+test=errors",
       "+test=reset",
@@ -65,7 +65,6 @@
       "+test=registers",
       "+test=passthrough",
       "+test=review",
-      "+test=random +seed=2",
       "+test=stress",
       "+test=models"
     ]

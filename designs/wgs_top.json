@@ -68,7 +68,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload +workload_seeds=1,13,16",
-      "+test=random +seed=1",
+      "+test=random +random_seeds=1,2",
       "+test=latency",
       "+test=errors",
       "+test=reset",
@@ -76,7 +76,6 @@
       "+test=registers",
       "+test=passthrough",
       "+test=review",
-      "+test=random +seed=2",
       "+test=stress",
       "+test=models"
     ]

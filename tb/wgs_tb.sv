@@ -126,11 +126,17 @@ module wgs_tb;
   endfunction
 
   // RUN CONTROL
+  localparam int TEST_CYCLES      = 60000;   // watchdog of one test or seed
+  localparam int RESET_CYCLES     = 40;
+  localparam int REG_RESET_CYCLES = 6;
+
   wgs_model model;
   string    test_name;
+  string    tests [$];
+  int       current      = -1;   // test under way, by its code
   int       seed;
   int       bench_errors = 0;
-  int       max_cycles   = 60000;
+  int       max_cycles;
   bit       finished     = 0;
   event     stepped;
   event     reg_stepped;
@@ -167,7 +173,7 @@ module wgs_tb;
   int release_edge    = -1;
   int left_reset      = -1;
   int reset_request   = 0;
-  int reset_count     = 40;
+  int reset_count     = RESET_CYCLES;
   bit late_reported   = 0;
 
   // RECORD PRODUCER
@@ -188,16 +194,16 @@ module wgs_tb;
     int       kind [4];
   } group_t;
 
-  int          record_mode          = RECORDS_OFF;
-  int          record_permille      = 1000;
-  bit          record_unreserved    = 0;
-  int          record_pair_permille = 0;
-  int          record_fixed_node    = 0;
-  int          record_fixed_every   = 1;
-  int          record_fixed_port    = 0;
-  int          sweep_record_index   = 0;
-  int          target_bank          = 0;
-  int unsigned next_tag             = 1;
+  int          record_mode;
+  int          record_permille;
+  bit          record_unreserved;
+  int          record_pair_permille;
+  int          record_fixed_node;
+  int          record_fixed_every;
+  int          record_fixed_port;
+  int          sweep_record_index;
+  int          target_bank;
+  int unsigned next_tag = 1;
   group_t      direct_records [$];
   int          active [$];
 
@@ -236,23 +242,23 @@ module wgs_tb;
     bit ok;
   } response_t;
 
-  int          request_mode             = REQUESTS_OFF;
-  int          request_permille         = 1000;
-  int          request_count_min        = 1;
-  int          request_count_max        = 8;
-  int          request_unused_permille  = 0;
-  int          request_early_permille   = 0;
-  int          request_invalid_permille = 0;
-  int          request_fixed_node       = 0;
-  int          request_fixed_count      = 1;
-  int          sweep_request_index      = 0;
+  int          request_mode;
+  int          request_permille;
+  int          request_count_min;
+  int          request_count_max;
+  int          request_unused_permille;
+  int          request_early_permille;
+  int          request_invalid_permille;
+  int          request_fixed_node;
+  int          request_fixed_count;
+  int          sweep_request_index;
   request_t    direct_requests [$];
   request_t    awaiting [$];
   completion_t direct_completions [$];
   completion_t completions [$];
   response_t   responses [$];
-  int          completion_permille      = 1000;
-  bit          completion_hold          = 0;   // idle bus keeps the last completion
+  int          completion_permille;
+  bit          completion_hold;   // idle bus keeps the last completion
 
   // DISPATCHER BUFFERS AND CREDITS
   localparam int CHANNELS = 5;
@@ -269,22 +275,35 @@ module wgs_tb;
   int stall_until [CHANNELS];
   int stall_one_permille [CHANNELS];
   int stall_long_permille [CHANNELS];
-  int stall_long_min      = 20;
-  int stall_long_max      = 300;
-  bit junk_credits        = 1;
+  int stall_long_min;
+  int stall_long_max;
+  bit junk_credits;
 
   // MEASUREMENT
   int ready_low_cycles  = 0;
   int lane_empty_cycles = 0;
   int desc_empty_cycles = 0;
-  bit expect_se_ready   = 0;
+  bit expect_se_ready;
   int ready_drops       = 0;
-  int window_start      = 0;
-  int window_end        = 0;
+  int window_start;
+  int window_end;
   int window_cycles     = 0;
   int window_in         = 0;
   int window_out        = 0;
   int window_grants     = 0;
+
+  // OUTPUT LOG
+  typedef struct {
+    int cycle;
+    int node;
+    int batch;
+    int count;
+    bit by_timer;
+    int position;
+  } launch_t;
+
+  launch_t launches [$];           // descriptors in the order sent
+  int      node_records [NODES];   // records seen on the lanes
 
   // PASS-THROUGH
   logic [575:0] pt_history [4];
@@ -308,19 +327,6 @@ module wgs_tb;
     direct_completions.delete();
     direct_requests.delete();
   endfunction
-
-  initial begin
-    for (int channel = 0; channel < CHANNELS; channel++) begin
-      credit_slots[channel]        = (channel == DESC) ? 16 : 32;
-      delay_min[channel]           = 1;
-      delay_max[channel]           = 1;
-      credit_keep[channel]         = 0;
-      stall_one_permille[channel]  = 0;
-      stall_long_permille[channel] = 0;
-    end
-    dispatcher_reset();
-    producer_reset();
-  end
 
   // RECORDS
   function automatic logic [271:0] make_record(int node, int kind);
@@ -652,11 +658,16 @@ module wgs_tb;
     if (dsp_desc_valid) begin
       receive(DESC, now);
       model.desc_in(now, dsp_desc_data);
+      launches.push_back('{cycle: now, node: int'(dsp_desc_data[76:71]), batch: int'(dsp_desc_data[70:64]),
+                           count: int'(dsp_desc_data[83:77]), by_timer: dsp_desc_data[84],
+                           position: int'(dsp_desc_data[95:85])});
     end
     for (int b = 0; b < LANES; b++) begin
+      int unsigned key = dsp_rec_data[256 * b +: 32];
       if (!dsp_rec_valid[b]) continue;
       receive(b, now);
       model.rec_in(now, b, dsp_rec_data[256 * b +: 256], int'(dsp_rec_batch[7 * b +: 7]));
+      if (model.records.exists(key) && model.records[key].node < NODES) node_records[model.records[key].node]++;
     end
   endfunction
 
@@ -814,10 +825,10 @@ module wgs_tb;
   localparam int AGENT_RESET = 3;
 
   int        agent_state    = AGENT_RESET;
-  int        agent_count    = 6;
+  int        agent_count    = REG_RESET_CYCLES;
   int        agent_gap      = 0;
   int        agent_wait     = 0;
-  int        agent_gap_max  = 2;
+  int        agent_gap_max;
   reg_access agent_access;
   reg_access reg_queue [$];
   bit        reg_in_reset   = 1;
@@ -925,6 +936,55 @@ module wgs_tb;
     end
   end
 
+  // Every knob that a test may change, as a run starts.
+  function automatic void bench_defaults();
+    record_mode          = RECORDS_OFF;
+    record_permille      = 1000;
+    record_unreserved    = 0;
+    record_pair_permille = 0;
+    record_fixed_node    = 0;
+    record_fixed_every   = 1;
+    record_fixed_port    = 0;
+    sweep_record_index   = 0;
+    target_bank          = 0;
+    direct_records.delete();
+    active.delete();
+
+    request_mode             = REQUESTS_OFF;
+    request_permille         = 1000;
+    request_count_min        = 1;
+    request_count_max        = 8;
+    request_unused_permille  = 0;
+    request_early_permille   = 0;
+    request_invalid_permille = 0;
+    request_fixed_node       = 0;
+    request_fixed_count      = 1;
+    sweep_request_index      = 0;
+    completion_permille      = 1000;
+    completion_hold          = 0;
+    responses.delete();
+
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      credit_slots[channel]        = (channel == DESC) ? 16 : 32;
+      delay_min[channel]           = 1;
+      delay_max[channel]           = 1;
+      credit_keep[channel]         = 0;
+      stall_one_permille[channel]  = 0;
+      stall_long_permille[channel] = 0;
+    end
+    stall_long_min = 20;
+    stall_long_max = 300;
+    junk_credits   = 1;
+
+    expect_se_ready = 0;
+    window_start    = 0;
+    window_end      = 0;
+    agent_gap_max   = 2;
+    max_cycles      = cycle + TEST_CYCLES;
+    dispatcher_reset();
+    producer_reset();
+  endfunction
+
   // TEST HELPERS
   task automatic wait_cycles(int count);
     repeat (count) @(stepped);
@@ -1023,6 +1083,70 @@ module wgs_tb;
     @(stepped);
     while (rst_n == 1'b0) @(stepped);
   endtask
+
+  // Start the next test or seed as a run of its own starts at time 0, so that the resets, register
+  // accesses and random draws follow that run cycle for cycle. At a clk falling edge that is a
+  // whole number of reg_clk periods in, both clocks run as they did from time 0, except for one
+  // reg_clk falling edge 3.3 ns later, whose draws are undone. The task returns at that clk edge,
+  // so that the draws a test makes before its first wait come first, as they do at time 0.
+  task automatic restart_run(string what, int next_seed, output bit started);
+    int  start = cycle;
+    real now_ns;
+    started = 0;
+    model.final_check();
+    while (reg_queue.size() > 0 || agent_state != AGENT_IDLE) @(reg_stepped);
+    @(stepped);
+    now_ns = $realtime;
+    while (longint'(now_ns * 1000.0) % 64'd10000 != 0) begin
+      @(stepped);
+      now_ns = $realtime;
+      if (cycle - start > 20000) begin
+        fail($sformatf("%s: no clk edge in the phase of time 0 for seed %0d", what, next_seed));
+        return;
+      end
+    end
+    $display("%s seed %0d from reset at cycle %0d", what, next_seed, cycle);
+
+    // SEED, KNOBS AND BOTH RESETS
+    random_state = 64'h9e37_79b9_7f4a_7c15 ^ (64'(next_seed) * 64'h0000_0100_0000_01b3);
+    void'(random32());
+    bench_defaults();
+    rst_n         = 1'b0;
+    reset_request = 0;
+    reset_count   = RESET_CYCLES;
+    reg_rst_n     = 1'b0;
+    reg_req       = 1'b0;
+    reg_in_reset  = 1;
+    agent_state   = AGENT_RESET;
+    agent_count   = REG_RESET_CYCLES;
+    model.reg_reset();
+
+    // EXTRA REG_CLK EDGE
+    fork
+      begin
+        longint unsigned kept;
+        kept = random_state;
+        while (agent_count == REG_RESET_CYCLES) begin
+          @(stepped or reg_stepped);
+          if (agent_count == REG_RESET_CYCLES) kept = random_state;
+        end
+        random_state = kept;
+        agent_count  = REG_RESET_CYCLES;
+      end
+    join_none
+    started = 1;
+  endtask
+
+  function automatic bit split_names(string text, ref string names [$]);
+    int first = 0;
+    for (int i = 0; i <= text.len(); i++) begin
+      if (i < text.len() && text[i] != ",") continue;
+      if (i == first) return 0;
+      names.push_back(text.substr(first, i - 1));
+      first = i + 1;
+    end
+    return 1;
+  endfunction
 
   function automatic bit producer_idle();
     int pending = 0;
@@ -1167,12 +1291,22 @@ module wgs_tb;
   `include "wgs_tb_tests.svh"
 
   // RUN
+  function automatic int test_code(string name);
+    string names [$] = '{"workload", "random", "latency", "errors", "reset", "regreset", "registers", "passthrough",
+                         "review", "stress", "models"};
+    foreach (names[i]) if (names[i] == name) return i;
+    return -1;
+  endfunction
+
   initial begin
+    bit listed;
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.111;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     random_state = 64'h9e37_79b9_7f4a_7c15 ^ (64'(seed) * 64'h0000_0100_0000_01b3);
     void'(random32());
+    bench_defaults();
+    listed          = split_names(test_name, tests);
     model           = new();
     se_valid        = '0;
     dsp_resv_valid  = 1'b0;
@@ -1182,99 +1316,151 @@ module wgs_tb;
     reg_req         = 1'b0;
     pt_in           = '0;
     $display("test %s seed %0d period %0.3f ns", test_name, seed, period_ns);
-    if (!(test_name inside {"workload", "random", "latency", "errors", "reset", "regreset", "registers",
-                            "passthrough", "review", "stress", "models"})) begin
-      fail($sformatf("unknown test %s", test_name));
+    if (!listed) begin
+      fail($sformatf("test %s is not a list of tests", test_name));
+      finish_run(0);
+    end
+    foreach (tests[i]) begin
+      if (test_code(tests[i]) >= 0) continue;
+      fail($sformatf("unknown test %s", tests[i]));
       finish_run(0);
     end
   end
 
+  // The tests of a list run in turn, each from both resets and the run's seed.
+  initial begin
+    bit started;
+    wait (model != null);
+    foreach (tests[i]) begin
+      if (i > 0) begin
+        restart_run(tests[i], seed, started);
+        if (!started) break;
+      end
+      current = test_code(tests[i]);
+      wait (current < 0);
+    end
+    finish_run(1);
+  end
+
   // Each test runs in its own process, so Verilator compiles each one as a separate function.
   initial begin
+    int code;
     wait (model != null);
-    if (test_name == "workload") begin
+    code = test_code("workload");
+    forever begin
+      wait (current == code);
       test_workload();
-      finish_run(1);
+      current = -1;
     end
   end
 
   initial begin
+    int code;
     wait (model != null);
-    if (test_name == "random") begin
+    code = test_code("random");
+    forever begin
+      wait (current == code);
       test_random();
-      finish_run(1);
+      current = -1;
     end
   end
 
   initial begin
+    int code;
     wait (model != null);
-    if (test_name == "latency") begin
+    code = test_code("latency");
+    forever begin
+      wait (current == code);
       test_latency();
-      finish_run(1);
+      current = -1;
     end
   end
 
   initial begin
+    int code;
     wait (model != null);
-    if (test_name == "errors") begin
+    code = test_code("errors");
+    forever begin
+      wait (current == code);
       test_errors();
-      finish_run(1);
+      current = -1;
     end
   end
 
   initial begin
+    int code;
     wait (model != null);
-    if (test_name == "reset") begin
+    code = test_code("reset");
+    forever begin
+      wait (current == code);
       test_reset();
-      finish_run(1);
+      current = -1;
     end
   end
 
   initial begin
+    int code;
     wait (model != null);
-    if (test_name == "regreset") begin
+    code = test_code("regreset");
+    forever begin
+      wait (current == code);
       test_regreset();
-      finish_run(1);
+      current = -1;
     end
   end
 
   initial begin
+    int code;
     wait (model != null);
-    if (test_name == "registers") begin
+    code = test_code("registers");
+    forever begin
+      wait (current == code);
       test_registers();
-      finish_run(1);
+      current = -1;
     end
   end
 
   initial begin
+    int code;
     wait (model != null);
-    if (test_name == "passthrough") begin
+    code = test_code("passthrough");
+    forever begin
+      wait (current == code);
       test_passthrough();
-      finish_run(1);
+      current = -1;
     end
   end
 
   initial begin
+    int code;
     wait (model != null);
-    if (test_name == "review") begin
+    code = test_code("review");
+    forever begin
+      wait (current == code);
       test_review();
-      finish_run(1);
+      current = -1;
     end
   end
 
   initial begin
+    int code;
     wait (model != null);
-    if (test_name == "stress") begin
+    code = test_code("stress");
+    forever begin
+      wait (current == code);
       test_stress();
-      finish_run(1);
+      current = -1;
     end
   end
 
   initial begin
+    int code;
     wait (model != null);
-    if (test_name == "models") begin
+    code = test_code("models");
+    forever begin
+      wait (current == code);
       test_models();
-      finish_run(1);
+      current = -1;
     end
   end
 

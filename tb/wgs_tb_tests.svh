@@ -124,58 +124,6 @@
                                              : $sformatf("below the goal of %0d", RECORD_GOAL));
   endtask
 
-  // Start the next seed as a run of its own starts at time 0, so that the resets, register
-  // accesses and random draws follow that run cycle for cycle. At a clk falling edge that is a
-  // whole number of reg_clk periods in, both clocks run as they did from time 0, except for one
-  // reg_clk falling edge 3.3 ns later, whose draws are undone.
-  task automatic restart_workload(int next_seed, int reset_cycles, int reg_reset_cycles, output bit started);
-    int              start = cycle;
-    real             now_ns;
-    longint unsigned kept;
-    started = 0;
-    model.final_check();
-    while (reg_queue.size() > 0 || agent_state != AGENT_IDLE) @(reg_stepped);
-    @(stepped);
-    now_ns = $realtime;
-    while (longint'(now_ns * 1000.0) % 64'd10000 != 0) begin
-      @(stepped);
-      now_ns = $realtime;
-      if (cycle - start > 20000) begin
-        fail($sformatf("workload: no clk edge in the phase of time 0 for seed %0d", next_seed));
-        return;
-      end
-    end
-    $display("workload seed %0d from reset at cycle %0d", next_seed, cycle);
-
-    // SEED AND BOTH RESETS
-    random_state = 64'h9e37_79b9_7f4a_7c15 ^ (64'(next_seed) * 64'h0000_0100_0000_01b3);
-    void'(random32());
-    rst_n         = 1'b0;
-    reset_request = 0;
-    reset_count   = reset_cycles;
-    reg_rst_n     = 1'b0;
-    reg_req       = 1'b0;
-    reg_in_reset  = 1;
-    agent_state   = AGENT_RESET;
-    agent_count   = reg_reset_cycles;
-    model.reg_reset();
-
-    // EXTRA REG_CLK EDGE
-    kept = random_state;
-    while (agent_count == reg_reset_cycles) begin
-      @(stepped or reg_stepped);
-      if (agent_count == reg_reset_cycles) kept = random_state;
-    end
-    random_state = kept;
-    agent_count  = reg_reset_cycles;
-
-    // PRODUCER STATE
-    active.delete();
-    sweep_record_index  = 0;
-    sweep_request_index = 0;
-    started = 1;
-  endtask
-
   function automatic bit parse_seeds(string text, ref int seeds [$]);
     int value  = 0;
     int digits = 0;
@@ -198,8 +146,6 @@
     int    seeds [$];
     string text;
     bit    started;
-    int    reset_cycles     = reset_count;
-    int    reg_reset_cycles = agent_count;
     if ($value$plusargs("phase=%d", phase_cycles)) phase_fill = phase_cycles / 5;
     if (!$value$plusargs("workload_seeds=%s", text)) text = $sformatf("%0d", seed);
     if (!parse_seeds(text, seeds)) begin
@@ -213,7 +159,7 @@
 
     foreach (seeds[i]) begin
       if (i > 0) begin
-        restart_workload(seeds[i], reset_cycles, reg_reset_cycles, started);
+        restart_run("workload", seeds[i], started);
         if (!started) break;
       end
       workload_pass(seeds[i], i == 0);
@@ -225,7 +171,7 @@
   endtask
 
   // RANDOM TRAFFIC WITH CREDIT STARVATION
-  task automatic test_random();
+  task automatic random_pass();
     int base = 0;
     int rows;
     int size;
@@ -304,6 +250,24 @@
     wait_cycles(40);
     check_globals();
     check_ledgers(active);
+  endtask
+
+  task automatic test_random();
+    int    seeds [$];
+    string text;
+    bit    started;
+    if (!$value$plusargs("random_seeds=%s", text)) text = $sformatf("%0d", seed);
+    if (!parse_seeds(text, seeds) || seeds[0] != seed) begin
+      fail($sformatf("random_seeds %s is not a list of seeds that begins with the run's seed %0d", text, seed));
+      return;
+    end
+    foreach (seeds[i]) begin
+      if (i > 0) begin
+        restart_run("random", seeds[i], started);
+        if (!started) break;
+      end
+      random_pass();
+    end
   endtask
 
   // GRANT LATENCY AND ARRIVAL VISIBILITY
