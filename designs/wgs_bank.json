@@ -58,7 +58,7 @@
     "plusargs": [
       "+test=workload +workload_seeds=1,13,16",
       "+test=random +random_seeds=1,2",
-      "+test=latency",
+      "+test=latency,launch",
       "+test=errors",
       "+test=reset",
       "+test=regreset",

@@ -1293,7 +1293,7 @@ module wgs_tb;
   // RUN
   function automatic int test_code(string name);
     string names [$] = '{"workload", "random", "latency", "errors", "reset", "regreset", "registers", "passthrough",
-                         "review", "stress", "models"};
+                         "review", "stress", "models", "launch"};
     foreach (names[i]) if (names[i] == name) return i;
     return -1;
   endfunction
@@ -1460,6 +1460,17 @@ module wgs_tb;
     forever begin
       wait (current == code);
       test_models();
+      current = -1;
+    end
+  end
+
+  initial begin
+    int code;
+    wait (model != null);
+    code = test_code("launch");
+    forever begin
+      wait (current == code);
+      test_launch();
       current = -1;
     end
   end

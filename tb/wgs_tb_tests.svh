@@ -1863,3 +1863,285 @@
     wait_drained(500, "models");
     check_globals();
   endtask
+
+  // BATCH LAUNCH
+  localparam int LAUNCH_LATENCY = 12;   // descriptor after a launch falls due, uncontended
+
+  function automatic string field_name(int offset);
+    case (offset)
+      NODE_CTRL:      return "NODE_CTRL";
+      NODE_REGION:    return "NODE_REGION";
+      NODE_FREE:      return "NODE_FREE";
+      NODE_RESERVED:  return "NODE_RESERVED";
+      NODE_COMMITTED: return "NODE_COMMITTED";
+      NODE_UNBATCHED: return "NODE_UNBATCHED";
+      default:        return $sformatf("node register %0d", offset);
+    endcase
+  endfunction
+
+  task automatic expect_node(int n, int offset, int expected, string what);
+    logic [31:0] data;
+    reg_read_plain(node_addr(n, offset), data);
+    if (data != expected)
+      fail($sformatf("%s: node %0d %s read %0d, expected %0d", what, n, field_name(offset), data, expected));
+  endtask
+
+  task automatic expect_batches(int expected, string what);
+    logic [31:0] data;
+    reg_read_plain(REG_BATCHES, data);
+    if (data != expected) fail($sformatf("%s: BATCHES read %0d, expected %0d", what, data, expected));
+  endtask
+
+  task automatic expect_cleared(int n, string what);
+    expect_node(n, NODE_FREE, ROW_RECORDS * model.node[n].rows, what);
+    expect_node(n, NODE_RESERVED, 0, what);
+    expect_node(n, NODE_COMMITTED, 0, what);
+    expect_node(n, NODE_UNBATCHED, 0, what);
+  endtask
+
+  // The write is under way when this returns.
+  task automatic start_write(logic [11:0] addr, logic [31:0] data, output reg_access access);
+    access = new(1, addr, data);
+    reg_queue.push_back(access);
+    while (agent_access != access) @(stepped);
+  endtask
+
+  function automatic void return_credits(int channel, int count);
+    credit_owed[channel] += count;
+  endfunction
+
+  function automatic int find_launch(int n, int from);
+    for (int k = from; k < launches.size(); k++) if (launches[k].node == n) return k;
+    return -1;
+  endfunction
+
+  task automatic wait_launch(int n, int from, int deadline, output int k);
+    k = find_launch(n, from);
+    while (k < 0 && cycle < deadline) begin
+      @(stepped);
+      k = find_launch(n, from);
+    end
+  endtask
+
+  // The node's next records go out from position 0 in a batch of their own.
+  task automatic expect_fresh_start(int n, int count, string what);
+    int first = launches.size();
+    int k;
+    reserve(n, count);
+    send_burst(n, count);
+    wait_drained(1000, what);
+    k = find_launch(n, first);
+    if (k < 0)
+      fail($sformatf("%s: no batch of node %0d after it was enabled again", what, n));
+    else if (launches[k].position != 0 || launches[k].count != count)
+      fail($sformatf("%s: node %0d's first batch after the enable holds %0d records from position %0d, expected %0d from 0",
+                     what, n, launches[k].count, launches[k].position, count));
+  endtask
+
+  // Disable and enable a node whose full batch waits to launch, then let it launch. The batch
+  // must be dropped with the node's other records.
+  task automatic clear_waiting_batch(int n, bit lanes, string what);
+    int first;
+    int records;
+    int size = model.node[n].size;
+
+    set_ctrl(n, 0, size, 0);
+    set_ctrl(n, 1, size, 0);
+    expect_cleared(n, {what, ", after the enable"});
+
+    first   = launches.size();
+    records = node_records[n];
+    if (lanes) for (int lane = 0; lane < LANES; lane++) return_credits(lane, 16);
+    else       return_credits(DESC, 16);
+    wait_drained(1000, what);
+    wait_cycles(40);
+    if (find_launch(n, first) >= 0)
+      fail($sformatf("%s: node %0d launched its cleared batch (%0d records from position %0d)", what, n,
+                     launches[find_launch(n, first)].count, launches[find_launch(n, first)].position));
+    if (node_records[n] != records)
+      fail($sformatf("%s: %0d cleared records of node %0d reached the lanes", what, node_records[n] - records, n));
+    expect_cleared(n, {what, ", after the credits"});
+    expect_fresh_start(n, size, what);
+    check_ledgers('{n});
+  endtask
+
+  // A full batch held for lane credits, which the dispatcher keeps from reset on.
+  task automatic launch_cleared_lanes();
+    int    cleared = 1;
+    string what    = "batch held for lane credits";
+
+    config_node(cleared, 0, 4, 8, 0, 0);
+    reserve(cleared, 8);
+    send_burst(cleared, 8);
+    wait_records_sent();
+    wait_cycles(40);
+    expect_node(cleared, NODE_UNBATCHED, 8, what);
+    expect_batches(0, what);
+    clear_waiting_batch(cleared, 1, what);
+  endtask
+
+  // A full batch held at the limit of batch IDs, which 128 one-record batches fill while the
+  // dispatcher keeps its descriptor credits.
+  task automatic launch_cleared_ids();
+    int    cleared = 1;
+    int    filler  = 2;
+    int    records = node_records[filler];
+    int    start;
+    string what    = "batch held at the batch ID limit";
+
+    config_node(cleared, 0, 4, 8, 0, 0);
+    config_node(filler, 4, 4, 1, 0, 0);
+    reserve(filler, BATCH_IDS);
+    send_burst(filler, BATCH_IDS);
+    start = cycle;
+    while (node_records[filler] - records < BATCH_IDS && cycle - start < 2000) @(stepped);
+    wait_cycles(QUIET);
+    reserve(cleared, 8);
+    send_burst(cleared, 8);
+    wait_records_sent();
+    wait_cycles(100);
+    expect_node(cleared, NODE_UNBATCHED, 8, what);
+    expect_batches(BATCH_IDS, what);
+    clear_waiting_batch(cleared, 0, what);
+  endtask
+
+  // A launched batch whose reads queue behind eleven batches of 64 in every bank. The enable is
+  // acknowledged only after the batch has been read out, so it is delivered whole.
+  task automatic launch_enable_behind_reads();
+    int        late = 12;
+    int        first;
+    int        records;
+    string     what = "enable behind the reads of a launched batch";
+    reg_access access;
+
+    while (block_credit[0] < credit_slots[0]) @(stepped);
+
+    for (int n = 0; n < 11; n++) config_node(n, 2 * n, 2, MAX_SIZE, 0, 0);
+    config_node(late, 22, 4, 8, 0, 0);
+    for (int n = 0; n < 11; n++) direct_requests.push_back('{node: n, count: MAX_SIZE, unused: 0, early: 0});
+    direct_requests.push_back('{node: late, count: 8, unused: 0, early: 0});
+    wait_responses();
+    for (int n = 0; n < 11; n++) send_burst(n, MAX_SIZE - 1);
+    wait_records_sent();
+    wait_cycles(20);
+
+    // last records together, then the disable, which lands after the late node's launch
+    first   = launches.size();
+    records = node_records[late];
+    send_group(0, 1, 2, 3);
+    send_group(4, 5, 6, 7);
+    send_group(8, 9, 10, late);
+    send_group(late, late, late, late);
+    send_group(late, late, late, -1);
+    wait_records_sent();
+    set_ctrl(late, 0, 8, 0);
+
+    start_write(node_addr(late, NODE_CTRL), ctrl_word(1, 8, 0), access);
+    if (find_launch(late, first) < 0 || node_records[late] != records)
+      fail($sformatf("%s: at the enable node %0d has %s and %0d records on the lanes, expected a launch and none",
+                     what, late, find_launch(late, first) < 0 ? "no launch" : "a launch", node_records[late] - records));
+    wait_access(access);
+    if (node_records[late] - records != 8)
+      fail($sformatf("%s: %0d of node %0d's 8 launched records reached the lanes by the acknowledge in cycle %0d",
+                     what, node_records[late] - records, late, access.ack));
+    expect_cleared(late, {what, ", after the enable"});
+
+    wait_drained(2000, what);
+    expect_cleared(late, {what, ", after the read-out"});
+    expect_fresh_start(late, 8, what);
+    check_ledgers('{0, 10, late});
+  endtask
+
+  // With timeout 0 the timer still counts from its start, so a timeout written later launches the
+  // batch once that many cycles have passed since the timer started.
+  task automatic launch_timer();
+    int        timed = 7;
+    int        first;
+    int        k;
+    int        handshake;
+    reg_access access;
+
+    config_node(timed, 0, 8, MAX_SIZE, 0, 0);
+
+    // timeout written long after it has passed
+    first = launches.size();
+    reserve(timed, 1);
+    send_one(timed, 0, KIND_GOOD);
+    wait_records_sent();
+    wait_cycles(1500);
+    start_write(node_addr(timed, NODE_CTRL), ctrl_word(1, MAX_SIZE, 1000), access);
+    wait_access(access);
+    wait_launch(timed, first, access.ack + 1100, k);
+    if (k < 0)
+      fail($sformatf("timer: no launch of node %0d within 1100 cycles of the timeout write", timed));
+    else if (launches[k].cycle > access.ack + LAUNCH_LATENCY)
+      fail($sformatf("timer: node %0d launched %0d cycles after the acknowledge of a timeout of 1000 written %0d cycles after its record, expected within %0d",
+                     timed, launches[k].cycle - access.ack, access.start - model.node[timed].handshake[0],
+                     LAUNCH_LATENCY));
+    else if (!launches[k].by_timer)
+      fail($sformatf("timer: node %0d's batch of one record is not marked as launched by its timeout", timed));
+
+    // timeout written before it has passed
+    set_ctrl(timed, 1, MAX_SIZE, 0);
+    first = launches.size();
+    reserve(timed, 1);
+    send_one(timed, 1, KIND_GOOD);
+    wait_records_sent();
+    handshake = model.node[timed].handshake[model.node[timed].handshake.size() - 1];
+    while (cycle < handshake + 300) @(stepped);
+    set_ctrl(timed, 1, MAX_SIZE, 600);
+    wait_launch(timed, first, handshake + 2000, k);
+    if (k < 0)
+      fail($sformatf("timer: no launch of node %0d within 2000 cycles of its record", timed));
+    else if (launches[k].cycle < handshake + 600 || launches[k].cycle > handshake + 600 + LAUNCH_LATENCY)
+      fail($sformatf("timer: node %0d launched %0d cycles after its record by a timeout of 600 written after 300, expected %0d to %0d",
+                     timed, launches[k].cycle - handshake, 600, 600 + LAUNCH_LATENCY));
+    wait_drained(500, "timer");
+    check_ledgers('{timed});
+  endtask
+
+  // Four nodes become ready in turn while the lanes have no credits. A node whose batch waits to
+  // launch is not picked again before that batch has gone, so the others keep their turns.
+  task automatic launch_turns();
+    int    nodes [4] = '{0, 3, 6, 9};
+    int    first     = launches.size();
+    string order     = "";
+    string expected  = "";
+
+    foreach (nodes[i]) config_node(nodes[i], 4 * i, 4, 4, 0, 0);
+    foreach (nodes[i]) begin
+      reserve(nodes[i], 8);
+      send_burst(nodes[i], 8);
+      wait_records_sent();
+      wait_cycles(30);
+    end
+    for (int lane = 0; lane < LANES; lane++) return_credits(lane, 16);
+    wait_drained(1000, "turns");
+    for (int k = first; k < launches.size(); k++) order = {order, $sformatf(" %0d", launches[k].node)};
+    for (int k = 0; k < 8; k++) expected = {expected, $sformatf(" %0d", nodes[k % 4])};
+    if (order != expected)
+      fail($sformatf("turns: batches launched for nodes%s, expected%s", order, expected));
+    check_globals();
+  endtask
+
+  task automatic test_launch();
+    credits(0, 16, 1, 1);
+    start_up();
+    launch_cleared_lanes();
+    credits(32, 0, 1, 1);
+    main_reset_pulse(4);
+    wait_out_of_reset(40);
+    launch_cleared_ids();
+    credits(255, 16, 1, 1);
+    main_reset_pulse(4);
+    wait_out_of_reset(40);
+    launch_enable_behind_reads();
+    credits(32, 16, 1, 1);
+    main_reset_pulse(4);
+    wait_out_of_reset(40);
+    launch_timer();
+    credits(0, 16, 1, 1);
+    main_reset_pulse(4);
+    wait_out_of_reset(40);
+    launch_turns();
+  endtask
