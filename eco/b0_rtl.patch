@@ -10,7 +10,7 @@
    localparam int SIZE_BITS    = 7;   // launch size 1 to 64
 --- a/rtl/wgs_resv.v
 +++ b/rtl/wgs_resv.v
-@@ -125,6 +125,8 @@
+@@ -126,6 +126,8 @@
    wire [NODES-1:0][COUNT_BITS-1:0]   committed;
    wire [NODES-1:0][COUNT_BITS-1:0]   unbatched;
    wire [7:0]                         batches;
@@ -19,10 +19,10 @@
    wire                               cfg_table_access;
    wire                               cfg_table_write;
    wire [NODE_BITS-1:0]               cfg_table_addr;
-@@ -146,9 +148,11 @@
-     .timeout           (timeout),
+@@ -148,9 +150,11 @@
      .rows              (rows),
      .clear             (clear),
+     .hold              (hold),
 +    .guard             (guard),
      .rel_overflow      (rel_overflow_q),
      .rel_overflow_node (rel_overflow_node_q),
@@ -31,7 +31,7 @@
      .free              (free),
      .reserved          (reserved),
      .committed         (committed),
-@@ -175,10 +179,12 @@
+@@ -177,10 +181,12 @@
      .cpl_valid   (cpl_valid_q),
      .cpl_node    (cpl_node_q),
      .cpl_count   (cpl_count_q),
@@ -46,10 +46,10 @@
      .clear       (clear),
 --- a/rtl/wgs_resv_cfg.v
 +++ b/rtl/wgs_resv_cfg.v
-@@ -20,11 +20,13 @@
-   output wire [NODES-1:0][TIMEOUT_BITS-1:0] timeout,
+@@ -21,11 +21,13 @@
    output wire [NODES-1:0][6:0]             rows,
    output wire [NODES-1:0]                  clear,
+   output wire [NODES-1:0]                  hold,
 +  output wire [GUARD_BITS-1:0]             guard,
  
    // STATUS FOR READ-BACK
@@ -60,7 +60,7 @@
    input  wire [NODES-1:0][COUNT_BITS-1:0]  free,
    input  wire [NODES-1:0][COUNT_BITS-1:0]  reserved,
    input  wire [NODES-1:0][COUNT_BITS-1:0]  committed,
-@@ -182,6 +184,34 @@
+@@ -238,6 +240,34 @@
      end
    end
  
@@ -95,7 +95,7 @@
    // READ REQUEST
    always @(posedge clk) begin
      read_target <= target;
-@@ -222,6 +252,10 @@
+@@ -278,6 +308,10 @@
        read_value = 32'(node_word);
      end else if (read_status && read_global == 2'd0) begin
        read_value = {18'd0, overflow_node, 7'd0, overflow_flag};

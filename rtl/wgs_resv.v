@@ -120,6 +120,7 @@ module wgs_resv
   wire [NODES-1:0][TIMEOUT_BITS-1:0] timeout;
   wire [NODES-1:0][6:0]              rows;
   wire [NODES-1:0]                   clear;
+  wire [NODES-1:0]                   hold;
   wire [NODES-1:0][COUNT_BITS-1:0]   free;
   wire [NODES-1:0][COUNT_BITS-1:0]   reserved;
   wire [NODES-1:0][COUNT_BITS-1:0]   committed;
@@ -146,6 +147,7 @@ module wgs_resv
     .timeout           (timeout),
     .rows              (rows),
     .clear             (clear),
+    .hold              (hold),
     .rel_overflow      (rel_overflow_q),
     .rel_overflow_node (rel_overflow_node_q),
     .batches           (batches),
@@ -215,6 +217,7 @@ module wgs_resv
     .cmt_node    (cmt_node_q),
     .commits     (commits),
     .clear       (clear),
+    .hold        (hold),
     .size        (size),
     .timeout     (timeout),
     .unbatched   (unbatched),

@@ -11,6 +11,7 @@ module wgs_resv_batch
   input  wire [LANES*NODE_BITS-1:0]         cmt_node,
   input  wire [NODES-1:0][2:0]              commits,
   input  wire [NODES-1:0]                   clear,
+  input  wire [NODES-1:0]                   hold,
   input  wire [NODES-1:0][SIZE_BITS-1:0]    size,
   input  wire [NODES-1:0][TIMEOUT_BITS-1:0] timeout,
   output wire [NODES-1:0][COUNT_BITS-1:0]   unbatched,
@@ -97,9 +98,11 @@ module wgs_resv_batch
         end else begin
           unbatched_q <= unbatched_q + COUNT_BITS'(commits[node]);
         end
+        // The timer runs to its full range whatever the timeout, so that a
+        // raised timeout counts from the timer's start.
         if (launched_at || empty) begin
           timer <= '0;
-        end else if (!timer_done) begin
+        end else if (timer != '1) begin
           timer <= timer + 1'b1;
         end
       end
@@ -111,9 +114,13 @@ module wgs_resv_batch
   reg  [NODE_BITS-1:0] upper_node;
   reg  [NODE_BITS-1:0] lower_node;
   wire                 pick_leaves;
+  reg                  build_stalled;  // the build stage's batch missed its launch
 
+  // A node whose batch waits in the build stage gets no second turn until it
+  // has launched, and a node held by an enabling write gets none at all.
   wire [NODES-1:0] above_last    = ~((last_pick - 1'b1) | last_pick);
-  wire [NODES-1:0] candidates    = ready & ~(pick_select & {NODES{pick_valid}});
+  wire [NODES-1:0] candidates    = ready & ~hold & ~(pick_select & {NODES{pick_valid}})
+                                 & ~(build_select & {NODES{build_stalled}});
   wire [NODES-1:0] upper         = candidates & above_last;
   wire [NODES-1:0] upper_first   = upper & ~(upper - 1'b1);
   wire [NODES-1:0] lower_first   = candidates & ~(candidates - 1'b1);
@@ -173,7 +180,7 @@ module wgs_resv_batch
     end
   end
 
-  wire                  choice_ready  = (ready & pick_select) != '0;
+  wire                  choice_ready  = (ready & ~hold & pick_select) != '0;
   wire [COUNT_BITS:0]   choice_excess = {1'b0, choice_unbatched} - (COUNT_BITS+1)'(choice_size);
   wire                  choice_short  = choice_excess[COUNT_BITS];
   wire [SIZE_BITS-1:0]  choice_count  = choice_short ? choice_unbatched[SIZE_BITS-1:0] : choice_size;
@@ -191,14 +198,16 @@ module wgs_resv_batch
   end
 
   // STAGE HANDOVER
-  // A pick of the node that waits in the build stage holds until that batch has
-  // launched, and then builds again from the updated counts. A pick that is no
-  // longer ready is dropped.
+  // A pick of the node in the build stage waits for that batch to launch, and
+  // then builds again from the updated counts. It is dropped if the batch
+  // stalls, as is a pick that is no longer ready. An enabling write drops the
+  // held node's batch from the build stage.
   wire build_open = !build_valid || launch;
   wire conflict   = build_valid && pick_node == build_node;
   wire move       = pick_valid && choice_ready && build_open && !conflict;
+  wire build_held = (build_select & hold) != '0;
 
-  assign pick_leaves      = move || (pick_valid && !choice_ready);
+  assign pick_leaves      = move || (pick_valid && (!choice_ready || (conflict && build_stalled)));
   assign launch_remaining = build_remaining + COUNT_BITS'(build_commits);
   assign launch_position  = build_position + POS_BITS'(build_count);
 
@@ -216,9 +225,11 @@ module wgs_resv_batch
       build_remaining <= launch_remaining;
     end
     if (reset) begin
-      build_valid <= 1'b0;
+      build_valid   <= 1'b0;
+      build_stalled <= 1'b0;
     end else begin
-      build_valid <= move || (build_valid && !launch);
+      build_valid   <= move || (build_valid && !launch && !build_held);
+      build_stalled <= build_valid && !launch && !build_held;
     end
   end
 
@@ -240,7 +251,7 @@ module wgs_resv_batch
   end
 
   assign batches = in_flight;
-  assign launch  = build_valid && enough_credit == '1 && command_room == '1 && !in_flight[7] && !table_taken;
+  assign launch  = build_valid && !build_held && enough_credit == '1 && command_room == '1 && !in_flight[7] && !table_taken;
 
   // CREDITS AND BATCH COUNTS
   wire retire = done[0] != retired && done[1] != retired && done[2] != retired && done[3] != retired && sent != retired;

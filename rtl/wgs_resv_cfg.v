@@ -20,6 +20,7 @@ module wgs_resv_cfg
   output wire [NODES-1:0][TIMEOUT_BITS-1:0] timeout,
   output wire [NODES-1:0][6:0]             rows,
   output wire [NODES-1:0]                  clear,
+  output wire [NODES-1:0]                  hold,
 
   // STATUS FOR READ-BACK
   input  wire [LANES-1:0]                  rel_overflow,
@@ -56,14 +57,66 @@ module wgs_resv_cfg
   wire target_exists  = |target_select;
   wire target_enabled = |(target_select & enable);
 
-  // WRITE CHECKS
-  wire [SIZE_BITS-1:0] new_size     = cfg_wdata[14:8];
-  wire [5:0]           new_base     = cfg_wdata[5:0];
-  wire [6:0]           new_rows     = cfg_wdata[14:8];
-  wire                 size_ok      = new_size != '0 && new_size <= 7'd64;
-  wire                 region_ok    = new_rows != '0 && 8'(new_base) + 8'(new_rows) <= 8'd64 && !target_enabled;
-  wire                 ctrl_write   = writing && field == 3'd0 && size_ok;
-  wire                 region_write = writing && field == 3'd1 && region_ok;
+  // NODE WRITES
+  // The queue banks take a NODE_CTRL or NODE_REGION write from the bus when it
+  // is answered, so the write is kept here and applied four cycles after it is
+  // answered, in the same cycle as in the banks. A write that enables a node
+  // waits to be answered until every launched record of the node has been read
+  // from the banks, or the clear would take them from under their reads. The
+  // node is held meanwhile: it is not picked, and its batch in the build stage
+  // is dropped.
+  wire node_access = writing && target_exists && field[2:1] == 2'b00;
+
+  reg                    write_wait;
+  reg                    write_held;
+  reg                    write_idle;
+  reg  [3:0]             write_stage;
+  reg  [NODE_BITS-1:0]   write_node;
+  reg                    write_region;
+  reg                    write_enables;
+  reg  [25:0]            write_data;
+  wire [NODES-1:0]       write_hits;
+  reg                    write_drained;
+
+  wire                   write_go     = write_wait && (!write_enables || write_idle);
+  wire                   write_apply  = write_stage[3];
+  wire [SIZE_BITS-1:0]   new_size     = write_data[14:8];
+  wire [5:0]             new_base     = write_data[5:0];
+  wire [6:0]             new_rows     = write_data[14:8];
+  wire                   size_ok      = new_size != '0 && new_size <= 7'd64;
+  wire                   region_ok    = new_rows != '0 && 8'(new_base) + 8'(new_rows) <= 8'd64 && (write_hits & enable) == '0;
+  wire                   ctrl_write   = write_apply && !write_region && size_ok;
+  wire                   region_write = write_apply && write_region && region_ok;
+  wire                   enables_now  = field == 3'd0 && cfg_wdata[14:8] != '0 && cfg_wdata[14:8] <= 7'd64
+                                        && cfg_wdata[0] && !target_enabled;
+
+  // Launched records of the node are all read once its committed count equals
+  // its unbatched count.
+  always @* begin
+    write_drained = 1'b0;
+    for (int n = 0; n < NODES; n++) begin
+      write_drained = write_drained | (write_hits[n] && committed[n] == unbatched[n]);
+    end
+  end
+
+  always @(posedge clk) begin
+    if (node_access) begin
+      write_node    <= target;
+      write_region  <= field[0];
+      write_enables <= enables_now;
+      write_data    <= cfg_wdata[25:0];
+    end
+    write_idle <= write_wait && write_drained;
+    if (reset) begin
+      write_wait  <= 1'b0;
+      write_held  <= 1'b0;
+      write_stage <= '0;
+    end else begin
+      write_wait  <= node_access || (write_wait && !write_go);
+      write_held  <= node_access ? enables_now : write_held && !write_apply;
+      write_stage <= {write_stage[2:0], write_go};
+    end
+  end
 
   // READ STAGE
   reg                 read_ack;
@@ -86,8 +139,9 @@ module wgs_resv_cfg
     reg [TIMEOUT_BITS-1:0] timeout_q;
     reg [5:0]              base_q;
     reg [6:0]              rows_q;
-    wire                   ctrl_hit   = ctrl_write && target_select[node];
-    wire                   region_hit = region_write && target_select[node];
+    wire                   write_hit  = write_node == NODE_BITS'(node);
+    wire                   ctrl_hit   = ctrl_write && write_hit;
+    wire                   region_hit = region_write && write_hit;
     wire                   gated_clk;
 
     wgs_clock_gate u_gate (
@@ -107,9 +161,9 @@ module wgs_resv_cfg
         rows_q    <= 7'd1;
       end else begin
         if (ctrl_hit) begin
-          enable_q  <= cfg_wdata[0];
+          enable_q  <= write_data[0];
           size_q    <= new_size;
-          timeout_q <= cfg_wdata[25:16];
+          timeout_q <= write_data[25:16];
         end
         if (region_hit) begin
           base_q <= new_base;
@@ -122,7 +176,9 @@ module wgs_resv_cfg
     assign size[node]    = size_q;
     assign timeout[node] = timeout_q;
     assign rows[node]    = rows_q;
-    assign clear[node]   = ctrl_hit && cfg_wdata[0] && !enable_q;
+    assign clear[node]   = ctrl_hit && write_data[0] && !enable_q;
+    assign hold[node]    = write_held && write_hit;
+    assign write_hits[node] = write_hit;
 
     // Pick the field inside each node first to keep the node select 26 bits wide.
     always @* begin
@@ -194,7 +250,7 @@ module wgs_resv_cfg
       read_table  <= 1'b0;
       read_status <= 1'b0;
     end else begin
-      read_ack    <= answered;
+      read_ack    <= (answered && !node_access) || write_go;
       read_data   <= answered && !cfg_write;
       read_node   <= target_exists;
       read_table  <= table_access;

@@ -113,6 +113,7 @@ module wgs_top
 
   // CONFIGURATION
   wire          cfg_valid;
+  wire          node_valid;
   wire          cfg_write;
   wire [11:0]   cfg_addr;
   wire [31:0]   cfg_wdata;
@@ -214,7 +215,7 @@ module wgs_top
     .lane_node    (lane_node),
     .lane_payload (lane_payload),
     .se_ready     (se_ready),
-    .cfg_valid    (cfg_valid),
+    .cfg_valid    (node_valid),
     .cfg_write    (cfg_write),
     .cfg_addr     (cfg_addr),
     .cfg_enable   (cfg_wdata[0]),
@@ -257,7 +258,7 @@ module wgs_top
     .rel_done          (rel_done[0]),
     .rel_overflow      (rel_overflow[0]),
     .rel_overflow_node (rel_overflow_node[5:0]),
-    .cfg_valid         (cfg_valid),
+    .cfg_valid         (node_valid),
     .cfg_write         (cfg_write),
     .cfg_addr          (cfg_addr),
     .cfg_wdata         (cfg_wdata)
@@ -286,7 +287,7 @@ module wgs_top
     .rel_done          (rel_done[1]),
     .rel_overflow      (rel_overflow[1]),
     .rel_overflow_node (rel_overflow_node[11:6]),
-    .cfg_valid         (cfg_valid),
+    .cfg_valid         (node_valid),
     .cfg_write         (cfg_write),
     .cfg_addr          (cfg_addr),
     .cfg_wdata         (cfg_wdata)
@@ -315,7 +316,7 @@ module wgs_top
     .rel_done          (rel_done[2]),
     .rel_overflow      (rel_overflow[2]),
     .rel_overflow_node (rel_overflow_node[17:12]),
-    .cfg_valid         (cfg_valid),
+    .cfg_valid         (node_valid),
     .cfg_write         (cfg_write),
     .cfg_addr          (cfg_addr),
     .cfg_wdata         (cfg_wdata)
@@ -344,7 +345,7 @@ module wgs_top
     .rel_done          (rel_done[3]),
     .rel_overflow      (rel_overflow[3]),
     .rel_overflow_node (rel_overflow_node[23:18]),
-    .cfg_valid         (cfg_valid),
+    .cfg_valid         (node_valid),
     .cfg_write         (cfg_write),
     .cfg_addr          (cfg_addr),
     .cfg_wdata         (cfg_wdata)
@@ -479,6 +480,7 @@ module wgs_top
     .cross_ack    (cross_ack),
     .cross_rdata  (cross_rdata),
     .cfg_valid    (cfg_valid),
+    .node_valid   (node_valid),
     .cfg_write    (cfg_write),
     .cfg_addr     (cfg_addr),
     .cfg_wdata    (cfg_wdata),

@@ -16,6 +16,7 @@ module wgs_top_cfg
 
   // CONFIGURATION BUS
   output reg                  cfg_valid,
+  output reg                  node_valid,
   output reg                  cfg_write,
   output reg  [ADDR_BITS-1:0] cfg_addr,
   output reg  [DATA_BITS-1:0] cfg_wdata,
@@ -72,6 +73,18 @@ module wgs_top_cfg
       busy <= start || (busy && !answer);
       current <= start || (current && request);
       cross_ack <= ready && request && (done || (answer && current));
+    end
+  end
+
+  // NODE WRITES TO THE BANKS
+  // The banks take a node register write when u_resv answers it, because
+  // u_resv may hold an enabling write and applies every node write in step with
+  // the banks.
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      node_valid <= 1'b0;
+    end else begin
+      node_valid <= answer && in_resv && cfg_write;
     end
   end
 
