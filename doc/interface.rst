@@ -203,16 +203,30 @@ Batches
 A node's records that are committed and not yet in a batch are its unbatched records. A
 batch is launched for a node when its unbatched count reaches its launch size
 (``NODE_CTRL.size``, 1 to 64), or when the node has unbatched records and ``NODE_CTRL.timeout``
-is not zero and that many cycles have passed since the node's timer started. The timer starts
-when the unbatched count rises from zero and again at each launch that leaves records
-unbatched. A batch holds the node's oldest unbatched records, as many as the launch size
-allows. A disabled node keeps launching batches until its unbatched records are gone.
+is not zero and that many cycles have passed since the node's timer started. A batch holds the
+node's oldest unbatched records, as many as the launch size allows.
+
+The timer starts when the unbatched count rises from zero and again at each launch that leaves
+records unbatched. It counts whatever the timeout and stops at 1023 cycles, so raising
+``timeout`` from 0 on a node that has waited longer than the new timeout launches its partial
+batch at once. When nothing else waits, a timeout batch is launched ``timeout`` cycles later
+than a batch of launch size 1 would have been for the record that started the timer, and
+``timeout`` + 3 cycles after a launch that restarted it.
+
+``size`` must not exceed the node's capacity while ``timeout`` is 0, because the region would
+fill before the batch and every request of the node would be refused. A disabled node keeps
+launching batches until its unbatched records are gone, by the same rules, so a partial batch
+with ``timeout`` 0 stays until ``size`` or ``timeout`` changes.
 
 At most one batch is launched a cycle. Nodes that are ready to launch are served in
-round-robin order. A node whose turn has come keeps it while its batch waits for lane
-credits, so a later node with a smaller share does not overtake it. A batch gets a 7-bit batch ID, in launch order modulo 128, and at most 128
-batches are in flight. A batch ID is free again only when every record of the batch has been
-read out and its descriptor has been sent.
+round-robin order. A node whose batch waits for lane credits keeps its turn, and a later node
+with a smaller share does not overtake it. The node is not chosen again until that batch has
+launched, and other ready nodes are served before its next batch. A batch whose turn has come
+launches with the count chosen then.
+
+A batch gets a 7-bit batch ID, in launch order modulo 128, and the first batch after a main
+reset has ID 0. At most 128 batches are in flight. A batch ID is free again only when every
+record of the batch has been read out and its descriptor has been sent.
 
 For an uncontended record (nothing else waiting, credits present) of a node with launch size
 1, the descriptor is on ``dsp_desc_valid`` at most 12 cycles after the record's handshake, and
