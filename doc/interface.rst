@@ -105,7 +105,9 @@ counts in ``PARITY_DROPS``. Otherwise a record for an out-of-range or disabled n
 ``se<i>_ready`` is high whenever the block can take a record on every port in this cycle and
 in the next. An accepted record never waits again. Under a sustained load of four records a
 cycle, spread over the nodes at random or sweeping the nodes in turn, ``se<i>_ready`` stays
-high. It can fall when records of many nodes crowd one queue bank.
+high. Four records a cycle also leave on the record lanes while launch sizes are 4 or more and
+the dispatcher returns credits as fast as it takes records. ``se<i>_ready`` can fall when
+records of many nodes crowd one queue bank.
 
 Record order
 ~~~~~~~~~~~~
@@ -169,7 +171,8 @@ Reservations
 The block keeps three 12-bit counts for each node: ``free``, ``reserved`` and ``committed``.
 Their sum is the node's capacity, 32 times its region size in rows (``NODE_REGION.rows``),
 except in the cycle after a grant, when the granted count has left ``free`` and not yet
-reached ``reserved``.
+reached ``reserved``. Each record committed with no open reservation raises the sum by one
+until the node is enabled again.
 
 A request transfers when ``dsp_resv_valid`` and ``dsp_resv_ready`` are high. It is granted
 when its node is below ``NODES``, enabled, ``count`` is 1 or more and ``free >= count + guard``.
@@ -194,8 +197,9 @@ the cycle its record appears on ``dsp_rec_data``, less 3 cycles, and at the late
 after both it and every older record of its node have appeared there. A request made in the
 cycle of a return may or may not see it.
 
-Within one cycle the events of a node are applied in this order: grant, commits, completion,
-returns. ``reserved`` never goes below zero.
+A completion of cycle c is applied after the grants of requests of cycle c-2 and earlier and
+the commits of records of cycle c-1 and earlier, and before those of later cycles.
+``reserved`` never goes below zero.
 
 Batches
 ~~~~~~~
