@@ -46,7 +46,9 @@ credit inputs are enabled in the same cycle as ``dsp_resv_ready``.
 A main-domain reset returns every node to disabled, clears every count, batch, credit and
 flag of the main domain, and discards every record held in the block. Reservations granted
 before the reset are void. The register domain and its registers (``ID``, ``SCRATCH``) keep
-their state, and the node table SRAM keeps its descriptor words.
+their state, and the node table SRAM keeps its descriptor words. The staging register of
+``NODE_DESC_LO`` (Node control) is not reset. A main reset leaves it, and it is undefined after
+power-on.
 
 After a reset the block holds no credits. The dispatcher returns one credit for each record
 slot of each lane and for each descriptor slot of its buffers, and it returns these initial
@@ -351,7 +353,7 @@ Register map
      - W1C
      - 0
      - Bit 0: a record was dropped in a full region. Bits 13:8: its node, held from the first
-       overflow until bit 0 is cleared
+       overflow until bit 0 is cleared, and 0 while bit 0 is clear
    * - 0x021
      - ``GUARD``
      - main
@@ -425,25 +427,40 @@ Register map
 Node registers exist for n below ``NODES``. The node addresses of n from ``NODES`` to 63 read
 as zero and ignore writes.
 
+A dropped record of cycle t shows in ``STATUS``, ``PARITY_DROPS``, ``INVALID_DROPS`` and
+``OVERFLOW`` from cycle t+8 on. A drop in the cycle of a clearing write leaves its flag set.
+
 Node control
 ~~~~~~~~~~~~
 
 A write to ``NODE_CTRL`` whose ``size`` is 0 or above 64 is ignored whole. ``size`` and
 ``timeout`` can be changed at any time and take effect from the next cycle. Setting
-``enable`` from 0 to 1 loads ``free`` with the node's capacity, clears ``reserved``,
-``committed``, the unbatched count and the node's queue in every bank, and sets the node's
-next record position to 0. Setting ``enable`` to 0 makes the block refuse the node's requests,
-ignore its completions and drop its records. Records already queued stay and are launched as
-usual. A write that leaves ``enable`` at its value changes no count.
+``enable`` to 0 makes the block refuse the node's requests, ignore its completions and drop
+its records. Records already queued stay and are launched as usual (Batches). A write that
+leaves ``enable`` at its value changes no count.
 
-``NODE_REGION`` is written only while the node is disabled. A write while it is enabled, or
-whose ``base + rows`` exceeds 64, or whose ``rows`` is 0, is ignored. A region covers rows
-``base`` to ``base + rows - 1`` of all eight SRAMs of every queue bank. Regions of enabled
-nodes must not overlap. Overlapping regions are a software error and corrupt both nodes'
-records.
+Setting ``enable`` from 0 to 1 clears the node. The clear loads ``free`` with the node's
+capacity, clears ``reserved``, ``committed``, the unbatched count and the node's queue in every
+bank, and sets the node's next record position to 0. While records of the node's launched
+batches have not all been read out of the banks (``NODE_COMMITTED`` differs from
+``NODE_UNBATCHED``), the write waits and ``reg_ack`` is withheld. The clear takes effect once
+those records have been read. From the time the write reaches the block until the clear, the
+node is not chosen for a new batch, and a batch of the node that was chosen but not yet
+launched is dropped with the rest of its unbatched records. A batch launched before the enable
+is therefore delivered whole, and no launched record is lost or overwritten. Once the write
+is acknowledged, a node with no traffic since reads ``free`` equal to its capacity,
+``reserved`` 0 and ``committed`` 0.
 
-To reuse a node, software disables it, waits until ``NODE_COMMITTED`` and ``NODE_UNBATCHED``
-read zero and every batch of the node has been delivered, and enables it again.
+``NODE_REGION`` is written only while the node is disabled, and only once ``NODE_COMMITTED``
+reads 0, because a write moves the rows under the records still queued. A write while the node
+is enabled, or whose ``base + rows`` exceeds 64, or whose ``rows`` is 0, is ignored. A region
+covers rows ``base`` to ``base + rows - 1`` of all eight SRAMs of every queue bank. Regions of
+enabled nodes must not overlap. Overlapping regions are a software error and corrupt both
+nodes' records.
+
+To reuse a node, software disables it, sets ``size`` to 1 or a ``timeout`` to drain it, waits
+until ``NODE_UNBATCHED`` reads zero, and enables it again. If the region is to move, it also
+waits until ``NODE_COMMITTED`` reads zero and then writes ``NODE_REGION`` before the enable.
 
 A write to ``NODE_DESC_LO`` holds its data in a staging register shared by all nodes. A write
 to ``NODE_DESC_HI`` writes the whole word, ``{wdata, staging}``, into the node table. A
