@@ -41,7 +41,9 @@ and ``dsp_rec_valid`` low, ignores ``dsp_desc_credit`` and ``dsp_rec_credit``, a
 ``reg_ack`` for every main-domain register. The block has left reset when ``dsp_resv_ready``
 first rises after ``rst_n`` has risen. This happens at most 12 ``clk`` cycles after the first
 rising edge of ``clk`` at which ``rst_n`` is high. ``se<i>_ready``, ``dsp_cpl_ready`` and the
-credit inputs are enabled in the same cycle as ``dsp_resv_ready``.
+credit inputs are enabled in the same cycle as ``dsp_resv_ready``. A main-domain access
+requested while the main domain is in reset waits and is performed once the block has left
+reset.
 
 A main-domain reset returns every node to disabled, clears every count, batch, credit and
 flag of the main domain, and discards every record held in the block. Reservations granted
@@ -59,11 +61,15 @@ Reset of the register domain
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``reg_rst_n`` resets the register port's handshake state and ``SCRATCH``. It touches no
-main-domain state. While the register domain is in reset ``reg_ack`` is low. If
-``reg_rst_n`` is asserted while an access is under way, the access is completed exactly once
-by the main domain and is not acknowledged. A write is never performed twice, and no write is
-performed that was not requested. After ``reg_rst_n`` rises, the first request may be made in
-the next ``reg_clk`` cycle. It is answered after any access still under way has finished.
+main-domain state. From the first rising edge of ``reg_clk`` at which ``reg_rst_n`` is seen low,
+``reg_ack`` is low. An access is under way once a rising edge of ``reg_clk`` has taken its
+request (``reg_req`` high, the port idle and out of reset, and ``reg_req`` low since the last
+acknowledge). If ``reg_rst_n`` is asserted while an access to a main-domain register is under
+way, the access is completed exactly once by the main domain and is not acknowledged. An
+access to ``ID`` or ``SCRATCH`` that is under way is lost. A write is never performed twice,
+and no write is performed that was not requested. After ``reg_rst_n`` rises, the first request
+may be made in the next ``reg_clk`` cycle. It is answered after any access still under way has
+finished.
 
 Two cases give a weaker promise, in which the access is performed at most once:
 
@@ -301,9 +307,11 @@ Register port
      - out
      - Read data, valid while ``reg_ack`` is high, zero otherwise.
 
-After ``reg_ack``, ``reg_req`` must be low for at least one cycle before the next request. An
-access to a main-domain register takes about 8 ``reg_clk`` cycles. Unmapped addresses read as
-zero and ignore writes. A write to a read-only field is ignored.
+After ``reg_ack``, ``reg_req`` must be low for at least one cycle before the next request. From
+``reg_req`` to ``reg_ack`` an access to a main-domain register takes 3 to 4 ``reg_clk`` cycles,
+except a ``NODE_CTRL`` write that enables a node, which is acknowledged only after the node's
+launched records have been read (Node control). An access to ``ID`` or ``SCRATCH`` takes 1 to 2.
+Unmapped addresses read as zero and ignore writes. A write to a read-only field is ignored.
 
 Register map
 ~~~~~~~~~~~~
