@@ -183,8 +183,12 @@ partition comes from a top register, so a net between levels has a whole cycle.
      - Answer for addresses from 0x020 to 0x2FF
 
 The configuration bus carries one access in a cycle. Every partition decodes the writes that
-concern it. Only ``u_resv`` answers, with ``cfg_ack`` within four cycles, and the top answers its own
-addresses. The top's bus master waits for the answer of the owner.
+concern it. Only ``u_resv`` answers, with ``cfg_ack`` within four cycles except for a
+``NODE_CTRL`` write that enables a node, which it answers once the node's launched records
+have been read. The top answers its own addresses, and its bus master waits for the answer of
+the owner. A write to ``NODE_CTRL`` or ``NODE_REGION`` takes effect in ``u_resv`` and in the
+queue banks in the same cycle, a few cycles after ``u_resv`` accepts the access and before
+``reg_ack``.
 
 Pipeline
 --------
@@ -255,8 +259,9 @@ in one cycle, so back-to-back requests for one node see each other. Grants are a
 ``reserved`` a cycle later. A completion passes the same stage ahead of the loop as a request
 and is applied to ``free`` in the loop's cycle, after that cycle's grant, so a request sees the
 completions accepted in earlier cycles and not one of its own cycle. Commits and returns are
-registered and applied a cycle later, merged into the same next-state adders. The counts saturate, and a completion returns
-at most ``reserved``.
+registered and applied a cycle later, merged into the same next-state adders. ``reserved``
+stops at zero and a completion returns at most ``reserved``. ``free`` and ``committed`` are not
+saturated.
 
 Returns follow record order. Records of node n are placed at positions 0, 1, 2 and so on
 since its enable, and position p lies in bank (p + n) mod 4. ``u_resv`` keeps for each node
