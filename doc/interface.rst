@@ -113,9 +113,9 @@ counts in ``PARITY_DROPS``. Otherwise a record for an out-of-range or disabled n
 ``se<i>_ready`` is high whenever the block can take a record on every port in this cycle and
 in the next. An accepted record never waits again. Under a sustained load of four records a
 cycle, spread over the nodes at random or sweeping the nodes in turn, ``se<i>_ready`` stays
-high. Four records a cycle also leave on the record lanes while launch sizes are 4 or more and
-the dispatcher returns credits as fast as it takes records. ``se<i>_ready`` can fall when
-records of many nodes crowd one queue bank.
+high. It can fall when records of many nodes crowd one queue bank. Four records a cycle also
+leave on the record lanes while launch sizes are 4 or more and the dispatcher returns credits
+as fast as it takes records.
 
 Record order
 ~~~~~~~~~~~~
