@@ -41,12 +41,16 @@ and ``dsp_rec_valid`` low, ignores ``dsp_desc_credit`` and ``dsp_rec_credit``, a
 ``reg_ack`` for every main-domain register. The block has left reset when ``dsp_resv_ready``
 first rises after ``rst_n`` has risen. This happens at most 12 ``clk`` cycles after the first
 rising edge of ``clk`` at which ``rst_n`` is high. ``se<i>_ready``, ``dsp_cpl_ready`` and the
-credit inputs are enabled in the same cycle as ``dsp_resv_ready``.
+credit inputs are enabled in the same cycle as ``dsp_resv_ready``. A main-domain access
+requested while the main domain is in reset waits and is performed once the block has left
+reset.
 
 A main-domain reset returns every node to disabled, clears every count, batch, credit and
 flag of the main domain, and discards every record held in the block. Reservations granted
 before the reset are void. The register domain and its registers (``ID``, ``SCRATCH``) keep
-their state, and the node table SRAM keeps its descriptor words.
+their state, and the node table SRAM keeps its descriptor words. The staging register of
+``NODE_DESC_LO`` (Node control) is not reset. A main reset leaves it, and it is undefined after
+power-on.
 
 After a reset the block holds no credits. The dispatcher returns one credit for each record
 slot of each lane and for each descriptor slot of its buffers, and it returns these initial
@@ -57,11 +61,15 @@ Reset of the register domain
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``reg_rst_n`` resets the register port's handshake state and ``SCRATCH``. It touches no
-main-domain state. While the register domain is in reset ``reg_ack`` is low. If
-``reg_rst_n`` is asserted while an access is under way, the access is completed exactly once
-by the main domain and is not acknowledged. A write is never performed twice, and no write is
-performed that was not requested. After ``reg_rst_n`` rises, the first request may be made in
-the next ``reg_clk`` cycle. It is answered after any access still under way has finished.
+main-domain state. From the first rising edge of ``reg_clk`` at which ``reg_rst_n`` is seen low,
+``reg_ack`` is low. An access is under way once a rising edge of ``reg_clk`` has taken its
+request (``reg_req`` high, the port idle and out of reset, and ``reg_req`` low since the last
+acknowledge). If ``reg_rst_n`` is asserted while an access to a main-domain register is under
+way, the access is completed exactly once by the main domain and is not acknowledged. An
+access to ``ID`` or ``SCRATCH`` that is under way is lost. A write is never performed twice,
+and no write is performed that was not requested. After ``reg_rst_n`` rises, the first request
+may be made in the next ``reg_clk`` cycle. It is answered after any access still under way has
+finished.
 
 Two cases give a weaker promise, in which the access is performed at most once:
 
@@ -105,7 +113,9 @@ counts in ``PARITY_DROPS``. Otherwise a record for an out-of-range or disabled n
 ``se<i>_ready`` is high whenever the block can take a record on every port in this cycle and
 in the next. An accepted record never waits again. Under a sustained load of four records a
 cycle, spread over the nodes at random or sweeping the nodes in turn, ``se<i>_ready`` stays
-high. It can fall when records of many nodes crowd one queue bank.
+high. It can fall when records of many nodes crowd one queue bank. Four records a cycle also
+leave on the record lanes while launch sizes are 4 or more and the dispatcher returns credits
+as fast as it takes records.
 
 Record order
 ~~~~~~~~~~~~
@@ -169,7 +179,8 @@ Reservations
 The block keeps three 12-bit counts for each node: ``free``, ``reserved`` and ``committed``.
 Their sum is the node's capacity, 32 times its region size in rows (``NODE_REGION.rows``),
 except in the cycle after a grant, when the granted count has left ``free`` and not yet
-reached ``reserved``.
+reached ``reserved``. Each record committed with no open reservation raises the sum by one
+until the node is enabled again.
 
 A request transfers when ``dsp_resv_valid`` and ``dsp_resv_ready`` are high. It is granted
 when its node is below ``NODES``, enabled, ``count`` is 1 or more and ``free >= count + guard``.
@@ -194,8 +205,9 @@ the cycle its record appears on ``dsp_rec_data``, less 3 cycles, and at the late
 after both it and every older record of its node have appeared there. A request made in the
 cycle of a return may or may not see it.
 
-Within one cycle the events of a node are applied in this order: grant, commits, completion,
-returns. ``reserved`` never goes below zero.
+A completion of cycle c is applied after the grants of requests of cycle c-2 and earlier and
+the commits of records of cycle c-1 and earlier, and before those of later cycles.
+``reserved`` never goes below zero.
 
 Batches
 ~~~~~~~
@@ -203,16 +215,30 @@ Batches
 A node's records that are committed and not yet in a batch are its unbatched records. A
 batch is launched for a node when its unbatched count reaches its launch size
 (``NODE_CTRL.size``, 1 to 64), or when the node has unbatched records and ``NODE_CTRL.timeout``
-is not zero and that many cycles have passed since the node's timer started. The timer starts
-when the unbatched count rises from zero and again at each launch that leaves records
-unbatched. A batch holds the node's oldest unbatched records, as many as the launch size
-allows. A disabled node keeps launching batches until its unbatched records are gone.
+is not zero and that many cycles have passed since the node's timer started. A batch holds the
+node's oldest unbatched records, as many as the launch size allows.
+
+The timer starts when the unbatched count rises from zero and again at each launch that leaves
+records unbatched. It counts whatever the timeout and stops at 1023 cycles, so raising
+``timeout`` from 0 on a node that has waited longer than the new timeout launches its partial
+batch at once. When nothing else waits, a timeout batch is launched ``timeout`` cycles later
+than a batch of launch size 1 would have been for the record that started the timer, and
+``timeout`` + 3 cycles after a launch that restarted it.
+
+``size`` must not exceed the node's capacity while ``timeout`` is 0, because the region would
+fill before the batch and every request of the node would be refused. A disabled node keeps
+launching batches until its unbatched records are gone, by the same rules, so a partial batch
+with ``timeout`` 0 stays until ``size`` or ``timeout`` changes.
 
 At most one batch is launched a cycle. Nodes that are ready to launch are served in
-round-robin order. A node whose turn has come keeps it while its batch waits for lane
-credits, so a later node with a smaller share does not overtake it. A batch gets a 7-bit batch ID, in launch order modulo 128, and at most 128
-batches are in flight. A batch ID is free again only when every record of the batch has been
-read out and its descriptor has been sent.
+round-robin order. A node whose batch waits for lane credits keeps its turn, and a later node
+with a smaller share does not overtake it. The node is not chosen again until that batch has
+launched, and other ready nodes are served before its next batch. A batch whose turn has come
+launches with the count chosen then.
+
+A batch gets a 7-bit batch ID, in launch order modulo 128, and the first batch after a main
+reset has ID 0. At most 128 batches are in flight. A batch ID is free again only when every
+record of the batch has been read out and its descriptor has been sent.
 
 For an uncontended record (nothing else waiting, credits present) of a node with launch size
 1, the descriptor is on ``dsp_desc_valid`` at most 12 cycles after the record's handshake, and
@@ -281,9 +307,11 @@ Register port
      - out
      - Read data, valid while ``reg_ack`` is high, zero otherwise.
 
-After ``reg_ack``, ``reg_req`` must be low for at least one cycle before the next request. An
-access to a main-domain register takes about 8 ``reg_clk`` cycles. Unmapped addresses read as
-zero and ignore writes. A write to a read-only field is ignored.
+After ``reg_ack``, ``reg_req`` must be low for at least one cycle before the next request. From
+``reg_req`` to ``reg_ack`` an access to a main-domain register takes 3 to 4 ``reg_clk`` cycles,
+except a ``NODE_CTRL`` write that enables a node, which is acknowledged only after the node's
+launched records have been read (Node control). An access to ``ID`` or ``SCRATCH`` takes 1 to 2.
+Unmapped addresses read as zero and ignore writes. A write to a read-only field is ignored.
 
 Register map
 ~~~~~~~~~~~~
@@ -333,7 +361,7 @@ Register map
      - W1C
      - 0
      - Bit 0: a record was dropped in a full region. Bits 13:8: its node, held from the first
-       overflow until bit 0 is cleared
+       overflow until bit 0 is cleared, and 0 while bit 0 is clear
    * - 0x021
      - ``GUARD``
      - main
@@ -407,25 +435,40 @@ Register map
 Node registers exist for n below ``NODES``. The node addresses of n from ``NODES`` to 63 read
 as zero and ignore writes.
 
+A dropped record of cycle t shows in ``STATUS``, ``PARITY_DROPS``, ``INVALID_DROPS`` and
+``OVERFLOW`` from cycle t+8 on. A drop in the cycle of a clearing write leaves its flag set.
+
 Node control
 ~~~~~~~~~~~~
 
 A write to ``NODE_CTRL`` whose ``size`` is 0 or above 64 is ignored whole. ``size`` and
 ``timeout`` can be changed at any time and take effect from the next cycle. Setting
-``enable`` from 0 to 1 loads ``free`` with the node's capacity, clears ``reserved``,
-``committed``, the unbatched count and the node's queue in every bank, and sets the node's
-next record position to 0. Setting ``enable`` to 0 makes the block refuse the node's requests,
-ignore its completions and drop its records. Records already queued stay and are launched as
-usual. A write that leaves ``enable`` at its value changes no count.
+``enable`` to 0 makes the block refuse the node's requests, ignore its completions and drop
+its records. Records already queued stay and are launched as usual (Batches). A write that
+leaves ``enable`` at its value changes no count.
 
-``NODE_REGION`` is written only while the node is disabled. A write while it is enabled, or
-whose ``base + rows`` exceeds 64, or whose ``rows`` is 0, is ignored. A region covers rows
-``base`` to ``base + rows - 1`` of all eight SRAMs of every queue bank. Regions of enabled
-nodes must not overlap. Overlapping regions are a software error and corrupt both nodes'
-records.
+Setting ``enable`` from 0 to 1 clears the node. The clear loads ``free`` with the node's
+capacity, clears ``reserved``, ``committed``, the unbatched count and the node's queue in every
+bank, and sets the node's next record position to 0. While records of the node's launched
+batches have not all been read out of the banks (``NODE_COMMITTED`` differs from
+``NODE_UNBATCHED``), the write waits and ``reg_ack`` is withheld. The clear takes effect once
+those records have been read. From the time the write reaches the block until the clear, the
+node is not chosen for a new batch, and a batch of the node that was chosen but not yet
+launched is dropped with the rest of its unbatched records. A batch launched before the enable
+is therefore delivered whole, and no launched record is lost or overwritten. Once the write
+is acknowledged, a node with no traffic since reads ``free`` equal to its capacity,
+``reserved`` 0 and ``committed`` 0.
 
-To reuse a node, software disables it, waits until ``NODE_COMMITTED`` and ``NODE_UNBATCHED``
-read zero and every batch of the node has been delivered, and enables it again.
+``NODE_REGION`` is written only while the node is disabled, and only once ``NODE_COMMITTED``
+reads 0, because a write moves the rows under the records still queued. A write while the node
+is enabled, or whose ``base + rows`` exceeds 64, or whose ``rows`` is 0, is ignored. A region
+covers rows ``base`` to ``base + rows - 1`` of all eight SRAMs of every queue bank. Regions of
+enabled nodes must not overlap. Overlapping regions are a software error and corrupt both
+nodes' records.
+
+To reuse a node, software disables it, sets ``size`` to 1 or a ``timeout`` to drain it, waits
+until ``NODE_UNBATCHED`` reads zero, and enables it again. If the region is to move, it also
+waits until ``NODE_COMMITTED`` reads zero and then writes ``NODE_REGION`` before the enable.
 
 A write to ``NODE_DESC_LO`` holds its data in a staging register shared by all nodes. A write
 to ``NODE_DESC_HI`` writes the whole word, ``{wdata, staging}``, into the node table. A
