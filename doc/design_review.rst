@@ -68,7 +68,8 @@ First review
      - ``rst_n`` alone while producers hold reservations, then their records and completions
        arrive: the 12-bit reserved count wraps, free exceeds capacity and records overwrite a
        ring. A parity error in the node bits charges another node.
-     - Reset disables every node. Counts saturate and a completion returns at most reserved.
+     - Reset disables every node. ``reserved`` stops at zero and a completion returns at most
+       ``reserved``.
        Records with a parity error or for a disabled or out-of-range node are dropped before
        steering with a flag, and a full region drops with a flag.
      - ``reset``, ``errors``.
