@@ -281,11 +281,12 @@ resv-b0-eco: $(B0_SYNTH)
 # on the route's own extraction (route_timing.tcl) and the route of the nets that it touched, the
 # flow's last stages, hand-off and checks. The first routed B0 read -95.7 ps at sign-off where
 # the placement estimate had +41.0 ps, so only the routed database's parasitics close it. Both
-# routes clear every signal and clock wire and route the whole partition again from the global
-# route (WGS_ECO_ROUTE_ALL). Routed around the kept wires, the second stopped on DRT-1231 and
-# then held 88 violations from its third iteration to its 64th, twice (b0-route-4, b0-route-5),
-# and on this machine's router the first, which had ended clean in the eighth pass, held 930
-# from its sixth iteration on (b0-route-6).
+# routes clear every signal wire and route the partition again from the global route around A0's
+# clock wiring (WGS_ECO_ROUTE_ALL), so that only the clock nets that the ECO changed are routed
+# again. Routed around all of A0's wires, the second stopped on DRT-1231 and then held 88
+# violations from its third iteration to its 64th, twice (b0-route-4, b0-route-5), and the first
+# held 930 from its sixth iteration on (b0-route-6). WGS_ECO_CLEAR_CLOCKS=1 clears the clock
+# wires too.
 resv-b0-route:
 	$(call b0_run,b0_timing,5_6_b0_timing,WGS_B0_SETUP_MARGIN=$(B0_SETUP_MARGIN))
 	MALLOC_ARENA_MAX=2 $(call b0_run,eco_route,5_7_b0_route,WGS_ECO_ROUTE_ALL=1)

@@ -10,19 +10,32 @@ if { ![grt::have_routes] } {
 }
 set_thread_count $::env(NUM_CORES)
 
-# With WGS_ECO_ROUTE_ALL = 1 every signal and clock net loses its wires and the whole design is
-# routed again from the global route. Pin access among the wires that stay took the bank 1 h 25
-# min on eight threads and its iterations 25 to 46 min each (route-25), where its whole route
-# took 5 min of pin access and 2 h 24 min in all (route-23).
+# With WGS_ECO_ROUTE_ALL = 1 every signal net loses its wires and the design is routed again
+# from the global route around the clock wiring, which stays as it was but on the clock nets that
+# the ECO changed. Pin access among all the signal wires that stay stopped on DRT-1231 and then
+# held 88 or 930 violations (b0-route-3 to -6). WGS_ECO_CLEAR_CLOCKS = 1 clears the clock nets too.
+set clock_types [expr { [info exists ::env(WGS_ECO_CLEAR_CLOCKS)] && $::env(WGS_ECO_CLEAR_CLOCKS) == 1 ?
+  {SIGNAL CLOCK} : {SIGNAL} }]
+set kept_clocks 0
+set cleared_clocks 0
+foreach net [$block getNets] {
+  if { [$net getSigType] == "CLOCK" && [$net getWire] != "NULL" } {
+    incr kept_clocks
+  }
+}
 if { [info exists ::env(WGS_ECO_ROUTE_ALL)] && $::env(WGS_ECO_ROUTE_ALL) == 1 } {
   set cleared 0
   foreach net [$block getNets] {
-    if { [lsearch -exact {SIGNAL CLOCK} [$net getSigType]] >= 0 && [$net getWire] != "NULL" } {
+    if { [lsearch -exact $clock_types [$net getSigType]] >= 0 && [$net getWire] != "NULL" } {
+      if { [$net getSigType] == "CLOCK" } {
+        incr cleared_clocks
+      }
       odb::dbWire_destroy [$net getWire]
       incr cleared
     }
   }
-  utl::info FLW 739 "$cleared nets lose their wires; the whole design is routed again."
+  utl::info FLW 739 "$cleared nets lose their wires; the design is routed again around\
+    [expr { $kept_clocks - $cleared_clocks }] routed clock nets."
 }
 
 # DETAILED ROUTE
@@ -77,6 +90,9 @@ while { 1 } {
   foreach name [lsort -unique $names] {
     set net [$block findNet $name]
     if { $net != "NULL" && [$net getWire] != "NULL" } {
+      if { [$net getSigType] == "CLOCK" } {
+        incr cleared_clocks
+      }
       odb::dbWire_destroy [$net getWire]
       incr cleared
     }
@@ -100,6 +116,9 @@ if { $violations > 0 && $attempt < 5 } {
     set net [$block findNet $name]
     if { $net != "NULL" && [lsearch -exact {SIGNAL CLOCK} [$net getSigType]] >= 0
          && [$net getWire] != "NULL" } {
+      if { [$net getSigType] == "CLOCK" } {
+        incr cleared_clocks
+      }
       odb::dbWire_destroy [$net getWire]
       incr cleared
     }
@@ -147,4 +166,5 @@ check_placement -verbose
 if { ![design_is_routed] } {
   utl::error FLW 735 "Nets are left unrouted after the ECO's route."
 }
+utl::info FLW 741 "$cleared_clocks of $kept_clocks routed clock nets lost their wires in this route."
 write_db $::env(RESULTS_DIR)/5_route.odb
