@@ -56,18 +56,18 @@
     "timescale": "1ns/1ps",
     "instance": "dut.u_bank0",
     "plusargs": [
-      "+test=workload +stepping=b0",
-      "+test=random +seed=1 +stepping=b0",
+      "+test=workload +workload_seeds=1,13,16 +stepping=b0",
+      "+test=random +random_seeds=1,2 +stepping=b0",
+      "+test=latency,launch +stepping=b0",
       "+test=errors +stepping=b0",
       "+test=reset +stepping=b0",
       "+test=regreset +stepping=b0",
       "+test=registers +stepping=b0",
+      "+test=passthrough +stepping=b0",
       "+test=review +stepping=b0",
+      "+test=stress +stepping=b0",
       "+test=models +stepping=b0",
-      "+test=guard +stepping=b0",
-      "+test=recursion +stepping=b0",
-      "+test=commitcheck +stepping=b0",
-      "+test=b0reset +stepping=b0"
+      "+test=guard,recursion,commitcheck,b0reset +stepping=b0"
     ]
   },
   "spec": "doc/specification.rst",
