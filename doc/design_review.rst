@@ -111,9 +111,9 @@ First review
        threshold-voltage ECO, 105.1 ps into the same register (run loop-3). The fifth pass's
        (rebuilt as vt-4) has 110.5 ps into ``u_ledger.free[83]`` (run loop-4). On B0's first routed
        database the loop with the guard reads +25.7 ps into ``u_ledger.free[307]``, through
-       three of B0's cells (run loop-1). After B0's timing stage, which moved the patch's loads
+       three of B0's cells (run b0-loop-1). After B0's timing stage, which moved the patch's loads
        behind A0's buffers and sized cells in place, the second route reads +103.9 ps into
-       ``u_ledger.free[260]`` (run loop-2), so the guard costs the loop about 7 ps against
+       ``u_ledger.free[260]`` (run b0-loop-2), so the guard costs the loop about 7 ps against
        A0's 110.5 ps. Closed for the loop; B0's register read still misses by 95.7 ps (run signoff-25).
    * - DR-9
      - medium

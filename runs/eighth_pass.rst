@@ -151,7 +151,7 @@ The stage's placement estimate (+41.0 ps) missed the routed register read by 137
 margin or its parasitics are the next thing to change. B0's whole sign-off was not run again.
 
 DR-8: the reservation loop with the guard reads +25.7 ps at SS on the first routed B0 and
-+103.9 ps on the second (``make resv-loop LOOP_VARIANT=b0``, loop-1 and loop-2), against
++103.9 ps on the second (``make resv-loop LOOP_VARIANT=b0``, b0-loop-1 and b0-loop-2), against
 A0's 110.5 ps.
 
 Not done

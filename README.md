@@ -77,7 +77,7 @@ an empty build folder.
   (b0-route-7), and sizing on its extraction estimates +20.3 ps from -147.5 ps (rt-5); the
   second route, B0's hand-off and its sign-off did not fit in the eleventh pass
   (runs/eleventh_pass.rst). The reservation loop with the guard
-  reads +25.7 ps on the first route and +103.9 ps on the second (DR-8, loop-1, loop-2).
+  reads +25.7 ps on the first route and +103.9 ps on the second (DR-8, b0-loop-1, b0-loop-2).
 
 ## Targets and measured results
 
@@ -90,7 +90,7 @@ estimates. B0 has been patched into A0's database and routed; its last whole sig
 |---|---|---|---|---|---|
 | Main clock at SS, 0.63 V, 100 C with OCV | 1.111 ns, WNS >= 0 | `wgs_resv` +12.5 ps (sign-off); bank -49.4 ps (first floorplan), -43.6 ps routed on the second after the threshold ECO (sign-off, slack, clocks and electrical only); top +2.4 ps (first floorplan), +1.1 ps at global route on the second | signoff-23, signoff-19, signoff-27, signoff-16, grt-35 | `wgs_resv_b0` -374.2 ps on the first route (sign-off) | signoff-24 |
 | Hold at FF | WNS >= 0 | `wgs_resv` +8.1 ps (sign-off); bank -1.3 ps (first floorplan), -4.2 ps on one endpoint on the second; top -42.7 ps on 494 shader-engine inputs | signoff-23, signoff-19, signoff-27, signoff-16 | not built | |
-| Reservation loop margin | >= 100 ps | 110.5 ps routed (first floorplan) | loop-4 | +103.9 ps with the guard, second B0 route (+25.7 on the first) | loop-2, loop-1 |
+| Reservation loop margin | >= 100 ps | 110.5 ps routed (first floorplan) | loop-4 | +103.9 ps with the guard, second B0 route (+25.7 on the first) | b0-loop-2, b0-loop-1 |
 | Records in and out per cycle | 4.0 | 4.0 and 4.0 on seeds 1, 13 and 16, judged by the run (13 and 16 read 3.9092 and 3.9383 before the lock-in fix); seeds 1 to 16 all 4.0 | bench `+test=workload +workload_seeds=1,13,16`, runs/throughput.rst | 4.0 and 4.0 with the guard at 0 | signoff-21 |
 | Grants per cycle | 1.0 | 1.0 (printed, not judged by the run) | bench `+test=workload` | 1.0 | signoff-21 |
 | Grant latency | <= 5 cycles | 5 cycles, asserted on every request | bench, every run | 5 cycles | signoff-21 |
