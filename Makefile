@@ -122,12 +122,22 @@ bank-views resv-views: %-views:
 	done
 
 # RESERVATION LOOP
-# The loop's routed slack on a final database (review finding DR-8), by default the handed-off one.
+# The loop's routed slack on a final database (review finding DR-8), by default the handed-off
+# one, fails under the specification's 100 ps at the slow corner. LOOP_VARIANT=b0 checks B0,
+# which is held to the same margin.
 LOOP_VARIANT ?= $(HANDOFF_VARIANT)
-.PHONY: resv-loop
+LOOP_MARGIN  ?= 100
+loop_slack = $(call orfs,wgs_resv,FLOW_VARIANT=$(LOOP_VARIANT) run \
+	RUN_SCRIPT=$(CURDIR)/flow/scripts/loop_slack.tcl RUN_LOG_NAME_STEM=$(1) WGS_LOOP_MARGIN=$(2))
+.PHONY: resv-loop resv-loop-bad
 resv-loop:
-	$(call orfs,wgs_resv,FLOW_VARIANT=$(LOOP_VARIANT) run \
-	  RUN_SCRIPT=$(CURDIR)/flow/scripts/loop_slack.tcl RUN_LOG_NAME_STEM=loop_slack)
+	$(call loop_slack,loop_slack,$(LOOP_MARGIN))
+
+# The check must fail on a margin of a whole period, which no path into a register keeps.
+resv-loop-bad:
+	if $(call loop_slack,loop_slack_bad,1111); then \
+	  echo "loop_slack passed a margin of 1111 ps"; exit 1; fi
+	grep 'under the 1111 ps margin' $(WORK)/wgs_resv/logs/asap7/wgs_resv/$(LOOP_VARIANT)/loop_slack_bad.log
 
 # PLACED TIMING
 .PHONY: bank-timing resv-timing

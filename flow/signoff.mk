@@ -34,6 +34,7 @@ signoff-own: signoff-wgs_top
 	done
 	$(call signoff_step,flat-timing,$(MAKE) --no-print-directory flat-timing)
 	$(call signoff_step,level-figures,$(MAKE) --no-print-directory level-figures)
+	$(call signoff_step,resv-loop,$(MAKE) --no-print-directory resv-loop)
 
 # WORST-PATH EXCERPTS
 # The worst setup path at SS and hold path at FF of each mode, from a sign-off run's timing

@@ -145,7 +145,7 @@ final netlists and layouts:
 | `make level-figures` | utilization as the plan defines it, channels, SLVT share, hold cells by path class against the plan's budget (`level-figures-bad`) |
 | `make check-floorplan` | floorplan and scan targets of the partitions (`check-floorplan-bad`) and the top's outline, partition row, channels and pin sides (`top-check-bad`) |
 | `make model` | the Murphi models of the reservation ledger (rumur) |
-| `make resv-loop` | the reservation loop's routed slack at the slow corner (review finding DR-8) |
+| `make resv-loop` | the reservation loop's routed slack at the slow corner, which fails under the specification's 100 ps, on the handed-off database or with `LOOP_VARIANT=b0` on B0's (review finding DR-8, `resv-loop-bad`) |
 | `make path-excerpt LEVEL=... RUN=...` | the worst setup and hold paths of a sign-off run, for `runs/excerpts/` (stops on a missing report or one without a path) |
 
 Every level's route goes through a threshold-voltage ECO before it is handed off (`make
