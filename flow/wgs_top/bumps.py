@@ -1,4 +1,4 @@
-"""Prints the [power] sources of signoff/wgs_top.toml: one bump a rail every 50 um.
+"""Prints the [power] sources of signoff/wgs_top.bumps.toml: one bump a rail every 50 um.
 
 Each bump's column is a rail's pair of M9 straps (flow/wgs_top/pdn.tcl: two 1.6 um straps a rail,
 their centres 2.8 um either side of the bump's, 50 um pitch, the columns of VDD from 25.28 um
