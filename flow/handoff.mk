@@ -1,36 +1,57 @@
 # HAND-OFF PACKAGE
-# make handoff-wgs_resv gathers a handed-off level under build/handoff/A0/wgs_resv/: GDS,
-# abstract LEF, Liberty at SS, TT and FF, the final netlist and its SPEF, and an SDC for each
-# mode written from the final database. It copies what the level's hand-off built (make
-# resv-handoff, bank-handoff) and fails on anything missing. REVISION=B0 takes wgs_resv's B0
-# build (make resv-b0-eco) instead.
+# make handoff gathers every level of a revision under build/handoff/A0/ (REVISION=B0,
+# build/handoff/B0/): GDS, abstract LEF, Liberty at SS, TT and FF, the final netlist and its
+# SPEF, and an SDC for each mode written from the final database. It copies what each level's
+# hand-off built (make bank-handoff, resv-handoff and top-handoff, and for B0 resv-b0-eco and
+# top-handoff REVISION=B0) and fails on anything missing. B0 changes wgs_resv alone, so its
+# banks are A0's.
 REVISION ?= A0
-B0_LEVEL_DIR ?= $(B0_HANDOFF)
-HANDOFF_OUT := $(WORK)/handoff
+HANDOFF_OUT    := $(WORK)/handoff
+HANDOFF_LEVELS := wgs_bank wgs_resv wgs_top
 
-level_dir = $(if $(filter B0,$(REVISION)),$(B0_LEVEL_DIR),$(WORK)/$(1))
-level_results = $(if $(filter B0,$(REVISION)),$(B0_RESULTS),$(call handoff_dir,$(1)))
-level_short = $(patsubst wgs_%,%,$(1))
+# Each level's hand-off folder, which holds its GDS, database and views, by revision
+handoff_home_A0_wgs_bank := $(WORK)/wgs_bank
+handoff_home_A0_wgs_resv := $(WORK)/wgs_resv
+handoff_home_A0_wgs_top  := $(WGS_TOP_WORK_A0)
+handoff_home_B0_wgs_bank := $(WORK)/wgs_bank
+handoff_home_B0_wgs_resv := $(B0_HANDOFF)
+handoff_home_B0_wgs_top  := $(WGS_TOP_WORK_B0)
 
-.PHONY: handoff handoff-wgs_bank handoff-wgs_resv
-handoff: handoff-wgs_bank handoff-wgs_resv
+# Final results, with the netlist and SPEF
+handoff_final_A0_wgs_bank := $(call handoff_dir,wgs_bank)
+handoff_final_A0_wgs_resv := $(call handoff_dir,wgs_resv)
+handoff_final_A0_wgs_top  := $(WGS_TOP_WORK_A0)/results/asap7/wgs_top/$(WGS_TOP_HANDOFF)
+handoff_final_B0_wgs_bank := $(call handoff_dir,wgs_bank)
+handoff_final_B0_wgs_resv := $(B0_RESULTS)
+handoff_final_B0_wgs_top  := $(WGS_TOP_WORK_B0)/results/asap7/wgs_top/$(WGS_TOP_HANDOFF)
 
-handoff-wgs_bank handoff-wgs_resv: handoff-%:
-	rm -rf $(HANDOFF_OUT)/$(REVISION)/$*
-	mkdir -p $(HANDOFF_OUT)/$(REVISION)/$*
-	cp $(call level_dir,$*)/final.gds $(HANDOFF_OUT)/$(REVISION)/$*/$*.gds
-	cp $(call level_dir,$*)/views/$*.lef $(call level_dir,$*)/views/$*_ss.lib \
-	  $(call level_dir,$*)/views/$*_tt.lib $(call level_dir,$*)/views/$*_ff.lib \
-	  $(HANDOFF_OUT)/$(REVISION)/$*/
-	cp $(call level_results,$*)/6_final.v $(HANDOFF_OUT)/$(REVISION)/$*/$*.v
-	cp $(call level_results,$*)/6_final.spef $(HANDOFF_OUT)/$(REVISION)/$*/$*.spef
+handoff_home    = $(handoff_home_$(REVISION)_$(1))
+handoff_final   = $(handoff_final_$(REVISION)_$(1))
+handoff_package = $(HANDOFF_OUT)/$(REVISION)/$(1)
+
+# A flow session with the level's own settings, for the SDC writer. WGS_TOP_ORFS follows
+# REVISION (top.mk).
+handoff_session_wgs_bank = $(call orfs,wgs_bank,FLOW_VARIANT=$(HANDOFF_VARIANT) run $(1))
+handoff_session_wgs_resv = $(call orfs,wgs_resv,FLOW_VARIANT=$(if $(filter B0,$(REVISION)),b0,$(HANDOFF_VARIANT)) run $(1))
+handoff_session_wgs_top  = $(WGS_TOP_ORFS) FLOW_VARIANT=$(WGS_TOP_HANDOFF) run $(1)
+
+.PHONY: handoff $(addprefix handoff-,$(HANDOFF_LEVELS))
+handoff: $(addprefix handoff-,$(HANDOFF_LEVELS))
+
+$(addprefix handoff-,$(HANDOFF_LEVELS)): handoff-%:
+	test -n "$(call handoff_home,$*)" || { echo "no revision $(REVISION)"; exit 1; }
+	rm -rf $(call handoff_package,$*)
+	mkdir -p $(call handoff_package,$*)
+	cp $(call handoff_home,$*)/final.gds $(call handoff_package,$*)/$*.gds
+	cp $(addprefix $(call handoff_home,$*)/views/$*,.lef _ss.lib _tt.lib _ff.lib) $(call handoff_package,$*)/
+	cp $(call handoff_final,$*)/6_final.v $(call handoff_package,$*)/$*.v
+	cp $(call handoff_final,$*)/6_final.spef $(call handoff_package,$*)/$*.spef
 	for mode in func shift; do \
-	  $(call orfs,$*,$(if $(filter B0,$(REVISION)),FLOW_VARIANT=b0,FLOW_VARIANT=$(HANDOFF_VARIANT)) run \
-	    RUN_SCRIPT=$(CURDIR)/scripts/handoff/write_sdc.tcl RUN_LOG_NAME_STEM=handoff_sdc_$$mode \
-	    HANDOFF_ODB=$(call level_dir,$*)/final.odb \
-	    HANDOFF_SPEF=$(call level_results,$*)/6_final.spef \
+	  $(call handoff_session_$*,RUN_SCRIPT=$(CURDIR)/scripts/handoff/write_sdc.tcl \
+	    RUN_LOG_NAME_STEM=handoff_sdc_$(REVISION)_$$mode \
+	    HANDOFF_ODB=$(call handoff_home,$*)/final.odb HANDOFF_SPEF=$(call handoff_final,$*)/6_final.spef \
 	    HANDOFF_SDC_IN=$(CURDIR)/flow/sdc/$*_$$mode.sdc \
-	    HANDOFF_SDC_OUT=$(HANDOFF_OUT)/$(REVISION)/$*/$*_$$mode.sdc) || exit 1; \
+	    HANDOFF_SDC_OUT=$(call handoff_package,$*)/$*_$$mode.sdc) || exit 1; \
 	done
-	cd $(HANDOFF_OUT)/$(REVISION)/$* && sha256sum * > SHA256SUMS
-	ls -l $(HANDOFF_OUT)/$(REVISION)/$*
+	cd $(call handoff_package,$*) && sha256sum * > SHA256SUMS
+	ls -l $(call handoff_package,$*)

@@ -4,7 +4,7 @@ export DESIGN_NICKNAME = wgs_top
 
 WGS_ROOT     := $(abspath $(dir $(DESIGN_CONFIG))../..)
 WGS_TOP_FLOW := $(WGS_ROOT)/flow/wgs_top
-WGS_TOP_WORK := $(WGS_ROOT)/build/wgs_top
+WGS_TOP_WORK ?= $(WGS_ROOT)/build/wgs_top
 export WGS_FLOW := $(WGS_ROOT)/flow
 
 # PARTITION VIEWS
@@ -26,13 +26,18 @@ export CORNER         = WC
 export CORNERS        = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(WGS_BANK_VIEWS)/wgs_bank_ff.lib $(WGS_RESV_VIEWS)/wgs_resv_ff.lib
+# The top's own typical view reads the partitions' typical views (views.tcl).
+export WGS_VIEW_TT_LIBS = $(WGS_BANK_VIEWS)/wgs_bank_tt.lib $(WGS_RESV_VIEWS)/wgs_resv_tt.lib
 
 # SYNTHESIS
 # The design's file list less the partitions and the SRAM wrappers that only they use. The partitions
 # come in as Liberty cells, which the slang front end takes as black boxes.
+# WGS_TOP_DESIGN names B0's design file, whose files are the B0 copy's.
+WGS_TOP_DESIGN ?= $(WGS_ROOT)/designs/wgs_top.json
 WGS_TOP_LIST := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
-  $(WGS_ROOT)/designs/wgs_top.json)
-WGS_TOP_RTL ?= $(addprefix $(WGS_ROOT)/,$(filter-out rtl/wgs_bank% rtl/wgs_resv% rtl/wgs_sram%,$(WGS_TOP_LIST)))
+  $(WGS_TOP_DESIGN))
+WGS_TOP_RTL ?= $(addprefix $(WGS_ROOT)/,$(foreach file,$(WGS_TOP_LIST),\
+  $(if $(filter wgs_bank% wgs_resv% wgs_sram%,$(notdir $(file))),,$(file))))
 export VERILOG_FILES      = $(WGS_TOP_RTL)
 export SYNTH_HDL_FRONTEND = slang
 # No half- and full-adder cells: repair after the tree stopped on an HAxp5 output (ODB-1200), and
@@ -170,5 +175,6 @@ export ENABLE_RESISTANCE_AWARE = 1
 # FINISH
 export PRE_FINAL_REPORT_TCL = $(WGS_TOP_FLOW)/final_pre.tcl
 # The partitions' layouts come from their own flows. Their fakeram cells are empty.
-export ADDITIONAL_GDS  = $(WGS_ROOT)/build/wgs_bank/final.gds $(WGS_ROOT)/build/wgs_resv/final.gds
+WGS_RESV_GDS   ?= $(WGS_ROOT)/build/wgs_resv/final.gds
+export ADDITIONAL_GDS  = $(WGS_ROOT)/build/wgs_bank/final.gds $(WGS_RESV_GDS)
 export GDS_ALLOW_EMPTY = fakeram7_.*

@@ -1,6 +1,18 @@
 WGS_TOP_DIR     := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 WGS_TOP_ROOT    := $(abspath $(WGS_TOP_DIR)/../..)
-WGS_TOP_WORK    := $(WGS_TOP_ROOT)/build/wgs_top
+
+# REVISION
+# REVISION=B0 builds the top from the B0 copy of the RTL on wgs_resv's B0 views and GDS, in a
+# work area of its own, so that A0's top and its variants stay as they are. The banks are A0's.
+WGS_TOP_REVISION := $(if $(filter B0,$(REVISION)),B0,A0)
+WGS_TOP_WORK_A0  := $(WGS_TOP_ROOT)/build/wgs_top
+WGS_TOP_WORK_B0  := $(WGS_TOP_ROOT)/build/b0/wgs_top
+WGS_TOP_RESV_B0  := $(WGS_TOP_ROOT)/build/b0/wgs_resv
+WGS_TOP_WORK     := $(WGS_TOP_WORK_$(WGS_TOP_REVISION))
+WGS_TOP_SETTINGS_A0 :=
+WGS_TOP_SETTINGS_B0 := WGS_TOP_DESIGN=$(WGS_TOP_ROOT)/designs/wgs_top_b0.json \
+  WGS_RESV_VIEWS=$(WGS_TOP_RESV_B0)/views WGS_RESV_GDS=$(WGS_TOP_RESV_B0)/final.gds
+
 WGS_TOP_RESULTS := $(WGS_TOP_WORK)/results/asap7/wgs_top/base
 WGS_TOP_STANDIN := $(WGS_TOP_WORK)/standin
 WGS_TOP_IMAGE   := $(WGS_TOP_ROOT)/doc/images/wgs_top_placed.png
@@ -16,9 +28,9 @@ WGS_TOP_ROUTE_CORES := 6
 WGS_TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4_ASAP7* *_ASAP7_75t_R
 
 WGS_TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
-  DESIGN_CONFIG=$(WGS_TOP_DIR)/config.mk WORK_HOME=$(WGS_TOP_WORK) \
+  DESIGN_CONFIG=$(WGS_TOP_DIR)/config.mk WORK_HOME=$(WGS_TOP_WORK) WGS_TOP_WORK=$(WGS_TOP_WORK) \
   NUM_CORES=$(WGS_TOP_CORES) DONT_USE_CELLS='$(WGS_TOP_DONT_USE)' \
-  PLATFORM_TCL=$(WGS_TOP_ROOT)/flow/scripts/platform.tcl
+  PLATFORM_TCL=$(WGS_TOP_ROOT)/flow/scripts/platform.tcl $(WGS_TOP_SETTINGS_$(WGS_TOP_REVISION))
 
 # Removes a stage's result when one of its own scripts is newer, so that the flow restarts there.
 wgs_top_restart = for f in $(2); do \
@@ -37,7 +49,15 @@ $(WGS_TOP_STANDIN)/wgs_resv.lef $(WGS_TOP_STANDIN)/wgs_resv_ss.lib $(WGS_TOP_STA
     $(WGS_TOP_DIR)/standin.py $(WGS_TOP_ROOT)/rtl/wgs_resv.v
 	python3 $(WGS_TOP_DIR)/standin.py --rtl $(WGS_TOP_ROOT)/rtl/wgs_resv.v --module wgs_resv --out $(WGS_TOP_STANDIN)
 
+# B0 takes no stand-in: without the banks' hand-off, wgs_resv's B0 hand-off or the B0 copy of
+# the RTL it stops here.
+WGS_TOP_B0_INPUTS := $(WGS_TOP_ROOT)/build/wgs_bank/final.gds \
+  $(addprefix $(WGS_TOP_ROOT)/build/wgs_bank/views/wgs_bank,.lef _ss.lib _tt.lib _ff.lib) \
+  $(WGS_TOP_RESV_B0)/final.gds $(addprefix $(WGS_TOP_RESV_B0)/views/wgs_resv,.lef _ss.lib _tt.lib _ff.lib) \
+  $(WGS_TOP_ROOT)/build/b0/rtl/wgs_top.v
 top-synth: top-standin
+	$(if $(filter B0,$(WGS_TOP_REVISION)),for file in $(WGS_TOP_B0_INPUTS); do \
+	  test -f $$file || { echo "top at B0: no $$file"; exit 1; }; done)
 	@$(call wgs_top_restart,1_1_yosys_canonicalize.rtlil,$(WGS_TOP_DIR)/config.mk)
 	$(WGS_TOP_ORFS) synth
 	cp -p $(WGS_TOP_RESULTS)/1_2_yosys.v $(WGS_TOP_WORK)/synth.v
@@ -114,10 +134,22 @@ $(WGS_TOP_VT)/6_final.gds: $(WGS_TOP_RESULTS)/5_route.odb $(WGS_TOP_ROOT)/flow/s
 	  WGS_VT_HOLD=1 WGS_VT_FREE_PORTS='scan_en test_mode'
 	$(WGS_TOP_ORFS) FLOW_VARIANT=vt do-finish do-gds
 
-# Sign-off reads the top's synthesized netlist, final database and GDS under build/wgs_top/.
+# Sign-off reads the top's synthesized netlist, final database and GDS under build/wgs_top/
+# (build/b0/wgs_top/ at B0), and the hand-off package its views as well.
 top-handoff: $(if $(filter vt,$(WGS_TOP_HANDOFF)),top-vt-eco,top-finish)
 	cp $(WGS_TOP_WORK)/results/asap7/wgs_top/$(WGS_TOP_HANDOFF)/6_final.odb $(WGS_TOP_WORK)/final.odb
 	cp $(WGS_TOP_WORK)/results/asap7/wgs_top/$(WGS_TOP_HANDOFF)/6_final.gds $(WGS_TOP_WORK)/final.gds
+	$(MAKE) --no-print-directory top-views
+
+# VIEWS
+# As the partitions' (views.tcl), from the handed-off final database.
+.PHONY: top-views
+top-views:
+	for corner in ss tt ff; do \
+	  $(WGS_TOP_ORFS) FLOW_VARIANT=$(WGS_TOP_HANDOFF) run RUN_SCRIPT=$(WGS_TOP_ROOT)/flow/scripts/views.tcl \
+	    RUN_LOG_NAME_STEM=views_$$corner WGS_VIEW_CORNER=$$corner WGS_VIEWS=$(WGS_TOP_WORK)/views \
+	    || exit 1; \
+	done
 
 # FLOORPLAN CHECK
 # Outline, partition row, channels and pin sides of the top's floorplan. The check must fail on

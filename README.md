@@ -126,16 +126,23 @@ the top's floorplan joined it.
 
     make signoff
 
-builds every level from the committed files to GDS (the partitions first, each with its views
-for the top) and runs the sign-off command on each. `make handoff-wgs_bank` and
-`make handoff-wgs_resv` then gather a level's hand-off views under `build/handoff/A0/`: GDS,
-LEF, Liberty at SS, TT and FF, netlist, SPEF and an SDC for each mode written from the final
+builds every level of both revisions from the committed files to GDS and runs the sign-off
+command on each: the partitions first, each with its views for the top, then the top. B0 is
+made by its two ECOs on A0's handed-off `wgs_resv` (`make resv-b0-eco`), and the top is built
+again from the B0 copy on B0's views of `wgs_resv` in a work area of its own
+(`make top-handoff REVISION=B0`, in `build/b0/wgs_top/`), which `signoff/wgs_top_b0.toml`
+judges. Every level's hand-off builds its views, the top's included (`make top-views`), and
+`make handoff`, which `make signoff` runs for each revision, gathers them under
+`build/handoff/A0/` (`REVISION=B0`, `build/handoff/B0/`, with the banks' A0 views): GDS, LEF,
+Liberty at SS, TT and FF, netlist, SPEF and an SDC for each mode written from the final
 database (Integration notes, Hand-off views). The flows take hours; a stage is redone
 when its inputs change. Make and the flow judge that by file dates, so before it reads any rule
 the Makefile gives each tracked file whose content matches the build folder's manifest the date
 that it had there (`scripts/content_dates.py`): a checkout laid anew over a kept build folder
 redoes only what its changes touch. `build/` may be a link to a folder kept elsewhere. Our own checks, for what the command does not measure, run on the
-final netlists and layouts:
+final netlists and layouts. `make signoff` runs the scan shift, the reset simulation, flat
+timing and the loop check on B0's netlists as well, in `build/b0/`, since equivalence runs with
+scan off and leaves B0's chains to the shift:
 
 | Target | Checks |
 |---|---|
