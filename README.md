@@ -117,10 +117,15 @@ estimates. B0 has been patched into A0's database and routed; its last whole sig
 runs `make ci`: the sign-off command's lock, design and bench checks with mutants and coverage,
 its early constraint checks on every level, the flow of `wgs_bank` through global placement,
 the partitions' floorplan and scan target check, and the top's floorplan check (`make
-top-check`, with `top-check-bad` showing it fail). It needs the tools below. On a clean
+top-check`, with `top-check-bad` showing it fail). Two more lines check B0: one applies the
+patches (`make b0-rtl`) and runs the same function checks on `wgs_resv_b0`, with the lock and
+design checks of `wgs_top_b0`, and the other synthesizes `wgs_resv` from its own patched copy
+for the early checks. A patch that does not apply exactly fails both, as a broken copy of the
+RTL patch showed. `CI_LINES` runs some of the lines alone. It needs the tools below. On a clean
 checkout it took 14 min 8 s on a new machine in the eleventh pass, beside two detailed
 routes (13 min 51 s in the tenth pass, 10 min 10 s in the ninth), and about 6 to 7 min on an idle machine before
-the top's floorplan joined it.
+the top's floorplan joined it. These times are from before the B0 lines, whose early line
+took 4 min 19 s alone; the whole CI has not been timed with them.
 
 ## Build and sign-off
 
