@@ -77,7 +77,7 @@ an empty build folder.
   (b0-route-7), and sizing on its extraction estimates +20.3 ps from -147.5 ps (rt-5); the
   second route, B0's hand-off and its sign-off did not fit in the eleventh pass
   (runs/eleventh_pass.rst). The reservation loop with the guard
-  reads +25.7 ps on the first route and +103.9 ps on the second (DR-8, loop-1, loop-2).
+  reads +25.7 ps on the first route and +103.9 ps on the second (DR-8, b0-loop-1, b0-loop-2).
 
 ## Targets and measured results
 
@@ -90,7 +90,7 @@ estimates. B0 has been patched into A0's database and routed; its last whole sig
 |---|---|---|---|---|---|
 | Main clock at SS, 0.63 V, 100 C with OCV | 1.111 ns, WNS >= 0 | `wgs_resv` +12.5 ps (sign-off); bank -49.4 ps (first floorplan), -43.6 ps routed on the second after the threshold ECO (sign-off, slack, clocks and electrical only); top +2.4 ps (first floorplan), +1.1 ps at global route on the second | signoff-23, signoff-19, signoff-27, signoff-16, grt-35 | `wgs_resv_b0` -374.2 ps on the first route (sign-off) | signoff-24 |
 | Hold at FF | WNS >= 0 | `wgs_resv` +8.1 ps (sign-off); bank -1.3 ps (first floorplan), -4.2 ps on one endpoint on the second; top -42.7 ps on 494 shader-engine inputs | signoff-23, signoff-19, signoff-27, signoff-16 | not built | |
-| Reservation loop margin | >= 100 ps | 110.5 ps routed (first floorplan) | loop-4 | +103.9 ps with the guard, second B0 route (+25.7 on the first) | loop-2, loop-1 |
+| Reservation loop margin | >= 100 ps | 110.5 ps routed (first floorplan) | loop-4 | +103.9 ps with the guard, second B0 route (+25.7 on the first) | b0-loop-2, b0-loop-1 |
 | Records in and out per cycle | 4.0 | 4.0 and 4.0 on seeds 1, 13 and 16, judged by the run (13 and 16 read 3.9092 and 3.9383 before the lock-in fix); seeds 1 to 16 all 4.0 | bench `+test=workload +workload_seeds=1,13,16`, runs/throughput.rst | 4.0 and 4.0 with the guard at 0 | signoff-21 |
 | Grants per cycle | 1.0 | 1.0 (printed, not judged by the run) | bench `+test=workload` | 1.0 | signoff-21 |
 | Grant latency | <= 5 cycles | 5 cycles, asserted on every request | bench, every run | 5 cycles | signoff-21 |
@@ -117,25 +117,37 @@ estimates. B0 has been patched into A0's database and routed; its last whole sig
 runs `make ci`: the sign-off command's lock, design and bench checks with mutants and coverage,
 its early constraint checks on every level, the flow of `wgs_bank` through global placement,
 the partitions' floorplan and scan target check, and the top's floorplan check (`make
-top-check`, with `top-check-bad` showing it fail). It needs the tools below. On a clean
+top-check`, with `top-check-bad` showing it fail). Two more lines check B0: one applies the
+patches (`make b0-rtl`) and runs the same function checks on `wgs_resv_b0`, with the lock and
+design checks of `wgs_top_b0`, and the other synthesizes `wgs_resv` from its own patched copy
+for the early checks. A patch that does not apply exactly fails both, as a broken copy of the
+RTL patch showed. `CI_LINES` runs some of the lines alone. It needs the tools below. On a clean
 checkout it took 14 min 8 s on a new machine in the eleventh pass, beside two detailed
 routes (13 min 51 s in the tenth pass, 10 min 10 s in the ninth), and about 6 to 7 min on an idle machine before
-the top's floorplan joined it.
+the top's floorplan joined it. These times are from before the B0 lines, whose early line
+took 4 min 19 s alone; the whole CI has not been timed with them.
 
 ## Build and sign-off
 
     make signoff
 
-builds every level from the committed files to GDS (the partitions first, each with its views
-for the top) and runs the sign-off command on each. `make handoff-wgs_bank` and
-`make handoff-wgs_resv` then gather a level's hand-off views under `build/handoff/A0/`: GDS,
-LEF, Liberty at SS, TT and FF, netlist, SPEF and an SDC for each mode written from the final
+builds every level of both revisions from the committed files to GDS and runs the sign-off
+command on each: the partitions first, each with its views for the top, then the top. B0 is
+made by its two ECOs on A0's handed-off `wgs_resv` (`make resv-b0-eco`), and the top is built
+again from the B0 copy on B0's views of `wgs_resv` in a work area of its own
+(`make top-handoff REVISION=B0`, in `build/b0/wgs_top/`), which `signoff/wgs_top_b0.toml`
+judges. Every level's hand-off builds its views, the top's included (`make top-views`), and
+`make handoff`, which `make signoff` runs for each revision, gathers them under
+`build/handoff/A0/` (`REVISION=B0`, `build/handoff/B0/`, with the banks' A0 views): GDS, LEF,
+Liberty at SS, TT and FF, netlist, SPEF and an SDC for each mode written from the final
 database (Integration notes, Hand-off views). The flows take hours; a stage is redone
 when its inputs change. Make and the flow judge that by file dates, so before it reads any rule
 the Makefile gives each tracked file whose content matches the build folder's manifest the date
 that it had there (`scripts/content_dates.py`): a checkout laid anew over a kept build folder
 redoes only what its changes touch. `build/` may be a link to a folder kept elsewhere. Our own checks, for what the command does not measure, run on the
-final netlists and layouts:
+final netlists and layouts. `make signoff` runs the scan shift, the reset simulation, flat
+timing and the loop check on B0's netlists as well, in `build/b0/`, since equivalence runs with
+scan off and leaves B0's chains to the shift:
 
 | Target | Checks |
 |---|---|
@@ -145,7 +157,7 @@ final netlists and layouts:
 | `make level-figures` | utilization as the plan defines it, channels, SLVT share, hold cells by path class against the plan's budget (`level-figures-bad`) |
 | `make check-floorplan` | floorplan and scan targets of the partitions (`check-floorplan-bad`) and the top's outline, partition row, channels and pin sides (`top-check-bad`) |
 | `make model` | the Murphi models of the reservation ledger (rumur) |
-| `make resv-loop` | the reservation loop's routed slack at the slow corner (review finding DR-8) |
+| `make resv-loop` | the reservation loop's routed slack at the slow corner, which fails under the specification's 100 ps, on the handed-off database or with `LOOP_VARIANT=b0` on B0's (review finding DR-8, `resv-loop-bad`) |
 | `make path-excerpt LEVEL=... RUN=...` | the worst setup and hold paths of a sign-off run, for `runs/excerpts/` (stops on a missing report or one without a path) |
 
 Every level's route goes through a threshold-voltage ECO before it is handed off (`make
