@@ -77,6 +77,12 @@ vt = $(WORK)/$(1)/results/asap7/$(1)/vt
 # (grt-32). wgs_resv A0 keeps its signed-off variant as it is.
 ROUTE_TIMING_wgs_bank ?= 1
 ROUTE_TIMING_wgs_resv ?= 0
+
+# wgs_resv's route also takes the hold pass of vt_eco.tcl (WGS_VT_HOLD): with the RTL of the
+# twelfth pass its scan input scan_in[0] reached the chain's first flop at -5.5 ps at SS, where
+# the port buffer alone drives a long wire (vt-14).
+VT_HOLD_wgs_bank ?= 0
+VT_HOLD_wgs_resv ?= 1
 route_timing = $(call orfs,$(1),FLOW_VARIANT=vt run RUN_SCRIPT=$(CURDIR)/flow/scripts/extract_spef.tcl \
 	  RUN_LOG_NAME_STEM=5_6_extract WGS_SPEF_OUT=$(call vt,$(1))/route_timing.spef) && \
 	$(call orfs,$(1),FLOW_VARIANT=vt run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_timing.tcl \
@@ -91,7 +97,8 @@ bank-vt-eco resv-vt-eco: %-vt-eco: %-finish
 	cp -r $(WORK)/wgs_$*/objects/asap7/wgs_$*/base $(WORK)/wgs_$*/objects/asap7/wgs_$*/vt
 	cp $(call results,wgs_$*)/5_route.odb $(call results,wgs_$*)/5_route.sdc $(call vt,wgs_$*)/
 	$(call orfs,wgs_$*,FLOW_VARIANT=vt run RUN_SCRIPT=$(CURDIR)/flow/scripts/vt_eco.tcl \
-	  RUN_LOG_NAME_STEM=5_5_vt_eco WGS_VT_SPEF=$(call results,wgs_$*)/6_final.spef)
+	  RUN_LOG_NAME_STEM=5_5_vt_eco WGS_VT_SPEF=$(call results,wgs_$*)/6_final.spef \
+	  WGS_VT_HOLD=$(VT_HOLD_wgs_$*) WGS_VT_FREE_PORTS='scan_en test_mode')
 	$(if $(filter 1,$(ROUTE_TIMING_wgs_$*)),$(call route_timing,wgs_$*))
 	$(call orfs,wgs_$*,FLOW_VARIANT=vt do-finish do-gds)
 
