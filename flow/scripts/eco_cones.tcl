@@ -1335,7 +1335,9 @@ proc eco::compare { folder gold_body gate_body gold_ids gate_ids } {
   }
   set differ {}
   set status open
-  for { set round 1 } { $round <= 5 } { incr round } {
+  # ABC names a few of the differing outputs at a time, so the check repeats with those tied off.
+  # The patch on the twelfth pass's RTL lent more nets that differ than five rounds found.
+  for { set round 1 } { $round <= 100 } { incr round } {
     set result [eco::equivalent $folder $gold_body $gate_body [llength $gold_ids]]
     if { [lindex $result 0] == "equal" } {
       set status equal
