@@ -13,85 +13,58 @@ reservation guard and a commit check to `wgs_resv` by two ECOs.
 ![wgs_top placed](doc/images/wgs_top_placed.png)
 
 The top's second floorplan, placed on the 163.59 um partitions' views with the clock trunk's
-taps and the partitions' slew limit (the placement of cts-52, `make top-image`): the five partitions in one row, 868 x 251.16 um, with the south band below
-and the north strip above. The routed pictures `doc/images/wgs_bank_routed.png` and
-`wgs_resv_routed.png` are of the second floorplan (vt-13 and vt-12, `make bank-routed-picture`,
-`resv-routed-picture`); `wgs_top_routed.png` is of the first (vt-6).
+taps and the partitions' slew limit (the placement of cts-52, `make top-image`): the five
+partitions in one row, 868 x 251.16 um, with the south band below and the north strip above.
+The routed picture `doc/images/wgs_resv_routed.png` is of the current RTL (vt-15,
+`make resv-routed-picture`); `wgs_bank_routed.png` is of the second floorplan on the RTL
+before the twelfth pass, whose bank is unchanged (vt-13), and `wgs_top_routed.png` of the
+first floorplan (vt-6).
 
-**The design is not signed off**: `wgs_resv` is (signoff-23, and signoff-26 from an empty build folder on a new machine), the bank and the top are not. Every open item stands with its figure in `signoff/pending`.
+**The design is not signed off.** `wgs_resv` A0 is (signoff-28, on the current RTL). The bank,
+the top and B0 are not. Every open item stands with its figure in `signoff/pending`.
 
 ## Status
 
-The RTL of every level is complete at `NODES` = 32. Since its freeze (commit f22b141) it has
-changed once, in `wgs_resv`'s descriptor path, for the lock-in that the workload showed on
-seeds 13 and 16 (runs/throughput.rst). The first floorplan took every level to GDS with a whole
-sign-off run (runs/fourth_pass.rst, runs/fifth_pass.rst). The second floorplan is built from
-the sixth pass on; the latest pass is runs/eleventh_pass.rst, which began on a new machine with
-an empty build folder.
+The RTL of every level is complete at `NODES` = 32. In the twelfth pass `wgs_resv`'s batch
+builder and node control changed for three defects, each with a testbench case that failed
+before (runs/twelfth_pass.rst): a `NODE_CTRL` write that enables a node now waits until the
+node's launched records have been read, and drops its unlaunched batch; the batch timer runs to
+its full range whatever the timeout; and a node whose batch waits in the build stage gets no
+second turn. The top hands node writes to the banks and the steering when `u_resv` answers
+them, so the bank's RTL did not change. The latest record is runs/twelfth_pass.rst.
 
-- `wgs_resv` (A0) at 91 x 163.59 um is signed off: SIGNOFF PASS with +12.5 ps setup and
-  +8.1 ps hold at 46.7% utilization (signoff-23, runs/sixth_pass.rst). Rebuilt from the
-  committed files in an empty build folder (1 h 0 min beside the bank's build), it signed off
-  again with the same figures and worst paths, and its scan shift and reset simulation pass
-  (signoff-26, runs/eleventh_pass.rst).
-- `wgs_bank` at 180 x 163.59 um: port registers stand at their pins (`port_registers.tcl`)
-  and are clocked near the mean arrival of all registers (`balance_ports.tcl`). Each SRAM's
-  clock pin now takes a BUFx12 of its own beside it (`gate_clocks.tcl`): the SRAMs had hung at
-  the far end of level-5 clock nets, 200 ps of slew once routed, and the write data into
-  `u_sram5` had missed by 125.8 ps (route-23). With the buffers the route has no violations
-  after 1 h 28 min (route-27, against 2 h 24 min), reads -74.6 ps on the write buffer's data
-  path, and -43.6 ps (TNS -0.179 ns) after the threshold ECO (vt-13). Sign-off's slack,
-  clocks and electrical checks on it (signoff-27) read -43.6 ps on 12 endpoints into
-  `u_sram5`'s write data, -4.2 ps hold on one, port register skew within its limit, 13 of
-  9,138 clock pins over 60 ps at TT (463 on the first floorplan) and 288 slew pins at SS. Its global route stage now ends with a second slew repair (`grt_post.tcl`), which
-  cleared all 176 slew pins of the global route on a probe; no route has it yet. Repair on the
-  route's own extraction and the route after it (`route_timing.tcl`, `eco_route.tcl`) and the
-  bank's sign-off are not done (runs/eleventh_pass.rst).
-- `wgs_top` at 868 x 251.16 um: the partition row now stands 0.378 um into the global router's
-  tiles, which cleared every overflow under the banks' north edge (grt-29 probe, grt-31). After
-  global-route repair it reads -51.9 ps into `u_bank0`'s `wr_data` pins, and its registers
-  arrive at 642.8 to 707.1 ps at the tree stage (cts-50). Trunk taps and a slew limit on the
-  partitions' pins bring the registers to 607 to 740 ps and `u_bank0`'s write data to -11.6 ps
-  on a probe, with a 240 um leg into `u_bank3` left at -99.3 ps (probe-topclk-6,
-  runs/top_clock_probe.rst). Its power grid was redesigned from a drop map on the placed top
-  (runs/top_ir.rst, estimate 1.60% and 1.73% with the register port, scan and resets held,
-  3.53% and 4.05% at default activity). With a resistance-aware global route the write-data
-  legs came off M2 (probe-topclk-10), and the top built from synthesis with all of these
-  reads +2.7 ps setup and -4.6 ps hold at its global route, with its registers at 573 to
-  720 ps (grt-33, runs/tenth_pass.rst). Built again on the bank's tree-stage views with the
-  SRAM clock buffers, it reads +1.1 ps setup and -15.7 ps hold on 3 endpoints at its global
-  route, with its registers at 602 to 689 ps (grt-35, runs/eleventh_pass.rst). It has not been
-  routed in detail on the second floorplan.
-- B0 (`wgs_resv_b0`): both ECOs are specified (Tahoma-WGS interface, Guard and commit check),
-  patched into A0's signed-off database (289 cells added, none moved, proved equal to the B0
-  netlist, runs/b0_eco.rst) and routed clean. Its first whole sign-off (signoff-24) failed only
-  on slack (-374.2 ps on the register read) and slew, where the patch had hung new loads on an
-  unbuffered A0 net; a timing stage (`b0_timing.tcl`) now moves those loads behind A0's
-  buffers and sizes cells in place; the second route is clean and misses by 95.7 ps on the
-  register read, with 45 pins over the slew limit (signoff-25). Sizing on the route's own
-  extraction estimates +20.5 ps and no slew pin with 64 cells resized in place (rt-1); its
-  route stops on a pin without access (u_ledger.free[262]/SI) and, restarted, keeps 88
-  violations (b0-route-3 to -5, runs/tenth_pass.rst). On the rebuilt A0 the first route around
-  A0's wires stopped the same way and kept 930 (b0-route-6), so both B0 routes now clear every
-  wire and route the partition again from its global route: the first such route is clean
-  (b0-route-7), and sizing on its extraction estimates +20.3 ps from -147.5 ps (rt-5); the
-  second route, B0's hand-off and its sign-off did not fit in the eleventh pass
-  (runs/eleventh_pass.rst). The reservation loop with the guard
-  reads +25.7 ps on the first route and +103.9 ps on the second (DR-8, b0-loop-1, b0-loop-2).
+- `wgs_resv` A0 at 91 x 163.59 um, rebuilt on the current RTL from an empty build folder: the
+  route is clean (route-28), and the threshold ECO with its hold pass leaves +11.4 ps setup and
+  +9.1 ps hold (vt-15). The sign-off command gives SIGNOFF PASS (signoff-28). Scan shift, the
+  reset simulation and the loop check pass (the loop 114.1 ps against 100 ps).
+- `wgs_bank` at 180 x 163.59 um, unchanged in RTL, was built again from an empty folder up to
+  global route with its second slew repair (`grt_post.tcl`). Its last routed figures are from
+  the eleventh pass: -43.6 ps setup and -4.2 ps hold after the threshold ECO, 288 slew pins
+  (vt-13, signoff-27). The repair on its routed database and its sign-off are not done.
+- `wgs_top`: the RTL change at the top (`node_valid`) is not yet built. On the earlier RTL and
+  the bank's tree-stage views it read +1.1 ps setup and -15.7 ps hold at global route
+  (grt-35). It has not been routed in detail on the second floorplan.
+- B0 (`wgs_resv_b0`): the ECO on the new A0 adds 293 cells and uses 137 spares, and every root
+  that it touches is proved equal to the B0 netlist. Its routes now keep A0's clock wiring
+  (842 routed clock nets) and route the signal nets again from the global route. B0's route,
+  hand-off and sign-off were not finished in the twelfth pass. The top at B0
+  (`signoff/wgs_top_b0.toml`) has not been built.
 
 ## Targets and measured results
 
 Figures come from the runs named in `runs/runs.csv`, at the commit that the table gives for each
 run. Timing before routing is estimated from placement or global routing, and every figure that
 involves the SRAMs rests on their typical-only timing model, so these timing figures are
-estimates. B0 has been patched into A0's database and routed; its last whole sign-off is signoff-24.
+estimates. `wgs_resv` A0 figures are of the current RTL (twelfth pass); the others are of the
+RTL before it, which differs from the current one only in `wgs_resv` and the top's node-write
+strobe. B0's last whole sign-off is signoff-24, on the earlier RTL.
 
 | Target (specification) | Goal | A0 measured | Run | B0 measured | Run |
 |---|---|---|---|---|---|
-| Main clock at SS, 0.63 V, 100 C with OCV | 1.111 ns, WNS >= 0 | `wgs_resv` +12.5 ps (sign-off); bank -49.4 ps (first floorplan), -43.6 ps routed on the second after the threshold ECO (sign-off, slack, clocks and electrical only); top +2.4 ps (first floorplan), +1.1 ps at global route on the second | signoff-23, signoff-19, signoff-27, signoff-16, grt-35 | `wgs_resv_b0` -374.2 ps on the first route (sign-off) | signoff-24 |
-| Hold at FF | WNS >= 0 | `wgs_resv` +8.1 ps (sign-off); bank -1.3 ps (first floorplan), -4.2 ps on one endpoint on the second; top -42.7 ps on 494 shader-engine inputs | signoff-23, signoff-19, signoff-27, signoff-16 | not built | |
-| Reservation loop margin | >= 100 ps | 110.5 ps routed (first floorplan) | loop-4 | +103.9 ps with the guard, second B0 route (+25.7 on the first) | b0-loop-2, b0-loop-1 |
-| Records in and out per cycle | 4.0 | 4.0 and 4.0 on seeds 1, 13 and 16, judged by the run (13 and 16 read 3.9092 and 3.9383 before the lock-in fix); seeds 1 to 16 all 4.0 | bench `+test=workload +workload_seeds=1,13,16`, runs/throughput.rst | 4.0 and 4.0 with the guard at 0 | signoff-21 |
+| Main clock at SS, 0.63 V, 100 C with OCV | 1.111 ns, WNS >= 0 | `wgs_resv` +11.4 ps (sign-off); bank -49.4 ps (first floorplan), -43.6 ps routed on the second after the threshold ECO (sign-off, slack, clocks and electrical only); top +2.4 ps (first floorplan), +1.1 ps at global route on the second | signoff-28, signoff-19, signoff-27, signoff-16, grt-35 | `wgs_resv_b0` -374.2 ps on the first route (sign-off) | signoff-24 |
+| Hold at FF | WNS >= 0 | `wgs_resv` +10.0 ps (sign-off); bank -1.3 ps (first floorplan), -4.2 ps on one endpoint on the second; top -42.7 ps on 494 shader-engine inputs | signoff-28, signoff-19, signoff-27, signoff-16 | not built | |
+| Reservation loop margin | >= 100 ps | 114.1 ps routed, judged by `make resv-loop` | loop-5 | +103.9 ps with the guard, second B0 route (+25.7 on the first) | b0-loop-2, b0-loop-1 |
+| Records in and out per cycle (out with launch sizes of 4 or more and credits returned as fast as records are taken) | 4.0 | 4.0 and 4.0 on seeds 1, 13 and 16, judged by the run (13 and 16 read 3.9092 and 3.9383 before the lock-in fix); seeds 1 to 16 all 4.0 | bench `+test=workload +workload_seeds=1,13,16`, runs/throughput.rst | 4.0 and 4.0 with the guard at 0 | signoff-21 |
 | Grants per cycle | 1.0 | 1.0 (printed, not judged by the run) | bench `+test=workload` | 1.0 | signoff-21 |
 | Grant latency | <= 5 cycles | 5 cycles, asserted on every request | bench, every run | 5 cycles | signoff-21 |
 | Arrival visibility | <= 6 cycles | 4 cycles by construction (specification, Pipeline) | | 4 cycles | |
@@ -99,15 +72,15 @@ estimates. B0 has been patched into A0's database and routed; its last whole sig
 | Outline, `wgs_resv` | <= 14,896 um2 | 14,887 um2 (91 x 163.59) | vt-9 | as A0 | |
 | Outline, top | 2.5 to 3.5:1 | 3.46:1 (868 x 251.16) through global route, not routed in detail; routed top is 2.29:1 | grt-31, route-15 | as A0 | |
 | Utilization, queue bank | 45% +/- 1.5 | 45.3% after the tree on the committed outline, not routed; 49.9% routed on the first floorplan | cts-46, levels-2 | | |
-| Utilization, `wgs_resv` | 46% +/- 1.5 | 46.7% routed | vt-9 | | |
+| Utilization, `wgs_resv` | 46% +/- 1.5 | 47.8% routed (the flow's standard-cell figure on the plan's basis, core less SRAMs), 0.3 points over | route-28 | | |
 | Channels between partitions | <= 12 um | 11.95 to 12.0 um | `make top-check` | as A0 | |
 | SLVT share | <= 25% of cells | `wgs_resv` 8.6% (4,217 of 49,211); bank 11.2% and top 3.3% (first floorplan) | vt-8, levels-3 | | |
 | Static IR drop | <= 3% per rail (2% top, 1% partition) | `wgs_resv` within its share (sign-off); bank 0.53%; top 3.58% VDD and 4.65% VSS (first floorplan) | signoff-22, signoff-15, signoff-16 | | |
 | Hold cells by class | 1 to 2 a path end between levels and from inputs, 5% of cells inside | `wgs_resv` 387 for 293 input ends, 0.5% inside (routed); bank 1,729 for 1,729 input ends, 1.2% inside (tree stage); top 3,047 for 2,259 input ends, 4 between levels, 3.9% inside (tree stage) | vt-8, cts-46, cts-47 | | |
 | Clock insertion at the top | about 650 ps | 642.8 to 707.1 ps with the clock trunk at the tree stage; about 1,250 ps without it | cts-50, cts-41 | | |
-| Size | synthesized cells within 1.5 times each level's setting | bank 40,757 (44,000), `wgs_resv` 47,291 (36,000), top about 13,700 (26,000) | synth-9, synth-23 | `wgs_resv` 46,249 before the lock-in fix | synth-22 |
-| Coverage | 90% of lines and branches | 100% of lines, 329 of 330 branches | `signoff --only coverage` | `wgs_resv_b0`: 385 of 385 lines, 136 of 136 branches | runs/b0_bench.rst |
-| Mutants caught | 85% of 30 and 70% of 20 | 27 of 30 and 20 of 20 | `signoff --only mutants` | `wgs_resv_b0`: 27 of 30 and 18 of 20 | runs/b0_bench.rst |
+| Size | synthesized cells within 1.5 times each level's setting | bank 40,757 (44,000), `wgs_resv` 47,913 (36,000), top about 13,700 (26,000) | synth-9, signoff-28 | `wgs_resv` 46,249 before the lock-in fix | synth-22 |
+| Coverage | 90% of lines and branches | `wgs_resv`: 397 of 397 lines, 139 of 139 branches | signoff-28 | `wgs_resv_b0`: 385 of 385 lines, 136 of 136 branches | runs/b0_bench.rst |
+| Mutants caught | 85% of 30 and 70% of 20 | `wgs_resv`: 26 of 30 and 16 of 20, 8 survivors listed in runs/twelfth_pass.rst | signoff-28 | `wgs_resv_b0`: 27 of 30 and 18 of 20 | runs/b0_bench.rst |
 | B0 ECO size | <= 300 cells added or moved a partition | | | 289 added, 0 moved, 145 resized, routed; proved equal to the B0 netlist | b0-timing-1, runs/eighth_pass.rst |
 
 ## Test
