@@ -150,7 +150,8 @@ sized for setup in place, in the bank buffers are added and legalized as well
 the whole layout: around the kept wires the bank's pin access alone took 1 h 25 min on eight
 threads (route-25), so the bank, and B0 in both of its routes, route the whole partition
 again from the global route (`WGS_ECO_ROUTE_ALL`); around A0's wires B0's routes kept 88 and
-930 violations (b0-route-5, b0-route-6). `eco_route.tcl` starts the route again when it stops on a pin without
+930 violations (b0-route-5, b0-route-6). B0's routes keep A0's clock wiring, so that only the
+clock nets that the ECO changed are routed again (`WGS_ECO_CLEAR_CLOCKS=1` clears them all). `eco_route.tcl` starts the route again when it stops on a pin without
 access (DRT-1231, with the wires round that pin cleared) and once when it ends with
 violations (with the wires of the nets in them cleared).
 
