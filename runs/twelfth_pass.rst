@@ -99,3 +99,91 @@ B0 in the build, CI and hand-off
 
 CI on a clean clone of 93320ba passed its five lines in 20 min 46 s, beside the bank's tree
 stage and ``wgs_resv``'s detailed route (B0's mutants alone took 910 s).
+
+wgs_resv A0 on the new RTL
+--------------------------
+
+``make resv-handoff`` from an empty build folder, seven threads, beside the bank's build, CI
+and the testbench runs: the detailed route ended clean after 1 h 8 min (route-28; 31 min on a
+quieter machine in the eleventh pass), 17.4 GB at its peak. The threshold ECO alone left a hold
+miss on the scan input (vt-14)::
+
+    [INFO FLW-0960] routed: setup WNS -5.8 ps, TNS -20.4 ps, hold WNS -5.5 ps
+    [INFO FLW-0960] round 1: 75 swapped, 0 taken back: setup WNS 11.4 ps, TNS 0.0 ps, hold WNS -5.5 ps
+
+The path runs from ``scan_in[0]`` through its port buffer alone (BUFx4f, 19.1 fF, 112 ps of
+slew at the pin) to the first flop of the chain, ``u_release.g_node[13].pending[13]/SI``, at
+-5.5 ps at SS and +3.6 ps at FF. The scan chains are ordered along the clock tree's leaves, so
+the new netlist put another flop at the head of the chain. ``wgs_resv``'s threshold ECO now
+takes the hold pass that the top uses (``VT_HOLD_wgs_resv``), which moves cells on paths under
+the hold margin one flavour slower and takes a swap back where setup then misses (vt-15)::
+
+    [INFO FLW-0963] hold round 1: 148 swapped, 1 taken back: setup WNS 11.4 ps, TNS 0.0 ps (func); hold WNS 9.1 ps on 0 endpoints (scan ports free)
+    [INFO FLW-0962] 147 instances swapped one flavour slower for hold.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``wgs_resv`` A0
+     - signoff-26 (earlier RTL)
+     - signoff-28 (this RTL)
+   * - Verdict
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+   * - Setup at SS
+     - +12.5 ps
+     - +11.4 ps
+   * - Hold
+     - +8.1 ps
+     - +10.0 ps
+   * - Cell area
+     - 6,289.3 um2
+     - 6,441.4 um2
+   * - Synthesized cells
+     - 47,289
+     - 47,913
+   * - Coverage, lines and branches
+     - 100%, 329 of 330
+     - 397 of 397, 139 of 139
+   * - Mutants, all and control
+     - 27 of 30, 20 of 20
+     - 26 of 30, 16 of 20
+
+The worst setup path runs from ``cpl_node_q[1]`` into ``u_ledger.reserved[240]``
+(``runs/excerpts/signoff-28_wgs_resv.txt``). ``make scan-shift``, ``make reset-sim`` and the
+loop check pass on the final netlist; the loop reads 114.1 ps against 100 ps (loop-5).
+Utilization is 47.8% by the flow's standard-cell figure, 0.3 points over the band of 46% +/-
+1.5, and stands in ``signoff/pending``.
+
+The mutant draw follows the netlist, so it differs from the earlier run's. Eight mutants
+survived:
+
+- 6, 18 and 104: a clock gate's enable stuck at 1. They keep a clock running and change
+  nothing at the ports.
+- 8: bit 3 of ``cfg_rdata``'s reset value inverted.
+- 20: ``u_desc.fetch_valid``'s hold term stuck at 0.
+- 93: node 15's ``ctrl_hit`` inverted in its clear.
+- 105 and 110: ``launch`` and ``u_desc.issue`` stuck at 1 as the load condition of the read
+  command and of the descriptor fetch register.
+
+Both thresholds are met, but a surviving mutant that can change the ports needs a better test;
+see the section on them below.
+
+B0 on the new A0
+----------------
+
+The B0 RTL patch applies to the new RTL with its changes unchanged. The first ECO on the new
+A0 stopped on FLW-0739: the check of lent nets repeats the proof with each output that ABC
+reports as differing tied off, and five rounds were not enough for this patch. With up to 100
+rounds the patch was proved::
+
+    [INFO FLW-0714] Patch: 5 nets driven anew, 16 cones copied, 10 registers and 389 gates added, 166 gates swept.
+    [WARNING FLW-0727] 3 roots not proved; 12 lent nets refused: ...
+    [INFO FLW-0728] After the proof, 420 gates added and 243 gates swept.
+    [INFO FLW-0724] 293 cells added, 137 spares used, 243 cells swept, 1926 nets to route.
+
+293 cells are added against the limit of 300 (289 on the earlier RTL). The sizing stage left
++20.0 ps at global route with 181 cells resized in place. The first route keeps A0's clock
+wiring::
+
+    [INFO FLW-0739] 46799 nets lose their wires; the design is routed again around 842 routed clock nets.
