@@ -1161,7 +1161,9 @@
 
     wait_drained(2000, "registers");
     check_globals();
-    check_ledgers('{7, 11, 20, 22, 23, 24, 25});
+
+    // every node, the ones never enabled at zero
+    check_every_ledger();
     registers_aliases();
   endtask
 
