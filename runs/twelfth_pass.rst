@@ -187,3 +187,23 @@ rounds the patch was proved::
 wiring::
 
     [INFO FLW-0739] 46799 nets lose their wires; the design is routed again around 842 routed clock nets.
+
+Surviving mutants
+-----------------
+
+Of the eight survivors of signoff-28, one changes the ports. Survivor 93 clears node 15 while it
+is disabled whenever the last applied node write had bit 0 set, so a node that was never enabled
+reads its capacity in ``NODE_FREE``. The registers test read back the ledger of seven nodes
+only, and now reads every node (4777470). On a copy of the RTL with the mutation applied by hand
+the test fails (``node 15 register 4 ... read 384, expected 0``) and on the RTL it passes. The
+others were judged from the RTL and not run as mutated copies:
+
+- 20 and 110 need the node table taken by the configuration bus in two cycles running, which
+  the top's bus master never does, since it starts an access only once the last is answered.
+- 8 changes ``cfg_rdata`` only while reset is held, and the top takes it only with ``cfg_ack``.
+- 105 changes ``rcmd_batch`` only in cycles where ``rcmd_valid`` is low, and the banks queue it
+  only with ``rcmd_valid``.
+- 6, 18 and 104 keep a clock running.
+
+The sign-off command counts an output in every cycle, so 8 and 105 may survive again. The
+mutant check has not been run again with the new read-back.
