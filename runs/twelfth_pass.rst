@@ -97,8 +97,9 @@ B0 in the build, CI and hand-off
   changed, lose their wires (``eco_route.tcl``). The route reports how many routed clock nets
   it cleared.
 
-CI on a clean clone of 93320ba passed its five lines in 20 min 46 s, beside the bank's tree
-stage and ``wgs_resv``'s detailed route (B0's mutants alone took 910 s).
+CI on a clean clone of 93320ba passed its five lines in 20 min 46 s (ci-4), beside the bank's tree
+stage and ``wgs_resv``'s detailed route (B0's mutants alone took 910 s). On 8a8ee5c, with the
+full ledger read-back, it passed again in 21 min 1 s (ci-5).
 
 wgs_resv A0 on the new RTL
 --------------------------

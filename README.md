@@ -95,10 +95,8 @@ patches (`make b0-rtl`) and runs the same function checks on `wgs_resv_b0`, with
 design checks of `wgs_top_b0`, and the other synthesizes `wgs_resv` from its own patched copy
 for the early checks. A patch that does not apply exactly fails both, as a broken copy of the
 RTL patch showed. `CI_LINES` runs some of the lines alone. It needs the tools below. On a clean
-checkout it took 14 min 8 s on a new machine in the eleventh pass, beside two detailed
-routes (13 min 51 s in the tenth pass, 10 min 10 s in the ninth), and about 6 to 7 min on an idle machine before
-the top's floorplan joined it. These times are from before the B0 lines, whose early line
-took 4 min 19 s alone; the whole CI has not been timed with them.
+checkout with all five lines it took 21 min 1 s (ci-5) and 20 min 46 s (ci-4) in the twelfth
+pass, each beside two place-and-route runs; B0's mutants are its longest step (910 s).
 
 ## Build and sign-off
 
