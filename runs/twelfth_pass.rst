@@ -208,3 +208,29 @@ others were judged from the RTL and not run as mutated copies:
 
 The sign-off command counts an output in every cycle, so 8 and 105 may survive again. The
 mutant check has not been run again with the new read-back.
+
+The bank to global route
+------------------------
+
+The bank's RTL did not change. It was built again from an empty folder on eight threads, now
+with the second slew repair after the global route (``grt_post.tcl``), beside ``wgs_resv``, B0,
+CI and the testbench runs. On this loaded machine every stage took about twice as long as in the
+eleventh pass: the tree stage 1 h 35 min (cts-55, 1 h 28 min of it in setup repair from
+-328.0 ps on 455 clock-gate enables; 2,157 hold buffers, as cts-53) and the global route 2 h
+39 min (grt-36). The flow's repair at global route ended at +0.1 ps setup and +10.0 ps hold.
+The second slew repair then took the slew pins from 120 to 19, but it undid setup::
+
+    [WARNING FLW-0987] Legalization stopped with DPL-0036; trying again with a search of 3000 sites and 400 rows.
+    [INFO FLW-0989] After the second slew repair: 19 slew and 0 capacitance violations, setup -269.2 ps, hold 7.7 ps.
+
+Legalization failed on one new buffer (``wire17983``), and the retry with a wide search moved a
+cell by 28.6 um. The worst path now ends in ``u_read.rd_data[63]``: a BUFx2 (``place12308``)
+drives 79.8 fF at 335 ps of slew, and the OR3 behind it takes 676 ps. The next step is to
+legalize the second repair's buffers without the wide search (room beside each new buffer, or
+the failed cell placed by hand) and to size the nets of every cell that legalization moved far.
+The probe on the eleventh pass's global route had no such failure and gained 4.9 ps
+(runs/eleventh_pass.rst).
+
+The detailed route started on this database and was stopped at once, since it would have carried
+the -269.2 ps miss and could not end before the pass landed. The bank's routed figures are
+still those of the eleventh pass (vt-13, signoff-27).
