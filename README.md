@@ -38,8 +38,10 @@ them, so the bank's RTL did not change. The latest record is runs/twelfth_pass.r
   +9.1 ps hold (vt-15). The sign-off command gives SIGNOFF PASS (signoff-28). Scan shift, the
   reset simulation and the loop check pass (the loop 114.1 ps against 100 ps).
 - `wgs_bank` at 180 x 163.59 um, unchanged in RTL, was built again from an empty folder up to
-  global route with its second slew repair (`grt_post.tcl`). Its last routed figures are from
-  the eleventh pass: -43.6 ps setup and -4.2 ps hold after the threshold ECO, 288 slew pins
+  global route with its second slew repair (`grt_post.tcl`). That repair left 19 slew pins,
+  but its legalization failed on one buffer and the retry moved a cell by 28.6 um, which left
+  -269.2 ps into `u_read.rd_data[63]` (grt-36), so the bank was not routed. Its last routed
+  figures are from the eleventh pass: -43.6 ps setup and -4.2 ps hold after the threshold ECO, 288 slew pins
   (vt-13, signoff-27). The repair on its routed database and its sign-off are not done.
 - `wgs_top`: the RTL change at the top (`node_valid`) is not yet built. On the earlier RTL and
   the bank's tree-stage views it read +1.1 ps setup and -15.7 ps hold at global route
