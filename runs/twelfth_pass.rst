@@ -234,3 +234,16 @@ The probe on the eleventh pass's global route had no such failure and gained 4.9
 The detailed route started on this database and was stopped at once, since it would have carried
 the -269.2 ps miss and could not end before the pass landed. The bank's routed figures are
 still those of the eleventh pass (vt-13, signoff-27).
+
+Not done or not checked
+-----------------------
+
+- B0: its first route had not ended when the pass landed, so the sizing on its own extraction,
+  its second route, hand-off, views, checks and sign-off did not run. B0's clock arrival at its
+  port registers against A0's (``FLW-0970`` of the two views' logs) is therefore not measured.
+- The top has not been built on the new RTL, A0 or B0; ``wgs_top_b0`` has not run.
+- The bank: no route (above). The long setup repair at its tree stage (1 h 28 min, 41 min in
+  all for cts-53) was not looked into beyond the machine's load.
+- ``make signoff`` as a whole, ``make handoff`` and ``make top-views`` have run only as dry runs
+  and in parts. Flat timing was not run.
+- The mutant check was not run again after the registers test's new read-back.
