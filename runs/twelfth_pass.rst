@@ -189,6 +189,15 @@ wiring::
 
     [INFO FLW-0739] 46799 nets lose their wires; the design is routed again around 842 routed clock nets.
 
+It ended clean and kept every one of them (b0-route-9): the violations after each iteration
+were 11,216, 1,366, 894, 20 and 0 (b0-route-7, which cleared the clock wires too: 15,046,
+2,367, 1,665, 28, 4, 4 and 0)::
+
+    [INFO FLW-0741] 0 of 842 routed clock nets lost their wires in this route.
+
+The clock nets that the ECO changed had lost their wires in the ECO and were routed again with
+the signal nets.
+
 Surviving mutants
 -----------------
 
@@ -238,8 +247,8 @@ still those of the eleventh pass (vt-13, signoff-27).
 Not done or not checked
 -----------------------
 
-- B0: its first route had not ended when the pass landed, so the sizing on its own extraction,
-  its second route, hand-off, views, checks and sign-off did not run. B0's clock arrival at its
+- B0: the sizing on its first route's own extraction, its second route, hand-off, views,
+  checks and sign-off did not run before the pass landed. B0's clock arrival at its
   port registers against A0's (``FLW-0970`` of the two views' logs) is therefore not measured.
 - The top has not been built on the new RTL, A0 or B0; ``wgs_top_b0`` has not run.
 - The bank: no route (above). The long setup repair at its tree stage (1 h 28 min, 41 min in

@@ -48,8 +48,9 @@ them, so the bank's RTL did not change. The latest record is runs/twelfth_pass.r
   (grt-35). It has not been routed in detail on the second floorplan.
 - B0 (`wgs_resv_b0`): the ECO on the new A0 adds 293 cells and uses 137 spares, and every root
   that it touches is proved equal to the B0 netlist. Its routes now keep A0's clock wiring
-  (842 routed clock nets) and route the signal nets again from the global route. B0's route,
-  hand-off and sign-off were not finished in the twelfth pass. The top at B0
+  and route the signal nets again from the global route: the first route on the new A0 ended
+  clean with all 842 of A0's routed clock nets kept (b0-route-9). B0's second route, hand-off
+  and sign-off were not finished in the twelfth pass. The top at B0
   (`signoff/wgs_top_b0.toml`) has not been built.
 
 ## Targets and measured results
