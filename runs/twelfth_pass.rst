@@ -198,6 +198,11 @@ were 11,216, 1,366, 894, 20 and 0 (b0-route-7, which cleared the clock wires too
 The clock nets that the ECO changed had lost their wires in the ECO and were routed again with
 the signal nets.
 
+Sizing on the route's own extraction (rt-6) reads the route at -52.2 ps with no slew or
+capacitance violation, against -147.5 ps and 60 slew pins on the whole-partition route of the
+eleventh pass (rt-5), and estimates +22.3 ps setup and +7.4 ps hold after 23 cells are resized
+or moved and 82 nets routed again. The second route was stopped when the pass landed.
+
 Surviving mutants
 -----------------
 
