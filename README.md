@@ -49,7 +49,8 @@ them, so the bank's RTL did not change. The latest record is runs/twelfth_pass.r
 - B0 (`wgs_resv_b0`): the ECO on the new A0 adds 293 cells and uses 137 spares, and every root
   that it touches is proved equal to the B0 netlist. Its routes now keep A0's clock wiring
   and route the signal nets again from the global route: the first route on the new A0 ended
-  clean with all 842 of A0's routed clock nets kept (b0-route-9). B0's second route, hand-off
+  clean with all 842 of A0's routed clock nets kept (b0-route-9), and sizing on its own
+  extraction estimates +22.3 ps from -52.2 ps with no slew pin (rt-6). B0's second route, hand-off
   and sign-off were not finished in the twelfth pass. The top at B0
   (`signoff/wgs_top_b0.toml`) has not been built.
 
