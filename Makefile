@@ -310,6 +310,14 @@ resv-b0-route:
 	$(call b0_run,extract_spef,5_8_b0_extract,WGS_SPEF_OUT=$(B0_RESULTS)/route_timing.spef)
 	$(call b0_run,route_timing,5_8_b0_route_timing,WGS_ROUTE_SETUP_MARGIN=$(B0_ROUTE_MARGIN) \
 	  WGS_ROUTE_SPEF=$(B0_RESULTS)/route_timing.spef)
+	$(MAKE) --no-print-directory resv-b0-finish
+
+# From the sized route on (route_timed.odb): the second route, the flow's last stages, hand-off
+# and checks. It restarts there when only these steps changed.
+.PHONY: resv-b0-finish
+resv-b0-finish: CORES_wgs_resv = 7
+resv-b0-finish:
+	test -f $(B0_RESULTS)/route_timed.odb || { echo "no sized B0 route at $(B0_RESULTS)/route_timed.odb"; exit 1; }
 	MALLOC_ARENA_MAX=2 $(call b0_run,eco_route,5_9_b0_route_again,WGS_ECO_ROUTE_IN=route_timed.odb \
 	  WGS_ECO_ROUTE_ALL=1)
 	$(call orfs,wgs_resv,FLOW_VARIANT=b0 do-finish do-gds)
