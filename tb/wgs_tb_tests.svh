@@ -1633,12 +1633,88 @@
     end
   endtask
 
+  // Bank 0's oldest write waits behind ten reads of its SRAM while all four lanes steer to bank 0, so no write
+  // credit comes back. The readers' records in bank 0 and the first flood record all sit in SRAM 0. After groups of
+  // 4, 4, 4, 2 and 3 records bank 0 has 10 credits against the 11 that its bound of 3 and the reserve of 8 need, so
+  // the last group must wait for se_ready. A 25th record would land in the oldest record's full column. Readers 0,
+  // 16 and 24 flood as well, since their fourth record leaves them pointing at bank 0.
+  task automatic stress_full_write_buffer();
+    int readers [$]      = '{0, 16, 24, 7, 15, 23, 31, 6, 14, 22};
+    int flood [$]        = '{8, 1, 2, 3, 4, 5, 9, 10, 11, 12, 13, 17, 18, 19, 20, 21, 25, 26, 27, 28, 29, 30, 0,
+                             16, 24};
+    int flood_groups [$] = '{4, 4, 4, 2, 3, 4, 4};
+    bit is_reader [NODES];
+    int ahead [NODES];
+    int lead [NODES];
+    int next;
+    int group [4];
+    int waited;
+
+    // ahead batches put each reader's next record in bank 0 into SRAM 0
+    for (int n = 0; n < NODES; n++) is_reader[n] = 0;
+    foreach (readers[i]) is_reader[readers[i]] = 1;
+    for (int n = 0; n < NODES; n++) begin
+      ahead[n] = ((-n) % 8 + 8) % 8;
+      lead[n]  = ((-n) % 4 + 4) % 4;
+      if (is_reader[n]) config_node(n, n, 1, 4, 100, 0);
+      else              config_node(n, n, 1, 8, 32, 0);
+    end
+    foreach (readers[i]) begin
+      int r = readers[i];
+      direct_requests.push_back('{node: r, count: 4 * ahead[r] + 4, unused: 0, early: 0});
+    end
+    foreach (flood[i]) begin
+      int f = flood[i];
+      if (!is_reader[f]) direct_requests.push_back('{node: f, count: lead[f] + 1, unused: 0, early: 0});
+      else               direct_requests.push_back('{node: f, count: 1, unused: 0, early: 0});
+    end
+    wait_responses();
+    foreach (readers[i]) send_burst(readers[i], 4 * ahead[readers[i]]);
+    foreach (flood[i]) if (!is_reader[flood[i]] && lead[flood[i]] > 0) send_burst(flood[i], lead[flood[i]]);
+    wait_records_sent();
+    while (!model.drained()) @(stepped);
+
+    // three records of each reader's batch, then the fourth together
+    foreach (readers[i]) send_burst(readers[i], 3);
+    wait_records_sent();
+    wait_cycles(20);
+    for (int i = 0; i < readers.size(); i += 4) begin
+      for (int p = 0; p < 4; p++) group[p] = (i + p < readers.size()) ? readers[i + p] : -1;
+      send_group(group[0], group[1], group[2], group[3]);
+    end
+
+    // Five idle cycles put the first flood record in the middle of the reads of SRAM 0. With three to seven, a
+    // 25th record finds its column full.
+    repeat (5) send_group(-1, -1, -1, -1);
+
+    // every flood record steers to bank 0
+    next = 0;
+    foreach (flood_groups[g]) begin
+      for (int p = 0; p < 4; p++) group[p] = (p < flood_groups[g]) ? flood[next + p] : -1;
+      send_group(group[0], group[1], group[2], group[3]);
+      next += flood_groups[g];
+    end
+    while (direct_records.size() > 1) @(stepped);
+    waited = 0;
+    while (direct_records.size() > 0) begin
+      @(stepped);
+      waited++;
+    end
+    $display("full write buffer: the last group waited %0d cycles for se_ready", waited);
+    if (waited < 2) fail("full write buffer: the last group went at once, past bank 0's write credits");
+    wait_drained(1000, "full write buffer");
+    reg_check(REG_OVERFLOW);
+  endtask
+
   task automatic test_stress();
     credits(32, 16, 1, 1);
     start_up();
     for (int n = 0; n < NODES; n++) config_node(n, n, 1, 4, 0, 0);
     stress_crowded_sram();
     check_ledgers('{0, 9, 18, NODES - 1});
+    main_reset_pulse(4);
+    wait_out_of_reset(40);
+    stress_full_write_buffer();
     main_reset_pulse(4);
     wait_out_of_reset(40);
 
