@@ -320,6 +320,19 @@ resv-b0-finish:
 	test -f $(B0_RESULTS)/route_timed.odb || { echo "no sized B0 route at $(B0_RESULTS)/route_timed.odb"; exit 1; }
 	MALLOC_ARENA_MAX=2 $(call b0_run,eco_route,5_9_b0_route_again,WGS_ECO_ROUTE_IN=route_timed.odb \
 	  WGS_ECO_ROUTE_ALL=1)
+	$(call orfs,wgs_resv,FLOW_VARIANT=b0 do-finish)
+	$(MAKE) --no-print-directory resv-b0-vt
+
+# The second route clears every signal wire again, so its parasitics are not those that the
+# sizing saw: the sizing's estimate of +22.3 ps read -54.0 ps on the route (b0-route-10). As in
+# A0, cells on the failing paths then go from LVT to SLVT on the route's own extraction, with
+# the hold pass (vt_eco.tcl), and no wire changes. The loop is held to its 100 ps there too,
+# since that route read -54.0 ps against the flow's loop bound of 150 ps, that is 96 ps.
+.PHONY: resv-b0-vt
+resv-b0-vt: CORES_wgs_resv = 7
+resv-b0-vt:
+	$(call b0_run,vt_eco,5_9_b0_vt_eco,WGS_VT_SPEF=$(B0_RESULTS)/6_final.spef \
+	  WGS_VT_HOLD=1 WGS_VT_FREE_PORTS='scan_en test_mode' WGS_VT_LOOP_MARGIN=100)
 	$(call orfs,wgs_resv,FLOW_VARIANT=b0 do-finish do-gds)
 	$(MAKE) --no-print-directory resv-b0-handoff resv-b0-check resv-b0-count
 

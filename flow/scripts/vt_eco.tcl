@@ -28,6 +28,20 @@ foreach corner { slow fast } {
   read_spef -corner $corner $::env(WGS_VT_SPEF)
 }
 
+# RESERVATION LOOP
+# With WGS_VT_LOOP_MARGIN (ps), the loop's free counts are bounded that far under the period, so
+# that the swaps keep the specification's margin on the loop as well (B0, whose route left the
+# loop at 96 ps while the committed SDC passed).
+if { [info exists ::env(WGS_VT_LOOP_MARGIN)] && $::env(WGS_VT_LOOP_MARGIN) != "" } {
+  set loop_ends [get_cells -regexp {u_ledger\.free\[.*}]
+  if { [llength $loop_ends] == 0 } {
+    utl::error FLW 964 "No u_ledger.free register to bound."
+  }
+  set loop_bound [expr { [get_property [get_clocks clk] period] - $::env(WGS_VT_LOOP_MARGIN) }]
+  set_max_delay $loop_bound -to $loop_ends
+  utl::info FLW 965 "Reservation loop: bound of $loop_bound ps on [llength $loop_ends] free-count registers."
+}
+
 # The setup slack that a swap round aims at, and the hold margin that it keeps, in ps.
 set setup_target [expr { [info exists ::env(WGS_VT_SETUP_TARGET)] ? $::env(WGS_VT_SETUP_TARGET) : 5 }]
 set hold_margin [expr { $::env(HOLD_SLACK_MARGIN) }]
@@ -67,6 +81,10 @@ proc path_instances { path_end } {
       continue
     }
     set name [get_full_name $inst]
+    # Cells that an ECO holds (B0's) keep their masters.
+    if { [[sta::sta_to_db_inst $inst] isDoNotTouch] } {
+      continue
+    }
     if { [lsearch -exact $names $name] < 0 } {
       lappend names $name
       set instance($name) $inst
