@@ -65,190 +65,182 @@ keep = ["clock_tree", "outline", "pins", "pin_order", "placement"]
 reason = """The gates that the patch swept computed only functions that B0 replaces, and nothing \
 else reads them. Four spare scan flops become B0 registers in place and take the registers' \
 names, and the other six B0 registers are new flops on existing clock leaves, so the tree's \
-sinks change by exactly these. The 118 spare gates that the patch takes keep their places and \
+sinks change by exactly these. The 143 spare gates that the patch takes keep their places and \
 change only their inputs, so they are no change here."""
+# Written by scripts/frozen_except.py from the frozen folder of a sign-off run.
 except = [
   # gates swept by the patch
-  '_49316_',
-  '_49317_',
-  '_49374_',
-  '_49589_',
-  '_49590_',
-  '_49924_',
-  '_84908_',
-  '_84909_',
-  '_84983_',
-  '_85002_',
-  '_85010_',
-  '_85011_',
-  '_85012_',
-  '_85013_',
-  '_85014_',
-  '_85015_',
-  '_85016_',
-  '_85017_',
-  '_85018_',
-  '_85021_',
-  '_85039_',
-  '_85068_',
-  '_85073_',
-  '_85074_',
-  '_85075_',
-  '_85076_',
-  '_85077_',
-  '_85093_',
-  '_85094_',
-  '_85096_',
-  '_85097_',
-  '_85098_',
-  '_85099_',
-  '_85100_',
-  '_85114_',
-  '_85115_',
-  '_85116_',
-  '_85118_',
-  '_85119_',
-  '_85129_',
-  '_85139_',
-  '_85149_',
-  '_85150_',
-  '_85169_',
-  '_85170_',
-  '_85171_',
-  '_85172_',
-  '_85173_',
-  '_85174_',
-  '_85176_',
-  '_85177_',
-  '_85178_',
-  '_85182_',
-  '_85183_',
-  '_85184_',
-  '_85185_',
-  '_85186_',
-  '_85187_',
-  '_85188_',
-  '_85189_',
-  '_85190_',
-  '_85191_',
-  '_85206_',
-  '_85207_',
-  '_85212_',
-  '_85213_',
-  '_85214_',
-  '_85215_',
-  '_85219_',
-  '_85220_',
-  '_85221_',
-  '_85222_',
-  '_85223_',
-  '_85224_',
-  '_85225_',
-  '_85226_',
-  '_85227_',
-  '_85228_',
-  '_85229_',
-  '_85230_',
-  '_85231_',
-  '_85232_',
-  '_85233_',
-  '_85234_',
-  '_85235_',
-  '_85236_',
-  '_85237_',
-  '_85262_',
-  '_85273_',
-  '_85277_',
-  '_85284_',
-  '_85285_',
-  '_85301_',
-  '_85302_',
-  '_85303_',
-  '_85304_',
-  '_85305_',
-  '_85306_',
-  '_85314_',
-  '_85315_',
-  '_85316_',
-  '_85317_',
-  '_85318_',
-  '_85319_',
-  '_85320_',
-  '_85323_',
-  '_85324_',
-  '_85325_',
-  '_85332_',
-  '_85343_',
-  '_85344_',
-  '_85345_',
-  '_85346_',
-  '_85347_',
-  '_85348_',
-  '_85358_',
-  '_85372_',
-  '_85373_',
-  '_85374_',
-  '_85377_',
-  '_85378_',
-  '_85380_',
-  '_85381_',
-  '_85382_',
-  '_85388_',
-  '_85389_',
-  '_85390_',
-  '_85391_',
-  '_85393_',
-  '_85394_',
-  '_85395_',
-  '_85397_',
-  '_85398_',
-  '_85399_',
-  '_85400_',
-  '_85412_',
-  '_85414_',
-  '_85415_',
-  '_85416_',
-  '_85417_',
-  '_85419_',
-  '_85420_',
-  '_85421_',
-  '_85422_',
-  '_85424_',
-  '_85425_',
-  '_85427_',
-  '_85433_',
-  '_85437_',
-  '_85438_',
-  '_85441_',
-  '_85442_',
-  '_85444_',
-  '_85445_',
-  '_85447_',
-  '_85449_',
-  '_85450_',
-  '_85457_',
-  '_85458_',
-  '_85459_',
-  '_85460_',
-  '_85467_',
-  '_85468_',
-  '_85470_',
-  '_85471_',
-  '_85472_',
-  '_85479_',
-  '_85480_',
-  '_85481_',
-  '_85482_',
-  '_85483_',
-  '_85484_',
-  '_85485_',
-  'place3111',
-  'place3196',
+  '_49909_',
+  '_50127_',
+  '_50128_',
+  '_50129_',
+  '_50130_',
+  '_50461_',
+  '_50462_',
+  '_50463_',
+  '_50464_',
+  '_50465_',
+  '_85688_',
+  '_85697_',
+  '_85706_',
+  '_85724_',
+  '_85725_',
+  '_85735_',
+  '_85741_',
+  '_85742_',
+  '_85743_',
+  '_85744_',
+  '_85746_',
+  '_85747_',
+  '_85748_',
+  '_85750_',
+  '_85751_',
+  '_85752_',
+  '_85753_',
+  '_85759_',
+  '_85760_',
+  '_85762_',
+  '_85763_',
+  '_85764_',
+  '_85765_',
+  '_85766_',
+  '_85768_',
+  '_85769_',
+  '_85774_',
+  '_85776_',
+  '_85778_',
+  '_85779_',
+  '_85780_',
+  '_85782_',
+  '_85783_',
+  '_85784_',
+  '_85785_',
+  '_85790_',
+  '_85791_',
+  '_85792_',
+  '_85794_',
+  '_85795_',
+  '_85798_',
+  '_85799_',
+  '_85800_',
+  '_85801_',
+  '_85802_',
+  '_85820_',
+  '_85821_',
+  '_85822_',
+  '_85823_',
+  '_85824_',
+  '_85825_',
+  '_85826_',
+  '_85827_',
+  '_85828_',
+  '_85829_',
+  '_85839_',
+  '_85840_',
+  '_85841_',
+  '_85842_',
+  '_85843_',
+  '_85844_',
+  '_85845_',
+  '_85846_',
+  '_85847_',
+  '_85848_',
+  '_85849_',
+  '_85854_',
+  '_85855_',
+  '_85860_',
+  '_85861_',
+  '_85862_',
+  '_85863_',
+  '_85868_',
+  '_85872_',
+  '_85873_',
+  '_85875_',
+  '_85876_',
+  '_85881_',
+  '_85883_',
+  '_85884_',
+  '_85885_',
+  '_85886_',
+  '_85908_',
+  '_85909_',
+  '_85910_',
+  '_85911_',
+  '_85912_',
+  '_85913_',
+  '_85933_',
+  '_85934_',
+  '_85949_',
+  '_85950_',
+  '_85951_',
+  '_85952_',
+  '_85953_',
+  '_85954_',
+  '_85955_',
+  '_85957_',
+  '_85958_',
+  '_85959_',
+  '_85960_',
+  '_85976_',
+  '_85977_',
+  '_85978_',
+  '_85980_',
+  '_85981_',
+  '_85989_',
+  '_85990_',
+  '_85991_',
+  '_85992_',
+  '_85998_',
+  '_86005_',
+  '_86015_',
+  '_86018_',
+  '_86019_',
+  '_86028_',
+  '_86029_',
+  '_86030_',
+  '_86037_',
+  '_86038_',
+  '_86039_',
+  '_86041_',
+  '_86042_',
+  '_86043_',
+  '_86044_',
+  '_86056_',
+  '_86057_',
+  '_86058_',
+  '_86059_',
+  '_86060_',
+  '_86061_',
+  '_86062_',
+  '_86071_',
+  '_86072_',
+  '_86083_',
+  '_86089_',
+  '_86090_',
+  '_86091_',
+  '_86092_',
+  '_86099_',
+  '_86100_',
+  '_86115_',
+  '_86116_',
+  '_86117_',
+  '_86118_',
+  '_86119_',
+  '_86125_',
+  '_86126_',
+  '_86127_',
+  '_86128_',
+  '_86129_',
+  '_86132_',
+  'place3235',
+  'place3333',
+  'place4039',
+  'place4359',
   # spare flops that become B0 registers
+  'spare_0_8_flop',
   'spare_1_8_flop',
   'spare_2_8_flop',
   'spare_3_8_flop',
-  'spare_4_8_flop',
   # B0 registers
   'u_cfg.guard\[0\]$_SDFFE_PN0P_',
   'u_cfg.guard\[1\]$_SDFFE_PN0P_',
