@@ -35,24 +35,24 @@ wgs_resv,setup_slack_ns,0.011364
 wgs_resv,synth_cells,47913
 wgs_resv,timed_endpoints,29926
 wgs_resv,wire_length_um,357959
-wgs_resv_b0,bench_cycles,11909
+wgs_resv_b0,bench_cycles,36829
 wgs_resv_b0,bench_grants_per_cycle,1
 wgs_resv_b0,bench_records_in_per_cycle,4
 wgs_resv_b0,bench_records_out_per_cycle,4
 wgs_resv_b0,bench_steady_from_ns,5366
 wgs_resv_b0,bench_steady_to_ns,11374
-wgs_resv_b0,cell_area_um2,6304.38
+wgs_resv_b0,cell_area_um2,6459.65
 wgs_resv_b0,core_area_um2,14318.5
 wgs_resv_b0,die_area_um2,14886.7
 wgs_resv_b0,excepted_endpoints,0
 wgs_resv_b0,exceptions,1
-wgs_resv_b0,hold_slack_ns,0.007756
+wgs_resv_b0,hold_slack_ns,0.010287
 wgs_resv_b0,period_ns,1.111
-wgs_resv_b0,power_mw,16.8191
-wgs_resv_b0,setup_slack_ns,-0.374181
-wgs_resv_b0,synth_cells,47462
-wgs_resv_b0,timed_endpoints,29694
-wgs_resv_b0,wire_length_um,362783
+wgs_resv_b0,power_mw,16.9431
+wgs_resv_b0,setup_slack_ns,0.015917
+wgs_resv_b0,synth_cells,47784
+wgs_resv_b0,timed_endpoints,29964
+wgs_resv_b0,wire_length_um,370247
 wgs_top,bench_cycles,11909
 wgs_top,bench_grants_per_cycle,1
 wgs_top,bench_records_in_per_cycle,4

@@ -20,8 +20,8 @@ The routed picture `doc/images/wgs_resv_routed.png` is of the current RTL (vt-15
 before the twelfth pass, whose bank is unchanged (vt-13), and `wgs_top_routed.png` of the
 first floorplan (vt-6).
 
-**The design is not signed off.** `wgs_resv` A0 is (signoff-28, on the current RTL). The bank,
-the top and B0 are not. Every open item stands with its figure in `signoff/pending`.
+**The design is not signed off.** `wgs_resv` A0 (signoff-28) and B0 (signoff-30) are, on the
+current RTL. The bank and the top, at A0 and B0, are not. Every open item stands with its figure in `signoff/pending`.
 
 ## Status
 
@@ -31,27 +31,30 @@ before (runs/twelfth_pass.rst): a `NODE_CTRL` write that enables a node now wait
 node's launched records have been read, and drops its unlaunched batch; the batch timer runs to
 its full range whatever the timeout; and a node whose batch waits in the build stage gets no
 second turn. The top hands node writes to the banks and the steering when `u_resv` answers
-them, so the bank's RTL did not change. The latest record is runs/twelfth_pass.rst.
+them, so the bank's RTL did not change. The latest record is runs/thirteenth_pass.rst.
 
 - `wgs_resv` A0 at 91 x 163.59 um, rebuilt on the current RTL from an empty build folder: the
   route is clean (route-28), and the threshold ECO with its hold pass leaves +11.4 ps setup and
   +9.1 ps hold (vt-15). The sign-off command gives SIGNOFF PASS (signoff-28). Scan shift, the
   reset simulation and the loop check pass (the loop 114.1 ps against 100 ps).
-- `wgs_bank` at 180 x 163.59 um, unchanged in RTL, was built again from an empty folder up to
-  global route with its second slew repair (`grt_post.tcl`). That repair left 19 slew pins,
-  but its legalization failed on one buffer and the retry moved a cell by 28.6 um, which left
-  -269.2 ps into `u_read.rd_data[63]` (grt-36), so the bank was not routed. Its last routed
-  figures are from the eleventh pass: -43.6 ps setup and -4.2 ps hold after the threshold ECO, 288 slew pins
-  (vt-13, signoff-27). The repair on its routed database and its sign-off are not done.
+- `wgs_bank` at 180 x 163.59 um, unchanged in RTL, was built again from an empty folder with
+  its second slew repair at global route (`grt_post.tcl`, grt-36) and routed (route-29: 2
+  violations after the router's last iteration). The route reads -230.5 ps into
+  `u_read.rd_data[63]`: the read data of `u_sram7` reaches its output mux 80 um away across
+  two SRAMs through a BUFx2, on a net of 79.2 fF (BANK_STATUS). Its last signed-off figures are
+  from the eleventh pass: -43.6 ps setup and -4.2 ps hold after the threshold ECO, 288 slew
+  pins (vt-13, signoff-27).
 - `wgs_top`: the RTL change at the top (`node_valid`) is not yet built. On the earlier RTL and
   the bank's tree-stage views it read +1.1 ps setup and -15.7 ps hold at global route
   (grt-35). It has not been routed in detail on the second floorplan.
-- B0 (`wgs_resv_b0`): the ECO on the new A0 adds 293 cells and uses 137 spares, and every root
-  that it touches is proved equal to the B0 netlist. Its routes now keep A0's clock wiring
-  and route the signal nets again from the global route: the first route on the new A0 ended
-  clean with all 842 of A0's routed clock nets kept (b0-route-9), and sizing on its own
-  extraction estimates +22.3 ps from -52.2 ps with no slew pin (rt-6). B0's second route, hand-off
-  and sign-off were not finished in the twelfth pass. The top at B0
+- B0 (`wgs_resv_b0`): the ECO on the new A0 adds 297 cells (limit 300) and uses 147 spares,
+  and every root that it reaches is proved equal to the B0 netlist. Both of its routes keep
+  A0's clock wiring and route the signal nets again from the global route (b0-route-9,
+  b0-route-10, every routed clock net kept). The second route read the reservation loop at
+  96 ps, so B0 ends with the threshold ECO, which holds the loop to 100 ps as well. The sign-off
+  command gives SIGNOFF PASS (signoff-30: +15.9 ps setup, +10.3 ps hold), and the loop reads
+  145.8 ps (b0-loop-3). Scan shift and the reset simulation pass on B0's netlist. Its clock
+  arrival at its port registers is A0's within 1 ps at every corner. The top at B0
   (`signoff/wgs_top_b0.toml`) has not been built.
 
 ## Targets and measured results
@@ -61,13 +64,13 @@ run. Timing before routing is estimated from placement or global routing, and ev
 involves the SRAMs rests on their typical-only timing model, so these timing figures are
 estimates. `wgs_resv` A0 figures are of the current RTL (twelfth pass); the others are of the
 RTL before it, which differs from the current one only in `wgs_resv` and the top's node-write
-strobe. B0's last whole sign-off is signoff-24, on the earlier RTL.
+strobe. `wgs_resv_b0` figures are of the current RTL (thirteenth pass).
 
 | Target (specification) | Goal | A0 measured | Run | B0 measured | Run |
 |---|---|---|---|---|---|
-| Main clock at SS, 0.63 V, 100 C with OCV | 1.111 ns, WNS >= 0 | `wgs_resv` +11.4 ps (sign-off); bank -49.4 ps (first floorplan), -43.6 ps routed on the second after the threshold ECO (sign-off, slack, clocks and electrical only); top +2.4 ps (first floorplan), +1.1 ps at global route on the second | signoff-28, signoff-19, signoff-27, signoff-16, grt-35 | `wgs_resv_b0` -374.2 ps on the first route (sign-off) | signoff-24 |
-| Hold at FF | WNS >= 0 | `wgs_resv` +10.0 ps (sign-off); bank -1.3 ps (first floorplan), -4.2 ps on one endpoint on the second; top -42.7 ps on 494 shader-engine inputs | signoff-28, signoff-19, signoff-27, signoff-16 | not built | |
-| Reservation loop margin | >= 100 ps | 114.1 ps routed, judged by `make resv-loop` | loop-5 | +103.9 ps with the guard, second B0 route (+25.7 on the first) | b0-loop-2, b0-loop-1 |
+| Main clock at SS, 0.63 V, 100 C with OCV | 1.111 ns, WNS >= 0 | `wgs_resv` +11.4 ps (sign-off); bank -49.4 ps (first floorplan), -43.6 ps routed on the second after the threshold ECO (sign-off, slack, clocks and electrical only); top +2.4 ps (first floorplan), +1.1 ps at global route on the second | signoff-28, signoff-19, signoff-27, signoff-16, grt-35 | `wgs_resv_b0` +15.9 ps (sign-off) | signoff-30 |
+| Hold at FF | WNS >= 0 | `wgs_resv` +10.0 ps (sign-off); bank -1.3 ps (first floorplan), -4.2 ps on one endpoint on the second; top -42.7 ps on 494 shader-engine inputs | signoff-28, signoff-19, signoff-27, signoff-16 | `wgs_resv_b0` +10.3 ps (sign-off) | signoff-30 |
+| Reservation loop margin | >= 100 ps | 114.1 ps routed, judged by `make resv-loop` | loop-5 | 145.8 ps with the guard, judged by `make resv-loop LOOP_VARIANT=b0` | b0-loop-3 |
 | Records in and out per cycle (out with launch sizes of 4 or more and credits returned as fast as records are taken) | 4.0 | 4.0 and 4.0 on seeds 1, 13 and 16, judged by the run (13 and 16 read 3.9092 and 3.9383 before the lock-in fix); seeds 1 to 16 all 4.0 | bench `+test=workload +workload_seeds=1,13,16`, runs/throughput.rst | 4.0 and 4.0 with the guard at 0 | signoff-21 |
 | Grants per cycle | 1.0 | 1.0 (printed, not judged by the run) | bench `+test=workload` | 1.0 | signoff-21 |
 | Grant latency | <= 5 cycles | 5 cycles, asserted on every request | bench, every run | 5 cycles | signoff-21 |
@@ -83,9 +86,9 @@ strobe. B0's last whole sign-off is signoff-24, on the earlier RTL.
 | Hold cells by class | 1 to 2 a path end between levels and from inputs, 5% of cells inside | `wgs_resv` 387 for 293 input ends, 0.5% inside (routed); bank 1,729 for 1,729 input ends, 1.2% inside (tree stage); top 3,047 for 2,259 input ends, 4 between levels, 3.9% inside (tree stage) | vt-8, cts-46, cts-47 | | |
 | Clock insertion at the top | about 650 ps | 642.8 to 707.1 ps with the clock trunk at the tree stage; about 1,250 ps without it | cts-50, cts-41 | | |
 | Size | synthesized cells within 1.5 times each level's setting | bank 40,757 (44,000), `wgs_resv` 47,913 (36,000), top about 13,700 (26,000) | synth-9, signoff-28 | `wgs_resv` 46,249 before the lock-in fix | synth-22 |
-| Coverage | 90% of lines and branches | `wgs_resv`: 397 of 397 lines, 139 of 139 branches | signoff-28 | `wgs_resv_b0`: 385 of 385 lines, 136 of 136 branches | runs/b0_bench.rst |
-| Mutants caught | 85% of 30 and 70% of 20 | `wgs_resv`: 26 of 30 and 16 of 20, 8 survivors listed in runs/twelfth_pass.rst | signoff-28 | `wgs_resv_b0`: 27 of 30 and 18 of 20 | runs/b0_bench.rst |
-| B0 ECO size | <= 300 cells added or moved a partition | | | 289 added, 0 moved, 145 resized, routed; proved equal to the B0 netlist | b0-timing-1, runs/eighth_pass.rst |
+| Coverage | 90% of lines and branches | `wgs_resv`: 397 of 397 lines, 139 of 139 branches | signoff-28 | `wgs_resv_b0`: 100% of lines and branches | signoff-30 |
+| Mutants caught | 85% of 30 and 70% of 20 | `wgs_resv`: 26 of 30 and 16 of 20, 8 survivors listed in runs/twelfth_pass.rst; `wgs_top`: 28 of 30 and 19 of 20 before the stress run's new case, which catches survivor 31 (runs/thirteenth_pass.rst) | signoff-28, ci-5 | `wgs_resv_b0`: 26 of 30 and 17 of 20, 7 survivors listed in runs/thirteenth_pass.rst | signoff-30 |
+| B0 ECO size | <= 300 cells added or moved a partition | | | 297 added, 0 moved, 293 resized (the threshold ECO's swaps included), routed; proved equal to the B0 netlist | b0-route-10, signoff-30 |
 
 ## Test
 
@@ -141,7 +144,10 @@ LVT to their SLVT twins, which share their layout but for the implant, so no wir
 (`flow/scripts/vt_eco.tcl`). At the top a hold pass follows (`WGS_VT_HOLD`): cells on the
 paths under the hold margin go one flavour slower, SLVT to LVT and LVT to RVT, with the same
 rule, and a swap on a path that then misses setup is taken back. `HANDOFF_VARIANT=base` (at
-the top `WGS_TOP_HANDOFF=base`) hands off the route as it came.
+the top `WGS_TOP_HANDOFF=base`) hands off the route as it came. B0 takes the same ECO, hold
+pass included, after its second route (`make resv-b0-vt`), with the reservation loop's free
+counts bounded 100 ps under the period (`WGS_VT_LOOP_MARGIN`), and leaves the cells that its
+functional ECO holds as they are.
 
 After the threshold ECO the bank (`ROUTE_TIMING_wgs_bank`), and B0 after its route, go through
 a repair on the route's own extraction (`flow/scripts/route_timing.tcl`, with
