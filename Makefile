@@ -112,12 +112,25 @@ bank-vt-eco resv-vt-eco: %-vt-eco: %-finish
 HANDOFF_VARIANT ?= vt
 handoff_dir = $(WORK)/$(1)/results/asap7/$(1)/$(HANDOFF_VARIANT)
 .PHONY: bank-handoff resv-handoff bank-views resv-views
+handoff_copy = $(MAKE) --no-print-directory $(1)-views && \
+	cp $(call results,wgs_$(1))/1_2_yosys.v $(WORK)/wgs_$(1)/synth.v && \
+	WGS_ECO_IN=$(call handoff_dir,wgs_$(1))/6_final.odb WGS_ECO_OUT=$(WORK)/wgs_$(1)/final.odb \
+	  openroad -no_init -no_splash -exit $(CURDIR)/flow/scripts/supply_eco.tcl && \
+	cp $(call handoff_dir,wgs_$(1))/6_final.gds $(WORK)/wgs_$(1)/final.gds
 bank-handoff resv-handoff: %-handoff: %-finish $(if $(filter vt,$(HANDOFF_VARIANT)),%-vt-eco)
-	$(MAKE) --no-print-directory $*-views
-	cp $(call results,wgs_$*)/1_2_yosys.v $(WORK)/wgs_$*/synth.v
-	WGS_ECO_IN=$(call handoff_dir,wgs_$*)/6_final.odb WGS_ECO_OUT=$(WORK)/wgs_$*/final.odb \
-	  openroad -no_init -no_splash -exit $(CURDIR)/flow/scripts/supply_eco.tcl
-	cp $(call handoff_dir,wgs_$*)/6_final.gds $(WORK)/wgs_$*/final.gds
+	$(call handoff_copy,$*)
+
+# The bank's second route from its sized route (vt/route_timed.odb) on, with the flow's last
+# stages and the hand-off, so that a stopped run restarts there: that route clears every signal
+# wire and takes about as long as the first.
+.PHONY: bank-route-again
+bank-route-again:
+	test -f $(call vt,wgs_bank)/route_timed.odb || { echo "no sized bank route in $(call vt,wgs_bank)"; exit 1; }
+	MALLOC_ARENA_MAX=2 $(call orfs,wgs_bank,FLOW_VARIANT=vt run \
+	  RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=5_7_route_again \
+	  WGS_ECO_ROUTE_IN=route_timed.odb)
+	$(call orfs,wgs_bank,FLOW_VARIANT=vt do-finish do-gds)
+	$(call handoff_copy,bank)
 
 # The views come from the handed-off final database, or from another stage of the base run with
 # WGS_VIEW_SOURCE (4_cts lets the top start before the partition is routed).

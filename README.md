@@ -87,7 +87,7 @@ strobe. `wgs_resv_b0` figures are of the current RTL (thirteenth pass).
 | Clock insertion at the top | about 650 ps | 642.8 to 707.1 ps with the clock trunk at the tree stage; about 1,250 ps without it | cts-50, cts-41 | | |
 | Size | synthesized cells within 1.5 times each level's setting | bank 40,757 (44,000), `wgs_resv` 47,913 (36,000), top about 13,700 (26,000) | synth-9, signoff-28 | `wgs_resv` 46,249 before the lock-in fix | synth-22 |
 | Coverage | 90% of lines and branches | `wgs_resv`: 397 of 397 lines, 139 of 139 branches | signoff-28 | `wgs_resv_b0`: 100% of lines and branches | signoff-30 |
-| Mutants caught | 85% of 30 and 70% of 20 | `wgs_resv`: 26 of 30 and 16 of 20, 8 survivors listed in runs/twelfth_pass.rst; `wgs_top`: 28 of 30 and 19 of 20 before the stress run's new case, which catches survivor 31 (runs/thirteenth_pass.rst) | signoff-28, ci-5 | `wgs_resv_b0`: 26 of 30 and 17 of 20, 7 survivors listed in runs/thirteenth_pass.rst | signoff-30 |
+| Mutants caught | 85% of 30 and 70% of 20 | `wgs_resv`: 26 of 30 and 16 of 20, 8 survivors listed in runs/twelfth_pass.rst; `wgs_top`: 28 of 30 and 19 of 20, 3 survivors listed in runs/thirteenth_pass.rst | signoff-28, ci-6 | `wgs_resv_b0`: 26 of 30 and 17 of 20, 7 survivors listed in runs/thirteenth_pass.rst | signoff-30 |
 | B0 ECO size | <= 300 cells added or moved a partition | | | 297 added, 0 moved, 293 resized (the threshold ECO's swaps included), routed; proved equal to the B0 netlist | b0-route-10, signoff-30 |
 
 ## Test
