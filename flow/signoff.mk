@@ -31,7 +31,10 @@ signoff-wgs_top: signoff-wgs_bank signoff-wgs_resv
 	$(call signoff_step,signoff wgs_top,signoff run signoff/wgs_top.toml)
 
 # resv-b0-eco ends with B0's hand-off, its equivalence check and its cell count.
+# The B0 copy is made again first, since its testbench and model follow tb/ and model/ while
+# the ECO's own inputs are only the patches.
 signoff-wgs_resv_b0: signoff-wgs_resv
+	$(MAKE) --no-print-directory b0-rtl
 	$(MAKE) --no-print-directory resv-b0-eco
 	$(call signoff_step,signoff wgs_resv_b0,signoff run signoff/wgs_resv_b0.toml)
 

@@ -20,7 +20,7 @@ The routed picture `doc/images/wgs_resv_routed.png` is of the current RTL (vt-15
 before the twelfth pass, whose bank is unchanged (vt-13), and `wgs_top_routed.png` of the
 first floorplan (vt-6).
 
-**The design is not signed off.** `wgs_resv` A0 (signoff-28) and B0 (signoff-30) are, on the
+**The design is not signed off.** `wgs_resv` A0 (signoff-28) and B0 (signoff-31) are, on the
 current RTL. The bank and the top, at A0 and B0, are not. Every open item stands with its figure in `signoff/pending`.
 
 ## Status
@@ -41,9 +41,12 @@ them, so the bank's RTL did not change. The latest record is runs/thirteenth_pas
   its second slew repair at global route (`grt_post.tcl`, grt-36) and routed (route-29: 2
   violations after the router's last iteration). The route reads -230.5 ps into
   `u_read.rd_data[63]`: the read data of `u_sram7` reaches its output mux 80 um away across
-  two SRAMs through a BUFx2, on a net of 79.2 fF (BANK_STATUS). Its last signed-off figures are
-  from the eleventh pass: -43.6 ps setup and -4.2 ps hold after the threshold ECO, 288 slew
-  pins (vt-13, signoff-27).
+  two SRAMs through a BUFx2, on a net of 79.2 fF. The threshold ECO brings it to -155.9 ps
+  (vt-16), and the repair on the route's own extraction buffers that net and estimates +10.6 ps
+  setup, +10.0 ps hold and 13 slew pins (rt-7). Its second route, a whole reroute of about four
+  hours, was stopped when the pass landed; `make bank-route-again` restarts there. Its last
+  sign-off figures are from the eleventh pass: -43.6 ps setup and -4.2 ps hold after the
+  threshold ECO, 288 slew pins (vt-13, signoff-27).
 - `wgs_top`: the RTL change at the top (`node_valid`) is not yet built. On the earlier RTL and
   the bank's tree-stage views it read +1.1 ps setup and -15.7 ps hold at global route
   (grt-35). It has not been routed in detail on the second floorplan.
@@ -52,7 +55,7 @@ them, so the bank's RTL did not change. The latest record is runs/thirteenth_pas
   A0's clock wiring and route the signal nets again from the global route (b0-route-9,
   b0-route-10, every routed clock net kept). The second route read the reservation loop at
   96 ps, so B0 ends with the threshold ECO, which holds the loop to 100 ps as well. The sign-off
-  command gives SIGNOFF PASS (signoff-30: +15.9 ps setup, +10.3 ps hold), and the loop reads
+  command gives SIGNOFF PASS (signoff-31: +15.9 ps setup, +10.3 ps hold), and the loop reads
   145.8 ps (b0-loop-3). Scan shift and the reset simulation pass on B0's netlist. Its clock
   arrival at its port registers is A0's within 1 ps at every corner. The top at B0
   (`signoff/wgs_top_b0.toml`) has not been built.
@@ -68,8 +71,8 @@ strobe. `wgs_resv_b0` figures are of the current RTL (thirteenth pass).
 
 | Target (specification) | Goal | A0 measured | Run | B0 measured | Run |
 |---|---|---|---|---|---|
-| Main clock at SS, 0.63 V, 100 C with OCV | 1.111 ns, WNS >= 0 | `wgs_resv` +11.4 ps (sign-off); bank -49.4 ps (first floorplan), -43.6 ps routed on the second after the threshold ECO (sign-off, slack, clocks and electrical only); top +2.4 ps (first floorplan), +1.1 ps at global route on the second | signoff-28, signoff-19, signoff-27, signoff-16, grt-35 | `wgs_resv_b0` +15.9 ps (sign-off) | signoff-30 |
-| Hold at FF | WNS >= 0 | `wgs_resv` +10.0 ps (sign-off); bank -1.3 ps (first floorplan), -4.2 ps on one endpoint on the second; top -42.7 ps on 494 shader-engine inputs | signoff-28, signoff-19, signoff-27, signoff-16 | `wgs_resv_b0` +10.3 ps (sign-off) | signoff-30 |
+| Main clock at SS, 0.63 V, 100 C with OCV | 1.111 ns, WNS >= 0 | `wgs_resv` +11.4 ps (sign-off); bank -49.4 ps (first floorplan), -43.6 ps routed on the second after the threshold ECO (sign-off, slack, clocks and electrical only); top +2.4 ps (first floorplan), +1.1 ps at global route on the second | signoff-28, signoff-19, signoff-27, signoff-16, grt-35 | `wgs_resv_b0` +15.9 ps (sign-off) | signoff-31 |
+| Hold at FF | WNS >= 0 | `wgs_resv` +10.0 ps (sign-off); bank -1.3 ps (first floorplan), -4.2 ps on one endpoint on the second; top -42.7 ps on 494 shader-engine inputs | signoff-28, signoff-19, signoff-27, signoff-16 | `wgs_resv_b0` +10.3 ps (sign-off) | signoff-31 |
 | Reservation loop margin | >= 100 ps | 114.1 ps routed, judged by `make resv-loop` | loop-5 | 145.8 ps with the guard, judged by `make resv-loop LOOP_VARIANT=b0` | b0-loop-3 |
 | Records in and out per cycle (out with launch sizes of 4 or more and credits returned as fast as records are taken) | 4.0 | 4.0 and 4.0 on seeds 1, 13 and 16, judged by the run (13 and 16 read 3.9092 and 3.9383 before the lock-in fix); seeds 1 to 16 all 4.0 | bench `+test=workload +workload_seeds=1,13,16`, runs/throughput.rst | 4.0 and 4.0 with the guard at 0 | signoff-21 |
 | Grants per cycle | 1.0 | 1.0 (printed, not judged by the run) | bench `+test=workload` | 1.0 | signoff-21 |
@@ -86,9 +89,9 @@ strobe. `wgs_resv_b0` figures are of the current RTL (thirteenth pass).
 | Hold cells by class | 1 to 2 a path end between levels and from inputs, 5% of cells inside | `wgs_resv` 387 for 293 input ends, 0.5% inside (routed); bank 1,729 for 1,729 input ends, 1.2% inside (tree stage); top 3,047 for 2,259 input ends, 4 between levels, 3.9% inside (tree stage) | vt-8, cts-46, cts-47 | | |
 | Clock insertion at the top | about 650 ps | 642.8 to 707.1 ps with the clock trunk at the tree stage; about 1,250 ps without it | cts-50, cts-41 | | |
 | Size | synthesized cells within 1.5 times each level's setting | bank 40,757 (44,000), `wgs_resv` 47,913 (36,000), top about 13,700 (26,000) | synth-9, signoff-28 | `wgs_resv` 46,249 before the lock-in fix | synth-22 |
-| Coverage | 90% of lines and branches | `wgs_resv`: 397 of 397 lines, 139 of 139 branches | signoff-28 | `wgs_resv_b0`: 100% of lines and branches | signoff-30 |
-| Mutants caught | 85% of 30 and 70% of 20 | `wgs_resv`: 26 of 30 and 16 of 20, 8 survivors listed in runs/twelfth_pass.rst; `wgs_top`: 28 of 30 and 19 of 20, 3 survivors listed in runs/thirteenth_pass.rst | signoff-28, ci-6 | `wgs_resv_b0`: 26 of 30 and 17 of 20, 7 survivors listed in runs/thirteenth_pass.rst | signoff-30 |
-| B0 ECO size | <= 300 cells added or moved a partition | | | 297 added, 0 moved, 293 resized (the threshold ECO's swaps included), routed; proved equal to the B0 netlist | b0-route-10, signoff-30 |
+| Coverage | 90% of lines and branches | `wgs_resv`: 397 of 397 lines, 139 of 139 branches | signoff-28 | `wgs_resv_b0`: 100% of lines and branches | signoff-31 |
+| Mutants caught | 85% of 30 and 70% of 20 | `wgs_resv`: 26 of 30 and 16 of 20, 8 survivors listed in runs/twelfth_pass.rst; `wgs_top`: 28 of 30 and 19 of 20, 3 survivors listed in runs/thirteenth_pass.rst | signoff-28, ci-6 | `wgs_resv_b0`: 26 of 30 and 17 of 20, 7 survivors listed in runs/thirteenth_pass.rst | signoff-31 |
+| B0 ECO size | <= 300 cells added or moved a partition | | | 297 added, 0 moved, 293 resized (the threshold ECO's swaps included), routed; proved equal to the B0 netlist | b0-route-10, signoff-31 |
 
 ## Test
 
@@ -102,8 +105,9 @@ patches (`make b0-rtl`) and runs the same function checks on `wgs_resv_b0`, with
 design checks of `wgs_top_b0`, and the other synthesizes `wgs_resv` from its own patched copy
 for the early checks. A patch that does not apply exactly fails both, as a broken copy of the
 RTL patch showed. `CI_LINES` runs some of the lines alone. It needs the tools below. On a clean
-checkout with all five lines it took 21 min 1 s (ci-5) and 20 min 46 s (ci-4) in the twelfth
-pass, each beside two place-and-route runs; B0's mutants are its longest step (910 s).
+checkout with all five lines it took 19 min 0 s in the thirteenth pass (ci-6) and 21 min 1 s
+in the twelfth (ci-5), each beside place-and-route runs; the top's and B0's mutants are its
+longest steps (943 s and 764 s).
 
 ## Build and sign-off
 
