@@ -59,7 +59,46 @@ time B0 on A0's clock latency:
 
 (earliest, mean and latest rising arrival, from ``FLW-0970`` of the views' logs).
 
-SIGNOFF_B0
+The first sign-off run (signoff-29) failed only on its frozen-layout exceptions, which still
+named the earlier ECO's swept gates, and on the two pending rows of B0's slack and electrical
+checks, which no longer failed. ``scripts/frozen_except.py`` now writes the exception list from
+a sign-off run's frozen folder (it stops on a moved cell). With the new list and the rows
+removed, signoff-30 passed those three checks but was stopped: the B0 copy of the testbench
+under ``build/b0/`` predated the registers test's read-back of every node and the stress run's
+new case, because the copy is made again only when a patch changes. ``make signoff`` now makes
+it again before B0's sign-off. On a fresh copy signoff-31 gives SIGNOFF PASS, with its worst setup path in
+``runs/excerpts/signoff-31_wgs_resv_b0.txt``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``wgs_resv_b0``
+     - Earlier RTL
+     - This RTL (signoff-31)
+   * - Verdict
+     - not signed off (signoff-25, slack and electrical failing)
+     - SIGNOFF PASS
+   * - Setup at SS
+     - -95.7 ps (signoff-25)
+     - +15.9 ps
+   * - Hold at FF
+     - not judged
+     - +10.3 ps
+   * - Reservation loop
+     - 103.9 ps (b0-loop-2)
+     - 145.8 ps (b0-loop-3)
+   * - Cells added, moved, resized
+     - 289, 0, 145 (b0-timing-1)
+     - 297, 0, 293
+   * - Mutants, all and control
+     - 27 of 30, 18 of 20
+     - 26 of 30, 18 of 20
+
+Six mutants survived, those of B0's CI runs on the same RTL (ci-5 and ci-6): 6, 8, 18, 20,
+105 and 106, judged in runs/twelfth_pass.rst as clock-gate enables or changes that the ports do
+not show. signoff-29, on the stale copy, had a seventh, 94, which is A0's survivor 93 of
+signoff-28 (node 15's ``ctrl_hit`` inverted in its clear) and which the registers test's
+read-back of every node now catches.
 
 The bank's route
 ----------------
@@ -89,21 +128,23 @@ on the route's own extraction then buffered the net and sized the rest (rt-7)::
     [INFO FLW-0757] 236 cells new, resized or moved (16 for slew), 0 of another flavour only, 5 sizes held back, 463 nets to route again. Estimate: setup WNS 10.6 ps, TNS 0.0 ps, hold WNS 10.0 ps, 13 slew and 0 capacitance violations.
 
 The second route clears every signal wire (``WGS_ECO_ROUTE_ALL``) and takes about as long as the
-first, so it could not end before the pass landed and was stopped. ``make bank-route-again``
+first, so it could not end before the pass landed, and it was stopped after 34 minutes to give
+the machine to B0's sign-off. ``make bank-route-again``
 restarts the bank there, from the sized route.
 
 Surviving mutants of the top
 ----------------------------
 
-The top's mutant check on 8a8ee5c (ci-5) caught 47 of 50 and left three survivors, and again on f9cc8a7 with the new case below (ci-6):
+The top's mutant check caught 47 of 50 on 8a8ee5c (ci-5) and left three survivors, the same
+three on f9cc8a7 with the new case below (ci-6):
 
 - 31: bank 0's room estimate in the steering (``u_steer.g_credit[0].available_if``) takes bit 0
-  of ``kept`` as 1, so it counts one more free write-buffer entry than there is whenever
-  ``kept`` is even.
+  of ``kept`` as 1 for seven returned credits, so it counts one more free write-buffer entry
+  than there is whenever ``kept`` is even.
 - 1: ``u_bank1.u_sram0``'s enable stuck at 1.
 - 93 (control): ``u_resv.u_cfg.write_stage`` loses its reset.
 
-Survivor 31 can change the ports. The reserve of 8 records (4 while ``se_ready`` is low) and
+An estimate one too high can change the ports in general. The reserve of 8 records (4 while ``se_ready`` is low) and
 the records offered in the cycle are exactly what can still arrive, so the reserve has no
 slack. The stress run now holds bank 0's oldest write behind ten back-to-back reads of its SRAM
 while 25 records of distinct nodes steer to bank 0 in groups of 4, 4, 4, 2, 3, 4 and 4. After
@@ -117,8 +158,10 @@ and then delivers a stale record on lane 0 (node 29) and loses one. The sign-off
 mutant, however, changes only the unrolled adder for seven returned credits
 (``{ kept[6:1], kept[0] | mutant } + 3'h7`` in its mutated netlist), and the new case reaches
 the limit while bank 0 returns none, so survivor 31 survived again on the new bench (ci-6).
-It stays a survivor that needs a case at the limit in a cycle in which bank 0 returns seven
-credits.
+In that form it cannot reach the ports: with seven credits returned the room check has at least
+three entries to spare in every reachable cycle (runs/write_credits.rst, an argument from the
+RTL with a probe over every bench run, not a proof). The new case stays in the stress run for
+the limit that it reaches.
 
 The other two were judged from the RTL and not run as mutated copies:
 
@@ -129,3 +172,13 @@ The other two were judged from the RTL and not run as mutated copies:
   resets and modes), so ``u_resv`` sees at least six reset edges. ``write_wait`` clears at the
   first, after which the four-bit stage empties, and everything that a stale apply could reach
   is held in reset until then.
+
+Not done or not checked
+-----------------------
+
+- The bank's second route, hand-off, views and sign-off (above).
+- The top has not been built on the new RTL, A0 or B0, so ``wgs_top_b0`` has not run, and flat
+  timing and ``make handoff`` have not run. The top's detailed route needs about 37 GB and
+  could not run beside the bank's.
+- ``make signoff`` as a whole has not run.
+- ``grt_post.tcl`` is unchanged, so a rebuild of the bank repeats grt-36 and route-29.

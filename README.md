@@ -44,7 +44,8 @@ them, so the bank's RTL did not change. The latest record is runs/thirteenth_pas
   two SRAMs through a BUFx2, on a net of 79.2 fF. The threshold ECO brings it to -155.9 ps
   (vt-16), and the repair on the route's own extraction buffers that net and estimates +10.6 ps
   setup, +10.0 ps hold and 13 slew pins (rt-7). Its second route, a whole reroute of about four
-  hours, was stopped when the pass landed; `make bank-route-again` restarts there. Its last
+  hours, was stopped after 34 minutes, since it could not end in this pass; `make
+  bank-route-again` restarts there. Its last
   sign-off figures are from the eleventh pass: -43.6 ps setup and -4.2 ps hold after the
   threshold ECO, 288 slew pins (vt-13, signoff-27).
 - `wgs_top`: the RTL change at the top (`node_valid`) is not yet built. On the earlier RTL and
@@ -90,7 +91,7 @@ strobe. `wgs_resv_b0` figures are of the current RTL (thirteenth pass).
 | Clock insertion at the top | about 650 ps | 642.8 to 707.1 ps with the clock trunk at the tree stage; about 1,250 ps without it | cts-50, cts-41 | | |
 | Size | synthesized cells within 1.5 times each level's setting | bank 40,757 (44,000), `wgs_resv` 47,913 (36,000), top about 13,700 (26,000) | synth-9, signoff-28 | `wgs_resv` 46,249 before the lock-in fix | synth-22 |
 | Coverage | 90% of lines and branches | `wgs_resv`: 397 of 397 lines, 139 of 139 branches | signoff-28 | `wgs_resv_b0`: 100% of lines and branches | signoff-31 |
-| Mutants caught | 85% of 30 and 70% of 20 | `wgs_resv`: 26 of 30 and 16 of 20, 8 survivors listed in runs/twelfth_pass.rst; `wgs_top`: 28 of 30 and 19 of 20, 3 survivors listed in runs/thirteenth_pass.rst | signoff-28, ci-6 | `wgs_resv_b0`: 26 of 30 and 17 of 20, 7 survivors listed in runs/thirteenth_pass.rst | signoff-31 |
+| Mutants caught | 85% of 30 and 70% of 20 | `wgs_resv`: 26 of 30 and 16 of 20, 8 survivors listed in runs/twelfth_pass.rst; `wgs_top`: 28 of 30 and 19 of 20, 3 survivors listed in runs/thirteenth_pass.rst | signoff-28, ci-6 | `wgs_resv_b0`: 26 of 30 and 18 of 20, 6 survivors listed in runs/thirteenth_pass.rst | signoff-31 |
 | B0 ECO size | <= 300 cells added or moved a partition | | | 297 added, 0 moved, 293 resized (the threshold ECO's swaps included), routed; proved equal to the B0 netlist | b0-route-10, signoff-31 |
 
 ## Test
