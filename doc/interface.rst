@@ -68,8 +68,9 @@ acknowledge). If ``reg_rst_n`` is asserted while an access to a main-domain regi
 way, the access is completed exactly once by the main domain and is not acknowledged. An
 access to ``ID`` or ``SCRATCH`` that is under way is lost. A write is never performed twice,
 and no write is performed that was not requested. After ``reg_rst_n`` rises, the first request
-may be made in the next ``reg_clk`` cycle. It is answered after any access still under way has
-finished.
+may be made in the next ``reg_clk`` cycle. A request made in that first cycle takes one cycle
+more than the access time given under Register port. It is answered after any access still
+under way has finished.
 
 Two cases give a weaker promise, in which the access is performed at most once:
 

@@ -60,7 +60,7 @@
    input  wire [NODES-1:0][COUNT_BITS-1:0]  free,
    input  wire [NODES-1:0][COUNT_BITS-1:0]  reserved,
    input  wire [NODES-1:0][COUNT_BITS-1:0]  committed,
-@@ -238,6 +240,34 @@
+@@ -258,6 +260,34 @@
      end
    end
  
@@ -94,8 +94,8 @@
 +
    // READ REQUEST
    always @(posedge clk) begin
-     read_target <= target;
-@@ -278,6 +308,10 @@
+     read_target <= write_wait ? write_node : target;
+@@ -297,6 +327,10 @@
        read_value = 32'(node_word);
      end else if (read_status && read_global == 2'd0) begin
        read_value = {18'd0, overflow_node, 7'd0, overflow_flag};

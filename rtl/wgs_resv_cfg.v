@@ -76,7 +76,10 @@ module wgs_resv_cfg
   reg                    write_enables;
   reg  [25:0]            write_data;
   wire [NODES-1:0]       write_hits;
-  reg                    write_drained;
+  reg                    write_check;
+  reg  [25:0]            node_word;  // read-back word of the selected node
+  reg  [COUNT_BITS-1:0]  write_unbatched;
+  wire                   write_drained;
 
   wire                   write_go     = write_wait && (!write_enables || write_idle);
   wire                   write_apply  = write_stage[3];
@@ -91,13 +94,14 @@ module wgs_resv_cfg
                                         && cfg_wdata[0] && !target_enabled;
 
   // Launched records of the node are all read once its committed count equals
-  // its unbatched count.
-  always @* begin
-    write_drained = 1'b0;
-    for (int n = 0; n < NODES; n++) begin
-      write_drained = write_drained | (write_hits[n] && committed[n] == unbatched[n]);
-    end
-  end
+  // its unbatched count. The waiting write has the register bus to itself, so
+  // the read-back select carries the written node: the first cycle of the wait
+  // takes the unbatched count from it, and each later cycle compares the
+  // committed count with that. The unbatched count of the node is fixed while
+  // it waits, as the node is disabled and held (see the check below).
+  wire [COUNT_BITS-1:0] node_count = node_word[COUNT_BITS-1:0];
+
+  assign write_drained = write_check && node_count == write_unbatched;
 
   always @(posedge clk) begin
     if (node_access) begin
@@ -106,7 +110,11 @@ module wgs_resv_cfg
       write_enables <= enables_now;
       write_data    <= cfg_wdata[25:0];
     end
-    write_idle <= write_wait && write_drained;
+    if (!write_check) begin
+      write_unbatched <= node_count;
+    end
+    write_check <= write_wait && !write_go;
+    write_idle  <= write_wait && write_drained;
     if (reset) begin
       write_wait  <= 1'b0;
       write_held  <= 1'b0;
@@ -115,6 +123,18 @@ module wgs_resv_cfg
       write_wait  <= node_access || (write_wait && !write_go);
       write_held  <= node_access ? enables_now : write_held && !write_apply;
       write_stage <= {write_stage[2:0], write_go};
+    end
+  end
+
+  // WAIT CHECK
+  // The comparison above holds only while the written node's unbatched count
+  // stands still during the wait.
+  always @(posedge clk) begin
+    for (int n = 0; n < NODES; n++) begin
+      if (!reset && write_check && write_enables && write_hits[n]) begin
+        assert (unbatched[n] == write_unbatched)
+          else $error("wgs_resv: unbatched count of node %0d moved while its enable waited", n);
+      end
     end
   end
 
@@ -240,8 +260,8 @@ module wgs_resv_cfg
 
   // READ REQUEST
   always @(posedge clk) begin
-    read_target <= target;
-    read_field  <= field;
+    read_target <= write_wait ? write_node : target;
+    read_field  <= node_access ? 3'd7 : write_wait ? 3'd6 : field;
     read_global <= cfg_addr[1:0];
     if (reset) begin
       read_ack    <= 1'b0;
@@ -259,7 +279,6 @@ module wgs_resv_cfg
   end
 
   // READ DATA
-  reg [25:0] node_word;
 
   always @* begin
     node_word = '0;
