@@ -1,0 +1,54 @@
+Fourteenth pass
+===============
+
+The fourteenth pass removed the growth of ``wgs_resv`` that the enabling write's hold had
+brought, laid out ``wgs_resv`` A0 again on that RTL, and ran the bank's second route. It ran on
+the machine of the thirteenth pass with its build folder kept. Figures are at the slow corner
+unless a line says otherwise.
+
+The enabling write's wait
+-------------------------
+
+Since the twelfth pass, a ``NODE_CTRL`` write that enables a node waits until the node's
+launched records have been read (interface, Node control). ``u_cfg`` judged that with an
+equality test of ``committed`` against ``unbatched`` at each of the 32 nodes, gated by the
+written node. Synthesized alone with yosys's generic gates (a probe, not the flow), ``u_cfg``
+gives 5,333 cells with those tests, 4,415 with the wait judged as always met, and 5,187 with the
+two counts of the written node taken through a 32-way select each: the tests were most of the
+624 cells by which the partition had grown (47,289 to 47,913 synthesized cells).
+
+The waiting write has the register bus to itself: ``wgs_top_cfg`` starts an access only when
+none is busy. So ``u_cfg`` now drives its read-back select with the written node while the write
+waits. In the cycle after the write is taken the select carries field 7, and the written node's
+unbatched count is kept; from the next cycle on it carries field 6, and the committed count is
+compared with the kept count. That is the old test as long as the node's unbatched count stands
+still during the wait, which holds because the node is disabled (no commits reach it) and held
+(not picked, its built batch dropped, no launch). An assertion in ``u_cfg`` checks it in every
+testbench run. The generic-gate probe gives 4,443 cells (runs/probes/cfg_wait_gates.sh), and the flow's synthesis of
+``wgs_resv`` 47,288 cells (synth-24), against 47,913.
+
+When the node has nothing in flight, the write is now answered one main-clock cycle later than
+before, since the first comparison is a cycle later. When it waits, it is answered in the same
+cycle as before.
+
+Checks of the change:
+
+- The bench passes 15 of 15 runs on A0 and on B0 (B0's RTL patch was regenerated, since its
+  context in ``u_cfg`` moved; the change that it makes is the same).
+- Two hand mutations of ``u_cfg``, each run on the ``latency,launch`` bench run: keeping the
+  committed count in place of the unbatched one fires the new assertion (``unbatched count of
+  node 12 moved while its enable waited``), and dropping the comparison fires the bank's
+  assertion (``read of node 12 with zero occupancy``) in the case of an enable behind the reads
+  of a launched batch.
+- The sign-off command's function checks pass on the new RTL: ``wgs_resv_b0`` with mutants 26
+  of 30 and 18 of 20, the survivors of signoff-31 (fn-1), and ``wgs_top`` with 28 of 30 and 19
+  of 20, the survivors of ci-6 (fn-2).
+
+``wgs_resv`` A0 on this RTL
+---------------------------
+
+``make resv-handoff`` ran from an empty build folder on seven threads beside the bank's second
+route. The flow's standard-cell utilization (standard-cell area over the core less the SRAMs)
+is 47.9% after the tree and 47.1% at global route, with 6,404.8 um2 of standard cells
+(grt-37), against 48.6% and 47.8% (6,501.2 um2) on the earlier RTL (route-28). Global route
+reads +0.2 ps setup and +10.1 ps hold.

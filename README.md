@@ -25,13 +25,10 @@ current RTL. The bank and the top, at A0 and B0, are not. Every open item stands
 
 ## Status
 
-The RTL of every level is complete at `NODES` = 32. In the twelfth pass `wgs_resv`'s batch
-builder and node control changed for three defects, each with a testbench case that failed
-before (runs/twelfth_pass.rst): a `NODE_CTRL` write that enables a node now waits until the
-node's launched records have been read, and drops its unlaunched batch; the batch timer runs to
-its full range whatever the timeout; and a node whose batch waits in the build stage gets no
-second turn. The top hands node writes to the banks and the steering when `u_resv` answers
-them, so the bank's RTL did not change. The latest record is runs/thirteenth_pass.rst.
+The RTL of every level is complete at `NODES` = 32. `wgs_resv`'s RTL at f62876c is newer
+than its signed-off layouts below, which are of the RTL at c59c9dd; it differs only in how the
+enabling write's wait is judged, and it is being laid out again. The latest record is
+runs/fourteenth_pass.rst.
 
 - `wgs_resv` A0 at 91 x 163.59 um, rebuilt on the current RTL from an empty build folder: the
   route is clean (route-28), and the threshold ECO with its hold pass leaves +11.4 ps setup and
