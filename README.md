@@ -15,13 +15,14 @@ reservation guard and a commit check to `wgs_resv` by two ECOs.
 The top's second floorplan, placed on the 163.59 um partitions' views with the clock trunk's
 taps and the partitions' slew limit (the placement of cts-52, `make top-image`): the five
 partitions in one row, 868 x 251.16 um, with the south band below and the north strip above.
-The routed picture `doc/images/wgs_resv_routed.png` is of the current RTL (vt-15,
+The routed picture `doc/images/wgs_resv_routed.png` is of the RTL at c59c9dd (vt-15,
 `make resv-routed-picture`); `wgs_bank_routed.png` is of the second floorplan on the RTL
 before the twelfth pass, whose bank is unchanged (vt-13), and `wgs_top_routed.png` of the
 first floorplan (vt-6).
 
-**The design is not signed off.** `wgs_resv` A0 (signoff-28) and B0 (signoff-31) are, on the
-current RTL. The bank and the top, at A0 and B0, are not. Every open item stands with its figure in `signoff/pending`.
+**The design is not signed off.** `wgs_resv` A0 (signoff-28) and B0 (signoff-31) were signed
+off on the RTL at c59c9dd. The bank and the top, at A0 and B0, are not. Every open item stands
+with its figure in `signoff/pending`.
 
 ## Status
 
@@ -30,7 +31,7 @@ than its signed-off layouts below, which are of the RTL at c59c9dd; it differs o
 enabling write's wait is judged, and it is being laid out again. The latest record is
 runs/fourteenth_pass.rst.
 
-- `wgs_resv` A0 at 91 x 163.59 um, rebuilt on the current RTL from an empty build folder: the
+- `wgs_resv` A0 at 91 x 163.59 um, rebuilt on the RTL at c59c9dd from an empty build folder: the
   route is clean (route-28), and the threshold ECO with its hold pass leaves +11.4 ps setup and
   +9.1 ps hold (vt-15). The sign-off command gives SIGNOFF PASS (signoff-28). Scan shift, the
   reset simulation and the loop check pass (the loop 114.1 ps against 100 ps).
@@ -63,9 +64,9 @@ runs/fourteenth_pass.rst.
 Figures come from the runs named in `runs/runs.csv`, at the commit that the table gives for each
 run. Timing before routing is estimated from placement or global routing, and every figure that
 involves the SRAMs rests on their typical-only timing model, so these timing figures are
-estimates. `wgs_resv` A0 figures are of the current RTL (twelfth pass); the others are of the
-RTL before it, which differs from the current one only in `wgs_resv` and the top's node-write
-strobe. `wgs_resv_b0` figures are of the current RTL (thirteenth pass).
+estimates. `wgs_resv` A0 and `wgs_resv_b0` figures are of the RTL at c59c9dd, which differs
+from the current one only in how `wgs_resv` judges the enabling write's wait; the others are of
+the RTL before the twelfth pass, which differs in `wgs_resv` and the top's node-write strobe.
 
 | Target (specification) | Goal | A0 measured | Run | B0 measured | Run |
 |---|---|---|---|---|---|
