@@ -74,9 +74,13 @@ vt = $(WORK)/$(1)/results/asap7/$(1)/vt
 # Where swaps alone leave setup or slew misses, cells are resized in place on the route's own
 # extraction and the nets on them routed again (route_timing.tcl, eco_route.tcl). The bank's
 # global route read -65.2 ps on an SRAM's write data behind a BUFx2 hold buffer on a 35 fF net
-# (grt-32). wgs_resv A0 keeps its signed-off variant as it is.
+# (grt-32). wgs_resv's route of the current RTL left 40 pins over the slew limit on one net, the
+# completed node's decode into the reserved-count select (place4053, a BUFx10 on 66 loads over a
+# 64 um column, 385 ps at the far pins; signoff-32), so wgs_resv takes the stage too, with
+# buffering (ROUTE_BUFFERS). Setup and hold repair there act only on paths under their margins.
 ROUTE_TIMING_wgs_bank ?= 1
-ROUTE_TIMING_wgs_resv ?= 0
+ROUTE_TIMING_wgs_resv ?= 1
+ROUTE_BUFFERS_wgs_resv ?= 1
 
 # wgs_resv's route also takes the hold pass of vt_eco.tcl (WGS_VT_HOLD): with the RTL of the
 # twelfth pass its scan input scan_in[0] reached the chain's first flop at -5.5 ps at SS, where
@@ -86,7 +90,8 @@ VT_HOLD_wgs_resv ?= 1
 route_timing = $(call orfs,$(1),FLOW_VARIANT=vt run RUN_SCRIPT=$(CURDIR)/flow/scripts/extract_spef.tcl \
 	  RUN_LOG_NAME_STEM=5_6_extract WGS_SPEF_OUT=$(call vt,$(1))/route_timing.spef) && \
 	$(call orfs,$(1),FLOW_VARIANT=vt run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_timing.tcl \
-	  RUN_LOG_NAME_STEM=5_6_route_timing WGS_ROUTE_SPEF=$(call vt,$(1))/route_timing.spef) && \
+	  RUN_LOG_NAME_STEM=5_6_route_timing WGS_ROUTE_SPEF=$(call vt,$(1))/route_timing.spef \
+	  $(if $(ROUTE_BUFFERS_$(1)),WGS_ROUTE_BUFFERS=$(ROUTE_BUFFERS_$(1)))) && \
 	MALLOC_ARENA_MAX=2 $(call orfs,$(1),FLOW_VARIANT=vt run \
 	  RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=5_7_route_again \
 	  WGS_ECO_ROUTE_IN=route_timed.odb)

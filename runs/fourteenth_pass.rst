@@ -52,3 +52,32 @@ route. The flow's standard-cell utilization (standard-cell area over the core le
 is 47.9% after the tree and 47.1% at global route, with 6,404.8 um2 of standard cells
 (grt-37), against 48.6% and 47.8% (6,501.2 um2) on the earlier RTL (route-28). Global route
 reads +0.2 ps setup and +10.1 ps hold.
+
+The detailed route ended clean after seven iterations (14,283, 2,129, 1,480, 32, 4, 4 and 0
+violations) in 1 h 2 min at 17.6 GB (route-30). Routed, the standard-cell utilization stays at
+47.1%, inside the band of 46% +/- 1.5. The threshold ECO with its hold pass, as in the twelfth
+pass (vt-17)::
+
+    [INFO FLW-0960] routed: setup WNS -37.0 ps, TNS -417.3 ps, hold WNS 6.5 ps
+    [INFO FLW-0960] round 1: 169 swapped, 0 taken back: setup WNS 19.1 ps, TNS 0.0 ps, hold WNS 6.5 ps
+    [INFO FLW-0963] hold round 1: 58 swapped, 0 taken back: setup WNS 19.1 ps, TNS 0.0 ps (func); hold WNS 10.0 ps on 0 endpoints (scan ports free)
+    [INFO FLW-0963] hold round 2: 4 swapped, 0 taken back: setup WNS 11.3 ps, TNS 0.0 ps (func); hold WNS 10.1 ps on 0 endpoints (scan ports free)
+
+On the handed-off database the loop reads 109.5 ps into ``u_ledger.free[58]`` against the
+100 ps margin (loop-6), and ``make scan-shift`` and ``make reset-sim`` pass. The views put the
+335 port registers' clock arrival at 170.3 / 205.9 / 226.9 ps at SS (earliest, mean, latest;
+rise), against 169.1 / 207.9 / 233.3 ps of the earlier A0 that the top and B0 were timed with.
+
+The sign-off command failed this database on slew alone (signoff-32: 27 passed; setup +11.3
+ps, hold +10.1 ps, mutants 26 of 30 and 17 of 20). All 40 pins over the 320 ps limit at SS are
+loads of one net, ``net4052``: the completed node's decode (``_47398_``, a NOR2 of
+``cpl_node_q``) into the select of the reserved counts, driven by ``place4053``, a BUFx10, on 66
+loads spread over a 64 um column. The buffer's output slew is 19.4 ps; the wire brings 384.6 ps
+to ``_48043_/A2``, 189.9 ps of wire delay on the way. Upsizing the driver does not help a
+resistive wire, so ``wgs_resv`` now takes the repair on the route's own extraction after its
+threshold ECO, as the bank does, with buffering (``route_timing.tcl``, ``WGS_ROUTE_BUFFERS``),
+and the touched nets are routed again. Setup and hold repair there act only on paths under
+their margins of 0, which the ECO's +11.3 and +10.1 ps already clear.
+
+B0's ECO had started on vt-17 (b0-eco-3: 174 cells added, against 293 on the earlier A0) and
+was stopped in its first route, since B0 must start from the A0 that is signed off.
