@@ -77,10 +77,14 @@ vt = $(WORK)/$(1)/results/asap7/$(1)/vt
 # (grt-32). wgs_resv's route of the current RTL left 40 pins over the slew limit on one net, the
 # completed node's decode into the reserved-count select (place4053, a BUFx10 on 66 loads over a
 # 64 um column, 385 ps at the far pins; signoff-32), so wgs_resv takes the stage too, with
-# buffering (ROUTE_BUFFERS). Setup and hold repair there act only on paths under their margins.
+# buffering (ROUTE_BUFFERS). Its setup repair works against the route's constraints with the
+# flow's loop bound of 961 ps, and took the loop from -40.5 to +6.8 ps against it (rt-8).
 ROUTE_TIMING_wgs_bank ?= 1
 ROUTE_TIMING_wgs_resv ?= 1
 ROUTE_BUFFERS_wgs_resv ?= 1
+# The repair times SS alone, and on route-31 five of the buffered loads read 320.7 ps at FF
+# against 320 ps (signoff-33), so wgs_resv's buffering keeps a 5% slew margin.
+ROUTE_SLEW_MARGIN_wgs_resv ?= 5
 
 # wgs_resv's route also takes the hold pass of vt_eco.tcl (WGS_VT_HOLD): with the RTL of the
 # twelfth pass its scan input scan_in[0] reached the chain's first flop at -5.5 ps at SS, where
@@ -91,7 +95,8 @@ route_timing = $(call orfs,$(1),FLOW_VARIANT=vt run RUN_SCRIPT=$(CURDIR)/flow/sc
 	  RUN_LOG_NAME_STEM=5_6_extract WGS_SPEF_OUT=$(call vt,$(1))/route_timing.spef) && \
 	$(call orfs,$(1),FLOW_VARIANT=vt run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_timing.tcl \
 	  RUN_LOG_NAME_STEM=5_6_route_timing WGS_ROUTE_SPEF=$(call vt,$(1))/route_timing.spef \
-	  $(if $(ROUTE_BUFFERS_$(1)),WGS_ROUTE_BUFFERS=$(ROUTE_BUFFERS_$(1)))) && \
+	  $(if $(ROUTE_BUFFERS_$(1)),WGS_ROUTE_BUFFERS=$(ROUTE_BUFFERS_$(1))) \
+	  $(if $(ROUTE_SLEW_MARGIN_$(1)),WGS_ROUTE_SLEW_MARGIN=$(ROUTE_SLEW_MARGIN_$(1)))) && \
 	MALLOC_ARENA_MAX=2 $(call orfs,$(1),FLOW_VARIANT=vt run \
 	  RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=5_7_route_again \
 	  WGS_ECO_ROUTE_IN=route_timed.odb)
@@ -127,13 +132,20 @@ bank-handoff resv-handoff: %-handoff: %-finish $(if $(filter vt,$(HANDOFF_VARIAN
 
 # The bank's second route from its sized route (vt/route_timed.odb) on, with the flow's last
 # stages and the hand-off, so that a stopped run restarts there: that route clears every signal
-# wire and takes about as long as the first.
-.PHONY: bank-route-again
+# wire and takes about as long as the first. bank-route-again-finish restarts after the route
+# (vt/5_route.odb written by it).
+.PHONY: bank-route-again bank-route-again-finish
 bank-route-again:
 	test -f $(call vt,wgs_bank)/route_timed.odb || { echo "no sized bank route in $(call vt,wgs_bank)"; exit 1; }
 	MALLOC_ARENA_MAX=2 $(call orfs,wgs_bank,FLOW_VARIANT=vt run \
 	  RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=5_7_route_again \
 	  WGS_ECO_ROUTE_IN=route_timed.odb)
+	$(MAKE) --no-print-directory bank-route-again-finish
+
+bank-route-again-finish:
+	grep -q 'FLW-0741' $(WORK)/wgs_bank/logs/asap7/wgs_bank/vt/5_7_route_again.log && \
+	  test $(call vt,wgs_bank)/5_route.odb -nt $(call vt,wgs_bank)/route_timed.odb || \
+	  { echo "the bank's second route has not written its database"; exit 1; }
 	$(call orfs,wgs_bank,FLOW_VARIANT=vt do-finish do-gds)
 	$(call handoff_copy,bank)
 

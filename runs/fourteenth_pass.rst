@@ -76,8 +76,43 @@ loads spread over a 64 um column. The buffer's output slew is 19.4 ps; the wire 
 to ``_48043_/A2``, 189.9 ps of wire delay on the way. Upsizing the driver does not help a
 resistive wire, so ``wgs_resv`` now takes the repair on the route's own extraction after its
 threshold ECO, as the bank does, with buffering (``route_timing.tcl``, ``WGS_ROUTE_BUFFERS``),
-and the touched nets are routed again. Setup and hold repair there act only on paths under
-their margins of 0, which the ECO's +11.3 and +10.1 ps already clear.
+and the touched nets are routed again.
+
+That repair read the route's own extraction with the route's constraints, which carry the
+flow's loop bound of 961 ps, so it saw the loop at -40.5 ps as well as the 40 slew pins (rt-8)::
+
+    [INFO FLW-0751] Routed database: setup WNS -40.5 ps, TNS -795.3 ps, hold WNS 7.1 ps, 40 slew and 0 capacitance violations.
+    [INFO FLW-0754] Slew round 1: 0 drivers upsized. setup WNS -40.5 ps, TNS -795.3 ps, hold WNS 7.1 ps, 40 slew and 0 capacitance violations.
+    [INFO FLW-0759] After buffering for slew and capacitance: setup WNS -40.5 ps, TNS -795.3 ps, hold WNS 7.1 ps, 0 slew and 0 capacitance violations.
+    [INFO FLW-0756] Setup repair with buffers, legalized: setup WNS 6.8 ps, TNS 0.0 ps, hold WNS 10.0 ps, 0 slew and 0 capacitance violations.
+    [INFO FLW-0757] 51 cells new, resized or moved (0 for slew), 47 of another flavour only, 1 sizes held back, 99 nets to route again. Estimate: setup WNS 6.8 ps, TNS 0.0 ps, hold WNS 10.0 ps, 0 slew and 0 capacitance violations.
+
+The 99 nets were routed again with every other wire kept (route-31): 862, 65, 48, 4, 4 and 0
+violations in about 1 h 9 min, since each of the router's first iterations walks the whole
+partition. The finished database has 51,877 cells and 6,407.0 um2 of standard cells, 47.1%
+utilization. The loop reads 156.2 ps (loop-7), and scan shift and the reset simulation pass on
+its netlist. The port registers' clock arrival moves by at most 0.2 ps.
 
 B0's ECO had started on vt-17 (b0-eco-3: 174 cells added, against 293 on the earlier A0) and
 was stopped in its first route, since B0 must start from the A0 that is signed off.
+
+A sign-off run of the checks that the repair could change (signoff-33: parasitics, electrical,
+slack, corners, routing and clocks) passes all but electrical: setup +12.3 ps, hold +9.9 ps,
+and 5 pins over the slew limit at FF, each 320.7 ps against 320 ps, loads of the buffered
+decode net, with none at SS or TT. The repair times the slow corner alone, so the flow now
+gives its buffering a 5% slew margin on ``wgs_resv`` (``ROUTE_SLEW_MARGIN_wgs_resv``,
+``WGS_ROUTE_SLEW_MARGIN``); that has not run, since a new pass through the threshold ECO, the
+repair and the route takes about 1 h 30 min. ``signoff/pending`` lists the five pins
+(``wgs_resv:electrical``). The rest of the sign-off command's checks passed on route-30
+(signoff-32), whose RTL is the same; they have not run on route-31.
+
+Not done in this pass
+---------------------
+
+- ``wgs_resv`` A0's whole sign-off run on the current RTL, after the repair with its slew margin.
+- B0 on that A0: its ECO, routes, threshold ECO and sign-off (b0-eco-3 was stopped).
+- The bank's second route: it ran about 5 h 40 min beside the other runs, reached 119
+  violations at its tenth iteration (route-29 took 26 iterations to end at 2), and was stopped
+  when the pass landed. It needs a session of its own from its start.
+- The top on the current RTL at A0 and B0, flat timing, ``make handoff`` and ``make signoff``
+  as a whole.

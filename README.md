@@ -15,26 +15,32 @@ reservation guard and a commit check to `wgs_resv` by two ECOs.
 The top's second floorplan, placed on the 163.59 um partitions' views with the clock trunk's
 taps and the partitions' slew limit (the placement of cts-52, `make top-image`): the five
 partitions in one row, 868 x 251.16 um, with the south band below and the north strip above.
-The routed picture `doc/images/wgs_resv_routed.png` is of the RTL at c59c9dd (vt-15,
+The routed picture `doc/images/wgs_resv_routed.png` is of the current RTL (route-31,
 `make resv-routed-picture`); `wgs_bank_routed.png` is of the second floorplan on the RTL
 before the twelfth pass, whose bank is unchanged (vt-13), and `wgs_top_routed.png` of the
 first floorplan (vt-6).
 
 **The design is not signed off.** `wgs_resv` A0 (signoff-28) and B0 (signoff-31) were signed
-off on the RTL at c59c9dd. The bank and the top, at A0 and B0, are not. Every open item stands
-with its figure in `signoff/pending`.
+off on the RTL at c59c9dd; on the current RTL `wgs_resv` A0 misses only 5 slew pins at FF by
+0.7 ps, and B0 is not yet built on it. The bank and the top, at A0 and B0, are not signed off.
+Every open item stands with its figure in `signoff/pending`.
 
 ## Status
 
-The RTL of every level is complete at `NODES` = 32. `wgs_resv`'s RTL at f62876c is newer
-than its signed-off layouts below, which are of the RTL at c59c9dd; it differs only in how the
-enabling write's wait is judged, and it is being laid out again. The latest record is
+The RTL of every level is complete at `NODES` = 32. The latest record is
 runs/fourteenth_pass.rst.
 
-- `wgs_resv` A0 at 91 x 163.59 um, rebuilt on the RTL at c59c9dd from an empty build folder: the
-  route is clean (route-28), and the threshold ECO with its hold pass leaves +11.4 ps setup and
-  +9.1 ps hold (vt-15). The sign-off command gives SIGNOFF PASS (signoff-28). Scan shift, the
-  reset simulation and the loop check pass (the loop 114.1 ps against 100 ps).
+- `wgs_resv` A0 at 91 x 163.59 um, rebuilt on the current RTL from an empty build folder: 47,288
+  synthesized cells (synth-24), a clean route at 47.1% standard-cell utilization (route-30), the
+  threshold ECO with its hold pass, and a repair on the route's own extraction that buffered
+  one long decode net for slew and rerouted 99 nets (rt-8, route-31, 0 violations, 47.1%).
+  The sign-off command's timing, parasitics, corners, routing and clock checks pass on it
+  (signoff-33, `--only`: +12.3 ps setup, +9.9 ps hold), and electrical fails on 5 pins at FF,
+  320.7 ps against 320 ps. The whole run on route-30, before that repair, failed on slew alone
+  (signoff-32: 40 pins up to 384.6 ps; all else passed, mutants 26 of 30 and 17 of 20). The
+  loop reads 156.2 ps (loop-7), and scan shift and the reset simulation pass. The flow now gives
+  that repair a 5% slew margin, not yet run. On the RTL at c59c9dd the partition was signed off
+  at 47.8% utilization (route-28, vt-15, signoff-28).
 - `wgs_bank` at 180 x 163.59 um, unchanged in RTL, was built again from an empty folder with
   its second slew repair at global route (`grt_post.tcl`, grt-36) and routed (route-29: 2
   violations after the router's last iteration). The route reads -230.5 ps into
@@ -42,37 +48,37 @@ runs/fourteenth_pass.rst.
   two SRAMs through a BUFx2, on a net of 79.2 fF. The threshold ECO brings it to -155.9 ps
   (vt-16), and the repair on the route's own extraction buffers that net and estimates +10.6 ps
   setup, +10.0 ps hold and 13 slew pins (rt-7). Its second route, a whole reroute of about four
-  hours, was stopped after 34 minutes, since it could not end in this pass; `make
-  bank-route-again` restarts there. Its last
+  hours, was stopped after 34 minutes in the thirteenth pass, and again in the fourteenth after
+  119 violations at its tenth iteration (about 5 h 40 min), when the pass landed; `make
+  bank-route-again` restarts there, and `make bank-route-again-finish` after it. Its last
   sign-off figures are from the eleventh pass: -43.6 ps setup and -4.2 ps hold after the
   threshold ECO, 288 slew pins (vt-13, signoff-27).
 - `wgs_top`: the RTL change at the top (`node_valid`) is not yet built. On the earlier RTL and
   the bank's tree-stage views it read +1.1 ps setup and -15.7 ps hold at global route
   (grt-35). It has not been routed in detail on the second floorplan.
-- B0 (`wgs_resv_b0`): the ECO on the new A0 adds 297 cells (limit 300) and uses 147 spares,
-  and every root that it reaches is proved equal to the B0 netlist. Both of its routes keep
-  A0's clock wiring and route the signal nets again from the global route (b0-route-9,
-  b0-route-10, every routed clock net kept). The second route read the reservation loop at
-  96 ps, so B0 ends with the threshold ECO, which holds the loop to 100 ps as well. The sign-off
-  command gives SIGNOFF PASS (signoff-31: +15.9 ps setup, +10.3 ps hold), and the loop reads
-  145.8 ps (b0-loop-3). Scan shift and the reset simulation pass on B0's netlist. Its clock
-  arrival at its port registers is A0's within 1 ps at every corner. The top at B0
-  (`signoff/wgs_top_b0.toml`) has not been built.
+- B0 (`wgs_resv_b0`) was signed off on the A0 of the RTL at c59c9dd: the ECO added 297 cells
+  (limit 300), both routes kept A0's clock wiring, and B0 ended with the threshold ECO (SIGNOFF
+  PASS, signoff-31: +15.9 ps setup, +10.3 ps hold; loop 145.8 ps, b0-loop-3; clock arrival at
+  its port registers within 1 ps of A0's). On the current A0 its ECO adds 174 cells (b0-eco-3);
+  it was stopped in its first route, since B0 must start from the A0 that is signed off. The top
+  at B0 (`signoff/wgs_top_b0.toml`) has not been built.
 
 ## Targets and measured results
 
 Figures come from the runs named in `runs/runs.csv`, at the commit that the table gives for each
 run. Timing before routing is estimated from placement or global routing, and every figure that
 involves the SRAMs rests on their typical-only timing model, so these timing figures are
-estimates. `wgs_resv` A0 and `wgs_resv_b0` figures are of the RTL at c59c9dd, which differs
-from the current one only in how `wgs_resv` judges the enabling write's wait; the others are of
-the RTL before the twelfth pass, which differs in `wgs_resv` and the top's node-write strobe.
+estimates. `wgs_resv` A0 figures are of the current RTL where their run is of the fourteenth
+pass (route-30 and later); `wgs_resv_b0` figures are of the RTL at c59c9dd, which differs from
+the current one only in how `wgs_resv` judges the enabling write's wait; the bank and top
+figures are of the RTL before the twelfth pass, which differs in `wgs_resv` and the top's
+node-write strobe.
 
 | Target (specification) | Goal | A0 measured | Run | B0 measured | Run |
 |---|---|---|---|---|---|
-| Main clock at SS, 0.63 V, 100 C with OCV | 1.111 ns, WNS >= 0 | `wgs_resv` +11.4 ps (sign-off); bank -49.4 ps (first floorplan), -43.6 ps routed on the second after the threshold ECO (sign-off, slack, clocks and electrical only); top +2.4 ps (first floorplan), +1.1 ps at global route on the second | signoff-28, signoff-19, signoff-27, signoff-16, grt-35 | `wgs_resv_b0` +15.9 ps (sign-off) | signoff-31 |
-| Hold at FF | WNS >= 0 | `wgs_resv` +10.0 ps (sign-off); bank -1.3 ps (first floorplan), -4.2 ps on one endpoint on the second; top -42.7 ps on 494 shader-engine inputs | signoff-28, signoff-19, signoff-27, signoff-16 | `wgs_resv_b0` +10.3 ps (sign-off) | signoff-31 |
-| Reservation loop margin | >= 100 ps | 114.1 ps routed, judged by `make resv-loop` | loop-5 | 145.8 ps with the guard, judged by `make resv-loop LOOP_VARIANT=b0` | b0-loop-3 |
+| Main clock at SS, 0.63 V, 100 C with OCV | 1.111 ns, WNS >= 0 | `wgs_resv` +12.3 ps (sign-off's timing checks; +11.4 ps signed off on the RTL at c59c9dd); bank -49.4 ps (first floorplan), -43.6 ps routed on the second after the threshold ECO (sign-off, slack, clocks and electrical only); top +2.4 ps (first floorplan), +1.1 ps at global route on the second | signoff-33, signoff-28, signoff-19, signoff-27, signoff-16, grt-35 | `wgs_resv_b0` +15.9 ps (sign-off, RTL at c59c9dd) | signoff-31 |
+| Hold at FF | WNS >= 0 | `wgs_resv` +9.9 ps (sign-off's timing checks; +10.0 ps signed off on the RTL at c59c9dd); bank -1.3 ps (first floorplan), -4.2 ps on one endpoint on the second; top -42.7 ps on 494 shader-engine inputs | signoff-33, signoff-28, signoff-19, signoff-27, signoff-16 | `wgs_resv_b0` +10.3 ps (sign-off, RTL at c59c9dd) | signoff-31 |
+| Reservation loop margin | >= 100 ps | 156.2 ps routed, judged by `make resv-loop` | loop-7 | 145.8 ps with the guard, judged by `make resv-loop LOOP_VARIANT=b0` | b0-loop-3 |
 | Records in and out per cycle (out with launch sizes of 4 or more and credits returned as fast as records are taken) | 4.0 | 4.0 and 4.0 on seeds 1, 13 and 16, judged by the run (13 and 16 read 3.9092 and 3.9383 before the lock-in fix); seeds 1 to 16 all 4.0 | bench `+test=workload +workload_seeds=1,13,16`, runs/throughput.rst | 4.0 and 4.0 with the guard at 0 | signoff-21 |
 | Grants per cycle | 1.0 | 1.0 (printed, not judged by the run) | bench `+test=workload` | 1.0 | signoff-21 |
 | Grant latency | <= 5 cycles | 5 cycles, asserted on every request | bench, every run | 5 cycles | signoff-21 |
@@ -81,15 +87,15 @@ the RTL before the twelfth pass, which differs in `wgs_resv` and the top's node-
 | Outline, `wgs_resv` | <= 14,896 um2 | 14,887 um2 (91 x 163.59) | vt-9 | as A0 | |
 | Outline, top | 2.5 to 3.5:1 | 3.46:1 (868 x 251.16) through global route, not routed in detail; routed top is 2.29:1 | grt-31, route-15 | as A0 | |
 | Utilization, queue bank | 45% +/- 1.5 | 45.3% after the tree on the committed outline, not routed; 49.9% routed on the first floorplan | cts-46, levels-2 | | |
-| Utilization, `wgs_resv` | 46% +/- 1.5 | 47.8% routed (the flow's standard-cell figure on the plan's basis, core less SRAMs), 0.3 points over | route-28 | | |
+| Utilization, `wgs_resv` | 46% +/- 1.5 | 47.1% routed (the flow's standard-cell figure on the plan's basis, core less SRAMs); 47.8% on the RTL at c59c9dd | route-31, route-28 | not routed on the current A0 | |
 | Channels between partitions | <= 12 um | 11.95 to 12.0 um | `make top-check` | as A0 | |
 | SLVT share | <= 25% of cells | `wgs_resv` 8.6% (4,217 of 49,211); bank 11.2% and top 3.3% (first floorplan) | vt-8, levels-3 | | |
 | Static IR drop | <= 3% per rail (2% top, 1% partition) | `wgs_resv` within its share (sign-off); bank 0.53%; top 3.58% VDD and 4.65% VSS (first floorplan) | signoff-22, signoff-15, signoff-16 | | |
 | Hold cells by class | 1 to 2 a path end between levels and from inputs, 5% of cells inside | `wgs_resv` 387 for 293 input ends, 0.5% inside (routed); bank 1,729 for 1,729 input ends, 1.2% inside (tree stage); top 3,047 for 2,259 input ends, 4 between levels, 3.9% inside (tree stage) | vt-8, cts-46, cts-47 | | |
 | Clock insertion at the top | about 650 ps | 642.8 to 707.1 ps with the clock trunk at the tree stage; about 1,250 ps without it | cts-50, cts-41 | | |
-| Size | synthesized cells within 1.5 times each level's setting | bank 40,757 (44,000), `wgs_resv` 47,913 (36,000), top about 13,700 (26,000) | synth-9, signoff-28 | `wgs_resv` 46,249 before the lock-in fix | synth-22 |
-| Coverage | 90% of lines and branches | `wgs_resv`: 397 of 397 lines, 139 of 139 branches | signoff-28 | `wgs_resv_b0`: 100% of lines and branches | signoff-31 |
-| Mutants caught | 85% of 30 and 70% of 20 | `wgs_resv`: 26 of 30 and 16 of 20, 8 survivors listed in runs/twelfth_pass.rst; `wgs_top`: 28 of 30 and 19 of 20, 3 survivors listed in runs/thirteenth_pass.rst | signoff-28, ci-6 | `wgs_resv_b0`: 26 of 30 and 18 of 20, 6 survivors listed in runs/thirteenth_pass.rst | signoff-31 |
+| Size | synthesized cells within 1.5 times each level's setting | bank 40,757 (44,000), `wgs_resv` 47,286 (36,000; 47,913 on the RTL at c59c9dd), top about 13,700 (26,000) | synth-9, signoff-32 | `wgs_resv` 46,249 before the lock-in fix | synth-22 |
+| Coverage | 90% of lines and branches | `wgs_resv`: 100% of lines and branches | signoff-32 | `wgs_resv_b0`: 100% of lines and branches | signoff-31 |
+| Mutants caught | 85% of 30 and 70% of 20 | `wgs_resv`: 26 of 30 and 17 of 20, survivors 6, 8, 18, 20, 104, 105 and 110 (the twelfth pass's list, less 93), runs/twelfth_pass.rst; `wgs_top`: 28 of 30 and 19 of 20, 3 survivors listed in runs/thirteenth_pass.rst | signoff-32, fn-2 | `wgs_resv_b0`: 26 of 30 and 18 of 20, 6 survivors listed in runs/thirteenth_pass.rst | signoff-31 |
 | B0 ECO size | <= 300 cells added or moved a partition | | | 297 added, 0 moved, 293 resized (the threshold ECO's swaps included), routed; proved equal to the B0 netlist | b0-route-10, signoff-31 |
 
 ## Test
