@@ -21,8 +21,8 @@ before the twelfth pass, whose bank is unchanged (vt-13), and `wgs_top_routed.pn
 first floorplan (vt-6).
 
 **The design is not signed off.** `wgs_resv` A0 (signoff-28) and B0 (signoff-31) were signed
-off on the RTL at c59c9dd; on the current RTL `wgs_resv` A0 misses only 5 slew pins at FF by
-0.7 ps, and B0 is not yet built on it. The bank and the top, at A0 and B0, are not signed off.
+off on the RTL at c59c9dd. On the current RTL, the checks run on `wgs_resv` A0's final layout
+fail only on 5 slew pins at FF, 0.7 ps over (signoff-33), and B0 is not yet built on it. The bank and the top, at A0 and B0, are not signed off.
 Every open item stands with its figure in `signoff/pending`.
 
 ## Status
