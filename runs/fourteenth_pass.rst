@@ -40,7 +40,8 @@ Checks of the change:
   node 12 moved while its enable waited``), and dropping the comparison fires the bank's
   assertion (``read of node 12 with zero occupancy``) in the case of an enable behind the reads
   of a launched batch.
-- CI's early lines for ``wgs_resv`` and the top and for B0 pass on a clean clone (ci-7).
+- CI's early lines for ``wgs_resv`` and the top and for B0 pass on a clean clone (ci-7), and
+  all five lines pass on a clean clone of the pass's last run commit in 19 min (ci-8).
 - The sign-off command's function checks pass on the new RTL: ``wgs_resv_b0`` with mutants 26
   of 30 and 18 of 20, the survivors of signoff-31 (fn-1), and ``wgs_top`` with 28 of 30 and 19
   of 20, the survivors of ci-6 (fn-2).
