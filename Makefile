@@ -82,9 +82,14 @@ vt = $(WORK)/$(1)/results/asap7/$(1)/vt
 ROUTE_TIMING_wgs_bank ?= 1
 ROUTE_TIMING_wgs_resv ?= 1
 ROUTE_BUFFERS_wgs_resv ?= 1
-# The repair times SS alone, and on route-31 five of the buffered loads read 320.7 ps at FF
-# against 320 ps (signoff-33), so wgs_resv's buffering keeps a 5% slew margin.
-ROUTE_SLEW_MARGIN_wgs_resv ?= 5
+# The repair times one corner on one extraction, and on route-31 five of the buffered loads
+# read 320.7 ps at FF against the specification's 320 ps (signoff-33), where the repair had
+# read them at about 305 ps. A 5% slew margin on the buffering (repair_design -slew_margin 5)
+# then left all 40 pins of the long net as they were (rt-9). So wgs_resv takes a second pass of
+# the stage on its repaired route: the route is extracted again, drivers are upsized in place
+# against a limit of 304 ps (5% under 320 ps, ROUTE_SLEW_LIMIT), with no buffering, and the nets
+# on them are routed again.
+ROUTE_SLEW_LIMIT_wgs_resv ?= 304
 
 # wgs_resv's route also takes the hold pass of vt_eco.tcl (WGS_VT_HOLD): with the RTL of the
 # twelfth pass its scan input scan_in[0] reached the chain's first flop at -5.5 ps at SS, where
@@ -95,10 +100,18 @@ route_timing = $(call orfs,$(1),FLOW_VARIANT=vt run RUN_SCRIPT=$(CURDIR)/flow/sc
 	  RUN_LOG_NAME_STEM=5_6_extract WGS_SPEF_OUT=$(call vt,$(1))/route_timing.spef) && \
 	$(call orfs,$(1),FLOW_VARIANT=vt run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_timing.tcl \
 	  RUN_LOG_NAME_STEM=5_6_route_timing WGS_ROUTE_SPEF=$(call vt,$(1))/route_timing.spef \
-	  $(if $(ROUTE_BUFFERS_$(1)),WGS_ROUTE_BUFFERS=$(ROUTE_BUFFERS_$(1))) \
-	  $(if $(ROUTE_SLEW_MARGIN_$(1)),WGS_ROUTE_SLEW_MARGIN=$(ROUTE_SLEW_MARGIN_$(1)))) && \
+	  $(if $(ROUTE_BUFFERS_$(1)),WGS_ROUTE_BUFFERS=$(ROUTE_BUFFERS_$(1)))) && \
 	MALLOC_ARENA_MAX=2 $(call orfs,$(1),FLOW_VARIANT=vt run \
 	  RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=5_7_route_again \
+	  WGS_ECO_ROUTE_IN=route_timed.odb)
+# The second pass on the repaired route (vt/5_route.odb, written by eco_route.tcl).
+route_slew = $(call orfs,$(1),FLOW_VARIANT=vt run RUN_SCRIPT=$(CURDIR)/flow/scripts/extract_spef.tcl \
+	  RUN_LOG_NAME_STEM=5_8_extract WGS_SPEF_OUT=$(call vt,$(1))/route_slew.spef) && \
+	$(call orfs,$(1),FLOW_VARIANT=vt run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_timing.tcl \
+	  RUN_LOG_NAME_STEM=5_8_route_slew WGS_ROUTE_SPEF=$(call vt,$(1))/route_slew.spef \
+	  WGS_ROUTE_SLEW_LIMIT=$(ROUTE_SLEW_LIMIT_$(1))) && \
+	MALLOC_ARENA_MAX=2 $(call orfs,$(1),FLOW_VARIANT=vt run \
+	  RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=5_9_route_slew \
 	  WGS_ECO_ROUTE_IN=route_timed.odb)
 .PHONY: bank-vt-eco resv-vt-eco
 bank-vt-eco resv-vt-eco: %-vt-eco: %-finish
@@ -110,6 +123,7 @@ bank-vt-eco resv-vt-eco: %-vt-eco: %-finish
 	  RUN_LOG_NAME_STEM=5_5_vt_eco WGS_VT_SPEF=$(call results,wgs_$*)/6_final.spef \
 	  WGS_VT_HOLD=$(VT_HOLD_wgs_$*) WGS_VT_FREE_PORTS='scan_en test_mode')
 	$(if $(filter 1,$(ROUTE_TIMING_wgs_$*)),$(call route_timing,wgs_$*))
+	$(if $(ROUTE_SLEW_LIMIT_wgs_$*),$(call route_slew,wgs_$*))
 	$(call orfs,wgs_$*,FLOW_VARIANT=vt do-finish do-gds)
 
 # HAND-OFF

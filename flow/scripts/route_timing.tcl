@@ -31,6 +31,14 @@ proc figures { } {
     [expr { [sta::worst_slack_cmd min] * 1e12 }] [sta::max_slew_violation_count] \
     [sta::max_capacitance_violation_count]]
 }
+# WGS_ROUTE_SLEW_LIMIT (ps) lowers the slew limit for this session below the library's, for
+# a pass on a route that this stage has already repaired: it times one corner, with one
+# extraction, where sign-off extracts each corner on its own, and wgs_resv's repaired route read
+# 320.7 ps at FF on five pins where this session read them at about 305 ps (signoff-33).
+if { [info exists ::env(WGS_ROUTE_SLEW_LIMIT)] } {
+  set_max_transition [sta::time_sta_ui [expr { $::env(WGS_ROUTE_SLEW_LIMIT) * 1e-12 }]] [current_design]
+  utl::info FLW 749 "Slew limit of this session: $::env(WGS_ROUTE_SLEW_LIMIT) ps."
+}
 utl::info FLW 751 "Routed database: [figures]."
 
 # IN-PLACE SIZING
@@ -162,12 +170,8 @@ for { set round 1 } { $round <= 6 && [sta::max_slew_violation_count] > 0 } { inc
 
 # SETUP
 set margin [expr { [info exists ::env(WGS_ROUTE_SETUP_MARGIN)] ? $::env(WGS_ROUTE_SETUP_MARGIN) : 0 }]
-# WGS_ROUTE_SLEW_MARGIN (percent) keeps the buffered nets under the limit at the corners that
-# this session does not time: on wgs_resv the repair at SS left 5 pins 0.7 ps over at FF
-# (signoff-33).
-set slew_margin [expr { [info exists ::env(WGS_ROUTE_SLEW_MARGIN)] ? $::env(WGS_ROUTE_SLEW_MARGIN) : 0 }]
 if { $buffering } {
-  repair_design -slew_margin $slew_margin -cap_margin 0
+  repair_design -slew_margin 0 -cap_margin 0
   utl::info FLW 759 "After buffering for slew and capacitance: [figures]."
   # Buffer removal is kept off so that the hold buffers on the SRAMs' write data stay. The slew
   # buffers above took the bank's hold from +3.7 to -10.9 ps, and the hold repair below brought
