@@ -83,13 +83,14 @@ ROUTE_TIMING_wgs_bank ?= 1
 ROUTE_TIMING_wgs_resv ?= 1
 ROUTE_BUFFERS_wgs_resv ?= 1
 # The repair times one corner on one extraction, and on route-31 five of the buffered loads
-# read 320.7 ps at FF against the specification's 320 ps (signoff-33), where the repair had
-# read them at about 305 ps. A 5% slew margin on the buffering (repair_design -slew_margin 5)
-# then left all 40 pins of the long net as they were (rt-9). So wgs_resv takes a second pass of
-# the stage on its repaired route: the route is extracted again, drivers are upsized in place
-# against a limit of 304 ps (5% under 320 ps, ROUTE_SLEW_LIMIT), with no buffering, and the nets
-# on them are routed again.
-ROUTE_SLEW_LIMIT_wgs_resv ?= 304
+# read 320.7 ps at FF against the specification's 320 ps (signoff-33), where this flow's session
+# reads them at 300 ps at its slow corner and 289 ps at its fast one. A 5% slew margin on the
+# buffering (repair_design -slew_margin 5) left all 40 pins of the long net as they were (rt-9).
+# So wgs_resv takes a second pass of the stage on its repaired route: the route is extracted
+# again, and against a limit of 288 ps (10% under 320 ps, ROUTE_SLEW_LIMIT) drivers grow, a
+# buffer that cannot grow moves to the middle of its loads (WGS_ROUTE_MOVE_DRIVERS), and the
+# nets on the cells that changed are routed again. make resv-route-slew restarts there.
+ROUTE_SLEW_LIMIT_wgs_resv ?= 288
 
 # wgs_resv's route also takes the hold pass of vt_eco.tcl (WGS_VT_HOLD): with the RTL of the
 # twelfth pass its scan input scan_in[0] reached the chain's first flop at -5.5 ps at SS, where
@@ -109,10 +110,20 @@ route_slew = $(call orfs,$(1),FLOW_VARIANT=vt run RUN_SCRIPT=$(CURDIR)/flow/scri
 	  RUN_LOG_NAME_STEM=5_8_extract WGS_SPEF_OUT=$(call vt,$(1))/route_slew.spef) && \
 	$(call orfs,$(1),FLOW_VARIANT=vt run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_timing.tcl \
 	  RUN_LOG_NAME_STEM=5_8_route_slew WGS_ROUTE_SPEF=$(call vt,$(1))/route_slew.spef \
-	  WGS_ROUTE_SLEW_LIMIT=$(ROUTE_SLEW_LIMIT_$(1))) && \
+	  WGS_ROUTE_SLEW_LIMIT=$(ROUTE_SLEW_LIMIT_$(1)) WGS_ROUTE_MOVE_DRIVERS=1 \
+	  $(if $(ROUTE_BUFFERS_$(1)),WGS_ROUTE_BUFFERS=$(ROUTE_BUFFERS_$(1)))) && \
 	MALLOC_ARENA_MAX=2 $(call orfs,$(1),FLOW_VARIANT=vt run \
 	  RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=5_9_route_slew \
 	  WGS_ECO_ROUTE_IN=route_timed.odb)
+# Restarts at the second pass, on the repaired route that the first pass's route wrote.
+.PHONY: resv-route-slew
+resv-route-slew:
+	test $(call vt,wgs_resv)/5_route.odb -nt $(call vt,wgs_resv)/route_timing.spef || \
+	  { echo "no repaired route of wgs_resv in $(call vt,wgs_resv)"; exit 1; }
+	$(call route_slew,wgs_resv)
+	$(call orfs,wgs_resv,FLOW_VARIANT=vt do-finish do-gds)
+	$(call handoff_copy,resv)
+
 .PHONY: bank-vt-eco resv-vt-eco
 bank-vt-eco resv-vt-eco: %-vt-eco: %-finish
 	rm -rf $(call vt,wgs_$*) $(WORK)/wgs_$*/objects/asap7/wgs_$*/vt

@@ -173,6 +173,50 @@ set margin [expr { [info exists ::env(WGS_ROUTE_SETUP_MARGIN)] ? $::env(WGS_ROUT
 if { $buffering } {
   repair_design -slew_margin 0 -cap_margin 0
   utl::info FLW 759 "After buffering for slew and capacitance: [figures]."
+  # With WGS_ROUTE_MOVE_DRIVERS = 1 a buffer or inverter whose net is still over the limit and
+  # that cannot grow moves to the middle of its loads (the median of their x and of their y),
+  # and legalization below places it. On wgs_resv's repaired route the completed node's decode
+  # sat at one end of a 60 um column of 66 loads behind a BUFx16f that the repair had added: the
+  # far loads read 300 ps here and 320.7 ps at sign-off's FF, repair_design left the net as it
+  # was, and a larger driver did not change the far end's slew. The moved nets keep their old
+  # extraction until they are routed, so the figures after the move still count them.
+  if { [info exists ::env(WGS_ROUTE_MOVE_DRIVERS)] && $::env(WGS_ROUTE_MOVE_DRIVERS) == 1 } {
+    set centred 0
+    foreach inst [slew_drivers] {
+      set inputs 0
+      set output ""
+      foreach iterm [$inst getITerms] {
+        if { [$iterm isInputSignal] } { incr inputs }
+        if { [$iterm isOutputSignal] } { set output $iterm }
+      }
+      if { $inputs != 1 || $output == "" || [$output getNet] == "NULL"
+           || ([larger_cell $inst] != "" && [lsearch -exact $held [$inst getName]] < 0) } {
+        continue
+      }
+      set xs {}
+      set ys {}
+      foreach iterm [[$output getNet] getITerms] {
+        if { [$iterm getInst] == $inst } { continue }
+        set box [[$iterm getInst] getBBox]
+        lappend xs [expr { ([$box xMin] + [$box xMax]) / 2 }]
+        lappend ys [expr { ([$box yMin] + [$box yMax]) / 2 }]
+      }
+      if { [llength $xs] == 0 || [[$output getNet] getBTerms] != "" } { continue }
+      set xs [lsort -integer $xs]
+      set ys [lsort -integer $ys]
+      set middle [expr { [llength $xs] / 2 }]
+      set box [$inst getBBox]
+      set x [expr { [lindex $xs $middle] - [$box getDX] / 2 }]
+      set y [expr { [lindex $ys $middle] - [$box getDY] / 2 }]
+      set distance [expr { (abs($x - [$box xMin]) + abs($y - [$box yMin])) / 1000.0 }]
+      if { $distance < 5.0 } { continue }
+      $inst setLocation $x $y
+      incr centred
+      utl::info FLW 748 [format "%s (%s) moves %.1f um to the middle of its %d loads." \
+        [$inst getName] [[$inst getMaster] getName] $distance [llength $xs]]
+    }
+    utl::info FLW 747 "$centred drivers moved to the middle of their loads. [figures]."
+  }
   # Buffer removal is kept off so that the hold buffers on the SRAMs' write data stay. The slew
   # buffers above took the bank's hold from +3.7 to -10.9 ps, and the hold repair below brought
   # it to +10.0 ps on the estimate (rt-2).
