@@ -28,31 +28,34 @@ Every open item stands with its figure in `signoff/pending`.
 ## Status
 
 The RTL of every level is complete at `NODES` = 32. The latest record is
-runs/fourteenth_pass.rst.
+runs/fifteenth_pass.rst.
 
 - `wgs_resv` A0 at 91 x 163.59 um, rebuilt on the current RTL from an empty build folder: 47,288
   synthesized cells (synth-24), a clean route at 47.1% standard-cell utilization (route-30), the
   threshold ECO with its hold pass, and a repair on the route's own extraction that buffered
-  one long decode net for slew and rerouted 99 nets (rt-8, route-31, 0 violations, 47.1%).
-  The sign-off command's timing, parasitics, corners, routing and clock checks pass on it
-  (signoff-33, `--only`: +12.3 ps setup, +9.9 ps hold), and electrical fails on 5 pins at FF,
-  320.7 ps against 320 ps. The whole run on route-30, before that repair, failed on slew alone
-  (signoff-32: 40 pins up to 384.6 ps; all else passed, mutants 26 of 30 and 17 of 20). The
-  loop reads 156.2 ps (loop-7), and scan shift and the reset simulation pass. The flow now gives
-  that repair a 5% slew margin, not yet run. On the RTL at c59c9dd the partition was signed off
-  at 47.8% utilization (route-28, vt-15, signoff-28).
+  one long decode net for slew and rerouted 99 nets (rt-8, route-31, 0 violations, 47.1%;
+  repeated exactly as rt-10 and route-32). The sign-off command's timing, parasitics, corners,
+  routing and clock checks pass on it (signoff-33, `--only`: +12.3 ps setup, +9.9 ps hold), and
+  electrical fails on 5 pins at FF, 320.7 ps against 320 ps: wire slew at the far end of a 60 um
+  column of 66 loads behind a BUFx16f. The whole run on route-30, before that repair, failed on
+  slew alone (signoff-32: 40 pins up to 384.6 ps; all else passed, mutants 26 of 30 and 17 of
+  20). The loop reads 156.2 ps (loop-7), and scan shift and the reset simulation pass. The flow
+  now takes a second repair pass on the repaired route against a 288 ps limit, which moves that
+  buffer to the middle of its loads (rt-12); its route (route-33) had not ended when this pass
+  landed, and `make resv-route-slew` restarts it. On the RTL at c59c9dd the partition was
+  signed off at 47.8% utilization (route-28, vt-15, signoff-28).
 - `wgs_bank` at 180 x 163.59 um, unchanged in RTL, was built again from an empty folder with
   its second slew repair at global route (`grt_post.tcl`, grt-36) and routed (route-29: 2
-  violations after the router's last iteration). The route reads -230.5 ps into
-  `u_read.rd_data[63]`: the read data of `u_sram7` reaches its output mux 80 um away across
-  two SRAMs through a BUFx2, on a net of 79.2 fF. The threshold ECO brings it to -155.9 ps
-  (vt-16), and the repair on the route's own extraction buffers that net and estimates +10.6 ps
-  setup, +10.0 ps hold and 13 slew pins (rt-7). Its second route, a whole reroute of about four
-  hours, was stopped after 34 minutes in the thirteenth pass, and again in the fourteenth after
-  119 violations at its tenth iteration (about 5 h 40 min), when the pass landed; `make
-  bank-route-again` restarts there, and `make bank-route-again-finish` after it. Its last
-  sign-off figures are from the eleventh pass: -43.6 ps setup and -4.2 ps hold after the
-  threshold ECO, 288 slew pins (vt-13, signoff-27).
+  violations after the router's last iteration, -230.5 ps into `u_read.rd_data[63]`). After
+  the threshold ECO (vt-16) and the repair on the route's own extraction (rt-7), its second,
+  whole route ended with 0 violations (route-34: 58 min of pin access and 3 h 46 min of
+  detailed route) and was handed off with views. The flow's finish report reads -71.7 ps on
+  one endpoint, the same path: the read data of `u_sram7` reaches its output mux 80 um away
+  across two SRAMs through `place12308`, now a BUFx4f, on a net of 79.2 fF with 1,068 ps of
+  slew, which the repair upsized but did not buffer. The sign-off command's layout timing
+  checks on it (signoff-34, `--only`) read setup -71.7 ps at SS on that one endpoint, hold
+  passing at every corner, and 31 slew pins at SS (28 at TT and FF), worst 1,092 ps at
+  `_57481_/B`; its last whole sign-off run is of the first floorplan (signoff-15).
 - `wgs_top`: the RTL change at the top (`node_valid`) is not yet built. On the earlier RTL and
   the bank's tree-stage views it read +1.1 ps setup and -15.7 ps hold at global route
   (grt-35). It has not been routed in detail on the second floorplan.
@@ -76,8 +79,8 @@ node-write strobe.
 
 | Target (specification) | Goal | A0 measured | Run | B0 measured | Run |
 |---|---|---|---|---|---|
-| Main clock at SS, 0.63 V, 100 C with OCV | 1.111 ns, WNS >= 0 | `wgs_resv` +12.3 ps (sign-off's timing checks; +11.4 ps signed off on the RTL at c59c9dd); bank -49.4 ps (first floorplan), -43.6 ps routed on the second after the threshold ECO (sign-off, slack, clocks and electrical only); top +2.4 ps (first floorplan), +1.1 ps at global route on the second | signoff-33, signoff-28, signoff-19, signoff-27, signoff-16, grt-35 | `wgs_resv_b0` +15.9 ps (sign-off, RTL at c59c9dd) | signoff-31 |
-| Hold at FF | WNS >= 0 | `wgs_resv` +9.9 ps (sign-off's timing checks; +10.0 ps signed off on the RTL at c59c9dd); bank -1.3 ps (first floorplan), -4.2 ps on one endpoint on the second; top -42.7 ps on 494 shader-engine inputs | signoff-33, signoff-28, signoff-19, signoff-27, signoff-16 | `wgs_resv_b0` +10.3 ps (sign-off, RTL at c59c9dd) | signoff-31 |
+| Main clock at SS, 0.63 V, 100 C with OCV | 1.111 ns, WNS >= 0 | `wgs_resv` +12.3 ps (sign-off's timing checks; +11.4 ps signed off on the RTL at c59c9dd); bank -71.7 ps on one endpoint, routed on the committed outline after the repair on its route's extraction and a second route (sign-off's layout checks; -49.4 ps on the first floorplan); top +2.4 ps (first floorplan), +1.1 ps at global route on the second | signoff-33, signoff-28, signoff-34, signoff-19, signoff-16, grt-35 | `wgs_resv_b0` +15.9 ps (sign-off, RTL at c59c9dd) | signoff-31 |
+| Hold at FF | WNS >= 0 | `wgs_resv` +9.9 ps (sign-off's timing checks; +10.0 ps signed off on the RTL at c59c9dd); bank passes at every corner on the committed outline after its second route (sign-off's layout checks; -1.3 ps on the first floorplan); top -42.7 ps on 494 shader-engine inputs | signoff-33, signoff-28, signoff-34, signoff-19, signoff-16 | `wgs_resv_b0` +10.3 ps (sign-off, RTL at c59c9dd) | signoff-31 |
 | Reservation loop margin | >= 100 ps | 156.2 ps routed, judged by `make resv-loop` | loop-7 | 145.8 ps with the guard, judged by `make resv-loop LOOP_VARIANT=b0` | b0-loop-3 |
 | Records in and out per cycle (out with launch sizes of 4 or more and credits returned as fast as records are taken) | 4.0 | 4.0 and 4.0 on seeds 1, 13 and 16, judged by the run (13 and 16 read 3.9092 and 3.9383 before the lock-in fix); seeds 1 to 16 all 4.0 | bench `+test=workload +workload_seeds=1,13,16`, runs/throughput.rst | 4.0 and 4.0 with the guard at 0 | signoff-21 |
 | Grants per cycle | 1.0 | 1.0 (printed, not judged by the run) | bench `+test=workload` | 1.0 | signoff-21 |
@@ -86,7 +89,7 @@ node-write strobe.
 | Outline, queue bank | <= 29,520 um2 | 29,446 um2 (180 x 163.59), placed and through its tree | place-30, cts-46 | as A0 | |
 | Outline, `wgs_resv` | <= 14,896 um2 | 14,887 um2 (91 x 163.59) | vt-9 | as A0 | |
 | Outline, top | 2.5 to 3.5:1 | 3.46:1 (868 x 251.16) through global route, not routed in detail; routed top is 2.29:1 | grt-31, route-15 | as A0 | |
-| Utilization, queue bank | 45% +/- 1.5 | 45.3% after the tree on the committed outline, not routed; 49.9% routed on the first floorplan | cts-46, levels-2 | | |
+| Utilization, queue bank | 45% +/- 1.5 | 46.8% routed on the committed outline (7,586.6 um2 of standard cells over 16,214.3 um2 of core less SRAMs), 0.3 points over; 45.3% after the tree; 49.9% routed on the first floorplan | route-34, cts-46, levels-2 | | |
 | Utilization, `wgs_resv` | 46% +/- 1.5 | 47.1% routed (the flow's standard-cell figure on the plan's basis, core less SRAMs); 47.8% on the RTL at c59c9dd | route-31, route-28 | not routed on the current A0 | |
 | Channels between partitions | <= 12 um | 11.95 to 12.0 um | `make top-check` | as A0 | |
 | SLVT share | <= 25% of cells | `wgs_resv` 8.6% (4,217 of 49,211); bank 11.2% and top 3.3% (first floorplan) | vt-8, levels-3 | | |
