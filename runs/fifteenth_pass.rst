@@ -59,17 +59,18 @@ places it; and the nets of the cells that changed are routed again (rt-12)::
 The moved net keeps its old extraction until it is routed, so the estimate still counts its
 19 pins.
 
-The route of that pass (route-33) did not end before the pass landed. Its first attempt went
-from 205 to 18 violations and stopped on DRT-1231 at ``u_ledger.reserved[11]``'s D pin; the
-handler in ``eco_route.tcl`` cleared 55 more nets, and the second attempt ended at 18
-violations again, 14 of them metal spacing on M1 and M2 between the clock trunk nets
-(``clknet_0_clk``, ``clknet_1_0_0_clk``, ``clknet_1_1_0_clk``) and signal or supply wires. The
-DRT-1231 handler clears the clock nets on the cells round the pin, so that the trunk was routed
-again among the kept wires; that reading is from the route's violation report and the handler's
-code, and was not tested further. The third attempt, with the 12 nets of those violations
-cleared, was in its first iterations (121 violations after iteration 0) when the pass landed,
-and was stopped. The legalization after the move also fell back to its wide search (500 sites
-and 100 rows), which moved seven more cells.
+The route of that pass (route-33) did not end clean. Its first attempt went from 205 to 18
+violations and stopped on DRT-1231 at ``u_ledger.reserved[11]``'s D pin; the handler in
+``eco_route.tcl`` cleared 55 more nets, and the second attempt ended at 18 violations, 14 of
+them metal spacing on M1 and M2 between the clock trunk nets (``clknet_0_clk``,
+``clknet_1_0_0_clk``, ``clknet_1_1_0_clk``) and signal or supply wires. The third attempt, with
+the 12 signal nets of those violations cleared, ended at the same 18 (121, 27, 21, then 18 for
+40 iterations), and the script stopped with FLW-0733. The DRT-1231 handler clears the clock nets
+on the cells round the pin, so the trunk was routed again among the kept wires, and the retry
+after leftover violations clears signal nets only, so the trunk's violations stay. That reading
+is from the route's violation report and the script's code; it was not tested. The legalization
+after the move also fell back to its wide search (500 sites and 100 rows), which moved seven
+more cells.
 
 ``make resv-route-slew`` restarts from route-32, which the stopped route left in place. So
 ``wgs_resv`` A0 on the current RTL is not yet signed off: its last whole run is signoff-32
@@ -116,9 +117,9 @@ capacitance pin. Parasitics, corners and routing pass.
 Not done in this pass
 ---------------------
 
-- ``wgs_resv`` A0's route of the second repair pass (route-33, stopped) and its whole sign-off
-  run; ``make resv-route-slew`` restarts from route-32. The DRT-1231 handler's clearing of
-  clock nets round the pin is a likely cause of the violations that the route kept, not tested.
+- ``wgs_resv`` A0's route of the second repair pass, clean, and its whole sign-off run; ``make
+  resv-route-slew`` restarts from route-32. Either the DRT-1231 handler keeps the clock nets
+  or the retry clears the clock nets in leftover violations too.
 - B0 on the current A0: it waits for the A0 that is signed off.
 - The bank: a repeater on ``net12307`` along its routed path, or a placement that keeps the read
   mux of ``rd_data[63]`` nearer ``u_sram7``, then its whole sign-off run. The 30 other slew

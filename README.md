@@ -41,8 +41,9 @@ runs/fifteenth_pass.rst.
   slew alone (signoff-32: 40 pins up to 384.6 ps; all else passed, mutants 26 of 30 and 17 of
   20). The loop reads 156.2 ps (loop-7), and scan shift and the reset simulation pass. The flow
   now takes a second repair pass on the repaired route against a 288 ps limit, which moves that
-  buffer to the middle of its loads (rt-12); its route (route-33) had not ended when this pass
-  landed, and `make resv-route-slew` restarts it. On the RTL at c59c9dd the partition was
+  buffer to the middle of its loads (rt-12); its route (route-33) ended with 18 violations
+  against the clock trunk, which the route's retry after a pin-access error had routed again,
+  and `make resv-route-slew` restarts from route-32. On the RTL at c59c9dd the partition was
   signed off at 47.8% utilization (route-28, vt-15, signoff-28).
 - `wgs_bank` at 180 x 163.59 um, unchanged in RTL, was built again from an empty folder with
   its second slew repair at global route (`grt_post.tcl`, grt-36) and routed (route-29: 2
