@@ -112,7 +112,8 @@ The sign-off command's layout timing checks on the handed-off bank (signoff-34: 
 parasitics,electrical,slack,corners,routing,clocks``) read setup -71.7 ps at SS on that one
 endpoint of 21,596, hold passing at every corner and mode, and 31 slew pins at SS (28 at TT and
 FF), worst 1,092 ps at ``_57481_/B`` and next 551.5 ps at ``_40282_/A1``, with no
-capacitance pin. Parasitics, corners and routing pass.
+capacitance pin. Parasitics, corners and routing pass. Its clocks check had not ended after 40 minutes
+when the pass landed, so the bank's clock figures are still those of signoff-27.
 
 Not done in this pass
 ---------------------
