@@ -91,6 +91,11 @@ ROUTE_BUFFERS_wgs_resv ?= 1
 # buffer that cannot grow moves to the middle of its loads (WGS_ROUTE_MOVE_DRIVERS), and the
 # nets on the cells that changed are routed again. make resv-route-slew restarts there.
 ROUTE_SLEW_LIMIT_wgs_resv ?= 288
+# The bank takes the same pass with buffering. Its first pass only resizes in place, and on its
+# second route (route-34) the upsized place12308 (BUFx4f) still drives one load 80 um away across
+# u_sram7 and u_sram2 with 1,068 ps of slew, the one setup miss (-71.7 ps) and the worst of the
+# 31 slew pins of signoff-34. make bank-route-slew restarts there.
+ROUTE_SLEW_LIMIT_wgs_bank ?= 288
 
 # wgs_resv's route also takes the hold pass of vt_eco.tcl (WGS_VT_HOLD): with the RTL of the
 # twelfth pass its scan input scan_in[0] reached the chain's first flop at -5.5 ps at SS, where
@@ -105,24 +110,24 @@ route_timing = $(call orfs,$(1),FLOW_VARIANT=vt run RUN_SCRIPT=$(CURDIR)/flow/sc
 	MALLOC_ARENA_MAX=2 $(call orfs,$(1),FLOW_VARIANT=vt run \
 	  RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=5_7_route_again \
 	  WGS_ECO_ROUTE_IN=route_timed.odb)
-# The second pass on the repaired route (vt/5_route.odb, written by eco_route.tcl).
+# The second pass on the repaired route (vt/5_route.odb, written by eco_route.tcl), with buffering
+# at both levels. It writes vt/route_timed.odb anew, the restart point of bank-route-again.
 route_slew = $(call orfs,$(1),FLOW_VARIANT=vt run RUN_SCRIPT=$(CURDIR)/flow/scripts/extract_spef.tcl \
 	  RUN_LOG_NAME_STEM=5_8_extract WGS_SPEF_OUT=$(call vt,$(1))/route_slew.spef) && \
 	$(call orfs,$(1),FLOW_VARIANT=vt run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_timing.tcl \
 	  RUN_LOG_NAME_STEM=5_8_route_slew WGS_ROUTE_SPEF=$(call vt,$(1))/route_slew.spef \
-	  WGS_ROUTE_SLEW_LIMIT=$(ROUTE_SLEW_LIMIT_$(1)) WGS_ROUTE_MOVE_DRIVERS=1 \
-	  $(if $(ROUTE_BUFFERS_$(1)),WGS_ROUTE_BUFFERS=$(ROUTE_BUFFERS_$(1)))) && \
+	  WGS_ROUTE_SLEW_LIMIT=$(ROUTE_SLEW_LIMIT_$(1)) WGS_ROUTE_MOVE_DRIVERS=1 WGS_ROUTE_BUFFERS=1) && \
 	MALLOC_ARENA_MAX=2 $(call orfs,$(1),FLOW_VARIANT=vt run \
 	  RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=5_9_route_slew \
 	  WGS_ECO_ROUTE_IN=route_timed.odb)
 # Restarts at the second pass, on the repaired route that the first pass's route wrote.
-.PHONY: resv-route-slew
-resv-route-slew:
-	test $(call vt,wgs_resv)/5_route.odb -nt $(call vt,wgs_resv)/route_timing.spef || \
-	  { echo "no repaired route of wgs_resv in $(call vt,wgs_resv)"; exit 1; }
-	$(call route_slew,wgs_resv)
-	$(call orfs,wgs_resv,FLOW_VARIANT=vt do-finish do-gds)
-	$(call handoff_copy,resv)
+.PHONY: bank-route-slew resv-route-slew
+bank-route-slew resv-route-slew: %-route-slew:
+	test $(call vt,wgs_$*)/5_route.odb -nt $(call vt,wgs_$*)/route_timing.spef || \
+	  { echo "no repaired route of wgs_$* in $(call vt,wgs_$*)"; exit 1; }
+	$(call route_slew,wgs_$*)
+	$(call orfs,wgs_$*,FLOW_VARIANT=vt do-finish do-gds)
+	$(call handoff_copy,$*)
 
 .PHONY: bank-vt-eco resv-vt-eco
 bank-vt-eco resv-vt-eco: %-vt-eco: %-finish

@@ -43,8 +43,11 @@ if { [info exists ::env(WGS_ECO_ROUTE_ALL)] && $::env(WGS_ECO_ROUTE_ALL) == 1 } 
 # nets lose their wires as well, and the router starts again. The router can also stop in a later
 # iteration with "Pin <inst>/<pin> does not have access point", when it rips up a net whose pin
 # access was planned among wires that stay (b0-route-3: no cell near that pin had changed). Then
-# every signal and clock net on a cell within 2 um and one row of that instance loses its wire, so
-# that pin access is planned again without them.
+# every signal net on a cell within 2 um and one row of that instance loses its wire, so that pin
+# access is planned again without them. Clock nets keep their wires here and in the retry below
+# unless WGS_ECO_CLEAR_CLOCKS = 1: when the handler also cleared the clock nets near such a pin,
+# the router laid three trunk nets again under their double-spacing rule and ended at 18
+# violations against the supply rails and the signal wires beside them (route-33).
 set attempt 1
 while { 1 } {
   utl::teeStringBegin
@@ -81,7 +84,7 @@ while { 1 } {
       }
       foreach iterm [$other getITerms] {
         set net [$iterm getNet]
-        if { $net != "NULL" && [lsearch -exact {SIGNAL CLOCK} [$net getSigType]] >= 0 } {
+        if { $net != "NULL" && [lsearch -exact $clock_types [$net getSigType]] >= 0 } {
           lappend names [$net getName]
         }
       }
@@ -104,8 +107,8 @@ while { 1 } {
   incr attempt
 }
 # A route that ends with violations that the router no longer mends goes again once with the
-# wires of every signal and clock net in the report cleared (b0-route-4 kept 88 from its fourth
-# iteration to its last).
+# wires of every signal net in the report cleared, clock nets too with WGS_ECO_CLEAR_CLOCKS = 1
+# (b0-route-4 kept 88 from its fourth iteration to its last).
 set violations [detailed_route_num_drvs]
 if { $violations > 0 && $attempt < 5 } {
   set fh [open $::env(REPORTS_DIR)/b0_route_drc.rpt]
@@ -114,7 +117,7 @@ if { $violations > 0 && $attempt < 5 } {
   set cleared 0
   foreach { item name } [regexp -all -inline {net:(\S+)} $report] {
     set net [$block findNet $name]
-    if { $net != "NULL" && [lsearch -exact {SIGNAL CLOCK} [$net getSigType]] >= 0
+    if { $net != "NULL" && [lsearch -exact $clock_types [$net getSigType]] >= 0
          && [$net getWire] != "NULL" } {
       if { [$net getSigType] == "CLOCK" } {
         incr cleared_clocks
@@ -124,7 +127,7 @@ if { $violations > 0 && $attempt < 5 } {
     }
   }
   if { $cleared == 0 } {
-    utl::error FLW 737 "The ECO's route left $violations violations on no signal or clock net's wire."
+    utl::error FLW 737 "The ECO's route left $violations violations on no wire that it may clear."
   }
   utl::warn FLW 738 "The route left $violations violations; $cleared nets in them lose their wires and the route goes again."
   detailed_route -output_drc $::env(REPORTS_DIR)/b0_route_drc.rpt -verbose 1

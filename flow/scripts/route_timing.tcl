@@ -93,8 +93,28 @@ proc slew_drivers { } {
   sta::with_output_to_variable text { report_check_types -max_slew -violators }
   set drivers [dict create]
   set count 0
+  set unread {}
   foreach line [split $text "\n"] {
+    # A port over the limit counts; an output port's net is repaired at the cell that drives it.
+    if { [regexp {^([^/\s]+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)$} $line -> port] } {
+      incr count
+      set bterm [$::block findBTerm [string map {\\ {}} $port]]
+      if { $bterm == "NULL" } {
+        utl::error FLW 997 "Slew report names the port $port, which the block lacks."
+      }
+      if { [$bterm getIoType] == "OUTPUT" && [$bterm getNet] != "NULL" } {
+        foreach other [[$bterm getNet] getITerms] {
+          if { [$other isOutputSignal] } {
+            dict set drivers [[$other getInst] getName] [$other getInst]
+          }
+        }
+      }
+      continue
+    }
     if { ![regexp {^(\S+)/(\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)$} $line -> name pin] } {
+      if { [string match {*VIOLATED*} $line] } {
+        lappend unread $line
+      }
       continue
     }
     incr count
@@ -119,7 +139,7 @@ proc slew_drivers { } {
     }
   }
   if { $count != [sta::max_slew_violation_count] } {
-    utl::error FLW 753 "Read $count slew violations from the report, where the timer counts [sta::max_slew_violation_count]."
+    utl::error FLW 753 "Read $count slew violations from the report, where the timer counts [sta::max_slew_violation_count]; unread: [join $unread {; }]"
   }
   return [dict values $drivers]
 }
@@ -175,7 +195,9 @@ if { $buffering } {
   utl::info FLW 759 "After buffering for slew and capacitance: [figures]."
   # With WGS_ROUTE_MOVE_DRIVERS = 1 a buffer or inverter whose net is still over the limit and
   # that cannot grow moves to the middle of its loads (the median of their x and of their y),
-  # and legalization below places it. On wgs_resv's repaired route the completed node's decode
+  # and legalization below places it. One with a single load moves halfway between the driver
+  # of its input and that load, as a repeater: at the load itself the whole wire would pass to
+  # its input net, which on the bank is an SRAM's read data pin. On wgs_resv's repaired route the completed node's decode
   # sat at one end of a 60 um column of 66 loads behind a BUFx16f that the repair had added: the
   # far loads read 300 ps here and 320.7 ps at sign-off's FF, repair_design left the net as it
   # was, and a larger driver did not change the far end's slew. The moved nets keep their old
@@ -206,13 +228,37 @@ if { $buffering } {
       set ys [lsort -integer $ys]
       set middle [expr { [llength $xs] / 2 }]
       set box [$inst getBBox]
-      set x [expr { [lindex $xs $middle] - [$box getDX] / 2 }]
-      set y [expr { [lindex $ys $middle] - [$box getDY] / 2 }]
+      set x [lindex $xs $middle]
+      set y [lindex $ys $middle]
+      if { [llength $xs] == 1 } {
+        set source ""
+        foreach iterm [$inst getITerms] {
+          if { [$iterm isInputSignal] && [$iterm getNet] != "NULL" } {
+            foreach other [[$iterm getNet] getITerms] {
+              if { [$other isOutputSignal] } {
+                lassign [$other getAvgXY] found sx sy
+                if { $found } { set source [list $sx $sy] }
+              }
+            }
+            foreach bterm [[$iterm getNet] getBTerms] {
+              set edge [$bterm getBBox]
+              set source [list [expr { ([$edge xMin] + [$edge xMax]) / 2 }] \
+                [expr { ([$edge yMin] + [$edge yMax]) / 2 }]]
+            }
+          }
+        }
+        if { $source != "" } {
+          set x [expr { ($x + [lindex $source 0]) / 2 }]
+          set y [expr { ($y + [lindex $source 1]) / 2 }]
+        }
+      }
+      set x [expr { $x - [$box getDX] / 2 }]
+      set y [expr { $y - [$box getDY] / 2 }]
       set distance [expr { (abs($x - [$box xMin]) + abs($y - [$box yMin])) / 1000.0 }]
       if { $distance < 5.0 } { continue }
       $inst setLocation $x $y
       incr centred
-      utl::info FLW 748 [format "%s (%s) moves %.1f um to the middle of its %d loads." \
+      utl::info FLW 748 [format "%s (%s) moves %.1f um towards the middle of its %d loads." \
         [$inst getName] [[$inst getMaster] getName] $distance [llength $xs]]
     }
     utl::info FLW 747 "$centred drivers moved to the middle of their loads. [figures]."
@@ -227,7 +273,27 @@ if { $buffering } {
   }
   repair_timing -hold -hold_margin $hold_margin
   set_dont_use $::env(DONT_USE_CELLS)
-  if { [catch { detailed_placement }] } {
+  # Legalization moves only the cells that this stage added, resized or moved: the others are
+  # locked around it, so that their nets, the clock nets of the registers among them too, keep
+  # their wires. Unlocked, the legalizer fell back to its wide search on wgs_resv and moved
+  # seven cells beside the moved buffer (rt-12). Where the changed cells find no room among
+  # locked neighbours, the neighbours are freed again and the count of moved cells says so.
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { [$inst getPlacementStatus] == "PLACED" && [dict exists $masters $name]
+         && [dict get $masters $name] == [$inst getMaster]
+         && [dict get $places $name] == [$inst getLocation] } {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  set legal [expr { ![catch { detailed_placement }] || ![catch { detailed_placement -max_displacement {3000 400} }] }]
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  if { !$legal } {
+    utl::warn FLW 996 "The changed cells found no room among locked neighbours; the neighbours move too."
     detailed_placement -max_displacement {3000 400}
   }
   utl::info FLW 756 "Setup repair with buffers, legalized: [figures]."
