@@ -111,21 +111,33 @@ route_timing = $(call orfs,$(1),FLOW_VARIANT=vt run RUN_SCRIPT=$(CURDIR)/flow/sc
 	  RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=5_7_route_again \
 	  WGS_ECO_ROUTE_IN=route_timed.odb)
 # The second pass on the repaired route (vt/5_route.odb, written by eco_route.tcl), with buffering
-# at both levels. It writes vt/route_timed.odb anew, the restart point of bank-route-again.
+# at both levels. It writes vt/route_timed.odb anew, the restart point of bank-route-again. Its
+# route clears every signal wire at both levels (WGS_ECO_ROUTE_ALL): around the kept wires the
+# 12 nets of wgs_resv's pass stopped on DRT-1231 and then held 16 to 18 violations from one
+# iteration to the next, twice (route-33, route-35), where a whole route of wgs_resv ends clean
+# in about an hour.
+route_slew_route = MALLOC_ARENA_MAX=2 $(call orfs,$(1),FLOW_VARIANT=vt run \
+	  RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=5_9_route_slew \
+	  WGS_ECO_ROUTE_IN=route_timed.odb WGS_ECO_ROUTE_ALL=1)
 route_slew = $(call orfs,$(1),FLOW_VARIANT=vt run RUN_SCRIPT=$(CURDIR)/flow/scripts/extract_spef.tcl \
 	  RUN_LOG_NAME_STEM=5_8_extract WGS_SPEF_OUT=$(call vt,$(1))/route_slew.spef) && \
 	$(call orfs,$(1),FLOW_VARIANT=vt run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_timing.tcl \
 	  RUN_LOG_NAME_STEM=5_8_route_slew WGS_ROUTE_SPEF=$(call vt,$(1))/route_slew.spef \
 	  WGS_ROUTE_SLEW_LIMIT=$(ROUTE_SLEW_LIMIT_$(1)) WGS_ROUTE_MOVE_DRIVERS=1 WGS_ROUTE_BUFFERS=1) && \
-	MALLOC_ARENA_MAX=2 $(call orfs,$(1),FLOW_VARIANT=vt run \
-	  RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=5_9_route_slew \
-	  WGS_ECO_ROUTE_IN=route_timed.odb)
-# Restarts at the second pass, on the repaired route that the first pass's route wrote.
-.PHONY: bank-route-slew resv-route-slew
+	$(call route_slew_route,$(1))
+# Restarts at the second pass, on the repaired route that the first pass's route wrote;
+# %-route-slew-again restarts at the second pass's route, on its sizing (route_timed.odb).
+.PHONY: bank-route-slew resv-route-slew bank-route-slew-again resv-route-slew-again
 bank-route-slew resv-route-slew: %-route-slew:
 	test $(call vt,wgs_$*)/5_route.odb -nt $(call vt,wgs_$*)/route_timing.spef || \
 	  { echo "no repaired route of wgs_$* in $(call vt,wgs_$*)"; exit 1; }
 	$(call route_slew,wgs_$*)
+	$(call orfs,wgs_$*,FLOW_VARIANT=vt do-finish do-gds)
+	$(call handoff_copy,$*)
+bank-route-slew-again resv-route-slew-again: %-route-slew-again:
+	test $(call vt,wgs_$*)/route_timed.odb -nt $(call vt,wgs_$*)/route_slew.spef || \
+	  { echo "no sized second pass of wgs_$* in $(call vt,wgs_$*)"; exit 1; }
+	$(call route_slew_route,wgs_$*)
 	$(call orfs,wgs_$*,FLOW_VARIANT=vt do-finish do-gds)
 	$(call handoff_copy,$*)
 
