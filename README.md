@@ -15,36 +15,28 @@ reservation guard and a commit check to `wgs_resv` by two ECOs.
 The top's second floorplan, placed on the 163.59 um partitions' views with the clock trunk's
 taps and the partitions' slew limit (the placement of cts-52, `make top-image`): the five
 partitions in one row, 868 x 251.16 um, with the south band below and the north strip above.
-The routed picture `doc/images/wgs_resv_routed.png` is of the current RTL (route-31,
-`make resv-routed-picture`); `wgs_bank_routed.png` is of the second floorplan on the RTL
-before the twelfth pass, whose bank is unchanged (vt-13), and `wgs_top_routed.png` of the
-first floorplan (vt-6).
+The routed picture `doc/images/wgs_resv_routed.png` is of the current RTL (route-37,
+`make resv-routed-picture`); `wgs_bank_routed.png` is of the bank's second route on the
+committed outline (route-34), and `wgs_top_routed.png` of the first floorplan (vt-6).
 
-**The design is not signed off.** `wgs_resv` A0 (signoff-28) and B0 (signoff-31) were signed
-off on the RTL at c59c9dd. On the current RTL, the checks run on `wgs_resv` A0's final layout
-fail only on 5 slew pins at FF, 0.7 ps over (signoff-33), and B0 is not yet built on it. The bank and the top, at A0 and B0, are not signed off.
+**The design is not signed off.** `wgs_resv` A0 is signed off on the current RTL (signoff-37);
+B0 was signed off on the RTL at c59c9dd (signoff-31) and is not yet built on the current A0.
+The bank and the top, at A0 and B0, are not signed off.
 Every open item stands with its figure in `signoff/pending`.
 
 ## Status
 
 The RTL of every level is complete at `NODES` = 32. The latest record is
-runs/fifteenth_pass.rst.
+runs/sixteenth_pass.rst.
 
-- `wgs_resv` A0 at 91 x 163.59 um, rebuilt on the current RTL from an empty build folder: 47,288
-  synthesized cells (synth-24), a clean route at 47.1% standard-cell utilization (route-30), the
-  threshold ECO with its hold pass, and a repair on the route's own extraction that buffered
-  one long decode net for slew and rerouted 99 nets (rt-8, route-31, 0 violations, 47.1%;
-  repeated exactly as rt-10 and route-32). The sign-off command's timing, parasitics, corners,
-  routing and clock checks pass on it (signoff-33, `--only`: +12.3 ps setup, +9.9 ps hold), and
-  electrical fails on 5 pins at FF, 320.7 ps against 320 ps: wire slew at the far end of a 60 um
-  column of 66 loads behind a BUFx16f. The whole run on route-30, before that repair, failed on
-  slew alone (signoff-32: 40 pins up to 384.6 ps; all else passed, mutants 26 of 30 and 17 of
-  20). The loop reads 156.2 ps (loop-7), and scan shift and the reset simulation pass. The flow
-  now takes a second repair pass on the repaired route against a 288 ps limit, which moves that
-  buffer to the middle of its loads (rt-12); its route (route-33) ended with 18 violations
-  against the clock trunk, which the route's retry after a pin-access error had routed again,
-  and `make resv-route-slew` restarts from route-32. On the RTL at c59c9dd the partition was
-  signed off at 47.8% utilization (route-28, vt-15, signoff-28).
+- `wgs_resv` A0 at 91 x 163.59 um is signed off on the current RTL (SIGNOFF PASS,
+  signoff-37): setup +19.3 ps at SS, hold +9.7 ps at FF, no pin over the slew limit (worst
+  278.4 ps), 47.1% standard-cell utilization, mutants 26 of 30 and 17 of 20. It was rebuilt
+  from an empty build folder (synth-24, route-30), went through the threshold ECO with its hold
+  pass and the repair on the route's own extraction (rt-8, route-31), and then through the
+  second repair pass against 288 ps, which moved the BUFx16f of the completed node's decode to
+  the middle of its 66 loads (rt-13), and a whole route (route-37, 0 violations). The loop
+  reads 151.5 ps (loop-8), and scan shift and the reset simulation pass.
 - `wgs_bank` at 180 x 163.59 um, unchanged in RTL, was built again from an empty folder with
   its second slew repair at global route (`grt_post.tcl`, grt-36) and routed (route-29: 2
   violations after the router's last iteration, -230.5 ps into `u_read.rd_data[63]`). After
@@ -56,10 +48,15 @@ runs/fifteenth_pass.rst.
   slew, which the repair upsized but did not buffer. The sign-off command's layout timing
   checks on it (signoff-34, `--only`) read setup -71.7 ps at SS on that one endpoint, hold
   passing at every corner, and 31 slew pins at SS (28 at TT and FF), worst 1,092 ps at
-  `_57481_/B`; its last whole sign-off run is of the first floorplan (signoff-15).
-- `wgs_top`: the RTL change at the top (`node_valid`) is not yet built. On the earlier RTL and
-  the bank's tree-stage views it read +1.1 ps setup and -15.7 ps hold at global route
-  (grt-35). It has not been routed in detail on the second floorplan.
+  `_57481_/B`; its last whole sign-off run is of the first floorplan (signoff-15). A second
+  repair pass on that route's extraction, with buffering and a move of `place12308` halfway
+  to its load, estimated +10.8 ps (rt-15); its whole route (`make bank-route-slew-again`
+  restarts there) was killed by the out-of-memory handler in its first iteration (route-36).
+- `wgs_top` on the current RTL, on the bank's route-34 views and `wgs_resv`'s route-31 views:
+  no overflow at global route, setup -0.35 ps on one endpoint into `u_bank3`, hold -3.1 ps on
+  two, and 86 slew pins, the worst the banks' `rcmd_node[5]`, a constant bit of `wgs_resv`'s
+  port that the top's repair did not buffer (grt-38). Its detailed route on the second
+  floorplan was stopped in its first iteration (route-38), so the top is not routed on it.
 - B0 (`wgs_resv_b0`) was signed off on the A0 of the RTL at c59c9dd: the ECO added 297 cells
   (limit 300), both routes kept A0's clock wiring, and B0 ended with the threshold ECO (SIGNOFF
   PASS, signoff-31: +15.9 ps setup, +10.3 ps hold; loop 145.8 ps, b0-loop-3; clock arrival at
@@ -76,13 +73,13 @@ estimates. `wgs_resv` A0 figures are of the current RTL where their run is of th
 pass (route-30 and later); `wgs_resv_b0` figures are of the RTL at c59c9dd, which differs from
 the current one only in how `wgs_resv` judges the enabling write's wait; the bank and top
 figures are of the RTL before the twelfth pass, which differs in `wgs_resv` and the top's
-node-write strobe.
+node-write strobe, except the top's figures of grt-38 and cts-56, which are of the current RTL.
 
 | Target (specification) | Goal | A0 measured | Run | B0 measured | Run |
 |---|---|---|---|---|---|
-| Main clock at SS, 0.63 V, 100 C with OCV | 1.111 ns, WNS >= 0 | `wgs_resv` +12.3 ps (sign-off's timing checks; +11.4 ps signed off on the RTL at c59c9dd); bank -71.7 ps on one endpoint, routed on the committed outline after the repair on its route's extraction and a second route (sign-off's layout checks; -49.4 ps on the first floorplan); top +2.4 ps (first floorplan), +1.1 ps at global route on the second | signoff-33, signoff-28, signoff-34, signoff-19, signoff-16, grt-35 | `wgs_resv_b0` +15.9 ps (sign-off, RTL at c59c9dd) | signoff-31 |
-| Hold at FF | WNS >= 0 | `wgs_resv` +9.9 ps (sign-off's timing checks; +10.0 ps signed off on the RTL at c59c9dd); bank passes at every corner on the committed outline after its second route (sign-off's layout checks; -1.3 ps on the first floorplan); top -42.7 ps on 494 shader-engine inputs | signoff-33, signoff-28, signoff-34, signoff-19, signoff-16 | `wgs_resv_b0` +10.3 ps (sign-off, RTL at c59c9dd) | signoff-31 |
-| Reservation loop margin | >= 100 ps | 156.2 ps routed, judged by `make resv-loop` | loop-7 | 145.8 ps with the guard, judged by `make resv-loop LOOP_VARIANT=b0` | b0-loop-3 |
+| Main clock at SS, 0.63 V, 100 C with OCV | 1.111 ns, WNS >= 0 | `wgs_resv` +19.3 ps (signed off; +11.4 ps signed off on the RTL at c59c9dd); bank -71.7 ps on one endpoint, routed on the committed outline after the repair on its route's extraction and a second route (sign-off's layout checks; -49.4 ps on the first floorplan); top +2.4 ps (first floorplan), -0.35 ps on one endpoint at global route on the second with the current RTL | signoff-37, signoff-28, signoff-34, signoff-19, signoff-16, grt-38 | `wgs_resv_b0` +15.9 ps (sign-off, RTL at c59c9dd) | signoff-31 |
+| Hold at FF | WNS >= 0 | `wgs_resv` +9.7 ps (signed off; +10.0 ps signed off on the RTL at c59c9dd); bank passes at every corner on the committed outline after its second route (sign-off's layout checks; -1.3 ps on the first floorplan); top -42.7 ps on 494 shader-engine inputs (first floorplan), -3.1 ps on two endpoints at global route on the second with the current RTL | signoff-37, signoff-28, signoff-34, signoff-19, signoff-16, grt-38 | `wgs_resv_b0` +10.3 ps (sign-off, RTL at c59c9dd) | signoff-31 |
+| Reservation loop margin | >= 100 ps | 151.5 ps routed, judged by `make resv-loop` | loop-8 | 145.8 ps with the guard, judged by `make resv-loop LOOP_VARIANT=b0` | b0-loop-3 |
 | Records in and out per cycle (out with launch sizes of 4 or more and credits returned as fast as records are taken) | 4.0 | 4.0 and 4.0 on seeds 1, 13 and 16, judged by the run (13 and 16 read 3.9092 and 3.9383 before the lock-in fix); seeds 1 to 16 all 4.0 | bench `+test=workload +workload_seeds=1,13,16`, runs/throughput.rst | 4.0 and 4.0 with the guard at 0 | signoff-21 |
 | Grants per cycle | 1.0 | 1.0 (printed, not judged by the run) | bench `+test=workload` | 1.0 | signoff-21 |
 | Grant latency | <= 5 cycles | 5 cycles, asserted on every request | bench, every run | 5 cycles | signoff-21 |
@@ -91,15 +88,15 @@ node-write strobe.
 | Outline, `wgs_resv` | <= 14,896 um2 | 14,887 um2 (91 x 163.59) | vt-9 | as A0 | |
 | Outline, top | 2.5 to 3.5:1 | 3.46:1 (868 x 251.16) through global route, not routed in detail; routed top is 2.29:1 | grt-31, route-15 | as A0 | |
 | Utilization, queue bank | 45% +/- 1.5 | 46.8% routed on the committed outline (7,586.6 um2 of standard cells over 16,214.3 um2 of core less SRAMs), 0.3 points over; 45.3% after the tree; 49.9% routed on the first floorplan | route-34, cts-46, levels-2 | | |
-| Utilization, `wgs_resv` | 46% +/- 1.5 | 47.1% routed (the flow's standard-cell figure on the plan's basis, core less SRAMs); 47.8% on the RTL at c59c9dd | route-31, route-28 | not routed on the current A0 | |
+| Utilization, `wgs_resv` | 46% +/- 1.5 | 47.1% routed (the flow's standard-cell figure on the plan's basis, core less SRAMs); 47.8% on the RTL at c59c9dd | route-37, route-28 | not routed on the current A0 | |
 | Channels between partitions | <= 12 um | 11.95 to 12.0 um | `make top-check` | as A0 | |
 | SLVT share | <= 25% of cells | `wgs_resv` 8.6% (4,217 of 49,211); bank 11.2% and top 3.3% (first floorplan) | vt-8, levels-3 | | |
-| Static IR drop | <= 3% per rail (2% top, 1% partition) | `wgs_resv` within its share (sign-off); bank 0.53%; top 3.58% VDD and 4.65% VSS (first floorplan) | signoff-22, signoff-15, signoff-16 | | |
+| Static IR drop | <= 3% per rail (2% top, 1% partition) | `wgs_resv` 0.43% VDD and 0.52% VSS (sign-off); bank 0.53%; top 3.58% VDD and 4.65% VSS (first floorplan) | signoff-37, signoff-15, signoff-16 | | |
 | Hold cells by class | 1 to 2 a path end between levels and from inputs, 5% of cells inside | `wgs_resv` 387 for 293 input ends, 0.5% inside (routed); bank 1,729 for 1,729 input ends, 1.2% inside (tree stage); top 3,047 for 2,259 input ends, 4 between levels, 3.9% inside (tree stage) | vt-8, cts-46, cts-47 | | |
 | Clock insertion at the top | about 650 ps | 642.8 to 707.1 ps with the clock trunk at the tree stage; about 1,250 ps without it | cts-50, cts-41 | | |
-| Size | synthesized cells within 1.5 times each level's setting | bank 40,757 (44,000), `wgs_resv` 47,286 (36,000; 47,913 on the RTL at c59c9dd), top about 13,700 (26,000) | synth-9, signoff-32 | `wgs_resv` 46,249 before the lock-in fix | synth-22 |
-| Coverage | 90% of lines and branches | `wgs_resv`: 100% of lines and branches | signoff-32 | `wgs_resv_b0`: 100% of lines and branches | signoff-31 |
-| Mutants caught | 85% of 30 and 70% of 20 | `wgs_resv`: 26 of 30 and 17 of 20, survivors 6, 8, 18, 20, 104, 105 and 110 (the twelfth pass's list, less 93), runs/twelfth_pass.rst; `wgs_top`: 28 of 30 and 19 of 20, 3 survivors listed in runs/thirteenth_pass.rst | signoff-32, fn-2 | `wgs_resv_b0`: 26 of 30 and 18 of 20, 6 survivors listed in runs/thirteenth_pass.rst | signoff-31 |
+| Size | synthesized cells within 1.5 times each level's setting | bank 40,757 (44,000), `wgs_resv` 47,286 (36,000; 47,913 on the RTL at c59c9dd), top 14,601 (26,000) on the current RTL | synth-9, signoff-37, cts-56 | `wgs_resv` 46,249 before the lock-in fix | synth-22 |
+| Coverage | 90% of lines and branches | `wgs_resv`: 100% of lines and branches | signoff-37 | `wgs_resv_b0`: 100% of lines and branches | signoff-31 |
+| Mutants caught | 85% of 30 and 70% of 20 | `wgs_resv`: 26 of 30 and 17 of 20, survivors 6, 8, 18, 20, 104, 105 and 110 (the twelfth pass's list, less 93), runs/twelfth_pass.rst; `wgs_top`: 28 of 30 and 19 of 20, 3 survivors listed in runs/thirteenth_pass.rst | signoff-37, fn-2 | `wgs_resv_b0`: 26 of 30 and 18 of 20, 6 survivors listed in runs/thirteenth_pass.rst | signoff-31 |
 | B0 ECO size | <= 300 cells added or moved a partition | | | 297 added, 0 moved, 293 resized (the threshold ECO's swaps included), routed; proved equal to the B0 netlist | b0-route-10, signoff-31 |
 
 ## Test
@@ -114,7 +111,8 @@ patches (`make b0-rtl`) and runs the same function checks on `wgs_resv_b0`, with
 design checks of `wgs_top_b0`, and the other synthesizes `wgs_resv` from its own patched copy
 for the early checks. A patch that does not apply exactly fails both, as a broken copy of the
 RTL patch showed. `CI_LINES` runs some of the lines alone. It needs the tools below. On a clean
-checkout with all five lines it took about 19 min in the fourteenth pass (ci-8), 19 min 0 s
+checkout with all five lines it took 16 min 15 s in the sixteenth pass (ci-9), about 19 min in
+the fourteenth (ci-8), 19 min 0 s
 in the thirteenth (ci-6) and 21 min 1 s in the twelfth (ci-5), each beside place-and-route runs; the top's and B0's mutants are its
 longest steps (943 s and 764 s).
 
@@ -172,9 +170,17 @@ the whole layout: around the kept wires the bank's pin access alone took 1 h 25 
 threads (route-25), so the bank, and B0 in both of its routes, route the whole partition
 again from the global route (`WGS_ECO_ROUTE_ALL`); around A0's wires B0's routes kept 88 and
 930 violations (b0-route-5, b0-route-6). B0's routes keep A0's clock wiring, so that only the
-clock nets that the ECO changed are routed again (`WGS_ECO_CLEAR_CLOCKS=1` clears them all). `eco_route.tcl` starts the route again when it stops on a pin without
-access (DRT-1231, with the wires round that pin cleared) and once when it ends with
-violations (with the wires of the nets in them cleared).
+clock nets that the ECO changed are routed again (`WGS_ECO_CLEAR_CLOCKS=1` clears them all).
+`eco_route.tcl` starts the route again when it stops on a pin without access (DRT-1231, with
+the signal wires round that pin cleared) and once when it ends with violations (with the
+signal wires of the nets in them cleared); clock wires stay in both.
+
+Both partitions then take a second pass of that repair on the repaired route (`make
+bank-route-slew`, `resv-route-slew`; `-again` restarts at its route), against a session slew
+limit of 288 ps, 10% under the specification's 320 ps, since the repair times one corner on
+one extraction: drivers grow, `repair_design` buffers, a buffer that can grow no more moves to
+the middle of its loads (halfway to a single load), the unchanged cells stay locked while the
+changed ones are legalized, and the partition is routed again whole.
 
 The routed ECO stage (`make bank-eco`, `resv-eco`, `top-eco`) repairs the routed database
 against extracted parasitics and routes it again in full. It is run by hand, since its full
