@@ -135,5 +135,5 @@ Not done in this pass
   four banks; then the detailed route on the second floorplan (about 37 GB beside nothing else
   large), the top at B0, flat timing, ``make handoff`` and ``make signoff`` as a whole.
 - Why a route of a few nets around kept wires loses pin access at ``u_ledger.reserved[11]``.
-- CI memory: a CI run took the machine past its 47 GB beside two routes of 21 and 17 GB. CI
-  was not run again beside a route in this pass.
+- CI memory: a CI run took the machine past its 47 GB beside two routes of 21 and 17 GB. The
+  last CI run of this pass ran alone (ci-10, 5 passed, 10 min 53 s).

@@ -111,8 +111,8 @@ patches (`make b0-rtl`) and runs the same function checks on `wgs_resv_b0`, with
 design checks of `wgs_top_b0`, and the other synthesizes `wgs_resv` from its own patched copy
 for the early checks. A patch that does not apply exactly fails both, as a broken copy of the
 RTL patch showed. `CI_LINES` runs some of the lines alone. It needs the tools below. On a clean
-checkout with all five lines it took 16 min 15 s in the sixteenth pass (ci-9), about 19 min in
-the fourteenth (ci-8), 19 min 0 s
+checkout with all five lines it took 10 min 53 s alone in the sixteenth pass (ci-10) and 16 min
+15 s beside a route (ci-9), about 19 min in the fourteenth (ci-8), 19 min 0 s
 in the thirteenth (ci-6) and 21 min 1 s in the twelfth (ci-5), each beside place-and-route runs; the top's and B0's mutants are its
 longest steps (943 s and 764 s).
 
