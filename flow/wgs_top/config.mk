@@ -84,7 +84,14 @@ export SLEW_MARGIN            = 20
 # SDC takes it on to the global route. Placement repair then buffered 1,892 nets in place of 224,
 # and after the global route 20 write-data pins were over the limit in place of 1,563, with
 # u_bank0's worst at -11.6 ps in place of -51.9 ps (probe-topclk-6).
-export PRE_RESIZE_TCL         = $(WGS_TOP_FLOW)/partition_slew.tcl
+export PRE_RESIZE_TCL         = $(WGS_TOP_FLOW)/resize_pre.tcl
+# wgs_resv's constant port bit rcmd_node[5], held at 0 by case analysis and so left by every
+# repair, gets a buffer every 100 um on its way to each bank (constant_nets.tcl, in
+# resize_pre.tcl). A BUFx4f every 100 um read 80 ps of slew at the loads on the placement
+# estimate of a test net of the same span.
+export WGS_CONSTANT_PINS      = u_resv/rcmd_node[5]
+export WGS_CONSTANT_SPACING   = 100
+export WGS_CONSTANT_BUF       = BUFx4f_ASAP7_75t_L
 export WGS_FLOW_CONSTRAINTS   = $(WGS_TOP_FLOW)/partition_slew.tcl
 
 # CLOCK TREE

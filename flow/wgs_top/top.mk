@@ -69,7 +69,8 @@ top-floorplan: top-synth
 
 top-place: top-floorplan
 	@$(call wgs_top_restart,3_3_place_gp.odb,$(WGS_TOP_DIR)/scan_stitch.tcl $(WGS_TOP_ROOT)/flow/scripts/scan_procs.tcl)
-	@$(call wgs_top_restart,3_4_place_resized.odb,$(WGS_TOP_DIR)/partition_slew.tcl)
+	@$(call wgs_top_restart,3_4_place_resized.odb,$(WGS_TOP_DIR)/partition_slew.tcl \
+	  $(WGS_TOP_DIR)/resize_pre.tcl $(WGS_TOP_DIR)/constant_nets.tcl)
 	@$(call wgs_top_restart,3_5_place_dp.odb,$(WGS_TOP_DIR)/release_regions.tcl $(WGS_TOP_DIR)/place_report.tcl)
 	$(WGS_TOP_ORFS) place
 
