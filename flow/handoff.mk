@@ -3,7 +3,7 @@
 # build/handoff/B0/): GDS, abstract LEF, Liberty at SS, TT and FF, the final netlist and its
 # SPEF, and an SDC for each mode written from the final database. It copies what each level's
 # hand-off built (make bank-handoff, resv-handoff and top-handoff, and for B0 resv-b0-eco and
-# top-handoff REVISION=B0) and fails on anything missing. B0 changes wgs_resv alone, so its
+# top-b0) and fails on anything missing. B0 changes wgs_resv alone, so its
 # banks are A0's.
 REVISION ?= A0
 HANDOFF_OUT    := $(WORK)/handoff

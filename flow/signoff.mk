@@ -1,7 +1,8 @@
 # SIGN-OFF
 # Every level of both revisions from the committed files to GDS, then the sign-off command on
 # each level, the partitions first, our own checks and the hand-off packages. B0 is made by its
-# ECOs on A0's handed-off wgs_resv, and the top is built again on B0's views. Each step records
+# ECOs on A0's handed-off wgs_resv, and the top at B0 is A0's routed top with B0's wgs_resv
+# (make top-b0). Each step records
 # its verdict and the next goes on, so that one run gives every level's figures; the target
 # fails at the end if any step failed.
 SIGNOFF_LOG := $(WORK)/signoff-verdicts.txt
@@ -39,7 +40,7 @@ signoff-wgs_resv_b0: signoff-wgs_resv
 	$(call signoff_step,signoff wgs_resv_b0,signoff run signoff/wgs_resv_b0.toml)
 
 signoff-wgs_top_b0: signoff-wgs_top signoff-wgs_resv_b0
-	$(MAKE) --no-print-directory top-handoff REVISION=B0
+	$(MAKE) --no-print-directory top-b0
 	$(call signoff_step,signoff wgs_top_b0,signoff run signoff/wgs_top_b0.toml)
 
 signoff-own: signoff-wgs_top

@@ -37,3 +37,23 @@ With the case analysis lifted in a separate session on the placed database, the 
 estimate gives 84.5, 71.0, 63.2 and 79.6 ps of slew at the pins of ``u_bank0`` to ``u_bank3``.
 The legalized buffers stand at y = 49.1 to 49.7 um, under the partition row. The probe's
 build folder was removed afterwards, since the top's real run reads the partitions' views.
+
+The top at B0
+-------------
+
+B0's patches touch the package (one new parameter) and ``wgs_resv``'s files, and B0's
+``wgs_resv`` is an ECO inside A0's outline and pins. probe-b0top-1 synthesized the top from
+the RTL and from the B0 copy, each on the stand-in views in a scratch folder, one thread each:
+both netlists have 85,253 lines once the attribute lines are taken out, and they are equal;
+they differ only in the 4,885 ``src`` attributes that name the source files' folders.
+
+So the top at B0 is now A0's routed top with B0's ``wgs_resv`` in it (``make top-b0``), in
+place of a second place-and-route of the top (about 37 GB and hours of detailed route): the
+target synthesizes the top at B0 and stops if its netlist differs from A0's but for those
+attributes, or if B0's abstract of ``wgs_resv`` differs from A0's; it then copies A0's
+handed-off results to ``build/b0/wgs_top/``, streams the GDS again with B0's ``wgs_resv`` and
+writes the top's views on B0's views, and ``signoff/wgs_top_b0.toml`` judges it against B0's
+partition. ``make top-b0-bad`` ran on the probe's A0 netlist with one BUFx2 turned into a
+BUFx3 and saw the comparison fail ("top at B0: the top's netlist differs from A0's"). The
+abstract comparison and the rest of the target have not run, since neither the A0 top nor
+B0's ``wgs_resv`` exists yet on this machine.

@@ -142,6 +142,56 @@ top-handoff: $(if $(filter vt,$(WGS_TOP_HANDOFF)),top-vt-eco,top-finish)
 	cp $(WGS_TOP_WORK)/results/asap7/wgs_top/$(WGS_TOP_HANDOFF)/6_final.gds $(WGS_TOP_WORK)/final.gds
 	$(MAKE) --no-print-directory top-views
 
+# THE TOP AT B0
+# B0 changes wgs_resv alone (eco/b0_rtl.patch touches the package and wgs_resv's files), and B0's
+# wgs_resv is an ECO inside A0's outline, pins and blockages. So the top at B0 is A0's handed-off
+# top with B0's wgs_resv in it, as a stepping that changes one partition is: the top is
+# synthesized again from the B0 copy, and its netlist must equal A0's but for the attributes
+# that name source files; B0's abstract must equal A0's; A0's final results then go into B0's
+# work area, where the GDS is streamed again with B0's wgs_resv and the views are written on
+# B0's partition views. Sign-off at B0 then times the top against B0's partition. A difference
+# in either comparison stops the target, and the top at B0 must then be built whole (top-handoff
+# REVISION=B0).
+# $(1) and $(2) are the netlists, $(3) a prefix for the stripped copies.
+wgs_top_same_netlist = grep -v '^ *(\*' $(1) > $(3)_a0.stripped && grep -v '^ *(\*' $(2) > $(3)_b0.stripped && \
+	{ cmp $(3)_a0.stripped $(3)_b0.stripped || { echo "top at B0: the top's netlist differs from A0's"; exit 1; }; }
+WGS_TOP_B0_VARIANT := $(WGS_TOP_WORK_B0)/results/asap7/wgs_top/$(WGS_TOP_HANDOFF)
+WGS_TOP_A0_VARIANT := $(WGS_TOP_WORK_A0)/results/asap7/wgs_top/$(WGS_TOP_HANDOFF)
+.PHONY: top-b0 top-b0-stream
+top-b0:
+	test -f $(WGS_TOP_WORK_A0)/final.odb || { echo "top at B0: no A0 hand-off of the top"; exit 1; }
+	test -f $(WGS_TOP_A0_VARIANT)/6_final.def || { echo "top at B0: no $(WGS_TOP_A0_VARIANT)/6_final.def"; exit 1; }
+	$(MAKE) --no-print-directory top-synth REVISION=B0
+	$(call wgs_top_same_netlist,$(WGS_TOP_WORK_A0)/synth.v,$(WGS_TOP_WORK_B0)/synth.v,$(WGS_TOP_WORK_B0)/synth)
+	cmp $(WGS_TOP_ROOT)/build/wgs_resv/views/wgs_resv.lef $(WGS_TOP_RESV_B0)/views/wgs_resv.lef || \
+	  { echo "top at B0: B0's abstract of wgs_resv differs from A0's"; exit 1; }
+	rm -rf $(WGS_TOP_B0_VARIANT) $(WGS_TOP_WORK_B0)/objects/asap7/wgs_top/$(WGS_TOP_HANDOFF)
+	mkdir -p $(dir $(WGS_TOP_B0_VARIANT)) $(WGS_TOP_WORK_B0)/objects/asap7/wgs_top
+	cp -r $(WGS_TOP_A0_VARIANT) $(WGS_TOP_B0_VARIANT)
+	cp -r $(WGS_TOP_WORK_A0)/objects/asap7/wgs_top/$(WGS_TOP_HANDOFF) $(WGS_TOP_WORK_B0)/objects/asap7/wgs_top/
+	rm -f $(WGS_TOP_B0_VARIANT)/6_final.gds $(WGS_TOP_B0_VARIANT)/6_1_merged.gds
+	$(MAKE) --no-print-directory top-b0-stream REVISION=B0
+	cp $(WGS_TOP_B0_VARIANT)/6_final.odb $(WGS_TOP_WORK_B0)/final.odb
+	cp $(WGS_TOP_B0_VARIANT)/6_final.gds $(WGS_TOP_WORK_B0)/final.gds
+	$(MAKE) --no-print-directory top-views REVISION=B0
+
+top-b0-stream:
+	$(WGS_TOP_ORFS) FLOW_VARIANT=$(WGS_TOP_HANDOFF) do-gds
+
+# The comparison must fail on A0's netlist against a copy with one cell of another size
+# (WGS_TOP_B0_BAD_NETLIST names another A0 netlist).
+WGS_TOP_B0_BAD_NETLIST ?= $(WGS_TOP_WORK_A0)/synth.v
+WGS_TOP_B0_BAD := $(WGS_TOP_ROOT)/build/top-b0-bad
+.PHONY: top-b0-bad
+top-b0-bad:
+	rm -rf $(WGS_TOP_B0_BAD)
+	mkdir -p $(WGS_TOP_B0_BAD)
+	sed '0,/BUFx2_ASAP7_75t_L/s//BUFx3_ASAP7_75t_L/' $(WGS_TOP_B0_BAD_NETLIST) > $(WGS_TOP_B0_BAD)/synth.v
+	! cmp -s $(WGS_TOP_B0_BAD_NETLIST) $(WGS_TOP_B0_BAD)/synth.v
+	if ( $(call wgs_top_same_netlist,$(WGS_TOP_B0_BAD_NETLIST),$(WGS_TOP_B0_BAD)/synth.v,$(WGS_TOP_B0_BAD)/synth) ) \
+	  > $(WGS_TOP_B0_BAD)/compare.log 2>&1; then echo "the netlist comparison passed a changed netlist"; exit 1; fi
+	grep "the top's netlist differs from A0's" $(WGS_TOP_B0_BAD)/compare.log
+
 # VIEWS
 # As the partitions' (views.tcl), from the handed-off final database.
 .PHONY: top-views

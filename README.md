@@ -122,10 +122,14 @@ longest steps (943 s and 764 s).
 
 builds every level of both revisions from the committed files to GDS and runs the sign-off
 command on each: the partitions first, each with its views for the top, then the top. B0 is
-made by its two ECOs on A0's handed-off `wgs_resv` (`make resv-b0-eco`), and the top is built
-again from the B0 copy on B0's views of `wgs_resv` in a work area of its own
-(`make top-handoff REVISION=B0`, in `build/b0/wgs_top/`), which `signoff/wgs_top_b0.toml`
-judges. Every level's hand-off builds its views, the top's included (`make top-views`), and
+made by its two ECOs on A0's handed-off `wgs_resv` (`make resv-b0-eco`). B0 changes
+`wgs_resv` alone, so the top at B0 is A0's routed top with B0's `wgs_resv` in it
+(`make top-b0`, in `build/b0/wgs_top/`): the top synthesized from the B0 copy must equal A0's
+netlist but for source attributes, and B0's abstract of `wgs_resv` must equal A0's, or the
+target stops (`make top-b0-bad` shows the netlist comparison failing on a changed copy); the
+GDS is then streamed again with B0's `wgs_resv` and the views written on B0's views, and
+`signoff/wgs_top_b0.toml` judges the result. `make top-handoff REVISION=B0` still builds the
+top at B0 whole, in the same folder. Every level's hand-off builds its views, the top's included (`make top-views`), and
 `make handoff`, which `make signoff` runs for each revision, gathers them under
 `build/handoff/A0/` (`REVISION=B0`, `build/handoff/B0/`, with the banks' A0 views): GDS, LEF,
 Liberty at SS, TT and FF, netlist, SPEF and an SDC for each mode written from the final
