@@ -23,18 +23,18 @@ wgs_resv,bench_records_in_per_cycle,4
 wgs_resv,bench_records_out_per_cycle,4
 wgs_resv,bench_steady_from_ns,5715
 wgs_resv,bench_steady_to_ns,11723
-wgs_resv,cell_area_um2,6347.24
+wgs_resv,cell_area_um2,6347.17
 wgs_resv,core_area_um2,14318.5
 wgs_resv,die_area_um2,14886.7
 wgs_resv,excepted_endpoints,0
 wgs_resv,exceptions,1
-wgs_resv,hold_slack_ns,0.009678
+wgs_resv,hold_slack_ns,0.010504
 wgs_resv,period_ns,1.111
-wgs_resv,power_mw,16.8222
-wgs_resv,setup_slack_ns,0.019301
+wgs_resv,power_mw,16.8218
+wgs_resv,setup_slack_ns,0.024717
 wgs_resv,synth_cells,47286
 wgs_resv,timed_endpoints,29962
-wgs_resv,wire_length_um,350386
+wgs_resv,wire_length_um,350332
 wgs_resv_b0,bench_cycles,36829
 wgs_resv_b0,bench_grants_per_cycle,1
 wgs_resv_b0,bench_records_in_per_cycle,4

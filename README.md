@@ -27,42 +27,32 @@ Every open item stands with its figure in `signoff/pending`.
 ## Status
 
 The RTL of every level is complete at `NODES` = 32. The latest record is
-runs/sixteenth_pass.rst.
+runs/seventeenth_pass.rst. That pass began on a new machine with an empty build folder, so every
+level is being built again from the committed files; the runs of earlier passes named below are
+of that earlier build folder, which no longer exists.
 
-- `wgs_resv` A0 at 91 x 163.59 um is signed off on the current RTL (SIGNOFF PASS,
-  signoff-37): setup +19.3 ps at SS, hold +9.7 ps at FF, no pin over the slew limit (worst
-  278.4 ps), 47.1% standard-cell utilization, mutants 26 of 30 and 17 of 20. It was rebuilt
-  from an empty build folder (synth-24, route-30), went through the threshold ECO with its hold
-  pass and the repair on the route's own extraction (rt-8, route-31), and then through the
-  second repair pass against 288 ps, which moved the BUFx16f of the completed node's decode to
-  the middle of its 66 loads (rt-13), and a whole route (route-37, 0 violations). The loop
-  reads 151.5 ps (loop-8), and scan shift and the reset simulation pass.
-- `wgs_bank` at 180 x 163.59 um, unchanged in RTL, was built again from an empty folder with
-  its second slew repair at global route (`grt_post.tcl`, grt-36) and routed (route-29: 2
-  violations after the router's last iteration, -230.5 ps into `u_read.rd_data[63]`). After
-  the threshold ECO (vt-16) and the repair on the route's own extraction (rt-7), its second,
-  whole route ended with 0 violations (route-34: 58 min of pin access and 3 h 46 min of
-  detailed route) and was handed off with views. The flow's finish report reads -71.7 ps on
-  one endpoint, the same path: the read data of `u_sram7` reaches its output mux 80 um away
-  across two SRAMs through `place12308`, now a BUFx4f, on a net of 79.2 fF with 1,068 ps of
-  slew, which the repair upsized but did not buffer. The sign-off command's layout timing
-  checks on it (signoff-34, `--only`) read setup -71.7 ps at SS on that one endpoint, hold
-  passing at every corner, and 31 slew pins at SS (28 at TT and FF), worst 1,092 ps at
-  `_57481_/B`; its last whole sign-off run is of the first floorplan (signoff-15). A second
-  repair pass on that route's extraction, with buffering and a move of `place12308` halfway
-  to its load, estimated +10.8 ps (rt-15); its whole route (`make bank-route-slew-again`
-  restarts there) was killed by the out-of-memory handler in its first iteration (route-36).
-- `wgs_top` on the current RTL, on the bank's route-34 views and `wgs_resv`'s route-31 views:
-  no overflow at global route, setup -0.35 ps on one endpoint into `u_bank3`, hold -3.1 ps on
-  two, and 86 slew pins, the worst the banks' `rcmd_node[5]`, a constant bit of `wgs_resv`'s
-  port that the top's repair did not buffer (grt-38). Its detailed route on the second
-  floorplan was stopped in its first iteration (route-38), so the top is not routed on it.
-- B0 (`wgs_resv_b0`) was signed off on the A0 of the RTL at c59c9dd: the ECO added 297 cells
-  (limit 300), both routes kept A0's clock wiring, and B0 ended with the threshold ECO (SIGNOFF
-  PASS, signoff-31: +15.9 ps setup, +10.3 ps hold; loop 145.8 ps, b0-loop-3; clock arrival at
-  its port registers within 1 ps of A0's). On the current A0 its ECO adds 174 cells (b0-eco-3);
-  it was stopped in its first route, since B0 must start from the A0 that is signed off. The top
-  at B0 (`signoff/wgs_top_b0.toml`) has not been built.
+- `wgs_resv` A0 at 91 x 163.59 um was rebuilt on the current RTL (synth-25 to route-41): the
+  threshold ECO, the repair on the route's own extraction and its second pass against 288 ps,
+  and a whole route with 0 violations. The loop reads 153.9 ps (loop-9). It is signed off again (SIGNOFF PASS, signoff-38): setup +24.7 ps at SS, hold +10.5 ps at
+  FF, 6,347.2 um2 of standard cells (47.1%, as before), mutants 26 of 30 and 17 of 20.
+- `wgs_bank` at 180 x 163.59 um, unchanged in RTL, was rebuilt through global route (grt-39:
+  no overflow, -47.1 ps setup and 10 slew pins after the second slew repair); its detailed
+  route (route-42) was stopped in its first iteration, and `make bank-handoff` restarts there.
+  The last finished bank layout is route-34 of the RTL at 973e29e (the bank's RTL is the same
+  today), whose sign-off layout checks read -71.7 ps on one endpoint and 31 slew pins
+  (signoff-34); it predates the rebuild and no longer exists on this machine.
+- `wgs_top` on the current RTL has not been routed. The last routed top is route-15 with vt-6
+  (first floorplan, signoff-16), of RTL before the node-enable repair, and it lacks that repair.
+  On the current RTL the top went through global route on the earlier build's partition views
+  (grt-38: no overflow, setup -0.35 ps on one endpoint, hold -3.1 ps on two). The constant port
+  bit `rcmd_node[5]`, which case analysis hid from every repair there (up to 1,042 ps of slew),
+  now gets a buffer every 100 um to each bank before placement repair (`constant_nets.tcl`;
+  63 to 85 ps at the banks' pins on a placement probe, probe-const-1).
+- B0 (`wgs_resv_b0`) has not been built on the mended A0: its ECO started on route-41's
+  hand-off (b0-eco-4) and did not end in the pass. The last signed-off B0 is of the A0 at
+  c59c9dd (signoff-31), before the node-enable repair, and lacks it. The top at B0 is now A0's
+  routed top with B0's `wgs_resv` in it (`make top-b0`), since the top's netlist is the same at
+  both revisions (probe-b0top-1); it has never been built.
 
 ## Targets and measured results
 
@@ -70,16 +60,17 @@ Figures come from the runs named in `runs/runs.csv`, at the commit that the tabl
 run. Timing before routing is estimated from placement or global routing, and every figure that
 involves the SRAMs rests on their typical-only timing model, so these timing figures are
 estimates. `wgs_resv` A0 figures are of the current RTL where their run is of the fourteenth
-pass (route-30 and later); `wgs_resv_b0` figures are of the RTL at c59c9dd, which differs from
+pass (route-30 and later), and signoff-38, loop-9 and route-41 are of the rebuilt build folder
+of the seventeenth pass; `wgs_resv_b0` figures are of the RTL at c59c9dd, which differs from
 the current one only in how `wgs_resv` judges the enabling write's wait; the bank and top
 figures are of the RTL before the twelfth pass, which differs in `wgs_resv` and the top's
 node-write strobe, except the top's figures of grt-38 and cts-56, which are of the current RTL.
 
 | Target (specification) | Goal | A0 measured | Run | B0 measured | Run |
 |---|---|---|---|---|---|
-| Main clock at SS, 0.63 V, 100 C with OCV | 1.111 ns, WNS >= 0 | `wgs_resv` +19.3 ps (signed off; +11.4 ps signed off on the RTL at c59c9dd); bank -71.7 ps on one endpoint, routed on the committed outline after the repair on its route's extraction and a second route (sign-off's layout checks; -49.4 ps on the first floorplan); top +2.4 ps (first floorplan), -0.35 ps on one endpoint at global route on the second with the current RTL | signoff-37, signoff-28, signoff-34, signoff-19, signoff-16, grt-38 | `wgs_resv_b0` +15.9 ps (sign-off, RTL at c59c9dd) | signoff-31 |
-| Hold at FF | WNS >= 0 | `wgs_resv` +9.7 ps (signed off; +10.0 ps signed off on the RTL at c59c9dd); bank passes at every corner on the committed outline after its second route (sign-off's layout checks; -1.3 ps on the first floorplan); top -42.7 ps on 494 shader-engine inputs (first floorplan), -3.1 ps on two endpoints at global route on the second with the current RTL | signoff-37, signoff-28, signoff-34, signoff-19, signoff-16, grt-38 | `wgs_resv_b0` +10.3 ps (sign-off, RTL at c59c9dd) | signoff-31 |
-| Reservation loop margin | >= 100 ps | 151.5 ps routed, judged by `make resv-loop` | loop-8 | 145.8 ps with the guard, judged by `make resv-loop LOOP_VARIANT=b0` | b0-loop-3 |
+| Main clock at SS, 0.63 V, 100 C with OCV | 1.111 ns, WNS >= 0 | `wgs_resv` +24.7 ps (signed off, rebuilt; +19.3 ps in signoff-37; +11.4 ps signed off on the RTL at c59c9dd); bank -71.7 ps on one endpoint, routed on the committed outline after the repair on its route's extraction and a second route (sign-off's layout checks; -49.4 ps on the first floorplan); top +2.4 ps (first floorplan), -0.35 ps on one endpoint at global route on the second with the current RTL | signoff-38, signoff-37, signoff-28, signoff-34, signoff-19, signoff-16, grt-38 | `wgs_resv_b0` +15.9 ps (sign-off, RTL at c59c9dd) | signoff-31 |
+| Hold at FF | WNS >= 0 | `wgs_resv` +10.5 ps (signed off, rebuilt; +9.7 ps in signoff-37; +10.0 ps signed off on the RTL at c59c9dd); bank passes at every corner on the committed outline after its second route (sign-off's layout checks; -1.3 ps on the first floorplan); top -42.7 ps on 494 shader-engine inputs (first floorplan), -3.1 ps on two endpoints at global route on the second with the current RTL | signoff-38, signoff-37, signoff-28, signoff-34, signoff-19, signoff-16, grt-38 | `wgs_resv_b0` +10.3 ps (sign-off, RTL at c59c9dd) | signoff-31 |
+| Reservation loop margin | >= 100 ps | 153.9 ps routed on the rebuild (151.5 ps in loop-8), judged by `make resv-loop` | loop-9, loop-8 | 145.8 ps with the guard, judged by `make resv-loop LOOP_VARIANT=b0` | b0-loop-3 |
 | Records in and out per cycle (out with launch sizes of 4 or more and credits returned as fast as records are taken) | 4.0 | 4.0 and 4.0 on seeds 1, 13 and 16, judged by the run (13 and 16 read 3.9092 and 3.9383 before the lock-in fix); seeds 1 to 16 all 4.0 | bench `+test=workload +workload_seeds=1,13,16`, runs/throughput.rst | 4.0 and 4.0 with the guard at 0 | signoff-21 |
 | Grants per cycle | 1.0 | 1.0 (printed, not judged by the run) | bench `+test=workload` | 1.0 | signoff-21 |
 | Grant latency | <= 5 cycles | 5 cycles, asserted on every request | bench, every run | 5 cycles | signoff-21 |
