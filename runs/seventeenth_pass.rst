@@ -107,6 +107,9 @@ going. Its patch step copied 16 cones, added 10 registers and 246 gates, swept 1
 spares and proved 5,586 roots equal to the B0 netlist. The rest of the chain (about five hours)
 could not end in this pass.
 
+CI on 2728fc3, a clean clone with an empty HOME and build folder beside B0's ECO, passed 5 of 5
+(ci-11).
+
 Not done in this pass
 ---------------------
 
